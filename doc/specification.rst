@@ -1,0 +1,488 @@
+Styrax-SYNC specification
+=========================
+
+Styrax-SYNC is the preamble synchronizer of the 802.11ah station chip. It is one flat block, ``styrax_sync``, on
+sky130hd at 80 MHz with six SRAM macros. It watches four sample streams (two receive chains, each with the primary
+2 MHz subband at 4 Msps and the primary 1 MHz subband at 2 Msps), detects the short training field (STF), freezes
+the front end's AGC, estimates and refines the carrier frequency offset (CFO), finds the LTF timing with a
+cross-correlator, averages the repeated long training symbols (LTS), and hands start, bandwidth, timing index, CFO
+and the averaged LTF to the demodulator. The ports, registers and the behaviour seen at them are in
+:doc:`interface`. This page gives the arithmetic, the units, the pipeline, the clocks and the floorplan.
+
+The detection and CFO method follows "Two-Step Approach for Coarse Time Synchronization and Frequency Offset
+Estimation for IEEE 802.16d Systems" (Kim and Park), sections 3.2 to 3.4: a 4-bit sliding autocorrelator with a
+circular delay buffer and a division-free compare against a power-of-two threshold, then a separate full-precision
+autocorrelator over the window after detection only.
+
+Preamble facts
+--------------
+
+Both 802.11ah preambles repeat the STF every 8 us. That is W = 32 samples in the 2 MHz subband and W = 16 samples
+in the 1 MHz subband. The 2 MHz STF lasts 80 us (10 periods) and its LTF is a 16 us double guard interval followed by
+two 32 us LTS (128 samples each at 4 Msps). The 1 MHz STF lasts 160 us (20 periods) and its LTF is a double guard
+interval, two LTS (64 samples each at 2 Msps), then a guard interval and an LTS twice. The STF and LTF sequences are
+those of IEEE Std 802.11ah-2016, clause 24.3.8 (S1G preamble). Figures used by the tests are typed into the
+reference model with that citation.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Quantity
+     - Format
+   * - Front-end sample
+     - 12-bit two's complement I and Q
+   * - Stored sample
+     - 32-bit word {I[15:0], Q[15:0]}, each the 12-bit value times 16 (``{x, 4'b0}``); I in bits 31:16
+   * - Quantized sample q
+     - 4-bit two's complement, the top four bits of the 12-bit value (``x[11:8]``)
+   * - Angle
+     - 16-bit two's complement, in units of 2\ :sup:`-16` turns, wrapping
+   * - Internal frequency f
+     - 20-bit two's complement, in units of 2\ :sup:`-21` turns per 2 MHz sample
+   * - CFO word
+     - 16-bit two's complement, in units of 2\ :sup:`-16` turns per 2 MHz sample
+
+Shifts written ``>>>`` are arithmetic (floor). Sums never overflow at the widths given.
+
+Detection
+---------
+
+Sliding autocorrelation. Each stream has its own autocorrelator with a circular buffer of 2W quantized samples in
+flip-flops, one word written per sample. For the newest quantized sample q[n]:
+
+* P[n] = P[n-1] + q[n] conj(q[n-W]) - q[n-W] conj(q[n-2W]), the lag-W correlation of the last W samples
+* R[n] = R[n-1] + \|q[n]\|\ :sup:`2` - \|q[n-W]\|\ :sup:`2`, the energy of the last W samples
+* H[n] = H[n-1] + q[n] conj(q[n-W/2]) - q[n-W] conj(q[n-3W/2]), the lag-W/2 correlation of the last W samples
+
+The buffer, P, R and H start at zero after reset, so each equals its defining sum over the last W samples with
+samples before the first taken as zero. P and H are 15-bit signed per component and R is 14-bit unsigned. The two P
+products share the operand q[n-W] and are formed with four 4 x 5 multipliers as in the reference paper's section 3.3:
+Re = Re(b)(Re(a) - Re(c)) + Im(b)(Im(a) - Im(c)) and Im = Re(b)(Im(a) + Im(c)) - Im(b)(Re(a) + Re(c)), with a =
+q[n], b = q[n-W], c = q[n-2W].
+
+Chain sum and compare. For each subband, the chains are added: Ps = P\ :sub:`c0` + P\ :sub:`c1`,
+Hs = H\ :sub:`c0` + H\ :sub:`c1`, Rs = R\ :sub:`c0` + R\ :sub:`c1`. The plateau test on a sample is
+
+   full = \|Ps\|\ :sup:`2` > (Rs\ :sup:`2` >>> k)
+
+   tone = reject_enable and \|Hs\|\ :sup:`2` > (Rs\ :sup:`2` >>> h)
+
+   pass = full and not tone
+
+with k and h from ``THRESHOLD`` (reset 2 and 2, so both thresholds are 1/4 on the squares, 1/2 on the magnitudes).
+The half-lag test rejects a tone or DC offset: for those, the lag-W/2 correlation is as large as the lag-W one,
+while for either STF it is small, because the STF tones alternate in sign at a lag of half the period.
+
+Plateau. Each subband counts consecutive samples that pass, and resets the count on a sample that fails. The
+plateau completes on the sample that brings the count to ``PLATEAU_BW2`` (2 MHz) or ``PLATEAU_BW1`` (1 MHz);
+the longer 1 MHz plateau serves low-SNR 1 MHz reception. The first plateau to complete, on either subband, is the
+detection; if both complete in the same cycle the 2 MHz subband is the detecting one. In the ``SEARCH`` state a
+completion starts a packet. The counters run in every state.
+
+Detection pipeline
+~~~~~~~~~~~~~~~~~~
+
+Edge 0 is the ``core_clk`` edge that captures the completing sample in its west port register. The lagged buffer
+words are fetched during the 19 idle cycles before, so no stage waits on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered result
+   * - 0
+     - Port register (sample and strobe)
+   * - 1
+     - Quantized sample, buffer write, lagged words in operand registers
+   * - 2
+     - Products
+   * - 3
+     - P, H and R updated
+   * - 4
+     - Chain sums
+   * - 5
+     - Squares
+   * - 6
+     - Compares, plateau count and the completion flag
+   * - 7
+     - State register, regional gate enables, ``fe_agc_freeze``
+
+The front end launched the sample at edge -1 and captures ``fe_agc_freeze`` at edge 8, 9 cycles later, which is the
+bound. No stage is spare.
+
+Packet sequence
+---------------
+
+The state machine runs on the ungated root clock. Its states are ``IDLE``, ``SEARCH``, ``CFO``, ``CORRECT``,
+``XCORR``, ``AVERAGE``, ``HANDOVER`` and ``DONE``.
+
+Detection reference. At detection, the block records for each subband b the index m\ :sub:`b` of its latest sample
+captured at or before edge 0. The detecting subband's m is the completing sample's index.
+
+CFO window (``CFO``). For each subband b, the window holds the W\ :sub:`b` samples m\ :sub:`b` + 1 to
+m\ :sub:`b` + W\ :sub:`b` of both chains. The full-precision autocorrelator forms
+
+   L\ :sub:`b` = sum over c and n in the window of x\ :sub:`c`\ [n] conj(x\ :sub:`c`\ [n - W\ :sub:`b`])
+
+with x the 12-bit front-end value. Both the sample and its lagged partner are read back from the history SRAM. One
+complex multiplier is shared by the four streams. L is 32-bit signed per component.
+
+Bandwidth decision. Once both windows are complete, with mag(z) = max(\|Re z\|, \|Im z\|) + (min(\|Re z\|,
+\|Im z\|) >> 1), the decided bandwidth is 1 MHz if 8 mag(L\ :sub:`1`) >= 3 mag(L\ :sub:`2`) and 2 MHz otherwise. The
+1 MHz sum has half the products of the 2 MHz sum, so this compares the per-product ratio 2 mag(L\ :sub:`1`) /
+mag(L\ :sub:`2`) with 3/4. A 1 MHz packet gives a ratio near 1 and a 2 MHz packet near 1/2, whatever the noise, since
+noise averages out of the autocorrelation sums. The decision uses shifts and adds only.
+
+Coarse estimate. The rotator vectors L of the decided bandwidth. Its angle a\ :sub:`0` (16 bits) is the phase
+advance over 8 us, which is 32 samples of the 2 MHz subband for either bandwidth, so f\ :sub:`0` = a\ :sub:`0`
+sign-extended to 20 bits, in units of 2\ :sup:`-21` turns per 2 MHz sample.
+
+Loop refinement. For each of the next ``LOOP_PERIODS`` periods m = 1, 2, ... of the decided subband (samples
+m\ :sub:`b` + 1 + m W\ :sub:`b` to m\ :sub:`b` + (m + 1) W\ :sub:`b`), the autocorrelator forms L\ :sub:`m` in the same
+way. The rotator turns L\ :sub:`m` by the angle -f\ :sub:`m-1`\ [15:0], which removes the phase that the current
+estimate predicts over one period, and vectors the result. Its angle is the error e\ :sub:`m`. The second-order loop
+then updates
+
+   I\ :sub:`m` = I\ :sub:`m-1` + (e\ :sub:`m` >>> 2), with I\ :sub:`0` = 0
+
+   f\ :sub:`m` = f\ :sub:`0` + I\ :sub:`m` + (e\ :sub:`m` >>> 1)
+
+The final estimate is f = f\ :sub:`M`, M = ``LOOP_PERIODS``, and the word is
+w = saturate16((f + 16) >>> 5). The word is loaded into the ``fe_cfo_word`` register at edge E, within 64 cycles
+of the last sample of the last period being stored.
+
+Plateau loss. While in ``CFO``, if 8 consecutive samples of the detecting subband fail the plateau test, the block
+aborts.
+
+Correction (``CORRECT``). The timing search covers positions p\ :sub:`lo` = m\ :sub:`b` + ``SEARCH_OFFSET`` to
+p\ :sub:`hi` = p\ :sub:`lo` + ``SEARCH_LENGTH`` - 1 of the decided subband b. The rotator corrects, in place in the
+history SRAMs of both chains of subband b, every stored sample n with p\ :sub:`lo` <= n < n1:
+
+   x[n] <- rotate(x[n], ((n1 - n) v) mod 2\ :sup:`16`)
+
+with v = w for 2 MHz and 2w for 1 MHz (16-bit, wrapping), so that the phase is continuous with the front end's at n1.
+Samples from n1 on are stored as delivered. ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 448 samples
+when the correction starts.
+
+Timing search (``XCORR``). The correlator computes, for every position p from p\ :sub:`lo` to p\ :sub:`hi` and each
+chain c,
+
+   C\ :sub:`c`\ (p) = sum over k = 0..127 of y\ :sub:`c`\ [p + k] conj(r[k])
+
+where y is the stored sample's top 10 bits per component (``I[15:6]``, ``Q[15:6]``), and r is the reference: the
+LTS of the decided bandwidth at the subband's rate (128 samples for 2 MHz; for 1 MHz the 64-sample LTS twice),
+scaled so that its largest component is 7, rounded to the nearest integer and held as 4-bit I and Q. C is 22-bit
+signed per component. The metric is M(p) = mag(C\ :sub:`0`\ (p)) + mag(C\ :sub:`1`\ (p)), 23 bits unsigned. The
+peak p\ :sub:`max` is the position of the largest metric, the lowest position on a tie.
+
+Confirmation. For 2 MHz, the two LTS give equal peaks 128 apart. The correlator then computes M(p\ :sub:`max` -
+128); if it is at least M\ :sub:`max` - (M\ :sub:`max` >> 2), the timing index is t = p\ :sub:`max` - 128, otherwise
+t = p\ :sub:`max`. For 1 MHz the 128-tap reference spans both LTS and t = p\ :sub:`max`. The peak is confirmed if
+M\ :sub:`max` >= 128 ``XCORR_THRESHOLD``. An unconfirmed search aborts at once.
+
+Averaging (``AVERAGE``). For each chain, the LTS repetitions are averaged in place in that chain's 256 x 32 SRAM,
+word k holding {I, Q} of sample k:
+
+* 2 MHz, k = 0..127: A[k] = (x[t + k] >>> 1) + (x[t + 128 + k] >>> 1), per component
+* 1 MHz, k = 0..63: A[k] = sum over d in {0, 64, 144, 224} of (x[t + d + k] >>> 2), per component
+
+The first repetition is written and each later one is added by read-modify-write.
+
+Hand-over (``HANDOVER``) sends the header and the averaged LTF on ``dm_*`` as :doc:`interface` gives, then enters
+``DONE``.
+
+Deadline. From the edge at which ``fe_agc_freeze`` loads, the block aborts if the state is still ``CFO``,
+``CORRECT`` or ``XCORR`` after 12,800 cycles (decided bandwidth 2 MHz, or not yet decided) or 25,600 cycles
+(1 MHz).
+
+Rotator
+-------
+
+One pipelined CORDIC serves vectoring and rotation, one operation per cycle, for the CFO estimate, the loop and the
+correction. It has 16 iterations on 24-bit signed X and Y and a 16-bit angle Z, with the table
+alpha\ :sub:`i` = round(2\ :sup:`16` atan(2\ :sup:`-i`) / (2 pi)) for i = 0..15.
+
+Vectoring. The input (X, Y) is L shifted right arithmetically by the smallest s in 0..12 for which both components lie
+in [-2\ :sup:`21`, 2\ :sup:`21`). If X < 0, then X, Y = -X, -Y and Z = 0x8000, else Z = 0. Each iteration i: if Y >= 0,
+then X += Y >>> i, Y -= X\ :sub:`old` >>> i, Z += alpha\ :sub:`i`; else X -= Y >>> i, Y += X\ :sub:`old` >>> i,
+Z -= alpha\ :sub:`i`. The result is Z.
+
+Rotation by an angle A. If A[15] differs from A[14], then X, Y = -X, -Y and A = A - 0x8000 (wrapping). Then Z = A,
+and each iteration i: if Z >= 0, then X -= Y >>> i, Y += X\ :sub:`old` >>> i, Z -= alpha\ :sub:`i`; else
+X += Y >>> i, Y -= X\ :sub:`old` >>> i, Z += alpha\ :sub:`i`.
+
+A stored sample enters as X = I << 4, Y = Q << 4 (24-bit). After the iterations each component is scaled by
+g(v) = (v >>> 1) + (v >>> 3) - (v >>> 6) - (v >>> 9), close to the inverse CORDIC gain, and the result is
+saturate16((g(v) + 8) >>> 4). For the loop, L\ :sub:`m` is normalized as for vectoring, rotated, and the rotated X
+and Y are vectored without scaling.
+
+Correlator schedule
+-------------------
+
+The correlator has ``LANES`` lanes, each with one complex multiply-accumulate and an accumulator for each chain. A
+pass streams samples of the decided subband from the history SRAMs' read ports, chain 0 and chain 1 alternately,
+one per cycle, through a pipelined broadcast tree of equal depth to every lane. The reference coefficient reaches
+each lane from a 128-entry coefficient ring fed by the reference ROM, which advances once per sample pair. Lane l
+starts its window at an offset from the pass start q and restarts every 128 samples, so each lane yields the
+positions q + offset + 128 j.
+
+* Catch-up passes use the offsets floor(128 l / LANES), so the results of a pass are spread evenly, one every
+  128/LANES sample pairs, and ceil(128/LANES) passes with starts q, q + 1, ... cover every position. A catch-up pass
+  covers the positions whose samples are all stored when the pass starts.
+* Live passes use the offsets l, one sample apart, so a pass of 127 + LANES sample pairs yields ``LANES``
+  consecutive positions. A live pass starts once its last sample is stored.
+
+Live and catch-up passes share the whole array in time. At 2 MHz the live stream needs ``LANES`` positions per
+20 ``LANES`` cycles, and a live pass takes 2 (127 + ``LANES``) cycles, so live work takes (127 + ``LANES``) /
+(10 ``LANES``) of the array: 63% at 24 lanes, 50% at 32 and 36% at 48. The reference model checks real-time service
+and the catch-up deadline at 24, 32 and 48 lanes.
+
+Throughput figure. One catch-up pass over the stored samples gives the figure corr_cycles: the cycles from its first
+to its last correlation result, divided by the number of results less one. Each chain's correlation of one position
+counts as one result. With evenly spread lane starts it is 128/``LANES`` sample-pair cycles per position, or
+corr_cycles x ``LANES`` of about 128. The correlator counts both figures for the last complete catch-up pass into
+``CATCHUP_CYCLES`` and ``CATCHUP_RESULTS``, where the testbench reads them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Instance
+     - Macro
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - ``u_hist_c0_bw2``, ``u_hist_c1_bw2``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - sample writes (address n mod 512), lagged reads, correction, on the search clock
+     - correlator and averaging reads, on the correlator clock
+   * - ``u_hist_c0_bw1``, ``u_hist_c1_bw1``
+     - same
+     - same
+     - same
+   * - ``u_avg_c0``, ``u_avg_c1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - read-modify-write and read-out, on the averaging clock
+     - tied off (``csb1`` high, clock and address low)
+
+A read's data follow the falling edge and are captured at the next rising edge, beside the macro. Each history SRAM
+holds the last 512 samples of its stream (128 us at 2 MHz, 256 us at 1 MHz).
+
+Clocks and regions
+------------------
+
+``core_clk`` reaches four regional clock gates (sky130_fd_sc_hd__sdlclkp_4) placed together near its pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Region
+     - Units
+     - Enabled while the state or the next state is
+   * - root (ungated)
+     - ``sync_fsm``, ``cfg_regs``, reset synchronizers, ``fe_cfo_word`` and ``fe_agc_freeze`` registers
+     - always
+   * - ``search``
+     - ``fe_capture``, ``stf_autocorr`` x4, ``stf_detect``, ``history_ctrl``, history port 0
+     - any state but ``IDLE``
+   * - ``cfo``
+     - ``cfo_autocorr``, ``rotator``, ``cfo_loop``
+     - ``CFO`` or ``CORRECT``
+   * - ``xcorr``
+     - ``xcorr_array``, ``xcorr_peak``, history port 1
+     - ``XCORR`` or ``AVERAGE``
+   * - ``avg``
+     - ``ltf_average``, ``dm_port``, averaging SRAMs
+     - ``AVERAGE`` or ``HANDOVER``
+
+Because a gate stays open while either the state or the next state is in its region, every region gets one more
+edge in which its start inputs are low, and its control returns to idle before the clock stops. The enables are the
+state machine's next state, so they launch at full insertion delay into gates that see the clock about 3 ns earlier.
+The state machine stands beside the gate cluster and its next-state logic is kept shallow. Every gate's test enable
+is ``scan_en``.
+
+``reg_clk`` has its own tree on the north side, padded at its root to the same latency target as ``core_clk``, so that
+in shift, where ``scan_clk`` drives both pins, all port registers share one arrival window.
+
+Crossings. Every ``cfg_*`` input is registered on ``reg_clk`` beside its pin. The registered request and the
+register side's reset state cross to ``core_clk`` through two-flop synchronizers; the acknowledge and the core's
+reset state cross back the same way. The address, write data and read data are held stable by the handshake and
+captured under the synchronized control. The reset state of each domain crosses as a plain synchronized level, never
+as an asynchronous reset of the other domain's logic.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Region
+     - Function
+   * - ``fe_capture``
+     - search
+     - West port registers, subband sample indices, 4-bit quantizers, history write data
+   * - ``stf_autocorr`` x4
+     - search
+     - Sliding lag-W and lag-W/2 autocorrelation and energy of one stream, circular buffer in flip-flops
+   * - ``stf_detect``
+     - search
+     - Chain sums, squares, division-free compares, plateau counts, detection references
+   * - ``history_ctrl``
+     - search
+     - Port 0 of the four history SRAMs: sample writes first, then reads and writes for the CFO unit
+   * - ``sync_fsm``
+     - root
+     - Packet state machine, gate enables, deadline, plateau loss, ``fe_agc_freeze`` and ``fe_cfo_word`` registers
+   * - ``cfo_autocorr``
+     - cfo
+     - Full-precision lag-W autocorrelation over the CFO window and loop periods, bandwidth decision
+   * - ``rotator``
+     - cfo
+     - Pipelined CORDIC, vectoring and rotation
+   * - ``cfo_loop``
+     - cfo
+     - Coarse estimate, second-order loop, word, correction sequencing
+   * - ``xcorr_array``
+     - xcorr
+     - History port 1 reads, broadcast tree, coefficient ring and reference ROM, ``xcorr_lane`` x ``LANES``, pass
+       scheduling
+   * - ``xcorr_peak``
+     - xcorr
+     - Magnitudes, chain combining, peak search and confirmation
+   * - ``ltf_average``
+     - avg
+     - In-place LTS averaging through the averaging SRAMs' port 0
+   * - ``dm_port``
+     - avg
+     - Header and LTF read-out over valid/ready, east port registers
+   * - ``cfg_port``
+     - ``reg_clk``
+     - Register port, pin registers, handshake and crossings on the register side
+   * - ``cfg_regs``
+     - root
+     - Register file and the core side of the handshake
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The signals below join the units. Widths are in brackets, and the clock in the last column. ``rst_n`` is the
+synchronized core reset. Stream order is c0_bw2, c1_bw2, c0_bw1, c1_bw1 wherever a 4-bit vector holds one bit for
+each stream.
+
+.. list-table:: Detection front (``fe_capture``, ``stf_autocorr``, ``stf_detect``)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``capture_index_bw2`` [16], ``capture_index_bw1`` [16]
+     - fe_capture, out
+     - Index of the sample now in the subband's port register; 0xFFFF before the first
+   * - ``quant_valid`` [4], ``quant_i_*``, ``quant_q_*`` [4]
+     - fe_capture to stf_autocorr
+     - Quantized sample at edge 1, one strobe per stream
+   * - ``write_valid_bw2``, ``write_valid_bw1``, ``write_index_bw2`` [16], ``write_index_bw1`` [16],
+       ``write_data_*`` [32]
+     - fe_capture to history_ctrl
+     - Stored-format sample of both chains of a subband at edge 1, with its index
+   * - ``corr_p_i``, ``corr_p_q``, ``corr_h_i``, ``corr_h_q`` [15], ``corr_r`` [14], ``corr_valid``
+     - stf_autocorr to stf_detect
+     - P, H and R after the update at edge 3
+   * - ``detect_bw2``, ``detect_bw1``
+     - stf_detect to sync_fsm
+     - One-cycle completion flags at edge 6
+   * - ``pass_valid_bw2``, ``pass_bw2``, ``pass_valid_bw1``, ``pass_bw1``
+     - stf_detect to sync_fsm
+     - Plateau test result of each sample at edge 6
+   * - ``reference_index_bw2`` [16], ``reference_index_bw1`` [16]
+     - stf_detect to sync_fsm
+     - m of each subband for the sample whose result is at edge 6 (capture indices sampled at edge 0)
+   * - ``full_shift`` [4], ``half_shift`` [4], ``reject_enable``, ``plateau_bw2`` [10], ``plateau_bw1`` [10]
+     - cfg_regs to stf_detect
+     - Configuration, static between detections
+
+.. list-table:: Control, history port 0 and the CFO unit
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``cfo_start``, ``correct_start``
+     - sync_fsm to cfo
+     - High while the state is ``CFO`` or ``CORRECT``
+   * - ``detect_subband``, ``reference_index_bw2`` [16], ``reference_index_bw1`` [16], ``loop_periods`` [3]
+     - sync_fsm to cfo
+     - Held from the detection edge
+   * - ``bandwidth_valid``, ``bandwidth``
+     - cfo to sync_fsm
+     - Bandwidth decision (1 = 1 MHz), held until ``cfo_start`` falls
+   * - ``cfo_done``, ``cfo_word`` [16]
+     - cfo to sync_fsm
+     - Final word ready; sync_fsm loads ``fe_cfo_word`` and enters ``CORRECT`` at edge E
+   * - ``search_start`` [16]
+     - sync_fsm to cfo, xcorr
+     - p\ :sub:`lo`, valid from ``bandwidth_valid``
+   * - ``correct_done``
+     - cfo to sync_fsm
+     - Correction finished
+   * - ``stored_index_bw2`` [16], ``stored_index_bw1`` [16]
+     - history_ctrl, out
+     - Index of the next sample to be written; every lower index (within 512) is in the SRAM
+   * - ``hist_read_req``, ``hist_read_stream`` [2], ``hist_read_addr`` [9], ``hist_read_ready``
+     - cfo to history_ctrl
+     - Port 0 read request, taken when ready
+   * - ``hist_read_valid``, ``hist_read_data`` [32]
+     - history_ctrl to cfo
+     - Read data, in request order
+   * - ``hist_write_req``, ``hist_write_stream`` [2], ``hist_write_addr`` [9], ``hist_write_data`` [32],
+       ``hist_write_ready``
+     - cfo to history_ctrl
+     - Port 0 write request (correction), taken when ready
+
+.. list-table:: Correlator, averaging and hand-over
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``xcorr_start``, ``average_start``, ``handover_start``
+     - sync_fsm to xcorr, avg
+     - High while the state is ``XCORR``, ``AVERAGE`` or ``HANDOVER``
+   * - ``bandwidth``, ``search_start`` [16], ``search_length`` [10], ``xcorr_threshold`` [16]
+     - sync_fsm, cfg_regs
+     - Held for the packet
+   * - ``cfo_word`` [16], ``detect_index`` [16]
+     - sync_fsm to dm_port
+     - Header fields
+   * - ``xcorr_done``, ``xcorr_found``, ``timing_index`` [16], ``peak_metric`` [23]
+     - xcorr to sync_fsm
+     - Search result, held until ``xcorr_start`` falls
+   * - ``catchup_cycles`` [16], ``catchup_results`` [16]
+     - xcorr to cfg_regs
+     - Throughput counters of the last complete catch-up pass (registers 0x11 and 0x12)
+   * - ``average_done``, ``handover_done``
+     - avg to sync_fsm
+     - Held until the start falls
+   * - ``hist_port1_en_bw2``, ``hist_port1_en_bw1``, ``hist_port1_addr`` [9]
+     - xcorr to history SRAMs
+     - Port 1 reads of both chains of a subband
+   * - ``hist_port1_data_*`` [32]
+     - history SRAMs to xcorr
+     - Port 1 read data, captured beside the macro at the next rising edge
+   * - ``avg_en``, ``avg_we``, ``avg_addr`` [8], ``avg_wdata_c0``, ``avg_wdata_c1``, ``avg_rdata_c0``,
+       ``avg_rdata_c1`` [32]
+     - avg to averaging SRAMs
+     - Both chains' averaging SRAMs, accessed together
