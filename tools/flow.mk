@@ -1,0 +1,18 @@
+# Tools of the flow and their options
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_THREADS ?= $(THREADS)
+SYNTH_CLOCK_GATING ?= 1
+CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_2
+CLOCK_GATE_MIN_BITS ?= 8
+
+# Place and route; a layout script is $(LAYOUT_RUN) SCRIPT LOG
+LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit -log
+
+# Pictures, which the place-and-route tool does not draw
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -log
+
+export SYNTH_THREADS SYNTH_CLOCK_GATING CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
