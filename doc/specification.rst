@@ -486,3 +486,61 @@ each stream.
        ``avg_rdata_c1`` [32]
      - avg to averaging SRAMs
      - Both chains' averaging SRAMs, accessed together
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (ss, 1.60 V, 100 C) with 5% on-chip variation, 375 ps setup and 50 ps hold
+uncertainty, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Budget
+   * - ``core_clk`` insertion
+     - At most 3.5 ns late-derated to every flop and macro clock pin, so at most 3.33 ns underated. The trunk to the
+       gates takes about 0.5 ns and every region is padded to a common target of about 3.1 ns underated.
+   * - Skew
+     - At most 0.6 ns, the spread of underated arrivals.
+   * - West port registers
+     - Within 0.3 ns of 3.5 ns late-derated, so 3.05 to 3.33 ns underated. The front end's clock also arrives 3.5 ns
+       late, so its 8.1 ns input and output delays are counted against our mean arrival.
+   * - ``fe_*`` outputs
+     - 12.5 - 8.1 - 0.375 = 4.0 ns for clock-to-output and the output buffer, from a flop beside the pin.
+   * - ``dm_*`` ports
+     - 5.6 ns outside, so 6.5 ns inside for the input side and the output side.
+   * - ``cfg_*`` ports
+     - 20 ns of the 50 ns ``reg_clk`` period outside; every input is registered beside its pin.
+   * - Gate enables
+     - Launched at about 3.3 ns into gates that see the clock near 0.5 ns: 12.5 + 0.5 - 3.3 - 0.375 - 0.42
+       (latch setup) leaves about 8.9 ns for clock-to-output and the next-state logic. The state machine sits beside
+       the gates.
+   * - History read data
+     - The macro drives read data about 6.7 ns after the rising edge with the 10% derate of its typical-only view,
+       leaving about 5 ns to a capture flop beside the macro.
+   * - Crossings
+     - Bounded by one ``core_clk`` period (12.5 ns) with the hold check removed, from the launching flop to the first
+       synchronizer stage or the qualified capture flop.
+
+Test
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement into 8
+chains balanced to within 10%. The ``reg_clk`` flops end one chain. Because the two clock pins are separate chip
+pins whose skew in shift is not bounded by this block, the hop from the last ``core_clk`` flop to the first
+``reg_clk`` flop passes through a lock-up latch (sky130_fd_sc_hd__dlxtn) that is transparent while its clock is low,
+which tolerates nearly half a shift period of skew. No chain ends on a synchronizer's first stage. ``test_mode``
+bypasses the reset synchronizers, and ``scan_en`` opens every clock gate.
+
+Verification
+------------
+
+The reference model (``model/``) implements this page bit for bit and writes the test cases in ``tests/cases/``
+with their expected results. The self-checking top-level testbench (``tb/``) replays them through a model of the
+front end, checks every output at the ports, and measures the throughput figure in the workload run. The model's
+correlator schedule shows real-time service and the catch-up deadline at 24, 32 and 48 lanes. The project's own
+scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is
+unknown after reset, and each target that sign-off does not measure (utilization, gated-flop share, insertion delay,
+skew per region, port-register latency).

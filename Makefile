@@ -1,0 +1,122 @@
+# Styrax-SYNC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_TOP := styrax_sync
+BUILD ?= build/styrax_sync
+RTL_FILES ?= rtl/styrax_pkg.sv $(filter-out rtl/styrax_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/flow.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SC_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+LIB_SLOW := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACRO_DIR := $(BUILD)/macros
+MACRO_LEFS := $(foreach m,$(SRAM_MASTERS),$(MACRO_DIR)/$(m).lef)
+MACRO_LIBS := $(foreach m,$(SRAM_MASTERS),$(MACRO_DIR)/$(m)_TT_1p8V_25C.lib)
+MACRO_GDS := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+SYNTH_SDC := constraints/func.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+SYNTH_DIR := $(BUILD)/synth
+
+export DESIGN_TOP BUILD RTL_FILES TECH_LEF SC_LEF SC_GDS LIB_SLOW LIB_TYPICAL LIB_FAST
+export MACRO_LEFS MACRO_LIBS MACRO_GDS DONT_USE_CELLS SYNTH_SDC SIGNOFF_SDC_DIR SYNTH_DIR
+
+.PHONY: all synth macros floorplan place cts route final views picture check-floorplan test-check-floorplan ci-flow signoff clean FORCE
+all: final
+
+$(BUILD):
+	mkdir -p $@
+
+# Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a stage is redone
+# only when the content of what it reads has changed
+define stamp
+$(BUILD)/$(1).sum: FORCE $(3) | $(BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# Macro views
+$(eval $(call stamp,macros,flow/macro_views.tcl $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)))
+$(MACRO_DIR)/done: $(BUILD)/macros.sum
+	tclsh flow/macro_views.tcl $(MACRO_DIR) $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef $(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+	touch $@
+macros: $(MACRO_DIR)/done
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(MACRO_LEFS) $(MACRO_LIBS),$(MACRO_DIR)/done))
+$(SYNTH_DIR)/synth.v: $(BUILD)/synth.sum $(MACRO_DIR)/done
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@test -s $@
+synth: $(SYNTH_DIR)/synth.v
+
+# Layout stages: each reads the previous stage's database and writes its own
+COMMON_SCRIPTS := flow/setup.tcl constraints/func.sdc
+
+$(eval $(call stamp,floorplan,$(SYNTH_DIR)/synth.v $(COMMON_SCRIPTS) flow/floorplan.tcl flow/power.tcl flow/scan.tcl,$(SYNTH_DIR)/synth.v))
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(SYNTH_DIR)/synth.v
+	$(LAYOUT_RUN) $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(eval $(call stamp,place,$(BUILD)/floorplan.odb $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
+$(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/floorplan.odb
+	$(LAYOUT_RUN) $(BUILD)/place.log flow/place.tcl
+
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(COMMON_SCRIPTS) flow/clock.tcl,$(BUILD)/place.odb))
+$(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
+	$(LAYOUT_RUN) $(BUILD)/cts.log flow/clock.tcl
+
+$(eval $(call stamp,route,$(BUILD)/cts.odb $(COMMON_SCRIPTS) flow/route.tcl,$(BUILD)/cts.odb))
+$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
+	$(LAYOUT_RUN) $(BUILD)/route.log flow/route.tcl
+
+$(eval $(call stamp,final,$(BUILD)/route.odb $(COMMON_SCRIPTS) flow/final.tcl,$(BUILD)/route.odb))
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/route.odb
+	$(LAYOUT_RUN) $(BUILD)/final.log flow/final.tcl
+
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/place.odb
+	$(LAYOUT_RUN) $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
+
+# The same check must fail on a placed design with a mirrored SRAM
+test-check-floorplan: $(BUILD)/place.odb
+	$(LAYOUT_RUN) $(BUILD)/rotated_macro.log tests/cases/rotated_macro.tcl
+	! CHECK_DATABASE=$(BUILD)/rotated_macro.odb $(LAYOUT_RUN) $(BUILD)/check_rotated_macro.log flow/check_floorplan.tcl
+	grep -q "MISS u_hist_c1_bw2.u_macro is MX, not R0" $(BUILD)/check_rotated_macro.log
+	@echo "test-check-floorplan: the check failed on the mirrored SRAM, as it must"
+
+# Picture of the placed design
+picture: $(BUILD)/place.odb
+	$(PICTURE_RUN) $(BUILD)/picture.log flow/picture.tcl
+
+# Hand-off views
+views: $(BUILD)/final.odb
+	$(LAYOUT_RUN) $(BUILD)/views.log flow/views.tcl
+
+# Continuous integration: the flow through global placement, its checks and the early sign-off
+ci-flow: check-floorplan test-check-floorplan
+	signoff run signoff/styrax_sync.toml -D build=$(BUILD) --early $(BUILD)/place.def
+
+signoff: final
+	signoff run signoff/styrax_sync.toml -D build=$(BUILD)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again later by a second reading. Each
+row gives a failing case that the reviewers worked through, its severity, the change made to the plan, and the test
+or run that covers it. Bench runs are the ``+test=`` runs of the top-level testbench; the other entries are flow or
+sign-off runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - CFO removed twice. Once the word is driven, the front end corrects what it delivers, and correcting live
+       samples again leaves -18 kHz on the LTF for +18 kHz of CFO: the 128-tap peak drops 5.4 dB and the average
+       keeps 0.24 of its amplitude.
+     - high
+     - One owner per sample. The front end corrects from n1 on, with phase zero at n1; the rotator corrects only
+       stored samples before n1, continuous at n1; the word returns to zero at rearm.
+     - bench ``bw2_cfo``, ``bw1_6db``, ``straddle`` (LTF across n1), averaged LTF against the model
+   * - R2
+     - Bandwidth taken from the first plateau. A 1 MHz packet at 6 dB completes the short 2 MHz plateau first and
+       is searched with the 2 MHz reference.
+     - high
+     - The first plateau only starts the packet. The bandwidth is decided in the CFO window from the two subbands'
+       autocorrelation magnitudes (see S2).
+     - bench ``bw1_6db``, ``bw2_cfo``; header bandwidth checked
+   * - R3
+     - A tone or DC offset meets the plateau test on every sample, freezes the AGC and leaves the block waiting for
+       an LTF that never comes.
+     - high
+     - Deadline after detection (12,800 cycles at 2 MHz, 25,600 at 1 MHz) and abort on plateau loss in the CFO
+       window; the abort drops the freeze, clears the word, closes the gates and counts the event.
+     - bench ``aborts`` (noise, tone, truncated STF, STF without LTF, each followed by a packet)
+   * - R4
+     - The band between the macro rows would start at 66% if every cell stood there and end near 74%, where
+       met1 to met4 routing failed before.
+     - high
+     - Channels and gaps hold planned logic (port 1 capture, SRAM drivers, ``history_ctrl``, ``cfg_port``,
+       ``cfg_regs``), about 55,000 um2.
+     - floorplan check at placement (band and channel density), first placement run record
+   * - R5
+     - Throughput figure not producible: a saturated pass over 1,024 positions needs eight history rings, with a
+       seam between rings.
+     - medium
+     - corr_cycles is measured over one catch-up pass of one history ring, 128/LANES with evenly spread starts.
+     - bench ``workload`` (FIGURE lanes, FIGURE corr_cycles), sign-off goal corr_lane_cycles
+   * - R6
+     - A static half of a 24-lane array cannot carry two live 2 MHz chains.
+     - medium
+     - Live and catch-up passes share the whole array in time, live first.
+     - schedule model at LANES 24, 32 and 48; bench live-stream runs
+   * - R7
+     - A crossing bound from the clocked ``cfg_*`` pins fails by about 8 ns and removes the pins' hold check.
+     - medium
+     - Every ``cfg_*`` input is registered on ``reg_clk`` beside its pin; crossings start at those flops.
+     - sign-off sdc, constrained and crossings checks; early run in CI
+   * - R8
+     - One-domain reset during an access: a core reset after the core raised ack returns cleared read data; a
+       register reset after the core sampled the request writes 0x0000 to address 0x00.
+     - medium
+     - Held data unreset; each side sees the other's reset state through a synchronizer; ack held low while the
+       core is in reset; requests ignored while the register side is in reset.
+     - bench ``reset_core``, ``reset_reg`` (each reset in each handshake phase, then an access in the first cycle)
+   * - R9
+     - In shift, ``scan_clk`` on both pins holds every port register to one mean, and an early ``reg_clk`` tree sits
+       1.8 to 2.5 ns off it.
+     - medium
+     - The ``reg_clk`` tree is padded to the ``core_clk`` latency target.
+     - sign-off clocks check in shift; own latency script on both trees
+   * - R10
+     - Insertion read without OCV: 3.45 ns reads 3.62 ns late-derated.
+     - medium
+     - Insertion and the port window are read late-derated: sinks at most 3.33 ns underated, west port registers
+       3.05 to 3.33 ns.
+     - own clock script on the routed layout
+   * - R11
+     - No spare stage in the freeze latency: a freeze register at edge 8 already takes 10 cycles.
+     - medium
+     - The bound is counted at the pins; the freeze register loads at edge 7; no stage is spare.
+     - bench freeze count at the ports for both bandwidths (every packet run)
+   * - S1
+     - A lasting tone or DC offset retriggers detection after every abort, so a packet that starts during the wait
+       is lost, and the other regions hardly ever sleep.
+     - high
+     - Each autocorrelator also forms the lag-W/2 correlation; a plateau sample is rejected when it is as large as
+       the lag-W one, which holds for a tone or DC and not for either STF.
+     - bench ``tone_packet`` (a 2 MHz packet during a lasting tone)
+   * - S2
+     - The power ratio cannot separate a low-SNR 1 MHz packet (ratio 0.67 at 0 dB) from a 2 MHz packet whose
+       primary half is 3 dB stronger (also 0.67).
+     - high
+     - The decision compares autocorrelation magnitudes, in which noise averages out, so a 1 MHz packet gives a
+       ratio near 1 at any SNR. A 2 MHz packet decides correctly up to a tilt of about 4.7 dB between its halves;
+       beyond that it is still decided as 1 MHz (open, listed in the README).
+     - bench ``selective`` (3 dB tilt); the larger tilt is not tested
+   * - S3
+     - Evenly spread lane starts cannot serve the live streams: at 32 lanes, 32 new positions cost 1,272 cycles of
+       the 640 that their samples take to arrive.
+     - high
+     - Two tap spacings in the coefficient ring: live passes start lanes one sample apart, catch-up passes keep
+       128/LANES.
+     - schedule model at 24, 32, 48 lanes; bench live-stream runs
+   * - S4
+     - A reset flag crossing with asynchronous assertion drops a write enable while 16 flops sample it, leaving a
+       mixed value; ``cfg_ack`` can change at any phase of ``reg_clk``.
+     - medium
+     - Each domain's reset state crosses as a level through a two-flop synchronizer; held address and data stay
+       unchanged until the core has used them; ``cfg_ack`` is a ``reg_clk`` flop.
+     - bench ``reset_core``, ``reset_reg``; sign-off crossings check
+   * - S5
+     - The scan hop from ``core_clk`` to ``reg_clk`` flops relies on zero skew between two chip pins in shift; 1 ns
+       of skew makes the chain shift one bit short.
+     - medium
+     - A lock-up latch, transparent while the ``core_clk`` side is low, at the hop.
+     - scan shift simulation with the two clock pins offset (not built yet)
