@@ -166,8 +166,9 @@ history SRAMs of both chains of subband b, every stored sample n with p\ :sub:`l
    x[n] <- rotate(x[n], ((n1 - n) v) mod 2\ :sup:`16`)
 
 with v = w for 2 MHz and 2w for 1 MHz (16-bit, wrapping), so that the phase is continuous with the front end's at n1.
-Samples from n1 on are stored as delivered. ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 448 samples
-when the correction starts.
+Samples from n1 on are stored as delivered. ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 256 samples
+when the correction starts. Further back, the later catch-up passes would read samples that the history ring has
+already overwritten (the schedule model shows the overrun at 448).
 
 Timing search (``XCORR``). The correlator computes, for every position p from p\ :sub:`lo` to p\ :sub:`hi` and each
 chain c,
@@ -191,7 +192,8 @@ word k holding {I, Q} of sample k:
 * 2 MHz, k = 0..127: A[k] = (x[t + k] >>> 1) + (x[t + 128 + k] >>> 1), per component
 * 1 MHz, k = 0..63: A[k] = sum over d in {0, 64, 144, 224} of (x[t + d + k] >>> 2), per component
 
-The first repetition is written and each later one is added by read-modify-write.
+The first repetition is written and each later one is added by read-modify-write. Averaging waits until every
+sample it reads is stored, which for the last repetition can be after the last searched position.
 
 Hand-over (``HANDOVER``) sends the header and the averaged LTF on ``dm_*`` as :doc:`interface` gives, then enters
 ``DONE``.

@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+# Test case generator
+
+"""Write the test cases in tests/cases/NAME/ from the reference model.
+
+Usage: python3 model/make_cases.py [NAME ...]   (all cases when no name is given)
+
+Files of a case, all read with $readmemh:
+
+samples_bw2.hex, samples_bw1.hex
+    One line per sample index n, 48 bits {c0_i, c0_q, c1_i, c1_q}, 12 bits each, as the front end
+    delivers them before any CFO correction.
+params.hex
+    256 words of 32 bits at fixed slots, listed in PARAM_SLOTS and PACKET_SLOTS below.
+corrected_bw2_K.hex, corrected_bw1_K.hex
+    For take-over candidate K, the samples the front end delivers from n1 of that subband on, one line per
+    sample starting at n1, for as many lines as expected_K.hex gives.
+expected_K.hex
+    64-bit lines listed in EXPECTED_SLOTS, then the dm beats (header first).
+
+Edges in params.hex count core_clk edges from the one that captures 2 MHz sample 0, so 2 MHz sample n is
+captured at edge 20 n and 1 MHz sample n at edge offset_bw1 + 40 n. Slots that the model cannot fix hold
+0xFFFFFFFF. ready_min and ready_max bound the edge at which the block is back in search after a packet.
+"""
+
+import os
+import sys
+import zlib
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import styrax_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/make_cases.py"
+FORMAT_ID = 0x53590001
+UNKNOWN = 0xFFFFFFFF
+
+# params.hex slots
+PARAM_SLOTS = {
+    "format": 0,
+    "samples_bw2": 1,
+    "samples_bw1": 2,
+    "offset_bw1": 3,
+    "write_count": 4,
+    "packet_count": 5,
+    "candidate_count": 6,
+    "detect_count": 7,
+    "abort_count": 8,
+    "cfo_word": 9,
+    "timing_index": 10,
+    "detect_index": 11,
+    "peak_metric": 12,
+}
+WRITE_BASE = 16
+WRITE_MAX = 16
+PACKET_BASE = 32
+PACKET_WORDS = 16
+PACKET_MAX = 12
+PARAM_WORDS = 256
+
+# Packet record, relative to PACKET_BASE + PACKET_WORDS * packet
+PACKET_SLOTS = {
+    "outcome": 0,
+    "detect_subband": 1,
+    "detect_sample": 2,
+    "detect_edge": 3,
+    "reference_bw2": 4,
+    "reference_bw1": 5,
+    "bandwidth": 6,
+    "word": 7,
+    "first_candidate": 8,
+    "candidates": 9,
+    "search_first": 10,
+    "search_last": 11,
+    "abort_at": 12,
+    "ready_min": 13,
+    "ready_max": 14,
+}
+
+# expected_K.hex lines
+EXPECTED_SLOTS = {
+    "packet": 0,
+    "n1_bw2": 1,
+    "n1_bw1": 2,
+    "lines_bw2": 3,
+    "lines_bw1": 4,
+    "confirmed": 5,
+    "timing": 6,
+    "peak_metric": 7,
+    "beats": 8,
+}
+EXPECTED_HEADER = 16
+
+
+def seed_of(name):
+    """Return the fixed seed of a case."""
+    return zlib.crc32(name.encode())
+
+
+def sample_lines(chains, first=0, count=None):
+    """Format 48-bit sample lines {c0_i, c0_q, c1_i, c1_q}."""
+    c0, c1 = chains
+    if count is None:
+        count = len(c0) - first
+    lines = []
+    for n in range(first, first + count):
+        values = [c0[n].real, c0[n].imag, c1[n].real, c1[n].imag]
+        word = 0
+        for v in values:
+            word = (word << 12) | (int(v) & 0xFFF)
+        lines.append("%012x" % word)
+    return lines
+
+
+def write_lines(path, lines):
+    """Write hex lines."""
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def encode(value):
+    """Encode a value for a 32-bit slot, None as unknown."""
+    return UNKNOWN if value is None else value & 0xFFFFFFFF
+
+
+class Case:
+    """One test case: stimulus segments, register writes and a description."""
+
+    def __init__(self, name, description, offset=7):
+        self.name = name
+        self.description = description
+        self.offset = offset
+        self.writes = []
+        self.segments = []
+        self.notes = []
+        self.rng = np.random.default_rng(seed_of(name))
+
+    def write(self, address, data):
+        self.writes.append((address, data))
+
+    def silence(self, microseconds, snr_db=30.0, band_mhz=2.0, level=400.0, channel=None):
+        """Append a stretch with no packet (receiver noise only, or a channel's DC or tone)."""
+        count = int(microseconds * 4)
+        if channel is None:
+            channel = model.Channel(snr_db=snr_db, band_mhz=band_mhz)
+        self.segments.append((np.zeros(count, dtype=complex), channel, level))
+
+    def packet(self, bandwidth, channel, before_us=50.0, after_us=150.0, level=400.0, **options):
+        """Append a packet with some quiet time before and after, at one AGC gain."""
+        wave = model.packet_waveform(bandwidth, self.rng, **options)
+        before = np.zeros(int(before_us * 4), dtype=complex)
+        after = np.zeros(int(after_us * 4), dtype=complex)
+        self.segments.append((np.concatenate([before, wave, after]), channel, level))
+
+
+def build(case):
+    """Run the front end and the model over a case and return (streams, registers, packets)."""
+    streams = model.front_end(case.segments, case.rng)
+    registers = model.Registers()
+    for address, data in case.writes:
+        registers.write(address, data)
+    packets = model.Model(streams, case.offset, registers).run()
+    return streams, registers, packets
+
+
+def corrected_span(case_model, packet, candidate, subband, count, auto_return):
+    """Return the number of corrected lines to write for a subband from its n1."""
+    first = candidate.n1[subband]
+    if not auto_return:
+        return max(count - first, 0)
+    last = case_model.latest_at(subband, packet.ready_max + model.TAKE_OVER) + 2
+    return max(min(count, last) - first, 0)
+
+
+def emit(case, streams, registers, packets):
+    """Write the files of a case and return a summary."""
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+    for old in os.listdir(folder):
+        os.remove(os.path.join(folder, old))
+
+    # Samples
+    write_lines(os.path.join(folder, "samples_bw2.hex"), sample_lines(streams[2]))
+    write_lines(os.path.join(folder, "samples_bw1.hex"), sample_lines(streams[1]))
+
+    # Parameters
+    params = [0] * PARAM_WORDS
+    count2 = len(streams[2][0])
+    count1 = len(streams[1][0])
+    params[PARAM_SLOTS["format"]] = FORMAT_ID
+    params[PARAM_SLOTS["samples_bw2"]] = count2
+    params[PARAM_SLOTS["samples_bw1"]] = count1
+    params[PARAM_SLOTS["offset_bw1"]] = case.offset
+    assert len(case.writes) <= WRITE_MAX and len(packets) <= PACKET_MAX
+    params[PARAM_SLOTS["write_count"]] = len(case.writes)
+    for index, (address, data) in enumerate(case.writes):
+        params[WRITE_BASE + index] = (address << 16) | (data & 0xFFFF)
+    params[PARAM_SLOTS["packet_count"]] = len(packets)
+
+    # Summarize the registers after the last packet
+    aborts = sum(1 for p in packets if p.outcome != model.OUTCOME_DELIVERED)
+    params[PARAM_SLOTS["detect_count"]] = len(packets)
+    params[PARAM_SLOTS["abort_count"]] = aborts
+    for key in ("cfo_word", "timing_index", "detect_index", "peak_metric"):
+        params[PARAM_SLOTS[key]] = UNKNOWN
+    final_words = [p for p in packets if p.candidates]
+    if final_words and len(final_words[-1].candidates) > 0:
+        params[PARAM_SLOTS["cfo_word"]] = final_words[-1].word & 0xFFFF
+    delivered = [p for p in packets if p.outcome == model.OUTCOME_DELIVERED]
+    if delivered and delivered[-1] is packets[-1]:
+        last = delivered[-1]
+        timings = {c.timing for c in last.candidates}
+        metrics = {min(c.peak_metric >> 7, 0xFFFF) for c in last.candidates}
+        if len(timings) == 1:
+            params[PARAM_SLOTS["timing_index"]] = timings.pop()
+        if len(metrics) == 1:
+            params[PARAM_SLOTS["peak_metric"]] = metrics.pop()
+        params[PARAM_SLOTS["detect_index"]] = last.reference[last.bandwidth]
+
+    # Packets and their candidates
+    case_model = model.Model.__new__(model.Model)
+    case_model.offset = case.offset
+    auto_return = bool(registers.auto_rearm)
+    summary = []
+    candidate_index = 0
+    for number, packet in enumerate(packets):
+        base = PACKET_BASE + PACKET_WORDS * number
+        record = {
+            "outcome": packet.outcome,
+            "detect_subband": 0 if packet.detect_subband == 2 else 1,
+            "detect_sample": packet.detect_sample,
+            "detect_edge": packet.detect_edge,
+            "reference_bw2": packet.reference[2],
+            "reference_bw1": packet.reference[1],
+            "bandwidth": None if packet.bandwidth is None else (0 if packet.bandwidth == 2 else 1),
+            "word": packet.word & 0xFFFF if packet.candidates else None,
+            "first_candidate": candidate_index,
+            "candidates": len(packet.candidates),
+            "search_first": packet.search_first if packet.candidates else None,
+            "search_last": packet.search_last if packet.candidates else None,
+            "abort_at": packet.abort_sample if packet.outcome != model.OUTCOME_DELIVERED else None,
+            "ready_min": packet.ready_min,
+            "ready_max": packet.ready_max,
+        }
+        for key, value in record.items():
+            params[base + PACKET_SLOTS[key]] = encode(value)
+        returns = auto_return or packet.outcome != model.OUTCOME_DELIVERED
+        for candidate in packet.candidates:
+            lines2 = corrected_span(case_model, packet, candidate, 2, count2, returns)
+            lines1 = corrected_span(case_model, packet, candidate, 1, count1, returns)
+            write_lines(os.path.join(folder, "corrected_bw2_%d.hex" % candidate_index),
+                        sample_lines(candidate.corrected[2], candidate.n1[2], lines2) or ["000000000000"])
+            write_lines(os.path.join(folder, "corrected_bw1_%d.hex" % candidate_index),
+                        sample_lines(candidate.corrected[1], candidate.n1[1], lines1) or ["000000000000"])
+            expected = [0] * EXPECTED_HEADER
+            expected[EXPECTED_SLOTS["packet"]] = number
+            expected[EXPECTED_SLOTS["n1_bw2"]] = candidate.n1[2]
+            expected[EXPECTED_SLOTS["n1_bw1"]] = candidate.n1[1]
+            expected[EXPECTED_SLOTS["lines_bw2"]] = lines2
+            expected[EXPECTED_SLOTS["lines_bw1"]] = lines1
+            expected[EXPECTED_SLOTS["confirmed"]] = int(candidate.confirmed)
+            expected[EXPECTED_SLOTS["timing"]] = candidate.timing
+            expected[EXPECTED_SLOTS["peak_metric"]] = candidate.peak_metric
+            expected[EXPECTED_SLOTS["beats"]] = len(candidate.beats)
+            write_lines(os.path.join(folder, "expected_%d.hex" % candidate_index),
+                        ["%016x" % v for v in expected + candidate.beats])
+            candidate_index += 1
+        summary.append(describe(packet))
+    params[PARAM_SLOTS["candidate_count"]] = candidate_index
+    write_lines(os.path.join(folder, "params.hex"), ["%08x" % v for v in params])
+    write_readme(folder, case, registers, packets, summary, count2, count1)
+    return summary
+
+
+def describe(packet):
+    """Return a one-line summary of a packet."""
+    text = "detected on %d MHz at sample %d (edge %d), %s" % (
+        packet.detect_subband, packet.detect_sample, packet.detect_edge, model.OUTCOME_NAMES[packet.outcome])
+    if packet.candidates:
+        timings = sorted({c.timing for c in packet.candidates})
+        n1 = sorted({c.n1[packet.bandwidth] for c in packet.candidates})
+        text += ", bandwidth %d MHz, word %d, n1 %d..%d, timing %s" % (
+            packet.bandwidth, packet.word, n1[0], n1[-1], "/".join(str(t) for t in timings))
+    return text
+
+
+def write_readme(folder, case, registers, packets, summary, count2, count1):
+    """Write the case's README."""
+    lines = [
+        case.name,
+        "=" * len(case.name),
+        "",
+        "Generated by ``%s %s``; do not edit." % (COMMAND, case.name),
+        "",
+        case.description,
+        "",
+        "Samples: %d at 4 Msps (2 MHz subband), %d at 2 Msps (1 MHz subband), 1 MHz strobes %d cycles after "
+        "2 MHz strobes." % (count2, count1, case.offset),
+        "",
+    ]
+    if case.writes:
+        lines.append("Register writes before the stream starts: %s." % ", ".join(
+            "0x%02x = 0x%04x" % w for w in case.writes))
+        lines.append("")
+    lines.append("Expected packets:")
+    lines.append("")
+    for number, text in enumerate(summary):
+        lines.append("%d. %s" % (number + 1, text[0].upper() + text[1:]))
+    if not summary:
+        lines.append("None.")
+    for note in case.notes:
+        lines += ["", note]
+    write_lines(os.path.join(folder, "README.rst"), lines)
+
+
+# Cases
+def case_bw2_cfo():
+    case = Case("bw2_cfo", "A 2 MHz packet with a CFO of +9.7 kHz, chain 1 at 0.6 of chain 0's gain and 110 degrees "
+                           "of phase, 30 dB SNR.")
+    channel = model.Channel(gains=(1.0, 0.6), phases_deg=(0.0, 110.0), snr_db=30.0, cfo_hz=9700.0, band_mhz=2)
+    case.packet(2, channel)
+    return case
+
+
+def case_bw1_cfo():
+    case = Case("bw1_cfo", "A 1 MHz packet with a CFO of -7.3 kHz, chain gains 0.8 and 1.0, phases 40 and -75 "
+                           "degrees, 30 dB SNR.", offset=23)
+    channel = model.Channel(gains=(0.8, 1.0), phases_deg=(40.0, -75.0), snr_db=30.0, cfo_hz=-7300.0, band_mhz=1)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+def case_bw1_snr6():
+    case = Case("bw1_snr6", "A 1 MHz packet at 6 dB SNR (noise over the 1 MHz channel), CFO +3.1 kHz. The "
+                            "bandwidth decision must give 1 MHz.", offset=0)
+    channel = model.Channel(gains=(1.0, 0.9), phases_deg=(0.0, -150.0), snr_db=6.0, cfo_hz=3100.0, band_mhz=1)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+def case_bw1_detect():
+    case = Case("bw1_detect", "A 1 MHz packet with the 2 MHz plateau set out of reach (PLATEAU_BW2 = 1023), so the "
+                              "1 MHz subband detects, for the freeze latency on a 1 MHz strobe. CFO -4.4 kHz.",
+                offset=31)
+    case.write(0x04, 1023)
+    channel = model.Channel(gains=(0.9, 0.75), phases_deg=(-20.0, 60.0), snr_db=25.0, cfo_hz=-4400.0, band_mhz=1)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+def case_ltf_straddle():
+    case = Case("ltf_straddle", "A 2 MHz packet detected late (PLATEAU_BW2 = 216, PLATEAU_BW1 = 1023, LOOP_PERIODS = 1), so "
+                                "that the last loop period ends at the end of the STF and the LTF begins before n1. "
+                                "The "
+                                "search range starts in the STF, so positions before n1 use samples corrected in "
+                                "place. CFO +12.2 kHz.", offset=12)
+    case.write(0x04, 216)
+    case.write(0x05, 1023)
+    case.write(0x06, 1)
+    channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 45.0), snr_db=30.0, cfo_hz=12200.0, band_mhz=2)
+    case.packet(2, channel)
+    return case
+
+
+def case_noise_then_packet():
+    case = Case("noise_then_packet", "300 us of noise at the AGC level, which must not detect, then a 2 MHz packet "
+                                     "with a CFO of -5.0 kHz.", offset=3)
+    case.silence(300.0, snr_db=-30.0)
+    channel = model.Channel(gains=(1.0, 0.7), phases_deg=(0.0, 200.0), snr_db=25.0, cfo_hz=-5000.0, band_mhz=2)
+    case.packet(2, channel)
+    return case
+
+
+def case_tone_then_packet():
+    case = Case("tone_then_packet", "250 us of a narrowband tone at +140 kHz (rejected by the half-lag test), then "
+                                    "a 2 MHz packet with a CFO of +6.0 kHz.", offset=17)
+    tone = model.Channel(snr_db=30.0, tone_hz=140000.0, tone_db=0.0)
+    case.silence(250.0, channel=tone)
+    channel = model.Channel(gains=(0.7, 1.0), phases_deg=(80.0, 0.0), snr_db=30.0, cfo_hz=6000.0, band_mhz=2)
+    case.packet(2, channel)
+    return case
+
+
+def case_truncated_stf():
+    case = Case("truncated_stf", "A 2 MHz STF cut after 5 periods and followed by OFDM symbols with no LTF. It is "
+                                 "detected and then aborts on plateau loss. A full 2 MHz packet with a CFO of +8.0 kHz "
+                                 "follows.", offset=9)
+    channel = model.Channel(gains=(1.0, 0.85), phases_deg=(0.0, -60.0), snr_db=30.0, cfo_hz=8000.0, band_mhz=2)
+    case.packet(2, channel, after_us=100.0, stf_periods=5, ltf=False, data_symbols=3)
+    case.packet(2, channel)
+    return case
+
+
+def case_stf_no_ltf():
+    case = Case("stf_no_ltf", "A 2 MHz STF of 14 periods with no LTF. LOOP_PERIODS = 7, SEARCH_OFFSET = 160 and "
+                              "SEARCH_LENGTH = 384 put the last searched position past the 12,800-cycle deadline, so "
+                              "the packet aborts on the deadline. A 2 MHz packet with a 14-period STF and an LTF "
+                              "follows. It is detected once the block is back in search, and ends on the deadline "
+                              "too, because the same settings still put its last position past it.", offset=5)
+    case.write(0x06, 7)
+    case.write(0x07, 160)
+    case.write(0x08, 384)
+    channel = model.Channel(gains=(1.0, 0.6), phases_deg=(0.0, 30.0), snr_db=30.0, cfo_hz=5000.0, band_mhz=2)
+    case.packet(2, channel, after_us=250.0, stf_periods=14, ltf=False, data_symbols=0)
+    case.packet(2, channel, stf_periods=14)
+    return case
+
+
+def case_dc_packet():
+    case = Case("dc_packet", "A 2 MHz packet received during a lasting DC offset 10 dB below the packet's power, "
+                             "on both chains. CFO +4.5 kHz.", offset=11)
+    channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 135.0), snr_db=30.0, cfo_hz=4500.0, band_mhz=2,
+                            dc=(0.23 + 0.21j))
+    case.silence(100.0, channel=channel)
+    case.packet(2, channel)
+    return case
+
+
+def case_selective():
+    case = Case("selective", "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 3 dB stronger. "
+                             "The bandwidth decision must give 2 MHz. CFO -9.0 kHz.", offset=27)
+    channel = model.Channel(gains=(1.0, 0.9), phases_deg=(0.0, -100.0), snr_db=30.0, cfo_hz=-9000.0, band_mhz=2)
+    case.packet(2, channel, tilt_db=3.0)
+    return case
+
+
+def case_workload():
+    case = Case("workload", "Back-to-back packets with CONTROL.auto_rearm set: 2 MHz and 1 MHz packets alternating, "
+                            "with different CFOs and chain gains. LOOP_PERIODS = 5 and SEARCH_LENGTH = 384 leave "
+                            "about 190 samples between the first position and the newest sample when the search "
+                            "starts, so catch-up passes run and CATCHUP_CYCLES and CATCHUP_RESULTS are set.", offset=14)
+    case.write(0x01, 0x0003)
+    case.write(0x06, 5)
+    case.write(0x08, 384)
+    settings = [(2, 7000.0), (1, -6000.0), (2, -11000.0), (2, 2500.0), (1, 9000.0), (2, -3000.0)]
+    for bandwidth, cfo in settings:
+        channel = model.Channel(gains=(1.0, 0.75), phases_deg=(0.0, cfo / 100.0), snr_db=28.0, cfo_hz=cfo,
+                                band_mhz=bandwidth)
+        case.packet(bandwidth, channel, before_us=20.0, after_us=150.0 if bandwidth == 2 else 250.0)
+    return case
+
+
+CASE_BUILDERS = [case_bw2_cfo, case_bw1_cfo, case_bw1_snr6, case_bw1_detect, case_ltf_straddle,
+                 case_noise_then_packet, case_tone_then_packet, case_truncated_stf, case_stf_no_ltf,
+                 case_dc_packet, case_selective, case_workload]
+
+
+def main(names):
+    builders = [b for b in CASE_BUILDERS if not names or b.__name__[5:] in names]
+    failed = False
+    for builder in builders:
+        case = builder()
+        print("case %s" % case.name, flush=True)
+        try:
+            streams, registers, packets = build(case)
+        except model.Ambiguous as error:
+            print("  FAIL ambiguous: %s" % error)
+            failed = True
+            continue
+        for line in emit(case, streams, registers, packets):
+            print("  " + line)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
