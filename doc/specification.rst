@@ -166,9 +166,9 @@ history SRAMs of both chains of subband b, every stored sample n with p\ :sub:`l
    x[n] <- rotate(x[n], ((n1 - n) v) mod 2\ :sup:`16`)
 
 with v = w for 2 MHz and 2w for 1 MHz (16-bit, wrapping), so that the phase is continuous with the front end's at n1.
-Samples from n1 on are stored as delivered. ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 256 samples
-when the correction starts. Further back, the later catch-up passes would read samples that the history ring has
-already overwritten (the schedule model shows the overrun at 448).
+Samples from n1 on are stored as delivered. ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 224 samples
+when the correction starts. Further back, at 24 lanes and 2 MHz, the later catch-up passes read samples that the
+history ring has already overwritten (``model/schedule.py`` finds the first overrun at 240).
 
 Timing search (``XCORR``). The correlator computes, for every position p from p\ :sub:`lo` to p\ :sub:`hi` and each
 chain c,

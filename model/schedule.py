@@ -19,12 +19,14 @@ HISTORY_DEPTH = 512
 TAPS = 128
 CYCLES_PER_SAMPLE = {2: 20, 1: 40}
 
-# (name, backlog from the first position to the newest stored sample, search length)
+# (name, backlog from the first position to the newest stored sample, search length, within the bound)
+# The last scenario lies beyond the specification's bound of 256 on purpose and must show the overrun.
 SCENARIOS = [
-    ("default", 110, 288),
-    ("loop7", 270, 288),
-    ("workload", 190, 384),
-    ("oldest", 448, 384),
+    ("default", 110, 288, True),
+    ("loop7", 208, 288, True),
+    ("workload", 190, 384, True),
+    ("oldest", 224, 384, True),
+    ("overrun", 448, 384, False),
 ]
 
 
@@ -120,8 +122,10 @@ def schedule(bandwidth, lanes, backlog, length):
                 break
 
     # Check real-time service of the live positions
+    # A live pass may find the array busy with one catch-up pass and with the live pass before it
     longest_catchup = max([i.cycles for i in order if i.kind == "catch-up"], default=0)
-    if waits and max(waits) > longest_catchup:
+    longest_live = max([i.cycles for i in order if i.kind == "live"], default=0)
+    if waits and max(waits) > longest_catchup + longest_live:
         errors.append("a live pass waited %d cycles" % max(waits))
     return order, errors, waits, repeats
 
@@ -153,6 +157,7 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="*", default=[24, 32, 48])
     args = parser.parse_args()
     failed = []
+    overruns = []
     for lanes in args.lanes:
         for bandwidth in (2, 1):
             share = 2 * (TAPS - 1 + lanes) / (CYCLES_PER_SAMPLE[bandwidth] * lanes)
@@ -160,7 +165,7 @@ def main():
                   % (lanes, bandwidth, 100 * share, full_pass_figure(lanes), full_pass_figure(lanes) * lanes))
             if share >= 1:
                 failed.append("LANES %d %d MHz live share" % (lanes, bandwidth))
-            for name, backlog, length in SCENARIOS:
+            for name, backlog, length, within_bound in SCENARIOS:
                 order, errors, waits, repeats = schedule(bandwidth, lanes, backlog, length)
                 figure = catchup_figure(order)
                 text = "none" if figure is None else "%d cycles, %d results, %.3f" % figure
@@ -169,8 +174,13 @@ def main():
                       "%4d, last catch-up %s  %s"
                       % (name, backlog, length, sum(1 for i in order if i.kind == "catch-up"),
                          sum(1 for i in order if i.kind == "live"), repeats, max(waits, default=0), text, status))
-                if errors:
+                if within_bound and errors:
                     failed.append("LANES %d %d MHz %s" % (lanes, bandwidth, name))
+                if not within_bound and errors:
+                    overruns.append("LANES %d %d MHz %s" % (lanes, bandwidth, name))
+    # The scenario beyond the bound must show the overrun that sets the bound
+    if not overruns:
+        failed.append("no overrun beyond the bound")
     if failed:
         print("SCHEDULE FAIL: " + ", ".join(failed))
         return 1
