@@ -34,7 +34,8 @@ SYNTH_DIR := $(BUILD)/synth
 export DESIGN_TOP BUILD RTL_FILES TECH_LEF SC_LEF SC_GDS LIB_SLOW LIB_TYPICAL LIB_FAST
 export MACRO_LEFS MACRO_LIBS MACRO_GDS DONT_USE_CELLS SYNTH_SDC SIGNOFF_SDC_DIR SYNTH_DIR
 
-.PHONY: all synth macros floorplan place cts route final views picture check-floorplan test-check-floorplan ci-flow signoff clean FORCE
+.PHONY: all synth macros floorplan place cts route final eco views picture clock-report test-clock-report check-floorplan \
+  test-check-floorplan ci-flow signoff clean FORCE
 all: final
 
 $(BUILD):
@@ -86,11 +87,40 @@ $(eval $(call stamp,final,$(BUILD)/route.odb $(COMMON_SCRIPTS) flow/final.tcl,$(
 $(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/route.odb
 	$(LAYOUT_RUN) $(BUILD)/final.log flow/final.tcl
 
+# Layout with the cells' and the SRAMs' drawn views, and a picture of it
+PLATFORM_LYT := $(PLATFORM_DIR)/sky130hd.lyt
+GDS_MERGE_RUN = klayout -zz -r flow/merge_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
+	$(GDS_MERGE_RUN) -rd tech=$(PLATFORM_LYT) -rd def=$(BUILD)/final.def -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
+	  -rd gds="$(abspath $(SC_GDS) $(MACRO_GDS))" -rd out=$(BUILD)/final.tmp.gds 2>&1 | tee $(BUILD)/merge_gds.log
+	mv $(BUILD)/final.tmp.gds $@
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	PICTURE_STAGE=final $(PICTURE_RUN) $(BUILD)/final_picture.log flow/picture.tcl
+
+# ECO on the finished layout, the functional mode first, then hold in shift; ECO_SPEF_DIR may name a folder
+# of CORNER.spef from sign-off for the first pass
+$(eval $(call stamp,eco,$(BUILD)/final.odb $(COMMON_SCRIPTS) constraints/shift.sdc flow/eco.tcl,$(BUILD)/final.odb))
+$(BUILD)/eco.odb: $(BUILD)/eco.sum $(BUILD)/final.odb
+	ECO_MODE=func ECO_FROM=final ECO_TO=eco_func $(LAYOUT_RUN) $(BUILD)/eco_func.log flow/eco.tcl
+	ECO_MODE=shift ECO_FROM=eco_func ECO_TO=eco ECO_SPEF_DIR= $(LAYOUT_RUN) $(BUILD)/eco.log flow/eco.tcl
+
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
+eco: $(BUILD)/eco.odb
+
+# Clock tree against its targets, on the routed layout
+clock-report: $(BUILD)/route.odb
+	$(LAYOUT_RUN) $(BUILD)/clock_report.log flow/clock_report.tcl
+
+# The same report must fail on a layout with one register's clock delayed past the limit
+test-clock-report: $(BUILD)/route.odb
+	$(LAYOUT_RUN) $(BUILD)/late_register.log tests/cases/late_register.tcl
+	! CHECK_DATABASE=$(BUILD)/late_register.odb $(LAYOUT_RUN) $(BUILD)/clock_report_late.log flow/clock_report.tcl
+	grep -q "core_clk insertion, latest pin.*MISS" $(BUILD)/clock_report_late.log
+	@echo "test-clock-report: the report failed on the delayed register, as it must"
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb
@@ -107,16 +137,29 @@ test-check-floorplan: $(BUILD)/place.odb
 picture: $(BUILD)/place.odb
 	$(PICTURE_RUN) $(BUILD)/picture.log flow/picture.tcl
 
-# Hand-off views
-views: $(BUILD)/final.odb
+# Hand-off views: netlist, LEF, SPEF and pin order in one session, then each mode's SDC and each corner's
+# Liberty in a session of its own
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: $(BUILD)/final.odb $(BUILD)/final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $(BUILD)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
 	$(LAYOUT_RUN) $(BUILD)/views.log flow/views.tcl
+	$(foreach mode,func shift,VIEW_MODE=$(mode) $(LAYOUT_RUN) $(BUILD)/views_$(mode).log flow/views.tcl &&) true
+	$(foreach corner,$(VIEW_CORNERS),FLOW_CORNERS=$(corner) $(LAYOUT_RUN) $(BUILD)/views_$(corner).log flow/views.tcl &&) true
+	ls -l $(VIEW_DIR)
 
 # Continuous integration: the flow through global placement, its checks and the early sign-off
 ci-flow: check-floorplan test-check-floorplan
 	signoff run signoff/styrax_sync.toml -D build=$(BUILD) --early $(BUILD)/place.def
 
+# Sign-off: the whole command on the finished layout, then the project's own scripts
 signoff: final
-	signoff run signoff/styrax_sync.toml -D build=$(BUILD)
+	status=0; \
+	signoff run signoff/styrax_sync.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -4,13 +4,20 @@ set build $::env(BUILD)
 set top $::env(DESIGN_TOP)
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 
-# Corners: slow for setup, fast for hold; the SRAMs have a typical view in both
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $::env(LIB_SLOW)
-read_liberty -corner ff_n40C_1v95 $::env(LIB_FAST)
-foreach macro_lib $::env(MACRO_LIBS) {
-  read_liberty -corner ss_100C_1v60 $macro_lib
-  read_liberty -corner ff_n40C_1v95 $macro_lib
+# Corners: slow for setup, fast for hold; the SRAMs have a typical view in each. A view is written with one
+# corner loaded (FLOW_CORNERS), so that no corner takes another's clock-to-output.
+set corner_libs [dict create ss_100C_1v60 $::env(LIB_SLOW) tt_025C_1v80 $::env(LIB_TYPICAL) ff_n40C_1v95 $::env(LIB_FAST)]
+set corners {ss_100C_1v60 ff_n40C_1v95}
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  set corners $::env(FLOW_CORNERS)
+}
+set slow_corner [lindex $corners 0]
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [dict get $corner_libs $corner]
+  foreach macro_lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner $macro_lib
+  }
 }
 
 # Technology, cells and run-time SRAM abstracts
@@ -23,11 +30,24 @@ foreach macro_lef $::env(MACRO_LEFS) {
 # Cells kept out of synthesis stay out of repair
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Proc to read a stage's database with its constraints
+# Proc to read a stage's database with its constraints; once the tree is built, port budgets follow it
 proc read_stage {name} {
   global build
   read_db $build/$name.odb
+  if {$name ni {floorplan place}} {
+    set ::clock_tree_built 1
+  }
   read_functional_constraints
+}
+
+# Proc to hold scan_en low as the functional mode does, for setup repair and reports
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Proc to free scan_en again, so that hold repair sees the shift paths
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Proc to read the functional constraints; scan_en stays free so that hold repair sees the shift paths
@@ -84,7 +104,230 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_latency_target 3.2
 set clock_tree_skew 0.3
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+
+# Repair margins: hold at the fast corner gets room for what extraction adds after the estimate
+set setup_margin 0.05
+set hold_margin 0.1
 
 # Routing settings: signals on met1 to met4, met5 for the grid alone
 set signal_layers met1-met4
 set clock_layers met3-met4
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+
+# Finishing settings
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Proc to follow a clock pin back to its source through buffers, inverters and gates. Returns the region (the
+# regional gate above it, root for the ungated core_clk, or the port name) and whether any clock gate lies on
+# the way.
+proc clock_trace {iterm} {
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "" $gated]
+    }
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+      return [list [expr {$port eq "core_clk" ? "root" : $port}] $gated]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $gated]
+    }
+    set inst [$driver getInst]
+    if {[string match *conb* [[$inst getMaster] getName]]} {
+      return [list tied $gated]
+    }
+    if {[string match *lclkp* [[$inst getMaster] getName]]} {
+      set gated 1
+      if {[regexp {^u_gate_([a-z]+)\.u_cell$} [$inst getName] -> region]} {
+        return [list $region $gated]
+      }
+      set iterm [$inst findITerm CLK]
+      continue
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return [list "" $gated]
+    }
+  }
+  return [list "" $gated]
+}
+
+# Proc to list the clock sinks, flops and macro clock pins, as instance/pin names by region; a macro's unused
+# clock pin, tied low, is no sink
+proc clock_sinks_by_region {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst ne "NULL" && [string match *lclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set region [lindex [clock_trace $iterm] 0]
+    if {$region ne "tied"} {
+      dict lappend found $region $name
+    }
+  }
+  return $found
+}
+
+# Proc to give the early and late clock arrival, rising edge, at a pin at one corner
+proc clock_arrival_at {pin_name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin_name]]
+  if {[regexp {\(([A-Za-z_]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Proc to give the mean underated arrival over some pins, midway between early and late
+proc clock_mean_arrival {pin_names corner} {
+  set sum 0.0
+  set count 0
+  foreach name $pin_names {
+    set arrival [clock_arrival_at $name $corner]
+    if {[llength $arrival] == 2} {
+      set sum [expr {$sum + [tcl::mathop::+ {*}$arrival] / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clock arrival at [lrange $pin_names 0 2]"
+  }
+  expr {$sum / $count}
+}
+
+# Proc to pick up to a count of pins spread evenly over a list
+proc spread_sample {names count} {
+  set step [expr {max(1, [llength $names] / $count)}]
+  set picked {}
+  for {set index 0} {$index < [llength $names]} {incr index $step} {
+    lappend picked [lindex $names $index]
+  }
+  return $picked
+}
+
+# Proc to estimate parasitics as the current stage can: from the placement, or from the global routes
+proc estimate_clock_parasitics {} {
+  estimate_parasitics $::clock_estimate
+}
+set clock_estimate -placement
+
+# Proc to print each region's latency range at the slow corner
+proc report_regions {label} {
+  global slow_corner
+  dict for {region names} [clock_sinks_by_region] {
+    set values [lsort -real [lmap name $names {
+      tcl::mathop::/ [tcl::mathop::+ {*}[clock_arrival_at $name $slow_corner]] 2.0
+    }]]
+    puts [format "clock: %-8s %-8s %5d sinks, latency %.3f to %.3f ns, mean %.3f ns" $label $region [llength $values] \
+      [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
+# Proc to find the net that a pad goes after: below a gate's output, or the net of a port
+proc pad_net {where} {
+  set block [ord::get_db_block]
+  lassign $where kind name
+  if {$kind eq "gate"} {
+    return [[[$block findInst $name] findITerm GCLK] getNet]
+  }
+  return [[$block findBTerm $name] getNet]
+}
+
+# Proc to chain delay cells ahead of a point until the sample pins reach the target. A pad goes right after a
+# gate or a port, or right ahead of one input pin. Each cell is kept only if the mean stays within 50 ps
+# above the target, largest cells first.
+proc pad_to_target {label where sample} {
+  global clock_delay_buffers clock_latency_target slow_corner
+  set pads 0
+  foreach cell $clock_delay_buffers {
+    while {$pads < 16} {
+      if {[lindex $where 0] eq "pin"} {
+        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $where 1]] \
+          -buffer_name clock_pad_$label -net_name clock_pad_$label]
+      } else {
+        set pad [insert_buffer -buffer_cell $cell -net [[pad_net $where] getName] \
+          -buffer_name clock_pad_$label -net_name clock_pad_$label]
+      }
+      estimate_clock_parasitics
+      if {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target + 0.05} {
+        remove_buffers [list $pad]
+        estimate_clock_parasitics
+        break
+      }
+      incr pads
+    }
+  }
+  puts [format "clock: %-24s %2d pads, mean %.3f ns" $label $pads [clock_mean_arrival $sample $slow_corner]]
+}
+
+# Proc to pad every region to the common target. Each gated region is padded once below its gate, so that the
+# gates keep seeing the clock about 3 ns before the registers. The root registers are padded leaf by leaf: a
+# leaf buffer that drives root registers alone is padded at its input, so that a small delay cell drives one
+# pin, and root registers that share a leaf net with other loads first get a leaf buffer of their own. The
+# reg_clk tree is padded at its root, so that in shift both trees share one arrival window. A leaf that is
+# within 100 ps of the target is left alone.
+proc pad_clock_tree {} {
+  global clock_leaf_buffer clock_latency_target slow_corner
+  set block [ord::get_db_block]
+  set sinks [clock_sinks_by_region]
+  foreach region {search cfo xcorr avg root reg_clk} {
+    if {![dict exists $sinks $region]} {
+      puts "clock: region $region has no sinks"
+      exit 1
+    }
+  }
+
+  foreach region {search cfo xcorr avg} {
+    pad_to_target $region [list gate u_gate_$region.u_cell] [spread_sample [dict get $sinks $region] 24]
+  }
+
+  set leaves {}
+  foreach name [dict get $sinks root] {
+    dict lappend leaves [[[$block findITerm $name] getNet] getName] $name
+  }
+  set leaf_index 0
+  dict for {net_name names} $leaves {
+    set sample [spread_sample $names 6]
+    if {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target - 0.1} {
+      incr leaf_index
+      continue
+    }
+    set net [$block findNet $net_name]
+    set others 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $names} {
+        incr others
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || $others} {
+      set leaf [insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins $names] \
+        -buffer_name clock_root_leaf -net_name clock_root_leaf]
+      set leaf_input "[get_full_name $leaf]/A"
+    } else {
+      set leaf_input "[[$driver getInst] getName]/A"
+    }
+    pad_to_target root_$leaf_index [list pin $leaf_input] $sample
+    incr leaf_index
+  }
+
+  pad_to_target reg_clk [list port reg_clk] [spread_sample [dict get $sinks reg_clk] 12]
+}

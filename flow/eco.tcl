@@ -1,0 +1,123 @@
+# Timing ECO on the finished layout
+
+source flow/setup.tcl
+
+# One mode a session: the functional mode repairs setup and hold, the shift mode its hold and removal,
+# which the functional constraints leave out at the reset pins and where both trees share one clock
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+set target_stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+if {$mode eq "func"} {
+  read_stage $source_stage
+} else {
+  read_db $build/$source_stage.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  source $platform_dir/setRC.tcl
+  proc hold_scan_enable {} {}
+  proc free_scan_enable {} {}
+}
+puts "eco: $mode mode, $source_stage to $target_stage"
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Read sign-off's parasitics for each corner where a folder of them is given, else extract the routes
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+hold_scan_enable
+report_worst_slack -max -digits 3
+report_tns -digits 3
+free_scan_enable
+report_worst_slack -min -digits 3
+
+# Record each cell's master and place, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, load, setup and hold at both corners within an incremental route
+remove_fillers
+global_route -start_incremental
+repair_design
+if {$mode eq "func"} {
+  hold_scan_enable
+  repair_timing -setup -setup_margin $setup_margin
+  free_scan_enable
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net that touches a new, resized or moved cell, so that the router joins them anew
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets touched"
+global_route -end_incremental
+
+# Route the touched nets, repair antennas on them, then fill and join the supplies
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set violations 0
+if {[file exists $build/${target_stage}_drc.rpt]} {
+  set handle [open $build/${target_stage}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+puts "eco: $violations router violations"
+check_antennas -verbose
+
+# Report timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+hold_scan_enable
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -corner $slow_corner -group_path_count 5 -digits 3 > $build/${target_stage}_paths.rpt
+free_scan_enable
+report_worst_slack -min -digits 3
+
+write_stage $target_stage
+if {$violations} {
+  exit 1
+}
