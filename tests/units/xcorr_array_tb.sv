@@ -1,0 +1,361 @@
+// Correlator array unit test
+module xcorr_array_tb;
+
+  parameter int LANES = 32;
+  parameter int BANDWIDTH = 0;
+
+  localparam int ACC_WIDTH = styrax_pkg::XCORR_ACC_WIDTH;
+  localparam int OFFSET_WIDTH = styrax_pkg::XCORR_OFFSET_WIDTH;
+  localparam int SAMPLE_SPACING = BANDWIDTH ? 40 : 20;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic xcorr_start = 1'b0;
+  logic bandwidth = BANDWIDTH[0];
+  logic [15:0] search_start = '0;
+  logic [9:0] search_length = '0;
+  logic [15:0] stored_index = '0;
+  logic hist_port1_en_bw2;
+  logic hist_port1_en_bw1;
+  logic [8:0] hist_port1_addr;
+  logic [31:0] data_c0_bw2;
+  logic [31:0] data_c1_bw2;
+  logic [31:0] data_c0_bw1;
+  logic [31:0] data_c1_bw1;
+  logic [31:0] unused_rdata [4];
+  logic [31:0] average_read_data_c0;
+  logic [31:0] average_read_data_c1;
+  logic result_valid;
+  logic result_chain;
+  logic signed [ACC_WIDTH-1:0] result_i;
+  logic signed [ACC_WIDTH-1:0] result_q;
+  logic signed [OFFSET_WIDTH-1:0] result_offset;
+  logic result_confirm;
+  logic search_end;
+  logic confirm_end;
+  logic peak_valid = 1'b0;
+  logic [8:0] peak_offset = '0;
+  logic [15:0] catchup_cycles;
+  logic [15:0] catchup_results;
+
+  xcorr_array #(
+    .LANES(LANES)
+  ) dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .xcorr_start(xcorr_start),
+    .bandwidth(bandwidth),
+    .search_start(search_start),
+    .search_length(search_length),
+    .stored_index_bw2(BANDWIDTH ? 16'd0 : stored_index),
+    .stored_index_bw1(BANDWIDTH ? stored_index : 16'd0),
+    .hist_port1_en_bw2(hist_port1_en_bw2),
+    .hist_port1_en_bw1(hist_port1_en_bw1),
+    .hist_port1_addr(hist_port1_addr),
+    .hist_port1_data_c0_bw2(data_c0_bw2),
+    .hist_port1_data_c1_bw2(data_c1_bw2),
+    .hist_port1_data_c0_bw1(data_c0_bw1),
+    .hist_port1_data_c1_bw1(data_c1_bw1),
+    .average_read_en(1'b0),
+    .average_read_addr(9'd0),
+    .average_read_data_c0(average_read_data_c0),
+    .average_read_data_c1(average_read_data_c1),
+    .result_valid(result_valid),
+    .result_chain(result_chain),
+    .result_i(result_i),
+    .result_q(result_q),
+    .result_offset(result_offset),
+    .result_confirm(result_confirm),
+    .search_end(search_end),
+    .confirm_end(confirm_end),
+    .peak_valid(peak_valid),
+    .peak_offset(peak_offset),
+    .catchup_cycles(catchup_cycles),
+    .catchup_results(catchup_results)
+  );
+
+  // history memories, port 1 only
+  sram_dual_model u_c0_bw2 (.clk0(clk), .en0(1'b0), .we0(1'b0), .addr0(9'd0), .wdata0('0), .rdata0(unused_rdata[0]),
+    .clk1(clk), .en1(hist_port1_en_bw2), .addr1(hist_port1_addr), .rdata1(data_c0_bw2));
+  sram_dual_model u_c1_bw2 (.clk0(clk), .en0(1'b0), .we0(1'b0), .addr0(9'd0), .wdata0('0), .rdata0(unused_rdata[1]),
+    .clk1(clk), .en1(hist_port1_en_bw2), .addr1(hist_port1_addr), .rdata1(data_c1_bw2));
+  sram_dual_model u_c0_bw1 (.clk0(clk), .en0(1'b0), .we0(1'b0), .addr0(9'd0), .wdata0('0), .rdata0(unused_rdata[2]),
+    .clk1(clk), .en1(hist_port1_en_bw1), .addr1(hist_port1_addr), .rdata1(data_c0_bw1));
+  sram_dual_model u_c1_bw1 (.clk0(clk), .en0(1'b0), .we0(1'b0), .addr0(9'd0), .wdata0('0), .rdata0(unused_rdata[3]),
+    .clk1(clk), .en1(hist_port1_en_bw1), .addr1(hist_port1_addr), .rdata1(data_c1_bw1));
+
+  // reference taps from the ROM
+  logic [6:0] rom_tap;
+  logic [7:0] rom_word;
+  int reference_i [128];
+  int reference_q [128];
+
+  xcorr_reference_rom u_rom (.bandwidth(bandwidth), .tap(rom_tap), .word(rom_word));
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL: %s", message);
+    end
+  endtask
+
+  // stored sample of a stream, all 32 bits random
+  function automatic logic [31:0] sample(input int index, input int chain, input int seed);
+    logic [31:0] value;
+    value = 32'(index & 16'hffff) * 32'h9e3779b1 + 32'(chain) * 32'h7f4a7c15 + 32'(seed) * 32'h85ebca6b;
+    value = value ^ (value >> 15);
+    value = value * 32'h2c1b3c6d;
+    value = value ^ (value >> 12);
+    value = value * 32'h297a2d39;
+    value = value ^ (value >> 15);
+    return value;
+  endfunction
+
+  function automatic int top10(input logic [15:0] component);
+    logic signed [9:0] value;
+    value = component[15:6];
+    return int'(value);
+  endfunction
+
+  // direct correlation of one chain at one position
+  function automatic void correlate(input int position, input int chain, input int seed, output int sum_i, output int sum_q);
+    sum_i = 0;
+    sum_q = 0;
+    for (int k = 0; k < 128; k++) begin
+      logic [31:0] word;
+      int y_i;
+      int y_q;
+      word = sample(position + k, chain, seed);
+      y_i = top10(word[31:16]);
+      y_q = top10(word[15:0]);
+      sum_i += y_i * reference_i[k] + y_q * reference_q[k];
+      sum_q += y_q * reference_i[k] - y_i * reference_q[k];
+    end
+  endfunction
+
+  // collected results
+  int got_count [int];
+  int got_i [int];
+  int got_q [int];
+  int confirm_count;
+  int confirm_i [2];
+  int confirm_q [2];
+  bit search_ended;
+  bit confirm_ended;
+  bit order_error;
+  int result_total;
+  bit collecting;
+
+  always @(posedge clk) begin
+    if (result_valid && collecting) begin
+      int key;
+      key = int'(result_offset) * 2 + int'(result_chain);
+      if (search_ended && !result_confirm) begin
+        order_error = 1'b1;
+      end
+      if (result_confirm) begin
+        confirm_i[result_chain] = int'(result_i);
+        confirm_q[result_chain] = int'(result_q);
+        confirm_count++;
+      end else begin
+        if (got_count.exists(key) && (got_i[key] != int'(result_i) || got_q[key] != int'(result_q))) begin
+          order_error = 1'b1;
+          $display("FAIL: duplicate offset %0d chain %0d differs", result_offset, result_chain);
+        end
+        got_count[key] = got_count.exists(key) ? got_count[key] + 1 : 1;
+        got_i[key] = int'(result_i);
+        got_q[key] = int'(result_q);
+        result_total++;
+      end
+    end
+    if (search_end) begin
+      search_ended = 1'b1;
+    end
+    if (confirm_end) begin
+      confirm_ended = 1'b1;
+    end
+  end
+
+  // Deliver samples in real time: the write pointer moves on one sample every spacing cycles.
+  bit pointer_running;
+  int pointer_limit;
+  int spacing_count;
+
+  always @(posedge clk) begin
+    if (pointer_running && (int'(stored_index) != pointer_limit)) begin
+      if (spacing_count == SAMPLE_SPACING - 1) begin
+        spacing_count = 0;
+        stored_index <= stored_index + 1'b1;
+      end else begin
+        spacing_count++;
+      end
+    end
+  end
+
+  task automatic load_history(input int first, input int seed);
+    for (int index = first; index < first + 512; index++) begin
+      if (BANDWIDTH) begin
+        u_c0_bw1.load(index & 511, sample(index, 0, seed));
+        u_c1_bw1.load(index & 511, sample(index, 1, seed));
+      end else begin
+        u_c0_bw2.load(index & 511, sample(index, 0, seed));
+        u_c1_bw2.load(index & 511, sample(index, 1, seed));
+      end
+    end
+  endtask
+
+  // One search: first position, positions, samples stored at the start, and the peak to confirm at.
+  task automatic run_search(input int first, input int count, input int backlog, input int peak, input int seed,
+                            input bit expect_confirm);
+    int cycles;
+    int missing;
+    int wrong;
+    int expected_i;
+    int expected_q;
+
+    $display("search: lanes %0d, %0d MHz, first %0d, positions %0d, backlog %0d", LANES, BANDWIDTH ? 1 : 2,
+             first & 16'hffff, count, backlog);
+    got_count.delete();
+    got_i.delete();
+    got_q.delete();
+    confirm_count = 0;
+    search_ended = 1'b0;
+    confirm_ended = 1'b0;
+    order_error = 1'b0;
+    result_total = 0;
+    collecting = 1'b1;
+    load_history(first - 1, seed);
+
+    search_start = 16'(first);
+    search_length = 10'(count);
+    stored_index = 16'(first + backlog);
+    pointer_limit = (first + count + 127 + 40) & 16'hffff;
+    spacing_count = 0;
+    pointer_running = 1'b1;
+    @(posedge clk);
+    xcorr_start <= 1'b1;
+
+    // wait for the end of the search
+    cycles = 0;
+    while (!search_ended && cycles < 200000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(search_ended, "search ends");
+
+    // answer with the peak for the confirmation
+    if (!BANDWIDTH) begin
+      repeat (3) @(posedge clk);
+      peak_offset <= 9'(peak);
+      peak_valid <= 1'b1;
+      cycles = 0;
+      while (!confirm_ended && cycles < 10000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      check(confirm_ended, "confirmation ends");
+    end
+    repeat (20) @(posedge clk);
+    xcorr_start <= 1'b0;
+    peak_valid <= 1'b0;
+    pointer_running = 1'b0;
+    collecting = 1'b0;
+    @(posedge clk);
+
+    // every position once or more, each right
+    missing = 0;
+    wrong = 0;
+    for (int offset = 0; offset < count; offset++) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        int key;
+        key = offset * 2 + chain;
+        correlate(first + offset, chain, seed, expected_i, expected_q);
+        if (!got_count.exists(key)) begin
+          missing++;
+          if (missing < 5) $display("  missing offset %0d chain %0d", offset, chain);
+        end else if (got_i[key] != expected_i || got_q[key] != expected_q) begin
+          wrong++;
+          if (wrong < 5) $display("  offset %0d chain %0d: got %0d %0d, expected %0d %0d", offset, chain,
+                                  got_i[key], got_q[key], expected_i, expected_q);
+        end
+      end
+    end
+    check(missing == 0, $sformatf("all positions delivered (%0d missing)", missing));
+    check(wrong == 0, $sformatf("correlations match the direct sum (%0d wrong)", wrong));
+    check(got_count.num() == 2 * count, $sformatf("no position outside the search (%0d keys)", got_count.num()));
+    check(!order_error, "results in order, duplicates equal");
+
+    // confirmation correlation at the peak less 128
+    if (!BANDWIDTH) begin
+      if (expect_confirm) begin
+        correlate(first + peak - 128, 0, seed, expected_i, expected_q);
+        check(confirm_count == 2 && confirm_i[0] == expected_i && confirm_q[0] == expected_q,
+              "confirmation chain 0 matches");
+        correlate(first + peak - 128, 1, seed, expected_i, expected_q);
+        check(confirm_count == 2 && confirm_i[1] == expected_i && confirm_q[1] == expected_q,
+              "confirmation chain 1 matches");
+      end else begin
+        check(confirm_count == 0, "confirmation skipped when its samples may be overwritten");
+      end
+    end
+    $display("  %0d results, catch-up counters: %0d cycles, %0d results", result_total, catchup_cycles,
+             catchup_results);
+  endtask
+
+  initial begin
+    // read the reference taps
+    for (int k = 0; k < 128; k++) begin
+      rom_tap = 7'(k);
+      #1;
+      reference_i[k] = int'($signed(rom_word[7:4]));
+      reference_q[k] = int'($signed(rom_word[3:0]));
+    end
+
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    // catch-up and live passes, wrapping the sample index
+    run_search(65536 - 100, 384, 300, 250, 1, 1'b1);
+    check(catchup_results > 0, "a catch-up pass completed");
+    if (catchup_results > 1) begin
+      $display("FIGURE lanes %0d corr_cycles %0.3f corr_lane_cycles %0.2f", LANES,
+               real'(catchup_cycles) / real'(catchup_results - 1),
+               real'(catchup_cycles) * LANES / real'(catchup_results - 1));
+      check(catchup_cycles * LANES <= 129 * (catchup_results - 1), "catch-up throughput at most 129 lane-cycles");
+    end
+
+    // live passes only, short search, peak too old to confirm
+    run_search(3000, 384, 20, 0, 2, 1'b0);
+
+    // abort a search mid-pass, then search again
+    $display("abort mid-pass");
+    load_history(5000 - 1, 3);
+    search_start = 16'd5000;
+    search_length = 10'd300;
+    stored_index = 16'd5300;
+    pointer_limit = 5000 + 300 + 167;
+    pointer_running = 1'b1;
+    xcorr_start <= 1'b1;
+    repeat (700) @(posedge clk);
+    xcorr_start <= 1'b0;
+    pointer_running = 1'b0;
+    @(posedge clk);
+    run_search(7000, 384, 260, 300, 4, 1'b1);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "xcorr_array_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
