@@ -1,0 +1,154 @@
+// Front-end sample capture
+module fe_capture
+  import styrax_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [FE_WIDTH-1:0] fe_c0_bw2_i,
+  input  logic [FE_WIDTH-1:0] fe_c0_bw2_q,
+  input  logic fe_c0_bw2_valid,
+  input  logic [FE_WIDTH-1:0] fe_c1_bw2_i,
+  input  logic [FE_WIDTH-1:0] fe_c1_bw2_q,
+  input  logic fe_c1_bw2_valid,
+  input  logic [FE_WIDTH-1:0] fe_c0_bw1_i,
+  input  logic [FE_WIDTH-1:0] fe_c0_bw1_q,
+  input  logic fe_c0_bw1_valid,
+  input  logic [FE_WIDTH-1:0] fe_c1_bw1_i,
+  input  logic [FE_WIDTH-1:0] fe_c1_bw1_q,
+  input  logic fe_c1_bw1_valid,
+  output logic [15:0] capture_index_bw2,
+  output logic [15:0] capture_index_bw1,
+  output logic [3:0] quant_valid,
+  output logic [QUANT_WIDTH-1:0] quant_i_c0_bw2,
+  output logic [QUANT_WIDTH-1:0] quant_q_c0_bw2,
+  output logic [QUANT_WIDTH-1:0] quant_i_c1_bw2,
+  output logic [QUANT_WIDTH-1:0] quant_q_c1_bw2,
+  output logic [QUANT_WIDTH-1:0] quant_i_c0_bw1,
+  output logic [QUANT_WIDTH-1:0] quant_q_c0_bw1,
+  output logic [QUANT_WIDTH-1:0] quant_i_c1_bw1,
+  output logic [QUANT_WIDTH-1:0] quant_q_c1_bw1,
+  output logic write_valid_bw2,
+  output logic write_valid_bw1,
+  output logic [15:0] write_index_bw2,
+  output logic [15:0] write_index_bw1,
+  output logic [31:0] write_data_c0_bw2,
+  output logic [31:0] write_data_c1_bw2,
+  output logic [31:0] write_data_c0_bw1,
+  output logic [31:0] write_data_c1_bw1
+);
+
+  localparam int STREAMS = 4;
+  localparam int SUBBANDS = 2;
+  localparam int SUBBAND_BW2 = 0;
+  localparam int SUBBAND_BW1 = 1;
+  localparam int PAD_WIDTH = SAMPLE_WIDTH - FE_WIDTH;
+
+  // Gather pins in stream order
+  logic [FE_WIDTH-1:0] pin_i [STREAMS];
+  logic [FE_WIDTH-1:0] pin_q [STREAMS];
+  logic [STREAMS-1:0] pin_valid;
+
+  assign pin_i[STREAM_C0_BW2] = fe_c0_bw2_i;
+  assign pin_q[STREAM_C0_BW2] = fe_c0_bw2_q;
+  assign pin_valid[STREAM_C0_BW2] = fe_c0_bw2_valid;
+  assign pin_i[STREAM_C1_BW2] = fe_c1_bw2_i;
+  assign pin_q[STREAM_C1_BW2] = fe_c1_bw2_q;
+  assign pin_valid[STREAM_C1_BW2] = fe_c1_bw2_valid;
+  assign pin_i[STREAM_C0_BW1] = fe_c0_bw1_i;
+  assign pin_q[STREAM_C0_BW1] = fe_c0_bw1_q;
+  assign pin_valid[STREAM_C0_BW1] = fe_c0_bw1_valid;
+  assign pin_i[STREAM_C1_BW1] = fe_c1_bw1_i;
+  assign pin_q[STREAM_C1_BW1] = fe_c1_bw1_q;
+  assign pin_valid[STREAM_C1_BW1] = fe_c1_bw1_valid;
+
+  // Port registers (edge 0), data without reset
+  logic [FE_WIDTH-1:0] port_i [STREAMS];
+  logic [FE_WIDTH-1:0] port_q [STREAMS];
+  logic [STREAMS-1:0] port_valid;
+
+  always_ff @(posedge clk) begin
+    port_i <= pin_i;
+    port_q <= pin_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= pin_valid;
+    end
+  end
+
+  // Subband strobes
+  logic [SUBBANDS-1:0] port_strobe;
+
+  assign port_strobe[SUBBAND_BW2] = port_valid[STREAM_C0_BW2] | port_valid[STREAM_C1_BW2];
+  assign port_strobe[SUBBAND_BW1] = port_valid[STREAM_C0_BW1] | port_valid[STREAM_C1_BW1];
+
+  // Sample indices, counted one edge after capture
+  logic [15:0] latest_index [SUBBANDS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_index[SUBBAND_BW2] <= 16'hffff;
+      latest_index[SUBBAND_BW1] <= 16'hffff;
+    end else begin
+      for (int subband = 0; subband < SUBBANDS; subband++) begin
+        if (port_strobe[subband]) begin
+          latest_index[subband] <= latest_index[subband] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // Add the sample now in the port register
+  assign capture_index_bw2 = latest_index[SUBBAND_BW2] + {15'd0, port_strobe[SUBBAND_BW2]};
+  assign capture_index_bw1 = latest_index[SUBBAND_BW1] + {15'd0, port_strobe[SUBBAND_BW1]};
+
+  // Hold each sample for the history write and quantizers (edge 1)
+  logic [FE_WIDTH-1:0] sample_i [STREAMS];
+  logic [FE_WIDTH-1:0] sample_q [STREAMS];
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (port_strobe[stream / 2]) begin
+        sample_i[stream] <= port_i[stream];
+        sample_q[stream] <= port_q[stream];
+      end
+    end
+  end
+
+  // Register strobes (edge 1)
+  logic [SUBBANDS-1:0] write_strobe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quant_valid <= '0;
+      write_strobe <= '0;
+    end else begin
+      quant_valid <= port_valid;
+      write_strobe <= port_strobe;
+    end
+  end
+
+  // History write data in stored format
+  assign write_valid_bw2 = write_strobe[SUBBAND_BW2];
+  assign write_valid_bw1 = write_strobe[SUBBAND_BW1];
+  assign write_index_bw2 = latest_index[SUBBAND_BW2];
+  assign write_index_bw1 = latest_index[SUBBAND_BW1];
+  assign write_data_c0_bw2 = {sample_i[STREAM_C0_BW2], PAD_WIDTH'(0), sample_q[STREAM_C0_BW2], PAD_WIDTH'(0)};
+  assign write_data_c1_bw2 = {sample_i[STREAM_C1_BW2], PAD_WIDTH'(0), sample_q[STREAM_C1_BW2], PAD_WIDTH'(0)};
+  assign write_data_c0_bw1 = {sample_i[STREAM_C0_BW1], PAD_WIDTH'(0), sample_q[STREAM_C0_BW1], PAD_WIDTH'(0)};
+  assign write_data_c1_bw1 = {sample_i[STREAM_C1_BW1], PAD_WIDTH'(0), sample_q[STREAM_C1_BW1], PAD_WIDTH'(0)};
+
+  // Quantize to the top four bits
+  assign quant_i_c0_bw2 = sample_i[STREAM_C0_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_q_c0_bw2 = sample_q[STREAM_C0_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_i_c1_bw2 = sample_i[STREAM_C1_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_q_c1_bw2 = sample_q[STREAM_C1_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_i_c0_bw1 = sample_i[STREAM_C0_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_q_c0_bw1 = sample_q[STREAM_C0_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_i_c1_bw1 = sample_i[STREAM_C1_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
+  assign quant_q_c1_bw1 = sample_q[STREAM_C1_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
+
+endmodule

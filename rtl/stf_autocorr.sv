@@ -1,0 +1,192 @@
+// STF sliding autocorrelator
+module stf_autocorr
+  import styrax_pkg::*;
+#(
+  parameter int PERIOD = STF_PERIOD_BW2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic quant_valid,
+  input  logic [QUANT_WIDTH-1:0] quant_i,
+  input  logic [QUANT_WIDTH-1:0] quant_q,
+  output logic [14:0] corr_p_i,
+  output logic [14:0] corr_p_q,
+  output logic [14:0] corr_h_i,
+  output logic [14:0] corr_h_q,
+  output logic [13:0] corr_r,
+  output logic corr_valid
+);
+
+  // Bits to address a depth
+  function automatic int address_width(input int depth);
+    int width;
+    width = 0;
+    while ((1 << width) < depth) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  // The buffer holds four banks of half a period each
+  localparam int DEPTH = 2 * PERIOD;
+  localparam int OFFSET_WIDTH = address_width(PERIOD / 2);
+  localparam int ADDRESS_WIDTH = OFFSET_WIDTH + 2;
+  localparam int WORD_WIDTH = 2 * QUANT_WIDTH;
+  localparam int BANKS = 4;
+  localparam int DELTA_WIDTH = 10;
+
+  // Circular buffer of quantized samples, data without reset
+  logic [WORD_WIDTH-1:0] buffer [DEPTH];
+  logic [ADDRESS_WIDTH-1:0] write_pointer;
+  logic buffer_full;
+
+  // Store the new sample (edge 2)
+  always_ff @(posedge clk) begin
+    if (quant_valid) begin
+      buffer[write_pointer] <= {quant_i, quant_q};
+    end
+  end
+
+  // Advance the write pointer and note the first wrap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      buffer_full <= 1'b0;
+    end else if (quant_valid) begin
+      write_pointer <= write_pointer + 1'b1;
+      if (write_pointer == ADDRESS_WIDTH'(DEPTH - 1)) begin
+        buffer_full <= 1'b1;
+      end
+    end
+  end
+
+  // Lagged words for the next sample, bank j holding q[n - (4 - j) W/2]
+  logic [WORD_WIDTH-1:0] lagged [BANKS];
+  logic fetch_active;
+  logic [1:0] fetch_bank;
+  logic [ADDRESS_WIDTH-1:0] read_address;
+  logic [ADDRESS_WIDTH:0] lag;
+  logic lag_written;
+
+  assign read_address = {write_pointer[ADDRESS_WIDTH-1 -: 2] + fetch_bank, write_pointer[OFFSET_WIDTH-1:0]};
+
+  // Read words older than the first sample as zero, since the buffer has no reset
+  assign lag = {1'b0, ~fetch_bank, OFFSET_WIDTH'(0)} + (ADDRESS_WIDTH + 1)'(PERIOD / 2);
+  assign lag_written = buffer_full | ({1'b0, write_pointer} >= lag);
+
+  // Fetch one lagged word per idle cycle, starting with the oldest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lagged[bank] <= '0;
+      end
+      fetch_active <= 1'b0;
+      fetch_bank <= '0;
+    end else if (quant_valid) begin
+      fetch_active <= 1'b1;
+      fetch_bank <= '0;
+    end else if (fetch_active) begin
+      lagged[fetch_bank] <= lag_written ? buffer[read_address] : '0;
+      fetch_bank <= fetch_bank + 1'b1;
+      fetch_active <= (fetch_bank != 2'd3);
+    end
+  end
+
+  // Name the operands
+  logic signed [QUANT_WIDTH-1:0] now_i;
+  logic signed [QUANT_WIDTH-1:0] now_q;
+  logic signed [QUANT_WIDTH-1:0] period_i;
+  logic signed [QUANT_WIDTH-1:0] period_q;
+  logic signed [QUANT_WIDTH-1:0] two_periods_i;
+  logic signed [QUANT_WIDTH-1:0] two_periods_q;
+  logic signed [QUANT_WIDTH-1:0] half_period_i;
+  logic signed [QUANT_WIDTH-1:0] half_period_q;
+  logic signed [QUANT_WIDTH-1:0] three_halves_i;
+  logic signed [QUANT_WIDTH-1:0] three_halves_q;
+
+  assign now_i = quant_i;
+  assign now_q = quant_q;
+  assign two_periods_i = lagged[0][WORD_WIDTH-1 -: QUANT_WIDTH];
+  assign two_periods_q = lagged[0][QUANT_WIDTH-1:0];
+  assign three_halves_i = lagged[1][WORD_WIDTH-1 -: QUANT_WIDTH];
+  assign three_halves_q = lagged[1][QUANT_WIDTH-1:0];
+  assign period_i = lagged[2][WORD_WIDTH-1 -: QUANT_WIDTH];
+  assign period_q = lagged[2][QUANT_WIDTH-1:0];
+  assign half_period_i = lagged[3][WORD_WIDTH-1 -: QUANT_WIDTH];
+  assign half_period_q = lagged[3][QUANT_WIDTH-1:0];
+
+  // Form the shared-operand P terms with 4 x 5 multipliers
+  logic signed [4:0] difference_i;
+  logic signed [4:0] difference_q;
+  logic signed [4:0] total_i;
+  logic signed [4:0] total_q;
+  logic signed [DELTA_WIDTH-1:0] p_delta_i;
+  logic signed [DELTA_WIDTH-1:0] p_delta_q;
+
+  assign difference_i = 5'(now_i) - 5'(two_periods_i);
+  assign difference_q = 5'(now_q) - 5'(two_periods_q);
+  assign total_i = 5'(now_i) + 5'(two_periods_i);
+  assign total_q = 5'(now_q) + 5'(two_periods_q);
+  assign p_delta_i = DELTA_WIDTH'(9'(period_i) * 9'(difference_i)) + DELTA_WIDTH'(9'(period_q) * 9'(difference_q));
+  assign p_delta_q = DELTA_WIDTH'(9'(period_i) * 9'(total_q)) - DELTA_WIDTH'(9'(period_q) * 9'(total_i));
+
+  // Form the energy and half-lag terms
+  logic signed [DELTA_WIDTH-1:0] r_delta;
+  logic signed [DELTA_WIDTH-1:0] h_delta_i;
+  logic signed [DELTA_WIDTH-1:0] h_delta_q;
+
+  assign r_delta = DELTA_WIDTH'(8'(now_i) * 8'(now_i)) + DELTA_WIDTH'(8'(now_q) * 8'(now_q))
+    - DELTA_WIDTH'(8'(period_i) * 8'(period_i)) - DELTA_WIDTH'(8'(period_q) * 8'(period_q));
+  assign h_delta_i = DELTA_WIDTH'(8'(now_i) * 8'(half_period_i)) + DELTA_WIDTH'(8'(now_q) * 8'(half_period_q))
+    - DELTA_WIDTH'(8'(period_i) * 8'(three_halves_i)) - DELTA_WIDTH'(8'(period_q) * 8'(three_halves_q));
+  assign h_delta_q = DELTA_WIDTH'(8'(now_q) * 8'(half_period_i)) - DELTA_WIDTH'(8'(now_i) * 8'(half_period_q))
+    - DELTA_WIDTH'(8'(period_q) * 8'(three_halves_i)) + DELTA_WIDTH'(8'(period_i) * 8'(three_halves_q));
+
+  // Register the products (edge 2), data without reset
+  logic [DELTA_WIDTH-1:0] product_p_i;
+  logic [DELTA_WIDTH-1:0] product_p_q;
+  logic [DELTA_WIDTH-1:0] product_h_i;
+  logic [DELTA_WIDTH-1:0] product_h_q;
+  logic [DELTA_WIDTH-1:0] product_r;
+  logic product_valid;
+
+  always_ff @(posedge clk) begin
+    if (quant_valid) begin
+      product_p_i <= p_delta_i;
+      product_p_q <= p_delta_q;
+      product_h_i <= h_delta_i;
+      product_h_q <= h_delta_q;
+      product_r <= r_delta;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= quant_valid;
+    end
+  end
+
+  // Update the sliding sums (edge 3)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_p_i <= '0;
+      corr_p_q <= '0;
+      corr_h_i <= '0;
+      corr_h_q <= '0;
+      corr_r <= '0;
+      corr_valid <= 1'b0;
+    end else begin
+      corr_valid <= product_valid;
+      if (product_valid) begin
+        corr_p_i <= corr_p_i + {{5{product_p_i[DELTA_WIDTH-1]}}, product_p_i};
+        corr_p_q <= corr_p_q + {{5{product_p_q[DELTA_WIDTH-1]}}, product_p_q};
+        corr_h_i <= corr_h_i + {{5{product_h_i[DELTA_WIDTH-1]}}, product_h_i};
+        corr_h_q <= corr_h_q + {{5{product_h_q[DELTA_WIDTH-1]}}, product_h_q};
+        corr_r <= corr_r + {{4{product_r[DELTA_WIDTH-1]}}, product_r};
+      end
+    end
+  end
+
+endmodule
