@@ -2,7 +2,7 @@
 package styrax_pkg;
 
   // correlator size, set from the first synthesis
-  parameter int LANES = 32;
+  parameter int LANES = 24;
 
   // sample formats
   parameter int FE_WIDTH = 12;
@@ -37,5 +37,40 @@ package styrax_pkg;
     REGION_XCORR = 2'd2,
     REGION_AVG = 2'd3
   } region_t;
+
+  // packet states, as read in STATUS
+  typedef enum logic [2:0] {
+    STATE_IDLE = 3'd0,
+    STATE_SEARCH = 3'd1,
+    STATE_CFO = 3'd2,
+    STATE_CORRECT = 3'd3,
+    STATE_XCORR = 3'd4,
+    STATE_AVERAGE = 3'd5,
+    STATE_HANDOVER = 3'd6,
+    STATE_DONE = 3'd7
+  } state_t;
+
+  // packet deadline in core_clk cycles
+  parameter int DEADLINE_BW2 = 12800;
+  parameter int DEADLINE_BW1 = 25600;
+
+  // failing samples that end a plateau during the CFO estimate
+  parameter int PLATEAU_LOSS_SAMPLES = 8;
+
+  // timing positions searched at most
+  parameter int SEARCH_LENGTH_MAX = 384;
+
+  // register file
+  parameter logic [15:0] BLOCK_ID = 16'h5359;
+
+  // correlator arithmetic
+  parameter int XCORR_SAMPLE_WIDTH = 10;
+  parameter int XCORR_COEF_WIDTH = 4;
+  parameter int XCORR_PRODUCT_WIDTH = 15;
+  parameter int XCORR_ACC_WIDTH = 22;
+  parameter int XCORR_METRIC_WIDTH = 23;
+
+  // correlator result stream offsets, relative to the first searched position
+  parameter int XCORR_OFFSET_WIDTH = 10;
 
 endpackage

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Unit tests of the control, register and history port units
+
+set -u
+cd "$(dirname "$0")/../.."
+root=$PWD
+threads=${THREADS:-2}
+
+# name, then the design files it needs
+tests=(
+  "sync_fsm_tb sync_fsm.sv"
+  "history_ctrl_tb history_ctrl.sv"
+  "cfg_port_tb sync_2ff.sv reset_sync.sv cfg_port.sv cfg_regs.sv"
+)
+
+passed=0
+failed=0
+for entry in "${tests[@]}"; do
+  read -r -a words <<< "$entry"
+  name=${words[0]}
+  unit=${name%_tb}
+  build=build/units/$unit
+  mkdir -p "$build"
+  files=("$root/rtl/styrax_pkg.sv")
+  for file in "${words[@]:1}"; do
+    files+=("$root/rtl/$file")
+  done
+
+  # Build and run in Verilator
+  echo "building $name"
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-TIMESCALEMOD -I"$root/rtl" -Mdir "$build/obj" \
+      -o sim "${files[@]}" "$root/tests/units/$name.sv" --top-module "$name" > "$build/build.log" 2>&1; then
+    tail -20 "$build/build.log"
+    echo "FAIL $name: build"
+    failed=$((failed + 1))
+    continue
+  fi
+  echo "running $name"
+  if timeout 120 "$build/obj/sim" > "$build/sim.log" 2>&1; then
+    echo "PASS $name: $(grep -E 'passed, [0-9]+ failed' "$build/sim.log")"
+    passed=$((passed + 1))
+  else
+    grep -E 'FAIL|passed, [0-9]+ failed' "$build/sim.log" | head -10
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
