@@ -1,6 +1,7 @@
 # Styrax-SYNC sign-off configuration
-# The feed points of the supply straps depend on the outline, so the floorplan stage writes them.
-include = ["signoff/styrax_sync.limits.toml", "$build/power_sources.toml"]
+# The feed points of the supply straps depend on the outline; the floorplan stage writes them, and the committed
+# copy must equal the rebuilt one.
+include = ["signoff/styrax_sync.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -24,10 +25,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
 name = [
@@ -89,3 +92,8 @@ reason = "flip-flops become scan flops after the floorplan and are stitched into
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch, open while the core clock is low, joins the core_clk part of one chain to its reg_clk tail"
+
+# Generated files kept in the repository
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$build/power_sources.toml"
