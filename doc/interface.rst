@@ -187,7 +187,8 @@ Demodulator stream
 ``dm_*`` follows valid/ready rules. A beat transfers on a rising edge of ``core_clk`` where ``dm_valid`` and
 ``dm_ready`` are both high. While ``dm_valid`` is high and ``dm_ready`` low, ``dm_data``, ``dm_first`` and
 ``dm_last`` hold. ``dm_valid`` never falls before its beat transfers. ``dm_ready`` may be held low for any time,
-and the block waits; the deadline does not run during the hand-over.
+and the block waits; the deadline does not run during the hand-over. The block offers at most one beat every 5
+cycles, about 650 cycles for a 2 MHz hand-over.
 
 A hand-over is one header beat followed by the averaged LTF, 128 beats for 2 MHz or 64 beats for 1 MHz.
 
@@ -235,14 +236,15 @@ The register port runs on ``reg_clk`` and uses a four-phase handshake:
 
 1. The MAC sets ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and raises ``cfg_req``. It holds
    them until ``cfg_ack`` rises.
-2. The block performs the access once and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid from the edge at
-   which ``cfg_ack`` rises until ``cfg_req`` falls.
+2. The block performs the access once and raises ``cfg_ack``. ``cfg_rdata`` is valid from the edge at which
+   ``cfg_ack`` rises until the next access; for a write it returns the register's previous value.
 3. The MAC drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The MAC may raise the next request once it sees ``cfg_ack`` low.
 
 Every ``cfg_*`` input is registered on ``reg_clk`` beside its pin. The request and acknowledge cross between the
 clocks through two-flop synchronizers, and the address and data are held stable by the handshake. An access takes
-about 4 ``reg_clk`` cycles plus 4 ``core_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+about 5 ``reg_clk`` cycles plus 3 ``core_clk`` cycles from ``cfg_req`` to ``cfg_ack``. A request raised before the
+previous handshake has ended on the block's side waits until it has.
 
 A write and a hardware update that meet on one register in one cycle resolve as the table below says. A read returns
 the value that the register held before the edge at which the access is performed.
@@ -362,8 +364,16 @@ Addresses not listed read as zero and ignore writes.
      - 0
      - Correlation results in that pass (each chain's correlation of a position counts once)
 
-A write to a configuration register takes effect for the next detection. Values in force for a packet are taken at
-the detection edge. Counters increment in the cycle of the event, and a read in that cycle returns the old count.
+The thresholds and plateau lengths act on every sample as written. The other configuration registers are taken at
+the detection edge and hold for that packet. Counters increment in the cycle of the event, and a read in that cycle
+returns the old count. ``DETECT_COUNT`` counts detections that start a packet. ``STATUS[4]`` reads 0 until the
+packet's bandwidth is decided. ``STATUS[7]`` is set by a confirmed search and cleared by an abort. ``PEAK_METRIC``
+updates at the end of every search and ``TIMING_INDEX`` only at a confirmed one. ``DETECT_INDEX`` holds the
+detecting subband's index from detection and the decided subband's reference index from the bandwidth decision.
+
+Clearing ``CONTROL.enable`` in ``SEARCH`` moves the block to ``IDLE`` at once, even in the cycle of a detection. A
+packet in progress completes, and ``DONE`` still waits for a rearm. When an abort and the end of a step fall in one
+cycle, the abort wins.
 
 Resets
 ------
@@ -371,8 +381,11 @@ Resets
 Each domain has its own reset, with asynchronous assertion and a two-flop synchronous release. While ``test_mode``
 is high the synchronizers are bypassed, so the pins hold the resets directly.
 
+Hold each reset low for at least 4 ``reg_clk`` cycles, so that the other domain sees it.
+
 Core reset alone (``core_rst_n`` low, ``reg_clk`` running). Every core register returns to its reset value, the
-regional clocks stop, ``fe_agc_freeze`` falls and ``fe_cfo_word`` is zero from the asserting edge, and ``dm_valid``
+CFO, correlator and averaging clocks stop (the search clock runs, since ``CONTROL.enable`` resets to 1),
+``fe_agc_freeze`` falls and ``fe_cfo_word`` is zero from the asserting edge, and ``dm_valid``
 falls. The sample index restarts from zero. The register side sees the core reset through a two-flop synchronizer
 on ``reg_clk`` and holds ``cfg_ack`` low while the core is in reset. A beat on ``dm_*`` that was offered but not
 taken is withdrawn; the demodulator must drop a partial hand-over when the core is reset.

@@ -78,8 +78,10 @@ The half-lag test rejects a tone or DC offset: for those, the lag-W/2 correlatio
 while for either STF it is small, because the STF tones alternate in sign at a lag of half the period.
 
 Plateau. Each subband counts consecutive samples that pass, and resets the count on a sample that fails. The
-plateau completes on the sample that brings the count to ``PLATEAU_BW2`` (2 MHz) or ``PLATEAU_BW1`` (1 MHz);
-the longer 1 MHz plateau serves low-SNR 1 MHz reception. The first plateau to complete, on either subband, is the
+count stops at 1023. The plateau completes on the sample that brings the count to ``PLATEAU_BW2`` (2 MHz) or
+``PLATEAU_BW1`` (1 MHz), a length of 0 acting as 1, and does not complete again while samples keep passing. The
+longer 1 MHz plateau serves low-SNR 1 MHz reception. The thresholds and plateau lengths act on every sample as they
+stand in the registers. The first plateau to complete, on either subband, is the
 detection; if both complete in the same cycle the 2 MHz subband is the detecting one. In the ``SEARCH`` state a
 completion starts a packet. The counters run in every state.
 
@@ -98,9 +100,9 @@ words are fetched during the 19 idle cycles before, so no stage waits on them.
    * - 0
      - Port register (sample and strobe)
    * - 1
-     - Quantized sample, buffer write, lagged words in operand registers
+     - Sample register (the quantized sample is its top four bits), lagged words in operand registers
    * - 2
-     - Products
+     - Products, buffer write
    * - 3
      - P, H and R updated
    * - 4
@@ -183,7 +185,9 @@ peak p\ :sub:`max` is the position of the largest metric, the lowest position on
 
 Confirmation. For 2 MHz, the two LTS give equal peaks 128 apart. The correlator then computes M(p\ :sub:`max` -
 128); if it is at least M\ :sub:`max` - (M\ :sub:`max` >> 2), the timing index is t = p\ :sub:`max` - 128, otherwise
-t = p\ :sub:`max`. For 1 MHz the 128-tap reference spans both LTS and t = p\ :sub:`max`. The peak is confirmed if
+t = p\ :sub:`max`. If sample p\ :sub:`max` - 128 lies more than 510 samples behind the newest stored sample when this
+correlation would start, it is skipped and t = p\ :sub:`max`; with the search bound above this happens only when
+p\ :sub:`max` is within about 90 positions of p\ :sub:`lo`, where it cannot be the second LTS. For 1 MHz the 128-tap reference spans both LTS and t = p\ :sub:`max`. The peak is confirmed if
 M\ :sub:`max` >= 128 ``XCORR_THRESHOLD``. An unconfirmed search aborts at once.
 
 Averaging (``AVERAGE``). For each chain, the LTS repetitions are averaged in place in that chain's 256 x 32 SRAM,
