@@ -1,0 +1,403 @@
+// CFO window autocorrelator
+module cfo_autocorr
+  import styrax_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cfo_start,
+  input  logic [15:0] reference_index_bw2,
+  input  logic [15:0] reference_index_bw1,
+  input  logic [2:0] loop_periods,
+  input  logic [15:0] stored_index_bw2,
+  input  logic [15:0] stored_index_bw1,
+  output logic hist_read_req,
+  output logic [1:0] hist_read_stream,
+  output logic [8:0] hist_read_addr,
+  input  logic hist_read_ready,
+  input  logic hist_read_valid,
+  // only the 12-bit value of each component enters the sum
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] hist_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic correct_read_req,
+  input  logic [1:0] correct_read_stream,
+  input  logic [8:0] correct_read_addr,
+  output logic bandwidth_valid,
+  output logic bandwidth,
+  output logic estimate_valid,
+  output logic [31:0] estimate_i,
+  output logic [31:0] estimate_q
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RUN,
+    DRAIN,
+    DECIDE,
+    EMIT,
+    FINISHED
+  } phase_t;
+
+  phase_t phase;
+  logic [2:0] period;
+  logic [2:0] decide_step;
+  logic decided_bandwidth;
+  logic bandwidth_known;
+
+  // Sample scheduling
+  logic [15:0] next_bw2;
+  logic [15:0] next_bw1;
+  logic [5:0] remaining_bw2;
+  logic [5:0] remaining_bw1;
+  logic stored_bw2;
+  logic stored_bw1;
+  logic settled;
+  logic issuing;
+  logic group_subband;
+  logic [1:0] read_step;
+  logic [3:0] outstanding;
+  logic take_bw2;
+  logic take_bw1;
+  logic read_taken;
+  logic group_end;
+  logic [8:0] group_addr;
+  logic [8:0] lag_addr;
+
+  function automatic logic is_stored(input logic [15:0] stored_index, input logic [15:0] index);
+    logic [15:0] distance;
+    distance = stored_index - index;
+    return distance != 16'd0 && !distance[15];
+  endfunction
+
+  // choose a stream group whose newest sample is in the SRAM
+  assign take_bw2 = phase == RUN && !issuing && settled && remaining_bw2 != 6'd0 && stored_bw2 &&
+                    (outstanding == 4'd0 || !group_subband) && outstanding < 4'd8;
+  assign take_bw1 = phase == RUN && !issuing && settled && remaining_bw1 != 6'd0 && stored_bw1 &&
+                    (outstanding == 4'd0 || group_subband) && outstanding < 4'd8 && !take_bw2;
+
+  // read x[n] then x[n - W] of chain 0, then of chain 1
+  assign group_addr = group_subband ? next_bw1[8:0] : next_bw2[8:0];
+  assign lag_addr = group_addr - (group_subband ? 9'(STF_PERIOD_BW1) : 9'(STF_PERIOD_BW2));
+  assign read_taken = issuing && cfo_start && hist_read_ready;
+  assign group_end = read_taken && read_step == 2'd3;
+
+  always_comb begin
+    if (issuing && cfo_start) begin
+      hist_read_req = 1'b1;
+      hist_read_stream = {group_subband, read_step[1]};
+      hist_read_addr = read_step[0] ? lag_addr : group_addr;
+    end else begin
+      hist_read_req = correct_read_req;
+      hist_read_stream = correct_read_stream;
+      hist_read_addr = correct_read_addr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_bw2 <= 1'b0;
+      stored_bw1 <= 1'b0;
+    end else begin
+      stored_bw2 <= is_stored(stored_index_bw2, next_bw2);
+      stored_bw1 <= is_stored(stored_index_bw1, next_bw1);
+    end
+  end
+
+  // Operand pairing
+  logic active;
+  logic word_odd;
+  logic signed [11:0] held_i;
+  logic signed [11:0] held_q;
+  logic pair_valid;
+  logic pair_subband;
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+  logic signed [11:0] lagged_i;
+  logic signed [11:0] lagged_q;
+
+  assign active = cfo_start && phase != IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_odd <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_subband <= 1'b0;
+    end else begin
+      pair_valid <= active && hist_read_valid && word_odd;
+      if (!active) begin
+        word_odd <= 1'b0;
+      end else if (hist_read_valid) begin
+        word_odd <= !word_odd;
+        pair_subband <= group_subband;
+      end
+    end
+  end
+
+  // take the 12-bit value of each stored component
+  always_ff @(posedge clk) begin
+    if (hist_read_valid && !word_odd) begin
+      held_i <= hist_read_data[31:20];
+      held_q <= hist_read_data[15:4];
+    end
+    if (hist_read_valid && word_odd) begin
+      sample_i <= held_i;
+      sample_q <= held_q;
+      lagged_i <= hist_read_data[31:20];
+      lagged_q <= hist_read_data[15:4];
+    end
+  end
+
+  // Products, real part then imaginary part
+  logic imaginary_turn;
+  logic product_valid;
+  logic product_imaginary;
+  logic product_subband;
+  logic signed [11:0] first_operand;
+  logic signed [11:0] second_operand;
+  logic signed [23:0] product_first;
+  logic signed [23:0] product_second;
+  logic sum_valid;
+  logic sum_imaginary;
+  logic sum_subband;
+  logic signed [24:0] sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imaginary_turn <= 1'b0;
+      product_valid <= 1'b0;
+      product_imaginary <= 1'b0;
+      product_subband <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_imaginary <= 1'b0;
+      sum_subband <= 1'b0;
+    end else begin
+      imaginary_turn <= pair_valid && active;
+      product_valid <= (pair_valid || imaginary_turn) && active;
+      product_imaginary <= imaginary_turn;
+      product_subband <= pair_subband;
+      sum_valid <= product_valid && active;
+      sum_imaginary <= product_imaginary;
+      sum_subband <= product_subband;
+    end
+  end
+
+  // x[n] conj(x[n-W]): Re = si li + sq lq, Im = sq li - si lq
+  assign first_operand = imaginary_turn ? sample_q : sample_i;
+  assign second_operand = imaginary_turn ? sample_i : sample_q;
+
+  always_ff @(posedge clk) begin
+    product_first <= 24'(first_operand) * 24'(lagged_i);
+    product_second <= 24'(second_operand) * 24'(lagged_q);
+    if (product_imaginary) begin
+      sum <= 25'(product_first) - 25'(product_second);
+    end else begin
+      sum <= 25'(product_first) + 25'(product_second);
+    end
+  end
+
+  // Accumulators
+  logic signed [31:0] sum_bw2_i;
+  logic signed [31:0] sum_bw2_q;
+  logic signed [31:0] sum_bw1_i;
+  logic signed [31:0] sum_bw1_q;
+  logic signed [31:0] accumulated;
+  logic signed [31:0] addend;
+  logic clear_sums;
+  logic pipeline_empty;
+
+  assign clear_sums = (phase == IDLE && cfo_start) || phase == EMIT;
+
+  always_comb begin
+    case ({sum_subband, sum_imaginary})
+      2'b00: addend = sum_bw2_i;
+      2'b01: addend = sum_bw2_q;
+      2'b10: addend = sum_bw1_i;
+      default: addend = sum_bw1_q;
+    endcase
+  end
+
+  assign accumulated = addend + 32'(sum);
+
+  always_ff @(posedge clk) begin
+    if (clear_sums) begin
+      sum_bw2_i <= '0;
+      sum_bw2_q <= '0;
+      sum_bw1_i <= '0;
+      sum_bw1_q <= '0;
+    end else if (sum_valid) begin
+      case ({sum_subband, sum_imaginary})
+        2'b00: sum_bw2_i <= accumulated;
+        2'b01: sum_bw2_q <= accumulated;
+        2'b10: sum_bw1_i <= accumulated;
+        default: sum_bw1_q <= accumulated;
+      endcase
+    end
+  end
+
+  assign pipeline_empty = outstanding == 4'd0 && !word_odd && !pair_valid && !imaginary_turn &&
+                          !product_valid && !sum_valid;
+
+  // Bandwidth decision, mag(z) = max + min / 2
+  logic [31:0] magnitude_large;
+  logic [31:0] magnitude_small;
+  logic [31:0] absolute_i;
+  logic [31:0] absolute_q;
+  logic i_larger;
+  logic [32:0] magnitude;
+  logic [32:0] magnitude_bw1;
+  logic [32:0] magnitude_bw2;
+  logic [34:0] magnitude_bw2_triple;
+  logic signed [31:0] decide_i;
+  logic signed [31:0] decide_q;
+
+  // 1 MHz first, then 2 MHz
+  assign decide_i = decide_step < 3'd3 ? sum_bw1_i : sum_bw2_i;
+  assign decide_q = decide_step < 3'd3 ? sum_bw1_q : sum_bw2_q;
+  assign magnitude_large = i_larger ? absolute_i : absolute_q;
+  assign magnitude_small = i_larger ? absolute_q : absolute_i;
+  assign magnitude = {1'b0, magnitude_large} + 33'(magnitude_small >> 1);
+
+  always_ff @(posedge clk) begin
+    if (phase == DECIDE) begin
+      case (decide_step)
+        3'd0, 3'd3: begin
+          absolute_i <= decide_i[31] ? 32'(-decide_i) : 32'(decide_i);
+          absolute_q <= decide_q[31] ? 32'(-decide_q) : 32'(decide_q);
+        end
+        3'd1, 3'd4: begin
+          i_larger <= absolute_i >= absolute_q;
+        end
+        3'd2: begin
+          magnitude_bw1 <= magnitude;
+        end
+        3'd5: begin
+          magnitude_bw2 <= magnitude;
+        end
+        3'd6: begin
+          magnitude_bw2_triple <= {2'b0, magnitude_bw2} + {1'b0, magnitude_bw2, 1'b0};
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      period <= 3'd0;
+      decide_step <= 3'd0;
+      decided_bandwidth <= 1'b0;
+      bandwidth_known <= 1'b0;
+      next_bw2 <= 16'd0;
+      next_bw1 <= 16'd0;
+      remaining_bw2 <= 6'd0;
+      remaining_bw1 <= 6'd0;
+      settled <= 1'b0;
+      issuing <= 1'b0;
+      group_subband <= 1'b0;
+      read_step <= 2'd0;
+      outstanding <= 4'd0;
+    end else if (!cfo_start) begin
+      phase <= IDLE;
+      period <= 3'd0;
+      decide_step <= 3'd0;
+      decided_bandwidth <= 1'b0;
+      bandwidth_known <= 1'b0;
+      remaining_bw2 <= 6'd0;
+      remaining_bw1 <= 6'd0;
+      settled <= 1'b0;
+      issuing <= 1'b0;
+      group_subband <= 1'b0;
+      read_step <= 2'd0;
+      outstanding <= 4'd0;
+    end else begin
+      // count reads in flight
+      case ({read_taken, hist_read_valid && phase != IDLE})
+        2'b10: outstanding <= outstanding + 4'd1;
+        2'b01: outstanding <= outstanding - 4'd1;
+        default: begin
+        end
+      endcase
+
+      settled <= !group_end;
+
+      if (take_bw2 || take_bw1) begin
+        issuing <= 1'b1;
+        group_subband <= take_bw1;
+        read_step <= 2'd0;
+      end
+
+      if (read_taken) begin
+        read_step <= read_step + 2'd1;
+      end
+
+      // step to the next sample after the fourth read
+      if (group_end) begin
+        issuing <= 1'b0;
+        if (group_subband) begin
+          next_bw1 <= next_bw1 + 16'd1;
+          remaining_bw1 <= remaining_bw1 - 6'd1;
+        end else begin
+          next_bw2 <= next_bw2 + 16'd1;
+          remaining_bw2 <= remaining_bw2 - 6'd1;
+        end
+      end
+
+      case (phase)
+        IDLE: begin
+          phase <= RUN;
+          settled <= 1'b0;
+          next_bw2 <= reference_index_bw2 + 16'd1;
+          next_bw1 <= reference_index_bw1 + 16'd1;
+          remaining_bw2 <= 6'(STF_PERIOD_BW2);
+          remaining_bw1 <= 6'(STF_PERIOD_BW1);
+        end
+        RUN: begin
+          if (remaining_bw2 == 6'd0 && remaining_bw1 == 6'd0 && !issuing) begin
+            phase <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (pipeline_empty) begin
+            phase <= bandwidth_known ? EMIT : DECIDE;
+          end
+        end
+        DECIDE: begin
+          decide_step <= decide_step + 3'd1;
+          if (decide_step == 3'd7) begin
+            phase <= EMIT;
+            bandwidth_known <= 1'b1;
+            decided_bandwidth <= {magnitude_bw1, 3'b0} >= {1'b0, magnitude_bw2_triple};
+          end
+        end
+        EMIT: begin
+          // continue with the next period of the decided subband
+          if (period == loop_periods) begin
+            phase <= FINISHED;
+          end else begin
+            phase <= RUN;
+            period <= period + 3'd1;
+            settled <= 1'b0;
+            if (decided_bandwidth) begin
+              remaining_bw1 <= 6'(STF_PERIOD_BW1);
+            end else begin
+              remaining_bw2 <= 6'(STF_PERIOD_BW2);
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Results
+  assign bandwidth_valid = bandwidth_known && cfo_start;
+  assign bandwidth = decided_bandwidth;
+  assign estimate_valid = phase == EMIT && cfo_start;
+  assign estimate_i = decided_bandwidth ? sum_bw1_i : sum_bw2_i;
+  assign estimate_q = decided_bandwidth ? sum_bw1_q : sum_bw2_q;
+
+endmodule

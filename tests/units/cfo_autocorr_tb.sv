@@ -1,0 +1,276 @@
+// CFO autocorrelator unit testbench
+module cfo_autocorr_tb #(
+  parameter int READ_LATENCY = 2
+);
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic stall_enable = 1'b0;
+  int phase_bw2 = 3;
+  int phase_bw1 = 17;
+
+  logic cfo_start = 1'b0;
+  logic [15:0] reference_index_bw2 = '0;
+  logic [15:0] reference_index_bw1 = '0;
+  logic [2:0] loop_periods = '0;
+  logic [15:0] capture_index_bw2;
+  logic [15:0] capture_index_bw1;
+  logic [15:0] stored_index_bw2;
+  logic [15:0] stored_index_bw1;
+  logic write_valid_bw2;
+  logic write_valid_bw1;
+  logic [15:0] write_index_bw2;
+  logic [15:0] write_index_bw1;
+  logic [31:0] write_data_c0_bw2;
+  logic [31:0] write_data_c1_bw2;
+  logic [31:0] write_data_c0_bw1;
+  logic [31:0] write_data_c1_bw1;
+  logic hist_read_req;
+  logic [1:0] hist_read_stream;
+  logic [8:0] hist_read_addr;
+  logic hist_read_ready;
+  logic hist_read_valid;
+  logic [31:0] hist_read_data;
+  logic correct_read_req = 1'b0;
+  logic [1:0] correct_read_stream = '0;
+  logic [8:0] correct_read_addr = '0;
+  logic bandwidth_valid;
+  logic bandwidth;
+  logic estimate_valid;
+  logic [31:0] estimate_i;
+  logic [31:0] estimate_q;
+  logic hist_write_ready;
+
+  stream_source source (.*);
+
+  history_model #(.READ_LATENCY(READ_LATENCY)) history (
+    .clk,
+    .rst_n,
+    .stall_enable,
+    .write_valid_bw2,
+    .write_valid_bw1,
+    .write_index_bw2,
+    .write_index_bw1,
+    .write_data_c0_bw2,
+    .write_data_c1_bw2,
+    .write_data_c0_bw1,
+    .write_data_c1_bw1,
+    .stored_index_bw2,
+    .stored_index_bw1,
+    .hist_read_req,
+    .hist_read_stream,
+    .hist_read_addr,
+    .hist_read_ready,
+    .hist_read_valid,
+    .hist_read_data,
+    .hist_write_req(1'b0),
+    .hist_write_stream(2'd0),
+    .hist_write_addr(9'd0),
+    .hist_write_data(32'd0),
+    .hist_write_ready
+  );
+
+  cfo_autocorr dut (.*);
+
+  always #5 clk = !clk;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 10) begin
+        $display("FAIL %s", what);
+      end
+    end
+  endtask
+
+  // Direct sum over one window of both chains
+  function automatic logic [63:0] window_sum(input int subband, input logic [15:0] first);
+    longint sum_i;
+    longint sum_q;
+    int period;
+    period = subband == 0 ? 32 : 16;
+    sum_i = 0;
+    sum_q = 0;
+    for (int n = 0; n < period; n++) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        logic [15:0] index;
+        longint a_i;
+        longint a_q;
+        longint b_i;
+        longint b_q;
+        index = 16'(first + 16'(n));
+        a_i = longint'(source.value_i(2 * subband + chain, index));
+        a_q = longint'(source.value_q(2 * subband + chain, index));
+        b_i = longint'(source.value_i(2 * subband + chain, 16'(index - 16'(period))));
+        b_q = longint'(source.value_q(2 * subband + chain, 16'(index - 16'(period))));
+        sum_i += a_i * b_i + a_q * b_q;
+        sum_q += a_q * b_i - a_i * b_q;
+      end
+    end
+    return {32'(sum_i), 32'(sum_q)};
+  endfunction
+
+  function automatic longint magnitude(input logic [63:0] value);
+    longint re;
+    longint im;
+    re = longint'(signed'(value[63:32]));
+    im = longint'(signed'(value[31:0]));
+    re = re < 0 ? -re : re;
+    im = im < 0 ? -im : im;
+    return re > im ? re + (im >> 1) : im + (re >> 1);
+  endfunction
+
+  // Requests only while the unit runs or the correction asks
+  always @(posedge clk) begin
+    if (rst_n && !cfo_start && !correct_read_req) begin
+      check(!hist_read_req, "read request while stopped");
+    end
+    if (rst_n && !cfo_start) begin
+      check(!bandwidth_valid && !estimate_valid, "result while stopped");
+    end
+  end
+
+  // Constant samples with 8 mag(L1) = 3 mag(L2) exactly, or just below
+  task automatic set_decision_edge(input bit equal);
+    int from_bw2;
+    int from_bw1;
+    from_bw2 = source.position(capture_index_bw2) + 1;
+    from_bw1 = source.position(capture_index_bw1) + 1;
+    for (int p = from_bw2; p < from_bw2 + 400; p++) begin
+      source.words[0][p] = {12'sd20, 4'd0, 12'sd0, 4'd0};
+      source.words[1][p] = {12'sd0, 4'd0, 12'sd0, 4'd0};
+    end
+    // |x0|^2 + |x1|^2 is 300 at the edge, 299 below it
+    for (int p = from_bw1; p < from_bw1 + 200; p++) begin
+      source.words[2][p] = equal ? {12'sd10, 4'd0, 12'sd10, 4'd0} : {12'sd17, 4'd0, 12'sd3, 4'd0};
+      source.words[3][p] = {12'sd10, 4'd0, 12'sd0, 4'd0};
+      if (!equal) begin
+        source.words[3][p] = {12'sd1, 4'd0, 12'sd0, 4'd0};
+      end
+    end
+  endtask
+
+  // One packet: detection reference now, windows after it
+  task automatic run_packet(input int kind, input int periods, input bit abort_early);
+    logic [15:0] reference_bw2;
+    logic [15:0] reference_bw1;
+    logic [63:0] expected;
+    logic expected_bandwidth;
+    int received;
+    int timeout;
+    // the coming samples carry the packet, and its window starts after a full lag
+    source.fill(0, source.position(capture_index_bw2) + 1, source.position(capture_index_bw2) + 400,
+                kind == 0, 0.0007, 1000);
+    source.fill(1, source.position(capture_index_bw1) + 1, source.position(capture_index_bw1) + 200,
+                kind == 1, 0.0014, 1000);
+    if (kind >= 3) begin
+      set_decision_edge(kind == 3);
+    end
+    repeat (40 * 40) @(posedge clk);
+    reference_bw2 = capture_index_bw2;
+    reference_bw1 = capture_index_bw1;
+
+    expected_bandwidth = 64'(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1)))) * 8 >=
+                         64'(magnitude(window_sum(0, 16'(reference_bw2 + 16'd1)))) * 3;
+    $display("packet kind %0d, %0d loop periods, references %h %h, expected bandwidth %0d",
+             kind, periods, reference_bw2, reference_bw1, expected_bandwidth);
+    if (kind == 3) begin
+      check(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1))) * 8 ==
+            magnitude(window_sum(0, 16'(reference_bw2 + 16'd1))) * 3, "decision edge reached");
+    end
+    if (abort_early) begin
+      $display("  abort in window 0");
+    end
+
+    reference_index_bw2 <= reference_bw2;
+    reference_index_bw1 <= reference_bw1;
+    loop_periods <= 3'(periods);
+    cfo_start <= 1'b1;
+
+    if (abort_early) begin
+      repeat (300) @(posedge clk);
+      cfo_start <= 1'b0;
+      repeat (2) @(posedge clk);
+      return;
+    end
+
+    received = 0;
+    timeout = 0;
+    while (received <= periods && timeout < 8000) begin
+      @(posedge clk);
+      timeout++;
+      if (estimate_valid) begin
+        logic [15:0] first;
+        check(bandwidth_valid, "bandwidth valid with the first estimate");
+        check(bandwidth == expected_bandwidth, $sformatf("bandwidth %0d expected %0d", bandwidth, expected_bandwidth));
+        if (bandwidth) begin
+          first = 16'(reference_bw1 + 16'd1 + 16'(16 * received));
+          expected = window_sum(1, first);
+        end else begin
+          first = 16'(reference_bw2 + 16'd1 + 16'(32 * received));
+          expected = window_sum(0, first);
+        end
+        check({estimate_i, estimate_q} == expected,
+              $sformatf("period %0d L %h %h expected %h %h", received, estimate_i, estimate_q,
+                        expected[63:32], expected[31:0]));
+        received++;
+      end
+    end
+    check(timeout < 8000, "estimates arrive");
+    repeat (200) @(posedge clk);
+    check(!estimate_valid && bandwidth_valid, "no further estimate, bandwidth held");
+    cfo_start <= 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    check(!bandwidth_valid, "bandwidth valid falls with cfo_start");
+    repeat (5) @(posedge clk);
+  endtask
+
+  // Correction reads pass straight through while the unit is stopped
+  task automatic pass_through();
+    for (int n = 0; n < 50; n++) begin
+      correct_read_req <= 1'($urandom());
+      correct_read_stream <= 2'($urandom());
+      correct_read_addr <= 9'($urandom());
+      @(negedge clk);
+      check(hist_read_req == correct_read_req && (!correct_read_req ||
+            (hist_read_stream == correct_read_stream && hist_read_addr == correct_read_addr)),
+            "correction read passes through");
+    end
+    correct_read_req <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (100 * 20) @(posedge clk);
+
+    run_packet(0, 2, 1'b0);
+    run_packet(1, 2, 1'b0);
+    run_packet(2, 0, 1'b0);
+    $display("stalls on port 0");
+    stall_enable <= 1'b1;
+    run_packet(0, 7, 1'b0);
+    run_packet(1, 7, 1'b0);
+    run_packet(0, 1, 1'b1);
+    run_packet(1, 3, 1'b0);
+    $display("decision at the edge");
+    run_packet(3, 1, 1'b0);
+    run_packet(4, 1, 1'b0);
+    pass_through();
+    $display("reads %0d", history.reads_seen);
+    $display("read latency %0d cycles", READ_LATENCY);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "cfo_autocorr_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
