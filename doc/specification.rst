@@ -202,6 +202,13 @@ sample it reads is stored, which for the last repetition can be after the last s
 Hand-over (``HANDOVER``) sends the header and the averaged LTF on ``dm_*`` as :doc:`interface` gives, then enters
 ``DONE``.
 
+Sequencing details. ``cfo_autocorr`` reads, for each sample of a window, x\ :sub:`c0`\ [n], x\ :sub:`c0`\ [n - W],
+x\ :sub:`c1`\ [n], x\ :sub:`c1`\ [n - W], and reads a sample only once its index is below ``stored_index``. For the
+loop's second step, "vectored without scaling" means the rotated X and Y enter the quadrant step with no
+normalization shift and no g(v). ``correct_start`` is first seen high at edge E + 1; at edge E + 8, n1 is the capture
+index of the decided subband held after edge E + 7, plus 1. The correction runs n upward from p\ :sub:`lo`, chain 0
+then chain 1, and is skipped when (n1 - p\ :sub:`lo`) mod 2\ :sup:`16` is 0 or at least 2\ :sup:`15`.
+
 Deadline. From the edge at which ``fe_agc_freeze`` loads, the block aborts if the state is still ``CFO``,
 ``CORRECT`` or ``XCORR`` after 12,800 cycles (decided bandwidth 2 MHz, or not yet decided) or 25,600 cycles
 (1 MHz).
@@ -309,8 +316,10 @@ Clocks and regions
      - ``ltf_average``, ``dm_port``, averaging SRAMs
      - ``AVERAGE`` or ``HANDOVER``
 
-Because a gate stays open while either the state or the next state is in its region, every region gets one more
-edge in which its start inputs are low, and its control returns to idle before the clock stops. The enables are the
+A gate is open while either the state or the next state is in its region, so the region's first edge is the one
+that enters it and its last is the one that leaves it, with its start inputs still high. Every unit therefore
+qualifies each request and result with its start input, and returns to idle at its next edge with the start low,
+which can be the first edge of the next packet. The enables are the
 state machine's next state, so they launch at full insertion delay into gates that see the clock about 3 ns earlier.
 The state machine stands beside the gate cluster and its next-state logic is kept shallow. Every gate's test enable
 is ``scan_en``.
