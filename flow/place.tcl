@@ -62,6 +62,36 @@ foreach region {search cfo xcorr avg} {
 }
 puts "place: regional gates fixed beside the core_clk pin at y [format %.1f $pin_y]"
 
+# Keep the state machine's and the core reset's registers in a region just east of the gate cluster, so that
+# the gate enables and the root clock tree stay short. The region is sized for the registers at a low density,
+# so that their next-state logic fits beside them, and other cells may share it.
+set fsm_registers {}
+set fsm_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(sync_fsm|core_reset)\.} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend fsm_registers $inst
+    set master [$inst getMaster]
+    set fsm_area [expr {$fsm_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+if {![llength $fsm_registers]} {
+  puts "place: no state machine registers found"
+  exit 1
+}
+set fsm_side [expr {sqrt($fsm_area / $fsm_region_density)}]
+set fsm_left [expr {$cluster_x + $gate_cluster_pitch + $fsm_region_offset}]
+set fsm_bottom [expr {$pin_y - $fsm_side / 2.0}]
+set fsm_region [odb::dbRegion_create $block fsm_region]
+$fsm_region setRegionType INCLUSIVE
+odb::dbBox_create $fsm_region [expr {round($fsm_left * $dbu)}] [expr {round($fsm_bottom * $dbu)}] \
+  [expr {round(($fsm_left + $fsm_side) * $dbu)}] [expr {round(($fsm_bottom + $fsm_side) * $dbu)}]
+set fsm_group [odb::dbGroup_create $fsm_region fsm_group]
+foreach inst $fsm_registers {
+  $fsm_group addInst $inst
+}
+puts [format "place: %d state machine registers in a %.0f um region at x %.0f, y %.0f" [llength $fsm_registers] \
+  $fsm_side $fsm_left $fsm_bottom]
+
 # Place once to learn where the scan flops sit, then stitch the chains by location
 global_placement -density $place_density -skip_io
 scan_stitch_chains

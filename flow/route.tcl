@@ -21,13 +21,11 @@ report_tns -digits 3
 free_scan_enable
 report_worst_slack -min -digits 3
 
-# Bring each region back to the latency target on the global routes, which the placement estimate misses,
-# then repair slew, load and timing at both corners and route the edits
+# Repair slew, load and timing at both corners and route the edits. The trees keep the pads of the clock
+# stage: on the global routes the clock latencies read 0.2 to 0.3 ns later than on the extracted routes, so
+# padding here would take off pads that the routed design needs.
 report_regions global
 global_route -start_incremental
-set clock_estimate -global_routing
-pad_clock_tree
-report_regions padded
 repair_design
 hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
@@ -64,3 +62,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ro
 report_design_area
 
 write_stage route
+
+# Report hold in shift on the same routes; reading the shift mode drops the functional constraints
+read_sdc -mode shift constraints/shift.sdc
+source $platform_dir/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+puts "route: hold in shift"
+report_worst_slack -min -digits 3
+report_checks -path_delay min -corner [lindex $corners end] -group_path_count 3 -format end -digits 3

@@ -95,16 +95,26 @@ set met4_offset 27.2
 set place_density 0.62
 set gate_cluster_offset 12.0
 set gate_cluster_pitch 12.0
+set fsm_region_density 0.25
+set fsm_region_offset 10.0
 set tie_cell sky130_fd_sc_hd__conb_1
 
-# Clock tree settings: every register near 3.2 ns, so that the west port registers stand within 0.3 ns of
-# 3.5 ns and no pin passes 3.5 ns once derated
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Clock tree settings. One strong trunk buffer beside the gate cluster drives the four regional gates and the
+# root tree. Each region starts with its own buffers beside its gate, and a region whose registers lie on both
+# sides of the middle macro column gets a near and a far tree, split at the column's centre line, so that no
+# tree reaches back across the die from its far centre. Inverters in the tree take about half a buffer's delay
+# a level at the slow corner. Every tree is then padded at its start to the common target, about 3.07 ns, which
+# keeps the west port registers within 3.05 to 3.33 ns and every pin at most 3.33 ns underated.
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_start_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_cluster_size 24
+set clock_tree_skew 0.15
+set clock_split_least 32
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-set clock_latency_target 3.2
-set clock_tree_skew 0.3
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_latency_target 3.07
+set clock_trunk_rule clock_double
 
 # Repair margins: hold at the fast corner gets room for what extraction adds after the estimate
 set setup_margin 0.05
@@ -239,95 +249,114 @@ proc report_regions {label} {
   }
 }
 
-# Proc to find the net that a pad goes after: below a gate's output, or the net of a port
-proc pad_net {where} {
-  set block [ord::get_db_block]
-  lassign $where kind name
-  if {$kind eq "gate"} {
-    return [[[$block findInst $name] findITerm GCLK] getNet]
+# Proc to find the tree start above a clock pin: the clock_start buffer that its path passes, or the port
+proc clock_start_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_start_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
   }
-  return [[$block findBTerm $name] getNet]
+  return ""
 }
 
-# Proc to chain delay cells ahead of a point until the sample pins reach the target. A pad goes right after a
-# gate or a port, or right ahead of one input pin. Each cell is kept only if the mean stays within 50 ps
-# above the target, largest cells first.
-proc pad_to_target {label where sample} {
+# Proc to list the clock sinks by tree start
+proc clock_sinks_by_start {} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {region names} [clock_sinks_by_region] {
+    foreach name $names {
+      set start [clock_start_of [$block findITerm $name]]
+      if {$start ne ""} {
+        dict lappend found $start $name
+      }
+    }
+  }
+  return $found
+}
+
+# Proc to find the pad that drives an input pin, if any
+proc pad_ahead_of {pin} {
+  set iterm [[ord::get_db_block] findITerm $pin]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [string match clock_pad_* [[$candidate getInst] getName]]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Proc to chain delay cells ahead of one input pin until the sample pins reach the target. Pads right ahead of
+# the pin are taken off first while the mean is more than 50 ps above the target, since repair and routing
+# move a tree. Each new cell is kept only if the mean stays within 50 ps above the target, largest cells first.
+# Pads are kept from repair.
+proc pad_to_target {label pin sample} {
   global clock_delay_buffers clock_latency_target slow_corner
+  set removed 0
+  while {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target + 0.05} {
+    set pad [pad_ahead_of $pin]
+    if {$pad eq ""} {
+      break
+    }
+    unset_dont_touch [get_cells $pad]
+    remove_buffers [get_cells $pad]
+    estimate_clock_parasitics
+    incr removed
+  }
   set pads 0
   foreach cell $clock_delay_buffers {
-    while {$pads < 16} {
-      if {[lindex $where 0] eq "pin"} {
-        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $where 1]] \
-          -buffer_name clock_pad_$label -net_name clock_pad_$label]
-      } else {
-        set pad [insert_buffer -buffer_cell $cell -net [[pad_net $where] getName] \
-          -buffer_name clock_pad_$label -net_name clock_pad_$label]
-      }
+    while {$pads < 24} {
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -buffer_name clock_pad_$label -net_name clock_pad_$label]
       estimate_clock_parasitics
       if {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target + 0.05} {
         remove_buffers [list $pad]
         estimate_clock_parasitics
         break
       }
+      set_dont_touch $pad
       incr pads
     }
   }
-  puts [format "clock: %-24s %2d pads, mean %.3f ns" $label $pads [clock_mean_arrival $sample $slow_corner]]
+  puts [format "clock: %-24s %2d pads off, %2d on, mean %.3f ns" $label $removed $pads \
+    [clock_mean_arrival $sample $slow_corner]]
 }
 
-# Proc to pad every region to the common target. Each gated region is padded once below its gate, so that the
-# gates keep seeing the clock about 3 ns before the registers. The root registers are padded leaf by leaf: a
-# leaf buffer that drives root registers alone is padded at its input, so that a small delay cell drives one
-# pin, and root registers that share a leaf net with other loads first get a leaf buffer of their own. The
-# reg_clk tree is padded at its root, so that in shift both trees share one arrival window. A leaf that is
-# within 100 ps of the target is left alone.
+# Proc to pad every tree to the common target ahead of its start buffer: the root tree, each regional tree, so
+# that the gates keep seeing the clock near the trunk's latency, and the reg_clk tree, so that in shift both
+# clock pins' trees share one arrival window
 proc pad_clock_tree {} {
-  global clock_leaf_buffer clock_latency_target slow_corner
-  set block [ord::get_db_block]
-  set sinks [clock_sinks_by_region]
-  foreach region {search cfo xcorr avg root reg_clk} {
-    if {![dict exists $sinks $region]} {
-      puts "clock: region $region has no sinks"
+  set trees [clock_sinks_by_start]
+  foreach needed {clock_start_root* clock_start_reg_clk*} {
+    if {![llength [lsearch -glob [dict keys $trees] $needed]]} {
+      puts "clock: tree $needed has no sinks"
       exit 1
     }
   }
-
-  foreach region {search cfo xcorr avg} {
-    pad_to_target $region [list gate u_gate_$region.u_cell] [spread_sample [dict get $sinks $region] 24]
+  dict for {start names} $trees {
+    set sample [spread_sample $names 24]
+    unset_dont_touch [get_cells $start]
+    pad_to_target [string range $start 12 end] $start/A $sample
+    set_dont_touch [get_cells $start]
   }
-
-  set leaves {}
-  foreach name [dict get $sinks root] {
-    dict lappend leaves [[[$block findITerm $name] getNet] getName] $name
-  }
-  set leaf_index 0
-  dict for {net_name names} $leaves {
-    set sample [spread_sample $names 6]
-    if {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target - 0.1} {
-      incr leaf_index
-      continue
-    }
-    set net [$block findNet $net_name]
-    set others 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $names} {
-        incr others
-      }
-    }
-    if {$driver eq "" || [llength [$net getBTerms]] || $others} {
-      set leaf [insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins $names] \
-        -buffer_name clock_root_leaf -net_name clock_root_leaf]
-      set leaf_input "[get_full_name $leaf]/A"
-    } else {
-      set leaf_input "[[$driver getInst] getName]/A"
-    }
-    pad_to_target root_$leaf_index [list pin $leaf_input] $sample
-    incr leaf_index
-  }
-
-  pad_to_target reg_clk [list port reg_clk] [spread_sample [dict get $sinks reg_clk] 12]
 }
