@@ -6,6 +6,7 @@ THREADS ?= 8
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_THREADS ?= $(THREADS)
 SYNTH_CLOCK_GATING ?= 1
+SYNTH_SETUP_MARGIN ?= 1.5
 CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_2
 CLOCK_GATE_MIN_BITS ?= 8
 
@@ -15,4 +16,4 @@ LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit -log
 # Pictures, which the place-and-route tool does not draw
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -log
 
-export SYNTH_THREADS SYNTH_CLOCK_GATING CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
+export SYNTH_THREADS SYNTH_SETUP_MARGIN SYNTH_CLOCK_GATING CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS

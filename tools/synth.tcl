@@ -29,6 +29,11 @@ read_rtl -top $top -blackbox sky130_sram_2kbyte_1rw1r_32x512_8 -blackbox sky130_
 link_design $top
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# Leave room for wires and the clock tree: synthesis sees a larger setup uncertainty than the layout does
+if {[info exists ::env(SYNTH_SETUP_MARGIN)] && $::env(SYNTH_SETUP_MARGIN) > 0} {
+  set_clock_uncertainty -setup [expr {0.375 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks core_clk]
+}
+
 # Build flat at the functional clocks
 synthesize -stages $out/stages
 write_hints $out/hints
