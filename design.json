@@ -74,7 +74,8 @@
       "+test=selective",
       "+test=backpressure +seed=2",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/styrax_model.py",

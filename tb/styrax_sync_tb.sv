@@ -1,6 +1,7 @@
+// Styrax-SYNC top-level testbench
+
 `timescale 1ns/1ps
 
-// Styrax-SYNC top-level testbench
 module styrax_sync_tb;
 
   import styrax_pkg::LANES;
@@ -24,6 +25,10 @@ module styrax_sync_tb;
 
   // The register side sees the core reset through a two-flop synchronizer and an acknowledge flop
   localparam int CORE_RESET_ACK_CYCLES = 4;
+
+  // Each reset is held for at least 4 reg_clk cycles, so that the other domain sees it
+  localparam int RESET_HOLD_CORE = 18;
+  localparam int RESET_HOLD_REG = 4;
 
   // A deadline abort may take this many cycles beyond the deadline to reach the freeze register
   localparam int DEADLINE_SLACK = 2;
@@ -66,8 +71,6 @@ module styrax_sync_tb;
   localparam int E_N1_BW1 = 2;
   localparam int E_LINES_BW2 = 3;
   localparam int E_LINES_BW1 = 4;
-  localparam int E_CONFIRMED = 5;
-  localparam int E_TIMING = 6;
   localparam int E_PEAK_METRIC = 7;
   localparam int E_BEATS = 8;
   localparam int EXPECTED_HEADER = 16;
@@ -961,7 +964,7 @@ module styrax_sync_tb;
   bit reg_seen_ack = 1'b0;
   bit reg_seen_req = 1'b0;
   logic [15:0] reg_seen_rdata;
-  bit reg_seen_write = 1'b0;
+  bit rdata_held = 1'b0;
   int core_reset_reg_cycles = 0;
 
   // Raise a request at the next falling edge of reg_clk
@@ -1006,6 +1009,20 @@ module styrax_sync_tb;
     wait_ack(1'b0, $sformatf("write 0x%02h, release", addr));
   endtask
 
+  // A write returns the register's previous value on cfg_rdata
+  task automatic write_expect_previous(logic [7:0] addr, logic [15:0] data, logic [15:0] previous, string what);
+    logic [15:0] returned;
+    request(1'b1, addr, data);
+    wait_ack(1'b1, $sformatf("write 0x%02h", addr));
+    returned = cfg_rdata;
+    release_request();
+    wait_ack(1'b0, $sformatf("write 0x%02h, release", addr));
+    if (returned !== previous) begin
+      report_error($sformatf("%s: write to 0x%02h returns 0x%04h, the previous value is 0x%04h", what, addr,
+        returned, previous));
+    end
+  endtask
+
   task automatic reg_read(logic [7:0] addr, output logic [15:0] data);
     request(1'b0, addr, 16'(next_random()));
     wait_ack(1'b1, $sformatf("read 0x%02h", addr));
@@ -1024,6 +1041,9 @@ module styrax_sync_tb;
 
   // Handshake rules seen from the MAC
   always @(negedge reg_clk) begin : register_monitor
+    if (core_rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
+      rdata_held = 1'b0;
+    end
     if (core_rst_n !== 1'b1) begin
       core_reset_since_ack = 1'b1;
       core_reset_reg_cycles++;
@@ -1034,20 +1054,25 @@ module styrax_sync_tb;
       if ($isunknown(cfg_ack)) begin
         report_error("cfg_ack unknown");
       end
+      // cfg_rdata holds from the rise of cfg_ack until the next request
+      if (cfg_req === 1'b1 && !reg_seen_req) begin
+        rdata_held = 1'b0;
+      end
+      if (rdata_held && cfg_rdata !== reg_seen_rdata) begin
+        report_error($sformatf("cfg_rdata changed from 0x%04h to 0x%04h before the next access", reg_seen_rdata,
+          cfg_rdata));
+        rdata_held = 1'b0;
+      end
       if (cfg_ack === 1'b1 && !reg_seen_ack) begin
         if (!reg_seen_req) begin
           report_error("cfg_ack rose with no request");
         end
         core_reset_since_ack = 1'b0;
-        reg_seen_write = cfg_write;
         reg_seen_rdata = cfg_rdata;
+        rdata_held = 1'b1;
       end
       if (cfg_ack === 1'b0 && reg_seen_ack && reg_seen_req && !core_reset_since_ack) begin
         report_error("cfg_ack fell while cfg_req was high");
-      end
-      if (cfg_ack === 1'b1 && reg_seen_ack && reg_seen_req && !reg_seen_write && cfg_rdata !== reg_seen_rdata) begin
-        report_error($sformatf("cfg_rdata changed from 0x%04h to 0x%04h while cfg_ack and cfg_req were high",
-          reg_seen_rdata, cfg_rdata));
       end
       if (cfg_ack === 1'b1 && core_reset_reg_cycles > CORE_RESET_ACK_CYCLES) begin
         report_error($sformatf("cfg_ack high with the core in reset for %0d reg_clk cycles", core_reset_reg_cycles));
@@ -1194,14 +1219,14 @@ module styrax_sync_tb;
     for (int a = 3; a < REGISTER_COUNT; a++) begin
       mask = writable_bits(a);
       if (mask != 16'h0000) begin
-        reg_write(8'(a), 16'hFFFF);
+        write_expect_previous(8'(a), 16'hFFFF, reset_value(a), "all ones");
         expect_read(8'(a), mask, "all ones");
-        reg_write(8'(a), 16'h0000);
+        write_expect_previous(8'(a), 16'h0000, mask, "all zeros");
         expect_read(8'(a), 16'h0000, "all zeros");
         pattern = 16'(next_random());
-        reg_write(8'(a), pattern);
+        write_expect_previous(8'(a), pattern, 16'h0000, "random pattern");
         expect_read(8'(a), pattern & mask, "random pattern");
-        reg_write(8'(a), reset_value(a));
+        write_expect_previous(8'(a), reset_value(a), pattern & mask, "back to the reset value");
       end
     end
 
@@ -1209,37 +1234,37 @@ module styrax_sync_tb;
     $display("[%0d] registers: read-only registers", cycle);
     for (int a = 0; a < REGISTER_COUNT; a++) begin
       if (writable_bits(a) == 16'h0000 && a != int'(ADDR_STATUS)) begin
-        reg_write(8'(a), 16'hFFFF);
+        write_expect_previous(8'(a), 16'hFFFF, reset_value(a), "read-only");
         expect_read(8'(a), reset_value(a), "read-only after a write");
       end
     end
 
     // CONTROL: rearm reads zero and is ignored in search, enable stops and starts search
     $display("[%0d] registers: CONTROL", cycle);
-    reg_write(ADDR_CONTROL, 16'h0007);
+    write_expect_previous(ADDR_CONTROL, 16'h0007, 16'h0001, "CONTROL");
     expect_read(ADDR_CONTROL, 16'h0003, "CONTROL after 0x0007");
     expect_read(ADDR_STATUS, 16'h0001, "STATUS after rearm in search");
-    reg_write(ADDR_CONTROL, 16'h0000);
+    write_expect_previous(ADDR_CONTROL, 16'h0000, 16'h0003, "CONTROL");
     expect_read(ADDR_CONTROL, 16'h0000, "CONTROL after 0x0000");
     wait_state(STATE_IDLE, 200);
     expect_read(ADDR_STATUS, 16'h0000, "STATUS with enable clear");
-    reg_write(ADDR_CONTROL, 16'h0001);
+    write_expect_previous(ADDR_CONTROL, 16'h0001, 16'h0000, "CONTROL");
     wait_state(STATE_SEARCH, 200);
     expect_read(ADDR_STATUS, 16'h0001, "STATUS with enable set");
 
     // addresses outside the map read zero and ignore writes
     $display("[%0d] registers: unlisted addresses", cycle);
     for (int a = REGISTER_COUNT; a < 256; a++) begin
-      reg_write(8'(a), 16'hFFFF ^ 16'(a));
+      write_expect_previous(8'(a), 16'hFFFF ^ 16'(a), 16'h0000, "unlisted address");
     end
     for (int a = 0; a < 256; a++) begin
       expect_read(8'(a), reset_value(a), "after writes to unlisted addresses");
     end
 
     // a SCRATCH pattern in both directions
-    reg_write(ADDR_SCRATCH, 16'hA55A);
+    write_expect_previous(ADDR_SCRATCH, 16'hA55A, 16'h0000, "SCRATCH");
     expect_read(ADDR_SCRATCH, 16'hA55A, "SCRATCH");
-    reg_write(ADDR_SCRATCH, 16'h5AA5);
+    write_expect_previous(ADDR_SCRATCH, 16'h5AA5, 16'hA55A, "SCRATCH");
     expect_read(ADDR_SCRATCH, 16'h5AA5, "SCRATCH");
   endtask
 
@@ -1296,7 +1321,7 @@ module styrax_sync_tb;
     @(negedge reg_clk);
     check_phase(1, "core reset, phase 1 early");
     assert_core_reset();
-    release_core_reset(12);
+    release_core_reset(RESET_HOLD_CORE);
     wait_ack(1'b1, "write held through a core reset");
     release_request();
     wait_ack(1'b0, "write held through a core reset, release");
@@ -1310,7 +1335,7 @@ module styrax_sync_tb;
     #(reg_period_ns / 4.0);
     check_phase(1, "core reset, phase 1 late");
     assert_core_reset();
-    release_core_reset(12);
+    release_core_reset(RESET_HOLD_CORE);
     wait_ack(1'b1, "read held through a core reset");
     data = cfg_rdata;
     release_request();
@@ -1327,7 +1352,7 @@ module styrax_sync_tb;
     check_phase(2, "core reset, phase 2");
     assert_core_reset();
     wait_ack_cleared("core reset in phase 2");
-    release_core_reset(4);
+    release_core_reset(RESET_HOLD_CORE);
     wait_ack(1'b1, "write repeated after a core reset");
     release_request();
     wait_ack(1'b0, "write repeated after a core reset, release");
@@ -1343,7 +1368,7 @@ module styrax_sync_tb;
     check_phase(2, "core reset, phase 2 read");
     assert_core_reset();
     wait_ack_cleared("core reset in phase 2, read");
-    release_core_reset(4);
+    release_core_reset(RESET_HOLD_CORE);
     wait_ack(1'b1, "read repeated after a core reset");
     data = cfg_rdata;
     release_request();
@@ -1360,7 +1385,7 @@ module styrax_sync_tb;
     check_phase(3, "core reset, phase 3");
     assert_core_reset();
     wait_ack_cleared("core reset in phase 3");
-    release_core_reset(4);
+    release_core_reset(RESET_HOLD_CORE);
     request(1'b0, ADDR_SCRATCH, 16'h0000);
     wait_ack(1'b1, "read in the first cycle after a core reset");
     data = cfg_rdata;
@@ -1375,7 +1400,7 @@ module styrax_sync_tb;
     reg_write(ADDR_THRESHOLD, 16'h0133);
     check_phase(4, "core reset, phase 4");
     assert_core_reset();
-    release_core_reset(6);
+    release_core_reset(RESET_HOLD_CORE);
     reg_write(ADDR_SCRATCH, 16'h8888);
     expect_read(ADDR_SCRATCH, 16'h8888, "write in the first cycle after a core reset");
     expect_read(ADDR_THRESHOLD, 16'h0122, "THRESHOLD after a core reset");
@@ -1383,8 +1408,9 @@ module styrax_sync_tb;
     check_reset_values("after a core reset");
   endtask
 
-  // Register reset in phase 1: the write is performed completely or not at all, and never acknowledged
-  task automatic reg_reset_phase1(int wait_cycles, string when);
+  // Register reset in phase 1: the write is performed completely or not at all, and never acknowledged. The next
+  // request follows in the first cycle after the reset, or after a pause in which cfg_ack must stay low.
+  task automatic reg_reset_phase1(int wait_cycles, int pause_cycles, string when);
     logic [15:0] data;
     $display("[%0d] register reset in phase 1, %s", cycle, when);
     reg_write(ADDR_SCRATCH, 16'h1111);
@@ -1393,7 +1419,13 @@ module styrax_sync_tb;
     #(reg_period_ns / 4.0);
     check_phase(1, "register reset, phase 1");
     assert_reg_reset();
-    release_reg_reset(3);
+    release_reg_reset(RESET_HOLD_REG);
+    repeat (pause_cycles) begin
+      @(negedge reg_clk);
+      if (cfg_ack !== 1'b0) begin
+        report_error("register reset in phase 1: the cleared request was acknowledged");
+      end
+    end
     request(1'b0, ADDR_SCRATCH, 16'h0000);
     wait_ack(1'b1, "read in the first cycle after a register reset");
     data = cfg_rdata;
@@ -1409,8 +1441,8 @@ module styrax_sync_tb;
     logic [15:0] data;
 
     measure_access(latency);
-    reg_reset_phase1(1, "early");
-    reg_reset_phase1(latency - 1, "late");
+    reg_reset_phase1(1, 0, "early");
+    reg_reset_phase1(latency - 1, 12, "late");
 
     // phase 2: request and cfg_ack clear, and the write was performed once
     $display("[%0d] register reset in phase 2", cycle);
@@ -1418,7 +1450,7 @@ module styrax_sync_tb;
     wait_ack(1'b1, "write before a register reset in phase 2");
     check_phase(2, "register reset, phase 2");
     assert_reg_reset();
-    release_reg_reset(3);
+    release_reg_reset(RESET_HOLD_REG);
     request(1'b0, ADDR_SCRATCH, 16'h0000);
     wait_ack(1'b1, "read in the first cycle after a register reset");
     data = cfg_rdata;
@@ -1435,7 +1467,7 @@ module styrax_sync_tb;
     release_request();
     check_phase(3, "register reset, phase 3");
     assert_reg_reset();
-    release_reg_reset(3);
+    release_reg_reset(RESET_HOLD_REG);
     reg_write(ADDR_THRESHOLD, 16'h0155);
     expect_read(ADDR_SCRATCH, 16'h4444, "register reset in phase 3");
 
@@ -1443,7 +1475,7 @@ module styrax_sync_tb;
     $display("[%0d] register reset in phase 4", cycle);
     check_phase(4, "register reset, phase 4");
     assert_reg_reset();
-    release_reg_reset(3);
+    release_reg_reset(RESET_HOLD_REG);
     expect_read(ADDR_THRESHOLD, 16'h0155, "THRESHOLD after a register reset");
     expect_read(ADDR_SCRATCH, 16'h4444, "SCRATCH after a register reset");
     reg_write(ADDR_THRESHOLD, 16'h0122);
@@ -1477,6 +1509,10 @@ module styrax_sync_tb;
     wait_state(STATE_SEARCH, 400);
     $display("[%0d] %0d strobes in IDLE, then search", cycle, strobes);
   endtask
+
+  // Options of a packet run
+  bit disable_in_packet = 1'b0;
+  bit disabled_in_packet = 1'b0;
 
   // A rearm in a busy state is ignored
   task automatic rearm_when_busy();
@@ -1514,7 +1550,11 @@ module styrax_sync_tb;
       end
       if (active_detection > rearmed_detection && status[3:0] >= 4'd2 && status[3:0] <= 4'd4) begin
         rearmed_detection = active_detection;
-        rearm_when_busy();
+        if (disable_in_packet) begin
+          disable_when_busy();
+        end else begin
+          rearm_when_busy();
+        end
       end
       if (!case_auto_rearm && handovers_seen > checked) begin
         checked = handovers_seen;
@@ -1536,6 +1576,9 @@ module styrax_sync_tb;
   function automatic void check_status(logic [15:0] status, int previous);
     int state;
     state = int'(status[3:0]);
+    if (state == STATE_IDLE && disabled_in_packet) begin
+      return;
+    end
     if (state < STATE_SEARCH || state > STATE_DONE || status[15:8] != 8'h00) begin
       report_error($sformatf("STATUS 0x%04h: state or reserved bits out of range", status));
     end else if (state < previous && state != STATE_SEARCH) begin
@@ -1577,6 +1620,7 @@ module styrax_sync_tb;
 
   // Counters and result registers at the end of a case
   task automatic check_case_registers();
+    logic [15:0] status;
     if (aborts_seen != abort_total) begin
       report_error($sformatf("case %s: %0d aborts seen at the ports, model %0d", case_name, aborts_seen,
         abort_total));
@@ -1604,13 +1648,20 @@ module styrax_sync_tb;
     if (handovers_seen > 0 && detection_outcome[detection_count - 1] == OUTCOME_DELIVERED) begin
       check_result_registers();
     end
+    if (detection_count > 0 && detection_outcome[detection_count - 1] != OUTCOME_DELIVERED) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[3:0] !== 4'(STATE_SEARCH) || status[7:6] !== 2'b00) begin
+        report_error($sformatf("STATUS 0x%04h after an abort, expected search with the confirmed bit clear", status));
+      end
+    end
   endtask
 
   // Rearm from DONE and see the block return to search
+  // Rearm from DONE and see the block return to search, or to IDLE once enable has been cleared
   task automatic rearm_and_check();
     logic [15:0] status;
-    reg_write(ADDR_CONTROL, 16'h0005);
-    wait_state(STATE_SEARCH, 400);
+    reg_write(ADDR_CONTROL, disabled_in_packet ? 16'h0004 : 16'h0005);
+    wait_state(disabled_in_packet ? STATE_IDLE : STATE_SEARCH, 400);
     if (fe_agc_freeze !== 1'b0 || fe_cfo_word !== 16'h0000) begin
       report_error("after rearm: fe_agc_freeze or fe_cfo_word not cleared");
     end
@@ -1618,7 +1669,14 @@ module styrax_sync_tb;
     if (status[6] !== 1'b0 || status[7] !== 1'b1) begin
       report_error($sformatf("STATUS 0x%04h after rearm: freeze bit set or confirmed bit lost", status));
     end
-    expect_read(ADDR_CONTROL, 16'h0001, "CONTROL after rearm");
+    expect_read(ADDR_CONTROL, disabled_in_packet ? 16'h0000 : 16'h0001, "CONTROL after rearm");
+  endtask
+
+  // Clear enable during a packet: the packet completes and DONE still waits for a rearm
+  task automatic disable_when_busy();
+    $display("[%0d] enable cleared during the packet", cycle);
+    reg_write(ADDR_CONTROL, 16'h0000);
+    disabled_in_packet = 1'b1;
   endtask
 
   task automatic test_packet(string name);
@@ -1691,7 +1749,7 @@ module styrax_sync_tb;
     request(1'b1, ADDR_SCRATCH, 16'h9999);
     @(negedge reg_clk);
     assert_reg_reset();
-    release_reg_reset(3);
+    release_reg_reset(RESET_HOLD_REG);
     reg_read(ADDR_STATUS, data);
     if (data[3:0] < 4'(STATE_CFO) || data[6] !== 1'b1) begin
       report_error($sformatf("STATUS 0x%04h after a register reset during the packet", data));
@@ -1701,7 +1759,7 @@ module styrax_sync_tb;
     wait (takeover_count > 0);
     repeat (100) @(negedge core_clk);
     assert_reg_reset();
-    release_reg_reset(5);
+    release_reg_reset(RESET_HOLD_REG + 2);
     reg_write(ADDR_SCRATCH, 16'h0000);
 
     run_case_to_end();
@@ -1817,6 +1875,7 @@ module styrax_sync_tb;
         test_packet("dc_packet");
       end
       "selective": begin
+        disable_in_packet = 1'b1;
         test_packet("selective");
       end
       default: begin
