@@ -35,7 +35,7 @@ export DESIGN_TOP BUILD RTL_FILES TECH_LEF SC_LEF SC_GDS LIB_SLOW LIB_TYPICAL LI
 export MACRO_LEFS MACRO_LIBS MACRO_GDS DONT_USE_CELLS SYNTH_SDC SIGNOFF_SDC_DIR SYNTH_DIR
 
 .PHONY: all synth macros floorplan place cts route final eco views picture clock-report test-clock-report check-floorplan \
-  test-check-floorplan ci-flow signoff clean FORCE
+  test-check-floorplan ci-flow signoff clean FORCE model-test bench units scan-sim test-scan-sim xprop-sim test-xprop-sim ci
 all: final
 
 $(BUILD):
@@ -75,11 +75,11 @@ $(eval $(call stamp,place,$(BUILD)/floorplan.odb $(COMMON_SCRIPTS) flow/place.tc
 $(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/floorplan.odb
 	$(LAYOUT_RUN) $(BUILD)/place.log flow/place.tcl
 
-$(eval $(call stamp,cts,$(BUILD)/place.odb $(COMMON_SCRIPTS) flow/clock.tcl,$(BUILD)/place.odb))
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(COMMON_SCRIPTS) constraints/shift.sdc flow/clock.tcl,$(BUILD)/place.odb))
 $(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
 	$(LAYOUT_RUN) $(BUILD)/cts.log flow/clock.tcl
 
-$(eval $(call stamp,route,$(BUILD)/cts.odb $(COMMON_SCRIPTS) flow/route.tcl,$(BUILD)/cts.odb))
+$(eval $(call stamp,route,$(BUILD)/cts.odb $(COMMON_SCRIPTS) constraints/shift.sdc flow/route.tcl,$(BUILD)/cts.odb))
 $(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/cts.odb
 	$(LAYOUT_RUN) $(BUILD)/route.log flow/route.tcl
 
@@ -90,12 +90,12 @@ $(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/route.odb
 # Layout with the cells' and the SRAMs' drawn views, and a picture of it
 PLATFORM_LYT := $(PLATFORM_DIR)/sky130hd.lyt
 GDS_MERGE_RUN = klayout -zz -r flow/merge_gds.py
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
-	$(GDS_MERGE_RUN) -rd tech=$(PLATFORM_LYT) -rd def=$(BUILD)/final.def -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
-	  -rd gds="$(abspath $(SC_GDS) $(MACRO_GDS))" -rd out=$(BUILD)/final.tmp.gds 2>&1 | tee $(BUILD)/merge_gds.log
-	mv $(BUILD)/final.tmp.gds $@
-$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
-	PICTURE_STAGE=final $(PICTURE_RUN) $(BUILD)/final_picture.log flow/picture.tcl
+$(BUILD)/final.gds $(BUILD)/eco.gds: $(BUILD)/%.gds: $(BUILD)/%.odb flow/merge_gds.py
+	$(GDS_MERGE_RUN) -rd tech=$(PLATFORM_LYT) -rd def=$(BUILD)/$*.def -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
+	  -rd gds="$(abspath $(SC_GDS) $(MACRO_GDS))" -rd out=$(BUILD)/$*.tmp.gds 2>&1 | tee $(BUILD)/merge_gds_$*.log
+	mv $(BUILD)/$*.tmp.gds $@
+$(BUILD)/final.png $(BUILD)/eco.png: $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* $(PICTURE_RUN) $(BUILD)/$*_picture.log flow/picture.tcl
 
 # ECO on the finished layout, the functional mode first, then hold in shift; ECO_SPEF_DIR may name a folder
 # of CORNER.spef from sign-off for the first pass
@@ -109,7 +109,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco.odb $(BUILD)/eco.gds $(BUILD)/eco.png
 
 # Clock tree against its targets, on the routed layout
 clock-report: $(BUILD)/route.odb
@@ -153,12 +153,62 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 ci-flow: check-floorplan test-check-floorplan
 	signoff run signoff/styrax_sync.toml -D build=$(BUILD) --early $(BUILD)/place.def
 
+# Reference model and correlator schedule
+model-test:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/schedule.py
+
+# Top-level testbench and unit testbenches
+bench:
+	tests/sim.sh
+units:
+	status=0; for script in tests/units/*.sh; do echo "== $$script"; $$script || status=1; done; exit $$status
+
+# Netlists of the placed design, with its scan chains stitched, and of the finished layout
+$(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
+	NETLIST_STAGE=place $(LAYOUT_RUN) $(BUILD)/place_netlist.log flow/netlist.tcl
+$(BUILD)/final.v $(BUILD)/eco.v: $(BUILD)/%.v: $(BUILD)/%.odb flow/netlist.tcl
+	NETLIST_STAGE=$* $(LAYOUT_RUN) $(BUILD)/$*_netlist.log flow/netlist.tcl
+
+# Equivalence of that netlist with the RTL
+include tools/equivalence.mk
+
+# Scan shift through every chain of the placed netlist
+scan-sim: $(BUILD)/place.v
+	tests/scan_sim.sh $(BUILD)/place.v
+
+# The same simulation must fail on a netlist with one chain cut
+test-scan-sim: $(BUILD)/place.odb
+	$(LAYOUT_RUN) $(BUILD)/cut_chain.log tests/cases/cut_chain.tcl
+	! tests/scan_sim.sh $(BUILD)/cut_chain.v > $(BUILD)/scan_sim_cut_chain.log
+	grep -q "SCAN ERROR chain [0-7]: scan_out never repeats scan_in" $(BUILD)/scan_sim_cut_chain.log
+	@echo "test-scan-sim: the simulation failed on the cut chain, as it must"
+
+# No control output unknown after both resets, in four-state runs of the testbench
+xprop-sim:
+	XPROP_DIR=$(BUILD)/xprop tests/xprop_sim.sh
+
+# The same runs must fail on RTL in which dm_first has no reset value
+XPROP_BAD_DIR := $(BUILD)/xprop_unreset
+test-xprop-sim:
+	tests/cases/unreset_output.sh $(XPROP_BAD_DIR)
+	! XPROP_DIR=$(XPROP_BAD_DIR) DUT_FILES="$(filter-out rtl/dm_port.sv,$(RTL_FILES)) $(XPROP_BAD_DIR)/dm_port.sv" \
+	  tests/xprop_sim.sh +test=registers > $(XPROP_BAD_DIR)/run.log
+	grep -qE "XPROP ERROR.*dm_first is [xX]" $(XPROP_BAD_DIR)/run.log
+	@echo "test-xprop-sim: the runs failed on the unreset dm_first, as they must"
+
+# Continuous integration, every step counted
+ci:
+	tests/ci.sh
+
 # Sign-off: the whole command on the finished layout, then the project's own scripts
-signoff: final
+signoff: eco
 	status=0; \
-	signoff run signoff/styrax_sync.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=eco || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) $(BUILD)/eco.v && tests/scan_sim.sh $(BUILD)/eco.v || status=1; \
+	$(MAKE) xprop-sim || status=1; \
 	exit $$status
 
 clean:

@@ -42,10 +42,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, load, setup and hold at both corners within an incremental route
+# Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads
+# more wire capacitance than the flow's, so slew and load are repaired with a margin under their limits.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 if {$mode eq "func"} {
   hold_scan_enable
   repair_timing -setup -setup_margin $setup_margin

@@ -9,6 +9,8 @@ set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "p
 read_def $::env(BUILD)/$stage.def
 
 # Draw cells and pins without the supply wiring, which hides the placement at this size
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set out [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$::env(BUILD)/$stage.png"}]
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/met5 false} \
-  $::env(BUILD)/$stage.png
+  $out

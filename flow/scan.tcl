@@ -259,7 +259,7 @@ proc scan_stitch_chains {} {
         $latch setPlacementStatus PLACED
         [$latch findITerm D] connect $previous
         [$latch findITerm GATE_N] connect [[$last_core findITerm CLK] getNet]
-        set previous [scan_net scan_lockup_$chain]
+        set previous [scan_net scan_lockup_${chain}_q]
         [$latch findITerm Q] connect $previous
       }
 

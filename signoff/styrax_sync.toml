@@ -4,13 +4,15 @@
 include = ["signoff/styrax_sync.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The signed layout is the ECO stage's; "final" names the layout before it
 [vars]
 build = "build/styrax_sync"
+stage = "eco"
 
 [files]
 synth = "$build/synth/synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
+def = "$build/$stage.def"
+gds = "$build/$stage.gds"
 
 # Modes
 [[mode]]
@@ -80,6 +82,13 @@ reason = "the access registers are loaded before the request rises and held unti
 scheme = "qualified"
 from = ["u_cfg_regs.read_data"]
 reason = "read data are loaded before the acknowledge rises and held until the next access; cfg_port captures them under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_port.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "one scan chain ends on reg_clk flops of the register port, so in functional mode its scan_out shows a reg_clk flop through no function; in shift one clock drives both trees"
 
 # Scan, stitched after placement
 [[inserted]]
