@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist with the RTL, in eqcheck
-# usage: tools/equivalence.sh NETLIST; the make variables of the design come from the environment
+# Equivalence of a layout netlist with the RTL
 
 set -u
 netlist=${1:?usage: tools/equivalence.sh NETLIST}
