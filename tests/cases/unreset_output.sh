@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
 # RTL copy in which dm_first has no reset value
-# usage: tests/cases/unreset_output.sh FOLDER
 
 set -eu
 cd "$(dirname "$0")/../.."
-folder=$1
+folder=${1:?usage: tests/cases/unreset_output.sh FOLDER}
 mkdir -p "$folder"
 
 # Drop the first dm_first assignment, the one under the reset
