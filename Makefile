@@ -132,6 +132,10 @@ test-check-floorplan: $(BUILD)/place.odb
 	! CHECK_DATABASE=$(BUILD)/rotated_macro.odb $(LAYOUT_RUN) $(BUILD)/check_rotated_macro.log flow/check_floorplan.tcl
 	grep -q "MISS u_hist_c1_bw2.u_macro is MX, not R0" $(BUILD)/check_rotated_macro.log
 	@echo "test-check-floorplan: the check failed on the mirrored SRAM, as it must"
+	$(LAYOUT_RUN) $(BUILD)/unconnected_supply.log tests/cases/unconnected_supply.tcl
+	! CHECK_DATABASE=$(BUILD)/unconnected_supply.odb $(LAYOUT_RUN) $(BUILD)/check_unconnected_supply.log flow/check_floorplan.tcl
+	grep -q "MISS supply pin u_hist_c1_bw2.u_macro/vssd1 is not on VSS" $(BUILD)/check_unconnected_supply.log
+	@echo "test-check-floorplan: the check failed on the unconnected SRAM ground, as it must"
 
 # Picture of the placed design
 picture: $(BUILD)/place.odb

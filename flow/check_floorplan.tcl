@@ -231,6 +231,38 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Supplies: every power and ground pin of every cell and macro on VDD or VSS
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        miss "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+}
+if {$unconnected > 10} {
+  miss "[expr {$unconnected - 10}] more supply pins are not on their net"
+}
+puts "check: supply pins off their net: $unconnected"
+
+# Proc to find a buffer's output net, or NULL for a cell without output X
+proc buffer_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    return "NULL"
+  }
+  return [$output getNet]
+}
+
 # Proc to find the scan flop or lockup latch that a net feeds through buffers, by its scan or data pin
 proc next_in_chain {net} {
   set found {}
@@ -244,7 +276,10 @@ proc next_in_chain {net} {
     if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} {
       lappend found $inst
     } elseif {$pin eq "A" && [string match *buf* $master]} {
-      lappend found {*}[next_in_chain [[$inst findITerm X] getNet]]
+      set output [buffer_output $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[next_in_chain $output]
+      }
     }
   }
   return $found
@@ -260,7 +295,8 @@ proc reaches_port {net name} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
-      if {[reaches_port [[$inst findITerm X] getNet] $name]} {
+      set output [buffer_output $inst]
+      if {$output ne "NULL" && [reaches_port $output $name]} {
         return 1
       }
     }

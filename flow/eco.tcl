@@ -18,6 +18,10 @@ if {$mode eq "func"} {
   proc free_scan_enable {} {}
 }
 puts "eco: $mode mode, $source_stage to $target_stage"
+
+# Extract with the kit's maximum-RC rules, as sign-off does at the slow corner; the platform's own rules read
+# less wire capacitance, which left slew misses that only sign-off saw
+set eco_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -28,7 +32,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $eco_rules
 }
 hold_scan_enable
 report_worst_slack -max -digits 3
@@ -46,7 +50,12 @@ foreach inst [$block getInsts] {
 # more wire capacitance than the flow's, so slew and load are repaired with a margin under their limits.
 remove_fillers
 global_route -start_incremental
+# Constraints hold test_mode constant, which hides the slew of its long net to the reset bypasses from the
+# repair; sign-off's electrical check still counts it, so free it for this step
+set test_mode_case [expr {$mode eq "func" ? 0 : 1}]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis $test_mode_case [get_ports test_mode]
 if {$mode eq "func"} {
   hold_scan_enable
   repair_timing -setup -setup_margin $setup_margin
@@ -110,7 +119,7 @@ puts "eco: $violations router violations"
 check_antennas -verbose
 
 # Report timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $eco_rules
 hold_scan_enable
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -96,6 +96,9 @@ puts [format "place: %d state machine registers in a %.0f um region at x %.0f, y
 global_placement -density $place_density -skip_io
 scan_stitch_chains
 
+# Join the lock-up latches, which stitching adds, to the supplies
+global_connect
+
 # Buffer the ports, then place again for timing with the chains in
 buffer_ports -inputs -outputs
 global_placement -density $place_density -timing_driven -incremental -skip_io
