@@ -324,6 +324,13 @@ state machine's next state, so they launch at full insertion delay into gates th
 The state machine stands beside the gate cluster and its next-state logic is kept shallow. Every gate's test enable
 is ``scan_en``.
 
+Clock structure. One ``clkbuf_16`` in the gate cluster, a few microns from the ``core_clk`` pin, drives the four
+gates and the start buffer of the root tree, on a double-width, double-spacing rule. Below each gate, a region whose
+registers lie on both sides of the middle SRAM column gets a near tree and a far tree, each from its own start
+buffer beside the gate, because the history capture registers of a region stand beside SRAMs at both ends of the
+band. Trees use clock inverters and buffers only, 24 sinks a leaf, and are padded with delay cells ahead of their
+start buffers to the common target.
+
 ``reg_clk`` has its own tree on the north side, padded at its root to the same latency target as ``core_clk``, so that
 in shift, where ``scan_clk`` drives both pins, all port registers share one arrival window.
 
@@ -502,6 +509,37 @@ each stream.
      - avg to averaging SRAMs
      - Both chains' averaging SRAMs, accessed together
 
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 along the west-east flow of the samples, sized from the starting utilization
+of 45%: the cell area entering placement, scan flops included, over the core area less the macros. With the
+synthesized 655,603 um2 of cells (run ``m1``) the core less macros is 655,603 / 0.45 = 1,456,900 um2, and with the
+1,519,579 um2 of the six macros the core is 2,976,500 um2, or 2,182 x 1,364 um at 1.6:1. The floorplan script
+computes this from the synthesized netlist, so the outline follows the design.
+
+The six macros take half of the core, so they stand in two rows along the north and south edges, with the logic band
+between them. Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the averaging SRAM of
+one chain (chain 1 north, chain 0 south), so that both chains of one subband share a column and the history port 1
+data reach the correlator from both sides of the band. Port 0 faces the band (north row R0, south row MX). The two
+rows are 683.1 + 683.1 + 479.8 = 1,846 um of macros; the remaining width goes to two gaps of about 84 um between
+the macros and to the row ends. A channel of about 40 um between each row and the core edge, and the gaps, have rows
+and hold the port 1 capture registers, the SRAM address drivers and ties, and the register port under the north
+pins. Soft blockages stand only at the gap mouths, where global routing would otherwise overflow. The band is about
+445 um tall and holds, west to east, the gate cluster and the state machine beside the ``core_clk`` pin with the
+west port registers, the search region, the CFO region, the correlator with its broadcast tree along the band, and
+the averaging region with the east port registers. At placement the band stands at 56% density, the channels at 16
+to 19% and the gaps at 32 to 46% (run ``m1``).
+
+Pins stay on their edges (front end west, demodulator east, register port north in the west gap, scan south in the
+two gaps), in the data order of their buses. The floorplan script finds every macro and port by query and sets the
+macro positions from these rules.
+
+Power grid. The cell rows carry met1 rails, met4 straps of 1.6 um at a 54.4 um pitch run north-south over the band
+and channels, and met5 straps of 1.6 um at a 27.2 um pitch run west-east over the whole block, macros included, to
+meet the chip's straps. Each SRAM's met4 supply pins are joined from met5. Signals use met1 to met4 only. The drop
+is computed with the met5 straps fed at both block edges, with 4 mW in each SRAM.
+
 Timing budgets
 --------------
 
@@ -516,7 +554,8 @@ uncertainty, and hold also at the fast corner.
      - Budget
    * - ``core_clk`` insertion
      - At most 3.5 ns late-derated to every flop and macro clock pin, so at most 3.33 ns underated. The trunk to the
-       gates takes about 0.5 ns and every region is padded to a common target of about 3.1 ns underated.
+       gates takes about 0.3 ns and every region, the root and the ``reg_clk`` tree are padded to a common target of
+       3.07 ns underated, which centres the west port registers in their window.
    * - Skew
      - At most 0.6 ns, the spread of underated arrivals.
    * - West port registers
@@ -529,9 +568,9 @@ uncertainty, and hold also at the fast corner.
    * - ``cfg_*`` ports
      - 20 ns of the 50 ns ``reg_clk`` period outside; every input is registered beside its pin.
    * - Gate enables
-     - Launched at about 3.3 ns into gates that see the clock near 0.5 ns: 12.5 + 0.5 - 3.3 - 0.375 - 0.42
-       (latch setup) leaves about 8.9 ns for clock-to-output and the next-state logic. The state machine sits beside
-       the gates.
+     - Launched at about 3.1 ns into gates that see the clock at about 0.3 ns: 12.5 + 0.3 - 3.1 - 0.375 - 0.42
+       (latch setup) leaves about 8.9 ns for clock-to-output and the next-state logic. The state machine sits in a
+       placement region beside the gates.
    * - History read data
      - The macro drives read data about 6.7 ns after the rising edge with the 10% derate of its typical-only view,
        leaving about 5 ns to a capture flop beside the macro.
