@@ -22,7 +22,7 @@ sign-off runs recorded in ``runs/``.
      - high
      - One owner per sample. The front end corrects from n1 on, with phase zero at n1; the rotator corrects only
        stored samples before n1, continuous at n1; the word returns to zero at rearm.
-     - bench ``bw2_cfo``, ``bw1_6db``, ``straddle`` (LTF across n1), averaged LTF against the model
+     - bench ``bw2_cfo``, ``bw1_cfo``, ``straddle`` (LTF starting before n1), averaged LTF against the model
    * - R2
      - Bandwidth taken from the first plateau. A 1 MHz packet at 6 dB completes the short 2 MHz plateau first and
        is searched with the 2 MHz reference.
@@ -43,7 +43,7 @@ sign-off runs recorded in ``runs/``.
      - high
      - Channels and gaps hold planned logic (port 1 capture, SRAM drivers, ``history_ctrl``, ``cfg_port``,
        ``cfg_regs``), about 55,000 um2.
-     - floorplan check at placement (band and channel density), first placement run record
+     - floorplan check at placement: band 56%, channels 16 to 19%, gaps 32 to 46% (run ``m1``)
    * - R5
      - Throughput figure not producible: a saturated pass over 1,024 positions needs eight history rings, with a
        seam between rings.
@@ -54,7 +54,7 @@ sign-off runs recorded in ``runs/``.
      - A static half of a 24-lane array cannot carry two live 2 MHz chains.
      - medium
      - Live and catch-up passes share the whole array in time, live first.
-     - schedule model at LANES 24, 32 and 48; bench live-stream runs
+     - ``model/schedule.py`` at LANES 24, 32 and 48 (live share 63%, 50%, 36% at 2 MHz); every packet run
    * - R7
      - A crossing bound from the clocked ``cfg_*`` pins fails by about 8 ns and removes the pins' hold check.
      - medium
@@ -72,13 +72,13 @@ sign-off runs recorded in ``runs/``.
        1.8 to 2.5 ns off it.
      - medium
      - The ``reg_clk`` tree is padded to the ``core_clk`` latency target.
-     - sign-off clocks check in shift; own latency script on both trees
+     - sign-off clocks check in shift; ``make clock-report``: ``reg_clk`` 3.20 ns, ``core_clk`` 3.37 ns at most
    * - R10
      - Insertion read without OCV: 3.45 ns reads 3.62 ns late-derated.
      - medium
      - Insertion and the port window are read late-derated: sinks at most 3.33 ns underated, west port registers
        3.05 to 3.33 ns.
-     - own clock script on the routed layout
+     - ``make clock-report`` on the routed layout: west port registers 3.28 to 3.36 ns late-derated (run ``m1``)
    * - R11
      - No spare stage in the freeze latency: a freeze register at edge 8 already takes 10 cycles.
      - medium
@@ -105,7 +105,7 @@ sign-off runs recorded in ``runs/``.
      - high
      - Two tap spacings in the coefficient ring: live passes start lanes one sample apart, catch-up passes keep
        128/LANES.
-     - schedule model at 24, 32, 48 lanes; bench live-stream runs
+     - ``model/schedule.py`` at 24, 32 and 48 lanes; every packet run
    * - S4
      - A reset flag crossing with asynchronous assertion drops a write enable while 16 flops sample it, leaving a
        mixed value; ``cfg_ack`` can change at any phase of ``reg_clk``.
@@ -118,4 +118,5 @@ sign-off runs recorded in ``runs/``.
        of skew makes the chain shift one bit short.
      - medium
      - A lock-up latch, transparent while the ``core_clk`` side is low, at the hop.
-     - scan shift simulation with the two clock pins offset (not built yet)
+     - scan shift simulation with ``reg_clk`` 1 ns early and 1 ns and 10 ns late (``make scan-sim``); with the latch
+       bypassed it fails at both late offsets
