@@ -20,9 +20,11 @@ expected_K.hex
 
 Edges in params.hex count core_clk edges from the one that captures 2 MHz sample 0, so 2 MHz sample n is
 captured at edge 20 n and 1 MHz sample n at edge offset_bw1 + 40 n. Slots that the model cannot fix hold
-0xFFFFFFFF. ready_min and ready_max bound the edge at which the block is back in search after a packet.
+0xFFFFFFFF. ready_min and ready_max bound the edge at which the block is back in search after a packet, and
+detect_index_register is what DETECT_INDEX reads once the packet has ended.
 """
 
+import dataclasses
 import os
 import sys
 import zlib
@@ -79,6 +81,7 @@ PACKET_SLOTS = {
     "abort_at": 12,
     "ready_min": 13,
     "ready_max": 14,
+    "detect_index_register": 15,
 }
 
 # expected_K.hex lines
@@ -156,14 +159,89 @@ class Case:
         after = np.zeros(int(after_us * 4), dtype=complex)
         self.segments.append((np.concatenate([before, wave, after]), channel, level))
 
+    def raw(self, bw2_chains, bw1_chains):
+        """Append samples as the front end delivers them, 12-bit complex, two per 2 MHz sample pair of 1 MHz."""
+        assert len(bw2_chains[0]) == 2 * len(bw1_chains[0])
+        self.segments.append(RawSegment(bw2_chains, bw1_chains))
+
+    def quiet(self, microseconds):
+        """Append samples whose quantized value is zero, with random low bits."""
+        count = int(microseconds * 4)
+        self.raw(*[[self.low_bits(size) for _ in range(2)] for size in (count, count // 2)])
+
+    def low_bits(self, count):
+        """Return samples with random bits below the quantizer's four."""
+        return self.rng.integers(0, 256, count) + 1j * self.rng.integers(0, 256, count)
+
+
+class RawSegment:
+    """Samples that bypass the channel and front-end models."""
+
+    def __init__(self, bw2_chains, bw1_chains):
+        self.streams = {2: [np.asarray(c, dtype=complex) for c in bw2_chains],
+                        1: [np.asarray(c, dtype=complex) for c in bw1_chains]}
+
+
+def deliver(case):
+    """Run the front end over each channel segment in turn and splice in the raw ones."""
+    parts = []
+    for segment in case.segments:
+        if isinstance(segment, RawSegment):
+            parts.append(segment.streams)
+        else:
+            parts.append(model.front_end([segment], case.rng))
+    return {b: [np.concatenate([part[b][chain] for part in parts]) for chain in range(2)] for b in (2, 1)}
+
+
+class CorrectionModel(model.Model):
+    """The model, with a bound on the time the correction takes.
+
+    The correction reads and writes every sample from p_lo to n1 - 1 of both chains through one SRAM port, so it
+    takes at least 2 (n1 - p_lo) cycles. A SEARCH_OFFSET far behind the detection makes that span longer than
+    the deadline, and the block then aborts in CORRECT. The model proper takes the search range as given.
+    """
+
+    MARGIN = 2000
+
+    def packet(self, subband, n, edge):
+        registers = self.registers
+        if registers.offset >= -model.HISTORY_DEPTH:
+            return super().packet(subband, n, edge)
+
+        # Find the word and the take-over candidates with a search range that the model takes
+        self.registers = dataclasses.replace(registers, search_offset=16)
+        try:
+            packet = super().packet(subband, n, edge)
+        finally:
+            self.registers = registers
+        if packet.outcome == model.OUTCOME_PLATEAU_LOSS:
+            return super().packet(subband, n, edge)
+        b = packet.bandwidth
+        p_lo = (packet.reference[b] + registers.offset) & 0xFFFF
+        spans = [(c.n1[b] - p_lo) & 0xFFFF for c in packet.candidates]
+        correcting = [0 < span < 0x8000 for span in spans]
+        if not any(correcting) or max(spans) <= model.HISTORY_DEPTH:
+            return super().packet(subband, n, edge)
+        if not all(correcting) or 2 * min(spans) < model.DEADLINE[b] + self.MARGIN:
+            raise model.Ambiguous("a correction of %s samples may or may not end before the deadline" % spans)
+        deadline = edge + model.FREEZE_EDGE + model.DEADLINE[b]
+        packet.outcome = model.OUTCOME_DEADLINE
+        packet.search_first = p_lo
+        packet.search_last = (p_lo + registers.length - 1) & 0xFFFF
+        packet.abort_sample = deadline
+        packet.ready_min = deadline
+        packet.ready_max = deadline + model.ABORT_RETURN_MAX
+        packet.candidates = [model.Candidate(c.n1, c.corrected) for c in packet.candidates]
+        return packet
+
 
 def build(case):
     """Run the front end and the model over a case and return (streams, registers, packets)."""
-    streams = model.front_end(case.segments, case.rng)
+    streams = deliver(case)
     registers = model.Registers()
     for address, data in case.writes:
         registers.write(address, data)
-    packets = model.Model(streams, case.offset, registers).run()
+    packets = CorrectionModel(streams, case.offset, registers).run()
     return streams, registers, packets
 
 
@@ -227,6 +305,7 @@ def emit(case, streams, registers, packets):
     auto_return = bool(registers.auto_rearm)
     summary = []
     candidate_index = 0
+    case_model.streams = streams
     for number, packet in enumerate(packets):
         base = PACKET_BASE + PACKET_WORDS * number
         record = {
@@ -245,6 +324,7 @@ def emit(case, streams, registers, packets):
             "abort_at": packet.abort_sample if packet.outcome != model.OUTCOME_DELIVERED else None,
             "ready_min": packet.ready_min,
             "ready_max": packet.ready_max,
+            "detect_index_register": detect_index_register(case_model, packet),
         }
         for key, value in record.items():
             params[base + PACKET_SLOTS[key]] = encode(value)
@@ -274,6 +354,16 @@ def emit(case, streams, registers, packets):
     write_lines(os.path.join(folder, "params.hex"), ["%08x" % v for v in params])
     write_readme(folder, case, registers, packets, summary, count2, count1)
     return summary
+
+
+def detect_index_register(case_model, packet):
+    """Return what DETECT_INDEX reads after a packet, or None if the bandwidth decision may or may not have come."""
+    if packet.bandwidth is not None:
+        return packet.reference[packet.bandwidth]
+    windows_end = max(case_model.edge(b, packet.reference[b] + model.PERIOD[b]) for b in (2, 1))
+    if packet.outcome == model.OUTCOME_PLATEAU_LOSS and packet.ready_min + 2 < windows_end:
+        return packet.detect_sample
+    return None
 
 
 def describe(packet):
@@ -410,6 +500,31 @@ def case_stf_no_ltf():
     return case
 
 
+def case_correct_deadline():
+    case = Case("correct_deadline", "A 2 MHz packet with SEARCH_OFFSET = -12000, far outside its documented range, "
+                                    "so that the correction of the stored samples from p_lo to n1 outlasts the "
+                                    "12,800-cycle deadline and the block aborts in CORRECT. CFO +5.5 kHz.",
+                offset=15)
+    case.write(0x07, 0x10000 - 12000)
+    channel = model.Channel(gains=(1.0, 0.7), phases_deg=(0.0, -20.0), snr_db=30.0, cfo_hz=5500.0, band_mhz=2)
+    case.packet(2, channel, after_us=250.0)
+    return case
+
+
+def case_tone_no_reject():
+    case = Case("tone_no_reject", "A narrowband tone at +140 kHz lasting 500 us with the tone rejection off "
+                                  "(THRESHOLD = 0x0022). The tone is detected once, and its plateau count then "
+                                  "stops at 1023 while it lasts, so it is not detected again after the block "
+                                  "returns to search. A 2 MHz packet with a CFO of +2.0 kHz follows.", offset=25)
+    case.write(0x03, 0x0022)
+    tone = model.Channel(snr_db=30.0, tone_hz=140000.0, tone_db=0.0)
+    case.silence(30.0)
+    case.silence(500.0, channel=tone)
+    channel = model.Channel(gains=(1.0, 0.9), phases_deg=(0.0, 15.0), snr_db=30.0, cfo_hz=2000.0, band_mhz=2)
+    case.packet(2, channel, before_us=100.0)
+    return case
+
+
 def case_dc_packet():
     case = Case("dc_packet", "A 2 MHz packet received during a lasting DC offset 10 dB below the packet's power, "
                              "on both chains. CFO +4.5 kHz.", offset=11)
@@ -422,7 +537,9 @@ def case_dc_packet():
 
 def case_selective():
     case = Case("selective", "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 3 dB stronger. "
-                             "The bandwidth decision must give 2 MHz. CFO -9.0 kHz.", offset=27)
+                             "The bandwidth decision must give 2 MHz. CFO -9.0 kHz. "
+                             "SEARCH_LENGTH = 1023 acts as 384.", offset=27)
+    case.write(0x08, 1023)
     channel = model.Channel(gains=(1.0, 0.9), phases_deg=(0.0, -100.0), snr_db=30.0, cfo_hz=-9000.0, band_mhz=2)
     case.packet(2, channel, tilt_db=3.0)
     return case
@@ -444,9 +561,133 @@ def case_workload():
     return case
 
 
+def edge_snippet(rng, period, wanted, tries=20000):
+    """Search quantized two-chain bursts, each led by 2 W zero samples, for one whose plateau tests (reset
+    THRESHOLD) meet a condition, and return the burst as 4-bit values with the index of its first pass."""
+    registers = model.Registers()
+    for _ in range(tries):
+        length = 4 * period + 8
+        chains = []
+        for _chain in range(2):
+            values = np.zeros(length, dtype=complex)
+            for index in range(4):
+                for position in (2 * period + index, 3 * period + index):
+                    values[position] = rng.integers(-4, 4) + 1j * rng.integers(-4, 4)
+            for index in range(2 * period + 4, 2 * period + period // 2):
+                if rng.random() < 0.3:
+                    values[index] = rng.integers(-2, 2) + 1j * rng.integers(-2, 2)
+            chains.append(values)
+        terms = [model.autocorrelation(chain * 256, period) for chain in chains]
+        p_i, p_q, h_i, h_q, r = [terms[0][j] + terms[1][j] for j in range(5)]
+        full_power = p_i * p_i + p_q * p_q
+        threshold = (r * r) >> registers.full_shift
+        tone = (registers.reject_enable == 1) & (h_i * h_i + h_q * h_q > (r * r) >> registers.half_shift)
+        passes = np.nonzero((full_power > threshold) & ~tone)[0]
+        if len(passes) and wanted(passes[0], p_i, full_power, threshold, tone):
+            return chains, passes[0]
+    raise RuntimeError("no burst found in %d tries" % tries)
+
+
+def small_margin(first, p_i, full_power, threshold, tone):
+    """Return whether the first pass clears its threshold by 1 to 8, with bit 3 set in Re(Ps)^2."""
+    return 1 <= full_power[first] - threshold[first] <= 8 and (int(p_i[first]) ** 2) & 8
+
+
+def exact_threshold(first, p_i, full_power, threshold, tone):
+    """Return whether an earlier sample has |Ps|^2 exactly at its threshold."""
+    earlier = slice(0, first)
+    return np.any((full_power[earlier] == threshold[earlier]) & (threshold[earlier] > 0) & ~tone[earlier])
+
+
+def case_threshold_edge():
+    case = Case("threshold_edge", "Short quantized bursts at the edge of the plateau test, with PLATEAU_BW2 = "
+                                  "PLATEAU_BW1 = 1 so that the first passing sample detects. On each subband, one "
+                                  "burst has a sample whose |Ps|^2 equals the threshold (it must fail) before its "
+                                  "first pass, and one has a first pass that clears the threshold by 1 to 8, with "
+                                  "bit 3 of Re(Ps)^2 set, so that an error of 8 in a square moves the detection. Every "
+                                  "burst is followed by samples that quantize to zero, so each detection aborts on "
+                                  "plateau loss. The other subband's samples quantize to zero meanwhile.",
+                offset=13)
+    case.write(0x04, 1)
+    case.write(0x05, 1)
+    case.quiet(100.0)
+    labels = {exact_threshold: "after a sample exactly at the threshold", small_margin: "1 to 8 above the threshold"}
+    for subband in (2, 1):
+        for wanted in (exact_threshold, small_margin):
+            burst, first = edge_snippet(case.rng, model.PERIOD[subband], wanted)
+            count = len(burst[0])
+            streams = {subband: [values * 256 + case.low_bits(count) for values in burst]}
+            other = 1 if subband == 2 else 2
+            other_count = count // 2 if subband == 2 else count * 2
+            streams[other] = [case.low_bits(other_count) for _ in range(2)]
+            case.raw(streams[2], streams[1])
+            case.quiet(150.0)
+            case.notes.append("Burst on %d MHz: first pass at burst sample %d, %s." % (subband, first, labels[wanted]))
+    return case
+
+
+def case_truncated_stf_bw1():
+    case = Case("truncated_stf_bw1", "A 1 MHz STF cut after 10 periods and followed by OFDM symbols with no LTF, "
+                                     "with PLATEAU_BW2 = 1023 so that the 1 MHz subband detects. LOOP_PERIODS = 7 "
+                                     "keeps the block in CFO past the end of the STF, so it aborts on plateau loss "
+                                     "on the 1 MHz subband. A full 1 MHz packet with a CFO of -3.5 kHz follows.",
+                offset=21)
+    case.write(0x04, 1023)
+    case.write(0x06, 7)
+    channel = model.Channel(gains=(0.9, 1.0), phases_deg=(30.0, -45.0), snr_db=30.0, cfo_hz=-3500.0, band_mhz=1)
+    case.packet(1, channel, after_us=100.0, stf_periods=10, ltf=False, data_symbols=4)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+def case_tone_packet():
+    case = Case("tone_packet", "A 2 MHz packet received during a lasting narrowband tone at +180 kHz, 10 dB below "
+                               "the packet's power, on both chains. CFO -6.5 kHz.", offset=29)
+    channel = model.Channel(gains=(1.0, 0.85), phases_deg=(0.0, -70.0), snr_db=30.0, cfo_hz=-6500.0, band_mhz=2,
+                            tone_hz=180000.0, tone_db=-10.0)
+    case.silence(100.0, channel=channel)
+    case.packet(2, channel)
+    return case
+
+
+def case_catchup_peak():
+    case = Case("catchup_peak", "A 2 MHz packet searched only over positions in the STF that are stored before "
+                                "the search starts (PLATEAU_BW2 = 140, LOOP_PERIODS = 0, SEARCH_OFFSET = -186, "
+                                "SEARCH_LENGTH = 90), so that catch-up passes find the peak among samples corrected "
+                                "in place. The STF repeats every 32 positions with nearly equal metrics, and the "
+                                "largest falls 86 positions into the range, on one of the upper lanes of its pass. "
+                                "The averaged LTF spans n1. CFO +7.7 kHz.", offset=19)
+    case.write(0x04, 140)
+    case.write(0x06, 0)
+    case.write(0x07, 0x10000 - 186)
+    case.write(0x08, 90)
+    channel = model.Channel(gains=(1.0, 0.65), phases_deg=(0.0, 150.0), snr_db=30.0, cfo_hz=7700.0, band_mhz=2)
+    case.packet(2, channel)
+    return case
+
+
+def case_zero_search():
+    case = Case("zero_search", "A 2 MHz STF followed by samples of exact zero. SEARCH_OFFSET = 330 puts every "
+                               "searched position, and the one 128 before it, among the zeros, so every metric is 0 "
+                               "and the lowest position wins the tie. XCORR_THRESHOLD = 0 confirms it, and the "
+                               "confirmation 128 positions earlier also ties. LOOP_PERIODS = 0 takes the coarse "
+                               "estimate as the word. CFO -8.3 kHz.", offset=33)
+    case.write(0x06, 0)
+    case.write(0x07, 330)
+    case.write(0x08, 96)
+    case.write(0x09, 0)
+    channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 60.0), snr_db=30.0, cfo_hz=-8300.0, band_mhz=2)
+    case.packet(2, channel, after_us=0.0, ltf=False, data_symbols=0)
+    count = 400 * 4
+    case.raw([np.zeros(count, dtype=complex)] * 2, [np.zeros(count // 2, dtype=complex)] * 2)
+    return case
+
+
 CASE_BUILDERS = [case_bw2_cfo, case_bw1_cfo, case_bw1_snr6, case_bw1_detect, case_ltf_straddle,
-                 case_noise_then_packet, case_tone_then_packet, case_truncated_stf, case_stf_no_ltf,
-                 case_dc_packet, case_selective, case_workload]
+                 case_noise_then_packet, case_tone_then_packet, case_truncated_stf, case_truncated_stf_bw1,
+                 case_threshold_edge, case_stf_no_ltf, case_correct_deadline, case_tone_packet,
+                 case_tone_no_reject, case_dc_packet, case_selective,
+                 case_catchup_peak, case_zero_search, case_workload]
 
 
 def main(names):

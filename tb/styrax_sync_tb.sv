@@ -65,12 +65,15 @@ module styrax_sync_tb;
   localparam int K_CANDIDATES = 9;
   localparam int K_READY_MIN = 13;
   localparam int K_READY_MAX = 14;
+  localparam int K_DETECT_INDEX_REGISTER = 15;
 
   // expected_K.hex: header lines, then the beats
   localparam int E_N1_BW2 = 1;
   localparam int E_N1_BW1 = 2;
   localparam int E_LINES_BW2 = 3;
   localparam int E_LINES_BW1 = 4;
+  localparam int E_CONFIRMED = 5;
+  localparam int E_TIMING = 6;
   localparam int E_PEAK_METRIC = 7;
   localparam int E_BEATS = 8;
   localparam int EXPECTED_HEADER = 16;
@@ -78,6 +81,7 @@ module styrax_sync_tb;
 
   // Outcome of a detection
   localparam int OUTCOME_DELIVERED = 0;
+  localparam int OUTCOME_UNCONFIRMED = 2;
   localparam int OUTCOME_DEADLINE = 3;
 
   // Case used by the reset and back-pressure runs
@@ -337,6 +341,7 @@ module styrax_sync_tb;
   int detection_candidates [0:MAX_PACKETS-1];
   int detection_ready_min [0:MAX_PACKETS-1];
   int detection_ready_max [0:MAX_PACKETS-1];
+  logic [31:0] detection_index_register [0:MAX_PACKETS-1];
 
   // per candidate: where its corrected lines start in the pools, and how many there are
   int candidate_start_bw2 [0:MAX_CANDIDATES-1];
@@ -404,6 +409,7 @@ module styrax_sync_tb;
       detection_candidates[d] = int'(params[base + K_CANDIDATES]);
       detection_ready_min[d] = int'(params[base + K_READY_MIN]);
       detection_ready_max[d] = int'(params[base + K_READY_MAX]);
+      detection_index_register[d] = params[base + K_DETECT_INDEX_REGISTER];
       if (detection_outcome[d] == OUTCOME_DELIVERED) begin
         handover_total++;
       end
@@ -481,6 +487,40 @@ module styrax_sync_tb;
   int active_detection = -1;
   int handovers_seen = 0;
   int aborts_seen = 0;
+
+  // Result registers as they must read after the last detection that ended, UNKNOWN where the model leaves them
+  // open. They follow the core reset.
+  logic [31:0] expected_peak_metric = 32'h0;
+  logic [31:0] expected_timing_index = 32'h0;
+  logic [31:0] expected_cfo_word = 32'h0;
+  logic [31:0] expected_detect_index = 32'h0;
+  bit expected_confirmed = 1'b0;
+  int ended_detection = -1;
+  int ended_count = 0;
+
+  function automatic void clear_expected_registers();
+    expected_peak_metric = 32'h0;
+    expected_timing_index = 32'h0;
+    expected_cfo_word = 32'h0;
+    expected_detect_index = 32'h0;
+    expected_confirmed = 1'b0;
+    ended_detection = -1;
+    ended_count = 0;
+  endfunction
+
+  // Record what a detection that ended leaves in the result registers
+  function automatic void detection_ended(int d, int candidate, bit delivered);
+    ended_detection = d;
+    ended_count++;
+    expected_detect_index = detection_index_register[d];
+    if (delivered || detection_outcome[d] == OUTCOME_UNCONFIRMED) begin
+      expected_peak_metric = candidate >= 0 ? 32'(peak_register(candidate_line(candidate, E_PEAK_METRIC))) : UNKNOWN;
+    end
+    if (delivered) begin
+      expected_timing_index = candidate >= 0 ? 32'(16'(candidate_line(candidate, E_TIMING))) : UNKNOWN;
+    end
+    expected_confirmed = delivered;
+  endfunction
 
   // launch history for the freeze latency: index launched at each cycle, or -1
   int launch_bw2 [0:31];
@@ -598,6 +638,7 @@ module styrax_sync_tb;
         takeover_count++;
         $display("[%0d] front end: CFO word 0x%04h", cycle, fe_cfo_word);
         check_cfo_word(fe_cfo_word);
+        expected_cfo_word = 32'(fe_cfo_word);
       end else if (fe_cfo_word == 16'h0000) begin
         release_cycle = cycle + 7;
         take_over_cycle = -1;
@@ -793,6 +834,7 @@ module styrax_sync_tb;
       if (detection_outcome[d] == OUTCOME_DEADLINE) begin
         check_deadline(d);
       end
+      detection_ended(d, active_candidate, 1'b0);
     end
     active_detection = -1;
   endfunction
@@ -948,6 +990,9 @@ module styrax_sync_tb;
       handovers_seen++;
       handover_detection = d;
       handover_candidate = candidate;
+      if (d >= 0) begin
+        detection_ended(d, candidate, 1'b1);
+      end
       $display("[%0d] hand-over %0d complete after %0d LTF beats, %0d cycles stalled", cycle, handovers_seen,
         beat_index, stalled_cycles);
       beat_index = 0;
@@ -1089,6 +1134,7 @@ module styrax_sync_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     fe_running = 1'b0;
+    clear_expected_registers();
     #0.1;
     if (fe_agc_freeze !== 1'b0 || fe_cfo_word !== 16'h0000 || dm_valid !== 1'b0) begin
       report_error($sformatf("core reset: fe_agc_freeze %b, fe_cfo_word %h, dm_valid %b at the asserting edge",
@@ -1138,6 +1184,7 @@ module styrax_sync_tb;
     #1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    clear_expected_registers();
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = 8'h00;
@@ -1531,6 +1578,7 @@ module styrax_sync_tb;
     int last_state;
     bit [7:0] states_seen;
     int rearmed_detection;
+    int ends_checked;
 
     start = cycle;
     checked = 0;
@@ -1539,6 +1587,7 @@ module styrax_sync_tb;
     last_state = STATE_SEARCH;
     states_seen = 8'h00;
     rearmed_detection = -1;
+    ends_checked = 0;
     while (detections_seen < detection_count || active_detection >= 0 || (cycle - quiet_since < TAIL_CYCLES
         && (bw2_index < raw_count_bw2 || bw1_index < raw_count_bw1))) begin
       reg_read(ADDR_STATUS, status);
@@ -1555,6 +1604,10 @@ module styrax_sync_tb;
         end else begin
           rearm_when_busy();
         end
+      end
+      if (ended_count > ends_checked) begin
+        ends_checked = ended_count;
+        check_packet_registers();
       end
       if (!case_auto_rearm && handovers_seen > checked) begin
         checked = handovers_seen;
@@ -1604,6 +1657,45 @@ module styrax_sync_tb;
   function automatic logic [15:0] peak_register(int unsigned metric);
     return (metric >> 7) > 32'hFFFF ? 16'hFFFF : 16'(metric >> 7);
   endfunction
+
+  // Read a register and compare it, unless the value is open or a detection starts or ends during the read
+  task automatic expect_between_packets(logic [7:0] addr, logic [31:0] value, string what);
+    logic [15:0] data;
+    int detections_before;
+    int ends_before;
+    if (value === UNKNOWN) begin
+      return;
+    end
+    detections_before = detections_seen;
+    ends_before = ended_count;
+    reg_read(addr, data);
+    if (detections_seen != detections_before || ended_count != ends_before) begin
+      $display("[%0d] %s not compared: a detection started or ended during the read", cycle, what);
+    end else if (data !== 16'(value)) begin
+      report_error($sformatf("%s after detection %0d: register 0x%02h reads 0x%04h, expected 0x%04h", what,
+        ended_detection, addr, data, 16'(value)));
+    end
+  endtask
+
+  // Counters and result registers after each detection has ended in a hand-over or an abort
+  task automatic check_packet_registers();
+    logic [15:0] status;
+    int detections_before;
+    $display("[%0d] result registers after detection %0d: %0d detections, %0d aborts", cycle, ended_detection,
+      detections_seen, aborts_seen);
+    expect_between_packets(ADDR_DETECT_COUNT, 32'(detections_seen), "DETECT_COUNT");
+    expect_between_packets(ADDR_ABORT_COUNT, 32'(aborts_seen), "ABORT_COUNT");
+    expect_between_packets(ADDR_PEAK_METRIC, expected_peak_metric, "PEAK_METRIC");
+    expect_between_packets(ADDR_TIMING_INDEX, expected_timing_index, "TIMING_INDEX");
+    expect_between_packets(ADDR_CFO_WORD, expected_cfo_word, "CFO_WORD");
+    expect_between_packets(ADDR_DETECT_INDEX, expected_detect_index, "DETECT_INDEX");
+    detections_before = detections_seen;
+    reg_read(ADDR_STATUS, status);
+    if (detections_seen == detections_before && status[7] !== expected_confirmed) begin
+      report_error($sformatf("STATUS 0x%04h after detection %0d: confirmed bit %0b, expected %0b", status,
+        ended_detection, status[7], expected_confirmed));
+    end
+  endtask
 
   // In DONE after a hand-over
   task automatic check_done_registers();
@@ -1864,15 +1956,22 @@ module styrax_sync_tb;
       end
       "straddle": begin
         test_packet("ltf_straddle");
+        test_packet("catchup_peak");
+        test_packet("zero_search");
       end
       "aborts": begin
         test_packet("noise_then_packet");
         test_packet("tone_then_packet");
         test_packet("truncated_stf");
+        test_packet("truncated_stf_bw1");
+        test_packet("threshold_edge");
         test_packet("stf_no_ltf");
+        test_packet("correct_deadline");
       end
       "tone_packet": begin
+        test_packet("tone_packet");
         test_packet("dc_packet");
+        test_packet("tone_no_reject");
       end
       "selective": begin
         disable_in_packet = 1'b1;

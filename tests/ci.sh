@@ -33,14 +33,17 @@ step() {
   fi
 }
 
-# Pass sign-off on exit 0, a PARTIAL verdict and no failed check
+# Pass sign-off on exit 0, a PARTIAL verdict and no failed check; a check left open by a row of
+# signoff/pending is a listed miss, printed but not failed
 signoff_partial() {
   signoff run signoff/styrax_sync.toml -j "$THREADS" --only lock,design,bench,mutants --out "$signoff_out" || return 1
   python3 - "$signoff_out/report.json" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
-failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
-print(f"signoff: verdict {report['verdict']}, checks {', '.join(report['checks'])}, failed {failed or 'none'}")
+failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a", "open")]
+listed = [name for name, check in report["checks"].items() if check["status"] == "open"]
+print(f"signoff: verdict {report['verdict']}, checks {', '.join(report['checks'])}, failed {failed or 'none'}, "
+      f"open by signoff/pending {listed or 'none'}")
 sys.exit(0 if report["verdict"] == "PARTIAL" and not failed else 1)
 PY
 }
