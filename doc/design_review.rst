@@ -90,7 +90,7 @@ sign-off runs recorded in ``runs/``.
      - high
      - Each autocorrelator also forms the lag-W/2 correlation; a plateau sample is rejected when it is as large as
        the lag-W one, which holds for a tone or DC and not for either STF.
-     - bench ``tone_packet`` (a 2 MHz packet during a lasting tone)
+     - bench ``tone_packet`` (a 2 MHz packet during a lasting tone, and during a DC offset)
    * - S2
      - The power ratio cannot separate a low-SNR 1 MHz packet (ratio 0.67 at 0 dB) from a 2 MHz packet whose
        primary half is 3 dB stronger (also 0.67).

@@ -369,7 +369,10 @@ the detection edge and hold for that packet. Counters increment in the cycle of 
 returns the old count. ``DETECT_COUNT`` counts detections that start a packet. ``STATUS[4]`` reads 0 until the
 packet's bandwidth is decided. ``STATUS[7]`` is set by a confirmed search and cleared by an abort. ``PEAK_METRIC``
 updates at the end of every search and ``TIMING_INDEX`` only at a confirmed one. ``DETECT_INDEX`` holds the
-detecting subband's index from detection and the decided subband's reference index from the bandwidth decision.
+detecting subband's index from detection and the decided subband's reference index from the bandwidth decision, so
+after an abort before the decision it reads the detecting subband's completing index. A deadline abort in
+``XCORR`` ends no search and leaves ``PEAK_METRIC`` as it was. ``CFO_WORD`` keeps a word that was driven before an
+abort.
 
 Clearing ``CONTROL.enable`` in ``SEARCH`` moves the block to ``IDLE`` at once, even in the cycle of a detection. A
 packet in progress completes, and ``DONE`` still waits for a rearm. When an abort and the end of a step fall in one

@@ -207,7 +207,8 @@ x\ :sub:`c1`\ [n], x\ :sub:`c1`\ [n - W], and reads a sample only once its index
 loop's second step, "vectored without scaling" means the rotated X and Y enter the quadrant step with no
 normalization shift and no g(v). ``correct_start`` is first seen high at edge E + 1; at edge E + 8, n1 is the capture
 index of the decided subband held after edge E + 7, plus 1. The correction runs n upward from p\ :sub:`lo`, chain 0
-then chain 1, and is skipped when (n1 - p\ :sub:`lo`) mod 2\ :sup:`16` is 0 or at least 2\ :sup:`15`.
+then chain 1, and is skipped when (n1 - p\ :sub:`lo`) mod 2\ :sup:`16` is 0 or at least 2\ :sup:`15`. It takes at least one cycle
+for each sample of each chain, so a ``SEARCH_OFFSET`` far outside its bound ends in the deadline abort.
 
 Deadline. From the edge at which ``fe_agc_freeze`` loads, the block aborts if the state is still ``CFO``,
 ``CORRECT`` or ``XCORR`` after 12,800 cycles (decided bandwidth 2 MHz, or not yet decided) or 25,600 cycles
