@@ -145,9 +145,9 @@ picture: $(BUILD)/place.odb
 # Liberty in a session of its own
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views: $(BUILD)/final.odb $(BUILD)/final.gds
+views: $(BUILD)/eco.odb $(BUILD)/eco.gds
 	mkdir -p $(VIEW_DIR)
-	cp $(BUILD)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	cp $(BUILD)/eco.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
 	$(LAYOUT_RUN) $(BUILD)/views.log flow/views.tcl
 	$(foreach mode,func shift,VIEW_MODE=$(mode) $(LAYOUT_RUN) $(BUILD)/views_$(mode).log flow/views.tcl &&) true
 	$(foreach corner,$(VIEW_CORNERS),FLOW_CORNERS=$(corner) $(LAYOUT_RUN) $(BUILD)/views_$(corner).log flow/views.tcl &&) true
@@ -206,7 +206,7 @@ ci:
 	tests/ci.sh
 
 # Sign-off: the whole command on the finished layout, then the project's own scripts
-signoff: eco
+signoff: eco views
 	status=0; \
 	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=eco || status=1; \
 	$(MAKE) clock-report || status=1; \

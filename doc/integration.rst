@@ -30,6 +30,9 @@ Hand-off views
    * - ``pin_order.csv``
      - Every pin with its edge, layer and position, in order along each edge
 
+The pin order of the current layout is also kept in ``doc/pin_order.csv``, written by ``flow/views.tcl``; sign-off
+checks that it equals the one rebuilt from the layout.
+
 The timing views model the block at its ports and include the measured clock insertion, so the chip's clock tree
 balances to the ports, not to the registers inside.
 

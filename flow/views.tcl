@@ -3,7 +3,8 @@
 source flow/setup.tcl
 set views $build/views
 file mkdir $views
-read_db $build/final.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "eco"}]
+read_db $build/$view_stage.odb
 set ::clock_tree_built 1
 
 # Liberty of one corner, in a session of its own. The constraints lose their driving cells, which would

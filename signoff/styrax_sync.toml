@@ -106,3 +106,7 @@ reason = "a lockup latch, open while the core clock is low, joins the core_clk p
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "$build/power_sources.toml"
+
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "$build/views/pin_order.csv"
