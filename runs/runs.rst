@@ -1,0 +1,86 @@
+Run table
+=========
+
+Every layout run that decided something, in order. Slack is at ss (setup, ``scan_en`` held low) and ff (hold), on
+the flow's own extraction unless the stage is ``sign-off``. Overflow is global routing's count of gcell edges over
+the adjusted capacity (all of them had free tracks, so no real overflow). Area is the cell area entering placement,
+scan flops included. Figures through the SRAMs rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 10 9 12 8 13 16
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``lead``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 585,326 at 24 lanes
+     - :doc:`synth_lanes`
+   * - ``flow2``
+     - final
+     - +0.538
+     - 0
+     - +0.059
+     - not kept
+     - 0
+     - 775,673
+     - :doc:`clock_trunk` (clock report missed insertion and the west window)
+   * - ``flow3`` place
+     - place
+     - -1.236
+     - -26.42
+     - +0.052
+     - 
+     - 
+     - 648,921
+     - :doc:`synthesis_margin`
+   * - ``flow3``
+     - sign-off
+     - +0.328
+     - 0
+     - +0.089
+     - 801 to 949 edges
+     - 0
+     - 648,921
+     - :doc:`signoff_flow3`
+   * - ``m1`` place
+     - place
+     - -0.451
+     - -2.04
+     - +0.048
+     - 
+     - 
+     - 655,603
+     - :doc:`synthesis_margin`
+   * - ``m1`` route
+     - ECO
+     - +0.837
+     - 0
+     - +0.121
+     - 637 edges, 695 tracks
+     - 0
+     - 655,603
+     - :doc:`signoff_m1`
+   * - ``m3``
+     - sign-off
+     - +0.943
+     - 0
+     - +0.138
+     - 637 edges
+     - 0
+     - 655,603
+     - :doc:`signoff_m3`
+
+``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
