@@ -60,7 +60,7 @@ flip-flops, one word written per sample. For the newest quantized sample q[n]:
 
 The buffer, P, R and H start at zero after reset, so each equals its defining sum over the last W samples with
 samples before the first taken as zero. P and H are 15-bit signed per component and R is 14-bit unsigned. The two P
-products share the operand q[n-W] and are formed with four 4 x 5 multipliers as in the reference paper's section 3.3:
+products share the operand q[n-W] and are formed with four 4 x 5 multipliers as in section 3.3 of Kim and Park:
 Re = Re(b)(Re(a) - Re(c)) + Im(b)(Im(a) - Im(c)) and Im = Re(b)(Im(a) + Im(c)) - Im(b)(Re(a) + Re(c)), with a =
 q[n], b = q[n-W], c = q[n-2W].
 
@@ -561,7 +561,7 @@ uncertainty, and hold also at the fast corner.
      - At most 0.6 ns, the spread of underated arrivals.
    * - West port registers
      - Within 0.3 ns of 3.5 ns late-derated, so 3.05 to 3.33 ns underated. The front end's clock also arrives 3.5 ns
-       late, so its 8.1 ns input and output delays are counted against our mean arrival.
+       late, so its 8.1 ns input and output delays are counted against the block's mean arrival.
    * - ``fe_*`` outputs
      - 12.5 - 8.1 - 0.375 = 4.0 ns for clock-to-output and the output buffer, from a flop beside the pin.
    * - ``dm_*`` ports

@@ -36,7 +36,7 @@ step() {
 # Pass sign-off on exit 0, a PARTIAL verdict and no failed check; a check left open by a row of
 # signoff/pending is a listed miss, printed but not failed
 signoff_partial() {
-  signoff run signoff/styrax_sync.toml -j "$THREADS" --only lock,design,bench,mutants --out "$signoff_out" || return 1
+  signoff run signoff/styrax_sync.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out "$signoff_out" || return 1
   python3 - "$signoff_out/report.json" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
