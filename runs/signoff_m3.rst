@@ -23,6 +23,10 @@ The project's own scripts on the same layout: ``make clock-report`` PASS (insert
 ``tests/scan_sim.sh`` on the ECO netlist 4 passed (``reg_clk`` at 0, 1 ns early, 1 ns and 10 ns late), and
 ``make xprop-sim`` 12 passed with 0 unknown values.
 
+The gate-enable loop, from the state register launched at full insertion delay to the four gates' enable pins,
+holds in one cycle at ss: setup slack +1.210 ns to ``u_gate_search.u_cell/GATE`` and +2.08 to +2.10 ns to the
+others, hold slack +4.37 ns (``timing/func/ss_100C_1v60/sta.tsv`` of the run).
+
 Before and after, against run ``m1``:
 
 .. list-table::
