@@ -111,9 +111,12 @@ route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
 eco: $(BUILD)/eco.odb $(BUILD)/eco.gds $(BUILD)/eco.png
 
-# Clock tree against its targets, on the routed layout
-clock-report: $(BUILD)/route.odb
-	$(LAYOUT_RUN) $(BUILD)/clock_report.log flow/clock_report.tcl
+# Stage of the signed layout, as the sign-off configuration names it
+SIGNED_STAGE := $(shell awk -F '"' '/^\[/ { vars = ($$0 == "[vars]") } vars && /^stage *=/ { print $$2 }' signoff/styrax_sync.toml)
+
+# Clock tree against its targets, on the signed layout
+clock-report: $(BUILD)/$(SIGNED_STAGE).odb
+	CHECK_DATABASE=$< $(LAYOUT_RUN) $(BUILD)/clock_report.log flow/clock_report.tcl
 
 # The same report must fail on a layout with one register's clock delayed past the limit
 test-clock-report: $(BUILD)/route.odb
@@ -122,11 +125,14 @@ test-clock-report: $(BUILD)/route.odb
 	grep -q "core_clk insertion, latest pin.*MISS" $(BUILD)/clock_report_late.log
 	@echo "test-clock-report: the report failed on the delayed register, as it must"
 
-# Placed design against the floorplan and scan targets
-check-floorplan: $(BUILD)/place.odb
-	$(LAYOUT_RUN) $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
+# Placed design against the floorplan and scan targets; CHECK_STAGE=$(SIGNED_STAGE) checks the signed layout,
+# on which the starting utilization is not measured
+CHECK_STAGE ?= place
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_DATABASE=$< $(LAYOUT_RUN) $(BUILD)/check_floorplan_$(CHECK_STAGE).log flow/check_floorplan.tcl
 
-# The same check must fail on a placed design with a mirrored SRAM
+# The same check must fail on a placed design with a mirrored SRAM, an SRAM ground left open, a signal wire on
+# met5 and a netlist grown by 2% inside the fixed outline
 test-check-floorplan: $(BUILD)/place.odb
 	$(LAYOUT_RUN) $(BUILD)/rotated_macro.log tests/cases/rotated_macro.tcl
 	! CHECK_DATABASE=$(BUILD)/rotated_macro.odb $(LAYOUT_RUN) $(BUILD)/check_rotated_macro.log flow/check_floorplan.tcl
@@ -136,6 +142,14 @@ test-check-floorplan: $(BUILD)/place.odb
 	! CHECK_DATABASE=$(BUILD)/unconnected_supply.odb $(LAYOUT_RUN) $(BUILD)/check_unconnected_supply.log flow/check_floorplan.tcl
 	grep -q "MISS supply pin u_hist_c1_bw2.u_macro/vssd1 is not on VSS" $(BUILD)/check_unconnected_supply.log
 	@echo "test-check-floorplan: the check failed on the unconnected SRAM ground, as it must"
+	$(LAYOUT_RUN) $(BUILD)/met5_signal.log tests/cases/met5_signal.tcl
+	! CHECK_DATABASE=$(BUILD)/met5_signal.odb $(LAYOUT_RUN) $(BUILD)/check_met5_signal.log flow/check_floorplan.tcl
+	grep -q "MISS net core_rst_n is routed on met5" $(BUILD)/check_met5_signal.log
+	@echo "test-check-floorplan: the check failed on the signal net on met5, as it must"
+	$(LAYOUT_RUN) $(BUILD)/grown_netlist.log tests/cases/grown_netlist.tcl
+	! CHECK_DATABASE=$(BUILD)/grown_netlist.odb $(LAYOUT_RUN) $(BUILD)/check_grown_netlist.log flow/check_floorplan.tcl
+	grep -qE "MISS start utilization [0-9.]+% is not 45.0%" $(BUILD)/check_grown_netlist.log
+	@echo "test-check-floorplan: the check failed on the netlist grown past the fixed outline, as it must"
 
 # Picture of the placed design
 picture: $(BUILD)/place.odb
@@ -205,13 +219,30 @@ test-xprop-sim:
 ci:
 	tests/ci.sh
 
-# Sign-off: the whole command on the finished layout, then the project's own scripts
+# Worst setup and hold paths from the timing reports of a sign-off output folder, for the run records
+.PHONY: path-excerpts
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+path-excerpts:
+	tclsh scripts/path_excerpts.tcl $(SIGNOFF_OUT)
+
+# Cells, flops and area per unit of the synthesized netlist; UNIT_DETAIL lists the gates of some units by the
+# registers they feed
+.PHONY: unit-sizes
+UNIT_DETAIL ?=
+unit-sizes: $(SYNTH_DIR)/synth.v
+	python3 scripts/unit_sizes.py $< $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS),--liberty $(lib)) \
+	  $(foreach unit,$(UNIT_DETAIL),--detail $(unit))
+
+# Sign-off: the whole command on the signed layout, then the project's own scripts on the same layout, and the
+# floorplan check on the placed design for the starting utilization
 signoff: eco views
+	@test -n "$(SIGNED_STAGE)" || { echo "signoff: no stage in signoff/styrax_sync.toml"; exit 1; }
 	status=0; \
-	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=eco || status=1; \
+	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=$(SIGNED_STAGE) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) $(BUILD)/eco.v && tests/scan_sim.sh $(BUILD)/eco.v || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=$(SIGNED_STAGE) || status=1; \
+	$(MAKE) $(BUILD)/$(SIGNED_STAGE).v && tests/scan_sim.sh $(BUILD)/$(SIGNED_STAGE).v || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	exit $$status
 

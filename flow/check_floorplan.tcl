@@ -28,6 +28,9 @@ proc cell_density {name box} {
   set cells 0.0
   set blocked 0.0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::filler_cells} {
+      continue
+    }
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set overlap_x [expr {min($x1, $right) - max($x0, $left)}]
     set overlap_y [expr {min($y1, $top) - max($y0, $bottom)}]
@@ -69,13 +72,29 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set measured_utilization [expr {$start_area / $free_area}]
-puts [format "check: core %.2f x %.2f um, aspect %.3f, start utilization %.1f%%, now %.1f%%" $core_width $core_height \
-  [expr {$core_width / $core_height}] [expr {100 * $measured_utilization}] [expr {100 * $all_area / $free_area}]]
+puts [format "check: core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
 if {abs($core_width / $core_height - $aspect_ratio) > 0.02} {
   miss "aspect ratio [format %.3f [expr {$core_width / $core_height}]] is not $aspect_ratio"
 }
-if {abs($measured_utilization - $start_utilization) > 0.01} {
-  miss "start utilization [format %.1f%% [expr {100 * $measured_utilization}]] is not [expr {100 * $start_utilization}]%"
+
+# Measure the starting utilization on the placed design only. Once the design is routed, repair has resized
+# netlist cells, so their area no longer is the area that entered placement.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts [format "check: starting utilization not measured on a routed layout (netlist cells now %.0f um2, %.1f%%)" \
+    $start_area [expr {100 * $measured_utilization}]]
+} else {
+  puts [format "check: starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core less macros), now %.1f%%" \
+    [expr {100 * $measured_utilization}] $start_area $free_area [expr {100 * $all_area / $free_area}]]
+  if {abs($measured_utilization - $start_utilization) > 0.01} {
+    miss "start utilization [format %.1f%% [expr {100 * $measured_utilization}]] is not [expr {100 * $start_utilization}]%"
+  }
 }
 
 # Macro rows: chain 1 north upright, chain 0 south mirrored, west to east, with channels and gaps
@@ -202,20 +221,27 @@ foreach bterm [$block getBTerms] {
 if {$signal_layers ne "met1-met4" || [lindex [split $clock_layers -] end] ne "met4"} {
   miss "flow routes signals on $signal_layers and clocks on $clock_layers"
 }
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
-        miss "net [$net getName] is routed on met5"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+      miss "net [$net getName] is routed on met5"
+      break
     }
   }
 }
+puts "check: signal nets with routes: $routed_nets"
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set met5 0
@@ -254,17 +280,29 @@ if {$unconnected > 10} {
 }
 puts "check: supply pins off their net: $unconnected"
 
-# Proc to find a buffer's output net, or NULL for a cell without output X
-proc buffer_output {inst} {
-  set output [$inst findITerm X]
-  if {$output eq "NULL"} {
-    return "NULL"
-  }
-  return [$output getNet]
+# Proc to tell a buffer or delay cell, or an inverter; hold repair puts delay cells into the scan chains, and
+# repair can split a flop's output net with a pair of inverters
+proc is_buffer {inst} {
+  regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+}
+proc is_inverter {inst} {
+  regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 
-# Proc to find the scan flop or lockup latch that a net feeds through buffers, by its scan or data pin
-proc next_in_chain {net} {
+# Proc to find the output net of a buffer or inverter, or NULL
+proc buffer_output {inst} {
+  foreach pin {X Y} {
+    set output [$inst findITerm $pin]
+    if {$output ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Proc to find the scan flops or lockup latches that a net feeds through buffers and inverters, by their scan or
+# data pin, each with the number of inverters on the way
+proc next_in_chain {net {inversions 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -274,34 +312,37 @@ proc next_in_chain {net} {
     set pin [[$iterm getMTerm] getName]
     set master [[$inst getMaster] getName]
     if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} {
-      lappend found $inst
-    } elseif {$pin eq "A" && [string match *buf* $master]} {
+      lappend found [list $inst $inversions]
+    } elseif {$pin eq "A" && ([is_buffer $inst] || [is_inverter $inst])} {
       set output [buffer_output $inst]
       if {$output ne "NULL"} {
-        lappend found {*}[next_in_chain $output]
+        lappend found {*}[next_in_chain $output [expr {$inversions + [is_inverter $inst]}]]
       }
     }
   }
   return $found
 }
 
-# Proc to tell whether a net reaches a port through buffers
-proc reaches_port {net name} {
+# Proc to give the number of inverters between a net and a port through buffers and inverters, or -1
+proc reaches_port {net name {inversions 0}} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $name} {
-      return 1
+      return $inversions
     }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "A" && [string match *buf* [[$inst getMaster] getName]]} {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "A" && ([is_buffer $inst] || [is_inverter $inst])} {
       set output [buffer_output $inst]
-      if {$output ne "NULL" && [reaches_port $output $name]} {
-        return 1
+      if {$output ne "NULL"} {
+        set found [reaches_port $output $name [expr {$inversions + [is_inverter $inst]}]]
+        if {$found >= 0} {
+          return $found
+        }
       }
     }
   }
-  return 0
+  return -1
 }
 
 # Scan chains: trace each from scan_in to scan_out, in one clock domain but for a reg_clk tail behind a lockup latch
@@ -320,6 +361,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set domains {}
   set last ""
   set latches 0
+  set inversions 0
   while {$net ne "NULL"} {
     set next [next_in_chain $net]
     if {[llength $next] == 0} {
@@ -329,7 +371,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       miss "chain $chain forks after [llength $domains] elements"
       break
     }
-    set inst [lindex $next 0]
+    lassign [lindex $next 0] inst hop_inversions
+    incr inversions $hop_inversions
     if {[$inst findITerm SCD] ne "NULL"} {
       incr length
       set domain [scan_clock_source [$inst findITerm CLK]]
@@ -346,10 +389,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
   }
-  if {$last eq "" || ![reaches_port [[$last findITerm Q] getNet] "scan_out\[$chain\]"]} {
+  set tail [expr {$last eq "" ? -1 : [reaches_port [[$last findITerm Q] getNet] "scan_out\[$chain\]"]}]
+  if {$tail < 0} {
     miss "chain $chain does not reach scan_out\[$chain\]"
   } elseif {[scan_is_first_stage $last]} {
     miss "chain $chain ends on the synchronizer stage [$last getName]"
+  } elseif {($inversions + $tail) % 2} {
+    miss "chain $chain inverts the shifted data"
   }
   if {$domains ni {core_clk reg_clk {core_clk reg_clk}} || ([llength $domains] == 2) != ($latches == 1)} {
     miss "chain $chain runs through $domains with $latches lockup latches"

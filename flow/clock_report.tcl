@@ -1,7 +1,7 @@
 # Clock tree against its targets
 
 source flow/setup.tcl
-set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build/route.odb"}]
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build/eco.odb"}]
 read_db $database
 set ::clock_tree_built 1
 read_functional_constraints
@@ -59,6 +59,12 @@ proc is_register {inst} {
   expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match *lclkp* [$master getName]]}
 }
 
+# Proc to tell a buffer or delay cell, which the register searches below pass without counting a level, because
+# hold repair can put more of them between a port and its register than the search depth
+proc is_buffer {inst} {
+  regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+}
+
 # Proc to collect the registers that a net reaches through a few levels of logic
 proc registers_after {net depth} {
   set found {}
@@ -70,9 +76,10 @@ proc registers_after {net depth} {
     if {[is_register $inst]} {
       lappend found [$inst getName]
     } elseif {$depth > 0} {
+      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+          lappend found {*}[registers_after [$output getNet] $next]
         }
       }
     }
@@ -91,9 +98,10 @@ proc registers_before {net depth} {
     if {[is_register $inst]} {
       lappend found [$inst getName]
     } elseif {$depth > 0} {
+      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
-          lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
+          lappend found {*}[registers_before [$input getNet] $next]
         }
       }
     }

@@ -8,11 +8,6 @@ link_design $top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Proc to snap a length in microns down to a step
-proc snap_down {value step} {
-  expr {floor($value / $step + 1e-9) * $step}
-}
-
 # Proc to snap a length in microns up to a step
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
@@ -64,27 +59,50 @@ if {[llength $macros] != 6} {
   exit 1
 }
 
-# Size the core from the start utilization and the aspect ratio
-set core_area [expr {$cell_area / $start_utilization + $macro_area}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+# Fixed outline, frozen with the RTL at 45% starting utilization and 1.6:1. The core stands on the site and row
+# grid, 10.12 um in from the west and east die edges and 10.88 um from the south and north edges.
+set die_width 2202.94
+set die_height 1387.20
+set core_left 10.12
+set core_bottom 10.88
+set core_width 2182.70
+set core_height 1365.44
+
+# Hold the outline to the grid, the die and the macro rows
+foreach {name value step} [list core_left $core_left $site_width core_width $core_width $site_width \
+  core_bottom $core_bottom $row_height core_height $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    puts "floorplan: $name $value um is off the $step um grid"
+    exit 1
+  }
+}
+if {$core_left + $core_width > $die_width || $core_bottom + $core_height > $die_height} {
+  puts "floorplan: core does not fit the die"
+  exit 1
+}
 set least_width [expr {$row_width + 2 * $macro_gap + 2 * $macro_end_space}]
 if {$core_width < $least_width} {
-  puts "floorplan: widened from [format %.1f $core_width] um to fit the macro rows"
-  set core_width $least_width
+  puts [format "floorplan: core %.2f um wide, the macro rows need %.2f um" $core_width $least_width]
+  exit 1
 }
-set core_width [snap_up $core_width $site_width]
-set core_height [snap_up [expr {$core_width / $aspect_ratio}] $row_height]
 set band_height [expr {$core_height - 2 * ($macro_height + $channel_height)}]
-set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
-puts [format "floorplan: cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, band %.1f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $band_height [expr {100 * $utilization}]]
+if {$band_height <= 0} {
+  puts [format "floorplan: core %.2f um tall leaves no band between the macro rows" $core_height]
+  exit 1
+}
 
-# The core origin sits on the site and row grid
-set margin_x [snap_up $die_margin $site_width]
-set margin_y [snap_up $die_margin $row_height]
+# Report the starting utilization that the outline gives
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {$cell_area / $free_area}]
+puts [format "floorplan: cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, band %.1f um" \
+  $cell_area $macro_area $core_width $core_height $band_height]
+puts [format "floorplan: starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core less macros)" \
+  [expr {100 * $utilization}] $cell_area $free_area]
+
+# Lay out the die, core and rows
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 source $platform_dir/make_tracks.tcl
 
 set core [$block getCoreArea]

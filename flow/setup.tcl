@@ -73,7 +73,6 @@ set row_height 2.72
 set site_width 0.46
 set start_utilization 0.45
 set aspect_ratio 1.6
-set die_margin 10.0
 set macro_gap 60.0
 set macro_end_space 20.0
 set channel_height 40.0
