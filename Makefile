@@ -246,5 +246,86 @@ signoff: eco views
 	$(MAKE) xprop-sim || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------------------------------------------------------
+# Hand-off analyses of the signed layout, run after make views: power by testbench activity, IR drop by feed
+# point, port timing of the timing views and the scan chains as stitched. Everything goes to $(ANALYSIS_DIR).
+
+.PHONY: activity power-activity feed-points ir-feed port-timing test-port-timing scan-chains test-scan-chains analysis
+ANALYSIS_DIR := $(BUILD)/analysis
+VIEW_NETLIST := $(VIEW_DIR)/$(DESIGN_TOP).v
+
+# Testbench windows: search on noise from the first 2 MHz strobe of the aborts run, which opens with 300 us of
+# noise; one packet from the AGC freeze to its last beat handed over; the whole workload run
+ACTIVITIES := search packet workload
+ACTIVITY_WINDOW_search := search
+ACTIVITY_RUN_search := +test=aborts
+ACTIVITY_WINDOW_packet := packet
+ACTIVITY_RUN_packet := +test=bw2_cfo
+ACTIVITY_WINDOW_workload := run
+ACTIVITY_RUN_workload := +test=workload
+SEARCH_CYCLES ?= 16000
+
+# Activity of the hand-off netlist in each window
+$(ANALYSIS_DIR)/activity_%.window: $(VIEW_NETLIST) flow/activity.tcl tb/activity_window.sv design.json tb/styrax_sync_tb.sv
+	THREADS=$(THREADS) tclsh flow/activity.tcl $(VIEW_NETLIST) $(ANALYSIS_DIR) $* $(ACTIVITY_WINDOW_$*) \
+	  $(ACTIVITY_RUN_$*) +search_cycles=$(SEARCH_CYCLES)
+activity: $(foreach name,$(ACTIVITIES),$(ANALYSIS_DIR)/activity_$(name).window)
+
+# Power at tt on each activity, with the clock gates as they are and opened
+$(ANALYSIS_DIR)/power_%.csv: $(ANALYSIS_DIR)/activity_%.window $(VIEW_DIR)/$(DESIGN_TOP)_tt_025C_1v80.spef \
+  flow/power_activity.tcl
+	FLOW_CORNERS=tt_025C_1v80 ACTIVITY_NAME=$* $(LAYOUT_RUN) $(ANALYSIS_DIR)/power_$*.log flow/power_activity.tcl
+	@test -s $@
+power-activity: $(foreach name,$(ACTIVITIES),$(ANALYSIS_DIR)/power_$(name).csv)
+	head -1 $< > $(ANALYSIS_DIR)/power.csv
+	for name in $(ACTIVITIES); do tail -n +2 $(ANALYSIS_DIR)/power_$$name.csv; done >> $(ANALYSIS_DIR)/power.csv
+	column -s, -t $(ANALYSIS_DIR)/power.csv
+
+# Feed points at one end of every met5 strap, for the sign-off variable feed; the file is kept in signoff/
+FEED_EDGE ?= west
+signoff/power_sources_$(FEED_EDGE).toml: $(BUILD)/power_sources.toml flow/feed_points.tcl
+	tclsh flow/feed_points.tcl $< $(FEED_EDGE) $@
+feed-points: signoff/power_sources_$(FEED_EDGE).toml
+
+# Static IR drop fed at both ends, as signed, and at one end, each from the sign-off command's ir check
+ir-feed: signoff/power_sources_$(FEED_EDGE).toml
+	mkdir -p $(ANALYSIS_DIR)
+	status=0; \
+	for feed in both $(FEED_EDGE); do \
+	  signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=$(SIGNED_STAGE) -D feed=$$feed --only ir -j $(THREADS) \
+	    --out $(ANALYSIS_DIR)/ir_$$feed > $(ANALYSIS_DIR)/ir_$$feed.log 2>&1 || status=1; \
+	  tail -1 $(ANALYSIS_DIR)/ir_$$feed.log; \
+	done; \
+	python3 flow/ir_table.py $(ANALYSIS_DIR)/ir.csv both=$(ANALYSIS_DIR)/ir_both \
+	  $(FEED_EDGE)=$(ANALYSIS_DIR)/ir_$(FEED_EDGE) || status=1; \
+	exit $$status
+
+# Port timing of the slow and fast timing views against the port budgets
+port-timing: $(VIEW_DIR)/$(DESIGN_TOP)_ss_100C_1v60.lib $(VIEW_DIR)/$(DESIGN_TOP)_ff_n40C_1v95.lib
+	python3 flow/port_timing.py signoff/styrax_sync.limits.toml $^ $(VIEW_DIR)/port_timing.csv
+
+# The same table must fail when the front end takes 12 ns of the period on its inputs
+test-port-timing: $(VIEW_DIR)/$(DESIGN_TOP)_ss_100C_1v60.lib $(VIEW_DIR)/$(DESIGN_TOP)_ff_n40C_1v95.lib
+	mkdir -p $(ANALYSIS_DIR)
+	sed -e '/^name = "fe_\*"/,/^output_ns/ s/^input_ns = .*/input_ns = [0.0, 12.0]/' signoff/styrax_sync.limits.toml \
+	  > $(ANALYSIS_DIR)/late_front_end.limits.toml
+	! python3 flow/port_timing.py $(ANALYSIS_DIR)/late_front_end.limits.toml $^ $(ANALYSIS_DIR)/port_timing_late.csv \
+	  > $(ANALYSIS_DIR)/port_timing_late.log
+	grep -q "west .*setup .*MISS" $(ANALYSIS_DIR)/port_timing_late.log
+	@echo "test-port-timing: the table failed on the late front end, as it must"
+
+# Scan chains of the signed layout: ports, length, clock domains and lockup latches
+scan-chains: $(BUILD)/$(SIGNED_STAGE).odb
+	CHAIN_STAGE=$(SIGNED_STAGE) $(LAYOUT_RUN) $(BUILD)/scan_chains.log flow/scan_chains.tcl
+
+# The same trace must fail on the floorplan, where the chains are not stitched yet
+test-scan-chains: $(BUILD)/floorplan.odb
+	! CHAIN_STAGE=floorplan CHAIN_TABLE=$(ANALYSIS_DIR)/scan_chains_floorplan.csv $(LAYOUT_RUN) \
+	  $(BUILD)/scan_chains_floorplan.log flow/scan_chains.tcl
+	grep -q "MISS scan_in" $(BUILD)/scan_chains_floorplan.log
+	@echo "test-scan-chains: the trace failed on the unstitched floorplan, as it must"
+
+analysis: port-timing test-port-timing scan-chains power-activity ir-feed
+
 clean:
 	rm -rf $(BUILD)

@@ -1,64 +1,497 @@
 Integration notes
 =================
 
-This page tells you what you need to place ``styrax_sync`` in the station chip. The behaviour at the ports is in
-:doc:`interface` and the arithmetic in :doc:`specification`.
+This page tells you what you need to place ``styrax_sync`` in the station chip: the hand-off views, the timing
+at the ports, the clocks, power and the scan test. The behaviour at the ports is in :doc:`interface` and the
+arithmetic in :doc:`specification`.
+
+Figures on this page are from run ``m3``, the signed layout: the ECO stage (``eco.odb``) of the layout that
+``make`` built from synthesis at commit ead311d. Each figure names the make target that writes it, and those
+targets are rerun on every new layout.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/views/``:
+``make views`` writes the hand-off set into ``views/`` of the build folder (``build/styrax_sync/`` unless
+``BUILD`` names another) from the signed layout, with ``flow/views.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - File
+     - Content
+     - Corner or mode
+   * - ``styrax_sync.gds``
+     - Layout with the kit's cells and the six SRAM macros merged
+     - none
+   * - ``styrax_sync.lef``
+     - Abstract of 2,202.94 x 1,387.20 um (class BLOCK): signal pins on met3 (west and east edges) and met2
+       (north and south edges), the ``VDD`` and ``VSS`` pins on met5, obstructions on li1 and met1 to met5
+     - none
+   * - ``styrax_sync.v``
+     - Final netlist with scan, without supply pins and without fill cells
+     - none
+   * - ``styrax_sync_power.v``
+     - The same netlist with the supply pins of every cell (``VPWR``, ``VGND``, ``VPB``, ``VNB`` and the SRAMs'
+       ``vccd1``, ``vssd1``)
+     - none
+   * - ``styrax_sync_ss_100C_1v60.lib``, ``styrax_sync_tt_025C_1v80.lib``, ``styrax_sync_ff_n40C_1v95.lib``
+     - Timing model of the block at its ports, with the clock insertion of ``core_clk`` and ``reg_clk``
+     - that corner, functional mode
+   * - ``styrax_sync_ss_100C_1v60.spef``, ``styrax_sync_tt_025C_1v80.spef``, ``styrax_sync_ff_n40C_1v95.spef``
+     - Parasitics of the routed layout
+     - that corner's RC: maximum, nominal, minimum
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of each mode as the layout resolves them
+     - functional, scan shift
+   * - ``pin_order.csv``
+     - Every pin with its edge, layer and position, in order along each edge
+     - none
+   * - ``port_timing.csv``
+     - Setup, hold and clock-to-output of each port group in the slow and fast timing views against the port
+       budgets (``make port-timing``, below)
+     - ss, ff
+
+The pin order of the current layout is also kept in ``doc/pin_order.csv``, and sign-off checks that it equals the
+one rebuilt from the layout.
+
+Each parasitics file is extracted with the kit's RC rules of its corner (the maximum rules at ss, nominal at tt,
+minimum at ff) and the kit's contact resistances, which are the RC models that sign-off uses at the same corners.
+The extractors differ, though: on run ``m3`` the router's files hold 7.8% (ss), 6.0% (tt) and 5.4% (ff) more
+total capacitance than sign-off's extraction of the same layout with the same rules, and the median net 15 to 19%
+more.
+
+Each timing view is written in a session of its own with only its corner's libraries loaded, so that no corner
+takes another's clock-to-output, and it is timed on the parasitics file of the same corner. Its constraints are
+``constraints/func.sdc`` without the ``set_driving_cell`` lines, which would otherwise count a driver into every
+arc. The SRAMs have a typical timing view only, so every view uses that one, and arcs through an SRAM are
+estimates.
+
+The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m3``
+(``make port-timing``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock pin
+     - Corner
+     - Earliest to latest tree path
+     - Midpoint
+   * - ``core_clk``
+     - ss_100C_1v60
+     - 3.071 to 3.259 ns
+     - 3.165 ns
+   * - ``reg_clk``
+     - ss_100C_1v60
+     - 3.028 to 3.033 ns
+     - 3.030 ns
+   * - ``core_clk``
+     - ff_n40C_1v95
+     - 1.131 to 1.230 ns
+     - 1.181 ns
+   * - ``reg_clk``
+     - ff_n40C_1v95
+     - 1.164 to 1.166 ns
+     - 1.165 ns
+
+Port timing
+-----------
+
+``make port-timing`` reads the slow and fast timing views and writes ``port_timing.csv`` beside them, so you can
+hold the views to the budgets without rerunning the block. For each port group it takes the worst setup and hold
+requirement of the inputs and the latest and earliest clock-to-output of the outputs, at a clock and data
+transition of 0.1 ns and an output load of 20 fF. The budgets come from the specification's port delays (in
+``signoff/styrax_sync.limits.toml``), with 375 ps of setup and 50 ps of hold uncertainty, and count the partner's
+clock as arriving at the midpoint of the block's own insertion, as sign-off counts the port budgets against the
+mean clock arrival. With a period T, an outside delay D and that arrival L, an input's setup must be at most
+T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-output at most T + L - D - 0.375 and
+its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
+than the 20 ns of the 40 ns shift period.
+
+Run ``m3``, every figure in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Group
+     - Figure
+     - ss_100C_1v60, value (budget)
+     - ff_n40C_1v95, value (budget)
+   * - West (``fe_*``)
+     - Input setup
+     - -0.740 (<= 0.860)
+     - -0.427 (<= 2.844)
+   * -
+     - Input hold
+     - 2.178 (<= 3.115)
+     - 0.876 (<= 1.131)
+   * -
+     - Clock-to-output, latest
+     - 4.960 (<= 7.190)
+     - 1.769 (<= 5.206)
+   * -
+     - Clock-to-output, earliest
+     - 4.493 (>= 3.215)
+     - 1.634 (>= 1.231)
+   * - East (``dm_*``)
+     - Input setup
+     - 1.269 (<= 3.360)
+     - 0.315 (<= 5.344)
+   * -
+     - Input hold
+     - 1.993 (<= 3.115)
+     - 0.818 (<= 1.131)
+   * -
+     - Clock-to-output, latest
+     - 5.849 (<= 9.690)
+     - 2.034 (<= 7.706)
+   * -
+     - Clock-to-output, earliest
+     - 4.302 (>= 3.215)
+     - 1.567 (>= 1.231)
+   * - North (``cfg_*``, ``reg_clk``)
+     - Input setup
+     - -1.082 (<= 26.595)
+     - -0.541 (<= 28.460)
+   * -
+     - Input hold
+     - 2.180 (<= 2.980)
+     - 0.925 (<= 1.115)
+   * -
+     - Clock-to-output, latest
+     - 4.907 (<= 32.655)
+     - 1.789 (<= 30.790)
+   * -
+     - Clock-to-output, earliest
+     - 4.639 (>= 3.080)
+     - 1.677 (>= 1.215)
+   * - Scan (``scan_*``)
+     - Input setup
+     - -0.707 (<= 2.710)
+     - -0.420 (<= 4.694)
+   * -
+     - Input hold
+     - 2.390 (<= 3.115)
+     - 0.922 (<= 1.131)
+   * -
+     - Clock-to-output, latest (``core_clk`` chains)
+     - 5.071 (<= 9.040)
+     - 1.826 (<= 7.056)
+   * -
+     - Clock-to-output, earliest (``core_clk`` chains)
+     - 4.378 (>= 3.215)
+     - 1.552 (>= 1.231)
+
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.19 to 0.31 ns)
+and the earliest clock-to-output there (0.32 to 0.46 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
+flops, is timed from ``reg_clk``: 5.403 to 5.572 ns at ss and 1.960 to 2.023 ns at ff. ``make test-port-timing``
+shows the table failing when the front end takes 12 ns of the period on its inputs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 56
+
+   * - Clock
+     - Pin edge
+     - Frequency
+     - Source and arrival
+   * - ``core_clk``
+     - west
+     - 80 MHz
+     - From the station PLL through the front end. The front end's own clock must arrive 3.5 ns after the edge at
+       the ``core_clk`` pin at ss, the block's insertion to its west port registers, so that the 8.1 ns on either
+       side of the boundary hold.
+   * - ``reg_clk``
+     - north
+     - 20 MHz
+     - From the MAC, asynchronous to ``core_clk``. Every crossing is inside the block.
+   * - ``scan_clk``
+     - west and north
+     - 25 MHz
+     - One chip-level clock on both clock pins in scan shift (see Test).
+
+``core_clk`` runs through one trunk buffer beside its pin to the four regional clock gates, which stand together
+near the pin, and each region is balanced below its gate. The trunk latency and the latency and skew of each region
+were measured by ``make clock-report`` on the signed layout of run ``m3`` at ss, underated, from the ``core_clk``
+pin (``reg_clk`` from its own pin). The late-derated figures are 5% higher.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 32 20
+
+   * - Region
+     - Trunk to gate
+     - Clock pins
+     - Latency, mean (earliest to latest)
+     - Skew
+   * - root (ungated)
+     - none
+     - 348
+     - 3.159 (3.135 to 3.205) ns
+     - 0.070 ns
+   * - ``search``
+     - 0.285 ns
+     - 3,063
+     - 3.154 (3.069 to 3.200) ns
+     - 0.131 ns
+   * - ``cfo``
+     - 0.285 ns
+     - 1,754
+     - 3.072 (3.041 to 3.104) ns
+     - 0.063 ns
+   * - ``xcorr``
+     - 0.285 ns
+     - 5,402
+     - 3.001 (2.959 to 3.100) ns
+     - 0.141 ns
+   * - ``avg``
+     - 0.285 ns
+     - 399
+     - 3.043 (2.998 to 3.083) ns
+     - 0.085 ns
+   * - ``reg_clk``
+     - none
+     - 50
+     - 3.047 (3.044 to 3.049) ns
+     - 0.005 ns
+
+The skew over every ``core_clk`` pin is 0.247 ns, the latest pin sees 3.366 ns late-derated (limit 3.5 ns), and the
+117 west port registers see 3.279 to 3.355 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
+3.5 ns arrival needs.
+
+Front end
+---------
+
+The front end feeds ``fe_cfo_word`` unregistered into its NCO adder and ``fe_agc_freeze`` into its gain hold. What
+it must do with them is specified in :doc:`interface`, section "CFO word and front-end integration" (the take-over
+sample n1, the NCO phase at n1, the return to zero and the latency bound on the word), and section "Normal
+operation" (the AGC freeze, captured exactly 9 cycles after the sample that completes detection). Its timing at the
+west edge is in the port table above.
+
+Power
+-----
+
+Power is given at tt (1.80 V, 25 C) on the layout, with the nominal parasitics, for three windows of the
+testbench. ``make power-activity`` simulates the hand-off netlist with the simulator in each window, gives every
+pin the switching activity of its net, and reports power with the router's timer on the tt parasitics file.
+Sign-off's power check takes one run and one window a configuration, with the window's ends given as times or as
+figures that the run prints. These windows start and end on events at the ports, so they are reported here
+instead.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - File
-     - Content
-   * - ``styrax_sync.gds``
-     - Layout with the kit's cells and the six SRAM macros merged
-   * - ``styrax_sync.lef``
-     - Abstract: outline, pins on met2 to met4, obstructions on met1 to met4, supply pins on met5
-   * - ``styrax_sync_CORNER.lib``
-     - Timing views for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own
-   * - ``styrax_sync.v``
-     - Final netlist, with scan
-   * - ``styrax_sync_CORNER.spef``
-     - Parasitics of the final layout
-   * - ``func.sdc``, ``shift.sdc``
-     - Constraints by mode
-   * - ``pin_order.csv``
-     - Every pin with its edge, layer and position, in order along each edge
+   * - Activity
+     - Window
+   * - Search on noise
+     - Run ``aborts``: 16,000 cycles from the first 2 MHz strobe, inside its 300 us of noise. The block searches
+       with the ``cfo``, ``xcorr`` and ``avg`` gates closed (their clocks do not toggle in the window), and
+       ``fe_agc_freeze`` stays low.
+   * - One packet
+     - Run ``bw2_cfo``: from the rise of ``fe_agc_freeze`` to the last beat handed over (11,286 cycles).
+   * - Workload
+     - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-The pin order of the current layout is also kept in ``doc/pin_order.csv``, written by ``flow/views.tcl``; sign-off
-checks that it equals the one rebuilt from the layout.
+Run ``m3``, in mW, with the share of each group of the total:
 
-The timing views model the block at its ports and include the measured clock insertion, so the chip's clock tree
-balances to the ports, not to the registers inside.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 16 16 12 12
 
-Clocks
-------
+   * - Activity
+     - Total
+     - Clock tree
+     - Registers
+     - SRAMs
+     - Logic
+     - Gates open
+   * - Search on noise
+     - 29.86
+     - 7.22 (24.2%)
+     - 12.45 (41.7%)
+     - 8.93 (29.9%)
+     - 1.26 (4.2%)
+     - 83.87
+   * - One packet
+     - 71.94
+     - 16.11 (22.4%)
+     - 31.42 (43.7%)
+     - 15.97 (22.2%)
+     - 8.43 (11.7%)
+     - 94.78
+   * - Workload
+     - 45.02
+     - 10.44 (23.2%)
+     - 19.31 (42.9%)
+     - 11.33 (25.2%)
+     - 3.94 (8.8%)
+     - 87.88
 
-``core_clk`` must arrive on the west edge from the station PLL through the front end. The front end's own clock
-arrives 3.5 ns late, the same as the block's insertion delay, so the two sides meet with 8.1 ns of the 12.5 ns period
-outside the block in each direction. ``reg_clk`` arrives on the north edge from the MAC. The two clocks are
-asynchronous and every crossing is inside the block. In scan shift one chip-level ``scan_clk`` of 25 MHz drives both
-pins. The chain hop between the two trees has a lock-up latch, so the skew between the pins in shift may be up to
-nearly half the shift period.
+The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
+clock pins. "Gates open" is an estimate from the same activity with every pin below the four regional clock gates
+(the layout's only clock gates) toggling at the full clock rate, the data unchanged. In search the gates save
+54.0 mW, 64% of the ungated estimate, most of it in the registers (26.4 mW), the clock tree (15.7 mW) and the
+SRAMs' clock pins (11.9 mW). Over the workload they save 42.9 mW (49%).
 
-The measured trunk latency and skew of each clock region are given in the README's results table, from the run
-named there.
+The SRAM figures rest on the macros' typical-only views and are estimates. Those views give each history SRAM
+about 2.8 mW on the workload and each averaging SRAM 0.07 mW. Sign-off's power check adds 4 mW in each SRAM, the
+figure that the IR-drop target assumes, and gave 68.7 mW on the workload of run ``m3``. Less those 24 mW, that is
+within 0.3 mW of the 45.02 mW above, and each of its groups is within 0.2 mW.
 
-Power
------
+The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
+27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
+workload's power, with 4 mW added in each SRAM. The signed figure assumes feeds at both ends of every strap, at the
+west and east edges. ``make ir-feed`` repeats the check fed at the west ends only (the ``feed`` variable of
+``signoff/styrax_sync.toml``, ``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
 
-The block's grid ends on met5 horizontal straps over the whole outline, including the macros. Connect the chip's
-met5 straps to them; the IR-drop figure assumes feeds at the straps' ends on the west and east edges. The block's own
-static drop is at most 3% of each rail, part of the chip's budget, since drops at each level add.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
 
-Resets and test
----------------
+   * - Feed points
+     - ``VDD``
+     - ``VSS``
+     - Worst place
+   * - West and east ends (signed)
+     - 0.19% (3.37 mV)
+     - 0.18% (3.29 mV)
+     - ``u_hist_c0_bw1`` (1203, 260 um)
+   * - West ends only
+     - 0.50% (8.93 mV)
+     - 0.48% (8.66 mV)
+     - ``u_avg_c0`` (1869, 254 um)
 
-``core_rst_n`` and ``reg_rst_n`` may be asserted at any time without regard to each other; the outcomes are in
-:doc:`interface`. In scan, hold ``test_mode`` high for the whole test so that the resets come straight from their
-pins, and ``scan_en`` high during shift.
+The check fed at both ends, rerun by ``make ir-feed``, gave the signed figures exactly. Both variants are within
+the 3% limit of each rail. The limit is the block's share of the chip's budget, since the drops at
+each level add, so the chip's own drop to the feed points must fit in the rest.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Requirement
+   * - ``test_mode``
+     - High for the whole test. It passes ``core_rst_n`` and ``reg_rst_n`` around their synchronizers, so the
+       resets come straight from their pins. Low in functional use.
+   * - ``scan_en``
+     - High during shift. It selects the scan inputs of every flop and forces every clock gate open. Low in
+       functional use.
+   * - Shift clock
+     - 25 MHz (40 ns), one chip-level ``scan_clk`` driving both ``core_clk`` and ``reg_clk``
+   * - Clock pin skew in shift
+     - The hop from the last ``core_clk`` flop to the first ``reg_clk`` flop passes a lock-up latch, so either
+       pin may lead the other by nearly half the shift period. The scan shift simulation passed with ``reg_clk``
+       1 ns early, and 1 ns and 10 ns late.
+   * - Port timing in shift
+     - 20 ns of the 40 ns period outside the block on every input and output (``shift.sdc``)
+
+``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
+flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 24 38
+
+   * - Scan in
+     - Scan out
+     - Flops
+     - Lock-up latch
+     - Clock domains, flops in each
+   * - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,376
+     - none
+     - search 1,251, root 125
+   * - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,376
+     - none
+     - search 742, root 208, cfo 94, xcorr 332
+   * - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,376
+     - ``scan_lockup_2`` (dlxtn_2), before the ``reg_clk`` flops
+     - search 513, cfo 526, xcorr 208, avg 64, root 15, ``reg_clk`` 50
+   * - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,376
+     - none
+     - search 506, cfo 810, xcorr 56, avg 4
+   * - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1,376
+     - none
+     - xcorr 933, cfo 324, avg 73, search 46
+   * - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,376
+     - none
+     - xcorr 1,376
+   * - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,376
+     - none
+     - avg 256, xcorr 1,120
+   * - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1,373
+     - none
+     - xcorr 1,373
+
+The eight chains hold all 11,005 scan flops. Within ``core_clk`` the chains cross regions without lock-up latches,
+since in shift every gate is open and the regions share one tree with 0.247 ns of skew. ``make test-scan-chains``
+shows the trace failing on the floorplan, where the chains are not stitched yet.
+
+SRAM models
+-----------
+
+The sky130 SRAM macros have typical timing views only. Every figure that passes through them is an estimate:
+their read paths and clock pins in the timing views, which carry a 10% derate on the macros' cell delays, and their share of the
+power. Confirm those paths with the chip's own SRAM characterization where it has one.
+
+Rerunning the figures
+---------------------
+
+Every figure on this page is rewritten by the targets below from the layout in ``BUILD``, after ``make views``.
+The files named are in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Writes
+   * - ``make port-timing``
+     - ``views/port_timing.csv``: the port table and the clock insertion of the timing views
+   * - ``make test-port-timing``
+     - The same table on a front end 12 ns late, which must fail
+   * - ``make scan-chains``
+     - ``analysis/scan_chains.csv``: each chain's ports, length, lock-up latch and clock domains
+   * - ``make test-scan-chains``
+     - The same trace on the floorplan, which must fail
+   * - ``make activity``
+     - ``analysis/activity_NAME.saif`` and ``.window`` for the windows search, packet and workload
+   * - ``make power-activity``
+     - ``analysis/power.csv`` and ``power_NAME.rpt``: power by group, gated and with the gates open
+   * - ``make feed-points``
+     - ``signoff/power_sources_west.toml`` from the feed points that the floorplan wrote (``FEED_EDGE`` picks
+       the edge)
+   * - ``make ir-feed``
+     - ``analysis/ir.csv``: sign-off's ir check fed at both ends and at one end, each in its own output folder
+   * - ``make analysis``
+     - ``port-timing``, ``test-port-timing``, ``scan-chains``, ``power-activity`` and ``ir-feed`` in turn
+   * - ``make clock-report``
+     - The clock figures of the Clocks section

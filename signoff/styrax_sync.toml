@@ -1,13 +1,15 @@
 # Styrax-SYNC sign-off configuration
 # The feed points of the supply straps depend on the outline; the floorplan stage writes them, and the committed
-# copy must equal the rebuilt one.
-include = ["signoff/styrax_sync.limits.toml", "signoff/power_sources.toml"]
+# copy must equal the rebuilt one. The variable feed picks them: "both" ends of every met5 strap, as signed, or
+# one end only (-D feed=west, from make feed-points)
+include = ["signoff/styrax_sync.limits.toml", "signoff/power_sources_$feed.toml"]
 design = "design.json"
 
 # The signed layout is the ECO stage's; "final" names the layout before it
 [vars]
 build = "build/styrax_sync"
 stage = "eco"
+feed = "both"
 
 [files]
 synth = "$build/synth/synth.v"
