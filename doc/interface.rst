@@ -137,19 +137,36 @@ these steps, as seen at the ports:
    latency, counted from the ``core_clk`` edge at which the front end launches the completing sample to the edge at
    which the front end captures ``fe_agc_freeze`` high, is exactly 9 cycles. The completing sample is captured at
    edge 0, and the freeze register loads at edge 7.
-2. The block estimates the CFO over the following 8 us (one STF period) and refines it over the next
-   ``LOOP_PERIODS`` periods of the decided subband. It then drives the final word on ``fe_cfo_word``.
+2. The block estimates the CFO over the following 8 us (one STF period). At the end of that period it decides the
+   packet 2 MHz, or leaves it to be searched in both bandwidths (a dual packet). It refines the estimate over the
+   next ``LOOP_PERIODS`` STF periods, on the 2 MHz subband for a 2 MHz packet and on the 1 MHz subband for a dual
+   packet, and then drives the final word on ``fe_cfo_word``.
 3. The block corrects its stored samples, finds the LTF timing, averages the LTF symbols and sends the header and
    the averaged LTF on ``dm_*``.
 4. After the last beat, the block waits in ``DONE`` with ``fe_agc_freeze`` high and the word held, until the
    register interface rearms it (``CONTROL.rearm``) or at once if ``CONTROL.auto_rearm`` is set. Rearm returns the
    block to search: ``fe_agc_freeze`` falls and ``fe_cfo_word`` returns to zero in the same cycle.
 
-Abort. If no timing peak is confirmed within the deadline after detection (12,800 cycles when the decided
-bandwidth is 2 MHz, 25,600 cycles when it is 1 MHz, counted from the edge at which the freeze register loads), or
-the plateau is lost during the CFO estimate, the block returns to search by itself. ``fe_agc_freeze`` falls,
-``fe_cfo_word`` returns to zero, the CFO, correlator and averaging clocks stop, and ``ABORT_COUNT`` increments.
-Nothing is sent on ``dm_*``.
+Dual packet. The band decision compares the STF's lag-W correlation in the two subbands and tests the 2 MHz
+subband's correlation at detection, as the specification gives. A 1 MHz packet, a 2 MHz packet whose primary 1 MHz
+half is clearly stronger than the other half, and a 2 MHz packet received at low SNR are searched in both
+bandwidths. ``STATUS[8]`` is set at the band decision. The block corrects the stored samples of
+both subbands, searches the 2 MHz subband (state 4) and, if that search is confirmed, averages the 2 MHz LTF
+(state 5). It then searches the 1 MHz subband (state 8). The packet is decided 1 MHz if the 1 MHz search is
+confirmed and either the 2 MHz search is not or the 1 MHz peak metric is the larger. It is otherwise decided 2 MHz
+if the 2 MHz search is confirmed, a tie of the metrics included. A 1 MHz decision averages the 1 MHz LTF (state 5)
+before the hand-over. The decided bandwidth, its timing index and its detection reference index reach ``STATUS``,
+``TIMING_INDEX``, ``DETECT_INDEX`` and the header at the end of the 1 MHz search (the register table below gives
+the updates in detail). If neither search is confirmed,
+the block aborts then.
+
+Abort. The block returns to search by itself when the plateau is lost during the CFO estimate, when a search that
+decides the packet is unconfirmed (the search of a 2 MHz packet, or both searches of a dual packet), or at the
+deadline. The deadline is counted from the edge at which the freeze register loads. Until the band decision and
+for a 2 MHz packet it is 12,800 cycles, covering the CFO estimate, the correction and the search. For a dual packet
+it is 25,600 cycles, covering the CFO estimate, the correction, both searches and the 2 MHz averaging between
+them. On an abort, ``fe_agc_freeze`` falls, ``fe_cfo_word`` returns to zero, the CFO, correlator and averaging
+clocks stop, and ``ABORT_COUNT`` increments. Nothing is sent on ``dm_*``.
 
 CFO word and front-end integration
 ----------------------------------
@@ -280,8 +297,8 @@ Addresses not listed read as zero and ignore writes.
      - RO
      - 0x0000
      - [3:0] state (0 ``IDLE``, 1 ``SEARCH``, 2 ``CFO``, 3 ``CORRECT``, 4 ``XCORR``, 5 ``AVERAGE``,
-       6 ``HANDOVER``, 7 ``DONE``). [4] decided bandwidth (1 = 1 MHz). [5] detecting subband (1 = 1 MHz).
-       [6] ``fe_agc_freeze``. [7] last packet confirmed
+       6 ``HANDOVER``, 7 ``DONE``, 8 ``XCORR_BW1``). [4] decided bandwidth (1 = 1 MHz). [5] detecting subband
+       (1 = 1 MHz). [6] ``fe_agc_freeze``. [7] last packet confirmed. [8] packet searched in both bandwidths
    * - 0x03
      - ``THRESHOLD``
      - RW
@@ -307,12 +324,13 @@ Addresses not listed read as zero and ignore writes.
      - ``SEARCH_OFFSET``
      - RW
      - 16
-     - [15:0] signed first timing position, relative to the detection reference index
+     - [15:0] signed first timing position of each search, relative to that subband's detection reference
+       index; its lower bound is given in the specification's correlator schedule
    * - 0x08
      - ``SEARCH_LENGTH``
      - RW
      - 288
-     - [9:0] number of timing positions searched, 1 to 384 (values above 384 act as 384, 0 as 1)
+     - [9:0] number of timing positions searched, 1 to 320 (values above 320 act as 320, 0 as 1)
    * - 0x09
      - ``XCORR_THRESHOLD``
      - RW
@@ -327,7 +345,7 @@ Addresses not listed read as zero and ignore writes.
      - ``TIMING_INDEX``
      - RO
      - 0
-     - Last confirmed timing index
+     - Timing index of the last packet handed over or being handed over
    * - 0x0C
      - ``DETECT_INDEX``
      - RO
@@ -366,13 +384,37 @@ Addresses not listed read as zero and ignore writes.
 
 The thresholds and plateau lengths act on every sample as written. The other configuration registers are taken at
 the detection edge and hold for that packet. Counters increment in the cycle of the event, and a read in that cycle
-returns the old count. ``DETECT_COUNT`` counts detections that start a packet. ``STATUS[4]`` reads 0 until the
-packet's bandwidth is decided. ``STATUS[7]`` is set by a confirmed search and cleared by an abort. ``PEAK_METRIC``
-updates at the end of every search and ``TIMING_INDEX`` only at a confirmed one. ``DETECT_INDEX`` holds the
-detecting subband's index from detection and the decided subband's reference index from the bandwidth decision, so
-after an abort before the decision it reads the detecting subband's completing index. A deadline abort in
-``XCORR`` ends no search and leaves ``PEAK_METRIC`` as it was. ``CFO_WORD`` keeps a word that was driven before an
-abort.
+returns the old count. ``DETECT_COUNT`` counts detections that start a packet.
+
+A 2 MHz packet is decided at the band decision, and a dual packet at the end of its 1 MHz search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Update
+   * - ``STATUS[4]``
+     - Reads 0 from detection until the bandwidth is decided. A dual packet that aborts leaves it 0.
+   * - ``STATUS[7]``
+     - At the end of every 2 MHz search, the first search of a dual packet included, it takes that search's
+       confirmation. At the end of a dual packet's 1 MHz search it is set if the packet is decided. Cleared by an
+       abort.
+   * - ``STATUS[8]``
+     - Set at the band decision of a dual packet, cleared at the next detection.
+   * - ``DETECT_INDEX``
+     - The detecting subband's completing index from detection, then the decided subband's reference index from
+       the decision. After an abort before the decision, and after a dual packet that aborts, it reads the
+       completing index.
+   * - ``TIMING_INDEX``
+     - Loaded with t at the end of every confirmed 2 MHz search, the first search of a dual packet included, and
+       with t of the 1 MHz search when that search decides a dual packet 1 MHz. Unchanged otherwise, so a dual
+       packet that reaches its deadline after a confirmed 2 MHz search leaves the 2 MHz t.
+   * - ``PEAK_METRIC``
+     - Updated at the end of every search, so after a dual packet it holds the 1 MHz search's metric. A deadline
+       abort in ``XCORR`` or ``XCORR_BW1`` ends no search and leaves it as it was.
+   * - ``CFO_WORD``
+     - Keeps a word that was driven before an abort.
 
 Clearing ``CONTROL.enable`` in ``SEARCH`` moves the block to ``IDLE`` at once, even in the cycle of a detection. A
 packet in progress completes, and ``DONE`` still waits for a rearm. When an abort and the end of a step fall in one

@@ -38,7 +38,9 @@ Number formats
    * - Stored sample
      - 32-bit word {I[15:0], Q[15:0]}, each the 12-bit value times 16 (``{x, 4'b0}``); I in bits 31:16
    * - Quantized sample q
-     - 4-bit two's complement, the top four bits of the 12-bit value (``x[11:8]``)
+     - 4-bit two's complement, q = clamp((x + 128) >>> 8, -7, +7) per component: the 12-bit value divided by 256,
+       rounded to nearest with halves up, and saturated symmetrically. In bits, q = x[11:8] + x[7], with +8
+       (x >= 1920) held at +7 and -8 (x < -1920) held at -7
    * - Angle
      - 16-bit two's complement, in units of 2\ :sup:`-16` turns, wrapping
    * - Internal frequency f
@@ -63,6 +65,39 @@ samples before the first taken as zero. P and H are 15-bit signed per component 
 products share the operand q[n-W] and are formed with four 4 x 5 multipliers as in section 3.3 of Kim and Park:
 Re = Re(b)(Re(a) - Re(c)) + Im(b)(Im(a) - Im(c)) and Im = Re(b)(Im(a) + Im(c)) - Im(b)(Re(a) + Re(c)), with a =
 q[n], b = q[n-W], c = q[n-2W].
+
+Quantizer. Rounding instead of taking ``x[11:8]`` removes a bias of half a step from every quantized sample.
+With the top bits alone, weak noise (\|x\| well under 256) quantizes to 0 and -1 with a DC component, whose lag-W
+correlation passes the plateau test on about a quarter of the samples, and a truncated STF on weak noise does not
+reliably end in plateau loss. The scale is unchanged (q is about x / 256), so the thresholds below keep their
+derivation. The table gives the share of noise samples that pass the plateau test, both chains summed and
+``THRESHOLD`` at reset, over 1,048,576 samples of front-end noise per level (``python3 model/styrax_model.py
+--pass-rate``). The level is the RMS per component in the 2 MHz subband. The 1 MHz subband carries about 0.7 of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Noise RMS
+     - ``x[11:8]``, 2 MHz
+     - ``x[11:8]``, 1 MHz
+     - Rounded, 2 MHz
+     - Rounded, 1 MHz
+   * - 40
+     - 23.4%
+     - 23.8%
+     - 0.04%
+     - 0.00%
+   * - 80
+     - 23.3%
+     - 23.8%
+     - 0.14%
+     - 1.50%
+   * - 500
+     - 0.09%
+     - 2.73%
+     - 0.05%
+     - 1.79%
 
 Chain sum and compare. For each subband, the chains are added: Ps = P\ :sub:`c0` + P\ :sub:`c1`,
 Hs = H\ :sub:`c0` + H\ :sub:`c1`, Rs = R\ :sub:`c0` + R\ :sub:`c1`. The plateau test on a sample is
@@ -100,7 +135,8 @@ words are fetched during the 19 idle cycles before, so no stage waits on them.
    * - 0
      - Port register (sample and strobe)
    * - 1
-     - Sample register (the quantized sample is its top four bits), lagged words in operand registers
+     - Sample register, and beside it the quantized sample, rounded from the port register; lagged words in
+       operand registers
    * - 2
      - Products, buffer write
    * - 3
@@ -121,7 +157,23 @@ Packet sequence
 ---------------
 
 The state machine runs on the ungated root clock. Its states are ``IDLE``, ``SEARCH``, ``CFO``, ``CORRECT``,
-``XCORR``, ``AVERAGE``, ``HANDOVER`` and ``DONE``.
+``XCORR``, ``XCORR_BW1``, ``AVERAGE``, ``HANDOVER`` and ``DONE``.
+
+The band decision after the CFO window either decides 2 MHz, or leaves the packet to be searched in both bandwidths
+(a dual packet), which is decided by its two searches. The two paths run these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Packet
+     - States after ``SEARCH``
+   * - 2 MHz
+     - ``CFO``, ``CORRECT``, ``XCORR`` (2 MHz), ``AVERAGE``, ``HANDOVER``, ``DONE``
+   * - Dual
+     - ``CFO`` (1 MHz loop), ``CORRECT`` (both subbands), ``XCORR`` (2 MHz), ``AVERAGE`` (2 MHz, only if that search
+       is confirmed), ``XCORR_BW1`` (1 MHz), then ``AVERAGE`` (1 MHz) and ``HANDOVER`` for a 1 MHz outcome, or
+       ``HANDOVER`` alone for a 2 MHz outcome, then ``DONE``
 
 Detection reference. At detection, the block records for each subband b the index m\ :sub:`b` of its latest sample
 captured at or before edge 0. The detecting subband's m is the completing sample's index.
@@ -134,17 +186,77 @@ m\ :sub:`b` + W\ :sub:`b` of both chains. The full-precision autocorrelator form
 with x the 12-bit front-end value. Both the sample and its lagged partner are read back from the history SRAM. One
 complex multiplier is shared by the four streams. L is 32-bit signed per component.
 
-Bandwidth decision. Once both windows are complete, with mag(z) = max(\|Re z\|, \|Im z\|) + (min(\|Re z\|,
-\|Im z\|) >> 1), the decided bandwidth is 1 MHz if 8 mag(L\ :sub:`1`) >= 3 mag(L\ :sub:`2`) and 2 MHz otherwise. The
-1 MHz sum has half the products of the 2 MHz sum, so this compares the per-product ratio 2 mag(L\ :sub:`1`) /
-mag(L\ :sub:`2`) with 3/4. A 1 MHz packet gives a ratio near 1 and a 2 MHz packet near 1/2, whatever the noise, since
-noise averages out of the autocorrelation sums. The decision uses shifts and adds only.
+Band decision. Once both windows are complete, with mag(z) = max(\|Re z\|, \|Im z\|) + (min(\|Re z\|,
+\|Im z\|) >> 1), the packet is decided 2 MHz if 16 mag(L\ :sub:`1`) < 5 mag(L\ :sub:`2`) and ``strong_bw2`` is
+set, and is otherwise a dual packet. The 1 MHz sum has half the products of the 2 MHz sum, so the first term compares
+the per-product ratio 2 mag(L\ :sub:`1`) / mag(L\ :sub:`2`) with 5/8. A 1 MHz packet gives a ratio near 1 and a flat
+2 MHz packet near 1/2. A 2 MHz packet whose primary 1 MHz half has P\ :sub:`1` of the power and the other half
+P\ :sub:`2` gives about P\ :sub:`1` / (P\ :sub:`1` + P\ :sub:`2`), which passes 5/8 at a tilt of about 2.2 dB. The
+ratio cannot tell a 1 MHz packet from a strongly tilted 2 MHz packet, so there is no outright 1 MHz decision, and a
+tilted 2 MHz packet is decided by its searches. The decision uses shifts and adds only.
 
-Coarse estimate. The rotator vectors L of the decided bandwidth. Its angle a\ :sub:`0` (16 bits) is the phase
+Strong test. ``strong_bw2`` is the full-lag test of the 2 MHz subband with a fixed shift of 1 and no tone term,
+\|Ps\|\ :sup:`2` > (Rs\ :sup:`2` >>> 1), on the sample m\ :sub:`2`, with the same Ps and Rs as the plateau test. Its
+window m\ :sub:`2` - 31 to m\ :sub:`2` lies on the STF plateau. The compare for sample m\ :sub:`2` is registered at
+edge 6 of that sample or earlier, so the block holds it from detection with the detection reference.
+
+The CFO sums hold only 32 (2 MHz) and 16 (1 MHz) products per chain, so at low SNR one STF period cannot separate
+the two cases by the ratio alone. A 1 MHz packet decided 2 MHz outright is lost. The 2 MHz subband of a 1 MHz packet
+carries the noise of both halves, so its normalized correlation is small at low SNR and such a packet fails the
+strong test, takes the dual path and is decided by its searches. At high SNR the strong test passes and the ratio is
+reliable. The table gives how the CFO windows of 1 MHz and of flat 2 MHz packets are decided, over 400 noise seeds
+per SNR, with a window every 8 samples through the STF (``python3 model/styrax_model.py --decision-rates 400``). The
+SNR is measured over the packet's own bandwidth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - SNR
+     - 1 MHz windows below 5/8
+     - 1 MHz windows decided 2 MHz (lost), of 27,200
+     - Flat 2 MHz windows taking the dual path, of 11,200
+   * - -3 dB
+     - 15.85%
+     - 0
+     - 99.98%
+   * - 0 dB
+     - 2.83%
+     - 0
+     - 99.36%
+   * - 3 dB
+     - 0.00%
+     - 0
+     - 87.35%
+   * - 6 dB
+     - 0.00%
+     - 0
+     - 30.27%
+   * - 10 dB
+     - 0.00%
+     - 0
+     - 0.16%
+   * - 20 dB
+     - 0.00%
+     - 0
+     - 0.00%
+
+A flat 2 MHz packet on the dual path takes its CFO estimate from the 1 MHz subband and runs the second search, and
+its larger 2 MHz metric then decides it 2 MHz (case ``bw2_snr6``). Tilted 2 MHz packets take the dual path by the
+ratio. Over primary-half tilts of 0 to 20 dB in
+2 dB steps, 20 noise seeds each, every packet is handed over as 2 MHz with the LTS timing, at 20 dB SNR
+(``python3 model/styrax_model.py --tilt-sweep 20``) and at 10 dB SNR (``--tilt-sweep 20 --snr 10``), so the
+largest tilt decided correctly is the largest swept, 20 dB. Tilts of 4 dB and more take the dual path.
+
+CFO subband. The coarse estimate and the loop use the 2 MHz subband for a 2 MHz packet and the 1 MHz subband for a
+dual packet. The 1 MHz subband holds all of a 1 MHz packet and at least 5/8 of a 2 MHz packet that reaches the dual
+path, with half the noise bandwidth.
+
+Coarse estimate. The rotator vectors L of the CFO subband. Its angle a\ :sub:`0` (16 bits) is the phase
 advance over 8 us, which is 32 samples of the 2 MHz subband for either bandwidth, so f\ :sub:`0` = a\ :sub:`0`
 sign-extended to 20 bits, in units of 2\ :sup:`-21` turns per 2 MHz sample.
 
-Loop refinement. For each of the next ``LOOP_PERIODS`` periods m = 1, 2, ... of the decided subband (samples
+Loop refinement. For each of the next ``LOOP_PERIODS`` periods m = 1, 2, ... of the CFO subband (samples
 m\ :sub:`b` + 1 + m W\ :sub:`b` to m\ :sub:`b` + (m + 1) W\ :sub:`b`), the autocorrelator forms L\ :sub:`m` in the same
 way. The rotator turns L\ :sub:`m` by the angle -f\ :sub:`m-1`\ [15:0], which removes the phase that the current
 estimate predicts over one period, and vectors the result. Its angle is the error e\ :sub:`m`. The second-order loop
@@ -161,34 +273,58 @@ of the last sample of the last period being stored.
 Plateau loss. While in ``CFO``, if 8 consecutive samples of the detecting subband fail the plateau test, the block
 aborts.
 
-Correction (``CORRECT``). The timing search covers positions p\ :sub:`lo` = m\ :sub:`b` + ``SEARCH_OFFSET`` to
-p\ :sub:`hi` = p\ :sub:`lo` + ``SEARCH_LENGTH`` - 1 of the decided subband b. The rotator corrects, in place in the
-history SRAMs of both chains of subband b, every stored sample n with p\ :sub:`lo` <= n < n1:
+Correction (``CORRECT``). The search of subband b covers positions p\ :sub:`lo` = m\ :sub:`b` + ``SEARCH_OFFSET``
+to p\ :sub:`hi` = p\ :sub:`lo` + ``SEARCH_LENGTH`` - 1. The rotator corrects, in place in the history SRAMs of both
+chains of subband b, every stored sample n with p\ :sub:`lo` <= n < n1\ :sub:`b`:
 
-   x[n] <- rotate(x[n], ((n1 - n) v) mod 2\ :sup:`16`)
+   x[n] <- rotate(x[n], ((n1\ :sub:`b` - n) v) mod 2\ :sup:`16`)
 
-with v = w for 2 MHz and 2w for 1 MHz (16-bit, wrapping), so that the phase is continuous with the front end's at n1.
-Samples from n1 on are stored as delivered. ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 224 samples
-when the correction starts. Further back, at 24 lanes and 2 MHz, the later catch-up passes read samples that the
-history ring has already overwritten (``model/schedule.py`` finds the first overrun at 240).
+with v = w for 2 MHz and 2w for 1 MHz (16-bit, wrapping), so that the phase is continuous with the front end's at
+n1\ :sub:`b`. Samples from n1\ :sub:`b` on are stored as delivered. A 2 MHz packet corrects the 2 MHz subband. A
+dual packet corrects the 2 MHz subband first and then the 1 MHz subband, each with its own p\ :sub:`lo` and n1, and
+each skipped on its own by the rule under sequencing details. ``SEARCH_OFFSET`` has a lower bound, given under
+`Correlator schedule`_.
 
-Timing search (``XCORR``). The correlator computes, for every position p from p\ :sub:`lo` to p\ :sub:`hi` and each
-chain c,
+Timing search (``XCORR``, ``XCORR_BW1``). A 2 MHz packet, and the first search of a dual packet (``XCORR``), search
+the 2 MHz subband with the 2 MHz reference. The second search of a dual packet (``XCORR_BW1``) searches the 1 MHz
+subband with the 1 MHz reference. The correlator computes, for every position p from p\ :sub:`lo` to p\ :sub:`hi`
+of the subband searched and each chain c,
 
    C\ :sub:`c`\ (p) = sum over k = 0..127 of y\ :sub:`c`\ [p + k] conj(r[k])
 
 where y is the stored sample's top 10 bits per component (``I[15:6]``, ``Q[15:6]``), and r is the reference: the
-LTS of the decided bandwidth at the subband's rate (128 samples for 2 MHz; for 1 MHz the 64-sample LTS twice),
+LTS of the searched bandwidth at the subband's rate (128 samples for 2 MHz; for 1 MHz the 64-sample LTS twice),
 scaled so that its largest component is 7, rounded to the nearest integer and held as 4-bit I and Q. C is 22-bit
 signed per component. The metric is M(p) = mag(C\ :sub:`0`\ (p)) + mag(C\ :sub:`1`\ (p)), 23 bits unsigned. The
 peak p\ :sub:`max` is the position of the largest metric, the lowest position on a tie.
 
-Confirmation. For 2 MHz, the two LTS give equal peaks 128 apart. The correlator then computes M(p\ :sub:`max` -
-128); if it is at least M\ :sub:`max` - (M\ :sub:`max` >> 2), the timing index is t = p\ :sub:`max` - 128, otherwise
-t = p\ :sub:`max`. If sample p\ :sub:`max` - 128 lies more than 510 samples behind the newest stored sample when this
-correlation would start, it is skipped and t = p\ :sub:`max`; with the search bound above this happens only when
-p\ :sub:`max` is within about 90 positions of p\ :sub:`lo`, where it cannot be the second LTS. For 1 MHz the 128-tap reference spans both LTS and t = p\ :sub:`max`. The peak is confirmed if
-M\ :sub:`max` >= 128 ``XCORR_THRESHOLD``. An unconfirmed search aborts at once.
+Confirmation. In a 2 MHz search the two LTS give equal peaks 128 apart. The correlator then computes
+M(p\ :sub:`max` - 128); if it is at least M\ :sub:`max` - (M\ :sub:`max` >> 2), the timing index is
+t = p\ :sub:`max` - 128, otherwise t = p\ :sub:`max`. The confirmation is skipped, with t = p\ :sub:`max`, when
+``stored_index`` - (p\ :sub:`max` - 128) > 496 (mod 2\ :sup:`16`) as the confirmation starts, ``stored_index`` being
+the index of the next 2 MHz sample to be written. The limit keeps sample p\ :sub:`max` - 128 in the history
+through the 128-sample confirmation pass and until the average that follows has read it (see `Correlator
+schedule`_). The skip comes for a peak early in a long search, within the first 94 positions or more at the
+``SEARCH_LENGTH`` clamp. The 1 MHz search has no confirmation, since its 128-tap reference spans both LTS, and
+t = p\ :sub:`max`. A search is confirmed if M\ :sub:`max` >= 128 ``XCORR_THRESHOLD``.
+
+Outcome. A 2 MHz packet is averaged and handed over after a confirmed search, and aborts at once after an
+unconfirmed one. A dual packet takes confirmed\ :sub:`2`, M\ :sub:`2` and t\ :sub:`2` from its first search, averages
+the 2 MHz LTS if confirmed\ :sub:`2`, then takes confirmed\ :sub:`1`, M\ :sub:`1` and t\ :sub:`1` from its second
+search. At the end of the second search:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Condition
+     - Outcome
+   * - confirmed\ :sub:`1` and (not confirmed\ :sub:`2` or M\ :sub:`1` > M\ :sub:`2`)
+     - 1 MHz: ``AVERAGE`` of the 1 MHz LTS at t\ :sub:`1`, then ``HANDOVER`` as 1 MHz
+   * - otherwise, confirmed\ :sub:`2` (a tie M\ :sub:`1` = M\ :sub:`2` included)
+     - 2 MHz: ``HANDOVER`` as 2 MHz at t\ :sub:`2`, from the average already made
+   * - neither confirmed
+     - Abort at once
 
 Averaging (``AVERAGE``). For each chain, the LTS repetitions are averaged in place in that chain's 256 x 32 SRAM,
 word k holding {I, Q} of sample k:
@@ -197,7 +333,8 @@ word k holding {I, Q} of sample k:
 * 1 MHz, k = 0..63: A[k] = sum over d in {0, 64, 144, 224} of (x[t + d + k] >>> 2), per component
 
 The first repetition is written and each later one is added by read-modify-write. Averaging waits until every
-sample it reads is stored, which for the last repetition can be after the last searched position.
+sample it reads is stored, which for the last repetition can be after the last searched position. A 1 MHz outcome
+of a dual packet overwrites words 0 to 63 of the 2 MHz average made between the searches.
 
 Hand-over (``HANDOVER``) sends the header and the averaged LTF on ``dm_*`` as :doc:`interface` gives, then enters
 ``DONE``.
@@ -206,13 +343,15 @@ Sequencing details. ``cfo_autocorr`` reads, for each sample of a window, x\ :sub
 x\ :sub:`c1`\ [n], x\ :sub:`c1`\ [n - W], and reads a sample only once its index is below ``stored_index``. For the
 loop's second step, "vectored without scaling" means the rotated X and Y enter the quadrant step with no
 normalization shift and no g(v). ``correct_start`` is first seen high at edge E + 1; at edge E + 8, n1 is the capture
-index of the decided subband held after edge E + 7, plus 1. The correction runs n upward from p\ :sub:`lo`, chain 0
-then chain 1, and is skipped when (n1 - p\ :sub:`lo`) mod 2\ :sup:`16` is 0 or at least 2\ :sup:`15`. It takes at least one cycle
-for each sample of each chain, so a ``SEARCH_OFFSET`` far outside its bound ends in the deadline abort.
+index of each subband held after edge E + 7, plus 1. The correction of a subband runs n upward from
+p\ :sub:`lo`, chain 0 then chain 1, and is skipped when (n1 - p\ :sub:`lo`) mod 2\ :sup:`16` is 0 or at least
+2\ :sup:`15`. It takes at least one cycle for each sample of each chain, so a ``SEARCH_OFFSET`` far outside its
+bound ends in the deadline abort.
 
-Deadline. From the edge at which ``fe_agc_freeze`` loads, the block aborts if the state is still ``CFO``,
-``CORRECT`` or ``XCORR`` after 12,800 cycles (decided bandwidth 2 MHz, or not yet decided) or 25,600 cycles
-(1 MHz).
+Deadline. The deadline is counted from the edge at which ``fe_agc_freeze`` loads. Until the band decision, and for a
+2 MHz packet, the block aborts if the state is still ``CFO``, ``CORRECT`` or ``XCORR`` after 12,800 cycles. For a
+dual packet the block aborts if the state is still ``CFO``, ``CORRECT``, ``XCORR``, the ``AVERAGE`` between the
+searches or ``XCORR_BW1`` after 25,600 cycles. The averaging of a 1 MHz outcome and the hand-over are not timed.
 
 Rotator
 -------
@@ -239,7 +378,7 @@ Correlator schedule
 -------------------
 
 The correlator has ``LANES`` lanes, each with one complex multiply-accumulate and an accumulator for each chain. A
-pass streams samples of the decided subband from the history SRAMs' read ports, chain 0 and chain 1 alternately,
+pass streams samples of the searched subband from the history SRAMs' read ports, chain 0 and chain 1 alternately,
 one per cycle, through a pipelined broadcast tree of equal depth to every lane. The reference coefficient reaches
 each lane from a 128-entry coefficient ring fed by the reference ROM, which advances once per sample pair. Lane l
 starts its window at an offset from the pass start q and restarts every 128 samples, so each lane yields the
@@ -253,8 +392,91 @@ positions q + offset + 128 j.
 
 Live and catch-up passes share the whole array in time. At 2 MHz the live stream needs ``LANES`` positions per
 20 ``LANES`` cycles, and a live pass takes 2 (127 + ``LANES``) cycles, so live work takes (127 + ``LANES``) /
-(10 ``LANES``) of the array: 63% at 24 lanes, 50% at 32 and 36% at 48. The reference model checks real-time service
-and the catch-up deadline at 24, 32 and 48 lanes.
+(10 ``LANES``) of the array: 63% at 24 lanes, 50% at 32 and 36% at 48. At 1 MHz the share is half of that.
+
+Search bounds. ``python3 model/schedule.py`` follows the search of a 2 MHz packet, and the dual sequence (the 2 MHz
+search and its confirmation, the 2 MHz average, then the 1 MHz search with its catch-up and live passes), at 24, 32
+and 48 lanes, over ``LOOP_PERIODS`` 0 to 7 and ``SEARCH_LENGTH`` up to its clamp. It bounds the correction
+at 3 cycles for each sample of each chain, the average at 1,100 cycles and the drain after each search at 16
+cycles. The testbench's workload run reads ``CATCHUP_CYCLES`` = 181 and ``CATCHUP_RESULTS`` = 36, which fit a
+correction of about 2.6 cycles. A catch-up pass that reads a sample after the ring has overwritten it is an overrun.
+The reach in the table is how far p\ :sub:`lo` may lie behind the newest 2 MHz sample when the correction starts with
+every search of the packet free of overruns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 28 26
+
+   * - Lanes
+     - Reach, 2 MHz packet
+     - Reach, dual packet
+     - Latest end of a dual packet (cycles after detection)
+     - Largest ``SEARCH_OFFSET`` for a 2 MHz search within 12,800 cycles
+   * - 24
+     - 202
+     - 166
+     - 24,426
+     - 157
+   * - 32
+     - 275
+     - 225
+     - 24,652
+     - 162
+   * - 48
+     - 317
+     - 260
+     - 24,652
+     - 162
+
+``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 160 samples of the 2 MHz subband when the correction
+starts for a 2 MHz packet, and within the last 96 for a dual packet, at every lane count. The dual reach is the
+shorter because the 1 MHz search starts its catch-up only after the 2 MHz search and average. The correction starts
+32 (``LOOP_PERIODS`` + 1) + 3 samples after m\ :sub:`2`, so at the reset ``LOOP_PERIODS`` of 2 the dual bound is
+``SEARCH_OFFSET`` >= 3. Up to the largest ``SEARCH_OFFSET`` at which a 2 MHz search ends within its own deadline, a
+dual packet ends within 25,600 cycles. Beyond that a 2 MHz packet already ends on its deadline.
+
+Search length. The average reads samples t to t + 255 (2 MHz) or t to t + 287 (1 MHz) once the search, and for
+2 MHz its confirmation, has ended, and sample t must still be in the history then. With t as early as
+p\ :sub:`lo`, a longer search ends later behind t. ``python3 model/schedule.py`` takes every ``SEARCH_LENGTH`` that is a
+multiple of 16, from 384 down, over the ``SEARCH_OFFSET`` values from the bounds above to the last that ends within
+the deadline, and finds how far the newest sample lies behind t = p\ :sub:`lo` when each average starts (after a
+2 MHz confirmation, the later case). An average is clear when that distance is at most 510. The largest length
+that is clear at every lane count is 320, set by 24 lanes, and ``SEARCH_LENGTH`` is clamped to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lanes
+     - 2 MHz average, 320 / 336 positions
+     - 1 MHz average, 320 / 336 positions
+     - Confirmation skip at 320, peak within the first
+   * - 24
+     - 504 / 513
+     - 484 / 495
+     - 94 to 123 positions
+   * - 32
+     - 488 / 505
+     - 459 / 475
+     - 94 to 108 positions
+   * - 48
+     - 490 / 504
+     - 460 / 476
+     - 94 to 109 positions
+
+No search overruns the history at any of these lengths. At 32 and 48 lanes 336 would be clear, and 352 is not.
+
+A confirmation that runs can take t = p\ :sub:`max` - 128, and the average that follows starts after the confirmation
+pass and its drain (272 cycles), by which time 13 or 14 more samples are stored. The skip limit comes from this.
+``python3 model/schedule.py`` takes, for every ``SEARCH_OFFSET`` and ``LOOP_PERIODS`` value above and
+``SEARCH_LENGTH`` of 96, 192, 288 and 320, the earliest peak whose confirmation runs, and finds its average starting
+at most 509 samples behind t at 24, 32 and 48 lanes. Every average after a confirmation therefore reads stored samples
+only, and the largest limit that keeps this is 497. The reference model allows up to 296 cycles from the search end to
+the average start, 15 samples, for which the chosen limit is the largest that is clear, so its average check cannot
+fire after a confirmation that runs. Where the skip falls within the model's timing uncertainty, it leaves the skip
+open. A limit of 510 would let a confirmation run with the average starting up to 523 samples behind t
+(``python3 model/schedule.py --confirm-reach 510`` fails), and no ``SEARCH_LENGTH`` clamp would remove that while the
+skip can still occur.
 
 Throughput figure. One catch-up pass over the stored samples gives the figure corr_cycles: the cycles from its first
 to its last correlation result, divided by the number of results less one. Each chain's correlation of one position
@@ -312,7 +534,7 @@ Clocks and regions
      - ``CFO`` or ``CORRECT``
    * - ``xcorr``
      - ``xcorr_array``, ``xcorr_peak``, history port 1
-     - ``XCORR`` or ``AVERAGE``
+     - ``XCORR``, ``XCORR_BW1`` or ``AVERAGE``
    * - ``avg``
      - ``ltf_average``, ``dm_port``, averaging SRAMs
      - ``AVERAGE`` or ``HANDOVER``
@@ -368,7 +590,7 @@ Units
      - Packet state machine, gate enables, deadline, plateau loss, ``fe_agc_freeze`` and ``fe_cfo_word`` registers
    * - ``cfo_autocorr``
      - cfo
-     - Full-precision lag-W autocorrelation over the CFO window and loop periods, bandwidth decision
+     - Full-precision lag-W autocorrelation over the CFO window and loop periods, band decision
    * - ``rotator``
      - cfo
      - Pipelined CORDIC, vectoring and rotation
@@ -431,6 +653,9 @@ each stream.
    * - ``reference_index_bw2`` [16], ``reference_index_bw1`` [16]
      - stf_detect to sync_fsm
      - m of each subband for the sample whose result is at edge 6 (capture indices sampled at edge 0)
+   * - ``strong_bw2``
+     - stf_detect to sync_fsm
+     - Strong test of the 2 MHz sample m\ :sub:`2`, registered with its plateau test
    * - ``full_shift`` [4], ``half_shift`` [4], ``reject_enable``, ``plateau_bw2`` [10], ``plateau_bw1`` [10]
      - cfg_regs to stf_detect
      - Configuration, static between detections
@@ -445,12 +670,13 @@ each stream.
    * - ``cfo_start``, ``correct_start``
      - sync_fsm to cfo
      - High while the state is ``CFO`` or ``CORRECT``
-   * - ``detect_subband``, ``reference_index_bw2`` [16], ``reference_index_bw1`` [16], ``loop_periods`` [3]
+   * - ``detect_subband``, ``reference_index_bw2`` [16], ``reference_index_bw1`` [16], ``strong_bw2``,
+       ``loop_periods`` [3]
      - sync_fsm to cfo
      - Held from the detection edge
-   * - ``bandwidth_valid``, ``bandwidth``
+   * - ``bandwidth_valid``, ``dual``
      - cfo to sync_fsm
-     - Bandwidth decision (1 = 1 MHz), held until ``cfo_start`` falls
+     - Band decision (1 = dual packet, 0 = 2 MHz), held until ``cfo_start`` falls
    * - ``cfo_done``, ``cfo_word`` [16]
      - cfo to sync_fsm
      - Final word ready; sync_fsm loads ``fe_cfo_word`` and enters ``CORRECT`` at edge E
@@ -592,10 +818,40 @@ bypasses the reset synchronizers, and ``scan_en`` opens every clock gate.
 Verification
 ------------
 
-The reference model (``model/``) implements this page bit for bit and writes the test cases in ``tests/cases/``
-with their expected results. The self-checking top-level testbench (``tb/``) replays them through a model of the
-front end, checks every output at the ports, and measures the throughput figure in the workload run. The model's
-correlator schedule shows real-time service and the catch-up deadline at 24, 32 and 48 lanes. The project's own
-scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is
-unknown after reset, and each target that sign-off does not measure (utilization, gated-flop share, insertion delay,
-skew per region, port-register latency).
+The reference model (``model/``) implements this page bit for bit and writes the test cases in ``tests/cases/`` with
+their expected results. The self-checking top-level testbench (``tb/``) replays them through a model of the front end,
+checks every output at the ports, and measures the throughput figure in the workload run. The model's correlator
+schedule shows real-time service, the search bounds, the dual sequence and the average after a confirmation at 24, 32
+and 48 lanes. ``tests/test_model.py`` checks the model's arithmetic, the quantizer, the band decision with its strong
+test, the outcome rule, the ``SEARCH_LENGTH`` clamp and the confirmation skip limit. For the limit it places a dual
+packet's second LTS where ``stored_index`` - (p\ :sub:`max` - 128) lies between 498 and 509 at the confirmation start.
+That confirmation is skipped, and at a limit of 510 it would run and average overwritten samples. The project's own
+scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown
+after reset, and each target that sign-off does not measure (utilization, gated-flop share, insertion delay, skew per
+region, port-register latency).
+
+.. list-table:: Cases for the quantizer, the band decision, the dual path and the confirmation skip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Expected outcome
+   * - ``truncated_weak_bw2``, ``truncated_weak_bw1``
+     - A truncated STF on weak noise ends in plateau loss before the word load. Over 200 noise seeds the rounded
+       quantizer aborts in every run, and ``x[11:8]`` in 58.5% (2 MHz) and 59.5% (1 MHz)
+       (``python3 model/make_cases.py --abort-rate NAME 200``).
+   * - ``selective``, ``tilt_6db``, ``tilt_10db``
+     - 2 MHz packets with primary-half tilts of 3, 6 and 10 dB take the dual path and are handed over as 2 MHz.
+   * - ``bw2_snr6``
+     - A flat 2 MHz packet at 6 dB SNR with a band ratio below 5/8 fails the strong test, takes the dual path and
+       is handed over as 2 MHz.
+   * - ``bw1_snr0``, ``bw1_snrm3``
+     - 1 MHz packets at 0 dB and -3 dB SNR fail the strong test, take the dual path and are handed over as 1 MHz.
+   * - ``confirm_skip``
+     - A 2 MHz search at the ``SEARCH_LENGTH`` clamp with its peak 20 positions in: the confirmation is skipped
+       (``stored_index`` - (p\ :sub:`max` - 128) lies between 569 and 580 over the model's schedule bounds), and
+       t = p\ :sub:`max`.
+   * - ``dual_deadline``
+     - A dual packet whose 1 MHz search cannot end in time (``SEARCH_OFFSET`` = 300) aborts in ``XCORR_BW1`` exactly
+       25,600 cycles after the freeze edge. A 2 MHz packet with the same settings then aborts on its 12,800-cycle
+       deadline.

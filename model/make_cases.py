@@ -4,6 +4,8 @@
 """Write the test cases in tests/cases/NAME/ from the reference model.
 
 Usage: python3 model/make_cases.py [NAME ...]   (all cases when no name is given)
+       python3 model/make_cases.py --abort-rate NAME SEEDS   (plateau-loss share of a case's first packet over
+       noise seeds, with the rounding and the x[11:8] quantizer)
 
 Files of a case, all read with $readmemh:
 
@@ -11,17 +13,25 @@ samples_bw2.hex, samples_bw1.hex
     One line per sample index n, 48 bits {c0_i, c0_q, c1_i, c1_q}, 12 bits each, as the front end
     delivers them before any CFO correction.
 params.hex
-    256 words of 32 bits at fixed slots, listed in PARAM_SLOTS and PACKET_SLOTS below.
+    256 words of 32 bits at fixed slots, listed in PARAM_SLOTS, PACKET_SLOTS and DUAL_SLOTS below.
 corrected_bw2_K.hex, corrected_bw1_K.hex
     For take-over candidate K, the samples the front end delivers from n1 of that subband on, one line per
     sample starting at n1, for as many lines as expected_K.hex gives.
 expected_K.hex
     64-bit lines listed in EXPECTED_SLOTS, then the dm beats (header first).
 
+The packet record's bandwidth slot holds 0 (2 MHz) or 1 (1 MHz) once the bandwidth is decided, and 2 for a
+packet that ends with no decided bandwidth (a dual packet that aborts, or an abort before the band decision).
+The dual record (DUAL_BASE + DUAL_WORDS * packet) holds whether the packet was searched in both bandwidths
+(STATUS[8] after the packet) and the first position of its 1 MHz search. In expected_K.hex, confirmed, timing
+and peak_metric are the packet's outcome, its timing index and the metric of its last search (the one that
+PEAK_METRIC reports); the per-search slots give both searches of a dual packet, and the 2 MHz search alone
+otherwise, with the 1 MHz slots zero. confirm_skipped is 1 when the 2 MHz confirmation is skipped.
+
 Edges in params.hex count core_clk edges from the one that captures 2 MHz sample 0, so 2 MHz sample n is
 captured at edge 20 n and 1 MHz sample n at edge offset_bw1 + 40 n. Slots that the model cannot fix hold
-0xFFFFFFFF. ready_min and ready_max bound the edge at which the block is back in search after a packet, and
-detect_index_register is what DETECT_INDEX reads once the packet has ended.
+0xFFFFFFFF (all ones in expected_K.hex). ready_min and ready_max bound the edge at which the block is back in
+search after a packet, and detect_index_register is what DETECT_INDEX reads once the packet has ended.
 """
 
 import dataclasses
@@ -40,6 +50,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 model/make_cases.py"
 FORMAT_ID = 0x53590001
 UNKNOWN = 0xFFFFFFFF
+UNKNOWN64 = 0xFFFFFFFFFFFFFFFF
 
 # params.hex slots
 PARAM_SLOTS = {
@@ -84,6 +95,14 @@ PACKET_SLOTS = {
     "detect_index_register": 15,
 }
 
+# Dual record, relative to DUAL_BASE + DUAL_WORDS * packet
+DUAL_BASE = PACKET_BASE + PACKET_WORDS * PACKET_MAX
+DUAL_WORDS = 2
+DUAL_SLOTS = {
+    "dual": 0,
+    "search_first_bw1": 1,
+}
+
 # expected_K.hex lines
 EXPECTED_SLOTS = {
     "packet": 0,
@@ -95,6 +114,13 @@ EXPECTED_SLOTS = {
     "timing": 6,
     "peak_metric": 7,
     "beats": 8,
+    "confirmed_bw2": 9,
+    "timing_bw2": 10,
+    "peak_metric_bw2": 11,
+    "confirmed_bw1": 12,
+    "timing_bw1": 13,
+    "peak_metric_bw1": 14,
+    "confirm_skipped": 15,
 }
 EXPECTED_HEADER = 16
 
@@ -133,14 +159,14 @@ def encode(value):
 class Case:
     """One test case: stimulus segments, register writes and a description."""
 
-    def __init__(self, name, description, offset=7):
+    def __init__(self, name, description, offset=7, seed=None):
         self.name = name
         self.description = description
         self.offset = offset
         self.writes = []
         self.segments = []
         self.notes = []
-        self.rng = np.random.default_rng(seed_of(name))
+        self.rng = np.random.default_rng(seed_of(name) if seed is None else seed)
 
     def write(self, address, data):
         self.writes.append((address, data))
@@ -170,8 +196,8 @@ class Case:
         self.raw(*[[self.low_bits(size) for _ in range(2)] for size in (count, count // 2)])
 
     def low_bits(self, count):
-        """Return samples with random bits below the quantizer's four."""
-        return self.rng.integers(0, 256, count) + 1j * self.rng.integers(0, 256, count)
+        """Return samples that quantize to zero, with random values from -128 to 127."""
+        return self.rng.integers(-128, 128, count) + 1j * self.rng.integers(-128, 128, count)
 
 
 class RawSegment:
@@ -216,18 +242,21 @@ class CorrectionModel(model.Model):
             self.registers = registers
         if packet.outcome == model.OUTCOME_PLATEAU_LOSS:
             return super().packet(subband, n, edge)
-        b = packet.bandwidth
+        # Bound the 2 MHz correction alone, which comes first on either path
+        b = 2
         p_lo = (packet.reference[b] + registers.offset) & 0xFFFF
         spans = [(c.n1[b] - p_lo) & 0xFFFF for c in packet.candidates]
         correcting = [0 < span < 0x8000 for span in spans]
         if not any(correcting) or max(spans) <= model.HISTORY_DEPTH:
             return super().packet(subband, n, edge)
-        if not all(correcting) or 2 * min(spans) < model.DEADLINE[b] + self.MARGIN:
+        limit = model.DEADLINE[1] if packet.dual else model.DEADLINE[2]
+        if not all(correcting) or 2 * min(spans) < limit + self.MARGIN:
             raise model.Ambiguous("a correction of %s samples may or may not end before the deadline" % spans)
-        deadline = edge + model.FREEZE_EDGE + model.DEADLINE[b]
+        deadline = edge + model.FREEZE_EDGE + limit
         packet.outcome = model.OUTCOME_DEADLINE
         packet.search_first = p_lo
         packet.search_last = (p_lo + registers.length - 1) & 0xFFFF
+        packet.search_first_bw1 = (packet.reference[1] + registers.offset) & 0xFFFF
         packet.abort_sample = deadline
         packet.ready_min = deadline
         packet.ready_max = deadline + model.ABORT_RETURN_MAX
@@ -274,6 +303,7 @@ def emit(case, streams, registers, packets):
     params[PARAM_SLOTS["samples_bw1"]] = count1
     params[PARAM_SLOTS["offset_bw1"]] = case.offset
     assert len(case.writes) <= WRITE_MAX and len(packets) <= PACKET_MAX
+    assert DUAL_BASE + DUAL_WORDS * PACKET_MAX <= PARAM_WORDS
     params[PARAM_SLOTS["write_count"]] = len(case.writes)
     for index, (address, data) in enumerate(case.writes):
         params[WRITE_BASE + index] = (address << 16) | (data & 0xFFFF)
@@ -315,7 +345,7 @@ def emit(case, streams, registers, packets):
             "detect_edge": packet.detect_edge,
             "reference_bw2": packet.reference[2],
             "reference_bw1": packet.reference[1],
-            "bandwidth": None if packet.bandwidth is None else (0 if packet.bandwidth == 2 else 1),
+            "bandwidth": bandwidth_code(packet),
             "word": packet.word & 0xFFFF if packet.candidates else None,
             "first_candidate": candidate_index,
             "candidates": len(packet.candidates),
@@ -328,6 +358,12 @@ def emit(case, streams, registers, packets):
         }
         for key, value in record.items():
             params[base + PACKET_SLOTS[key]] = encode(value)
+        dual_record = {
+            "dual": None if packet.decided is None else int(bool(packet.decided) and packet.dual),
+            "search_first_bw1": packet.search_first_bw1 if packet.candidates and packet.dual else None,
+        }
+        for key, value in dual_record.items():
+            params[DUAL_BASE + DUAL_WORDS * number + DUAL_SLOTS[key]] = encode(value)
         returns = auto_return or packet.outcome != model.OUTCOME_DELIVERED
         for candidate in packet.candidates:
             lines2 = corrected_span(case_model, packet, candidate, 2, count2, returns)
@@ -346,6 +382,15 @@ def emit(case, streams, registers, packets):
             expected[EXPECTED_SLOTS["timing"]] = candidate.timing
             expected[EXPECTED_SLOTS["peak_metric"]] = candidate.peak_metric
             expected[EXPECTED_SLOTS["beats"]] = len(candidate.beats)
+            for subband, suffix in ((2, "_bw2"), (1, "_bw1")):
+                search = candidate.searches.get(subband)
+                if search is not None:
+                    expected[EXPECTED_SLOTS["confirmed" + suffix]] = int(search.confirmed)
+                    expected[EXPECTED_SLOTS["timing" + suffix]] = UNKNOWN64 if search.timing is None else search.timing
+                    expected[EXPECTED_SLOTS["peak_metric" + suffix]] = search.peak_metric
+            if 2 in candidate.searches:
+                skipped = candidate.searches[2].skipped
+                expected[EXPECTED_SLOTS["confirm_skipped"]] = UNKNOWN64 if skipped is None else int(skipped)
             write_lines(os.path.join(folder, "expected_%d.hex" % candidate_index),
                         ["%016x" % v for v in expected + candidate.beats])
             candidate_index += 1
@@ -356,12 +401,20 @@ def emit(case, streams, registers, packets):
     return summary
 
 
+def bandwidth_code(packet):
+    """Return the bandwidth slot: 0 or 1 when decided, 2 when never decided, None when it depends on the cycle."""
+    if packet.bandwidth is not None:
+        return 0 if packet.bandwidth == 2 else 1
+    if packet.decided is False or packet.dual:
+        return 2
+    return None
+
+
 def detect_index_register(case_model, packet):
     """Return what DETECT_INDEX reads after a packet, or None if the bandwidth decision may or may not have come."""
     if packet.bandwidth is not None:
         return packet.reference[packet.bandwidth]
-    windows_end = max(case_model.edge(b, packet.reference[b] + model.PERIOD[b]) for b in (2, 1))
-    if packet.outcome == model.OUTCOME_PLATEAU_LOSS and packet.ready_min + 2 < windows_end:
+    if bandwidth_code(packet) == 2:
         return packet.detect_sample
     return None
 
@@ -370,11 +423,37 @@ def describe(packet):
     """Return a one-line summary of a packet."""
     text = "detected on %d MHz at sample %d (edge %d), %s" % (
         packet.detect_subband, packet.detect_sample, packet.detect_edge, model.OUTCOME_NAMES[packet.outcome])
+    if packet.lag_sums:
+        text += ", band ratio %.3f, strong_bw2 %d" % (model.band_ratio(packet.lag_sums[2], packet.lag_sums[1]),
+                                                      packet.strong)
     if packet.candidates:
-        timings = sorted({c.timing for c in packet.candidates})
-        n1 = sorted({c.n1[packet.bandwidth] for c in packet.candidates})
-        text += ", bandwidth %d MHz, word %d, n1 %d..%d, timing %s" % (
-            packet.bandwidth, packet.word, n1[0], n1[-1], "/".join(str(t) for t in timings))
+        n1 = sorted({c.n1[2] for c in packet.candidates})
+        if packet.dual:
+            text += ", searched in both bandwidths"
+            if packet.bandwidth is not None:
+                text += ", bandwidth %d MHz" % packet.bandwidth
+        else:
+            text += ", bandwidth 2 MHz"
+        text += ", word %d, n1 (2 MHz) %d..%d" % (packet.word, n1[0], n1[-1])
+        if packet.outcome == model.OUTCOME_DEADLINE:
+            text += ", abort at edge %d" % packet.abort_sample
+        states = {c.deadline_state for c in packet.candidates}
+        if packet.outcome == model.OUTCOME_DEADLINE and states != {""}:
+            text += ", deadline reached in %s" % "/".join(sorted(states))
+        if packet.outcome != model.OUTCOME_DEADLINE:
+            for subband in (2, 1):
+                searches = [c.searches[subband] for c in packet.candidates if subband in c.searches]
+                if not searches:
+                    continue
+                timings = sorted({"?" if s.timing is None else s.timing for s in searches}, key=str)
+                metrics = sorted({s.peak_metric for s in searches})
+                text += ", %d MHz search: timing %s, metric %s%s%s" % (
+                    subband, "/".join(str(v) for v in timings), "/".join(str(v) for v in metrics),
+                    "" if all(s.confirmed for s in searches) else " (not confirmed)",
+                    ", confirmation skipped (stored_index - (p_max - 128) from %d to %d at its start)"
+                    % (min(s.reach[0] for s in searches), max(s.reach[1] for s in searches))
+                    if all(s.skipped for s in searches) else
+                    ", confirmation skip open" if any(s.skipped is None for s in searches) else "")
     return text
 
 
@@ -408,6 +487,19 @@ def write_readme(folder, case, registers, packets, summary, count2, count1):
 
 
 # Cases
+# Band decision of 1 MHz packets, from python3 model/styrax_model.py --decision-rates 400
+BW1_RATIO_NOTE = ("At this SNR the band ratio alone is a noisy estimate. Over 400 noise seeds, 27,200 CFO windows "
+                  "through the STF, it falls below 5/8 in 2.8% of the windows at 0 dB and 15.9% at -3 dB, but the "
+                  "2 MHz subband's strong test fails in every one of those windows, so none is decided 2 MHz "
+                  "outright (``python3 model/styrax_model.py --decision-rates 400``).")
+
+# Plateau-loss shares (rounding, floor) from --abort-rate, quoted in the case descriptions
+ABORT_RATES = {
+    "truncated_weak_bw2": ("100%", "58.5%"),
+    "truncated_weak_bw1": ("100%", "59.5%"),
+}
+
+
 def case_bw2_cfo():
     case = Case("bw2_cfo", "A 2 MHz packet with a CFO of +9.7 kHz, chain 1 at 0.6 of chain 0's gain and 110 degrees "
                            "of phase, 30 dB SNR.")
@@ -486,14 +578,14 @@ def case_truncated_stf():
 
 
 def case_stf_no_ltf():
-    case = Case("stf_no_ltf", "A 2 MHz STF of 14 periods with no LTF. LOOP_PERIODS = 7, SEARCH_OFFSET = 160 and "
-                              "SEARCH_LENGTH = 384 put the last searched position past the 12,800-cycle deadline, so "
+    case = Case("stf_no_ltf", "A 2 MHz STF of 14 periods with no LTF. LOOP_PERIODS = 7, SEARCH_OFFSET = 224 and "
+                              "SEARCH_LENGTH = 320 put the last searched position past the 12,800-cycle deadline, so "
                               "the packet aborts on the deadline. A 2 MHz packet with a 14-period STF and an LTF "
                               "follows. It is detected once the block is back in search, and ends on the deadline "
                               "too, because the same settings still put its last position past it.", offset=5)
     case.write(0x06, 7)
-    case.write(0x07, 160)
-    case.write(0x08, 384)
+    case.write(0x07, 224)
+    case.write(0x08, 320)
     channel = model.Channel(gains=(1.0, 0.6), phases_deg=(0.0, 30.0), snr_db=30.0, cfo_hz=5000.0, band_mhz=2)
     case.packet(2, channel, after_us=250.0, stf_periods=14, ltf=False, data_symbols=0)
     case.packet(2, channel, stf_periods=14)
@@ -537,22 +629,130 @@ def case_dc_packet():
 
 def case_selective():
     case = Case("selective", "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 3 dB stronger. "
-                             "The bandwidth decision must give 2 MHz. CFO -9.0 kHz. "
-                             "SEARCH_LENGTH = 1023 acts as 384.", offset=27)
+                             "The band ratio is about 0.67, above 5/8, so the packet is searched in both bandwidths, "
+                             "and the 2 MHz search's larger metric decides 2 MHz. CFO -9.0 kHz. "
+                             "SEARCH_LENGTH = 1023 acts as 320.", offset=27)
     case.write(0x08, 1023)
     channel = model.Channel(gains=(1.0, 0.9), phases_deg=(0.0, -100.0), snr_db=30.0, cfo_hz=-9000.0, band_mhz=2)
     case.packet(2, channel, tilt_db=3.0)
     return case
 
 
+def case_bw2_snr6():
+    case = Case("bw2_snr6", "A flat 2 MHz packet at 6 dB SNR (noise over the 2 MHz channel), CFO +3.3 kHz. Its band "
+                            "ratio is about 0.52, below 5/8, but the 2 MHz subband's strong test fails at m2, so the "
+                            "packet is searched in both bandwidths and the 2 MHz search decides 2 MHz. A decision on "
+                            "the ratio alone would have taken it 2 MHz outright, with STATUS[8] clear.",
+                offset=3, seed=1000)
+    channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 75.0), snr_db=6.0, cfo_hz=3300.0, band_mhz=2)
+    case.packet(2, channel)
+    return case
+
+
+def case_tilt_6db():
+    case = Case("tilt_6db", "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 6 dB stronger, "
+                            "25 dB SNR. The band ratio is about 0.80, so the packet is searched in both bandwidths, "
+                            "and the 2 MHz search's larger metric decides 2 MHz. CFO +6.1 kHz.", offset=35)
+    channel = model.Channel(gains=(1.0, 0.75), phases_deg=(0.0, 70.0), snr_db=25.0, cfo_hz=6100.0, band_mhz=2)
+    case.packet(2, channel, tilt_db=6.0)
+    return case
+
+
+def case_tilt_10db():
+    case = Case("tilt_10db", "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 10 dB stronger, "
+                             "25 dB SNR. The band ratio is about 0.91, so the packet is searched in both "
+                             "bandwidths, and the 2 MHz search's larger metric decides 2 MHz. CFO -7.4 kHz.",
+                offset=37)
+    channel = model.Channel(gains=(0.85, 1.0), phases_deg=(20.0, -35.0), snr_db=25.0, cfo_hz=-7400.0, band_mhz=2)
+    case.packet(2, channel, tilt_db=10.0)
+    return case
+
+
+def case_bw1_snr0():
+    case = Case("bw1_snr0", "A 1 MHz packet at 0 dB SNR (noise over the 1 MHz channel), CFO +2.7 kHz, decided "
+                            "1 MHz. At this SNR the STF gives |Ps|/Rs of about 1/2, right at the reset threshold, so "
+                            "THRESHOLD = 0x0124 lowers the full-lag threshold to 1/16 on the squares (1/4 on the "
+                            "magnitudes) with the tone rejection kept. PLATEAU_BW1 = 64 still spans four STF "
+                            "periods, and PLATEAU_BW2 = 1023 keeps the 2 MHz subband, whose noise now passes about "
+                            "30%% of the samples, from detecting. XCORR_THRESHOLD = 0x0180 (a metric of 49,152) "
+                            "sits above the metrics of up to about 40,000 that noise gives in these streams, and "
+                            "also above the 2 MHz search's metric on this packet, so only the 1 MHz search is "
+                            "confirmed. %s" % BW1_RATIO_NOTE, offset=5)
+    case.write(0x03, 0x0124)
+    case.write(0x04, 1023)
+    case.write(0x05, 64)
+    case.write(0x09, 0x0180)
+    channel = model.Channel(gains=(1.0, 0.85), phases_deg=(0.0, 120.0), snr_db=0.0, cfo_hz=2700.0, band_mhz=1)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+def case_bw1_snrm3():
+    case = Case("bw1_snrm3", "A 1 MHz packet at -3 dB SNR (noise over the 1 MHz channel), CFO -1.9 kHz, decided "
+                             "1 MHz. THRESHOLD = 0x0124 (1/16 on the squares) passes about 70%% of the STF samples "
+                             "at this SNR and about 30%% of noise samples, so PLATEAU_BW1 = 56 is a compromise: runs "
+                             "of passes on noise stay below it (40 is reached on the noise after this packet), "
+                             "while a run of 56 within the STF is found in about half of the packets. "
+                             "PLATEAU_BW2 = 1023 keeps the 2 MHz subband from detecting, and XCORR_THRESHOLD = "
+                             "0x0180 (a metric of 49,152) sits above the metrics of up to about 40,000 that noise "
+                             "gives in these streams, so only the 1 MHz search is confirmed. %s" % BW1_RATIO_NOTE,
+                offset=19)
+    case.write(0x03, 0x0124)
+    case.write(0x04, 1023)
+    case.write(0x05, 56)
+    case.write(0x09, 0x0180)
+    channel = model.Channel(gains=(0.9, 1.0), phases_deg=(-30.0, 45.0), snr_db=-3.0, cfo_hz=-1900.0, band_mhz=1)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+SKIP_OFFSET = 76
+DUAL_DEADLINE_OFFSET = 300
+
+
+def case_confirm_skip():
+    case = Case("confirm_skip", "A 2 MHz packet detected late in its STF (PLATEAU_BW2 = 240, PLATEAU_BW1 = 1023, "
+                                "LOOP_PERIODS = 0), searched over 320 positions, the SEARCH_LENGTH clamp, from "
+                                "SEARCH_OFFSET = %d, so that the first LTS lies about 20 positions into the search "
+                                "and the second about 148. The first LTS gives the larger metric, and its "
+                                "confirmation position p_max - 128 lies more than 70 samples beyond the skip limit of "
+                                "%d when the confirmation would start, so the confirmation is skipped and t = p_max. "
+                                "Had the second LTS won, the confirmation would have run and given the same t. "
+                                "CFO -2.1 kHz." % (SKIP_OFFSET, model.CONFIRM_REACH), offset=2)
+    case.write(0x04, 240)
+    case.write(0x05, 1023)
+    case.write(0x06, 0)
+    case.write(0x07, SKIP_OFFSET)
+    case.write(0x08, 320)
+    channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 25.0), snr_db=30.0, cfo_hz=-2100.0, band_mhz=2)
+    case.packet(2, channel, after_us=100.0)
+    return case
+
+
+def case_dual_deadline():
+    case = Case("dual_deadline", "A 1 MHz packet, searched in both bandwidths, with SEARCH_OFFSET = %d. The 2 MHz "
+                                 "search ends within the deadline, but the last 1 MHz position's window is stored "
+                                 "only after the 25,600-cycle deadline, so the block aborts in XCORR_BW1 at the "
+                                 "deadline. A 2 MHz packet with the same settings follows and ends on its own "
+                                 "12,800-cycle deadline. CFO +4.2 kHz." % DUAL_DEADLINE_OFFSET, offset=6)
+    case.write(0x07, DUAL_DEADLINE_OFFSET)
+    channel = model.Channel(gains=(1.0, 0.7), phases_deg=(0.0, -140.0), snr_db=30.0, cfo_hz=4200.0, band_mhz=1)
+    case.packet(1, channel, after_us=450.0)
+    channel = model.Channel(gains=(0.8, 1.0), phases_deg=(30.0, 0.0), snr_db=30.0, cfo_hz=4200.0, band_mhz=2)
+    case.packet(2, channel, after_us=250.0)
+    return case
+
+
 def case_workload():
     case = Case("workload", "Back-to-back packets with CONTROL.auto_rearm set: 2 MHz and 1 MHz packets alternating, "
-                            "with different CFOs and chain gains. LOOP_PERIODS = 5 and SEARCH_LENGTH = 384 leave "
-                            "about 190 samples between the first position and the newest sample when the search "
-                            "starts, so catch-up passes run and CATCHUP_CYCLES and CATCHUP_RESULTS are set.", offset=14)
+                            "with different CFOs and chain gains. LOOP_PERIODS = 5, SEARCH_OFFSET = 40 and "
+                            "SEARCH_LENGTH = 320 leave p_lo about 156 samples behind the newest sample when the "
+                            "correction starts, so catch-up passes run and CATCHUP_CYCLES and CATCHUP_RESULTS are set. "
+                            "The 1 MHz packets are searched in both bandwidths.", offset=14)
     case.write(0x01, 0x0003)
     case.write(0x06, 5)
-    case.write(0x08, 384)
+    case.write(0x07, 40)
+    case.write(0x08, 320)
     settings = [(2, 7000.0), (1, -6000.0), (2, -11000.0), (2, 2500.0), (1, 9000.0), (2, -3000.0)]
     for bandwidth, cfo in settings:
         channel = model.Channel(gains=(1.0, 0.75), phases_deg=(0.0, cfo / 100.0), snr_db=28.0, cfo_hz=cfo,
@@ -630,12 +830,54 @@ def case_truncated_stf_bw1():
     case = Case("truncated_stf_bw1", "A 1 MHz STF cut after 10 periods and followed by OFDM symbols with no LTF, "
                                      "with PLATEAU_BW2 = 1023 so that the 1 MHz subband detects. LOOP_PERIODS = 7 "
                                      "keeps the block in CFO past the end of the STF, so it aborts on plateau loss "
-                                     "on the 1 MHz subband. A full 1 MHz packet with a CFO of -3.5 kHz follows.",
+                                     "on the 1 MHz subband. A full 1 MHz packet with a CFO of -3.5 kHz follows. "
+                                     "It is searched in both bandwidths, and SEARCH_OFFSET = 80 keeps its 2 MHz "
+                                     "search within the history after the long loop.",
                 offset=21)
     case.write(0x04, 1023)
     case.write(0x06, 7)
+    case.write(0x07, 80)
     channel = model.Channel(gains=(0.9, 1.0), phases_deg=(30.0, -45.0), snr_db=30.0, cfo_hz=-3500.0, band_mhz=1)
     case.packet(1, channel, after_us=100.0, stf_periods=10, ltf=False, data_symbols=4)
+    case.packet(1, channel, after_us=200.0)
+    return case
+
+
+def case_truncated_weak_bw2(seed=None):
+    case = Case("truncated_weak_bw2", "A 2 MHz STF cut after 5 periods and followed by receiver noise alone, at 20 dB "
+                                      "SNR (noise of about 40 RMS per component in the 2 MHz subband). "
+                                      "PLATEAU_BW2 = 46 and LOOP_PERIODS = 2 end the last loop period about 30 samples "
+                                      "after the STF, so the packet must end on plateau loss before the word is "
+                                      "loaded. A full 2 MHz packet with a CFO of +8.0 kHz follows. "
+                                      "Over 200 noise seeds of this set-up (``python3 model/make_cases.py "
+                                      "--abort-rate truncated_weak_bw2 200``) the truncated STF aborts on plateau "
+                                      "loss in %s of the runs with the rounding quantizer and in %s with the "
+                                      "x[11:8] quantizer of the frozen RTL." % ABORT_RATES["truncated_weak_bw2"],
+                offset=9, seed=seed)
+    case.write(0x04, 46)
+    channel = model.Channel(gains=(1.0, 0.85), phases_deg=(0.0, -60.0), snr_db=20.0, cfo_hz=8000.0, band_mhz=2)
+    case.packet(2, channel, after_us=150.0, stf_periods=5, ltf=False, data_symbols=0)
+    case.packet(2, channel)
+    return case
+
+
+def case_truncated_weak_bw1(seed=None):
+    case = Case("truncated_weak_bw1", "A 1 MHz STF cut after 10 periods and followed by receiver noise alone, at "
+                                      "26 dB SNR over 1 MHz (noise of about 21 RMS per component in the 1 MHz "
+                                      "subband), with PLATEAU_BW2 = 1023 so that the 1 MHz subband detects. "
+                                      "PLATEAU_BW1 = 100 and LOOP_PERIODS = 3 end the last loop period about 30 "
+                                      "samples after the STF, so the packet must end on plateau loss before the word "
+                                      "is loaded. A full 1 MHz packet with a CFO of -3.5 kHz follows. "
+                                      "Over 200 noise seeds of this set-up (``python3 model/make_cases.py "
+                                      "--abort-rate truncated_weak_bw1 200``) the truncated STF aborts on plateau "
+                                      "loss in %s of the runs with the rounding quantizer and in %s with the "
+                                      "x[11:8] quantizer of the frozen RTL." % ABORT_RATES["truncated_weak_bw1"],
+                offset=21, seed=seed)
+    case.write(0x04, 1023)
+    case.write(0x05, 100)
+    case.write(0x06, 3)
+    channel = model.Channel(gains=(0.9, 1.0), phases_deg=(30.0, -45.0), snr_db=26.0, cfo_hz=-3500.0, band_mhz=1)
+    case.packet(1, channel, after_us=150.0, stf_periods=10, ltf=False, data_symbols=0)
     case.packet(1, channel, after_us=200.0)
     return case
 
@@ -686,11 +928,41 @@ def case_zero_search():
 CASE_BUILDERS = [case_bw2_cfo, case_bw1_cfo, case_bw1_snr6, case_bw1_detect, case_ltf_straddle,
                  case_noise_then_packet, case_tone_then_packet, case_truncated_stf, case_truncated_stf_bw1,
                  case_threshold_edge, case_stf_no_ltf, case_correct_deadline, case_tone_packet,
-                 case_tone_no_reject, case_dc_packet, case_selective,
+                 case_tone_no_reject, case_dc_packet, case_selective, case_truncated_weak_bw2,
+                 case_truncated_weak_bw1, case_bw2_snr6, case_tilt_6db, case_tilt_10db, case_bw1_snr0,
+                 case_bw1_snrm3, case_confirm_skip, case_dual_deadline,
                  case_catchup_peak, case_zero_search, case_workload]
 
 
+def abort_rate(name, seeds):
+    """Return the share of seeds whose first packet ends on plateau loss, with the rounding and the floor quantizer."""
+    builder = next(b for b in CASE_BUILDERS if b.__name__[5:] == name)
+    counts = {"round": 0, "floor": 0}
+    for seed in range(seeds):
+        case = builder(seed=seed)
+        streams = deliver(case)
+        registers = model.Registers()
+        for address, data in case.writes:
+            registers.write(address, data)
+        for rule, quantizer in (("round", model.quantize), ("floor", model.quantize_floor)):
+            # Follow the first detection only, which is the truncated STF
+            case_model = model.Model(streams, case.offset, registers, quantizer)
+            edge, subband, index = case_model.all_completions()[0]
+            try:
+                packet = case_model.packet(subband, index, edge)
+            except model.Ambiguous:
+                continue
+            if packet.outcome == model.OUTCOME_PLATEAU_LOSS:
+                counts[rule] += 1
+        print("  seed %d: round %d, floor %d" % (seed, counts["round"], counts["floor"]), flush=True)
+    return counts["round"] / seeds, counts["floor"] / seeds
+
+
 def main(names):
+    if names[:1] == ["--abort-rate"]:
+        rates = abort_rate(names[1], int(names[2]))
+        print("%s: plateau loss in %.1f%% (round), %.1f%% (floor)" % (names[1], 100 * rates[0], 100 * rates[1]))
+        return 0
     builders = [b for b in CASE_BUILDERS if not names or b.__name__[5:] in names]
     failed = False
     for builder in builders:

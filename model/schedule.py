@@ -4,11 +4,18 @@
 """Cycle-level model of the correlator's catch-up and live passes.
 
 Run with no option to check 24, 32 and 48 lanes at both bandwidths over the scenarios below, print the live
-share and the corr_cycles figure, and exit non-zero if a check fails.
+share and the corr_cycles figure, derive the SEARCH_OFFSET bounds and the SEARCH_LENGTH clamp, check the average
+after every 2 MHz confirmation that runs, and exit non-zero if a check fails. --confirm-reach sets the
+confirmation skip limit for that check.
 
 Cycle 0 is the first cycle of XCORR, when sample `stored` is the newest in the history and the search runs
 from `backlog` samples before it. A pass streams one sample pair (chain 0, chain 1) every 2 cycles. Passes run
 to completion; a ready live pass goes first, then the next catch-up pass.
+
+The search bounds follow a packet from its detection reference: the word load, the correction (of both subbands
+for a packet searched in both bandwidths), the 2 MHz search with its confirmation, and for a dual packet the 2 MHz
+average and the 1 MHz search, each search from the schedule above. The steps around the searches take their upper
+bounds.
 """
 
 import argparse
@@ -17,16 +24,21 @@ import sys
 
 HISTORY_DEPTH = 512
 TAPS = 128
-CYCLES_PER_SAMPLE = {2: 20, 1: 40}
 
-# (name, backlog from the first position to the newest stored sample, search length, within the bound)
-# The last scenario lies beyond the specification's bound of 256 on purpose and must show the overrun.
+# Bounds on p_lo behind the newest sample when the correction starts, for SEARCH_LENGTH up to its clamp
+BACKLOG_LIMIT = {2: 160, "dual": 96}
+CYCLES_PER_SAMPLE = {2: 20, 1: 40}
+SEARCH_LENGTH_MAX = 320
+CONFIRM_REACH = 496
+
+# (name, backlog from the first position to the newest stored sample at the search start, search length,
+# within the bound). The last scenario lies beyond every bound on purpose and must show the overrun.
 SCENARIOS = [
     ("default", 110, 288, True),
     ("loop7", 208, 288, True),
-    ("workload", 190, 384, True),
-    ("oldest", 224, 384, True),
-    ("overrun", 448, 384, False),
+    ("workload", 190, 320, True),
+    ("oldest", 224, 320, True),
+    ("overrun", 448, 320, False),
 ]
 
 
@@ -152,9 +164,189 @@ def full_pass_figure(lanes):
     return (times[-1] - times[0]) / (len(times) - 1)
 
 
+# Step bounds around the searches, in cycles
+WORD_LOAD_MAX = 66
+TAKE_OVER = 8
+# Bound the correction at 3 cycles per sample of each chain. The bench's workload run gives about 2.6: its last
+# catch-up pass (181 cycles, 36 results at 24 lanes) fits a backlog of 222 to 227 at the search start, from a
+# p_lo about 180 samples behind when the correction started.
+CORRECT_CYCLES_PER_SAMPLE = 3
+CORRECT_SETUP = 40
+SEARCH_DRAIN = 16
+CONFIRM_CYCLES = 2 * TAPS + SEARCH_DRAIN
+AVERAGE_CYCLES = 1100
+DEADLINE = {2: 12800, "dual": 25600}
+LENGTHS = (96, 192, 288, SEARCH_LENGTH_MAX)
+
+
+def search_cycles(order):
+    """Return the cycle after the last result of a search, from the passes' timing."""
+    return max(item.begin + item.cycles for item in order) + SEARCH_DRAIN
+
+
+def correction_cycles(span):
+    """Return the bound on the correction of both chains of one subband over span samples."""
+    if span <= 0 or span >= 1 << 15:
+        return 0
+    return CORRECT_SETUP + 2 * CORRECT_CYCLES_PER_SAMPLE * span
+
+
+def word_cycle(loops):
+    """Return the latest word load, from the detection reference, for a 2 MHz or a dual packet."""
+    return CYCLES_PER_SAMPLE[2] * 32 * (loops + 1) + WORD_LOAD_MAX
+
+
+def sequence_times(path, lanes, loops, offset, length, peak_bw2):
+    """Follow a packet from the detection reference and return ({step: end cycle}, errors).
+
+    Sample 0 of both subbands is the detection reference, captured at cycle 0. path is 2 for a packet decided
+    2 MHz and "dual" for one searched in both bandwidths. The 2 MHz peak lies peak_bw2 positions into its search,
+    which sets when the 2 MHz average may start. The steps are the 2 MHz search, its confirmation, and for a dual
+    packet the 2 MHz average and the 1 MHz search.
+    """
+    errors = []
+    times = {}
+    word = word_cycle(loops)
+    n1 = {b: (word + TAKE_OVER) // CYCLES_PER_SAMPLE[b] + 1 for b in (2, 1)}
+
+    # Correct the 2 MHz subband, then the 1 MHz one for a dual packet
+    start = word + 1 + correction_cycles(n1[2] - offset)
+    if path == "dual":
+        start += correction_cycles(n1[1] - offset)
+
+    # Search the 2 MHz subband and confirm
+    order, found, _, _ = schedule(2, lanes, start // CYCLES_PER_SAMPLE[2] - offset, length)
+    errors += ["2 MHz search: " + e for e in found]
+    times["search_bw2"] = start + search_cycles(order)
+    times["confirm"] = times["search_bw2"] + CONFIRM_CYCLES
+    if path == 2:
+        return times, errors
+
+    # Average the 2 MHz LTS once its last sample is stored
+    times["average_bw2"] = max(times["confirm"], CYCLES_PER_SAMPLE[2] * (offset + peak_bw2 + 255)) + AVERAGE_CYCLES
+
+    # Search the 1 MHz subband
+    order, found, _, _ = schedule(1, lanes, times["average_bw2"] // CYCLES_PER_SAMPLE[1] - offset, length)
+    errors += ["1 MHz search: " + e for e in found]
+    times["search_bw1"] = times["average_bw2"] + search_cycles(order)
+    return times, errors
+
+
+def sequence(path, lanes, loops, offset, length, peak_bw2):
+    """Return (end cycle, errors) of the sequence_times steps."""
+    times, errors = sequence_times(path, lanes, loops, offset, length, peak_bw2)
+    return max(times.values()), errors
+
+
+def served(path, lanes, loops, offset):
+    """Return (latest end, errors) over the search lengths, with the 2 MHz peak at the last position."""
+    latest = 0
+    errors = []
+    for length in LENGTHS:
+        end, found = sequence(path, lanes, loops, offset, length, length - 1)
+        latest = max(latest, end)
+        errors += found
+    return latest, errors
+
+
+def length_check(lanes, length, step=2, limit=None):
+    """Return the worst figures of one SEARCH_LENGTH over LOOP_PERIODS 0..7 and the SEARCH_OFFSET values from the
+    bound of each path up to the last that ends within its deadline, all relative to p_lo with t = p_lo.
+
+    average_bw2 is the newest 2 MHz sample behind t when the 2 MHz average starts after a confirmation,
+    average_bw1 the newest 1 MHz sample behind t when a dual packet's 1 MHz average starts, and reach the range
+    of stored_index - (p_lo - 128) at the confirmation start, which gives the skip for peaks within the first
+    reach - limit positions. confirmed is the newest 2 MHz sample behind t = p_max - 128 when the average starts
+    after a confirmation that runs, for the earliest peak at which it runs, and largest_limit the largest skip
+    limit that keeps that figure clear. Every figure must stay at or below 510 for the average to read stored
+    samples only.
+    """
+    worst = {"average_bw2": 0, "average_bw1": 0, "reach": [1 << 20, 0], "overruns": 0, "confirmed": 0,
+             "largest_limit": 1 << 16}
+    limit = CONFIRM_REACH if limit is None else limit
+    for path in (2, "dual"):
+        for loops in range(8):
+            lowest = (word_cycle(loops) + 1) // CYCLES_PER_SAMPLE[2] - BACKLOG_LIMIT[path]
+            for offset in range(lowest, lowest + 800, step):
+                times, errors = sequence_times(path, lanes, loops, offset, length, length - 1)
+                if max(times.values()) >= DEADLINE[path]:
+                    break
+                worst["overruns"] += len(errors)
+                reach = times["search_bw2"] // CYCLES_PER_SAMPLE[2] + 1 - (offset - TAPS)
+                worst["reach"] = [min(worst["reach"][0], reach), max(worst["reach"][1], reach)]
+                behind = times["confirm"] // CYCLES_PER_SAMPLE[2] - offset
+                worst["average_bw2"] = max(worst["average_bw2"], behind)
+
+                # Take the earliest peak whose confirmation runs, with t = p_max - 128
+                earliest = max(0, reach - limit)
+                if earliest < length:
+                    worst["confirmed"] = max(worst["confirmed"], behind + TAPS - earliest)
+                if behind + TAPS > HISTORY_DEPTH - 2:
+                    worst["largest_limit"] = min(worst["largest_limit"], reach - (behind + TAPS - (HISTORY_DEPTH - 2)))
+                if path == "dual":
+                    worst["average_bw1"] = max(worst["average_bw1"],
+                                               times["search_bw1"] // CYCLES_PER_SAMPLE[1] - offset)
+    return worst
+
+
+def length_ok(worst):
+    return (not worst["overruns"] and worst["average_bw2"] <= HISTORY_DEPTH - 2
+            and worst["average_bw1"] <= HISTORY_DEPTH - 2)
+
+
+def length_clamp(lanes):
+    """Return (largest multiple of 16 up to 384 that passes length_check, {length: figures} of those tried)."""
+    tried = {}
+    for length in range(384, 0, -16):
+        tried[length] = length_check(lanes, length)
+        if length_ok(tried[length]):
+            return length, tried
+    return 0, tried
+
+
+def offset_range(path, lanes, loops):
+    """Return the lowest SEARCH_OFFSET served without overrun, and the highest that ends within the deadline."""
+    low, high = -400, 200
+    while high - low > 1:
+        middle = (low + high) // 2
+        if served(path, lanes, loops, middle)[1]:
+            low = middle
+        else:
+            high = middle
+    lowest = high
+    low, high = lowest, 400
+    while high - low > 1:
+        middle = (low + high) // 2
+        if served(path, lanes, loops, middle)[0] < DEADLINE[path]:
+            low = middle
+        else:
+            high = middle
+    return lowest, low
+
+
+def bound_check(lanes):
+    """Return, for each path, the tightest backlog at the correction start over LOOP_PERIODS 0..7 as
+    (backlog, loops), the highest SEARCH_OFFSET that ends within the deadline at every LOOP_PERIODS, and the
+    latest end over the served range up to the 2 MHz path's highest offset."""
+    figures = {}
+    ranges = {path: [offset_range(path, lanes, loops) for loops in range(8)] for path in (2, "dual")}
+    ceiling = min(top for _, top in ranges[2])
+    for path in (2, "dual"):
+        backlogs = [((word_cycle(loops) + 1) // CYCLES_PER_SAMPLE[2] - lowest, loops)
+                    for loops, (lowest, _) in enumerate(ranges[path])]
+        latest = 0
+        if path == "dual":
+            for loops, (lowest, _) in enumerate(ranges[path]):
+                for offset in list(range(lowest, ceiling, 8)) + [ceiling]:
+                    latest = max(latest, served(path, lanes, loops, offset)[0])
+        figures[path] = (min(backlogs), min(top for _, top in ranges[path]), latest)
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description="correlator schedule checks")
     parser.add_argument("--lanes", type=int, nargs="*", default=[24, 32, 48])
+    parser.add_argument("--confirm-reach", type=int, default=CONFIRM_REACH)
     args = parser.parse_args()
     failed = []
     overruns = []
@@ -178,6 +370,61 @@ def main():
                     failed.append("LANES %d %d MHz %s" % (lanes, bandwidth, name))
                 if not within_bound and errors:
                     overruns.append("LANES %d %d MHz %s" % (lanes, bandwidth, name))
+
+    # Find the SEARCH_OFFSET bounds of the 2 MHz and the dual path
+    for lanes in args.lanes:
+        figures = bound_check(lanes)
+        for path in (2, "dual"):
+            (backlog, loops), highest, latest = figures[path]
+            text = "LANES %d, %s path: served while p_lo is within the last %d samples when the correction starts " \
+                   "(tightest at LOOP_PERIODS %d), ends within %d cycles up to SEARCH_OFFSET %d" \
+                   % (lanes, "2 MHz" if path == 2 else "dual", backlog, loops, DEADLINE[path], highest)
+            if path == "dual":
+                text += ", latest end %d cycles from the detection up to the 2 MHz path's SEARCH_OFFSET" % latest
+            print(text, flush=True)
+            if backlog < BACKLOG_LIMIT[path]:
+                failed.append("LANES %d %s path served only within %d samples" % (lanes, path, backlog))
+            if latest >= DEADLINE[path]:
+                failed.append("LANES %d %s path ends at %d" % (lanes, path, latest))
+
+    # Find the largest SEARCH_LENGTH at which every average reads stored samples
+    clamps = []
+    for lanes in args.lanes:
+        clamp, tried = length_clamp(lanes)
+        clamps.append(clamp)
+        for length, worst in sorted(tried.items()):
+            print("LANES %d, SEARCH_LENGTH %d: %d overruns, 2 MHz average starts %d behind t, 1 MHz average %d "
+                  "behind t  %s" % (lanes, length, worst["overruns"], worst["average_bw2"], worst["average_bw1"],
+                                    "ok" if length_ok(worst) else "FAIL"), flush=True)
+    clamp = min(clamps)
+    print("largest SEARCH_LENGTH served at every lane count: %d (clamp in the model %d)"
+          % (clamp, SEARCH_LENGTH_MAX), flush=True)
+    if clamp != SEARCH_LENGTH_MAX:
+        failed.append("SEARCH_LENGTH clamp %d, derived %d" % (SEARCH_LENGTH_MAX, clamp))
+
+    # Show where the confirmation skip comes at the clamp, and check the average after every confirmation that
+    # runs, with t = p_max - 128
+    limit = args.confirm_reach
+    for lanes in args.lanes:
+        figures = {length: length_check(lanes, length, limit=limit) for length in LENGTHS}
+        worst = figures[SEARCH_LENGTH_MAX]
+        low, high = worst["reach"]
+        print("LANES %d, SEARCH_LENGTH %d: averages start %d (2 MHz) and %d (1 MHz) behind t, stored_index - "
+              "(p_lo - 128) at the confirmation start %d..%d, so the skip at %d comes for a peak within the first "
+              "%d to %d positions" % (lanes, SEARCH_LENGTH_MAX, worst["average_bw2"], worst["average_bw1"], low, high,
+                                      limit, low - limit, high - limit), flush=True)
+        if low <= limit:
+            failed.append("LANES %d confirmation skip not reached at every offset" % lanes)
+        confirmed = max(f["confirmed"] for f in figures.values())
+        largest = min(f["largest_limit"] for f in figures.values())
+        clear = confirmed <= HISTORY_DEPTH - 2
+        print("LANES %d, skip limit %d, SEARCH_LENGTH %s: after a confirmation that runs, the 2 MHz average "
+              "starts at most %d behind t = p_max - 128, largest clear limit %d  %s"
+              % (lanes, limit, "/".join(str(length) for length in LENGTHS), confirmed, largest,
+                 "ok" if clear else "FAIL"), flush=True)
+        if not clear:
+            failed.append("LANES %d average after a confirmation starts %d behind t" % (lanes, confirmed))
+
     # The scenario beyond the bound must show the overrun that sets the bound
     if not overruns:
         failed.append("no overrun beyond the bound")

@@ -13,6 +13,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 import ltf_reference as reference
+import schedule
 
 # Subband constants, index 2 for the 2 MHz subband and 1 for the 1 MHz subband
 PERIOD = {2: 32, 1: 16}
@@ -20,6 +21,8 @@ CYCLES_PER_SAMPLE = {2: 20, 1: 40}
 DEADLINE = {2: 12800, 1: 25600}
 HISTORY_DEPTH = 512
 PLATEAU_LOSS_COUNT = 8
+STRONG_SHIFT = 1
+SEARCH_LENGTH_MAX = schedule.SEARCH_LENGTH_MAX
 FREEZE_EDGE = 7
 
 # Conservative bounds on what the pipeline may take, in cycles
@@ -31,6 +34,19 @@ XCORR_FINISH_MAX = 1500
 HANDOVER_BEATS_MIN = {2: 129, 1: 65}
 RETURN_MARGIN = 4000
 ABORT_RETURN_MAX = 16
+
+# Dual search and confirmation timing
+DUAL = "dual"
+CONFIRM_REACH = schedule.CONFIRM_REACH
+CONFIRM_SETUP = 4
+CONFIRM_CYCLES_MIN = 2 * 128
+CONFIRM_CYCLES_MAX = 2 * 128 + 40
+CORRECT_SETUP = schedule.CORRECT_SETUP
+CORRECT_CYCLES_MAX = schedule.CORRECT_CYCLES_PER_SAMPLE
+AVERAGE_CYCLES_MIN = 256
+AVERAGE_CYCLES_MAX = 1500
+SCHEDULE_LANES = (24, 32, 48)
+SCHEDULE_SLACK = 40
 
 OUTCOME_DELIVERED = 0
 OUTCOME_PLATEAU_LOSS = 1
@@ -116,7 +132,7 @@ class Registers:
     @property
     def length(self):
         value = self.search_length & 0x3FF
-        return min(max(value, 1), 384)
+        return min(max(value, 1), SEARCH_LENGTH_MAX)
 
     @property
     def auto_rearm(self):
@@ -125,7 +141,14 @@ class Registers:
 
 # Detection
 def quantize(samples):
-    """Return the 4-bit quantized I and Q (x[11:8]) of 12-bit samples, as int arrays."""
+    """Return the 4-bit quantized I and Q of 12-bit samples, clamp((x + 128) >>> 8, -7, 7), as int arrays."""
+    def component(values):
+        return np.clip((values.astype(np.int64) + 128) >> 8, -7, 7)
+    return component(samples.real), component(samples.imag)
+
+
+def quantize_floor(samples):
+    """Return x[11:8], the quantizer of the frozen RTL, kept for the pass-rate comparison."""
     return samples.real.astype(np.int64) >> 8, samples.imag.astype(np.int64) >> 8
 
 
@@ -141,9 +164,9 @@ def delayed(values, lag):
     return np.concatenate([np.zeros(lag, dtype=values.dtype), values[:-lag]])
 
 
-def autocorrelation(samples, period):
+def autocorrelation(samples, period, quantizer=quantize):
     """Return P (I, Q), H (I, Q) and R of one stream at every sample, from the window sums."""
-    qi, qq = quantize(samples)
+    qi, qq = quantizer(samples)
     lag_i = delayed(qi, period)
     lag_q = delayed(qq, period)
     half_i = delayed(qi, period // 2)
@@ -190,10 +213,21 @@ def autocorrelation_recursive(samples, period):
     return out
 
 
-def plateau_test(chains, subband, registers):
+def chain_sums(chains, subband, quantizer=quantize):
+    """Return Ps (I, Q), Hs (I, Q) and Rs, the sums over both chains, at every sample of a subband."""
+    terms = [autocorrelation(chain, PERIOD[subband], quantizer) for chain in chains]
+    return [terms[0][j] + terms[1][j] for j in range(5)]
+
+
+def strong_test(chains, quantizer=quantize):
+    """Return, at every 2 MHz sample, the full-lag test with a fixed shift of 1: |Ps|^2 > (Rs^2 >>> 1)."""
+    p_i, p_q, _, _, r = chain_sums(chains, 2, quantizer)
+    return p_i * p_i + p_q * p_q > ((r * r) >> STRONG_SHIFT)
+
+
+def plateau_test(chains, subband, registers, quantizer=quantize):
     """Return the pass flag of every sample of a subband, given the samples of both chains."""
-    terms = [autocorrelation(chain, PERIOD[subband]) for chain in chains]
-    p_i, p_q, h_i, h_q, r = [terms[0][j] + terms[1][j] for j in range(5)]
+    p_i, p_q, h_i, h_q, r = chain_sums(chains, subband, quantizer)
     full_power = p_i * p_i + p_q * p_q
     half_power = h_i * h_i + h_q * h_q
     energy = r * r
@@ -310,9 +344,14 @@ def lag_sum(chains, first, count, period):
     return total_i, total_q
 
 
-def decide_bandwidth(l_bw2, l_bw1):
-    """Return 1 for a 1 MHz decision (8 mag(L1) >= 3 mag(L2)), else 2."""
-    return 1 if 8 * magnitude(*l_bw1) >= 3 * magnitude(*l_bw2) else 2
+def decide_bandwidth(l_bw2, l_bw1, strong_bw2):
+    """Return 2 for a 2 MHz decision (16 mag(L1) < 5 mag(L2) and strong_bw2), else DUAL (searched in both)."""
+    return 2 if 16 * magnitude(*l_bw1) < 5 * magnitude(*l_bw2) and strong_bw2 else DUAL
+
+
+def band_ratio(l_bw2, l_bw1):
+    """Return the per-product ratio 2 mag(L1) / mag(L2) that the band decision compares with 5/8."""
+    return 2 * magnitude(*l_bw1) / max(magnitude(*l_bw2), 1)
 
 
 def cfo_word(l_coarse, l_loop):
@@ -419,15 +458,33 @@ def ltf_beats(averaged):
 
 # Packet sequence
 @dataclass
+class Search:
+    """The result of one timing search."""
+
+    first: int
+    last: int
+    peak_position: int = 0
+    peak_metric: int = 0
+    timing: int = 0
+    confirmed: bool = False
+    skipped: object = False
+    reach: tuple = ()
+    timings: list = field(default_factory=list)
+
+
+@dataclass
 class Candidate:
     """The results that depend on the take-over index n1."""
 
     n1: dict
     corrected: dict
     confirmed: bool = False
+    bandwidth: int = 0
     peak_position: int = 0
     peak_metric: int = 0
     timing: int = 0
+    searches: dict = field(default_factory=dict)
+    deadline_state: str = ""
     beats: list = field(default_factory=list)
     outcome: int = OUTCOME_DELIVERED
     ready_min: int = 0
@@ -443,26 +500,59 @@ class Packet:
     detect_edge: int
     reference: dict
     outcome: int = OUTCOME_DELIVERED
+    decision: object = None
+    strong: bool = False
     bandwidth: int = 0
     word: int = 0
     estimate: int = 0
     search_first: int = 0
     search_last: int = 0
+    search_first_bw1: int = 0
     abort_sample: int = -1
     ready_min: int = 0
     ready_max: int = 0
+    word_min: int = 0
+    word_max: int = 0
+    decided: object = True
     candidates: list = field(default_factory=list)
     lag_sums: dict = field(default_factory=dict)
+
+    @property
+    def dual(self):
+        return self.decision == DUAL
+
+
+def dual_outcome(confirmed_bw2, metric_bw2, confirmed_bw1, metric_bw1):
+    """Return the bandwidth a dual packet is handed over in, or None for an abort; a tie goes to 2 MHz."""
+    if confirmed_bw1 and (not confirmed_bw2 or metric_bw1 > metric_bw2):
+        return 1
+    if confirmed_bw2:
+        return 2
+    return None
+
+
+def peak_search(histories, bandwidth, first, last):
+    """Return (p_max, M_max) over positions first .. last, the lowest position on a tie."""
+    rom = rom_complex(bandwidth)
+    best = -1
+    best_position = first
+    for p in range(first, last + 1):
+        value = metric(histories, rom, p)
+        if value > best:
+            best = value
+            best_position = p
+    return best_position, best
 
 
 class Model:
     """Run the synchronizer over four recorded streams."""
 
-    def __init__(self, streams, offset, registers):
+    def __init__(self, streams, offset, registers, quantizer=quantize):
         self.streams = streams
         self.offset = offset
         self.registers = registers
-        self.passes = {b: plateau_test(streams[b], b, registers) for b in (2, 1)}
+        self.passes = {b: plateau_test(streams[b], b, registers, quantizer) for b in (2, 1)}
+        self.strong = strong_test(streams[2], quantizer)
 
     def edge(self, subband, n):
         """Return the capture edge of sample n of a subband."""
@@ -504,6 +594,20 @@ class Model:
             ready_max = packet.ready_max
         return packets
 
+    def search_end(self, subband, start_min, start_max, first, length):
+        """Bound the edge after the last result of a search that starts between two edges, over 24 to 48 lanes."""
+        ends = []
+        for lanes in SCHEDULE_LANES:
+            for start in (start_min, start_max):
+                backlog = self.latest_at(subband, start) - first
+                order, errors, _, _ = schedule.schedule(subband, lanes, backlog, length)
+                if errors:
+                    raise Ambiguous("the %d MHz search at %d lanes may overrun the history: %s"
+                                    % (subband, lanes, errors[0]))
+                ends.append(start + schedule.search_cycles(order))
+        slack = CYCLES_PER_SAMPLE[subband] + SCHEDULE_SLACK
+        return min(ends) - slack, max(ends) + slack
+
     def packet(self, subband, n, edge):
         """Follow one detection through the packet sequence."""
         regs = self.registers
@@ -511,18 +615,26 @@ class Model:
         packet = Packet(subband, n, edge, reference_index)
         freeze = edge + FREEZE_EDGE
 
-        # Find where both CFO windows and the loop periods end
+        # Decide the band once both CFO windows are complete
         window_end = max(self.edge(b, reference_index[b] + PERIOD[b]) for b in (2, 1))
+        for b in (2, 1):
+            if reference_index[b] + (regs.periods + 2) * PERIOD[b] > len(self.streams[b][0]):
+                raise Ambiguous("the CFO windows run off the recorded samples")
         l_sums = {b: lag_sum(self.streams[b], reference_index[b] + 1, PERIOD[b], PERIOD[b]) for b in (2, 1)}
         packet.lag_sums = l_sums
-        bandwidth = decide_bandwidth(l_sums[2], l_sums[1])
-        b = bandwidth
+        packet.strong = bool(self.strong[reference_index[2]])
+        packet.decision = decide_bandwidth(l_sums[2], l_sums[1], packet.strong)
+
+        # Run the CFO loop on the 1 MHz subband for a dual packet
+        b = 2 if packet.decision == 2 else 1
         m = reference_index[b]
         loop = [lag_sum(self.streams[b], m + 1 + k * PERIOD[b], PERIOD[b], PERIOD[b])
                 for k in range(1, regs.periods + 1)]
         last_edge = max(window_end, self.edge(b, m + (regs.periods + 1) * PERIOD[b]))
         word_min = last_edge + WORD_LOAD_MIN
         word_max = last_edge + WORD_LOAD_MAX
+        packet.word_min = word_min
+        packet.word_max = word_max
 
         # Check plateau loss on the detecting subband while in CFO
         failures = 0
@@ -537,32 +649,38 @@ class Model:
                                     % (result_edge, word_min, word_max))
                 packet.outcome = OUTCOME_PLATEAU_LOSS
                 packet.abort_sample = k
-                packet.bandwidth = bandwidth if result_edge > window_end + WORD_LOAD_MAX else None
+                # Record whether the band decision has surely come (True), surely not (False) or may have
+                packet.decided = None
+                if result_edge > window_end + WORD_LOAD_MAX:
+                    packet.decided = True
+                elif result_edge + 2 < window_end:
+                    packet.decided = False
+                packet.bandwidth = 2 if packet.decided and packet.decision == 2 else None
                 packet.ready_min = result_edge
                 packet.ready_max = result_edge + ABORT_RETURN_MAX
                 return packet
             k += 1
 
         # Estimate the CFO
-        packet.bandwidth = bandwidth
+        packet.bandwidth = 2 if packet.decision == 2 else None
         packet.estimate, packet.word = cfo_word(l_sums[b], loop)
         if packet.word == 0:
             raise Ambiguous("a zero word leaves the take-over edge unseen at the ports")
-        p_lo = m + regs.offset
-        p_hi = p_lo + regs.length - 1
-        packet.search_first = p_lo
-        packet.search_last = p_hi
+        packet.search_first = reference_index[2] + regs.offset
+        packet.search_last = packet.search_first + regs.length - 1
+        packet.search_first_bw1 = reference_index[1] + regs.offset
 
-        # Check the deadline against the last sample the search needs
-        deadline = freeze + DEADLINE[b]
-        search_edge = self.edge(b, p_hi + 127)
-        if search_edge + XCORR_FINISH_MIN > deadline:
-            packet.outcome = OUTCOME_DEADLINE
-            packet.abort_sample = deadline
-            packet.ready_min = deadline
-            packet.ready_max = deadline + ABORT_RETURN_MAX
-        elif search_edge + XCORR_FINISH_MAX >= deadline:
-            raise Ambiguous("search end near edge %d is too close to the deadline %d" % (search_edge, deadline))
+        # Check the 2 MHz deadline against the last sample the search needs
+        if packet.decision == 2:
+            deadline = freeze + DEADLINE[2]
+            search_edge = self.edge(2, packet.search_last + 127)
+            if search_edge + XCORR_FINISH_MIN > deadline:
+                packet.outcome = OUTCOME_DEADLINE
+                packet.abort_sample = deadline
+                packet.ready_min = deadline
+                packet.ready_max = deadline + ABORT_RETURN_MAX
+            elif search_edge + XCORR_FINISH_MAX >= deadline:
+                raise Ambiguous("search end near edge %d is too close to the deadline %d" % (search_edge, deadline))
 
         # Enumerate the take-over indices
         seen = {}
@@ -576,78 +694,197 @@ class Model:
             return packet
 
         # Merge the candidates' outcomes
-        outcomes = {c.outcome for c in packet.candidates}
+        outcomes = {(c.outcome, c.bandwidth) for c in packet.candidates}
         if len(outcomes) != 1:
             raise Ambiguous("the outcome depends on n1")
-        packet.outcome = outcomes.pop()
+        packet.outcome, bandwidth = outcomes.pop()
+        if packet.dual:
+            packet.bandwidth = bandwidth if packet.outcome == OUTCOME_DELIVERED else None
+            if packet.outcome == OUTCOME_DEADLINE:
+                packet.abort_sample = freeze + DEADLINE[1]
         packet.ready_min = min(c.ready_min for c in packet.candidates)
         packet.ready_max = max(c.ready_max for c in packet.candidates)
         return packet
 
+    def history(self, corrected, subband, first, n1, step):
+        """Return the stored samples of both chains of a subband, corrected in place from first to n1 - 1."""
+        histories = []
+        span = (n1 - first) & 0xFFFF
+        for chain in corrected[subband]:
+            h_i = chain.real.astype(np.int64) << 4
+            h_q = chain.imag.astype(np.int64) << 4
+            if 0 < span < 0x8000:
+                for k in range(max(first, 0), n1):
+                    angle = ((n1 - k) * step) & 0xFFFF
+                    h_i[k], h_q[k] = rotate_stored(int(h_i[k]), int(h_q[k]), angle)
+            histories.append((h_i, h_q))
+        return histories
+
+    def correction_bounds(self, packet, n1):
+        """Bound the edges at which the first search starts, after the word load and the correction."""
+        regs = self.registers
+        subbands = (2,) if packet.decision == 2 else (2, 1)
+        fastest = 0
+        slowest = 0
+        for s in subbands:
+            span = (n1[s] - (packet.reference[s] + regs.offset)) & 0xFFFF
+            if 0 < span < 0x8000:
+                fastest += 2 * span
+                slowest += CORRECT_SETUP + 2 * CORRECT_CYCLES_MAX * span
+        return packet.word_min + TAKE_OVER + fastest, packet.word_max + TAKE_OVER + slowest + SCHEDULE_SLACK
+
+    def confirm(self, histories, search, start_min, start_max):
+        """Apply the 2 MHz confirmation, with its skip, given the edges between which the search may end."""
+        rom = rom_complex(2)
+        search.timing = search.peak_position
+        earlier = search.peak_position - 128
+        end_min, end_max = self.search_end(2, start_min, start_max, search.first, search.last - search.first + 1)
+        reach = [self.latest_at(2, e + CONFIRM_SETUP) + 1 - earlier for e in (end_min, end_max)]
+        search.reach = tuple(reach)
+        search.timings = [search.peak_position]
+        if min(reach) > CONFIRM_REACH:
+            search.skipped = True
+            return end_min, end_max
+
+        # Leave the skip open when the schedule does not fix it, and keep both timings
+        if max(reach) > CONFIRM_REACH:
+            search.skipped = None
+        confirmed_timing = search.peak_position
+        if metric(histories, rom, earlier) >= search.peak_metric - (search.peak_metric >> 2):
+            confirmed_timing = earlier
+        if search.skipped is None:
+            search.timings = sorted({search.peak_position, confirmed_timing})
+            search.timing = search.peak_position if len(search.timings) == 1 else None
+            return end_min, end_max + CONFIRM_CYCLES_MAX
+        search.timing = confirmed_timing
+        search.timings = [confirmed_timing]
+        return end_min + CONFIRM_CYCLES_MIN, end_max + CONFIRM_CYCLES_MAX
+
     def candidate(self, packet, n1):
         """Compute the results for one take-over index."""
         regs = self.registers
-        b = packet.bandwidth
         step = {2: packet.word, 1: (2 * packet.word) & 0xFFFF}
         corrected = {s: [front_end_correct(chain, n1[s], step[s]) for chain in self.streams[s]] for s in (2, 1)}
         result = Candidate(n1, corrected)
         if packet.outcome == OUTCOME_DEADLINE:
             return result
 
-        # Build the history of the decided subband
-        p_lo = packet.search_first
-        p_hi = packet.search_last
-        histories = []
-        for chain in corrected[b]:
-            h_i = chain.real.astype(np.int64) << 4
-            h_q = chain.imag.astype(np.int64) << 4
-            for k in range(max(p_lo, 0), n1[b]):
-                angle = ((n1[b] - k) * step[b]) & 0xFFFF
-                h_i[k], h_q[k] = rotate_stored(int(h_i[k]), int(h_q[k]), angle)
-            histories.append((h_i, h_q))
-        if p_lo < 0 or p_hi + 128 > len(histories[0][0]):
-            raise Ambiguous("search range %d..%d runs off the recorded samples" % (p_lo, p_hi))
+        # Build the histories, both subbands corrected for a dual packet
+        first = {2: packet.search_first, 1: packet.search_first_bw1}
+        subbands = (2,) if packet.decision == 2 else (2, 1)
+        histories = {s: self.history(corrected, s, first[s], n1[s], step[s]) for s in subbands}
+        for s in subbands:
+            if first[s] < 0 or first[s] + regs.length + 127 > len(histories[s][0][0]):
+                raise Ambiguous("search range from %d runs off the recorded samples" % first[s])
 
-        # Search the peak
-        rom = rom_complex(b)
-        best = -1
-        best_position = p_lo
-        for p in range(p_lo, p_hi + 1):
-            value = metric(histories, rom, p)
-            if value > best:
-                best = value
-                best_position = p
-        result.peak_position = best_position
-        result.peak_metric = best
-        timing = best_position
-        if b == 2:
-            earlier = best_position - 128
-            oldest = p_hi + 127 + XCORR_FINISH_MAX // CYCLES_PER_SAMPLE[b] - (HISTORY_DEPTH - 1)
-            if earlier < oldest:
-                raise Ambiguous("confirmation position %d may be overwritten" % earlier)
-            if metric(histories, rom, earlier) >= best - (best >> 2):
-                timing = earlier
-        result.timing = timing
-        result.confirmed = best >= 128 * regs.xcorr_threshold
-        search_edge = self.edge(b, p_hi + 127)
-        if not result.confirmed:
-            result.outcome = OUTCOME_UNCONFIRMED
-            result.ready_min = search_edge + XCORR_FINISH_MIN
-            result.ready_max = search_edge + XCORR_FINISH_MAX + ABORT_RETURN_MAX
+        # Search the 2 MHz subband and confirm
+        search = Search(first[2], first[2] + regs.length - 1)
+        search.peak_position, search.peak_metric = peak_search(histories[2], 2, search.first, search.last)
+        search.confirmed = search.peak_metric >= 128 * regs.xcorr_threshold
+        result.searches[2] = search
+        start_min, start_max = self.correction_bounds(packet, n1)
+        end_min, end_max = self.confirm(histories[2], search, start_min, start_max)
+
+        if packet.decision == 2:
+            if search.timing is None:
+                raise Ambiguous("the confirmation skip at peak %d depends on the schedule" % search.peak_position)
+            result.bandwidth = 2
+            self.conclude(result, histories[2], search, 2, packet, (self.edge(2, search.last + 127),) * 2)
             return result
 
-        # Average and hand over
-        span = 255 if b == 2 else 287
-        if timing + span >= len(histories[0][0]):
-            raise Ambiguous("averaging runs off the recorded samples")
-        averaged = average_ltf(histories, timing, b)
-        header = header_beat(timing, packet.word, packet.reference[b], b)
-        result.beats = [header] + ltf_beats(averaged)
-        result.outcome = OUTCOME_DELIVERED
-        last = max(search_edge, self.edge(b, timing + span))
-        result.ready_min = last + HANDOVER_BEATS_MIN[b]
-        result.ready_max = last + RETURN_MARGIN
+        # Average the 2 MHz LTS between the searches
+        average_start = end_max
+        first_end = end_max
+        if search.confirmed:
+            end_min = max(end_min, self.edge(2, min(search.timings) + 255)) + AVERAGE_CYCLES_MIN
+            end_max = max(end_max, self.edge(2, max(search.timings) + 255)) + AVERAGE_CYCLES_MAX
+        average_end = end_max
+
+        # Search the 1 MHz subband, with no confirmation
+        second = Search(first[1], first[1] + regs.length - 1)
+        second.peak_position, second.peak_metric = peak_search(histories[1], 1, second.first, second.last)
+        second.timing = second.peak_position
+        second.confirmed = second.peak_metric >= 128 * regs.xcorr_threshold
+        result.searches[1] = second
+        end_min, _ = self.search_end(1, end_min, end_min, second.first, regs.length)
+        _, end_max = self.search_end(1, end_max, end_max, second.first, regs.length)
+
+        # Check the dual deadline
+        deadline = packet.detect_edge + FREEZE_EDGE + DEADLINE[1]
+        if end_min > deadline:
+            # Keep the 2 MHz metric, which PEAK_METRIC holds only if that search ended before the deadline
+            if first_end + 2 >= deadline:
+                raise Ambiguous("the 2 MHz search may end after the deadline (%d, %d)" % (first_end, deadline))
+            result.outcome = OUTCOME_DEADLINE
+            result.deadline_state = "XCORR_BW1" if average_end + 2 < deadline else "AVERAGE or XCORR_BW1"
+            result.peak_metric = search.peak_metric
+            result.ready_min = deadline
+            result.ready_max = deadline + ABORT_RETURN_MAX
+            return result
+        if end_max + 2 >= deadline:
+            raise Ambiguous("the second search ends near the deadline (%d..%d, %d)" % (end_min, end_max, deadline))
+
+        # Take the 1 MHz outcome only on a larger metric
+        outcome = dual_outcome(search.confirmed, search.peak_metric, second.confirmed, second.peak_metric)
+        if outcome == 1:
+            result.bandwidth = 1
+            self.conclude(result, histories[1], second, 1, packet, (end_min, end_max))
+        elif outcome == 2:
+            if search.timing is None:
+                raise Ambiguous("the confirmation skip at peak %d depends on the schedule" % search.peak_position)
+            self.check_average(2, search.timing, average_start)
+            result.bandwidth = 2
+            self.conclude(result, histories[2], search, 2, packet, (end_min, end_max), averaged=True)
+        else:
+            result.bandwidth = None
+            self.conclude(result, histories[1], second, 1, packet, (end_min, end_max))
+        result.peak_metric = second.peak_metric
+        result.peak_position = second.peak_position
         return result
+
+    def check_average(self, subband, timing, start_max):
+        """Check that sample t is still in the history when an average that may start as late as start_max does.
+
+        The skip limit keeps this true after every confirmation that runs, with t = p_max - 128 read at most 510
+        samples behind, so the check cannot fire in that case.
+        """
+        if self.latest_at(subband, start_max) - timing >= HISTORY_DEPTH - 1:
+            raise Ambiguous("the average from %d may read samples the history has overwritten" % timing)
+
+    def conclude(self, result, histories, search, bandwidth, packet, ends, averaged=False):
+        """Set the outcome, the beats and the return bounds from the deciding search."""
+        result.peak_position = search.peak_position
+        result.peak_metric = search.peak_metric
+        result.timing = search.timing
+        result.confirmed = search.confirmed
+        end_min, end_max = ends
+        if not search.confirmed:
+            result.outcome = OUTCOME_UNCONFIRMED
+            if packet.decision == 2:
+                result.ready_min = end_min + XCORR_FINISH_MIN
+                result.ready_max = end_max + XCORR_FINISH_MAX + ABORT_RETURN_MAX
+            else:
+                result.ready_min = end_min
+                result.ready_max = end_max + ABORT_RETURN_MAX
+            return
+
+        # Average and hand over
+        span = 255 if bandwidth == 2 else 287
+        if search.timing + span >= len(histories[0][0]):
+            raise Ambiguous("averaging runs off the recorded samples")
+        if not averaged:
+            self.check_average(bandwidth, search.timing, end_max)
+        averaged_ltf = average_ltf(histories, search.timing, bandwidth)
+        header = header_beat(search.timing, packet.word, packet.reference[bandwidth], bandwidth)
+        result.beats = [header] + ltf_beats(averaged_ltf)
+        result.outcome = OUTCOME_DELIVERED
+        last = self.edge(bandwidth, search.timing + span)
+        if averaged:
+            result.ready_min = end_min + HANDOVER_BEATS_MIN[bandwidth]
+            result.ready_max = end_max + RETURN_MARGIN
+        else:
+            result.ready_min = max(end_min, last) + HANDOVER_BEATS_MIN[bandwidth]
+            result.ready_max = max(end_max, last) + RETURN_MARGIN
 
 
 # Front end and channel
@@ -767,3 +1004,125 @@ def front_end(segments, rng):
             for chain in range(2):
                 out[b][chain].append(to_12bit(delivered[b][chain] * scale))
     return {b: [np.concatenate(out[b][chain]) for chain in range(2)] for b in (2, 1)}
+
+
+# Plateau pass rate on noise
+def noise_streams(rms, count, seed):
+    """Return the four streams of receiver noise alone, delivered by the front end at an RMS per component."""
+    rng = np.random.default_rng(seed)
+    channel = Channel(snr_db=-40.0)
+    return front_end([(np.zeros(count, dtype=complex), channel, float(rms))], rng)
+
+
+def pass_rates(rms, count=1 << 20, seed=1):
+    """Return {(rule, subband): share of samples passing} for noise of an RMS, reset THRESHOLD."""
+    streams = noise_streams(rms, count, seed)
+    registers = Registers()
+    rates = {}
+    for rule, quantizer in (("floor", quantize_floor), ("round", quantize)):
+        for b in (2, 1):
+            passes = plateau_test(streams[b], b, registers, quantizer)
+            # Skip the first windows, which start from zero
+            rates[(rule, b)] = float(np.mean(passes[4 * PERIOD[b]:]))
+    return rates
+
+
+def print_pass_rates(levels):
+    """Print the pass-rate table for the noise levels given."""
+    print("noise rms | floor 2 MHz | floor 1 MHz | round 2 MHz | round 1 MHz")
+    for rms in levels:
+        rates = pass_rates(rms)
+        print("%9d | %11.4f | %11.4f | %11.4f | %11.4f" % (
+            rms, rates[("floor", 2)], rates[("floor", 1)], rates[("round", 2)], rates[("round", 1)]), flush=True)
+
+
+# Band decision figures
+def packet_streams(bandwidth, seed, snr_db, tilt_db=0.0, cfo_hz=3000.0):
+    """Return the streams of one packet of a bandwidth after 50 us of noise, and the index where it starts."""
+    rng = np.random.default_rng(seed)
+    wave = packet_waveform(bandwidth, rng, tilt_db=tilt_db)
+    before = 200
+    wave = np.concatenate([np.zeros(before, dtype=complex), wave, np.zeros(800, dtype=complex)])
+    phase = float(rng.uniform(0.0, 360.0))
+    channel = Channel(gains=(1.0, 0.8), phases_deg=(0.0, phase), snr_db=snr_db, cfo_hz=cfo_hz, band_mhz=bandwidth)
+    return front_end([(wave, channel, 400.0)], rng), before
+
+
+def tilt_sweep(tilts, seeds, snr_db):
+    """Print, for 2 MHz packets of each primary-half tilt, the band ratio and how the packets are decided."""
+    print("tilt dB | ratio min..max | 2 MHz decisions | dual | delivered as 2 MHz, LTS timing | other")
+    largest = None
+    for tilt in tilts:
+        ratios = []
+        counts = [0, 0, 0, 0]
+        for seed in range(seeds):
+            streams, start = packet_streams(2, seed, snr_db, tilt_db=tilt)
+            packets = Model(streams, 7, Registers()).run()
+            if not packets:
+                counts[3] += 1
+                continue
+            packet = packets[0]
+            ratios.append(band_ratio(packet.lag_sums[2], packet.lag_sums[1]))
+            counts[0 if packet.decision == 2 else 1] += 1
+            timings = {c.timing for c in packet.candidates}
+            if packet.outcome == OUTCOME_DELIVERED and packet.bandwidth == 2 and timings == {start + 384}:
+                counts[2] += 1
+            else:
+                counts[3] += 1
+        if counts[2] == seeds and (largest is None or largest == tilts[tilts.index(tilt) - 1]):
+            largest = tilt
+        print("%7.1f | %5.3f..%5.3f | %15d | %4d | %31d | %5d" % (
+            tilt, min(ratios, default=0), max(ratios, default=0), counts[0], counts[1], counts[2], counts[3]),
+            flush=True)
+    print("largest tilt with every packet delivered as 2 MHz, from 0 dB up: %s dB" % largest)
+
+
+def decision_rates(seeds, snrs):
+    """Print, per SNR, the share of CFO windows through the STF that the band decision takes 2 MHz outright, for
+    1 MHz packets (lost) and for flat 2 MHz packets (the others take the dual path)."""
+    print("SNR dB | bandwidth | windows | ratio below 5/8 | strong_bw2 | decided 2 MHz")
+    stf_end = {2: 320, 1: 640}
+    for snr_db in snrs:
+        for bandwidth in (1, 2):
+            counts = [0, 0, 0, 0]
+            for seed in range(seeds):
+                streams, start = packet_streams(bandwidth, seed, snr_db)
+                strong = strong_test(streams[2])
+                # Keep the lagged strong window and both CFO windows inside the STF
+                for m2 in range(start + 2 * PERIOD[2], start + stf_end[bandwidth] - PERIOD[2], 8):
+                    m1 = (CYCLES_PER_SAMPLE[2] * m2 - 7) // CYCLES_PER_SAMPLE[1]
+                    l2 = lag_sum(streams[2], m2 + 1, PERIOD[2], PERIOD[2])
+                    l1 = lag_sum(streams[1], m1 + 1, PERIOD[1], PERIOD[1])
+                    below = 16 * magnitude(*l1) < 5 * magnitude(*l2)
+                    counts[0] += 1
+                    counts[1] += below
+                    counts[2] += bool(strong[m2])
+                    counts[3] += decide_bandwidth(l2, l1, bool(strong[m2])) == 2
+            total = counts[0]
+            print("%6.1f | %5d MHz | %7d | %14.2f%% | %9.2f%% | %6d, %5.2f%%" % (
+                snr_db, bandwidth, total, 100.0 * counts[1] / total, 100.0 * counts[2] / total,
+                counts[3], 100.0 * counts[3] / total), flush=True)
+
+
+def main():
+    import argparse
+    parser = argparse.ArgumentParser(description="Styrax-SYNC reference model figures")
+    parser.add_argument("--pass-rate", type=int, nargs="*", metavar="RMS",
+                        help="plateau pass rate on noise of these RMS levels (default 40 80 500)")
+    parser.add_argument("--tilt-sweep", type=int, metavar="SEEDS",
+                        help="band decision of tilted 2 MHz packets, 0 to 20 dB, over SEEDS noise seeds")
+    parser.add_argument("--decision-rates", type=int, metavar="SEEDS",
+                        help="band decision of 1 MHz and flat 2 MHz packets at -3 to 20 dB SNR over SEEDS seeds")
+    parser.add_argument("--snr", type=float, help="SNR in dB for the sweeps (20 for the tilt, all six for the rates)")
+    args = parser.parse_args()
+    if args.pass_rate is not None:
+        print_pass_rates(args.pass_rate or [40, 80, 500])
+    if args.tilt_sweep:
+        tilt_sweep(list(range(0, 21, 2)), args.tilt_sweep, 20.0 if args.snr is None else args.snr)
+    if args.decision_rates:
+        decision_rates(args.decision_rates, [-3.0, 0.0, 3.0, 6.0, 10.0, 20.0] if args.snr is None else [args.snr])
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
