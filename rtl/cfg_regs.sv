@@ -16,6 +16,7 @@ module cfg_regs
 
   // status and results
   input  state_t state,
+  input  logic packet_dual,
   input  logic packet_bandwidth,
   input  logic detect_subband,
   input  logic fe_agc_freeze,
@@ -180,7 +181,7 @@ module cfg_regs
     case (access_address)
       ADDRESS_ID: register_value = BLOCK_ID;
       ADDRESS_CONTROL: register_value = {14'd0, auto_rearm, control_enable};
-      ADDRESS_STATUS: register_value = {8'd0, packet_confirmed, fe_agc_freeze, detect_subband, packet_bandwidth, 1'b0, state};
+      ADDRESS_STATUS: register_value = {7'd0, packet_dual, packet_confirmed, fe_agc_freeze, detect_subband, packet_bandwidth, state};
       ADDRESS_THRESHOLD: register_value = {7'd0, reject_enable, half_shift, full_shift};
       ADDRESS_PLATEAU_BW2: register_value = {6'd0, plateau_bw2};
       ADDRESS_PLATEAU_BW1: register_value = {6'd0, plateau_bw1};

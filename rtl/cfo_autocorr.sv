@@ -7,6 +7,7 @@ module cfo_autocorr
   input  logic cfo_start,
   input  logic [15:0] reference_index_bw2,
   input  logic [15:0] reference_index_bw1,
+  input  logic strong_bw2,
   input  logic [2:0] loop_periods,
   input  logic [15:0] stored_index_bw2,
   input  logic [15:0] stored_index_bw1,
@@ -23,7 +24,7 @@ module cfo_autocorr
   input  logic [1:0] correct_read_stream,
   input  logic [8:0] correct_read_addr,
   output logic bandwidth_valid,
-  output logic bandwidth,
+  output logic dual,
   output logic estimate_valid,
   output logic [31:0] estimate_i,
   output logic [31:0] estimate_q
@@ -41,7 +42,7 @@ module cfo_autocorr
   phase_t phase;
   logic [2:0] period;
   logic [2:0] decide_step;
-  logic decided_bandwidth;
+  logic cfo_subband;
   logic bandwidth_known;
 
   // Sample scheduling
@@ -237,7 +238,8 @@ module cfo_autocorr
   assign pipeline_empty = outstanding == 4'd0 && !word_odd && !pair_valid && !imaginary_turn &&
                           !product_valid && !sum_valid;
 
-  // Bandwidth decision, mag(z) = max + min / 2
+  // Band decision, mag(z) = max + min / 2. A packet is searched in both bandwidths, with the CFO
+  // path on the 1 MHz subband, unless 16 mag(L1) < 5 mag(L2) and the 2 MHz strong test passed at m2.
   logic [31:0] magnitude_large;
   logic [31:0] magnitude_small;
   logic [31:0] absolute_i;
@@ -246,7 +248,7 @@ module cfo_autocorr
   logic [32:0] magnitude;
   logic [32:0] magnitude_bw1;
   logic [32:0] magnitude_bw2;
-  logic [34:0] magnitude_bw2_triple;
+  logic [35:0] magnitude_bw2_five;
   logic signed [31:0] decide_i;
   logic signed [31:0] decide_q;
 
@@ -274,7 +276,7 @@ module cfo_autocorr
           magnitude_bw2 <= magnitude;
         end
         3'd6: begin
-          magnitude_bw2_triple <= {2'b0, magnitude_bw2} + {1'b0, magnitude_bw2, 1'b0};
+          magnitude_bw2_five <= {3'b0, magnitude_bw2} + {1'b0, magnitude_bw2, 2'b0};
         end
         default: begin
         end
@@ -288,7 +290,7 @@ module cfo_autocorr
       phase <= IDLE;
       period <= 3'd0;
       decide_step <= 3'd0;
-      decided_bandwidth <= 1'b0;
+      cfo_subband <= 1'b0;
       bandwidth_known <= 1'b0;
       next_bw2 <= 16'd0;
       next_bw1 <= 16'd0;
@@ -303,7 +305,7 @@ module cfo_autocorr
       phase <= IDLE;
       period <= 3'd0;
       decide_step <= 3'd0;
-      decided_bandwidth <= 1'b0;
+      cfo_subband <= 1'b0;
       bandwidth_known <= 1'b0;
       remaining_bw2 <= 6'd0;
       remaining_bw1 <= 6'd0;
@@ -369,7 +371,7 @@ module cfo_autocorr
           if (decide_step == 3'd7) begin
             phase <= EMIT;
             bandwidth_known <= 1'b1;
-            decided_bandwidth <= {magnitude_bw1, 3'b0} >= {1'b0, magnitude_bw2_triple};
+            cfo_subband <= ({magnitude_bw1, 4'b0} >= {1'b0, magnitude_bw2_five}) || !strong_bw2;
           end
         end
         EMIT: begin
@@ -380,7 +382,7 @@ module cfo_autocorr
             phase <= RUN;
             period <= period + 3'd1;
             settled <= 1'b0;
-            if (decided_bandwidth) begin
+            if (cfo_subband) begin
               remaining_bw1 <= 6'(STF_PERIOD_BW1);
             end else begin
               remaining_bw2 <= 6'(STF_PERIOD_BW2);
@@ -395,9 +397,9 @@ module cfo_autocorr
 
   // Results
   assign bandwidth_valid = bandwidth_known && cfo_start;
-  assign bandwidth = decided_bandwidth;
+  assign dual = cfo_subband;
   assign estimate_valid = phase == EMIT && cfo_start;
-  assign estimate_i = decided_bandwidth ? sum_bw1_i : sum_bw2_i;
-  assign estimate_q = decided_bandwidth ? sum_bw1_q : sum_bw2_q;
+  assign estimate_i = cfo_subband ? sum_bw1_i : sum_bw2_i;
+  assign estimate_q = cfo_subband ? sum_bw1_q : sum_bw2_q;
 
 endmodule

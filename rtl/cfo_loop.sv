@@ -5,13 +5,14 @@ module cfo_loop (
   input  logic cfo_start,
   input  logic correct_start,
   input  logic [2:0] loop_periods,
-  input  logic [15:0] search_start,
+  input  logic [15:0] search_start_bw2,
+  input  logic [15:0] search_start_bw1,
   input  logic [15:0] capture_index_bw2,
   input  logic [15:0] capture_index_bw1,
   input  logic [15:0] stored_index_bw2,
   input  logic [15:0] stored_index_bw1,
   input  logic bandwidth_valid,
-  input  logic bandwidth,
+  input  logic dual,
   input  logic estimate_valid,
   input  logic [31:0] estimate_i,
   input  logic [31:0] estimate_q,
@@ -67,7 +68,7 @@ module cfo_loop (
 
   state_t state;
   logic stopped;
-  logic decided_bandwidth;
+  logic packet_dual;
   logic [2:0] period;
   logic word_ready;
 
@@ -94,7 +95,12 @@ module cfo_loop (
 
   // Correction registers
   logic [2:0] takeover_count;
+  logic [15:0] takeover_index_bw2;
+  logic [15:0] takeover_index_bw1;
   logic [15:0] takeover_index;
+  logic [15:0] search_start;
+  logic correct_subband;
+  logic subband_finished;
   logic [15:0] span;
   logic [15:0] step;
   logic [15:0] multiplicand;
@@ -119,10 +125,13 @@ module cfo_loop (
     return distance != 16'd0 && !distance[15];
   endfunction
 
+  // correct the 2 MHz subband, then for a dual packet the 1 MHz subband
+  assign takeover_index = correct_subband ? takeover_index_bw1 : takeover_index_bw2;
+  assign search_start = correct_subband ? search_start_bw1 : search_start_bw2;
   assign span = takeover_index - search_start;
 
   // phase advance per sample, 2w on the 1 MHz subband
-  assign step = decided_bandwidth ? {cfo_word[14:0], 1'b0} : cfo_word;
+  assign step = correct_subband ? {cfo_word[14:0], 1'b0} : cfo_word;
 
   // Write queue
   logic [QUEUE_DEPTH-1:0][31:0] queue_data;
@@ -143,12 +152,12 @@ module cfo_loop (
   assign can_read = state == CORRECT && read_index != takeover_index && settled && read_stored &&
                     in_flight < 4'(QUEUE_DEPTH) && queue_count == 4'd0;
   assign correct_read_req = can_read && correct_start;
-  assign correct_read_stream = {decided_bandwidth, read_chain};
+  assign correct_read_stream = {correct_subband, read_chain};
   assign correct_read_addr = read_index[8:0];
   assign read_taken = correct_read_req && hist_read_ready;
 
   assign hist_write_req = state == CORRECT && queue_count != 4'd0 && correct_start;
-  assign hist_write_stream = {decided_bandwidth, write_chain};
+  assign hist_write_stream = {correct_subband, write_chain};
   assign hist_write_addr = write_index[8:0];
   assign hist_write_data = queue_data[queue_head];
   assign write_taken = hist_write_req && hist_write_ready;
@@ -195,7 +204,7 @@ module cfo_loop (
     if (!rst_n) begin
       read_stored <= 1'b0;
     end else begin
-      read_stored <= is_stored(decided_bandwidth ? stored_index_bw1 : stored_index_bw2, read_index);
+      read_stored <= is_stored(correct_subband ? stored_index_bw1 : stored_index_bw2, read_index);
     end
   end
 
@@ -203,7 +212,7 @@ module cfo_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      decided_bandwidth <= 1'b0;
+      packet_dual <= 1'b0;
       period <= 3'd0;
       word_ready <= 1'b0;
       cfo_word <= 16'd0;
@@ -213,7 +222,9 @@ module cfo_loop (
       partial <= 20'sd0;
       error <= 16'sd0;
       takeover_count <= 3'd0;
-      takeover_index <= 16'd0;
+      takeover_index_bw2 <= 16'd0;
+      takeover_index_bw1 <= 16'd0;
+      correct_subband <= 1'b0;
       multiplicand <= 16'd0;
       multiplier <= 16'd0;
       data_angle <= 16'd0;
@@ -229,7 +240,7 @@ module cfo_loop (
       queue_count <= 4'd0;
     end else if (stopped) begin
       state <= IDLE;
-      decided_bandwidth <= 1'b0;
+      packet_dual <= 1'b0;
       period <= 3'd0;
       word_ready <= 1'b0;
       cfo_word <= 16'd0;
@@ -240,7 +251,7 @@ module cfo_loop (
       queue_count <= 4'd0;
     end else begin
       if (bandwidth_valid) begin
-        decided_bandwidth <= bandwidth;
+        packet_dual <= dual;
       end
 
       case (state)
@@ -304,7 +315,9 @@ module cfo_loop (
           // sample n1 is the first captured at E + 8 or later
           takeover_count <= takeover_count + 3'd1;
           if (takeover_count == 3'd7) begin
-            takeover_index <= (decided_bandwidth ? capture_index_bw1 : capture_index_bw2) + 16'd1;
+            takeover_index_bw2 <= capture_index_bw2 + 16'd1;
+            takeover_index_bw1 <= capture_index_bw1 + 16'd1;
+            correct_subband <= 1'b0;
             state <= SPAN;
           end
         end
@@ -317,7 +330,13 @@ module cfo_loop (
           data_angle <= 16'd0;
           multiplicand <= step;
           multiplier <= span;
-          state <= span == 16'd0 || span[15] ? CORRECTED : MULTIPLY;
+          if (span != 16'd0 && !span[15]) begin
+            state <= MULTIPLY;
+          end else if (subband_finished) begin
+            state <= CORRECTED;
+          end else begin
+            correct_subband <= 1'b1;
+          end
         end
         MULTIPLY: begin
           // ((n1 - p_lo) v) mod 2^16, one bit per cycle
@@ -332,8 +351,11 @@ module cfo_loop (
           end
         end
         CORRECT: begin
-          if (write_index == takeover_index) begin
+          if (write_index == takeover_index && subband_finished) begin
             state <= CORRECTED;
+          end else if (write_index == takeover_index) begin
+            correct_subband <= 1'b1;
+            state <= SPAN;
           end
         end
         default: begin
@@ -385,6 +407,9 @@ module cfo_loop (
       endcase
     end
   end
+
+  // the last subband to correct is the 1 MHz one of a dual packet
+  assign subband_finished = correct_subband || !packet_dual;
 
   // Results
   assign cfo_done = word_ready && cfo_start;

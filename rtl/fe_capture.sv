@@ -141,14 +141,40 @@ module fe_capture
   assign write_data_c0_bw1 = {sample_i[STREAM_C0_BW1], PAD_WIDTH'(0), sample_q[STREAM_C0_BW1], PAD_WIDTH'(0)};
   assign write_data_c1_bw1 = {sample_i[STREAM_C1_BW1], PAD_WIDTH'(0), sample_q[STREAM_C1_BW1], PAD_WIDTH'(0)};
 
-  // Quantize to the top four bits
-  assign quant_i_c0_bw2 = sample_i[STREAM_C0_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_q_c0_bw2 = sample_q[STREAM_C0_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_i_c1_bw2 = sample_i[STREAM_C1_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_q_c1_bw2 = sample_q[STREAM_C1_BW2][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_i_c0_bw1 = sample_i[STREAM_C0_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_q_c0_bw1 = sample_q[STREAM_C0_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_i_c1_bw1 = sample_i[STREAM_C1_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
-  assign quant_q_c1_bw1 = sample_q[STREAM_C1_BW1][FE_WIDTH-1 -: QUANT_WIDTH];
+  // Round to nearest, halves up, and saturate symmetrically at +-7
+  function automatic logic [QUANT_WIDTH-1:0] quantize(input logic [FE_WIDTH-1:0] value);
+    logic [QUANT_WIDTH-1:0] top;
+    logic half;
+    top = value[FE_WIDTH-1 -: QUANT_WIDTH];
+    half = value[FE_WIDTH-QUANT_WIDTH-1];
+    if (top == 4'b0111 && half) begin
+      return 4'b0111;
+    end else if (top == 4'b1000 && !half) begin
+      return 4'b1001;
+    end
+    return top + {3'd0, half};
+  endfunction
+
+  // Register the quantized samples beside the sample registers (edge 1)
+  logic [QUANT_WIDTH-1:0] quant_i [STREAMS];
+  logic [QUANT_WIDTH-1:0] quant_q [STREAMS];
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (port_strobe[stream / 2]) begin
+        quant_i[stream] <= quantize(port_i[stream]);
+        quant_q[stream] <= quantize(port_q[stream]);
+      end
+    end
+  end
+
+  assign quant_i_c0_bw2 = quant_i[STREAM_C0_BW2];
+  assign quant_q_c0_bw2 = quant_q[STREAM_C0_BW2];
+  assign quant_i_c1_bw2 = quant_i[STREAM_C1_BW2];
+  assign quant_q_c1_bw2 = quant_q[STREAM_C1_BW2];
+  assign quant_i_c0_bw1 = quant_i[STREAM_C0_BW1];
+  assign quant_q_c0_bw1 = quant_q[STREAM_C0_BW1];
+  assign quant_i_c1_bw1 = quant_i[STREAM_C1_BW1];
+  assign quant_q_c1_bw1 = quant_q[STREAM_C1_BW1];
 
 endmodule

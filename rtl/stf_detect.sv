@@ -23,6 +23,7 @@ module stf_detect
   output logic pass_bw2,
   output logic pass_valid_bw1,
   output logic pass_bw1,
+  output logic strong_bw2,
   output logic [15:0] reference_index_bw2,
   output logic [15:0] reference_index_bw1
 );
@@ -68,7 +69,16 @@ module stf_detect
   logic [SQUARE_WIDTH-1:0] square_h [SUBBANDS];
   logic [ENERGY_SQUARE_WIDTH-1:0] full_threshold [SUBBANDS];
   logic [ENERGY_SQUARE_WIDTH-1:0] half_threshold [SUBBANDS];
+  logic [ENERGY_SQUARE_WIDTH-1:0] strong_threshold;
+  logic [ENERGY_SQUARE_WIDTH-1:0] energy_square [SUBBANDS];
   logic [SUBBANDS-1:0] square_valid;
+
+  // one energy square per subband feeds every threshold
+  always_comb begin
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      energy_square[subband] = ENERGY_SQUARE_WIDTH'(sum_r[subband] * sum_r[subband]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int subband = 0; subband < SUBBANDS; subband++) begin
@@ -77,9 +87,12 @@ module stf_detect
           + unsigned'(SQUARE_WIDTH'(sum_p_q[subband] * sum_p_q[subband]));
         square_h[subband] <= unsigned'(SQUARE_WIDTH'(sum_h_i[subband] * sum_h_i[subband]))
           + unsigned'(SQUARE_WIDTH'(sum_h_q[subband] * sum_h_q[subband]));
-        full_threshold[subband] <= ENERGY_SQUARE_WIDTH'(sum_r[subband] * sum_r[subband]) >> full_shift;
-        half_threshold[subband] <= ENERGY_SQUARE_WIDTH'(sum_r[subband] * sum_r[subband]) >> half_shift;
+        full_threshold[subband] <= energy_square[subband] >> full_shift;
+        half_threshold[subband] <= energy_square[subband] >> half_shift;
       end
+    end
+    if (sum_valid[SUBBAND_BW2]) begin
+      strong_threshold <= energy_square[SUBBAND_BW2] >> 1;
     end
   end
 
@@ -116,6 +129,7 @@ module stf_detect
   logic [SUBBANDS-1:0] pass_valid;
   logic [SUBBANDS-1:0] pass_flag;
   logic [SUBBANDS-1:0] detect_flag;
+  logic strong_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,6 +138,7 @@ module stf_detect
       pass_valid <= '0;
       pass_flag <= '0;
       detect_flag <= '0;
+      strong_flag <= 1'b0;
       plateau_count[SUBBAND_BW2] <= '0;
       plateau_count[SUBBAND_BW1] <= '0;
     end else begin
@@ -131,6 +146,9 @@ module stf_detect
       square_valid <= sum_valid;
       pass_valid <= square_valid;
       detect_flag <= square_valid & plateau_complete;
+      if (square_valid[SUBBAND_BW2]) begin
+        strong_flag <= square_p[SUBBAND_BW2] > SQUARE_WIDTH'(strong_threshold);
+      end
       for (int subband = 0; subband < SUBBANDS; subband++) begin
         if (square_valid[subband]) begin
           pass_flag[subband] <= sample_pass[subband];
@@ -150,6 +168,7 @@ module stf_detect
   assign pass_bw2 = pass_flag[SUBBAND_BW2];
   assign pass_valid_bw1 = pass_valid[SUBBAND_BW1];
   assign pass_bw1 = pass_flag[SUBBAND_BW1];
+  assign strong_bw2 = strong_flag;
 
   // Track capture index changes since edge 0
   // A subband strobes at most once in five cycles, so its index has moved by at most one since edge 0, and the

@@ -39,15 +39,16 @@ package styrax_pkg;
   } region_t;
 
   // packet states, as read in STATUS
-  typedef enum logic [2:0] {
-    STATE_IDLE = 3'd0,
-    STATE_SEARCH = 3'd1,
-    STATE_CFO = 3'd2,
-    STATE_CORRECT = 3'd3,
-    STATE_XCORR = 3'd4,
-    STATE_AVERAGE = 3'd5,
-    STATE_HANDOVER = 3'd6,
-    STATE_DONE = 3'd7
+  typedef enum logic [3:0] {
+    STATE_IDLE = 4'd0,
+    STATE_SEARCH = 4'd1,
+    STATE_CFO = 4'd2,
+    STATE_CORRECT = 4'd3,
+    STATE_XCORR = 4'd4,
+    STATE_AVERAGE = 4'd5,
+    STATE_HANDOVER = 4'd6,
+    STATE_DONE = 4'd7,
+    STATE_XCORR_BW1 = 4'd8
   } state_t;
 
   // packet deadline in core_clk cycles
@@ -58,7 +59,7 @@ package styrax_pkg;
   parameter int PLATEAU_LOSS_SAMPLES = 8;
 
   // timing positions searched at most
-  parameter int SEARCH_LENGTH_MAX = 384;
+  parameter int SEARCH_LENGTH_MAX = 320;
 
   // register file
   parameter logic [15:0] BLOCK_ID = 16'h5359;

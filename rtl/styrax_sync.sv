@@ -94,6 +94,7 @@ module styrax_sync
   logic pass_bw2;
   logic pass_valid_bw1;
   logic pass_bw1;
+  logic strong_bw2;
   logic [15:0] detect_reference_index_bw2;
   logic [15:0] detect_reference_index_bw1;
 
@@ -131,10 +132,16 @@ module styrax_sync
   logic detect_subband;
   logic [15:0] reference_index_bw2;
   logic [15:0] reference_index_bw1;
+  logic packet_strong_bw2;
   logic [2:0] loop_periods;
+  logic [15:0] search_start_bw2;
+  logic [15:0] search_start_bw1;
   logic [15:0] search_start;
   logic [9:0] search_length;
   logic [15:0] xcorr_threshold;
+  logic search_subband;
+  logic [22:0] rival_metric;
+  logic packet_dual;
   logic packet_bandwidth;
   logic [15:0] packet_cfo_word;
   logic [15:0] packet_timing_index;
@@ -144,7 +151,7 @@ module styrax_sync
 
   // CFO unit
   logic bandwidth_valid;
-  logic bandwidth;
+  logic dual;
   logic cfo_done;
   logic [15:0] cfo_word;
   logic correct_done;
@@ -193,6 +200,7 @@ module styrax_sync
   // correlator and history port 1
   logic xcorr_done;
   logic xcorr_found;
+  logic xcorr_beats_rival;
   logic [15:0] timing_index;
   logic [22:0] peak_metric;
   logic [15:0] catchup_cycles;
@@ -294,6 +302,7 @@ module styrax_sync
     .pass_bw2(pass_bw2),
     .pass_valid_bw1(pass_valid_bw1),
     .pass_bw1(pass_bw1),
+    .strong_bw2(strong_bw2),
     .reference_index_bw2(detect_reference_index_bw2),
     .reference_index_bw1(detect_reference_index_bw1),
     .control_enable(control_enable),
@@ -304,12 +313,13 @@ module styrax_sync
     .config_search_length(config_search_length),
     .config_xcorr_threshold(config_xcorr_threshold),
     .bandwidth_valid(bandwidth_valid),
-    .bandwidth(bandwidth),
+    .dual(dual),
     .cfo_done(cfo_done),
     .cfo_word(cfo_word),
     .correct_done(correct_done),
     .xcorr_done(xcorr_done),
     .xcorr_found(xcorr_found),
+    .xcorr_beats_rival(xcorr_beats_rival),
     .timing_index(timing_index),
     .peak_metric(peak_metric),
     .average_done(average_done),
@@ -326,10 +336,16 @@ module styrax_sync
     .detect_subband(detect_subband),
     .packet_reference_index_bw2(reference_index_bw2),
     .packet_reference_index_bw1(reference_index_bw1),
+    .packet_strong_bw2(packet_strong_bw2),
     .loop_periods(loop_periods),
+    .search_start_bw2(search_start_bw2),
+    .search_start_bw1(search_start_bw1),
     .search_start(search_start),
     .search_length(search_length),
     .xcorr_threshold(xcorr_threshold),
+    .search_subband(search_subband),
+    .rival_metric(rival_metric),
+    .packet_dual(packet_dual),
     .packet_bandwidth(packet_bandwidth),
     .packet_cfo_word(packet_cfo_word),
     .packet_timing_index(packet_timing_index),
@@ -373,6 +389,7 @@ module styrax_sync
     .read_data(cfg_read_data),
     .register_rst_n(register_rst_n),
     .state(state),
+    .packet_dual(packet_dual),
     .packet_bandwidth(packet_bandwidth),
     .detect_subband(detect_subband),
     .fe_agc_freeze(fe_agc_freeze),
@@ -522,6 +539,7 @@ module styrax_sync
     .pass_bw2(pass_bw2),
     .pass_valid_bw1(pass_valid_bw1),
     .pass_bw1(pass_bw1),
+    .strong_bw2(strong_bw2),
     .reference_index_bw2(detect_reference_index_bw2),
     .reference_index_bw1(detect_reference_index_bw1)
   );
@@ -565,6 +583,7 @@ module styrax_sync
     .cfo_start(cfo_start),
     .reference_index_bw2(reference_index_bw2),
     .reference_index_bw1(reference_index_bw1),
+    .strong_bw2(packet_strong_bw2),
     .loop_periods(loop_periods),
     .stored_index_bw2(stored_index_bw2),
     .stored_index_bw1(stored_index_bw1),
@@ -578,7 +597,7 @@ module styrax_sync
     .correct_read_stream(correct_read_stream),
     .correct_read_addr(correct_read_addr),
     .bandwidth_valid(bandwidth_valid),
-    .bandwidth(bandwidth),
+    .dual(dual),
     .estimate_valid(estimate_valid),
     .estimate_i(estimate_i),
     .estimate_q(estimate_q)
@@ -610,13 +629,14 @@ module styrax_sync
     .cfo_start(cfo_start),
     .correct_start(correct_start),
     .loop_periods(loop_periods),
-    .search_start(search_start),
+    .search_start_bw2(search_start_bw2),
+    .search_start_bw1(search_start_bw1),
     .capture_index_bw2(capture_index_bw2),
     .capture_index_bw1(capture_index_bw1),
     .stored_index_bw2(stored_index_bw2),
     .stored_index_bw1(stored_index_bw1),
     .bandwidth_valid(bandwidth_valid),
-    .bandwidth(bandwidth),
+    .dual(dual),
     .estimate_valid(estimate_valid),
     .estimate_i(estimate_i),
     .estimate_q(estimate_q),
@@ -656,7 +676,7 @@ module styrax_sync
     .clk(xcorr_clk),
     .rst_n(rst_n),
     .xcorr_start(xcorr_start),
-    .bandwidth(packet_bandwidth),
+    .bandwidth(search_subband),
     .search_start(search_start),
     .search_length(search_length),
     .stored_index_bw2(stored_index_bw2),
@@ -690,9 +710,10 @@ module styrax_sync
     .clk(xcorr_clk),
     .rst_n(rst_n),
     .xcorr_start(xcorr_start),
-    .bandwidth(packet_bandwidth),
+    .bandwidth(search_subband),
     .search_start(search_start),
     .xcorr_threshold(xcorr_threshold),
+    .rival_metric(rival_metric),
     .result_valid(result_valid),
     .result_chain(result_chain),
     .result_i(result_i),
@@ -705,6 +726,7 @@ module styrax_sync
     .peak_offset(peak_offset),
     .xcorr_done(xcorr_done),
     .xcorr_found(xcorr_found),
+    .xcorr_beats_rival(xcorr_beats_rival),
     .timing_index(timing_index),
     .peak_metric(peak_metric)
   );
@@ -714,7 +736,7 @@ module styrax_sync
     .clk(avg_clk),
     .rst_n(rst_n),
     .average_start(average_start),
-    .bandwidth(packet_bandwidth),
+    .bandwidth(search_subband),
     .timing_index(packet_timing_index),
     .stored_index_bw2(stored_index_bw2),
     .stored_index_bw1(stored_index_bw1),

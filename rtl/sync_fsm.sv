@@ -12,6 +12,7 @@ module sync_fsm
   input  logic pass_bw2,
   input  logic pass_valid_bw1,
   input  logic pass_bw1,
+  input  logic strong_bw2,
   input  logic [15:0] reference_index_bw2,
   input  logic [15:0] reference_index_bw1,
 
@@ -26,7 +27,7 @@ module sync_fsm
 
   // CFO unit
   input  logic bandwidth_valid,
-  input  logic bandwidth,
+  input  logic dual,
   input  logic cfo_done,
   input  logic [15:0] cfo_word,
   input  logic correct_done,
@@ -34,11 +35,9 @@ module sync_fsm
   // correlator
   input  logic xcorr_done,
   input  logic xcorr_found,
+  input  logic xcorr_beats_rival,
   input  logic [15:0] timing_index,
-  // PEAK_METRIC keeps the metric divided by 128, so the low bits are not read
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [22:0] peak_metric,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // averaging and hand-over
   input  logic average_done,
@@ -61,10 +60,16 @@ module sync_fsm
   output logic detect_subband,
   output logic [15:0] packet_reference_index_bw2,
   output logic [15:0] packet_reference_index_bw1,
+  output logic packet_strong_bw2,
   output logic [2:0] loop_periods,
+  output logic [15:0] search_start_bw2,
+  output logic [15:0] search_start_bw1,
   output logic [15:0] search_start,
   output logic [9:0] search_length,
   output logic [15:0] xcorr_threshold,
+  output logic search_subband,
+  output logic [22:0] rival_metric,
+  output logic packet_dual,
   output logic packet_bandwidth,
   output logic [15:0] packet_cfo_word,
   output logic [15:0] packet_timing_index,
@@ -94,10 +99,13 @@ module sync_fsm
   logic deadline_expired;
   logic in_deadline;
   logic xcorr_result;
+  logic first_result;
+  logic second_result;
+  logic second_wins;
+  logic first_confirmed;
+  logic average_between;
+  logic second_armed;
   logic cfo_taken;
-  logic decided_bandwidth;
-  logic [15:0] search_start_bw2;
-  logic [15:0] search_start_bw1;
   logic [9:0] clamped_length;
 
   // decode region membership
@@ -106,7 +114,7 @@ module sync_fsm
   endfunction
 
   function automatic logic in_xcorr_region(state_t value);
-    return (value == STATE_XCORR) || (value == STATE_AVERAGE);
+    return (value == STATE_XCORR) || (value == STATE_AVERAGE) || (value == STATE_XCORR_BW1);
   endfunction
 
   function automatic logic in_avg_region(state_t value);
@@ -125,6 +133,10 @@ module sync_fsm
 
   // leave a packet for search, or IDLE when disabled
   assign leave_state = control_enable ? STATE_SEARCH : STATE_IDLE;
+
+  // dual packet: the 1 MHz result wins if confirmed and not beaten by a confirmed 2 MHz peak
+  assign average_between = packet_dual & ~search_subband;
+  assign second_wins = xcorr_found & (~first_confirmed | xcorr_beats_rival);
 
   // next state
   // Keep these conditions on registered inputs only: the gate enables below decode the next
@@ -162,15 +174,32 @@ module sync_fsm
         end
       end
       STATE_XCORR: begin
-        if (deadline_expired || (xcorr_done && !xcorr_found)) begin
+        if (deadline_expired || (xcorr_done && !xcorr_found && !packet_dual)) begin
           next_state = leave_state;
           abort_event = 1'b1;
-        end else if (xcorr_done) begin
+        end else if (xcorr_done && xcorr_found) begin
           next_state = STATE_AVERAGE;
+        end else if (xcorr_done) begin
+          next_state = STATE_XCORR_BW1;
         end
       end
       STATE_AVERAGE: begin
-        if (average_done) begin
+        if (deadline_expired && average_between) begin
+          next_state = leave_state;
+          abort_event = 1'b1;
+        end else if (average_done && average_between) begin
+          next_state = STATE_XCORR_BW1;
+        end else if (average_done) begin
+          next_state = STATE_HANDOVER;
+        end
+      end
+      STATE_XCORR_BW1: begin
+        if (deadline_expired || (second_armed && xcorr_done && !second_wins && !first_confirmed)) begin
+          next_state = leave_state;
+          abort_event = 1'b1;
+        end else if (second_armed && xcorr_done && second_wins) begin
+          next_state = STATE_AVERAGE;
+        end else if (second_armed && xcorr_done) begin
           next_state = STATE_HANDOVER;
         end
       end
@@ -189,7 +218,9 @@ module sync_fsm
 
   assign detect_event = (state == STATE_SEARCH) & control_enable & detect_any;
   assign cfo_taken = (state == STATE_CFO) & ~deadline_expired & ~plateau_lost & cfo_done;
-  assign xcorr_result = (state == STATE_XCORR) & ~deadline_expired & xcorr_done;
+  assign first_result = (state == STATE_XCORR) & ~deadline_expired & xcorr_done;
+  assign second_result = (state == STATE_XCORR_BW1) & second_armed & ~deadline_expired & xcorr_done;
+  assign xcorr_result = first_result | second_result;
 
   // open each gate for the state and the next state
   assign gate_enable_search = (state != STATE_IDLE) | (next_state != STATE_IDLE);
@@ -200,7 +231,7 @@ module sync_fsm
   // decode unit starts
   assign cfo_start = (state == STATE_CFO);
   assign correct_start = (state == STATE_CORRECT);
-  assign xcorr_start = (state == STATE_XCORR);
+  assign xcorr_start = (state == STATE_XCORR) | ((state == STATE_XCORR_BW1) & second_armed);
   assign average_start = (state == STATE_AVERAGE);
   assign handover_start = (state == STATE_HANDOVER);
 
@@ -234,12 +265,23 @@ module sync_fsm
     end
   end
 
-  // count the deadline from the freeze edge
-  assign in_deadline = (state == STATE_CFO) | (state == STATE_CORRECT) | (state == STATE_XCORR);
+  // Hold the correlator start low in the first cycle of the second search, so that the correlator
+  // and the peak search see a low start between the two searches and return to idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_armed <= 1'b0;
+    end else begin
+      second_armed <= (state == STATE_XCORR_BW1);
+    end
+  end
 
-  // Set the flag one cycle ahead, so that the state leaves CFO, CORRECT or XCORR exactly at the
-  // edge that ends the deadline, with the next-state logic reading a register.
-  assign deadline_last = packet_bandwidth ? 15'(DEADLINE_BW1 - 2) : 15'(DEADLINE_BW2 - 2);
+  // count the deadline from the freeze edge
+  assign in_deadline = (state == STATE_CFO) | (state == STATE_CORRECT) | (state == STATE_XCORR) |
+                       (state == STATE_XCORR_BW1) | ((state == STATE_AVERAGE) & average_between);
+
+  // Set the flag one cycle ahead, so that the state leaves a counted state exactly at the edge that
+  // ends the deadline, with the next-state logic reading a register.
+  assign deadline_last = packet_dual ? 15'(DEADLINE_BW1 - 2) : 15'(DEADLINE_BW2 - 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,7 +296,7 @@ module sync_fsm
     end
   end
 
-  // clamp the search length to 1..384
+  // clamp the search length to 1..320
   always_comb begin
     clamped_length = config_search_length;
     if (config_search_length == 10'd0) begin
@@ -270,6 +312,7 @@ module sync_fsm
       detect_subband <= 1'b0;
       packet_reference_index_bw2 <= '0;
       packet_reference_index_bw1 <= '0;
+      packet_strong_bw2 <= 1'b0;
       search_start_bw2 <= '0;
       search_start_bw1 <= '0;
       loop_periods <= '0;
@@ -279,6 +322,7 @@ module sync_fsm
       detect_subband <= ~detect_bw2;
       packet_reference_index_bw2 <= reference_index_bw2;
       packet_reference_index_bw1 <= reference_index_bw1;
+      packet_strong_bw2 <= strong_bw2;
       search_start_bw2 <= reference_index_bw2 + config_search_offset;
       search_start_bw1 <= reference_index_bw1 + config_search_offset;
       loop_periods <= config_loop_periods;
@@ -287,23 +331,53 @@ module sync_fsm
     end
   end
 
-  // keep the bandwidth decision and its index
+  // keep the band decision, the decided bandwidth and its index
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      packet_dual <= 1'b0;
       packet_bandwidth <= 1'b0;
       detect_index <= '0;
     end else if (detect_event) begin
+      packet_dual <= 1'b0;
       packet_bandwidth <= 1'b0;
       detect_index <= detect_bw2 ? reference_index_bw2 : reference_index_bw1;
     end else if ((state == STATE_CFO) && bandwidth_valid) begin
-      packet_bandwidth <= bandwidth;
-      detect_index <= bandwidth ? packet_reference_index_bw1 : packet_reference_index_bw2;
+      packet_dual <= dual;
+      if (!dual) begin
+        detect_index <= packet_reference_index_bw2;
+      end
+    end else if (second_result && (second_wins || first_confirmed)) begin
+      packet_bandwidth <= second_wins;
+      detect_index <= second_wins ? packet_reference_index_bw1 : packet_reference_index_bw2;
     end
   end
 
-  // select p_lo from the decision as soon as it is valid
-  assign decided_bandwidth = ((state == STATE_CFO) && bandwidth_valid) ? bandwidth : packet_bandwidth;
-  assign search_start = decided_bandwidth ? search_start_bw1 : search_start_bw2;
+  // select the subband of the current search or average
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_subband <= 1'b0;
+    end else if (detect_event) begin
+      search_subband <= 1'b0;
+    end else if (next_state == STATE_XCORR_BW1) begin
+      search_subband <= 1'b1;
+    end
+  end
+
+  assign search_start = search_subband ? search_start_bw1 : search_start_bw2;
+
+  // keep the first search's result for the outcome of a dual packet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_confirmed <= 1'b0;
+      rival_metric <= '0;
+    end else if (detect_event) begin
+      first_confirmed <= 1'b0;
+      rival_metric <= '0;
+    end else if (first_result) begin
+      first_confirmed <= xcorr_found;
+      rival_metric <= peak_metric;
+    end
+  end
 
   // keep the final word for the header and CFO_WORD
   always_ff @(posedge clk or negedge rst_n) begin
@@ -324,13 +398,15 @@ module sync_fsm
       if (xcorr_result) begin
         packet_peak_metric <= peak_metric[22:7];
       end
-      if (xcorr_result && xcorr_found) begin
+      if ((first_result && xcorr_found) || (second_result && second_wins)) begin
         packet_timing_index <= timing_index;
       end
       if (abort_event) begin
         packet_confirmed <= 1'b0;
-      end else if (xcorr_result) begin
+      end else if (first_result) begin
         packet_confirmed <= xcorr_found;
+      end else if (second_result) begin
+        packet_confirmed <= second_wins | first_confirmed;
       end
     end
   end

@@ -76,9 +76,9 @@ module xcorr_array #(
   // seam cycles between passes, so that one pass ends at the collector before the next one starts there
   localparam int SEAM_CYCLES = 3;
 
-  // Confirmation samples older than this behind stored_index may be overwritten during the pass, so
-  // the confirmation is skipped.
-  localparam logic [15:0] CONFIRM_REACH = 16'd510;
+  // Skip a confirmation whose first sample lies further behind stored_index than this. A confirmation
+  // that runs must leave that sample in the history through its own pass and the average after it.
+  localparam logic [15:0] CONFIRM_REACH = 16'd496;
 
   typedef enum logic [1:0] {
     PASS_CATCHUP = 2'd0,

@@ -8,6 +8,7 @@ module xcorr_peak (
   input  logic bandwidth,
   input  logic [15:0] search_start,
   input  logic [15:0] xcorr_threshold,
+  input  logic [styrax_pkg::XCORR_METRIC_WIDTH-1:0] rival_metric,
 
   // result stream from the array
   input  logic result_valid,
@@ -26,6 +27,7 @@ module xcorr_peak (
   // search result, held until xcorr_start falls
   output logic xcorr_done,
   output logic xcorr_found,
+  output logic xcorr_beats_rival,
   output logic [15:0] timing_index,
   output logic [styrax_pkg::XCORR_METRIC_WIDTH-1:0] peak_metric
 );
@@ -203,16 +205,19 @@ module xcorr_peak (
     if (!rst_n) begin
       xcorr_done <= 1'b0;
       xcorr_found <= 1'b0;
+      xcorr_beats_rival <= 1'b0;
       timing_index <= '0;
       peak_metric <= '0;
     end else if (!xcorr_start) begin
       xcorr_done <= 1'b0;
       xcorr_found <= 1'b0;
+      xcorr_beats_rival <= 1'b0;
       timing_index <= '0;
       peak_metric <= '0;
     end else if (decided && !xcorr_done) begin
       xcorr_done <= 1'b1;
       xcorr_found <= found;
+      xcorr_beats_rival <= best_metric > rival_metric;
       timing_index <= search_start + 16'(best_offset) - (confirm_earlier ? 16'd128 : 16'd0);
       peak_metric <= best_metric;
     end

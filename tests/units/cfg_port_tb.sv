@@ -26,6 +26,7 @@ module cfg_port_tb;
   logic [15:0] read_data;
 
   state_t state = STATE_IDLE;
+  logic packet_dual = 1'b0;
   logic packet_bandwidth = 1'b0;
   logic detect_subband = 1'b0;
   logic fe_agc_freeze = 1'b0;
@@ -299,6 +300,19 @@ module cfg_port_tb;
     detect_subband = 1'b1;
     packet_confirmed = 1'b0;
     expect_read(8'h02, 16'h0062);
+    state = STATE_XCORR_BW1;
+    packet_dual = 1'b1;
+    fe_agc_freeze = 1'b1;
+    expect_read(8'h02, 16'h0168);
+    state = STATE_DONE;
+    packet_bandwidth = 1'b1;
+    packet_confirmed = 1'b1;
+    expect_read(8'h02, 16'h01f7);
+    packet_dual = 1'b0;
+    packet_bandwidth = 1'b0;
+    packet_confirmed = 1'b0;
+    fe_agc_freeze = 1'b0;
+    state = STATE_CFO;
     repeat (3) begin
       @(negedge core_clk);
       detect_event = 1'b1;

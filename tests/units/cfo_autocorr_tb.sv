@@ -12,6 +12,7 @@ module cfo_autocorr_tb #(
   logic cfo_start = 1'b0;
   logic [15:0] reference_index_bw2 = '0;
   logic [15:0] reference_index_bw1 = '0;
+  logic strong_bw2 = 1'b1;
   logic [2:0] loop_periods = '0;
   logic [15:0] capture_index_bw2;
   logic [15:0] capture_index_bw1;
@@ -35,7 +36,7 @@ module cfo_autocorr_tb #(
   logic [1:0] correct_read_stream = '0;
   logic [8:0] correct_read_addr = '0;
   logic bandwidth_valid;
-  logic bandwidth;
+  logic dual;
   logic estimate_valid;
   logic [31:0] estimate_i;
   logic [31:0] estimate_q;
@@ -135,7 +136,7 @@ module cfo_autocorr_tb #(
     end
   end
 
-  // Constant samples with 8 mag(L1) = 3 mag(L2) exactly, or just below
+  // Constant samples with 16 mag(L1) = 5 mag(L2) exactly, or just below
   task automatic set_decision_edge(input bit equal);
     int from_bw2;
     int from_bw1;
@@ -145,22 +146,19 @@ module cfo_autocorr_tb #(
       source.words[0][p] = {12'sd20, 4'd0, 12'sd0, 4'd0};
       source.words[1][p] = {12'sd0, 4'd0, 12'sd0, 4'd0};
     end
-    // |x0|^2 + |x1|^2 is 300 at the edge, 299 below it
+    // |x0|^2 + |x1|^2 is 250 at the edge, 249 below it
     for (int p = from_bw1; p < from_bw1 + 200; p++) begin
-      source.words[2][p] = equal ? {12'sd10, 4'd0, 12'sd10, 4'd0} : {12'sd17, 4'd0, 12'sd3, 4'd0};
-      source.words[3][p] = {12'sd10, 4'd0, 12'sd0, 4'd0};
-      if (!equal) begin
-        source.words[3][p] = {12'sd1, 4'd0, 12'sd0, 4'd0};
-      end
+      source.words[2][p] = equal ? {12'sd15, 4'd0, 12'sd5, 4'd0} : {12'sd15, 4'd0, 12'sd4, 4'd0};
+      source.words[3][p] = equal ? {12'sd0, 4'd0, 12'sd0, 4'd0} : {12'sd2, 4'd0, 12'sd2, 4'd0};
     end
   endtask
 
   // One packet: detection reference now, windows after it
-  task automatic run_packet(input int kind, input int periods, input bit abort_early);
+  task automatic run_packet(input int kind, input int periods, input bit abort_early, input bit strong_pass = 1'b1);
     logic [15:0] reference_bw2;
     logic [15:0] reference_bw1;
     logic [63:0] expected;
-    logic expected_bandwidth;
+    logic expected_dual;
     int received;
     int timeout;
     // the coming samples carry the packet, and its window starts after a full lag
@@ -175,13 +173,23 @@ module cfo_autocorr_tb #(
     reference_bw2 = capture_index_bw2;
     reference_bw1 = capture_index_bw1;
 
-    expected_bandwidth = 64'(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1)))) * 8 >=
-                         64'(magnitude(window_sum(0, 16'(reference_bw2 + 16'd1)))) * 3;
-    $display("packet kind %0d, %0d loop periods, references %h %h, expected bandwidth %0d",
-             kind, periods, reference_bw2, reference_bw1, expected_bandwidth);
+    expected_dual = 64'(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1)))) * 16 >=
+                    64'(magnitude(window_sum(0, 16'(reference_bw2 + 16'd1)))) * 5 || !strong_pass;
+    $display("packet kind %0d, %0d loop periods, strong test %0d, references %h %h, expected %s",
+             kind, periods, strong_pass, reference_bw2, reference_bw1, expected_dual ? "both bandwidths" : "2 MHz");
     if (kind == 3) begin
-      check(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1))) * 8 ==
-            magnitude(window_sum(0, 16'(reference_bw2 + 16'd1))) * 3, "decision edge reached");
+      check(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1))) * 16 ==
+            magnitude(window_sum(0, 16'(reference_bw2 + 16'd1))) * 5, "decision edge reached");
+    end
+    if (kind == 4) begin
+      check(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1))) * 16 + 256 ==
+            magnitude(window_sum(0, 16'(reference_bw2 + 16'd1))) * 5, "one step below the decision edge");
+    end
+    if (kind == 0) begin
+      check(expected_dual == !strong_pass, "a 2 MHz packet is decided 2 MHz when the strong test passed");
+    end
+    if (kind == 1) begin
+      check(expected_dual, "a 1 MHz packet is searched in both bandwidths");
     end
     if (abort_early) begin
       $display("  abort in window 0");
@@ -189,6 +197,7 @@ module cfo_autocorr_tb #(
 
     reference_index_bw2 <= reference_bw2;
     reference_index_bw1 <= reference_bw1;
+    strong_bw2 <= strong_pass;
     loop_periods <= 3'(periods);
     cfo_start <= 1'b1;
 
@@ -207,8 +216,8 @@ module cfo_autocorr_tb #(
       if (estimate_valid) begin
         logic [15:0] first;
         check(bandwidth_valid, "bandwidth valid with the first estimate");
-        check(bandwidth == expected_bandwidth, $sformatf("bandwidth %0d expected %0d", bandwidth, expected_bandwidth));
-        if (bandwidth) begin
+        check(dual == expected_dual, $sformatf("dual %0d expected %0d", dual, expected_dual));
+        if (dual) begin
           first = 16'(reference_bw1 + 16'd1 + 16'(16 * received));
           expected = window_sum(1, first);
         end else begin
@@ -263,6 +272,9 @@ module cfo_autocorr_tb #(
     $display("decision at the edge");
     run_packet(3, 1, 1'b0);
     run_packet(4, 1, 1'b0);
+    $display("strong test failed at m2");
+    run_packet(0, 2, 1'b0, 1'b0);
+    run_packet(4, 1, 1'b0, 1'b0);
     pass_through();
     $display("reads %0d", history.reads_seen);
     $display("read latency %0d cycles", READ_LATENCY);

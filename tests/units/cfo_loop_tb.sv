@@ -15,8 +15,10 @@ module cfo_loop_tb #(
   logic correct_start = 1'b0;
   logic [15:0] reference_index_bw2 = '0;
   logic [15:0] reference_index_bw1 = '0;
+  logic strong_bw2 = 1'b1;
   logic [2:0] loop_periods = '0;
-  logic [15:0] search_start;
+  logic [15:0] search_start_bw2;
+  logic [15:0] search_start_bw1;
   logic [15:0] capture_index_bw2;
   logic [15:0] capture_index_bw1;
   logic [15:0] stored_index_bw2;
@@ -44,7 +46,7 @@ module cfo_loop_tb #(
   logic [1:0] correct_read_stream;
   logic [8:0] correct_read_addr;
   logic bandwidth_valid;
-  logic bandwidth;
+  logic dual;
   logic estimate_valid;
   logic [31:0] estimate_i;
   logic [31:0] estimate_q;
@@ -66,7 +68,8 @@ module cfo_loop_tb #(
   logic rotator_sample_valid;
   logic [15:0] rotator_sample_i;
   logic [15:0] rotator_sample_q;
-  logic [15:0] search_offset = 16'd16;
+  logic [15:0] search_offset_bw2 = 16'd16;
+  logic [15:0] search_offset_bw1 = 16'd16;
 
   stream_source source (.*);
 
@@ -98,16 +101,9 @@ module cfo_loop_tb #(
 
   always #5 clk = !clk;
 
-  // p_lo follows the decided subband, held by the state machine from bandwidth_valid
-  logic decided_bandwidth = 1'b0;
-
-  always @(posedge clk) begin
-    if (bandwidth_valid) begin
-      decided_bandwidth <= bandwidth;
-    end
-  end
-
-  assign search_start = (decided_bandwidth ? reference_index_bw1 : reference_index_bw2) + search_offset;
+  // p_lo of each subband, held by the state machine from detection
+  assign search_start_bw2 = reference_index_bw2 + search_offset_bw2;
+  assign search_start_bw1 = reference_index_bw1 + search_offset_bw1;
 
   int passed = 0;
   int failed = 0;
@@ -234,14 +230,16 @@ module cfo_loop_tb #(
 
   // One packet through estimate and correction
   task automatic run_packet(input int kind, input int periods, input real offset, input int offset_samples,
-                            input int abort_at, input bit rounding_tie = 1'b0);
+                            input int abort_at, input bit rounding_tie = 1'b0, input int offset_samples_bw1 = 1 << 20,
+                            input bit strong_pass = 1'b1);
     logic [15:0] reference_bw2;
     logic [15:0] reference_bw1;
-    logic expected_bandwidth;
+    logic expected_dual;
     logic [15:0] expected_word;
     logic [15:0] reference;
-    logic [15:0] takeover_index;
-    logic [15:0] step;
+    logic [15:0] takeover_index [2];
+    logic [15:0] search_start [2];
+    logic [15:0] step [2];
     int subband;
     int period;
     int timeout;
@@ -284,15 +282,25 @@ module cfo_loop_tb #(
       reference_bw1 = capture_index_bw1;
     end
 
-    expected_bandwidth = 64'(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1)))) * 8 >=
-                         64'(magnitude(window_sum(0, 16'(reference_bw2 + 16'd1)))) * 3;
-    subband = expected_bandwidth ? 1 : 0;
-    period = expected_bandwidth ? 16 : 32;
-    reference = expected_bandwidth ? reference_bw1 : reference_bw2;
+    // both bandwidths unless 16 mag(L1) < 5 mag(L2), the CFO path then on the 1 MHz subband
+    expected_dual = 64'(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1)))) * 16 >=
+                    64'(magnitude(window_sum(0, 16'(reference_bw2 + 16'd1)))) * 5 || !strong_pass;
+    subband = expected_dual ? 1 : 0;
+    period = expected_dual ? 16 : 32;
+    reference = expected_dual ? reference_bw1 : reference_bw2;
     expected_word = model_word(model_frequency(subband, reference, periods));
-    $display("packet kind %0d, %0d periods, offset %f (word near %0d), SEARCH_OFFSET %0d: bandwidth %0d word %0d",
-             kind, periods, offset, int'(offset * 65536.0), offset_samples, expected_bandwidth,
-             signed'(expected_word));
+    if (offset_samples_bw1 == 1 << 20) begin
+      offset_samples_bw1 = offset_samples;
+    end
+    $display("packet kind %0d, %0d periods, offset %f (word near %0d), SEARCH_OFFSET %0d/%0d: %s, word %0d",
+             kind, periods, offset, int'(offset * 65536.0), offset_samples, offset_samples_bw1,
+             expected_dual ? "both bandwidths" : "2 MHz", signed'(expected_word));
+    if (kind == 0) begin
+      check(expected_dual == !strong_pass, "a 2 MHz packet is decided 2 MHz when the strong test passed");
+    end
+    if (kind == 1) begin
+      check(expected_dual, "a 1 MHz packet is searched in both bandwidths");
+    end
     if (abort_at == 1) begin
       $display("  abort in CFO");
     end
@@ -305,7 +313,9 @@ module cfo_loop_tb #(
     stored_edge = 0;
     takeover_edge = 0;
     correction_over = 1'b0;
-    search_offset <= 16'(offset_samples);
+    strong_bw2 <= strong_pass;
+    search_offset_bw2 <= 16'(offset_samples);
+    search_offset_bw1 <= 16'(offset_samples_bw1);
     reference_index_bw2 <= reference_bw2;
     reference_index_bw1 <= reference_bw1;
     loop_periods <= 3'(periods);
@@ -326,8 +336,8 @@ module cfo_loop_tb #(
     end
     check(takeover_edge != 0, "cfo_done arrives");
     check(taken_word == expected_word, $sformatf("word %h expected %h", taken_word, expected_word));
-    check(bandwidth == expected_bandwidth, "decided bandwidth");
-    if (kind < 2 && offset_samples > -1000) begin
+    check(dual == expected_dual, "band decision");
+    if (kind < 2 && (kind == 1) == expected_dual && offset_samples > -1000) begin
       check((signed'(taken_word) - offset * 65536.0) < 3.0 && (signed'(taken_word) - offset * 65536.0) > -3.0,
             $sformatf("word %0d against offset %f", signed'(taken_word), offset * 65536.0));
     end
@@ -343,12 +353,14 @@ module cfo_loop_tb #(
       repeat (50) @(posedge clk);
       last_subband = 2'd3;
 
-      // take the partly corrected history as the new reference
-      for (int chain = 0; chain < 2; chain++) begin
-        int newest;
-        newest = source.position(subband == 0 ? stored_index_bw2 : stored_index_bw1) - 1;
-        for (int p = newest < 511 ? 0 : newest - 511; p <= newest; p++) begin
-          source.words[2 * subband + chain][p] = history.memory[2 * subband + chain][9'(source.FIRST_INDEX + 16'(p))];
+      // take the partly corrected history of both subbands as the new reference
+      for (int band = 0; band < 2; band++) begin
+        for (int chain = 0; chain < 2; chain++) begin
+          int newest;
+          newest = source.position(band == 0 ? stored_index_bw2 : stored_index_bw1) - 1;
+          for (int p = newest < 511 ? 0 : newest - 511; p <= newest; p++) begin
+            source.words[2 * band + chain][p] = history.memory[2 * band + chain][9'(source.FIRST_INDEX + 16'(p))];
+          end
         end
       end
       return;
@@ -363,35 +375,45 @@ module cfo_loop_tb #(
     @(posedge clk);
     last_subband = 2'd3;
 
-    // n1 is the first sample captured at E + 8 or later
-    n1_position = 0;
-    while (n1_position < (subband == 0 ? source.count_bw2 : source.count_bw1) &&
-           source.capture_cycle[subband][n1_position] <= takeover_edge + 7) begin
-      n1_position++;
+    // n1 of each subband is its first sample captured at E + 8 or later
+    for (int band = 0; band < 2; band++) begin
+      n1_position = 0;
+      while (n1_position < (band == 0 ? source.count_bw2 : source.count_bw1) &&
+             source.capture_cycle[band][n1_position] <= takeover_edge + 7) begin
+        n1_position++;
+      end
+      takeover_index[band] = 16'(source.FIRST_INDEX + 16'(n1_position));
     end
-    takeover_index = 16'(source.FIRST_INDEX + 16'(n1_position));
-    step = expected_bandwidth ? 16'(taken_word << 1) : taken_word;
-    $display("  E + %0d cycles after the last sample stored, n1 %h, correction of %0d samples done %0d cycles after E",
-             latency, takeover_index, signed'(16'(takeover_index - search_start)), timeout + 1);
+    step[0] = taken_word;
+    step[1] = 16'(taken_word << 1);
+    search_start[0] = search_start_bw2;
+    search_start[1] = search_start_bw1;
+    $display("  E + %0d cycles after the last sample stored, n1 %h %h, correction of %0d and %0d samples done %0d cycles after E",
+             latency, takeover_index[0], takeover_index[1], signed'(16'(takeover_index[0] - search_start[0])),
+             expected_dual ? signed'(16'(takeover_index[1] - search_start[1])) : 0, timeout + 1);
 
-    // Every address of both chains: corrected below n1 from p_lo, as delivered elsewhere
-    for (int chain = 0; chain < 2; chain++) begin
-      int stream;
-      int newest;
-      stream = 2 * subband + chain;
-      newest = source.position(subband == 0 ? stored_index_bw2 : stored_index_bw1) - 1;
-      for (int p = newest < 511 ? 0 : newest - 511; p <= newest; p++) begin
-        logic [15:0] index;
-        logic [31:0] expected;
-        index = 16'(source.FIRST_INDEX + 16'(p));
-        expected = source.words[stream][p];
-        if (signed'(16'(index - search_start)) >= 0 && signed'(16'(takeover_index - index)) > 0) begin
-          expected = rotate_stored(expected, 16'(16'(takeover_index - index) * step));
+    // Every address of both chains of both subbands: corrected below n1 from p_lo where the subband is
+    // corrected (2 MHz always, 1 MHz for a dual packet), as delivered elsewhere
+    for (int band = 0; band < 2; band++) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        int stream;
+        int newest;
+        stream = 2 * band + chain;
+        newest = source.position(band == 0 ? stored_index_bw2 : stored_index_bw1) - 1;
+        for (int p = newest < 511 ? 0 : newest - 511; p <= newest; p++) begin
+          logic [15:0] index;
+          logic [31:0] expected;
+          index = 16'(source.FIRST_INDEX + 16'(p));
+          expected = source.words[stream][p];
+          if ((band == 0 || expected_dual) && signed'(16'(index - search_start[band])) >= 0 &&
+              signed'(16'(takeover_index[band] - index)) > 0) begin
+            expected = rotate_stored(expected, 16'(16'(takeover_index[band] - index) * step[band]));
+          end
+          check(history.memory[stream][index[8:0]] == expected,
+                $sformatf("stream %0d sample %h: %h expected %h", stream, index, history.memory[stream][index[8:0]],
+                          expected));
+          source.words[stream][p] = expected;
         end
-        check(history.memory[stream][index[8:0]] == expected,
-              $sformatf("stream %0d sample %h: %h expected %h", stream, index, history.memory[stream][index[8:0]],
-                        expected));
-        source.words[stream][p] = expected;
       end
     end
     repeat (5) @(posedge clk);
@@ -419,6 +441,11 @@ module cfo_loop_tb #(
     run_packet(0, 2, 0.0072, -150, 0);
     run_packet(0, 0, -0.0041, 16, 0, 1'b1);
     run_packet(1, 3, 0.0052, 16, 0, 1'b1);
+    $display("dual packets with one subband's correction skipped");
+    run_packet(1, 2, 0.0033, 60, 0);
+    run_packet(1, 2, -0.0029, 400, 0, 1'b0, -40);
+    $display("2 MHz packet that failed the strong test, corrected in both subbands");
+    run_packet(0, 2, 0.0044, 16, 0, 1'b0, 1 << 20, 1'b0);
 
     $display("worst latency from the last sample stored to edge E: %0d cycles", worst_latency);
     $display("read latency %0d cycles", READ_LATENCY);

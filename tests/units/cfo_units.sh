@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 threads=${THREADS:-2}
-build=build/units
+build=${UNIT_BUILD:-build/units}
 rtl="rtl/styrax_pkg.sv rtl/cfo_autocorr.sv rtl/rotator.sv rtl/cfo_loop.sv"
 models="tests/units/cordic_model.sv tests/units/stream_source.sv tests/units/history_model.sv"
 status=0

@@ -19,7 +19,7 @@ for entry in "${tests[@]}"; do
   read -r -a words <<< "$entry"
   name=${words[0]}
   unit=${name%_tb}
-  build=build/units/$unit
+  build=${UNIT_BUILD:-build/units}/$unit
   mkdir -p "$build"
   files=("$root/rtl/styrax_pkg.sv")
   for file in "${words[@]:1}"; do

@@ -86,6 +86,35 @@ module fe_capture_tb;
     return (subband == 0) ? write_index_bw2 : write_index_bw1;
   endfunction
 
+  // q = clamp((x + 128) >>> 8, -7, 7), from integers
+  function automatic logic [3:0] expected_quant(input logic [11:0] value);
+    int rounded;
+    rounded = (int'(signed'(value)) + 128) >>> 8;
+    if (rounded > 7) begin
+      rounded = 7;
+    end else if (rounded < -7) begin
+      rounded = -7;
+    end
+    return 4'(rounded);
+  endfunction
+
+  // Pin values: random, or every 12-bit value in turn
+  bit sweep = 1'b0;
+  int sweep_next = 0;
+  int saturated_high = 0;
+  int saturated_low = 0;
+  int halves = 0;
+
+  function automatic logic [11:0] next_pin_value();
+    logic [11:0] value;
+    if (!sweep) begin
+      return 12'($urandom);
+    end
+    value = 12'(sweep_next);
+    sweep_next++;
+    return value;
+  endfunction
+
   function automatic logic [1:0] subband_strobe(input logic [3:0] valid);
     return {valid[2] | valid[3], valid[0] | valid[1]};
   endfunction
@@ -125,8 +154,18 @@ module fe_capture_tb;
       if (port_previous[stream]) begin
         check(write_data[stream] == {held_i[stream], 4'b0, held_q[stream], 4'b0},
           $sformatf("stream %0d write data %h", stream, write_data[stream]));
-        check(quant_i[stream] == held_i[stream][11:8] && quant_q[stream] == held_q[stream][11:8],
-          $sformatf("stream %0d quantized sample", stream));
+        check(quant_i[stream] == expected_quant(held_i[stream]) && quant_q[stream] == expected_quant(held_q[stream]),
+          $sformatf("stream %0d quantized sample %h %h from %h %h", stream, quant_i[stream], quant_q[stream],
+          held_i[stream], held_q[stream]));
+        if (signed'(held_i[stream]) >= 12'sd1920) begin
+          saturated_high++;
+        end
+        if (signed'(held_i[stream]) < -12'sd1920) begin
+          saturated_low++;
+        end
+        if (held_i[stream][7:0] == 8'h80) begin
+          halves++;
+        end
       end
     end
 
@@ -137,8 +176,8 @@ module fe_capture_tb;
         held_i[stream] = pin_i[stream];
         held_q[stream] = pin_q[stream];
       end
-      pin_i[stream] = 12'($urandom);
-      pin_q[stream] = 12'($urandom);
+      pin_i[stream] = next_pin_value();
+      pin_q[stream] = next_pin_value();
     end
     pin_valid = next_valid;
   endtask
@@ -185,6 +224,14 @@ module fe_capture_tb;
 
     $display("fe_capture_tb: strobes in consecutive cycles");
     run_streams(100, 1, 1, 0, 0);
+
+    $display("fe_capture_tb: every 12-bit value through the quantizers");
+    sweep = 1'b1;
+    run_streams(2000, 1, 1, 0, 0);
+    sweep = 1'b0;
+    check(saturated_high > 0 && saturated_low > 0 && halves > 0,
+      $sformatf("saturation and rounding cases reached: %0d high, %0d low, %0d halves", saturated_high,
+      saturated_low, halves));
 
     $display("fe_capture_tb: index wrap, strobes closer than in use");
     apply_reset();

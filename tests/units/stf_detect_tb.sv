@@ -25,6 +25,7 @@ module stf_detect_tb;
   logic pass_bw2;
   logic pass_valid_bw1;
   logic pass_bw1;
+  logic strong_bw2;
   logic [15:0] reference_index_bw2;
   logic [15:0] reference_index_bw1;
 
@@ -57,6 +58,9 @@ module stf_detect_tb;
     int cycle;
     logic pass;
     logic detect;
+    logic strong_pass;
+    longint square_p;
+    longint square_r;
     logic [15:0] reference_bw2;
     logic [15:0] reference_bw1;
   } result_t;
@@ -68,6 +72,7 @@ module stf_detect_tb;
   int plateau_count [2];
   int detections [2];
   int edge_hits [2];
+  int strong_seen [2];
 
   // Split a chain sum between the two chains
   function automatic int first_half(input int value);
@@ -89,6 +94,11 @@ module stf_detect_tb;
     full = square_p > (square_r >> full_shift);
     tone = reject_enable && (square_h > (square_r >> half_shift));
     result.pass = full && !tone;
+
+    // strong test: fixed shift of 1, no tone term
+    result.strong_pass = square_p > (square_r >> 1);
+    result.square_p = square_p;
+    result.square_r = square_r;
     length = (subband == 0) ? int'(plateau_bw2) : int'(plateau_bw1);
     if (length == 0) begin
       length = 1;
@@ -144,6 +154,11 @@ module stf_detect_tb;
         check(reference_index_bw2 == result.reference_bw2 && reference_index_bw1 == result.reference_bw1,
           $sformatf("subband %0d references %0d %0d, expected %0d %0d", subband, reference_index_bw2,
           reference_index_bw1, result.reference_bw2, result.reference_bw1));
+        if (subband == 0) begin
+          check(strong_bw2 == result.strong_pass, $sformatf("strong %0d, expected %0d (|Ps|^2 %0d, Rs^2 %0d)", strong_bw2,
+                result.strong_pass, result.square_p, result.square_r));
+          strong_seen[result.strong_pass]++;
+        end
         if (detect) begin
           detections[subband]++;
         end
@@ -202,6 +217,9 @@ module stf_detect_tb;
         end
         expected[subband][slot].pass = result.pass;
         expected[subband][slot].detect = result.detect;
+        expected[subband][slot].strong_pass = result.strong_pass;
+        expected[subband][slot].square_p = result.square_p;
+        expected[subband][slot].square_r = result.square_r;
       end else begin
         corr_p_i[2*subband] = 15'($urandom);
         corr_r[2*subband] = 14'($urandom);
@@ -341,6 +359,8 @@ module stf_detect_tb;
     end
     check(edge_hits[0] >= 120 && edge_hits[1] >= 50, $sformatf("threshold edges hit: %0d full, %0d half",
       edge_hits[0], edge_hits[1]));
+    check(strong_seen[0] > 0 && strong_seen[1] > 0, $sformatf("strong test seen failing %0d and passing %0d times",
+      strong_seen[0], strong_seen[1]));
 
     $display("stf_detect_tb: plateau counts");
     full_shift = 4'd2;

@@ -6,7 +6,6 @@ module xcorr_array_tb;
 
   localparam int ACC_WIDTH = styrax_pkg::XCORR_ACC_WIDTH;
   localparam int OFFSET_WIDTH = styrax_pkg::XCORR_OFFSET_WIDTH;
-  localparam int SAMPLE_SPACING = BANDWIDTH ? 40 : 20;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -50,8 +49,8 @@ module xcorr_array_tb;
     .bandwidth(bandwidth),
     .search_start(search_start),
     .search_length(search_length),
-    .stored_index_bw2(BANDWIDTH ? 16'd0 : stored_index),
-    .stored_index_bw1(BANDWIDTH ? stored_index : 16'd0),
+    .stored_index_bw2(bandwidth ? 16'd0 : stored_index),
+    .stored_index_bw1(bandwidth ? stored_index : 16'd0),
     .hist_port1_en_bw2(hist_port1_en_bw2),
     .hist_port1_en_bw1(hist_port1_en_bw1),
     .hist_port1_addr(hist_port1_addr),
@@ -87,13 +86,16 @@ module xcorr_array_tb;
   sram_dual_model u_c1_bw1 (.clk0(clk), .en0(1'b0), .we0(1'b0), .addr0(9'd0), .wdata0('0), .rdata0(unused_rdata[3]),
     .clk1(clk), .en1(hist_port1_en_bw1), .addr1(hist_port1_addr), .rdata1(data_c1_bw1));
 
-  // reference taps from the ROM
+  // reference taps of both bandwidths from the ROM
   logic [6:0] rom_tap;
-  logic [7:0] rom_word;
-  int reference_i [128];
-  int reference_q [128];
+  logic [7:0] rom_word_bw2;
+  logic [7:0] rom_word_bw1;
+  int reference_i [2][128];
+  int reference_q [2][128];
+  logic search_bandwidth;
 
-  xcorr_reference_rom u_rom (.bandwidth(bandwidth), .tap(rom_tap), .word(rom_word));
+  xcorr_reference_rom u_rom_bw2 (.bandwidth(1'b0), .tap(rom_tap), .word(rom_word_bw2));
+  xcorr_reference_rom u_rom_bw1 (.bandwidth(1'b1), .tap(rom_tap), .word(rom_word_bw1));
 
   int passed = 0;
   int failed = 0;
@@ -136,8 +138,8 @@ module xcorr_array_tb;
       word = sample(position + k, chain, seed);
       y_i = top10(word[31:16]);
       y_q = top10(word[15:0]);
-      sum_i += y_i * reference_i[k] + y_q * reference_q[k];
-      sum_q += y_q * reference_i[k] - y_i * reference_q[k];
+      sum_i += y_i * reference_i[search_bandwidth][k] + y_q * reference_q[search_bandwidth][k];
+      sum_q += y_q * reference_i[search_bandwidth][k] - y_i * reference_q[search_bandwidth][k];
     end
   endfunction
 
@@ -191,7 +193,7 @@ module xcorr_array_tb;
 
   always @(posedge clk) begin
     if (pointer_running && (int'(stored_index) != pointer_limit)) begin
-      if (spacing_count == SAMPLE_SPACING - 1) begin
+      if (spacing_count == (bandwidth ? 40 : 20) - 1) begin
         spacing_count = 0;
         stored_index <= stored_index + 1'b1;
       end else begin
@@ -202,7 +204,7 @@ module xcorr_array_tb;
 
   task automatic load_history(input int first, input int seed);
     for (int index = first; index < first + 512; index++) begin
-      if (BANDWIDTH) begin
+      if (bandwidth) begin
         u_c0_bw1.load(index & 511, sample(index, 0, seed));
         u_c1_bw1.load(index & 511, sample(index, 1, seed));
       end else begin
@@ -212,17 +214,20 @@ module xcorr_array_tb;
     end
   endtask
 
-  // One search: first position, positions, samples stored at the start, and the peak to confirm at.
+  // One search: first position, positions, samples stored at the start, and the peak to confirm at. A
+  // restart raises the start one cycle after the previous search's start fell, and a next bandwidth is
+  // set with the falling start, as the state machine does between the two searches of a packet.
   task automatic run_search(input int first, input int count, input int backlog, input int peak, input int seed,
-                            input bit expect_confirm);
+                            input bit expect_confirm, input bit restart = 1'b0, input int next_bandwidth = -1);
     int cycles;
     int missing;
     int wrong;
     int expected_i;
     int expected_q;
 
-    $display("search: lanes %0d, %0d MHz, first %0d, positions %0d, backlog %0d", LANES, BANDWIDTH ? 1 : 2,
-             first & 16'hffff, count, backlog);
+    search_bandwidth = bandwidth;
+    $display("search: lanes %0d, %0d MHz, first %0d, positions %0d, backlog %0d%s", LANES, bandwidth ? 1 : 2,
+             first & 16'hffff, count, backlog, restart ? ", restarted" : "");
     got_count.delete();
     got_i.delete();
     got_q.delete();
@@ -240,7 +245,9 @@ module xcorr_array_tb;
     pointer_limit = (first + count + 127 + 40) & 16'hffff;
     spacing_count = 0;
     pointer_running = 1'b1;
-    @(posedge clk);
+    if (!restart) begin
+      @(posedge clk);
+    end
     xcorr_start <= 1'b1;
 
     // wait for the end of the search
@@ -252,7 +259,7 @@ module xcorr_array_tb;
     check(search_ended, "search ends");
 
     // answer with the peak for the confirmation
-    if (!BANDWIDTH) begin
+    if (!search_bandwidth) begin
       repeat (3) @(posedge clk);
       peak_offset <= 9'(peak);
       peak_valid <= 1'b1;
@@ -265,10 +272,14 @@ module xcorr_array_tb;
     end
     repeat (20) @(posedge clk);
     xcorr_start <= 1'b0;
+    if (next_bandwidth >= 0) begin
+      bandwidth <= 1'(next_bandwidth);
+    end
     peak_valid <= 1'b0;
     pointer_running = 1'b0;
     collecting = 1'b0;
     @(posedge clk);
+    #1;
 
     // every position once or more, each right
     missing = 0;
@@ -294,7 +305,7 @@ module xcorr_array_tb;
     check(!order_error, "results in order, duplicates equal");
 
     // confirmation correlation at the peak less 128
-    if (!BANDWIDTH) begin
+    if (!search_bandwidth) begin
       if (expect_confirm) begin
         correlate(first + peak - 128, 0, seed, expected_i, expected_q);
         check(confirm_count == 2 && confirm_i[0] == expected_i && confirm_q[0] == expected_q,
@@ -315,8 +326,10 @@ module xcorr_array_tb;
     for (int k = 0; k < 128; k++) begin
       rom_tap = 7'(k);
       #1;
-      reference_i[k] = int'($signed(rom_word[7:4]));
-      reference_q[k] = int'($signed(rom_word[3:0]));
+      reference_i[0][k] = int'($signed(rom_word_bw2[7:4]));
+      reference_q[0][k] = int'($signed(rom_word_bw2[3:0]));
+      reference_i[1][k] = int'($signed(rom_word_bw1[7:4]));
+      reference_q[1][k] = int'($signed(rom_word_bw1[3:0]));
     end
 
     repeat (3) @(posedge clk);
@@ -324,7 +337,7 @@ module xcorr_array_tb;
     repeat (3) @(posedge clk);
 
     // catch-up and live passes, wrapping the sample index
-    run_search(65536 - 100, 384, 300, 250, 1, 1'b1);
+    run_search(65536 - 100, 320, 300, 250, 1, 1'b1);
     check(catchup_results > 0, "a catch-up pass completed");
     if (catchup_results > 1) begin
       $display("FIGURE lanes %0d corr_cycles %0.3f corr_lane_cycles %0.2f", LANES,
@@ -334,7 +347,7 @@ module xcorr_array_tb;
     end
 
     // live passes only, short search, peak too old to confirm
-    run_search(3000, 384, 20, 0, 2, 1'b0);
+    run_search(3000, 320, 20, 0, 2, 1'b0);
 
     // abort a search mid-pass, then search again
     $display("abort mid-pass");
@@ -349,7 +362,13 @@ module xcorr_array_tb;
     xcorr_start <= 1'b0;
     pointer_running = 1'b0;
     @(posedge clk);
-    run_search(7000, 384, 260, 300, 4, 1'b1);
+    run_search(7000, 320, 260, 300, 4, 1'b1, 1'b0, 1 - BANDWIDTH);
+
+    // the other subband's search one cycle after the start fell, as in a packet searched in both bandwidths
+    $display("second search on the other subband");
+    run_search(9000, 200, 150, 150, 5, 1'b1, 1'b1, BANDWIDTH);
+    check(bandwidth == BANDWIDTH[0], "back on the first subband");
+    run_search(11000, 100, 60, 130, 6, 1'b1, 1'b1);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

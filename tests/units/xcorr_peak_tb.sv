@@ -13,6 +13,7 @@ module xcorr_peak_tb;
   logic bandwidth = 1'b0;
   logic [15:0] search_start = '0;
   logic [15:0] xcorr_threshold = '0;
+  logic [METRIC_WIDTH-1:0] rival_metric = '0;
   logic result_valid = 1'b0;
   logic result_chain = 1'b0;
   logic signed [ACC_WIDTH-1:0] result_i = '0;
@@ -25,6 +26,7 @@ module xcorr_peak_tb;
   logic [8:0] peak_offset;
   logic xcorr_done;
   logic xcorr_found;
+  logic xcorr_beats_rival;
   logic [15:0] timing_index;
   logic [METRIC_WIDTH-1:0] peak_metric;
 
@@ -35,6 +37,7 @@ module xcorr_peak_tb;
     .bandwidth(bandwidth),
     .search_start(search_start),
     .xcorr_threshold(xcorr_threshold),
+    .rival_metric(rival_metric),
     .result_valid(result_valid),
     .result_chain(result_chain),
     .result_i(result_i),
@@ -47,6 +50,7 @@ module xcorr_peak_tb;
     .peak_offset(peak_offset),
     .xcorr_done(xcorr_done),
     .xcorr_found(xcorr_found),
+    .xcorr_beats_rival(xcorr_beats_rival),
     .timing_index(timing_index),
     .peak_metric(peak_metric)
   );
@@ -94,8 +98,11 @@ module xcorr_peak_tb;
     repeat ($urandom_range(2)) @(posedge clk);
   endtask
 
-  // One search over count positions in a shuffled order, with a given number of tied maxima.
-  task automatic search(input bit bw1, input int count, input int ties, input int confirm_mode, input int threshold);
+  // One search over count positions in a shuffled order, with a given number of tied maxima, against a
+  // rival metric one below, equal to or one above its peak. A restart raises the start one cycle after
+  // the previous search's start fell.
+  task automatic search(input bit bw1, input int count, input int ties, input int confirm_mode, input int threshold,
+                        input int rival_mode, input bit restart);
     int order [384];
     longint best;
     int best_offset;
@@ -148,7 +155,10 @@ module xcorr_peak_tb;
       order[other] = swap;
     end
 
-    @(posedge clk);
+    rival_metric = METRIC_WIDTH'(best + longint'(rival_mode) - 1);
+    if (!restart) begin
+      @(posedge clk);
+    end
     xcorr_start <= 1'b1;
     repeat (2) @(posedge clk);
     for (int n = 0; n < count; n++) begin
@@ -197,12 +207,15 @@ module xcorr_peak_tb;
           16'(expected_index)));
     check(peak_metric == METRIC_WIDTH'(best), $sformatf("peak metric %0d, expected %0d", peak_metric, best));
     check(xcorr_found == expected_found, $sformatf("found %0d, expected %0d", xcorr_found, expected_found));
+    check(xcorr_beats_rival == (rival_mode == 0), $sformatf("beats rival %0d, rival %0d against peak %0d",
+          xcorr_beats_rival, rival_metric, best));
     repeat (3) @(posedge clk);
     check(xcorr_done && peak_valid, "result held while xcorr_start is high");
     xcorr_start <= 1'b0;
     @(posedge clk);
-    @(posedge clk);
-    check(!xcorr_done && !peak_valid, "result cleared once xcorr_start falls");
+    #1;
+    check(!xcorr_done && !peak_valid && !xcorr_found && !xcorr_beats_rival,
+          "result cleared at the first edge with xcorr_start low");
   endtask
 
   initial begin
@@ -221,9 +234,9 @@ module xcorr_peak_tb;
       ties = run % 3;
       mode = run % 4;
       threshold = (run % 2) ? 16'hffff : 16'd64;
-      $display("peak: run %0d, %0d MHz, %0d positions, %0d forced ties, confirmation case %0d", run,
-               bw1 ? 1 : 2, count, ties, mode);
-      search(bw1, count, ties, mode, threshold);
+      $display("peak: run %0d, %0d MHz, %0d positions, %0d forced ties, confirmation case %0d, rival case %0d%s",
+               run, bw1 ? 1 : 2, count, ties, mode, (run / 2) % 3, (run % 2) ? ", restart" : "");
+      search(bw1, count, ties, mode, threshold, (run / 2) % 3, (run % 2) == 1);
     end
 
     // threshold exactly at the metric

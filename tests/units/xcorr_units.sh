@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 threads=${THREADS:-3}
-build=build/units
+build=${UNIT_BUILD:-build/units}
 rtl="rtl/styrax_pkg.sv rtl/xcorr_reference_rom.sv rtl/xcorr_reference.sv rtl/xcorr_lane.sv rtl/xcorr_array.sv
   rtl/xcorr_peak.sv rtl/ltf_average.sv rtl/dm_port.sv tests/units/sram_dual_model.sv"
 status=0
