@@ -40,86 +40,120 @@ report_tns -digits 3
 free_scan_enable
 report_worst_slack -min -digits 3
 
-# Record each cell's master and place, to find what the repair changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads
-# more wire capacitance than the flow's, so slew and load are repaired with a margin under their limits.
-remove_fillers
-global_route -start_incremental
-# Constraints hold test_mode constant, which hides the slew of its long net to the reset bypasses from the
-# repair; sign-off's electrical check still counts it, so free it for this step
-set test_mode_case [expr {$mode eq "func" ? 0 : 1}]
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis $test_mode_case [get_ports test_mode]
-if {$mode eq "func"} {
-  hold_scan_enable
-  repair_timing -setup -setup_margin $setup_margin
-  free_scan_enable
-}
-repair_timing -hold -hold_margin $hold_margin
-
-# Legalize with the unchanged cells locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair, route and check in rounds until no net is over a slew or load limit, at most three
+set over_limit {}
+for {set round 1} {$round <= 3} {incr round} {
+  # Record each cell's master and place, to find what the repair changes
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Drop the wires of every net that touches a new, resized or moved cell, so that the router joins them anew
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads
+  # more wire capacitance than the flow's, so slew and load are repaired with a margin under their limits.
+  remove_fillers
+  global_route -start_incremental
+  # After the first round, drop the wires of nets still over a limit, since a rerouted net can take a long
+  # detour through the repaired area; the router then joins them anew
+  dict for {name net} $over_limit {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Constraints hold test_mode constant, which hides the slew of its long net to the reset bypasses from the
+  # repair; sign-off's electrical check still counts it, so free it for this step
+  set test_mode_case [expr {$mode eq "func" ? 0 : 1}]
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis $test_mode_case [get_ports test_mode]
+  if {$mode eq "func" && $round == 1} {
+    hold_scan_enable
+    repair_timing -setup -setup_margin $setup_margin
+    free_scan_enable
+  }
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Legalize with the unchanged cells locked, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drop the wires of every net that touches a new, resized or moved cell, so that the router joins them anew
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [dict size $touched] nets touched"
+  global_route -end_incremental
+
+  # Route the touched nets, repair antennas on them, then fill and join the supplies
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  set violations 0
+  if {[file exists $build/${target_stage}_drc.rpt]} {
+    set handle [open $build/${target_stage}_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  puts "eco: round $round, $violations router violations"
+  check_antennas -verbose
+
+  # Find the nets still over a slew or load limit on the extracted routes
+  extract_parasitics -for_timing -ext_model_file $eco_rules
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set limit_report [sta::redirect_string_end]
+  set over_limit {}
+  foreach line [split $limit_report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pins [get_pins -quiet $pin_name]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name [get_nets -of_objects $pins]]]
+      if {$db_net ne "NULL"} {
+        dict set over_limit [$db_net getName] $db_net
+      }
+    }
+  }
+  puts "eco: round $round, [dict size $over_limit] nets over a slew or load limit"
+  if {[dict size $over_limit] == 0 || $violations} {
+    break
   }
 }
-puts "eco: [dict size $touched] nets touched"
-global_route -end_incremental
-
-# Route the touched nets, repair antennas on them, then fill and join the supplies
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-set violations 0
-if {[file exists $build/${target_stage}_drc.rpt]} {
-  set handle [open $build/${target_stage}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
-puts "eco: $violations router violations"
-check_antennas -verbose
 
 # Report timing on the extracted routes
-extract_parasitics -for_timing -ext_model_file $eco_rules
 hold_scan_enable
 report_worst_slack -max -digits 3
 report_tns -digits 3
