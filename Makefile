@@ -234,11 +234,12 @@ unit-sizes: $(SYNTH_DIR)/synth.v
 	  $(foreach unit,$(UNIT_DETAIL),--detail $(unit))
 
 # Sign-off: the whole command on the signed layout, then the project's own scripts on the same layout, and the
-# floorplan check on the placed design for the starting utilization
+# floorplan check on the placed design for the starting utilization. RELEASE=1 applies the release bars.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff: eco views
 	@test -n "$(SIGNED_STAGE)" || { echo "signoff: no stage in signoff/styrax_sync.toml"; exit 1; }
 	status=0; \
-	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=$(SIGNED_STAGE) || status=1; \
+	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=$(SIGNED_STAGE) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=$(SIGNED_STAGE) || status=1; \
