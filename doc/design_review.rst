@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and again later by a second reading. Each
 row gives a failing case that the reviewers worked through, its severity, the change made to the plan, and the test
-or run that covers it. Bench runs are the ``+test=`` runs of the top-level testbench; the other entries are flow or
-sign-off runs recorded in ``runs/``.
+or run that covers it. Rows C1 to C8 are faults found after the RTL freeze by the reference model, its schedule
+model and the layout runs, each fixed with the reason given. Bench runs are the ``+test=`` runs of the top-level
+testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +94,13 @@ sign-off runs recorded in ``runs/``.
      - bench ``tone_packet`` (a 2 MHz packet during a lasting tone, and during a DC offset)
    * - S2
      - The power ratio cannot separate a low-SNR 1 MHz packet (ratio 0.67 at 0 dB) from a 2 MHz packet whose
-       primary half is 3 dB stronger (also 0.67).
+       primary half is 3 dB stronger (also 0.67). The first fix, a ratio of autocorrelation magnitudes, still
+       decided a 2 MHz packet tilted more than about 4.7 dB as 1 MHz.
      - high
-     - The decision compares autocorrelation magnitudes, in which noise averages out, so a 1 MHz packet gives a
-       ratio near 1 at any SNR. A 2 MHz packet decides correctly up to a tilt of about 4.7 dB between its halves;
-       beyond that it is still decided as 1 MHz (open, listed in the README).
-     - bench ``selective`` (3 dB tilt); the larger tilt is not tested
+     - No outright 1 MHz decision. A packet whose ratio is 5/8 or more, or whose 2 MHz subband is weak at
+       detection, is searched in both bandwidths, 2 MHz first, and the larger confirmed peak decides.
+     - bench ``selective`` (tilts of 3, 6 and 10 dB, and a flat 6 dB packet, all handed over as 2 MHz),
+       ``bw1_6db`` (1 MHz at 6, 0 and -3 dB SNR); model sweep: tilts up to 20 dB decided 2 MHz
    * - S3
      - Evenly spread lane starts cannot serve the live streams: at 32 lanes, 32 new positions cost 1,272 cycles of
        the 640 that their samples take to arrive.
@@ -120,3 +122,59 @@ sign-off runs recorded in ``runs/``.
      - A lock-up latch, transparent while the ``core_clk`` side is low, at the hop.
      - scan shift simulation with ``reg_clk`` 1 ns early and 1 ns and 10 ns late (``make scan-sim``); with the latch
        bypassed it fails at both late offsets
+   * - C1
+     - The quantizer floors ``x[11:8]``, so every quantized sample carries half a step of bias. Noise of RMS 40
+       passes the plateau test on 23% of its samples, and a truncated STF on weak noise ends in plateau loss in only
+       59% of seeds (model).
+     - medium
+     - Round to nearest with symmetric saturation at +-7, registered at edge 1 from the port register. The pass
+       rate falls to 0.04%, and every seed aborts.
+     - bench ``aborts`` (``truncated_weak_bw2``, ``truncated_weak_bw1``); ``tests/test_model.py``
+   * - C2
+     - With the ratio test alone, 15.9% of the CFO windows of a 1 MHz packet at -3 dB SNR fall below 5/8, and the
+       packet is decided 2 MHz and lost.
+     - high
+     - The outright 2 MHz decision also needs the 2 MHz subband's plateau quantities to pass a test at a fixed
+       shift of 1 at detection. No 1 MHz packet of 400 seeds at -3 to 20 dB is then decided 2 MHz.
+     - bench ``bw1_6db``, ``selective`` (``bw2_snr6``: ratio 0.52 but weak, so searched in both);
+       ``python3 model/styrax_model.py --decision-rates 400``
+   * - C3
+     - The search offset bound of 224 samples ignored the correction time. At 24 lanes a search that starts 175
+       samples back already overruns the history ring.
+     - medium
+     - Bounds of 160 samples for a 2 MHz packet and 96 for a dual packet, derived by the schedule model at 24, 32
+       and 48 lanes.
+     - ``python3 model/schedule.py``
+   * - C4
+     - A 2 MHz peak within the first 49 positions of a 384-position search is averaged from history samples that
+       the ring has already overwritten.
+     - medium
+     - ``SEARCH_LENGTH`` clamps at 320, the largest multiple of 16 that leaves every average in the ring at 24, 32
+       and 48 lanes.
+     - ``python3 model/schedule.py`` (fails at a clamp of 336); ``tests/test_model.py``
+   * - C5
+     - A confirmation that starts 497 to 510 samples behind the newest sample still runs, and its average then
+       reads overwritten samples.
+     - medium
+     - The confirmation is skipped beyond 496 samples. A confirmation that runs then leaves its average at most 509
+       samples behind.
+     - ``python3 model/schedule.py`` (fails at 510); bench ``straddle`` (``confirm_skip`` reaches the skip)
+   * - C6
+     - The confirmation skip was in the RTL but not in the model, and no test reached it.
+     - low
+     - Modelled with the schedule's distance; reachable for peaks within the first 94 positions of a 320-position
+       search.
+     - bench ``straddle`` (``confirm_skip``)
+   * - C7
+     - The clock report read the routed database while the ECO's is signed, and there it missed a west port
+       register behind hold buffers. The floorplan check's met5 test called a method that does not exist and had
+       never run.
+     - low
+     - The clock report, the floorplan check and the scan simulation read the signed stage.
+     - ``make signoff``; ``make test-check-floorplan`` (a met5 signal wire must fail)
+   * - C8
+     - A net that the ECO repaired for slew was rerouted with a 966 um detour, 1.7 ns of slew that only sign-off
+       saw.
+     - medium
+     - The ECO extracts after each route and repairs again while a net is over a slew or load limit.
+     - run ``m4`` (three rounds in the functional ECO), sign-off electrical check

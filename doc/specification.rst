@@ -617,6 +617,135 @@ Units
      - root
      - Register file and the core side of the handshake
 
+Unit sizes
+~~~~~~~~~~
+
+The table gives each unit's cells, flip-flops and cell area in the synthesized netlist of run ``m4`` (the RTL of
+commit ba20b91, ``LANES`` = 24), as ``make unit-sizes`` counts them. Flip-flops and clock gates carry their unit's
+instance path in the flat netlist. A gate goes to the one unit whose registers it feeds or, where it feeds several,
+to the one among them that also feeds it, and the rest are counted as shared. Areas are slow-corner Liberty areas
+before the scan flops are swapped in. The plan column holds the estimates from which the block was first sized,
+with the correlator at 32 lanes. The RTL at the freeze (commit 1481f7e) gave 56,529 cells in all, 595 fewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 14 17 17
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Plan cells
+     - Plan flops
+   * - ``fe_capture``
+     - 616
+     - 266
+     - 8,501
+     - 900
+     - 220
+   * - ``stf_autocorr`` x4
+     - 8,872
+     - 2,206
+     - 105,547
+     - 7,200
+     - 2,900
+   * - ``stf_detect``
+     - 5,199
+     - 481
+     - 48,429
+     - 2,000
+     - 250
+   * - ``sync_fsm``
+     - 873
+     - 228
+     - 9,955
+     - 500
+     - 80
+   * - ``history_ctrl``
+     - 266
+     - 166
+     - 5,325
+     - 900
+     - 150
+   * - ``cfo_autocorr``
+     - 3,109
+     - 516
+     - 32,203
+     - 2,200
+     - 150
+   * - ``rotator`` + ``cfo_loop``
+     - 9,408 + 2,082
+     - 745 + 511
+     - 93,261
+     - 3,800
+     - 1,000
+   * - ``xcorr_array``, of which 24 ``xcorr_lane``
+     - 22,991, of which 17,694
+     - 5,072, of which 2,928
+     - 246,660, of which 166,825
+     - 15,500 (32 lanes)
+     - 1,900 (32 lanes)
+   * - ``xcorr_peak``
+     - 1,285
+     - 334
+     - 13,786
+     - 1,400
+     - 200
+   * - ``ltf_average`` + ``dm_port``
+     - 1,033 + 276
+     - 252 + 145
+     - 17,114
+     - 1,100
+     - 200
+   * - ``cfg_port`` + ``cfg_regs``
+     - 72 + 579
+     - 48 + 147
+     - 8,119
+     - 1,300
+     - 420
+   * - Clock gates, reset synchronizers
+     - 18
+     - 4
+     - 248
+     -
+     -
+   * - Shared between units
+     - 439
+     - 0
+     - 3,122
+     -
+     -
+   * - Total, less the six macros
+     - 57,118
+     - 11,121
+     - 592,269
+     - 36,800
+     - 7,470
+
+Where a unit is larger than its plan, the netlist shows why (``make unit-sizes UNIT_DETAIL="UNIT ..."`` lists a
+unit's gates by the registers they feed). Neither function was added nor taken away to reach a size.
+
+* ``xcorr_array``: each lane registers a 15-bit complex product and keeps two 22-bit complex accumulators, 122
+  flops a lane and 2,928 in all, more than the plan gave the whole array at 32 lanes. The complex multiply of a
+  10-bit sample by a 4-bit coefficient takes about 350 gates a lane and the two accumulator adders about 200. Outside
+  the lanes the coefficient ring holds 1,243 flops, the broadcast tree 216 and the port 1 capture registers 120.
+* ``rotator`` and ``cfo_loop``: the CORDIC is pipelined for one operation a cycle, with 24-bit X and Y and a
+  16-bit angle registered after every stage (576 flops), and its adders take about 7,700 gates. ``cfo_loop`` adds
+  the correction write queue and the 20-bit frequency and integral registers.
+* ``stf_detect``: the squarers of the 15-bit chain sums take about 2,600 gates, more than the plan gave the unit.
+* ``cfo_autocorr``: the full-precision sums of both subbands, their absolute values and magnitudes (32 to 35
+  bits) are registered, 516 flops against 150.
+* ``stf_autocorr`` x4: fewer flops than planned, but every bit of the circular buffer is loaded through an AND-OR
+  gate and the lagged reads take about 1,200 more gates.
+* ``sync_fsm``: it holds the packet's 16-bit results for the registers and the header, both subbands' search
+  starts, the first search's metric for a dual packet and the ``fe_cfo_word`` port register.
+* ``ltf_average``, ``dm_port``, ``xcorr_peak``, ``history_ctrl``, ``fe_capture``: more flops than planned
+  (``dm_port`` registers the output word and the next one, ``xcorr_peak`` its 21- to 23-bit magnitudes and
+  metrics), with cells near or below the plan.
+
+The scan flops swapped in after the floorplan add about 12% of the area (661,917 um2 enters placement), and the
+layout adds its buffers.
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
@@ -742,8 +871,12 @@ Floorplan
 The outline is a rectangle of 1.6:1 along the west-east flow of the samples, sized from the starting utilization
 of 45%: the cell area entering placement, scan flops included, over the core area less the macros. With the
 synthesized 655,603 um2 of cells (run ``m1``) the core less macros is 655,603 / 0.45 = 1,456,900 um2, and with the
-1,519,579 um2 of the six macros the core is 2,976,500 um2, or 2,182 x 1,364 um at 1.6:1. The floorplan script
-computes this from the synthesized netlist, so the outline follows the design.
+1,519,579 um2 of the six macros the core is 2,976,500 um2, or 2,182 x 1,364 um at 1.6:1. The outline was frozen
+with the RTL: the die is 2,202.94 x 1,387.20 um and the core 2,182.70 x 1,365.44 um, 10.12 um in from the west
+and east edges and 10.88 um from the south and north edges, on the site and row grid. The floorplan script takes
+these figures and reports the starting utilization that results. The RTL changes after the freeze raised it from
+44.9% to 45.3% (661,917 um2 of cells over 1,460,767 um2, run ``m4``), within the floorplan check's tolerance of one
+point.
 
 The six macros take half of the core, so they stand in two rows along the north and south edges, with the logic band
 between them. Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the averaging SRAM of
