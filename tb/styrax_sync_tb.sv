@@ -53,6 +53,8 @@ module styrax_sync_tb;
   localparam int P_WRITE_BASE = 16;
   localparam int P_PACKET_BASE = 32;
   localparam int PACKET_WORDS = 16;
+  localparam int P_DUAL_BASE = 224;
+  localparam int DUAL_WORDS = 2;
 
   // packet record slots
   localparam int K_OUTCOME = 0;
@@ -76,11 +78,19 @@ module styrax_sync_tb;
   localparam int E_TIMING = 6;
   localparam int E_PEAK_METRIC = 7;
   localparam int E_BEATS = 8;
+  localparam int E_CONFIRMED_BW2 = 9;
+  localparam int E_TIMING_BW2 = 10;
+  localparam int E_PEAK_METRIC_BW2 = 11;
+  localparam int E_CONFIRMED_BW1 = 12;
+  localparam int E_TIMING_BW1 = 13;
+  localparam int E_PEAK_METRIC_BW1 = 14;
+  localparam int E_CONFIRM_SKIPPED = 15;
   localparam int EXPECTED_HEADER = 16;
   localparam int EXPECTED_LINES = EXPECTED_HEADER + 129;
 
   // Outcome of a detection
   localparam int OUTCOME_DELIVERED = 0;
+  localparam int OUTCOME_PLATEAU_LOSS = 1;
   localparam int OUTCOME_UNCONFIRMED = 2;
   localparam int OUTCOME_DEADLINE = 3;
 
@@ -113,7 +123,11 @@ module styrax_sync_tb;
   localparam int STATE_IDLE = 0;
   localparam int STATE_SEARCH = 1;
   localparam int STATE_CFO = 2;
+  localparam int STATE_CORRECT = 3;
+  localparam int STATE_XCORR = 4;
+  localparam int STATE_AVERAGE = 5;
   localparam int STATE_DONE = 7;
+  localparam int STATE_XCORR_BW1 = 8;
 
   // Deadlines in core_clk cycles
   localparam int DEADLINE_BW2 = 12800;
@@ -336,6 +350,7 @@ module styrax_sync_tb;
   int detection_index [0:MAX_PACKETS-1];
   int detection_edge [0:MAX_PACKETS-1];
   logic [31:0] detection_bandwidth [0:MAX_PACKETS-1];
+  logic [31:0] detection_dual [0:MAX_PACKETS-1];
   logic [31:0] detection_word [0:MAX_PACKETS-1];
   int detection_first_candidate [0:MAX_PACKETS-1];
   int detection_candidates [0:MAX_PACKETS-1];
@@ -404,6 +419,7 @@ module styrax_sync_tb;
       detection_index[d] = int'(params[base + K_DETECT_SAMPLE]);
       detection_edge[d] = int'(params[base + K_DETECT_EDGE]);
       detection_bandwidth[d] = params[base + K_BANDWIDTH];
+      detection_dual[d] = params[P_DUAL_BASE + DUAL_WORDS * d];
       detection_word[d] = params[base + K_WORD];
       detection_first_candidate[d] = int'(params[base + K_FIRST_CANDIDATE]);
       detection_candidates[d] = int'(params[base + K_CANDIDATES]);
@@ -480,6 +496,13 @@ module styrax_sync_tb;
   int active_candidate = NO_CANDIDATE;
   int takeover_count = 0;
 
+  // Candidate whose corrected lines each subband delivers. Corrected lines depend only on the subband's own n1 and
+  // the word, so each subband takes them from its n1 on, before the other subband's n1 settles the candidate.
+  int source_bw2 = NO_CANDIDATE;
+  int source_bw1 = NO_CANDIDATE;
+  bit uncorrected_reported_bw2 = 1'b0;
+  bit uncorrected_reported_bw1 = 1'b0;
+
   // detection in progress and the last hand-over, counted from the start of the streams
   int handover_detection = -1;
   int handover_candidate = -1;
@@ -509,12 +532,29 @@ module styrax_sync_tb;
   endfunction
 
   // Record what a detection that ended leaves in the result registers
+  int skips_seen = 0;
+
   function automatic void detection_ended(int d, int candidate, bit delivered);
+    if (delivered && candidate >= 0 && candidate_line(candidate, E_CONFIRM_SKIPPED) == 1) begin
+      skips_seen++;
+      $display("[%0d] detection %0d: hand-over at timing %0d with the 2 MHz confirmation skipped", cycle, d,
+        candidate_line(candidate, E_TIMING));
+    end
     ended_detection = d;
     ended_count++;
     expected_detect_index = detection_index_register[d];
     if (delivered || detection_outcome[d] == OUTCOME_UNCONFIRMED) begin
       expected_peak_metric = candidate >= 0 ? 32'(peak_register(candidate_line(candidate, E_PEAK_METRIC))) : UNKNOWN;
+    end
+
+    // A dual packet that reaches its deadline after the 2 MHz search keeps that search's metric, and its timing
+    // index if that search was confirmed, since TIMING_INDEX follows every confirmed search
+    if (detection_outcome[d] == OUTCOME_DEADLINE && detection_dual[d] == 32'd1 && candidate >= 0
+        && candidate_line(candidate, E_PEAK_METRIC) != 0) begin
+      expected_peak_metric = 32'(peak_register(candidate_line(candidate, E_PEAK_METRIC)));
+      if (candidate_line(candidate, E_CONFIRMED_BW2) == 1) begin
+        expected_timing_index = 32'(16'(candidate_line(candidate, E_TIMING_BW2)));
+      end
     end
     if (delivered) begin
       expected_timing_index = candidate >= 0 ? 32'(16'(candidate_line(candidate, E_TIMING))) : UNKNOWN;
@@ -529,14 +569,19 @@ module styrax_sync_tb;
   // A sample as the front end delivers it: corrected from n1 on while the word is in force
   function automatic logic [47:0] sample_bw2(int index);
     int line;
-    if (correcting_bw2 && active_candidate >= 0 && index >= n1_bw2) begin
+    if (correcting_bw2 && source_bw2 >= 0 && index >= n1_bw2) begin
       line = index - n1_bw2;
-      if (line < int'(candidate_line(active_candidate, E_LINES_BW2))) begin
-        return corrected_bw2[candidate_start_bw2[active_candidate] + line];
+      if (line < int'(candidate_line(source_bw2, E_LINES_BW2))) begin
+        return corrected_bw2[candidate_start_bw2[source_bw2] + line];
       end
       report_error($sformatf("2 MHz sample %0d: the CFO word is still in force past the model's corrected stream",
         index));
       correcting_bw2 = 1'b0;
+    end
+    if (correcting_bw2 && source_bw2 != UNMATCHED && index >= n1_bw2 && !uncorrected_reported_bw2) begin
+      report_error($sformatf("2 MHz sample %0d delivered uncorrected at or after n1 %0d with the CFO word in force",
+        index, n1_bw2));
+      uncorrected_reported_bw2 = 1'b1;
     end
     if (case_loaded && index < raw_count_bw2) begin
       return raw_bw2[index];
@@ -546,14 +591,19 @@ module styrax_sync_tb;
 
   function automatic logic [47:0] sample_bw1(int index);
     int line;
-    if (correcting_bw1 && active_candidate >= 0 && index >= n1_bw1) begin
+    if (correcting_bw1 && source_bw1 >= 0 && index >= n1_bw1) begin
       line = index - n1_bw1;
-      if (line < int'(candidate_line(active_candidate, E_LINES_BW1))) begin
-        return corrected_bw1[candidate_start_bw1[active_candidate] + line];
+      if (line < int'(candidate_line(source_bw1, E_LINES_BW1))) begin
+        return corrected_bw1[candidate_start_bw1[source_bw1] + line];
       end
       report_error($sformatf("1 MHz sample %0d: the CFO word is still in force past the model's corrected stream",
         index));
       correcting_bw1 = 1'b0;
+    end
+    if (correcting_bw1 && source_bw1 != UNMATCHED && index >= n1_bw1 && !uncorrected_reported_bw1) begin
+      report_error($sformatf("1 MHz sample %0d delivered uncorrected at or after n1 %0d with the CFO word in force",
+        index, n1_bw1));
+      uncorrected_reported_bw1 = 1'b1;
     end
     if (case_loaded && index < raw_count_bw1) begin
       return raw_bw1[index];
@@ -576,6 +626,7 @@ module styrax_sync_tb;
     n1_bw2 = -1;
     n1_bw1 = -1;
     active_candidate = NO_CANDIDATE;
+    clear_sources();
     detections_seen = 0;
     active_detection = -1;
     handover_detection = -1;
@@ -608,8 +659,63 @@ module styrax_sync_tb;
     end else begin
       $display("[%0d] front end: take-over at n1 %0d (2 MHz) and %0d (1 MHz), candidate %0d", cycle, n1_bw2,
         n1_bw1, found);
+      check_source(found, source_bw2, E_LINES_BW2, 0);
+      check_source(found, source_bw1, E_LINES_BW1, 1);
+      source_bw2 = found;
+      source_bw1 = found;
     end
     active_candidate = found;
+  endfunction
+
+  function automatic void clear_sources();
+    source_bw2 = NO_CANDIDATE;
+    source_bw1 = NO_CANDIDATE;
+    uncorrected_reported_bw2 = 1'b0;
+    uncorrected_reported_bw1 = 1'b0;
+  endfunction
+
+  // Pick the candidate of the detection with this n1 in one subband, the one with the most corrected lines
+  function automatic int candidate_for_n1(int n1_slot, int lines_slot, int n1);
+    int found;
+    int first;
+    found = UNMATCHED;
+    if (active_detection >= 0) begin
+      first = detection_first_candidate[active_detection];
+      for (int k = first; k < first + detection_candidates[active_detection] && k < candidate_count; k++) begin
+        if (int'(candidate_line(k, n1_slot)) == n1 && (found < 0
+            || candidate_line(k, lines_slot) > candidate_line(found, lines_slot))) begin
+          found = k;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // The candidate chosen at take-over must agree line by line with the one a subband started delivering from
+  function automatic void check_source(int chosen, int source, int lines_slot, bit bw1);
+    int lines;
+    int start_chosen;
+    int start_source;
+    logic [47:0] chosen_line;
+    logic [47:0] source_line;
+    if (source < 0 || source == chosen) begin
+      return;
+    end
+    lines = int'(candidate_line(chosen, lines_slot));
+    if (int'(candidate_line(source, lines_slot)) < lines) begin
+      lines = int'(candidate_line(source, lines_slot));
+    end
+    start_chosen = bw1 ? candidate_start_bw1[chosen] : candidate_start_bw2[chosen];
+    start_source = bw1 ? candidate_start_bw1[source] : candidate_start_bw2[source];
+    for (int line = 0; line < lines; line++) begin
+      chosen_line = bw1 ? corrected_bw1[start_chosen + line] : corrected_bw2[start_chosen + line];
+      source_line = bw1 ? corrected_bw1[start_source + line] : corrected_bw2[start_source + line];
+      if (chosen_line !== source_line) begin
+        report_error($sformatf("%s corrected line %0d: candidate %0d, delivered from n1 on, has %012h, the chosen candidate %0d has %012h",
+          bw1 ? "1 MHz" : "2 MHz", line, source, source_line, chosen, chosen_line));
+        return;
+      end
+    end
   endfunction
 
   // Drive the sample ports and follow the CFO word at each falling edge
@@ -635,6 +741,7 @@ module styrax_sync_tb;
         n1_bw2 = -1;
         n1_bw1 = -1;
         active_candidate = NO_CANDIDATE;
+        clear_sources();
         takeover_count++;
         $display("[%0d] front end: CFO word 0x%04h", cycle, fe_cfo_word);
         check_cfo_word(fe_cfo_word);
@@ -655,6 +762,7 @@ module styrax_sync_tb;
       if (take_over_cycle >= 0 && cycle >= take_over_cycle && n1_bw2 < 0) begin
         n1_bw2 = bw2_index;
         correcting_bw2 = 1'b1;
+        source_bw2 = candidate_for_n1(E_N1_BW2, E_LINES_BW2, n1_bw2);
       end
       if (release_cycle >= 0 && cycle >= release_cycle) begin
         correcting_bw2 = 1'b0;
@@ -679,6 +787,7 @@ module styrax_sync_tb;
       if (take_over_cycle >= 0 && cycle >= take_over_cycle && n1_bw1 < 0) begin
         n1_bw1 = bw1_index;
         correcting_bw1 = 1'b1;
+        source_bw1 = candidate_for_n1(E_N1_BW1, E_LINES_BW1, n1_bw1);
       end
       if (release_cycle >= 0 && cycle >= release_cycle) begin
         correcting_bw1 = 1'b0;
@@ -834,6 +943,9 @@ module styrax_sync_tb;
       if (detection_outcome[d] == OUTCOME_DEADLINE) begin
         check_deadline(d);
       end
+      if (detection_outcome[d] == OUTCOME_PLATEAU_LOSS) begin
+        check_plateau_loss(d);
+      end
       detection_ended(d, active_candidate, 1'b0);
     end
     active_detection = -1;
@@ -842,10 +954,20 @@ module styrax_sync_tb;
   // A deadline abort drops the freeze a fixed time after it loaded
   function automatic void check_deadline(int d);
     int deadline;
-    deadline = (detection_bandwidth[d] == 32'd1) ? DEADLINE_BW1 : DEADLINE_BW2;
+    deadline = (detection_bandwidth[d] == 32'd1 || detection_dual[d] == 32'd1) ? DEADLINE_BW1 : DEADLINE_BW2;
     if (freeze_high_cycles < deadline || freeze_high_cycles > deadline + DEADLINE_SLACK) begin
       report_error($sformatf("detection %0d: deadline abort after %0d cycles of freeze, expected %0d to %0d", d,
         freeze_high_cycles, deadline, deadline + DEADLINE_SLACK));
+    end
+  endfunction
+
+  // A plateau-loss abort ends the packet in CFO, long before either deadline
+  function automatic void check_plateau_loss(int d);
+    $display("[%0d] detection %0d: plateau-loss abort at model edge %0d (window %0d to %0d), after %0d cycles of freeze",
+      cycle, d, model_edge(freeze_fall_cycle), detection_ready_min[d], detection_ready_max[d], freeze_high_cycles);
+    if (freeze_high_cycles >= DEADLINE_BW2) begin
+      report_error($sformatf("detection %0d: abort after %0d cycles of freeze, the model expects plateau loss", d,
+        freeze_high_cycles));
     end
   endfunction
 
@@ -1567,6 +1689,17 @@ module styrax_sync_tb;
     reg_write(ADDR_CONTROL, case_auto_rearm ? 16'h0007 : 16'h0005);
   endtask
 
+  // STATUS as followed through one packet. A packet searched in both bandwidths goes XCORR, AVERAGE (if the
+  // 2 MHz peak is confirmed), XCORR_BW1, then AVERAGE again for a 1 MHz outcome.
+  int status_detection = -1;
+  bit status_dual = 1'b0;
+  bit status_single = 1'b0;
+  bit status_second_search = 1'b0;
+  int status_rank = 0;
+  int second_search_checked = -1;
+  int dual_packets_seen = 0;
+  bit second_search_seen [0:MAX_PACKETS-1];
+
   // Follow a case until every detection has ended and the streams have run out or run a tail past the last.
   // STATUS is polled meanwhile; without auto_rearm, the registers are checked in DONE and the block rearmed.
   task automatic run_case_to_end();
@@ -1576,7 +1709,7 @@ module styrax_sync_tb;
     int quiet_since;
     logic [15:0] status;
     int last_state;
-    bit [7:0] states_seen;
+    bit [8:0] states_seen;
     int rearmed_detection;
     int ends_checked;
 
@@ -1585,15 +1718,26 @@ module styrax_sync_tb;
     limit = 20 * raw_count_bw2 + CASE_MARGIN;
     quiet_since = cycle;
     last_state = STATE_SEARCH;
-    states_seen = 8'h00;
+    states_seen = '0;
     rearmed_detection = -1;
     ends_checked = 0;
+    clear_status_tracking();
+    for (int d = 0; d < MAX_PACKETS; d++) begin
+      second_search_seen[d] = 1'b0;
+    end
     while (detections_seen < detection_count || active_detection >= 0 || (cycle - quiet_since < TAIL_CYCLES
         && (bw2_index < raw_count_bw2 || bw1_index < raw_count_bw1))) begin
       reg_read(ADDR_STATUS, status);
       check_status(status, last_state);
       last_state = int'(status[3:0]);
-      states_seen[status[2:0]] = 1'b1;
+      if (status[3:0] <= 4'd8) begin
+        states_seen[status[3:0]] = 1'b1;
+      end
+      if (int'(status[3:0]) == STATE_XCORR_BW1 && active_detection >= 0
+          && second_search_checked != active_detection) begin
+        second_search_checked = active_detection;
+        check_second_search_registers();
+      end
       if (active_detection >= 0) begin
         quiet_since = cycle;
       end
@@ -1621,26 +1765,154 @@ module styrax_sync_tb;
         return;
       end
     end
-    $display("[%0d] case %s: %0d detections, %0d hand-overs, %0d aborts seen; STATUS states seen %08b", cycle,
+    $display("[%0d] case %s: %0d detections, %0d hand-overs, %0d aborts seen; STATUS states seen %09b", cycle,
       case_name, detections_seen, handovers_seen, aborts_seen, states_seen);
+
+    // every dual packet that ended by its searches showed its 1 MHz search in STATUS
+    for (int d = 0; d < detection_count; d++) begin
+      if (detection_dual[d] == 32'd1 && detection_outcome[d] != OUTCOME_PLATEAU_LOSS
+          && detection_outcome[d] != OUTCOME_DEADLINE && !second_search_seen[d]) begin
+        report_error($sformatf("case %s, detection %0d: searched in both bandwidths, but STATUS never read XCORR_BW1",
+          case_name, d));
+      end
+    end
   endtask
 
-  // STATUS moves forward through the packet states, or back to search, and its freeze bit follows the state
+  function automatic void clear_status_tracking();
+    status_detection = -1;
+    status_dual = 1'b0;
+    status_single = 1'b0;
+    status_second_search = 1'b0;
+    status_rank = 0;
+    second_search_checked = -1;
+  endfunction
+
+  // Order of the packet states; the 1 MHz search and its averaging follow the 2 MHz averaging
+  function automatic int state_rank(int state, bit second_search);
+    if (state == STATE_XCORR_BW1) begin
+      return 4 * STATE_AVERAGE + 2;
+    end
+    if (state == STATE_AVERAGE && second_search) begin
+      return 4 * STATE_AVERAGE + 3;
+    end
+    return 4 * state;
+  endfunction
+
+  // STATUS moves forward through the packet states, or back to search, and its freeze bit follows the state.
+  // STATUS[8] is set at the band decision of a packet searched in both bandwidths and holds until the next
+  // detection; STATUS[4] reads 0 until that packet's second search has ended.
   function automatic void check_status(logic [15:0] status, int previous);
     int state;
+    int rank;
     state = int'(status[3:0]);
     if (state == STATE_IDLE && disabled_in_packet) begin
       return;
     end
-    if (state < STATE_SEARCH || state > STATE_DONE || status[15:8] != 8'h00) begin
-      report_error($sformatf("STATUS 0x%04h: state or reserved bits out of range", status));
-    end else if (state < previous && state != STATE_SEARCH) begin
-      report_error($sformatf("STATUS state %0d after %0d", state, previous));
+
+    // a new packet starts the tracking again
+    if (active_detection >= 0 && active_detection != status_detection && state >= STATE_CFO) begin
+      status_detection = active_detection;
+      status_dual = 1'b0;
+      status_single = 1'b0;
+      status_second_search = 1'b0;
+      status_rank = 0;
     end
-    if (status[6] !== (state > STATE_SEARCH)) begin
+
+    if (state < STATE_SEARCH || (state > STATE_DONE && state != STATE_XCORR_BW1) || status[15:9] != 7'h00) begin
+      report_error($sformatf("STATUS 0x%04h: state or reserved bits out of range", status));
+    end else begin
+      if (state == STATE_XCORR_BW1) begin
+        status_second_search = 1'b1;
+      end
+      rank = state_rank(state, status_second_search);
+      if (state != STATE_SEARCH && state >= STATE_CFO && rank < status_rank) begin
+        report_error($sformatf("STATUS state %0d after %0d", state, previous));
+      end
+      if (state >= STATE_CFO) begin
+        status_rank = rank;
+      end
+    end
+    if (status[6] !== (state > STATE_SEARCH && state != STATE_IDLE)) begin
       report_error($sformatf("STATUS 0x%04h: freeze bit does not follow state %0d", status, state));
     end
+
+    // the dual flag within a packet
+    if (state >= STATE_XCORR && state != STATE_SEARCH) begin
+      if (status[8] === 1'b1) begin
+        if (status_single) begin
+          report_error($sformatf("STATUS 0x%04h: searched-in-both-bandwidths bit rose after the band decision",
+            status));
+        end
+        status_dual = 1'b1;
+      end else begin
+        if (status_dual) begin
+          report_error($sformatf("STATUS 0x%04h: searched-in-both-bandwidths bit fell within the packet", status));
+        end
+        status_single = 1'b1;
+      end
+    end
+    if (state >= STATE_XCORR && active_detection >= 0 && detection_dual[active_detection] != UNKNOWN
+        && status[8] !== detection_dual[active_detection][0]) begin
+      report_error($sformatf("STATUS 0x%04h in detection %0d: searched-in-both-bandwidths bit %0b, model %0d", status,
+        active_detection, status[8], detection_dual[active_detection]));
+    end
+    if (state == STATE_XCORR_BW1 && status[8] !== 1'b1) begin
+      report_error($sformatf("STATUS 0x%04h: 1 MHz search of a packet not flagged as searched in both bandwidths",
+        status));
+    end
+    if (status[8] === 1'b1 && (state == STATE_XCORR || state == STATE_XCORR_BW1
+        || (state == STATE_AVERAGE && !status_second_search)) && status[4] !== 1'b0) begin
+      report_error($sformatf("STATUS 0x%04h: bandwidth bit set before the second search of a dual packet ended",
+        status));
+    end
+    if (status[8] === 1'b1 && state == STATE_AVERAGE && status_second_search && status[4] !== 1'b1) begin
+      report_error($sformatf("STATUS 0x%04h: averaging after the 1 MHz search with the bandwidth bit clear",
+        status));
+    end
+    if (state == STATE_SEARCH && status_detection >= 0 && active_detection < 0 && status[8] !== status_dual
+        && (status_dual || status_single)) begin
+      report_error($sformatf("STATUS 0x%04h in search: searched-in-both-bandwidths bit %0b, the packet showed %0b",
+        status, status[8], status_dual));
+    end
   endfunction
+
+  // During the 1 MHz search of a dual packet, DETECT_INDEX still holds the detecting subband's completing
+  // index and PEAK_METRIC the 2 MHz search's metric. Each is compared only if STATUS still reads XCORR_BW1
+  // after it, so that the read fell inside the state.
+  task automatic check_second_search_registers();
+    logic [15:0] detect_value;
+    logic [15:0] peak_value;
+    logic [15:0] status;
+    int d;
+    int k;
+    d = active_detection;
+    dual_packets_seen++;
+    second_search_seen[d] = 1'b1;
+    reg_read(ADDR_DETECT_INDEX, detect_value);
+    reg_read(ADDR_PEAK_METRIC, peak_value);
+    reg_read(ADDR_STATUS, status);
+    if (int'(status[3:0]) != STATE_XCORR_BW1 || d != active_detection) begin
+      $display("[%0d] detection %0d: second search ended during the register reads, not compared", cycle, d);
+      return;
+    end
+    $display("[%0d] detection %0d: 1 MHz search, DETECT_INDEX %0d, PEAK_METRIC %0d", cycle, d, detect_value,
+      peak_value);
+    if (detect_value !== 16'(detection_index[d])) begin
+      report_error($sformatf("detection %0d: DETECT_INDEX 0x%04h during the 1 MHz search, the completing index is 0x%04h",
+        d, detect_value, 16'(detection_index[d])));
+    end
+    if (detection_dual[d] != 32'd1) begin
+      report_error($sformatf("detection %0d: 1 MHz search seen, the model does not search this packet in both bandwidths",
+        d));
+    end
+    k = active_candidate;
+    if (k >= 0 && candidate_line(k, E_PEAK_METRIC_BW2) != UNKNOWN) begin
+      if (peak_value !== peak_register(candidate_line(k, E_PEAK_METRIC_BW2))) begin
+        report_error($sformatf("detection %0d: PEAK_METRIC 0x%04h during the 1 MHz search, the 2 MHz search's is 0x%04h",
+          d, peak_value, peak_register(candidate_line(k, E_PEAK_METRIC_BW2))));
+      end
+    end
+  endtask
 
   // Result registers after a hand-over, against its header and the model's candidate
   task automatic check_result_registers();
@@ -1704,7 +1976,8 @@ module styrax_sync_tb;
     d = handover_detection;
     check_result_registers();
     if (d >= 0) begin
-      expected_status = {8'h00, 1'b1, 1'b1, 1'(detection_subband[d]), 1'(detection_bandwidth[d]), 4'(STATE_DONE)};
+      expected_status = {7'h00, 1'(detection_dual[d]), 1'b1, 1'b1, 1'(detection_subband[d]),
+        1'(detection_bandwidth[d]), 4'(STATE_DONE)};
       expect_read(ADDR_STATUS, expected_status, "STATUS in DONE");
       expect_read(ADDR_DETECT_COUNT, 16'(d + 1), "DETECT_COUNT in DONE");
     end
@@ -1728,8 +2001,8 @@ module styrax_sync_tb;
     end
     if (params[P_TIMING_INDEX] !== UNKNOWN) begin
       expect_read(ADDR_TIMING_INDEX, 16'(params[P_TIMING_INDEX]), "TIMING_INDEX against the model");
-    end else if (handover_total == 0) begin
-      expect_read(ADDR_TIMING_INDEX, 16'h0000, "TIMING_INDEX with no confirmed peak");
+    end else if (handover_total == 0 && expected_timing_index !== UNKNOWN) begin
+      expect_read(ADDR_TIMING_INDEX, 16'(expected_timing_index), "TIMING_INDEX with no hand-over");
     end
     if (params[P_DETECT_INDEX] !== UNKNOWN) begin
       expect_read(ADDR_DETECT_INDEX, 16'(params[P_DETECT_INDEX]), "DETECT_INDEX against the model");
@@ -1776,6 +2049,31 @@ module styrax_sync_tb;
     begin_case(name);
     run_case_to_end();
     check_case_registers();
+  endtask
+
+  // A one-packet case that must be handed over in the given bandwidth, after a search in both bandwidths if asked
+  task automatic test_decided(string name, int bandwidth, bit dual);
+    int duals_before;
+    duals_before = dual_packets_seen;
+    test_packet(name);
+    $display("[%0d] case %s: %0d hand-overs, last header bandwidth bit %0b, %0d searched in both bandwidths", cycle,
+      name, handovers_seen, header_seen[0], dual_packets_seen - duals_before);
+    if (handovers_seen != 1 || int'(header_seen[0]) != bandwidth) begin
+      report_error($sformatf("case %s: expected one hand-over decided %s", name, bandwidth == 1 ? "1 MHz" : "2 MHz"));
+    end
+    if (dual && dual_packets_seen == duals_before) begin
+      report_error($sformatf("case %s: the packet was not seen searched in both bandwidths", name));
+    end
+  endtask
+
+  // A case whose packet must reach the skipped 2 MHz confirmation
+  task automatic test_confirm_skip(string name);
+    int skips_before;
+    skips_before = skips_seen;
+    test_packet(name);
+    if (skips_seen == skips_before || handovers_seen != 1) begin
+      report_error($sformatf("case %s: no hand-over of a candidate whose confirmation the model skips", name));
+    end
   endtask
 
   // Core reset while a beat waits on dm_ready; the packet then runs again from sample 0
@@ -1953,20 +2251,28 @@ module styrax_sync_tb;
       end
       "bw1_6db": begin
         test_packet("bw1_snr6");
+        test_decided("bw1_snr0", 1, 1'b1);
+        test_decided("bw1_snrm3", 1, 1'b1);
       end
       "straddle": begin
         test_packet("ltf_straddle");
         test_packet("catchup_peak");
         test_packet("zero_search");
+        test_packet("confirm_edge");
+        test_confirm_skip("confirm_skip");
+        test_decided("last_lane", 1, 1'b1);
       end
       "aborts": begin
         test_packet("noise_then_packet");
         test_packet("tone_then_packet");
         test_packet("truncated_stf");
         test_packet("truncated_stf_bw1");
+        test_packet("truncated_weak_bw2");
+        test_packet("truncated_weak_bw1");
         test_packet("threshold_edge");
         test_packet("stf_no_ltf");
         test_packet("correct_deadline");
+        test_packet("dual_deadline");
       end
       "tone_packet": begin
         test_packet("tone_packet");
@@ -1975,7 +2281,10 @@ module styrax_sync_tb;
       end
       "selective": begin
         disable_in_packet = 1'b1;
-        test_packet("selective");
+        test_decided("selective", 0, 1'b1);
+        test_decided("tilt_6db", 0, 1'b1);
+        test_decided("tilt_10db", 0, 1'b1);
+        test_decided("bw2_snr6", 0, 1'b1);
       end
       default: begin
         report_error($sformatf("unknown test '%s'", test_name));

@@ -28,14 +28,17 @@ if [ -n "${DUT_FILES:-}" ]; then
 else
   mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
-bench_files=(tb/models/*.sv tb/styrax_sync_tb.sv)
+# The regional clock check reaches inside the design, so only these runs take it, not the sign-off benches
+bench_files=(tb/models/*.sv tb/styrax_sync_tb.sv tb/clock_region_check.sv)
 kit_files=(-v "$kit_verilog/primitives.v" -v "$kit_verilog/sky130_fd_sc_hd.v")
 mkdir -p "$build"
 
-# Build in Verilator
+# Build in Verilator. The C++ is compiled without optimization, because the design's evaluation is one very large
+# file that takes the compiler 20 minutes or more at -O1 and about 3 at -O0, while all runs together still take
+# under a minute.
 echo "building the testbench in Verilator"
 if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
-    --top-module styrax_sync_tb -Mdir "$build/verilator" -o styrax_sync_tb -MAKEFLAGS OPT_FAST=-O1 \
+    --top-module styrax_sync_tb -Mdir "$build/verilator" -o styrax_sync_tb -MAKEFLAGS OPT_FAST=-O0 \
     "${design_files[@]}" "${bench_files[@]}" "${kit_files[@]}" > "$build/verilator_build.log" 2>&1; then
   tail -30 "$build/verilator_build.log"
   echo "testbench build failed"
