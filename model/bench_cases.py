@@ -251,7 +251,56 @@ def case_last_lane():
     return crafted, streams, registers, packets, [note]
 
 
-CASE_BUILDERS = [case_confirm_edge, case_last_lane]
+# 2 MHz peak across the take-over
+TAKEOVER_LEAD = 16
+TAKEOVER_AMPLITUDE = 110.0
+TAKEOVER_TEXT = (
+    "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 4.5 dB stronger, so that it is searched "
+    "in both bandwidths and the CFO word is timed by the 1 MHz subband. PLATEAU_BW2 = 1023 lets the 1 MHz subband "
+    "detect, and SEARCH_LENGTH = 100 ends the 2 MHz search before the LTF. The 2 MHz samples from %d before the "
+    "first take-over index n1 on are replaced on both chains by the 2 MHz reference, turned against the CFO word, "
+    "so that the 2 MHz peak, the timing index and the averaged LTF span n1. The 1 MHz strobes come 13 cycles after "
+    "the 2 MHz strobes. The word changes 1 edge after a 1 MHz capture in the RTL runs, so a 2 MHz sample is "
+    "captured 6 edges after the change, and a take-over earlier than edge E + 8 makes that sample n1 and leaves it "
+    "uncorrected. The larger 2 MHz metric decides 2 MHz. CFO +7.7 kHz."
+    % TAKEOVER_LEAD)
+
+
+def case_takeover_phase():
+    case = make_cases.Case("takeover_phase", TAKEOVER_TEXT, offset=13)
+    case.write(0x04, 1023)
+    case.write(0x08, 100)
+    channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 60.0), snr_db=30.0, cfo_hz=7700.0, band_mhz=2)
+    case.packet(2, channel, tilt_db=4.5)
+    streams = make_cases.deliver(case)
+    _, packets = run_model(case, streams)
+    packet = packets[0]
+    assert packet.dual and packet.detect_subband == 1, "the packet must be detected on 1 MHz and searched twice"
+    n1 = min(c.n1[2] for c in packet.candidates)
+    peak = n1 - TAKEOVER_LEAD
+    assert packet.search_first < peak <= packet.search_last
+
+    # replace the samples from the peak on with the reference, turned against the word
+    rom_i, rom_q = model.rom_complex(2)
+    turn = np.exp(2j * np.pi * ((np.arange(peak, peak + TAPS) - n1) * (packet.word & 0xFFFF) % 65536) / 65536.0)
+    for chain, phase in ((0, 0.0), (1, 0.9)):
+        wave = (rom_i + 1j * rom_q) * TAKEOVER_AMPLITUDE * turn * np.exp(1j * phase)
+        streams[2][chain][peak:peak + TAPS] = np.floor(wave.real + 0.5) + 1j * np.floor(wave.imag + 0.5)
+
+    crafted = make_cases.Case(case.name, case.description, offset=case.offset)
+    crafted.writes = list(case.writes)
+    crafted.raw(streams[2], streams[1])
+    streams, registers, packets = make_cases.build(crafted)
+    packet = packets[0]
+    assert packet.dual and packet.outcome == model.OUTCOME_DELIVERED and packet.bandwidth == 2
+    for candidate in packet.candidates:
+        assert candidate.timing == peak and peak < candidate.n1[2] < peak + TAPS
+    note = ("The 2 MHz peak and timing index are at 2 MHz sample %d; the take-over indices n1 of the 2 MHz subband "
+            "run from %d to %d." % (peak, n1, max(c.n1[2] for c in packet.candidates)))
+    return crafted, streams, registers, packets, [note]
+
+
+CASE_BUILDERS = [case_confirm_edge, case_last_lane, case_takeover_phase]
 
 
 def main(names):

@@ -826,6 +826,90 @@ def case_threshold_edge():
     return case
 
 
+def clip_value(rng, sign):
+    """Return a 12-bit value in the quantizer's clip range, +1920..+2047 or -2048..-1921."""
+    return int(rng.integers(1920, 2048)) if sign > 0 else -int(rng.integers(1921, 2049))
+
+
+def first_pass(chains, period, registers):
+    """Return the index of the first sample that passes the plateau test (None if none), |Ps|^2 and the threshold."""
+    terms = [model.autocorrelation(chain, period) for chain in chains]
+    p_i, p_q, h_i, h_q, r = [terms[0][j] + terms[1][j] for j in range(5)]
+    full_power = p_i * p_i + p_q * p_q
+    threshold = (r * r) >> registers.full_shift
+    tone = (registers.reject_enable == 1) & (h_i * h_i + h_q * h_q > (r * r) >> registers.half_shift)
+    passes = np.nonzero((full_power > threshold) & ~tone)[0]
+    return (int(passes[0]) if len(passes) else None), full_power, threshold
+
+
+def unclipped(chains, chain, part, sign):
+    """Return a copy of the chains in which one component's clipped values read -1 (sign > 0) or +1 instead."""
+    out = [values.copy() for values in chains]
+    values = out[chain]
+    component = values.real.copy() if part == 0 else values.imag.copy()
+    if sign > 0:
+        component[component >= 1920] = -256
+    else:
+        component[component <= -1921] = 256
+    out[chain] = component + 1j * values.imag if part == 0 else values.real + 1j * component
+    return out
+
+
+def clip_snippet(rng, sign, width=8, clips=8, tries=200000):
+    """Search raw 2 MHz bursts of one period repeated once, with about half their components in one clip range,
+    for one whose first plateau pass clears the threshold by at most 1/16 and moves when any one component's
+    clipped values read wrong, and return the burst with the index of that pass."""
+    registers = model.Registers()
+    period = model.PERIOD[2]
+    length = 4 * period + 8
+    for _ in range(tries):
+        chains = []
+        for _chain in range(2):
+            parts = [rng.integers(-128, 128, length).astype(float) for _ in range(2)]
+            for part in parts:
+                pattern = [clip_value(rng, sign) if rng.random() < 0.45 else
+                           int(rng.integers(-5, 6)) * 256 + int(rng.integers(-100, 100)) for _ in range(width)]
+                for index in range(width):
+                    for start in (2 * period, 3 * period):
+                        part[start + index] = pattern[index] if rng.random() < 0.9 else int(rng.integers(-5, 6)) * 256
+            chains.append(parts[0] + 1j * parts[1])
+        first, full_power, threshold = first_pass(chains, period, registers)
+        if first is None or not 0 < full_power[first] - threshold[first] <= max(threshold[first] >> 4, 8):
+            continue
+        clipped = chains[1].imag[:first + 1]
+        if np.sum(clipped >= 1920 if sign > 0 else clipped <= -1921) < clips:
+            continue
+        if all(first_pass(unclipped(chains, chain, part, sign), period, registers)[0] != first
+               for chain in range(2) for part in range(2)):
+            return chains, first
+    raise RuntimeError("no clipped burst found in %d tries" % tries)
+
+
+def case_clip_edge():
+    case = Case("clip_edge", "Short 2 MHz bursts driven into the quantizer's clip ranges, with PLATEAU_BW2 = "
+                             "PLATEAU_BW1 = 1 so that the first passing sample detects. About half of the I and Q "
+                             "values of both chains lie in +1920..+2047 in the first burst and in -2048..-1921 in the "
+                             "second, so they quantize to +7 or -7 through the clip. Each burst's first pass clears "
+                             "the threshold by at most 1/16 of it, and it moves, or no pass remains, when the clipped "
+                             "values of any one component (either chain, I or Q) read -1 in place of +7, or +1 in "
+                             "place of -7. Every burst is "
+                             "followed by samples that quantize to zero, so each detection aborts on plateau loss. "
+                             "The 1 MHz subband's samples quantize to zero meanwhile.", offset=11)
+    case.write(0x04, 1)
+    case.write(0x05, 1)
+    case.quiet(100.0)
+    for sign, label in ((1, "+7"), (-1, "-7")):
+        burst, first = clip_snippet(case.rng, sign)
+        count = len(burst[0])
+        case.raw(burst, [case.low_bits(count // 2) for _ in range(2)])
+        case.quiet(150.0)
+        clipped = sum(int(np.sum(values >= 1920 if sign > 0 else values <= -1921))
+                      for chain in burst for values in (chain.real, chain.imag))
+        case.notes.append("Burst clipped at %s: %d clipped components, first pass at burst sample %d." % (
+            label, clipped, first))
+    return case
+
+
 def case_truncated_stf_bw1():
     case = Case("truncated_stf_bw1", "A 1 MHz STF cut after 10 periods and followed by OFDM symbols with no LTF, "
                                      "with PLATEAU_BW2 = 1023 so that the 1 MHz subband detects. LOOP_PERIODS = 7 "
@@ -931,7 +1015,7 @@ CASE_BUILDERS = [case_bw2_cfo, case_bw1_cfo, case_bw1_snr6, case_bw1_detect, cas
                  case_tone_no_reject, case_dc_packet, case_selective, case_truncated_weak_bw2,
                  case_truncated_weak_bw1, case_bw2_snr6, case_tilt_6db, case_tilt_10db, case_bw1_snr0,
                  case_bw1_snrm3, case_confirm_skip, case_dual_deadline,
-                 case_catchup_peak, case_zero_search, case_workload]
+                 case_catchup_peak, case_zero_search, case_workload, case_clip_edge]
 
 
 def abort_rate(name, seeds):

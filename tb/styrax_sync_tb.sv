@@ -2261,6 +2261,7 @@ module styrax_sync_tb;
         test_packet("confirm_edge");
         test_confirm_skip("confirm_skip");
         test_decided("last_lane", 1, 1'b1);
+        test_decided("takeover_phase", 0, 1'b1);
       end
       "aborts": begin
         test_packet("noise_then_packet");
@@ -2278,6 +2279,7 @@ module styrax_sync_tb;
         test_packet("tone_packet");
         test_packet("dc_packet");
         test_packet("tone_no_reject");
+        test_packet("clip_edge");
       end
       "selective": begin
         disable_in_packet = 1'b1;

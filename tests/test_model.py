@@ -370,3 +370,21 @@ def test_weak_2mhz_case_goes_dual():
     assert 16 * model.magnitude(*packet.lag_sums[1]) < 5 * model.magnitude(*packet.lag_sums[2])
     assert not packet.strong and packet.dual
     assert packet.outcome == model.OUTCOME_DELIVERED and packet.bandwidth == 2
+
+
+def test_clip_edge_detections_depend_on_the_clip():
+    import make_cases
+    case = make_cases.case_clip_edge()
+    streams, registers, packets = make_cases.build(case)
+    assert [p.detect_subband for p in packets] == [2, 2]
+
+    # Read clipped values with the wrong sign and see both detections move
+    def wrong_clip(samples):
+        qi, qq = model.quantize(samples)
+        for values, raw in ((qi, samples.real), (qq, samples.imag)):
+            values[raw >= 1920] = -1
+            values[raw <= -1921] = 1
+        return qi, qq
+
+    moved = model.Model(streams, case.offset, registers, wrong_clip).run()
+    assert not {p.detect_sample for p in moved} & {p.detect_sample for p in packets}
