@@ -234,8 +234,9 @@ unit-sizes: $(SYNTH_DIR)/synth.v
 	  $(foreach unit,$(UNIT_DETAIL),--detail $(unit))
 
 # Sign-off: the whole command on the signed layout, then the project's own scripts on the same layout, and the
-# floorplan check on the placed design for the starting utilization. RELEASE=1 applies the release bars.
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+# floorplan check on the placed design for the starting utilization. RELEASE=1 applies the release bars, and
+# RECORD=1 writes the run's main figures to runs/signoff.csv.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 signoff: eco views
 	@test -n "$(SIGNED_STAGE)" || { echo "signoff: no stage in signoff/styrax_sync.toml"; exit 1; }
 	status=0; \

@@ -17,8 +17,10 @@ foreach net [$block getNets] {
     break
   }
 }
+# Extract with the kit's maximum-RC rules, which sign-off uses at the slow corner. The platform's own rules read
+# less wire capacitance and put the trees 0.1 to 0.17 ns earlier than sign-off's extraction does.
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 } else {
   puts "clock report: no routes, parasitics estimated from the placement"
   estimate_parasitics -placement
@@ -51,62 +53,6 @@ proc figure {label value} {
   set line [format "%-44s %s" $label $value]
   puts "clock report: $line"
   puts $report $line
-}
-
-# Proc to tell a register: a flop or latch with a clock pin, not a clock gate
-proc is_register {inst} {
-  set master [$inst getMaster]
-  expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match *lclkp* [$master getName]]}
-}
-
-# Proc to tell a buffer or delay cell, which the register searches below pass without counting a level, because
-# hold repair can put more of them between a port and its register than the search depth
-proc is_buffer {inst} {
-  regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
-}
-
-# Proc to collect the registers that a net reaches through a few levels of logic
-proc registers_after {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found [$inst getName]
-    } elseif {$depth > 0} {
-      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[registers_after [$output getNet] $next]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-# Proc to collect the registers that drive a net through a few levels of logic
-proc registers_before {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      lappend found [$inst getName]
-    } elseif {$depth > 0} {
-      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
-          lappend found {*}[registers_before [$input getNet] $next]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
 }
 
 # Arrival at every flop and macro clock pin, grouped by region

@@ -40,13 +40,18 @@ report_tns -digits 3
 free_scan_enable
 report_worst_slack -min -digits 3
 
-# Repair, route and check in rounds until no net is over a slew or load limit, at most three
+# Repair, route and check in rounds until no net is over a slew or load limit, at most three. The first round
+# of the functional ECO also raises the early west port registers into their window, from the routed arrivals.
 set over_limit {}
 for {set round 1} {$round <= 3} {incr round} {
   # Record each cell's master and place, to find what the repair changes
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  if {$mode eq "func" && $round == 1} {
+    raise_port_registers
   }
 
   # Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads

@@ -113,6 +113,8 @@ set clock_tree_skew 0.15
 set clock_split_least 32
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_latency_target 3.07
+set port_register_floor 3.10
+set port_register_ceiling 3.25
 set clock_trunk_rule clock_double
 
 # Repair margins: hold at the fast corner gets room for what extraction adds after the estimate
@@ -339,6 +341,125 @@ proc pad_to_target {label pin sample} {
   }
   puts [format "clock: %-24s %2d pads off, %2d on, mean %.3f ns" $label $removed $pads \
     [clock_mean_arrival $sample $slow_corner]]
+}
+
+# Proc to tell a register: a flop or latch with a clock pin, not a clock gate
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match *lclkp* [$master getName]]}
+}
+
+# Proc to tell a buffer or delay cell, which the register searches below pass without counting a level, because
+# hold repair can put more of them between a port and its register than the search depth
+proc is_buffer {inst} {
+  regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Proc to collect the registers that a net reaches through a few levels of logic
+proc registers_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_after [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Proc to collect the registers that drive a net through a few levels of logic
+proc registers_before {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      set next [expr {[is_buffer $inst] ? $depth : $depth - 1}]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {POWER GROUND}} {
+          lappend found {*}[registers_before [$input getNet] $next]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Proc to raise the west port registers that their trees clock early into the window that the front end's
+# timing needs (3.2 to 3.5 ns late-derated, 3.05 to 3.33 ns underated). It runs on the routed layout with its
+# extracted parasitics, because the placement estimate of the tree was up to 0.2 ns off the routed arrival. The
+# early registers of each leaf net get one delay cell of their own: the one that lifts them over the floor with
+# the lowest latest arrival, or else the one that lifts them most without passing the ceiling.
+proc raise_port_registers {} {
+  global slow_corner clock_delay_buffers port_register_floor port_register_ceiling
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match fe_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend registers {*}[registers_after [$bterm getNet] 6]
+    } else {
+      lappend registers {*}[registers_before [$bterm getNet] 6]
+    }
+  }
+  set registers [lsort -unique $registers]
+  set early {}
+  foreach name $registers {
+    if {[clock_mean_arrival [list $name/CLK] $slow_corner] < $port_register_floor} {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      dict lappend early [$net getName] $name/CLK
+    }
+  }
+  set index 0
+  set raised 0
+  dict for {net pins} $early {
+    set best ""
+    set best_key {}
+    foreach cell $clock_delay_buffers {
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -buffer_name clock_port_trial -net_name clock_port_trial]
+      set arrivals [lmap pin $pins { clock_mean_arrival [list $pin] $slow_corner }]
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      remove_buffers [list $pad]
+      if {$high > $port_register_ceiling} {
+        continue
+      }
+      set key [expr {$low >= $port_register_floor ? [list 0 $high] : [list 1 [expr {-$low}]]}]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+          ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        set best $cell
+        set best_key $key
+      }
+    }
+    if {$best ne ""} {
+      set pad [insert_buffer -buffer_cell $best -load_pins [get_pins $pins] \
+        -buffer_name clock_port_pad_$index -net_name clock_port_pad_$index]
+      set_dont_touch $pad
+      incr raised [llength $pins]
+    }
+    incr index
+  }
+  set arrivals [lmap name $registers { clock_mean_arrival [list $name/CLK] $slow_corner }]
+  puts [format "clock: west port registers, %d of %d early on %d nets raised, now %.3f to %.3f ns" $raised \
+    [tcl::mathop::+ 0 {*}[lmap {net pins} $early { llength $pins }]] [dict size $early] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # Proc to pad every tree to the common target ahead of its start buffer: the root tree, each regional tree, so
