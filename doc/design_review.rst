@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and again later by a second reading. Each
 row gives a failing case that the reviewers worked through, its severity, the change made to the plan, and the test
 or run that covers it. Rows C1 to C8 are faults found after the RTL freeze by the reference model, its schedule
-model and the layout runs, each fixed with the reason given. Bench runs are the ``+test=`` runs of the top-level
-testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
+model and the layout runs, each fixed with the reason given. Rows M1 to M3 are the mutants that sign-off's
+mutant check leaves alive, with the reason that no further test at the ports catches them. Bench runs are the
+``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,27 @@ testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
      - medium
      - The ECO extracts after each route and repairs again while a net is over a slew or load limit.
      - run ``m4`` (three rounds in the functional ECO), sign-off electrical check
+   * - M1
+     - Mutant: the correlator's clock gate held open in functional mode (its test enable inverted). Nothing at the
+       ports changes, only the clock activity.
+     - low
+     - None needed. The regional clock check that ``tests/sim.sh`` binds into the testbench counts each region's
+       edges against the state sequence and fails on it; sign-off's bench runs without that check, because the
+       check reads inside the design and the same bench runs on netlists, so sign-off lists the mutant as a
+       survivor.
+     - ``make bench`` (regional clock check, every run)
+   * - M2
+     - Mutant: the register side's reset flag, synchronized into ``cfg_regs``, stuck at 1.
+     - low
+     - None. ``cfg_port`` clears the registered request with the same reset that feeds the flag's synchronizer, so
+       the synchronized request falls on the same edge as the flag, and after the reset a request takes at least
+       two ``reg_clk`` cycles to rise, by when the flag is set. No reset timing at the ports makes the flag decide
+       an access. It guards only against the two synchronizers resolving a cycle apart, which simulation does not
+       model. The survivor stays listed.
+     - bench ``reset_reg`` (register reset in each handshake phase, then an access in the first cycle)
+   * - M3
+     - Mutants: bit 4 of the correlator's flush count inverted, and a lane's shift taken as its live condition.
+     - low
+     - None. The flush count is loaded only with 16 and read only as non-zero, and the mutated count also reaches
+       zero after 16 steps. A lane's start is only ever raised with its shift. Both are equivalent by reading.
+     - reading of ``rtl/xcorr_array.sv`` and ``rtl/xcorr_reference.sv``

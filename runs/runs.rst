@@ -82,5 +82,32 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 655,603
      - :doc:`signoff_m3`
+   * - ``m4`` place
+     - place
+     - +0.310
+     - 0
+     - +0.048
+     - 
+     - 
+     - 661,917
+     - :doc:`signoff_m5` (RTL after the closure changes, frozen outline)
+   * - ``m4``
+     - ECO, sign-off electrical and slack
+     - +1.154
+     - 0
+     - +0.110
+     - 1,207 edges
+     - 0
+     - 661,917
+     - :doc:`signoff_m5` (slew misses on a detoured net, then ECO rounds)
+   * - ``m5``
+     - sign-off
+     - +1.154
+     - 0
+     - +0.110
+     - 1,207 edges
+     - 0
+     - 661,917
+     - :doc:`signoff_m5`
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
