@@ -5,9 +5,9 @@ This page tells you what you need to place ``styrax_sync`` in the station chip: 
 at the ports, the clocks, power and the scan test. The behaviour at the ports is in :doc:`interface` and the
 arithmetic in :doc:`specification`.
 
-Figures on this page are from run ``m3``, the signed layout: the ECO stage (``eco.odb``) of the layout that
-``make`` built from synthesis at commit ead311d. Each figure names the make target that writes it, and those
-targets are rerun on every new layout.
+Figures on this page are from run ``m5``, the signed layout: the ECO stage (``eco.odb``) of the layout that
+``make`` built from the RTL of commit ba20b91 with the flow scripts of commit 7aafc43. Each figure names the make
+target that writes it, and those targets are rerun on every new layout.
 
 Hand-off views
 --------------
@@ -27,7 +27,7 @@ Hand-off views
      - none
    * - ``styrax_sync.lef``
      - Abstract of 2,202.94 x 1,387.20 um (class BLOCK): signal pins on met3 (west and east edges) and met2
-       (north and south edges), the ``VDD`` and ``VSS`` pins on met5, obstructions on li1 and met1 to met5
+       (north and south edges), the ``VDD`` and ``VSS`` pins on met5, obstructions on the wells, li1 and met1 to met5
      - none
    * - ``styrax_sync.v``
      - Final netlist with scan, without supply pins and without fill cells
@@ -58,9 +58,8 @@ one rebuilt from the layout.
 
 Each parasitics file is extracted with the kit's RC rules of its corner (the maximum rules at ss, nominal at tt,
 minimum at ff) and the kit's contact resistances, which are the RC models that sign-off uses at the same corners.
-The extractors differ, though: on run ``m3`` the router's files hold 7.8% (ss), 6.0% (tt) and 5.4% (ff) more
-total capacitance than sign-off's extraction of the same layout with the same rules, and the median net 15 to 19%
-more.
+The extractors differ: on run ``m5`` the router's files hold 8.1% (ss), 5.9% (tt) and 5.3% (ff) more total
+capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 23% more.
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, so that no corner
 takes another's clock-to-output, and it is timed on the parasitics file of the same corner. Its constraints are
@@ -69,7 +68,7 @@ arc. The SRAMs have a typical timing view only, so every view uses that one, and
 estimates.
 
 The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
-balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m3``
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m5``
 (``make port-timing``):
 
 .. list-table::
@@ -82,20 +81,20 @@ balances to the block's ports and not to the registers inside. At a clock transi
      - Midpoint
    * - ``core_clk``
      - ss_100C_1v60
-     - 3.071 to 3.259 ns
-     - 3.165 ns
+     - 2.981 to 3.295 ns
+     - 3.138 ns
    * - ``reg_clk``
      - ss_100C_1v60
-     - 3.028 to 3.033 ns
-     - 3.030 ns
+     - 3.097 to 3.101 ns
+     - 3.099 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.131 to 1.230 ns
-     - 1.181 ns
+     - 1.107 to 1.252 ns
+     - 1.180 ns
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 1.164 to 1.166 ns
-     - 1.165 ns
+     - 1.198 to 1.204 ns
+     - 1.201 ns
 
 Port timing
 -----------
@@ -111,7 +110,7 @@ T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-out
 its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
 than the 20 ns of the 40 ns shift period.
 
-Run ``m3``, every figure in ns:
+Run ``m5``, every figure in ns:
 
 .. list-table::
    :header-rows: 1
@@ -123,72 +122,72 @@ Run ``m3``, every figure in ns:
      - ff_n40C_1v95, value (budget)
    * - West (``fe_*``)
      - Input setup
-     - -0.740 (<= 0.860)
-     - -0.427 (<= 2.844)
+     - -0.407 (<= 0.887)
+     - -0.332 (<= 2.845)
    * -
      - Input hold
-     - 2.178 (<= 3.115)
-     - 0.876 (<= 1.131)
+     - 2.424 (<= 3.088)
+     - 0.908 (<= 1.130)
    * -
      - Clock-to-output, latest
-     - 4.960 (<= 7.190)
-     - 1.769 (<= 5.206)
+     - 4.996 (<= 7.163)
+     - 1.792 (<= 5.205)
    * -
      - Clock-to-output, earliest
-     - 4.493 (>= 3.215)
-     - 1.634 (>= 1.231)
+     - 4.403 (>= 3.188)
+     - 1.612 (>= 1.230)
    * - East (``dm_*``)
      - Input setup
-     - 1.269 (<= 3.360)
-     - 0.315 (<= 5.344)
+     - 1.704 (<= 3.387)
+     - 0.449 (<= 5.345)
    * -
      - Input hold
-     - 1.993 (<= 3.115)
-     - 0.818 (<= 1.131)
+     - 1.821 (<= 3.088)
+     - 0.782 (<= 1.130)
    * -
      - Clock-to-output, latest
-     - 5.849 (<= 9.690)
-     - 2.034 (<= 7.706)
+     - 5.714 (<= 9.663)
+     - 1.995 (<= 7.705)
    * -
      - Clock-to-output, earliest
-     - 4.302 (>= 3.215)
-     - 1.567 (>= 1.231)
+     - 4.504 (>= 3.188)
+     - 1.598 (>= 1.230)
    * - North (``cfg_*``, ``reg_clk``)
      - Input setup
-     - -1.082 (<= 26.595)
-     - -0.541 (<= 28.460)
+     - -0.553 (<= 26.526)
+     - -0.426 (<= 28.424)
    * -
      - Input hold
-     - 2.180 (<= 2.980)
-     - 0.925 (<= 1.115)
+     - 2.209 (<= 3.049)
+     - 0.914 (<= 1.151)
    * -
      - Clock-to-output, latest
-     - 4.907 (<= 32.655)
-     - 1.789 (<= 30.790)
+     - 4.834 (<= 32.724)
+     - 1.773 (<= 30.826)
    * -
      - Clock-to-output, earliest
-     - 4.639 (>= 3.080)
-     - 1.677 (>= 1.215)
+     - 4.594 (>= 3.149)
+     - 1.672 (>= 1.251)
    * - Scan (``scan_*``)
      - Input setup
-     - -0.707 (<= 2.710)
-     - -0.420 (<= 4.694)
+     - -1.020 (<= 2.737)
+     - -0.508 (<= 4.695)
    * -
      - Input hold
-     - 2.390 (<= 3.115)
-     - 0.922 (<= 1.131)
+     - 2.331 (<= 3.088)
+     - 0.891 (<= 1.130)
    * -
      - Clock-to-output, latest (``core_clk`` chains)
-     - 5.071 (<= 9.040)
-     - 1.826 (<= 7.056)
+     - 5.085 (<= 9.013)
+     - 1.809 (<= 7.055)
    * -
      - Clock-to-output, earliest (``core_clk`` chains)
-     - 4.378 (>= 3.215)
-     - 1.552 (>= 1.231)
+     - 4.286 (>= 3.188)
+     - 1.560 (>= 1.230)
 
-Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.19 to 0.31 ns)
-and the earliest clock-to-output there (0.32 to 0.46 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
-flops, is timed from ``reg_clk``: 5.403 to 5.572 ns at ss and 1.960 to 2.023 ns at ff. ``make test-port-timing``
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.22 to 0.35 ns)
+and the earliest clock-to-output there (0.33 to 0.42 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
+flops, is timed from ``reg_clk``: 5.411 to 5.646 ns at ss and 1.967 to 2.045 ns at ff. ``make test-port-timing``
 shows the table failing when the front end takes 12 ns of the period on its inputs.
 
 Clocks
@@ -219,8 +218,9 @@ Clocks
 
 ``core_clk`` runs through one trunk buffer beside its pin to the four regional clock gates, which stand together
 near the pin, and each region is balanced below its gate. The trunk latency and the latency and skew of each region
-were measured by ``make clock-report`` on the signed layout of run ``m3`` at ss, underated, from the ``core_clk``
-pin (``reg_clk`` from its own pin). The late-derated figures are 5% higher.
+were measured by ``make clock-report`` on the signed layout of run ``m5`` at ss, underated, from the ``core_clk``
+pin (``reg_clk`` from its own pin), with the kit's maximum-RC rules that sign-off uses at ss. Run ``m3``'s figures
+took the platform's rules and read 0.1 to 0.17 ns early. The late-derated figures are 5% higher.
 
 .. list-table::
    :header-rows: 1
@@ -233,37 +233,37 @@ pin (``reg_clk`` from its own pin). The late-derated figures are 5% higher.
      - Skew
    * - root (ungated)
      - none
-     - 348
-     - 3.159 (3.135 to 3.205) ns
+     - 377
+     - 3.266 (3.242 to 3.313) ns
      - 0.070 ns
    * - ``search``
-     - 0.285 ns
-     - 3,063
-     - 3.154 (3.069 to 3.200) ns
-     - 0.131 ns
+     - 0.291 ns
+     - 3,124
+     - 3.112 (3.013 to 3.194) ns
+     - 0.180 ns
    * - ``cfo``
-     - 0.285 ns
-     - 1,754
-     - 3.072 (3.041 to 3.104) ns
-     - 0.063 ns
+     - 0.291 ns
+     - 1,772
+     - 3.280 (3.110 to 3.325) ns
+     - 0.215 ns
    * - ``xcorr``
-     - 0.285 ns
-     - 5,402
-     - 3.001 (2.959 to 3.100) ns
-     - 0.141 ns
+     - 0.291 ns
+     - 5,410
+     - 3.135 (3.039 to 3.189) ns
+     - 0.150 ns
    * - ``avg``
-     - 0.285 ns
+     - 0.291 ns
      - 399
-     - 3.043 (2.998 to 3.083) ns
-     - 0.085 ns
+     - 3.206 (3.067 to 3.259) ns
+     - 0.192 ns
    * - ``reg_clk``
      - none
      - 50
-     - 3.047 (3.044 to 3.049) ns
-     - 0.005 ns
+     - 3.128 (3.127 to 3.131) ns
+     - 0.004 ns
 
-The skew over every ``core_clk`` pin is 0.247 ns, the latest pin sees 3.366 ns late-derated (limit 3.5 ns), and the
-117 west port registers see 3.279 to 3.355 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
+The skew over every ``core_clk`` pin is 0.312 ns, the latest pin sees 3.492 ns late-derated (limit 3.5 ns), and the
+117 west port registers see 3.267 to 3.421 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
 3.5 ns arrival needs.
 
 Front end
@@ -296,11 +296,11 @@ instead.
        with the ``cfo``, ``xcorr`` and ``avg`` gates closed (their clocks do not toggle in the window), and
        ``fe_agc_freeze`` stays low.
    * - One packet
-     - Run ``bw2_cfo``: from the rise of ``fe_agc_freeze`` to the last beat handed over (11,286 cycles).
+     - Run ``bw2_cfo``: from the rise of ``fe_agc_freeze`` to the last beat handed over (11,166 cycles).
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``m3``, in mW, with the share of each group of the total:
+Run ``m5``, in mW, with the share of each group of the total:
 
 .. list-table::
    :header-rows: 1
@@ -314,37 +314,37 @@ Run ``m3``, in mW, with the share of each group of the total:
      - Logic
      - Gates open
    * - Search on noise
-     - 29.86
-     - 7.22 (24.2%)
-     - 12.45 (41.7%)
-     - 8.93 (29.9%)
-     - 1.26 (4.2%)
-     - 83.87
+     - 30.45
+     - 7.31 (24.0%)
+     - 12.81 (42.1%)
+     - 8.93 (29.3%)
+     - 1.40 (4.6%)
+     - 84.12
    * - One packet
-     - 71.94
-     - 16.11 (22.4%)
-     - 31.42 (43.7%)
-     - 15.97 (22.2%)
-     - 8.43 (11.7%)
-     - 94.78
+     - 72.14
+     - 15.72 (21.8%)
+     - 31.76 (44.0%)
+     - 15.92 (22.1%)
+     - 8.75 (12.1%)
+     - 95.18
    * - Workload
-     - 45.02
-     - 10.44 (23.2%)
-     - 19.31 (42.9%)
-     - 11.33 (25.2%)
-     - 3.94 (8.8%)
-     - 87.88
+     - 45.76
+     - 10.25 (22.4%)
+     - 19.60 (42.8%)
+     - 11.24 (24.6%)
+     - 4.66 (10.2%)
+     - 88.85
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
 clock pins. "Gates open" is an estimate from the same activity with every pin below the four regional clock gates
 (the layout's only clock gates) toggling at the full clock rate, the data unchanged. In search the gates save
-54.0 mW, 64% of the ungated estimate, most of it in the registers (26.4 mW), the clock tree (15.7 mW) and the
-SRAMs' clock pins (11.9 mW). Over the workload they save 42.9 mW (49%).
+53.7 mW, 64% of the ungated estimate, most of it in the registers (26.5 mW), the clock tree (15.2 mW) and the
+SRAMs' clock pins (11.9 mW). Over the workload they save 43.1 mW (48.5%).
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Those views give each history SRAM
-about 2.8 mW on the workload and each averaging SRAM 0.07 mW. Sign-off's power check adds 4 mW in each SRAM, the
-figure that the IR-drop target assumes, and gave 68.7 mW on the workload of run ``m3``. Less those 24 mW, that is
-within 0.3 mW of the 45.02 mW above, and each of its groups is within 0.2 mW.
+about 2.8 mW on the workload and each averaging SRAM 0.09 mW. Sign-off's power check adds 4 mW in each SRAM, the
+figure that the IR-drop target assumes, and gave 69.4 mW on the workload of run ``m5``. Less those 24 mW, that is
+within 0.4 mW of the 45.76 mW above, and each of its groups is within 0.21 mW.
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
@@ -361,17 +361,17 @@ west and east edges. ``make ir-feed`` repeats the check fed at the west ends onl
      - ``VSS``
      - Worst place
    * - West and east ends (signed)
-     - 0.19% (3.37 mV)
-     - 0.18% (3.29 mV)
+     - 0.19% (3.38 mV)
+     - 0.18% (3.30 mV)
      - ``u_hist_c0_bw1`` (1203, 260 um)
    * - West ends only
-     - 0.50% (8.93 mV)
-     - 0.48% (8.66 mV)
+     - 0.51% (9.13 mV)
+     - 0.49% (8.86 mV)
      - ``u_avg_c0`` (1869, 254 um)
 
-The check fed at both ends, rerun by ``make ir-feed``, gave the signed figures exactly. Both variants are within
-the 3% limit of each rail. The limit is the block's share of the chip's budget, since the drops at
-each level add, so the chip's own drop to the feed points must fit in the rest.
+Rerun by ``make ir-feed``, the check fed at both ends gave the signed figures exactly. Both variants are within the
+3% limit of each rail. The limit is the block's share of the chip's budget, since the drops at each level add, so
+the chip's own drop to the feed points must fit in the rest.
 
 Test
 ----
@@ -399,7 +399,7 @@ Test
 
 ``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
 flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
-scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m3``:
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m5``:
 
 .. list-table::
    :header-rows: 1
@@ -412,47 +412,47 @@ scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk``
      - Clock domains, flops in each
    * - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,376
+     - 1,391
      - none
-     - search 1,251, root 125
+     - search 1,241, root 145, xcorr 5
    * - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,376
+     - 1,391
      - none
-     - search 742, root 208, cfo 94, xcorr 332
+     - search 676, root 211, xcorr 361, cfo 143
    * - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,376
+     - 1,391
      - ``scan_lockup_2`` (dlxtn_2), before the ``reg_clk`` flops
-     - search 513, cfo 526, xcorr 208, avg 64, root 15, ``reg_clk`` 50
+     - search 567, cfo 497, xcorr 187, avg 79, root 11, ``reg_clk`` 50
    * - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,376
+     - 1,391
      - none
-     - search 506, cfo 810, xcorr 56, avg 4
+     - search 584, cfo 734, root 10, xcorr 63
    * - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,376
+     - 1,391
      - none
-     - xcorr 933, cfo 324, avg 73, search 46
+     - xcorr 884, cfo 398, search 51, avg 58
    * - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,376
+     - 1,391
      - none
-     - xcorr 1,376
+     - xcorr 1,321, avg 70
    * - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,376
+     - 1,391
      - none
-     - avg 256, xcorr 1,120
+     - avg 190, xcorr 1,201
    * - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,373
+     - 1,384
      - none
-     - xcorr 1,373
+     - xcorr 1,384
 
-The eight chains hold all 11,005 scan flops. Within ``core_clk`` the chains cross regions without lock-up latches,
-since in shift every gate is open and the regions share one tree with 0.247 ns of skew. ``make test-scan-chains``
+The eight chains hold all 11,121 scan flops. Within ``core_clk`` the chains cross regions without lock-up latches,
+since in shift every gate is open and the regions share one tree with 0.312 ns of skew. ``make test-scan-chains``
 shows the trace failing on the floorplan, where the chains are not stitched yet.
 
 SRAM models
@@ -465,8 +465,9 @@ power. Confirm those paths with the chip's own SRAM characterization where it ha
 Rerunning the figures
 ---------------------
 
-Every figure on this page is rewritten by the targets below from the layout in ``BUILD``, after ``make views``.
-The files named are in the build folder:
+The targets below rewrite the figures on this page from the layout in ``BUILD``, after ``make views``. The
+capacitance comparison of the parasitics files and sign-off's power total come from the sign-off run's own output
+instead. The files named are in the build folder:
 
 .. list-table::
    :header-rows: 1
