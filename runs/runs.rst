@@ -109,5 +109,14 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 661,917
      - :doc:`signoff_m5`
+   * - ``r1``
+     - release sign-off
+     - +1.154
+     - 0
+     - +0.110
+     - 1,207 edges
+     - 0
+     - 661,917
+     - :doc:`release_1_0`
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
