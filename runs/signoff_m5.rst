@@ -1,5 +1,5 @@
 Re-signed layout after the closure changes (runs m4 and m5)
-==========================================================
+===========================================================
 
 Run ``m4`` built the RTL of commit ba20b91 (the unbiased quantizer, the search of both bandwidths, the search
 length clamp of 320 and the confirmation reach of 496) from synthesis to the ECO with ``make BUILD=build/m4
