@@ -19,7 +19,7 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - DRC
      - Area (um2)
      - Record
-   * - ``lead``
+   * - ``lanes``
      - synthesis
      - 
      - 
