@@ -252,7 +252,7 @@ signoff: eco views
 # Hand-off analyses of the signed layout, run after make views: power by testbench activity, IR drop by feed
 # point, port timing of the timing views and the scan chains as stitched. Everything goes to $(ANALYSIS_DIR).
 
-.PHONY: activity power-activity feed-points ir-feed port-timing test-port-timing scan-chains test-scan-chains analysis
+.PHONY: activity power-activity power-groups feed-points ir-feed port-timing test-port-timing scan-chains test-scan-chains analysis
 ANALYSIS_DIR := $(BUILD)/analysis
 VIEW_NETLIST := $(VIEW_DIR)/$(DESIGN_TOP).v
 
@@ -278,6 +278,13 @@ $(ANALYSIS_DIR)/power_%.csv: $(ANALYSIS_DIR)/activity_%.window $(VIEW_DIR)/$(DES
   flow/power_activity.tcl
 	FLOW_CORNERS=tt_025C_1v80 ACTIVITY_NAME=$* $(LAYOUT_RUN) $(ANALYSIS_DIR)/power_$*.log flow/power_activity.tcl
 	@test -s $@
+# The same power by unit and by register group, for the gating decision
+$(ANALYSIS_DIR)/power_groups_%.csv: $(ANALYSIS_DIR)/activity_%.window $(VIEW_DIR)/$(DESIGN_TOP)_tt_025C_1v80.spef \
+  flow/power_groups.tcl flow/annotate_activity.tcl
+	FLOW_CORNERS=tt_025C_1v80 ACTIVITY_NAME=$* $(LAYOUT_RUN) $(ANALYSIS_DIR)/power_groups_$*.log flow/power_groups.tcl
+	@test -s $@
+power-groups: $(foreach name,$(ACTIVITIES),$(ANALYSIS_DIR)/power_groups_$(name).csv)
+
 power-activity: $(foreach name,$(ACTIVITIES),$(ANALYSIS_DIR)/power_$(name).csv)
 	head -1 $< > $(ANALYSIS_DIR)/power.csv
 	for name in $(ACTIVITIES); do tail -n +2 $(ANALYSIS_DIR)/power_$$name.csv; done >> $(ANALYSIS_DIR)/power.csv
