@@ -1,7 +1,7 @@
 Release 1.0 (run r1)
 ====================
 
-Run ``r1`` is the release run of commit debd662, tagged ``v1.0``. The commit was cloned afresh beside the
+Run ``r1`` is the release run of commit debd662. The commit was cloned afresh beside the
 development checkout, its ``build`` linked to an empty folder, and one command rebuilt and signed it:
 
 .. code-block:: text
