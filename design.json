@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/local_clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/fe_capture.sv",

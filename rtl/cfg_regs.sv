@@ -4,6 +4,7 @@ module cfg_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // register side of the handshake
   input  logic request,
@@ -78,6 +79,8 @@ module cfg_regs
   logic [15:0] abort_count;
   logic [15:0] scratch;
   logic [15:0] register_value;
+  logic config_clk;
+  logic count_clk;
 
   // synchronize the request and the register side's reset state
   sync_2ff u_sync_request (
@@ -112,8 +115,18 @@ module cfg_regs
     end
   end
 
+  // gate the writable registers and read data on a performed access
+  // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
+  // behind it clear on a clock edge.
+  local_clock_gate u_clock_gate_config (
+    .clk(clk),
+    .enable(perform | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
   // writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_enable <= 1'b1;
       auto_rearm <= 1'b0;
@@ -160,8 +173,16 @@ module cfg_regs
     end
   end
 
+  // gate the counters on either event
+  local_clock_gate u_clock_gate_count (
+    .clk(clk),
+    .enable(detect_event | abort_event | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   // count detections and aborts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_count <= '0;
       abort_count <= '0;
@@ -204,7 +225,7 @@ module cfg_regs
 
   // hold read data for the register side
   // It changes only when an access is performed and is read under the handshake, so it has no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (perform) begin
       read_data <= register_value;
     end

@@ -4,6 +4,7 @@ module fe_capture
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [FE_WIDTH-1:0] fe_c0_bw2_i,
   input  logic [FE_WIDTH-1:0] fe_c0_bw2_q,
   input  logic fe_c0_bw2_valid,
@@ -41,6 +42,7 @@ module fe_capture
   localparam int SUBBANDS = 2;
   localparam int SUBBAND_BW2 = 0;
   localparam int SUBBAND_BW1 = 1;
+  localparam int CHAINS = 2;
   localparam int PAD_WIDTH = SAMPLE_WIDTH - FE_WIDTH;
 
   // Gather pins in stream order
@@ -85,35 +87,92 @@ module fe_capture
   assign port_strobe[SUBBAND_BW2] = port_valid[STREAM_C0_BW2] | port_valid[STREAM_C1_BW2];
   assign port_strobe[SUBBAND_BW1] = port_valid[STREAM_C0_BW1] | port_valid[STREAM_C1_BW1];
 
-  // Sample indices, counted one edge after capture
-  logic [15:0] latest_index [SUBBANDS];
+  // Gate each subband's sample registers with its strobe
+  // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
+  // behind it clear on a clock edge.
+  logic sample_clk_bw2;
+  logic sample_clk_bw1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  local_clock_gate u_clock_gate_bw2 (
+    .clk(clk),
+    .enable(port_strobe[SUBBAND_BW2] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk_bw2)
+  );
+
+  local_clock_gate u_clock_gate_bw1 (
+    .clk(clk),
+    .enable(port_strobe[SUBBAND_BW1] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk_bw1)
+  );
+
+  // Sample indices, counted one edge after capture
+  logic [15:0] latest_index_bw2;
+  logic [15:0] latest_index_bw1;
+
+  always_ff @(posedge sample_clk_bw2 or negedge rst_n) begin
     if (!rst_n) begin
-      latest_index[SUBBAND_BW2] <= 16'hffff;
-      latest_index[SUBBAND_BW1] <= 16'hffff;
-    end else begin
-      for (int subband = 0; subband < SUBBANDS; subband++) begin
-        if (port_strobe[subband]) begin
-          latest_index[subband] <= latest_index[subband] + 16'd1;
-        end
-      end
+      latest_index_bw2 <= 16'hffff;
+    end else if (port_strobe[SUBBAND_BW2]) begin
+      latest_index_bw2 <= latest_index_bw2 + 16'd1;
+    end
+  end
+
+  always_ff @(posedge sample_clk_bw1 or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_index_bw1 <= 16'hffff;
+    end else if (port_strobe[SUBBAND_BW1]) begin
+      latest_index_bw1 <= latest_index_bw1 + 16'd1;
     end
   end
 
   // Add the sample now in the port register
-  assign capture_index_bw2 = latest_index[SUBBAND_BW2] + {15'd0, port_strobe[SUBBAND_BW2]};
-  assign capture_index_bw1 = latest_index[SUBBAND_BW1] + {15'd0, port_strobe[SUBBAND_BW1]};
+  assign capture_index_bw2 = latest_index_bw2 + {15'd0, port_strobe[SUBBAND_BW2]};
+  assign capture_index_bw1 = latest_index_bw1 + {15'd0, port_strobe[SUBBAND_BW1]};
 
-  // Hold each sample for the history write and quantizers (edge 1)
-  logic [FE_WIDTH-1:0] sample_i [STREAMS];
-  logic [FE_WIDTH-1:0] sample_q [STREAMS];
+  // Round to nearest, halves up, and saturate symmetrically at +-7
+  function automatic logic [QUANT_WIDTH-1:0] quantize(input logic [FE_WIDTH-1:0] value);
+    logic [QUANT_WIDTH-1:0] top;
+    logic half;
+    top = value[FE_WIDTH-1 -: QUANT_WIDTH];
+    half = value[FE_WIDTH-QUANT_WIDTH-1];
+    if (top == 4'b0111 && half) begin
+      return 4'b0111;
+    end else if (top == 4'b1000 && !half) begin
+      return 4'b1001;
+    end
+    return top + {3'd0, half};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (port_strobe[stream / 2]) begin
-        sample_i[stream] <= port_i[stream];
-        sample_q[stream] <= port_q[stream];
+  // Hold each sample for the history write, and its quantized form beside it (edge 1)
+  logic [FE_WIDTH-1:0] sample_i_bw2 [CHAINS];
+  logic [FE_WIDTH-1:0] sample_q_bw2 [CHAINS];
+  logic [FE_WIDTH-1:0] sample_i_bw1 [CHAINS];
+  logic [FE_WIDTH-1:0] sample_q_bw1 [CHAINS];
+  logic [QUANT_WIDTH-1:0] quant_i_bw2 [CHAINS];
+  logic [QUANT_WIDTH-1:0] quant_q_bw2 [CHAINS];
+  logic [QUANT_WIDTH-1:0] quant_i_bw1 [CHAINS];
+  logic [QUANT_WIDTH-1:0] quant_q_bw1 [CHAINS];
+
+  always_ff @(posedge sample_clk_bw2) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (port_strobe[SUBBAND_BW2]) begin
+        sample_i_bw2[chain] <= port_i[2 * SUBBAND_BW2 + chain];
+        sample_q_bw2[chain] <= port_q[2 * SUBBAND_BW2 + chain];
+        quant_i_bw2[chain] <= quantize(port_i[2 * SUBBAND_BW2 + chain]);
+        quant_q_bw2[chain] <= quantize(port_q[2 * SUBBAND_BW2 + chain]);
+      end
+    end
+  end
+
+  always_ff @(posedge sample_clk_bw1) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (port_strobe[SUBBAND_BW1]) begin
+        sample_i_bw1[chain] <= port_i[2 * SUBBAND_BW1 + chain];
+        sample_q_bw1[chain] <= port_q[2 * SUBBAND_BW1 + chain];
+        quant_i_bw1[chain] <= quantize(port_i[2 * SUBBAND_BW1 + chain]);
+        quant_q_bw1[chain] <= quantize(port_q[2 * SUBBAND_BW1 + chain]);
       end
     end
   end
@@ -134,47 +193,20 @@ module fe_capture
   // History write data in stored format
   assign write_valid_bw2 = write_strobe[SUBBAND_BW2];
   assign write_valid_bw1 = write_strobe[SUBBAND_BW1];
-  assign write_index_bw2 = latest_index[SUBBAND_BW2];
-  assign write_index_bw1 = latest_index[SUBBAND_BW1];
-  assign write_data_c0_bw2 = {sample_i[STREAM_C0_BW2], PAD_WIDTH'(0), sample_q[STREAM_C0_BW2], PAD_WIDTH'(0)};
-  assign write_data_c1_bw2 = {sample_i[STREAM_C1_BW2], PAD_WIDTH'(0), sample_q[STREAM_C1_BW2], PAD_WIDTH'(0)};
-  assign write_data_c0_bw1 = {sample_i[STREAM_C0_BW1], PAD_WIDTH'(0), sample_q[STREAM_C0_BW1], PAD_WIDTH'(0)};
-  assign write_data_c1_bw1 = {sample_i[STREAM_C1_BW1], PAD_WIDTH'(0), sample_q[STREAM_C1_BW1], PAD_WIDTH'(0)};
+  assign write_index_bw2 = latest_index_bw2;
+  assign write_index_bw1 = latest_index_bw1;
+  assign write_data_c0_bw2 = {sample_i_bw2[0], PAD_WIDTH'(0), sample_q_bw2[0], PAD_WIDTH'(0)};
+  assign write_data_c1_bw2 = {sample_i_bw2[1], PAD_WIDTH'(0), sample_q_bw2[1], PAD_WIDTH'(0)};
+  assign write_data_c0_bw1 = {sample_i_bw1[0], PAD_WIDTH'(0), sample_q_bw1[0], PAD_WIDTH'(0)};
+  assign write_data_c1_bw1 = {sample_i_bw1[1], PAD_WIDTH'(0), sample_q_bw1[1], PAD_WIDTH'(0)};
 
-  // Round to nearest, halves up, and saturate symmetrically at +-7
-  function automatic logic [QUANT_WIDTH-1:0] quantize(input logic [FE_WIDTH-1:0] value);
-    logic [QUANT_WIDTH-1:0] top;
-    logic half;
-    top = value[FE_WIDTH-1 -: QUANT_WIDTH];
-    half = value[FE_WIDTH-QUANT_WIDTH-1];
-    if (top == 4'b0111 && half) begin
-      return 4'b0111;
-    end else if (top == 4'b1000 && !half) begin
-      return 4'b1001;
-    end
-    return top + {3'd0, half};
-  endfunction
-
-  // Register the quantized samples beside the sample registers (edge 1)
-  logic [QUANT_WIDTH-1:0] quant_i [STREAMS];
-  logic [QUANT_WIDTH-1:0] quant_q [STREAMS];
-
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (port_strobe[stream / 2]) begin
-        quant_i[stream] <= quantize(port_i[stream]);
-        quant_q[stream] <= quantize(port_q[stream]);
-      end
-    end
-  end
-
-  assign quant_i_c0_bw2 = quant_i[STREAM_C0_BW2];
-  assign quant_q_c0_bw2 = quant_q[STREAM_C0_BW2];
-  assign quant_i_c1_bw2 = quant_i[STREAM_C1_BW2];
-  assign quant_q_c1_bw2 = quant_q[STREAM_C1_BW2];
-  assign quant_i_c0_bw1 = quant_i[STREAM_C0_BW1];
-  assign quant_q_c0_bw1 = quant_q[STREAM_C0_BW1];
-  assign quant_i_c1_bw1 = quant_i[STREAM_C1_BW1];
-  assign quant_q_c1_bw1 = quant_q[STREAM_C1_BW1];
+  assign quant_i_c0_bw2 = quant_i_bw2[0];
+  assign quant_q_c0_bw2 = quant_q_bw2[0];
+  assign quant_i_c1_bw2 = quant_i_bw2[1];
+  assign quant_q_c1_bw2 = quant_q_bw2[1];
+  assign quant_i_c0_bw1 = quant_i_bw1[0];
+  assign quant_q_c0_bw1 = quant_q_bw1[0];
+  assign quant_i_c1_bw1 = quant_i_bw1[1];
+  assign quant_q_c1_bw1 = quant_q_bw1[1];
 
 endmodule

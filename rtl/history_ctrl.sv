@@ -4,6 +4,7 @@ module history_ctrl
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // sample writes
   input  logic write_valid_bw2,
@@ -55,6 +56,8 @@ module history_ctrl
   logic [1:0] read_stream;
   logic [1:0] data_stream;
   logic [3:0][31:0] capture;
+  logic stored_clk;
+  logic [3:0] capture_clk;
 
   // arbitrate: samples, then correction writes, then reads
   assign sample_due = write_valid_bw2 | write_valid_bw1;
@@ -90,8 +93,18 @@ module history_ctrl
     end
   end
 
+  // gate the stored indices on a sample write
+  // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
+  // behind it clear on a clock edge.
+  local_clock_gate u_clock_gate_stored (
+    .clk(clk),
+    .enable(write_valid_bw2 | write_valid_bw1 | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stored_clk)
+  );
+
   // track the next index to be stored
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stored_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_index_bw2 <= '0;
       stored_index_bw1 <= '0;
@@ -111,27 +124,70 @@ module history_ctrl
       read_pending <= 1'b0;
       read_stream <= '0;
       hist_read_valid <= 1'b0;
-      data_stream <= '0;
     end else begin
       read_pending <= read_take;
       if (read_take) begin
         read_stream <= hist_read_stream;
       end
       hist_read_valid <= read_pending;
-      if (read_pending) begin
-        data_stream <= read_stream;
-      end
     end
   end
 
+  // note which stream a read returns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_stream <= '0;
+    end else if (read_pending) begin
+      data_stream <= read_stream;
+    end
+  end
+
+  // gate each macro's read data registers on a read from it
+  // The registers of each stream stand beside their own macro, so each has a gate of its own there.
+  logic [3:0] capture_read;
+
+  assign capture_read = {4{read_pending}} & (4'b0001 << read_stream);
+
+  local_clock_gate u_clock_gate_capture_c0_bw2 (
+    .clk(clk),
+    .enable(capture_read[STREAM_C0_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk[STREAM_C0_BW2])
+  );
+
+  local_clock_gate u_clock_gate_capture_c1_bw2 (
+    .clk(clk),
+    .enable(capture_read[STREAM_C1_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk[STREAM_C1_BW2])
+  );
+
+  local_clock_gate u_clock_gate_capture_c0_bw1 (
+    .clk(clk),
+    .enable(capture_read[STREAM_C0_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk[STREAM_C0_BW1])
+  );
+
+  local_clock_gate u_clock_gate_capture_c1_bw1 (
+    .clk(clk),
+    .enable(capture_read[STREAM_C1_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk[STREAM_C1_BW1])
+  );
+
   // capture read data beside each macro
   // These registers hold data only and have no reset.
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < 4; stream++) begin
+  for (genvar stream = 0; stream < 4; stream++) begin : g_capture
+    logic [31:0] read_word;
+
+    always_ff @(posedge capture_clk[stream]) begin
       if (read_pending && (read_stream == 2'(stream))) begin
-        capture[stream] <= port0_rdata[stream];
+        read_word <= port0_rdata[stream];
       end
     end
+
+    assign capture[stream] = read_word;
   end
 
   assign hist_read_data = capture[data_stream];

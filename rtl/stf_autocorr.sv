@@ -6,6 +6,7 @@ module stf_autocorr
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic quant_valid,
   input  logic [QUANT_WIDTH-1:0] quant_i,
   input  logic [QUANT_WIDTH-1:0] quant_q,
@@ -35,20 +36,44 @@ module stf_autocorr
   localparam int BANKS = 4;
   localparam int DELTA_WIDTH = 10;
 
+  // Gated clocks and the strobes that open them
+  logic sample_clk;
+  logic fetch_clk;
+  logic fetch_active;
+  logic product_valid;
+
+  // Gate the sample registers on the sample strobe
+  // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
+  // behind it clear on a clock edge.
+  local_clock_gate u_clock_gate_sample (
+    .clk(clk),
+    .enable(quant_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  // Gate the fetch and the sliding sums while either has work
+  local_clock_gate u_clock_gate_fetch (
+    .clk(clk),
+    .enable(quant_valid | fetch_active | product_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
   // Circular buffer of quantized samples, data without reset
   logic [WORD_WIDTH-1:0] buffer [DEPTH];
   logic [ADDRESS_WIDTH-1:0] write_pointer;
   logic buffer_full;
 
   // Store the new sample (edge 2)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (quant_valid) begin
       buffer[write_pointer] <= {quant_i, quant_q};
     end
   end
 
   // Advance the write pointer and note the first wrap
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       buffer_full <= 1'b0;
@@ -62,7 +87,6 @@ module stf_autocorr
 
   // Lagged words for the next sample, bank j holding q[n - (4 - j) W/2]
   logic [WORD_WIDTH-1:0] lagged [BANKS];
-  logic fetch_active;
   logic [1:0] fetch_bank;
   logic [ADDRESS_WIDTH-1:0] read_address;
   logic [ADDRESS_WIDTH:0] lag;
@@ -75,7 +99,7 @@ module stf_autocorr
   assign lag_written = buffer_full | ({1'b0, write_pointer} >= lag);
 
   // Fetch one lagged word per idle cycle, starting with the oldest
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         lagged[bank] <= '0;
@@ -148,9 +172,8 @@ module stf_autocorr
   logic [DELTA_WIDTH-1:0] product_h_i;
   logic [DELTA_WIDTH-1:0] product_h_q;
   logic [DELTA_WIDTH-1:0] product_r;
-  logic product_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (quant_valid) begin
       product_p_i <= p_delta_i;
       product_p_q <= p_delta_q;
@@ -169,23 +192,27 @@ module stf_autocorr
   end
 
   // Update the sliding sums (edge 3)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_p_i <= '0;
       corr_p_q <= '0;
       corr_h_i <= '0;
       corr_h_q <= '0;
       corr_r <= '0;
+    end else if (product_valid) begin
+      corr_p_i <= corr_p_i + {{5{product_p_i[DELTA_WIDTH-1]}}, product_p_i};
+      corr_p_q <= corr_p_q + {{5{product_p_q[DELTA_WIDTH-1]}}, product_p_q};
+      corr_h_i <= corr_h_i + {{5{product_h_i[DELTA_WIDTH-1]}}, product_h_i};
+      corr_h_q <= corr_h_q + {{5{product_h_q[DELTA_WIDTH-1]}}, product_h_q};
+      corr_r <= corr_r + {{4{product_r[DELTA_WIDTH-1]}}, product_r};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       corr_valid <= 1'b0;
     end else begin
       corr_valid <= product_valid;
-      if (product_valid) begin
-        corr_p_i <= corr_p_i + {{5{product_p_i[DELTA_WIDTH-1]}}, product_p_i};
-        corr_p_q <= corr_p_q + {{5{product_p_q[DELTA_WIDTH-1]}}, product_p_q};
-        corr_h_i <= corr_h_i + {{5{product_h_i[DELTA_WIDTH-1]}}, product_h_i};
-        corr_h_q <= corr_h_q + {{5{product_h_q[DELTA_WIDTH-1]}}, product_h_q};
-        corr_r <= corr_r + {{4{product_r[DELTA_WIDTH-1]}}, product_r};
-      end
     end
   end
 

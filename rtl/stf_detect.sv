@@ -4,6 +4,7 @@ module stf_detect
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [14:0] corr_p_i [4],
   input  logic [14:0] corr_p_q [4],
   input  logic [14:0] corr_h_i [4],
@@ -52,16 +53,45 @@ module stf_detect
   assign corr_strobe[SUBBAND_BW2] = corr_valid[STREAM_C0_BW2] | corr_valid[STREAM_C1_BW2];
   assign corr_strobe[SUBBAND_BW1] = corr_valid[STREAM_C0_BW1] | corr_valid[STREAM_C1_BW1];
 
-  always_ff @(posedge clk) begin
-    for (int subband = 0; subband < SUBBANDS; subband++) begin
+  // Gate each subband's sums on its chain strobe
+  logic [SUBBANDS-1:0] sum_clk;
+
+  local_clock_gate u_clock_gate_sum_bw2 (
+    .clk(clk),
+    .enable(corr_strobe[SUBBAND_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk[SUBBAND_BW2])
+  );
+
+  local_clock_gate u_clock_gate_sum_bw1 (
+    .clk(clk),
+    .enable(corr_strobe[SUBBAND_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk[SUBBAND_BW1])
+  );
+
+  for (genvar subband = 0; subband < SUBBANDS; subband++) begin : g_sum
+    logic signed [SUM_WIDTH-1:0] p_i;
+    logic signed [SUM_WIDTH-1:0] p_q;
+    logic signed [SUM_WIDTH-1:0] h_i;
+    logic signed [SUM_WIDTH-1:0] h_q;
+    logic [ENERGY_WIDTH-1:0] r;
+
+    always_ff @(posedge sum_clk[subband]) begin
       if (corr_strobe[subband]) begin
-        sum_p_i[subband] <= corr_p_i[2*subband] + corr_p_i[2*subband+1];
-        sum_p_q[subband] <= corr_p_q[2*subband] + corr_p_q[2*subband+1];
-        sum_h_i[subband] <= corr_h_i[2*subband] + corr_h_i[2*subband+1];
-        sum_h_q[subband] <= corr_h_q[2*subband] + corr_h_q[2*subband+1];
-        sum_r[subband] <= corr_r[2*subband] + corr_r[2*subband+1];
+        p_i <= corr_p_i[2*subband] + corr_p_i[2*subband+1];
+        p_q <= corr_p_q[2*subband] + corr_p_q[2*subband+1];
+        h_i <= corr_h_i[2*subband] + corr_h_i[2*subband+1];
+        h_q <= corr_h_q[2*subband] + corr_h_q[2*subband+1];
+        r <= corr_r[2*subband] + corr_r[2*subband+1];
       end
     end
+
+    assign sum_p_i[subband] = p_i;
+    assign sum_p_q[subband] = p_q;
+    assign sum_h_i[subband] = h_i;
+    assign sum_h_q[subband] = h_q;
+    assign sum_r[subband] = r;
   end
 
   // Square the sums and shift the energy square (edge 5), data without reset
@@ -80,17 +110,48 @@ module stf_detect
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int subband = 0; subband < SUBBANDS; subband++) begin
+  // Gate each subband's squares on its sum strobe
+  logic [SUBBANDS-1:0] square_clk;
+
+  local_clock_gate u_clock_gate_square_bw2 (
+    .clk(clk),
+    .enable(sum_valid[SUBBAND_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(square_clk[SUBBAND_BW2])
+  );
+
+  local_clock_gate u_clock_gate_square_bw1 (
+    .clk(clk),
+    .enable(sum_valid[SUBBAND_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(square_clk[SUBBAND_BW1])
+  );
+
+  for (genvar subband = 0; subband < SUBBANDS; subband++) begin : g_square
+    logic [SQUARE_WIDTH-1:0] p;
+    logic [SQUARE_WIDTH-1:0] h;
+    logic [ENERGY_SQUARE_WIDTH-1:0] full;
+    logic [ENERGY_SQUARE_WIDTH-1:0] half;
+
+    always_ff @(posedge square_clk[subband]) begin
       if (sum_valid[subband]) begin
-        square_p[subband] <= unsigned'(SQUARE_WIDTH'(sum_p_i[subband] * sum_p_i[subband]))
+        p <= unsigned'(SQUARE_WIDTH'(sum_p_i[subband] * sum_p_i[subband]))
           + unsigned'(SQUARE_WIDTH'(sum_p_q[subband] * sum_p_q[subband]));
-        square_h[subband] <= unsigned'(SQUARE_WIDTH'(sum_h_i[subband] * sum_h_i[subband]))
+        h <= unsigned'(SQUARE_WIDTH'(sum_h_i[subband] * sum_h_i[subband]))
           + unsigned'(SQUARE_WIDTH'(sum_h_q[subband] * sum_h_q[subband]));
-        full_threshold[subband] <= energy_square[subband] >> full_shift;
-        half_threshold[subband] <= energy_square[subband] >> half_shift;
+        full <= energy_square[subband] >> full_shift;
+        half <= energy_square[subband] >> half_shift;
       end
     end
+
+    assign square_p[subband] = p;
+    assign square_h[subband] = h;
+    assign full_threshold[subband] = full;
+    assign half_threshold[subband] = half;
+  end
+
+  // Halve the 2 MHz energy square for the strong flag
+  always_ff @(posedge square_clk[SUBBAND_BW2]) begin
     if (sum_valid[SUBBAND_BW2]) begin
       strong_threshold <= energy_square[SUBBAND_BW2] >> 1;
     end
@@ -130,22 +191,25 @@ module stf_detect
   logic [SUBBANDS-1:0] pass_flag;
   logic [SUBBANDS-1:0] detect_flag;
   logic strong_flag;
+  logic detect_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the flags, counts and references on either square strobe
+  // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
+  // behind it clear on a clock edge.
+  local_clock_gate u_clock_gate_detect (
+    .clk(clk),
+    .enable((|square_valid) | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= '0;
-      square_valid <= '0;
-      pass_valid <= '0;
       pass_flag <= '0;
-      detect_flag <= '0;
       strong_flag <= 1'b0;
       plateau_count[SUBBAND_BW2] <= '0;
       plateau_count[SUBBAND_BW1] <= '0;
     end else begin
-      sum_valid <= corr_strobe;
-      square_valid <= sum_valid;
-      pass_valid <= square_valid;
-      detect_flag <= square_valid & plateau_complete;
       if (square_valid[SUBBAND_BW2]) begin
         strong_flag <= square_p[SUBBAND_BW2] > SQUARE_WIDTH'(strong_threshold);
       end
@@ -159,6 +223,21 @@ module stf_detect
           end
         end
       end
+    end
+  end
+
+  // Pass the strobes along and flag each completed plateau
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= '0;
+      square_valid <= '0;
+      pass_valid <= '0;
+      detect_flag <= '0;
+    end else begin
+      sum_valid <= corr_strobe;
+      square_valid <= sum_valid;
+      pass_valid <= square_valid;
+      detect_flag <= square_valid & plateau_complete;
     end
   end
 
@@ -199,7 +278,7 @@ module stf_detect
   end
 
   // Register the detection references (edge 6)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       reference_index_bw2 <= '0;
       reference_index_bw1 <= '0;

@@ -196,6 +196,10 @@ module styrax_sync
   logic [3:0][HIST_ADDR_WIDTH-1:0] port0_address;
   logic [3:0][31:0] port0_wdata;
   logic [3:0][31:0] port0_rdata;
+  logic history_clk_c0_bw2;
+  logic history_clk_c1_bw2;
+  logic history_clk_c0_bw1;
+  logic history_clk_c1_bw1;
 
   // correlator and history port 1
   logic xcorr_done;
@@ -296,6 +300,7 @@ module styrax_sync
   sync_fsm u_sync_fsm (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .detect_bw2(detect_bw2),
     .detect_bw1(detect_bw1),
     .pass_valid_bw2(pass_valid_bw2),
@@ -381,6 +386,7 @@ module styrax_sync
   cfg_regs u_cfg_regs (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .request(cfg_request),
     .access_write(access_write),
     .access_address(access_address),
@@ -420,6 +426,7 @@ module styrax_sync
   fe_capture u_fe_capture (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .fe_c0_bw2_i(fe_c0_bw2_i),
     .fe_c0_bw2_q(fe_c0_bw2_q),
     .fe_c0_bw2_valid(fe_c0_bw2_valid),
@@ -458,6 +465,7 @@ module styrax_sync
   ) u_stf_autocorr_c0_bw2 (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quant_valid(quant_valid[STREAM_C0_BW2]),
     .quant_i(quant_i_c0_bw2),
     .quant_q(quant_q_c0_bw2),
@@ -474,6 +482,7 @@ module styrax_sync
   ) u_stf_autocorr_c1_bw2 (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quant_valid(quant_valid[STREAM_C1_BW2]),
     .quant_i(quant_i_c1_bw2),
     .quant_q(quant_q_c1_bw2),
@@ -490,6 +499,7 @@ module styrax_sync
   ) u_stf_autocorr_c0_bw1 (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quant_valid(quant_valid[STREAM_C0_BW1]),
     .quant_i(quant_i_c0_bw1),
     .quant_q(quant_q_c0_bw1),
@@ -506,6 +516,7 @@ module styrax_sync
   ) u_stf_autocorr_c1_bw1 (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quant_valid(quant_valid[STREAM_C1_BW1]),
     .quant_i(quant_i_c1_bw1),
     .quant_q(quant_q_c1_bw1),
@@ -520,6 +531,7 @@ module styrax_sync
   stf_detect u_stf_detect (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .corr_p_i(corr_p_i),
     .corr_p_q(corr_p_q),
     .corr_h_i(corr_h_i),
@@ -548,6 +560,7 @@ module styrax_sync
   history_ctrl u_history_ctrl (
     .clk(search_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_valid_bw2(write_valid_bw2),
     .write_valid_bw1(write_valid_bw1),
     .write_index_bw2(write_index_bw2),
@@ -780,9 +793,38 @@ module styrax_sync
     .dm_ready(dm_ready)
   );
 
+  // gate each history memory's port 0 on its own access
+  local_clock_gate u_hist_gate_c0_bw2 (
+    .clk(search_clk),
+    .enable(port0_enable[STREAM_C0_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(history_clk_c0_bw2)
+  );
+
+  local_clock_gate u_hist_gate_c1_bw2 (
+    .clk(search_clk),
+    .enable(port0_enable[STREAM_C1_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(history_clk_c1_bw2)
+  );
+
+  local_clock_gate u_hist_gate_c0_bw1 (
+    .clk(search_clk),
+    .enable(port0_enable[STREAM_C0_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(history_clk_c0_bw1)
+  );
+
+  local_clock_gate u_hist_gate_c1_bw1 (
+    .clk(search_clk),
+    .enable(port0_enable[STREAM_C1_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(history_clk_c1_bw1)
+  );
+
   // history memories
   sram_512x32 u_hist_c0_bw2 (
-    .clk0(search_clk),
+    .clk0(history_clk_c0_bw2),
     .en0(port0_enable[STREAM_C0_BW2]),
     .we0(port0_write_enable[STREAM_C0_BW2]),
     .addr0(port0_address[STREAM_C0_BW2]),
@@ -795,7 +837,7 @@ module styrax_sync
   );
 
   sram_512x32 u_hist_c1_bw2 (
-    .clk0(search_clk),
+    .clk0(history_clk_c1_bw2),
     .en0(port0_enable[STREAM_C1_BW2]),
     .we0(port0_write_enable[STREAM_C1_BW2]),
     .addr0(port0_address[STREAM_C1_BW2]),
@@ -808,7 +850,7 @@ module styrax_sync
   );
 
   sram_512x32 u_hist_c0_bw1 (
-    .clk0(search_clk),
+    .clk0(history_clk_c0_bw1),
     .en0(port0_enable[STREAM_C0_BW1]),
     .we0(port0_write_enable[STREAM_C0_BW1]),
     .addr0(port0_address[STREAM_C0_BW1]),
@@ -821,7 +863,7 @@ module styrax_sync
   );
 
   sram_512x32 u_hist_c1_bw1 (
-    .clk0(search_clk),
+    .clk0(history_clk_c1_bw1),
     .en0(port0_enable[STREAM_C1_BW1]),
     .we0(port0_write_enable[STREAM_C1_BW1]),
     .addr0(port0_address[STREAM_C1_BW1]),

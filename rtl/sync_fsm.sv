@@ -4,6 +4,7 @@ module sync_fsm
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // detection
   input  logic detect_bw2,
@@ -107,6 +108,7 @@ module sync_fsm
   logic second_armed;
   logic cfo_taken;
   logic [9:0] clamped_length;
+  logic detect_clk;
 
   // decode region membership
   function automatic logic in_cfo_region(state_t value);
@@ -306,8 +308,18 @@ module sync_fsm
     end
   end
 
+  // gate the packet values on a detection
+  // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
+  // behind it clear on a clock edge.
+  local_clock_gate u_clock_gate_detect (
+    .clk(clk),
+    .enable(detect_event | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(detect_clk)
+  );
+
   // take packet values at detection
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_subband <= 1'b0;
       packet_reference_index_bw2 <= '0;

@@ -8,6 +8,7 @@ module cfg_port_tb;
   logic reg_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic cfg_req = 1'b0;
   logic cfg_write = 1'b0;

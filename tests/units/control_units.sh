@@ -5,12 +5,13 @@ set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
 threads=${THREADS:-2}
+kit_verilog=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# name, then the design files it needs
+# name, then the design files it needs; the clock gates take the kit's cell
 tests=(
-  "sync_fsm_tb sync_fsm.sv"
-  "history_ctrl_tb history_ctrl.sv"
-  "cfg_port_tb sync_2ff.sv reset_sync.sv cfg_port.sv cfg_regs.sv"
+  "sync_fsm_tb local_clock_gate.sv sync_fsm.sv"
+  "history_ctrl_tb local_clock_gate.sv history_ctrl.sv"
+  "cfg_port_tb sync_2ff.sv reset_sync.sv cfg_port.sv local_clock_gate.sv cfg_regs.sv"
 )
 
 passed=0
@@ -28,8 +29,9 @@ for entry in "${tests[@]}"; do
 
   # Build and run in Verilator
   echo "building $name"
-  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-TIMESCALEMOD -I"$root/rtl" -Mdir "$build/obj" \
-      -o sim "${files[@]}" "$root/tests/units/$name.sv" --top-module "$name" > "$build/build.log" 2>&1; then
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -I"$root/rtl" \
+      -Mdir "$build/obj" -o sim "${files[@]}" "$root/tests/units/$name.sv" -v "$kit_verilog/primitives.v" \
+      -v "$kit_verilog/sky130_fd_sc_hd.v" --top-module "$name" > "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
     echo "FAIL $name: build"
     failed=$((failed + 1))

@@ -28,6 +28,7 @@ module fe_capture_tb;
   fe_capture dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .fe_c0_bw2_i(pin_i[0]),
     .fe_c0_bw2_q(pin_q[0]),
     .fe_c0_bw2_valid(pin_valid[0]),

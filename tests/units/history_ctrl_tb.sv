@@ -5,6 +5,7 @@ module history_ctrl_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic write_valid_bw2 = 1'b0;
   logic write_valid_bw1 = 1'b0;

@@ -27,6 +27,7 @@ module stf_autocorr_tb;
   stf_autocorr #(.PERIOD(32)) dut_period32 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .quant_valid(quant_valid[0]),
     .quant_i(quant_i[0]),
     .quant_q(quant_q[0]),
@@ -41,6 +42,7 @@ module stf_autocorr_tb;
   stf_autocorr #(.PERIOD(16)) dut_period16 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .quant_valid(quant_valid[1]),
     .quant_i(quant_i[1]),
     .quant_q(quant_q[1]),

@@ -5,6 +5,7 @@ module stf_detect_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic [14:0] corr_p_i [4];
   logic [14:0] corr_p_q [4];

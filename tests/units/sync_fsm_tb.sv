@@ -6,6 +6,7 @@ module sync_fsm_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic detect_bw2 = 1'b0;
   logic detect_bw1 = 1'b0;
