@@ -42,7 +42,6 @@ module fe_capture
   localparam int SUBBANDS = 2;
   localparam int SUBBAND_BW2 = 0;
   localparam int SUBBAND_BW1 = 1;
-  localparam int CHAINS = 2;
   localparam int PAD_WIDTH = SAMPLE_WIDTH - FE_WIDTH;
 
   // Gather pins in stream order
@@ -87,7 +86,7 @@ module fe_capture
   assign port_strobe[SUBBAND_BW2] = port_valid[STREAM_C0_BW2] | port_valid[STREAM_C1_BW2];
   assign port_strobe[SUBBAND_BW1] = port_valid[STREAM_C0_BW1] | port_valid[STREAM_C1_BW1];
 
-  // Gate each subband's sample registers with its strobe
+  // Gate each subband's sample index with its strobe
   // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
   // behind it clear on a clock edge.
   logic sample_clk_bw2;
@@ -146,34 +145,81 @@ module fe_capture
   endfunction
 
   // Hold each sample for the history write, and its quantized form beside it (edge 1)
-  logic [FE_WIDTH-1:0] sample_i_bw2 [CHAINS];
-  logic [FE_WIDTH-1:0] sample_q_bw2 [CHAINS];
-  logic [FE_WIDTH-1:0] sample_i_bw1 [CHAINS];
-  logic [FE_WIDTH-1:0] sample_q_bw1 [CHAINS];
-  logic [QUANT_WIDTH-1:0] quant_i_bw2 [CHAINS];
-  logic [QUANT_WIDTH-1:0] quant_q_bw2 [CHAINS];
-  logic [QUANT_WIDTH-1:0] quant_i_bw1 [CHAINS];
-  logic [QUANT_WIDTH-1:0] quant_q_bw1 [CHAINS];
+  // Each stream's registers stand between its SRAM and the autocorrelator, so each stream has a gate of its own.
+  logic stream_clk_c0_bw2;
+  logic [FE_WIDTH-1:0] sample_i_c0_bw2;
+  logic [FE_WIDTH-1:0] sample_q_c0_bw2;
+  logic stream_clk_c1_bw2;
+  logic [FE_WIDTH-1:0] sample_i_c1_bw2;
+  logic [FE_WIDTH-1:0] sample_q_c1_bw2;
+  logic stream_clk_c0_bw1;
+  logic [FE_WIDTH-1:0] sample_i_c0_bw1;
+  logic [FE_WIDTH-1:0] sample_q_c0_bw1;
+  logic stream_clk_c1_bw1;
+  logic [FE_WIDTH-1:0] sample_i_c1_bw1;
+  logic [FE_WIDTH-1:0] sample_q_c1_bw1;
 
-  always_ff @(posedge sample_clk_bw2) begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (port_strobe[SUBBAND_BW2]) begin
-        sample_i_bw2[chain] <= port_i[2 * SUBBAND_BW2 + chain];
-        sample_q_bw2[chain] <= port_q[2 * SUBBAND_BW2 + chain];
-        quant_i_bw2[chain] <= quantize(port_i[2 * SUBBAND_BW2 + chain]);
-        quant_q_bw2[chain] <= quantize(port_q[2 * SUBBAND_BW2 + chain]);
-      end
+  local_clock_gate u_clock_gate_c0_bw2 (
+    .clk(clk),
+    .enable(port_strobe[SUBBAND_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(stream_clk_c0_bw2)
+  );
+
+  always_ff @(posedge stream_clk_c0_bw2) begin
+    if (port_strobe[SUBBAND_BW2]) begin
+      sample_i_c0_bw2 <= port_i[STREAM_C0_BW2];
+      sample_q_c0_bw2 <= port_q[STREAM_C0_BW2];
+      quant_i_c0_bw2 <= quantize(port_i[STREAM_C0_BW2]);
+      quant_q_c0_bw2 <= quantize(port_q[STREAM_C0_BW2]);
     end
   end
 
-  always_ff @(posedge sample_clk_bw1) begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (port_strobe[SUBBAND_BW1]) begin
-        sample_i_bw1[chain] <= port_i[2 * SUBBAND_BW1 + chain];
-        sample_q_bw1[chain] <= port_q[2 * SUBBAND_BW1 + chain];
-        quant_i_bw1[chain] <= quantize(port_i[2 * SUBBAND_BW1 + chain]);
-        quant_q_bw1[chain] <= quantize(port_q[2 * SUBBAND_BW1 + chain]);
-      end
+  local_clock_gate u_clock_gate_c1_bw2 (
+    .clk(clk),
+    .enable(port_strobe[SUBBAND_BW2]),
+    .test_enable(scan_en),
+    .gated_clk(stream_clk_c1_bw2)
+  );
+
+  always_ff @(posedge stream_clk_c1_bw2) begin
+    if (port_strobe[SUBBAND_BW2]) begin
+      sample_i_c1_bw2 <= port_i[STREAM_C1_BW2];
+      sample_q_c1_bw2 <= port_q[STREAM_C1_BW2];
+      quant_i_c1_bw2 <= quantize(port_i[STREAM_C1_BW2]);
+      quant_q_c1_bw2 <= quantize(port_q[STREAM_C1_BW2]);
+    end
+  end
+
+  local_clock_gate u_clock_gate_c0_bw1 (
+    .clk(clk),
+    .enable(port_strobe[SUBBAND_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(stream_clk_c0_bw1)
+  );
+
+  always_ff @(posedge stream_clk_c0_bw1) begin
+    if (port_strobe[SUBBAND_BW1]) begin
+      sample_i_c0_bw1 <= port_i[STREAM_C0_BW1];
+      sample_q_c0_bw1 <= port_q[STREAM_C0_BW1];
+      quant_i_c0_bw1 <= quantize(port_i[STREAM_C0_BW1]);
+      quant_q_c0_bw1 <= quantize(port_q[STREAM_C0_BW1]);
+    end
+  end
+
+  local_clock_gate u_clock_gate_c1_bw1 (
+    .clk(clk),
+    .enable(port_strobe[SUBBAND_BW1]),
+    .test_enable(scan_en),
+    .gated_clk(stream_clk_c1_bw1)
+  );
+
+  always_ff @(posedge stream_clk_c1_bw1) begin
+    if (port_strobe[SUBBAND_BW1]) begin
+      sample_i_c1_bw1 <= port_i[STREAM_C1_BW1];
+      sample_q_c1_bw1 <= port_q[STREAM_C1_BW1];
+      quant_i_c1_bw1 <= quantize(port_i[STREAM_C1_BW1]);
+      quant_q_c1_bw1 <= quantize(port_q[STREAM_C1_BW1]);
     end
   end
 
@@ -195,18 +241,9 @@ module fe_capture
   assign write_valid_bw1 = write_strobe[SUBBAND_BW1];
   assign write_index_bw2 = latest_index_bw2;
   assign write_index_bw1 = latest_index_bw1;
-  assign write_data_c0_bw2 = {sample_i_bw2[0], PAD_WIDTH'(0), sample_q_bw2[0], PAD_WIDTH'(0)};
-  assign write_data_c1_bw2 = {sample_i_bw2[1], PAD_WIDTH'(0), sample_q_bw2[1], PAD_WIDTH'(0)};
-  assign write_data_c0_bw1 = {sample_i_bw1[0], PAD_WIDTH'(0), sample_q_bw1[0], PAD_WIDTH'(0)};
-  assign write_data_c1_bw1 = {sample_i_bw1[1], PAD_WIDTH'(0), sample_q_bw1[1], PAD_WIDTH'(0)};
-
-  assign quant_i_c0_bw2 = quant_i_bw2[0];
-  assign quant_q_c0_bw2 = quant_q_bw2[0];
-  assign quant_i_c1_bw2 = quant_i_bw2[1];
-  assign quant_q_c1_bw2 = quant_q_bw2[1];
-  assign quant_i_c0_bw1 = quant_i_bw1[0];
-  assign quant_q_c0_bw1 = quant_q_bw1[0];
-  assign quant_i_c1_bw1 = quant_i_bw1[1];
-  assign quant_q_c1_bw1 = quant_q_bw1[1];
+  assign write_data_c0_bw2 = {sample_i_c0_bw2, PAD_WIDTH'(0), sample_q_c0_bw2, PAD_WIDTH'(0)};
+  assign write_data_c1_bw2 = {sample_i_c1_bw2, PAD_WIDTH'(0), sample_q_c1_bw2, PAD_WIDTH'(0)};
+  assign write_data_c0_bw1 = {sample_i_c0_bw1, PAD_WIDTH'(0), sample_q_c0_bw1, PAD_WIDTH'(0)};
+  assign write_data_c1_bw1 = {sample_i_c1_bw1, PAD_WIDTH'(0), sample_q_c1_bw1, PAD_WIDTH'(0)};
 
 endmodule

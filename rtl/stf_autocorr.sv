@@ -42,7 +42,7 @@ module stf_autocorr
   logic fetch_active;
   logic product_valid;
 
-  // Gate the sample registers on the sample strobe
+  // Gate the write pointer and products on the sample strobe
   // A reset held from power-up has no falling edge, so the gate also opens during reset and the registers
   // behind it clear on a clock edge.
   local_clock_gate u_clock_gate_sample (
@@ -60,15 +60,44 @@ module stf_autocorr
     .gated_clk(fetch_clk)
   );
 
-  // Circular buffer of quantized samples, data without reset
-  logic [WORD_WIDTH-1:0] buffer [DEPTH];
+  // Circular buffer of quantized samples in two halves, data without reset
+  localparam int HALF = DEPTH / 2;
+
+  logic [WORD_WIDTH-1:0] buffer_low [HALF];
+  logic [WORD_WIDTH-1:0] buffer_high [HALF];
   logic [ADDRESS_WIDTH-1:0] write_pointer;
   logic buffer_full;
+  logic [1:0] half_clk;
+  logic [1:0] half_write;
+
+  // Gate each half on a sample written into it
+  // Each half clocks only every other period of writes, and its tree stays one level shallower.
+  assign half_write = {2{quant_valid}} & {write_pointer[ADDRESS_WIDTH-1], ~write_pointer[ADDRESS_WIDTH-1]};
+
+  local_clock_gate u_clock_gate_buffer_low (
+    .clk(clk),
+    .enable(half_write[0]),
+    .test_enable(scan_en),
+    .gated_clk(half_clk[0])
+  );
+
+  local_clock_gate u_clock_gate_buffer_high (
+    .clk(clk),
+    .enable(half_write[1]),
+    .test_enable(scan_en),
+    .gated_clk(half_clk[1])
+  );
 
   // Store the new sample (edge 2)
-  always_ff @(posedge sample_clk) begin
-    if (quant_valid) begin
-      buffer[write_pointer] <= {quant_i, quant_q};
+  always_ff @(posedge half_clk[0]) begin
+    if (quant_valid && !write_pointer[ADDRESS_WIDTH-1]) begin
+      buffer_low[write_pointer[ADDRESS_WIDTH-2:0]] <= {quant_i, quant_q};
+    end
+  end
+
+  always_ff @(posedge half_clk[1]) begin
+    if (quant_valid && write_pointer[ADDRESS_WIDTH-1]) begin
+      buffer_high[write_pointer[ADDRESS_WIDTH-2:0]] <= {quant_i, quant_q};
     end
   end
 
@@ -92,7 +121,11 @@ module stf_autocorr
   logic [ADDRESS_WIDTH:0] lag;
   logic lag_written;
 
+  logic [WORD_WIDTH-1:0] read_word;
+
   assign read_address = {write_pointer[ADDRESS_WIDTH-1 -: 2] + fetch_bank, write_pointer[OFFSET_WIDTH-1:0]};
+  assign read_word = read_address[ADDRESS_WIDTH-1] ? buffer_high[read_address[ADDRESS_WIDTH-2:0]]
+    : buffer_low[read_address[ADDRESS_WIDTH-2:0]];
 
   // Read words older than the first sample as zero, since the buffer has no reset
   assign lag = {1'b0, ~fetch_bank, OFFSET_WIDTH'(0)} + (ADDRESS_WIDTH + 1)'(PERIOD / 2);
@@ -110,7 +143,7 @@ module stf_autocorr
       fetch_active <= 1'b1;
       fetch_bank <= '0;
     end else if (fetch_active) begin
-      lagged[fetch_bank] <= lag_written ? buffer[read_address] : '0;
+      lagged[fetch_bank] <= lag_written ? read_word : '0;
       fetch_bank <= fetch_bank + 1'b1;
       fetch_active <= (fetch_bank != 2'd3);
     end
