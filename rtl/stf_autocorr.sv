@@ -60,44 +60,76 @@ module stf_autocorr
     .gated_clk(fetch_clk)
   );
 
-  // Circular buffer of quantized samples in two halves, data without reset
-  localparam int HALF = DEPTH / 2;
+  // Circular buffer of quantized samples, one register bank for each of the four banks, data without reset
+  localparam int BANK_DEPTH = DEPTH / BANKS;
 
-  logic [WORD_WIDTH-1:0] buffer_low [HALF];
-  logic [WORD_WIDTH-1:0] buffer_high [HALF];
+  logic [WORD_WIDTH-1:0] bank0 [BANK_DEPTH];
+  logic [WORD_WIDTH-1:0] bank1 [BANK_DEPTH];
+  logic [WORD_WIDTH-1:0] bank2 [BANK_DEPTH];
+  logic [WORD_WIDTH-1:0] bank3 [BANK_DEPTH];
   logic [ADDRESS_WIDTH-1:0] write_pointer;
   logic buffer_full;
-  logic [1:0] half_clk;
-  logic [1:0] half_write;
+  logic [BANKS-1:0] bank_clk;
+  logic [BANKS-1:0] bank_write;
+  logic [OFFSET_WIDTH-1:0] write_offset;
+  logic [WORD_WIDTH-1:0] write_word;
 
-  // Gate each half on a sample written into it
-  // Each half clocks only every other period of writes, and its tree stays one level shallower.
-  assign half_write = {2{quant_valid}} & {write_pointer[ADDRESS_WIDTH-1], ~write_pointer[ADDRESS_WIDTH-1]};
+  // Gate each bank on a sample written into it
+  // A bank takes the writes of half a period in four, and its tree stays small.
+  assign bank_write = {BANKS{quant_valid}} & (BANKS'(1) << write_pointer[ADDRESS_WIDTH-1 -: 2]);
+  assign write_offset = write_pointer[OFFSET_WIDTH-1:0];
+  assign write_word = {quant_i, quant_q};
 
-  local_clock_gate u_clock_gate_buffer_low (
+  local_clock_gate u_clock_gate_bank0 (
     .clk(clk),
-    .enable(half_write[0]),
+    .enable(bank_write[0]),
     .test_enable(scan_en),
-    .gated_clk(half_clk[0])
+    .gated_clk(bank_clk[0])
   );
 
-  local_clock_gate u_clock_gate_buffer_high (
+  local_clock_gate u_clock_gate_bank1 (
     .clk(clk),
-    .enable(half_write[1]),
+    .enable(bank_write[1]),
     .test_enable(scan_en),
-    .gated_clk(half_clk[1])
+    .gated_clk(bank_clk[1])
+  );
+
+  local_clock_gate u_clock_gate_bank2 (
+    .clk(clk),
+    .enable(bank_write[2]),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk[2])
+  );
+
+  local_clock_gate u_clock_gate_bank3 (
+    .clk(clk),
+    .enable(bank_write[3]),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk[3])
   );
 
   // Store the new sample (edge 2)
-  always_ff @(posedge half_clk[0]) begin
-    if (quant_valid && !write_pointer[ADDRESS_WIDTH-1]) begin
-      buffer_low[write_pointer[ADDRESS_WIDTH-2:0]] <= {quant_i, quant_q};
+  always_ff @(posedge bank_clk[0]) begin
+    if (bank_write[0]) begin
+      bank0[write_offset] <= write_word;
     end
   end
 
-  always_ff @(posedge half_clk[1]) begin
-    if (quant_valid && write_pointer[ADDRESS_WIDTH-1]) begin
-      buffer_high[write_pointer[ADDRESS_WIDTH-2:0]] <= {quant_i, quant_q};
+  always_ff @(posedge bank_clk[1]) begin
+    if (bank_write[1]) begin
+      bank1[write_offset] <= write_word;
+    end
+  end
+
+  always_ff @(posedge bank_clk[2]) begin
+    if (bank_write[2]) begin
+      bank2[write_offset] <= write_word;
+    end
+  end
+
+  always_ff @(posedge bank_clk[3]) begin
+    if (bank_write[3]) begin
+      bank3[write_offset] <= write_word;
     end
   end
 
@@ -124,8 +156,14 @@ module stf_autocorr
   logic [WORD_WIDTH-1:0] read_word;
 
   assign read_address = {write_pointer[ADDRESS_WIDTH-1 -: 2] + fetch_bank, write_pointer[OFFSET_WIDTH-1:0]};
-  assign read_word = read_address[ADDRESS_WIDTH-1] ? buffer_high[read_address[ADDRESS_WIDTH-2:0]]
-    : buffer_low[read_address[ADDRESS_WIDTH-2:0]];
+  always_comb begin
+    case (read_address[ADDRESS_WIDTH-1 -: 2])
+      2'd0: read_word = bank0[read_address[OFFSET_WIDTH-1:0]];
+      2'd1: read_word = bank1[read_address[OFFSET_WIDTH-1:0]];
+      2'd2: read_word = bank2[read_address[OFFSET_WIDTH-1:0]];
+      default: read_word = bank3[read_address[OFFSET_WIDTH-1:0]];
+    endcase
+  end
 
   // Read words older than the first sample as zero, since the buffer has no reset
   assign lag = {1'b0, ~fetch_bank, OFFSET_WIDTH'(0)} + (ADDRESS_WIDTH + 1)'(PERIOD / 2);
