@@ -523,7 +523,7 @@ Clocks and regions
    * - Region
      - Units
      - Enabled while the state or the next state is
-   * - root (ungated)
+   * - root (no regional gate)
      - ``sync_fsm``, ``cfg_regs``, reset synchronizers, ``fe_cfo_word`` and ``fe_agc_freeze`` registers
      - always
    * - ``search``
@@ -551,8 +551,274 @@ Clock structure. One ``clkbuf_16`` in the gate cluster, a few microns from the `
 gates and the start buffer of the root tree, on a double-width, double-spacing rule. Below each gate, a region whose
 registers lie on both sides of the middle SRAM column gets a near tree and a far tree, each from its own start
 buffer beside the gate, because the history capture registers of a region stand beside SRAMs at both ends of the
-band. Trees use clock inverters and buffers only, 24 sinks a leaf, and are padded with delay cells ahead of their
-start buffers to the common target.
+band. Trees use clock inverters below their root buffer, 24 sinks a leaf, and are padded with delay cells
+ahead of their start buffers to the common target.
+
+Local clock gates. Below the regional gates, 47 more sdlclkp_1 cells gate the register banks that load only on a
+strobe, and each history SRAM's ``clk0``, which is written once per sample. A search on noise would otherwise clock
+these registers 20 to 160 times for each load. Every local gate's enable is its registers' own load condition, or
+the union of them, formed from register outputs, and the registers keep that condition, so a gate held open
+changes no function. Gates whose registers have an asynchronous reset are also open while the synchronized reset
+is asserted, so that those registers see a clock edge during a reset held from power-up. Every test enable is
+``scan_en``, which opens the gates in shift. The west port registers, the strobe and valid registers, which load
+every cycle, and the state machine's own registers stay on the region's or the root's clock.
+
+The flop counts are those of the layout of run ``m6``. The last column gives how often the gate opens during a search
+on noise, in edges of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 6 18 12
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Edges while searching
+   * - ``u_fe_capture.u_clock_gate_bw2``
+     - sample index (2 MHz)
+     - 16
+     - the subband's port strobe
+     - 1 in 20
+   * - ``u_fe_capture.u_clock_gate_bw1``
+     - sample index (1 MHz)
+     - 16
+     - the subband's port strobe
+     - 1 in 40
+   * - ``u_fe_capture.u_clock_gate_c0_bw2``
+     - captured and quantized sample of ``c0_bw2``
+     - 32
+     - the subband's port strobe
+     - 1 in 20
+   * - ``u_fe_capture.u_clock_gate_c1_bw2``
+     - captured and quantized sample of ``c1_bw2``
+     - 32
+     - the subband's port strobe
+     - 1 in 20
+   * - ``u_fe_capture.u_clock_gate_c0_bw1``
+     - captured and quantized sample of ``c0_bw1``
+     - 32
+     - the subband's port strobe
+     - 1 in 40
+   * - ``u_fe_capture.u_clock_gate_c1_bw1``
+     - captured and quantized sample of ``c1_bw1``
+     - 32
+     - the subband's port strobe
+     - 1 in 40
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_sample``
+     - write pointer, wrap flag, products
+     - 57
+     - ``quant_valid``
+     - 1 in 20
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_fetch``
+     - lagged words, fetch state, sliding sums
+     - 109
+     - ``quant_valid``, fetch active, product valid
+     - 5 in 20
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank0``
+     - buffer bank 0
+     - 128
+     - ``quant_valid`` with the write pointer in bank 0
+     - 1 in 80
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank1``
+     - buffer bank 1
+     - 128
+     - ``quant_valid`` with the write pointer in bank 1
+     - 1 in 80
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank2``
+     - buffer bank 2
+     - 128
+     - ``quant_valid`` with the write pointer in bank 2
+     - 1 in 80
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank3``
+     - buffer bank 3
+     - 128
+     - ``quant_valid`` with the write pointer in bank 3
+     - 1 in 80
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_sample``
+     - write pointer, wrap flag, products
+     - 57
+     - ``quant_valid``
+     - 1 in 20
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_fetch``
+     - lagged words, fetch state, sliding sums
+     - 109
+     - ``quant_valid``, fetch active, product valid
+     - 5 in 20
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank0``
+     - buffer bank 0
+     - 128
+     - ``quant_valid`` with the write pointer in bank 0
+     - 1 in 80
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank1``
+     - buffer bank 1
+     - 128
+     - ``quant_valid`` with the write pointer in bank 1
+     - 1 in 80
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank2``
+     - buffer bank 2
+     - 128
+     - ``quant_valid`` with the write pointer in bank 2
+     - 1 in 80
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank3``
+     - buffer bank 3
+     - 128
+     - ``quant_valid`` with the write pointer in bank 3
+     - 1 in 80
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_sample``
+     - write pointer, wrap flag, products
+     - 56
+     - ``quant_valid``
+     - 1 in 40
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_fetch``
+     - lagged words, fetch state, sliding sums
+     - 109
+     - ``quant_valid``, fetch active, product valid
+     - 5 in 40
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank0``
+     - buffer bank 0
+     - 64
+     - ``quant_valid`` with the write pointer in bank 0
+     - 1 in 160
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank1``
+     - buffer bank 1
+     - 64
+     - ``quant_valid`` with the write pointer in bank 1
+     - 1 in 160
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank2``
+     - buffer bank 2
+     - 64
+     - ``quant_valid`` with the write pointer in bank 2
+     - 1 in 160
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank3``
+     - buffer bank 3
+     - 64
+     - ``quant_valid`` with the write pointer in bank 3
+     - 1 in 160
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_sample``
+     - write pointer, wrap flag, products
+     - 56
+     - ``quant_valid``
+     - 1 in 40
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_fetch``
+     - lagged words, fetch state, sliding sums
+     - 109
+     - ``quant_valid``, fetch active, product valid
+     - 5 in 40
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank0``
+     - buffer bank 0
+     - 64
+     - ``quant_valid`` with the write pointer in bank 0
+     - 1 in 160
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank1``
+     - buffer bank 1
+     - 64
+     - ``quant_valid`` with the write pointer in bank 1
+     - 1 in 160
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank2``
+     - buffer bank 2
+     - 64
+     - ``quant_valid`` with the write pointer in bank 2
+     - 1 in 160
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank3``
+     - buffer bank 3
+     - 64
+     - ``quant_valid`` with the write pointer in bank 3
+     - 1 in 160
+   * - ``u_stf_detect.u_clock_gate_sum_bw2``
+     - chain sums
+     - 74
+     - either chain's ``corr_valid``
+     - 1 in 20
+   * - ``u_stf_detect.u_clock_gate_sum_bw1``
+     - chain sums
+     - 74
+     - either chain's ``corr_valid``
+     - 1 in 40
+   * - ``u_stf_detect.u_clock_gate_square_bw2``
+     - squared sums and thresholds, strong threshold
+     - 144
+     - the subband's sum valid
+     - 1 in 20
+   * - ``u_stf_detect.u_clock_gate_square_bw1``
+     - squared sums and thresholds
+     - 116
+     - the subband's sum valid
+     - 1 in 40
+   * - ``u_stf_detect.u_clock_gate_detect``
+     - detection references, plateau counts, pass and strong flags
+     - 55
+     - either subband's square valid
+     - 3 in 40
+   * - ``u_history_ctrl.u_clock_gate_stored``
+     - stored sample indices
+     - 32
+     - either subband's write strobe
+     - 3 in 40
+   * - ``u_history_ctrl.u_clock_gate_capture_c0_bw2``
+     - read data beside ``u_hist_c0_bw2``
+     - 32
+     - a port-0 read of that SRAM in flight
+     - none
+   * - ``u_history_ctrl.u_clock_gate_capture_c1_bw2``
+     - read data beside ``u_hist_c1_bw2``
+     - 32
+     - a port-0 read of that SRAM in flight
+     - none
+   * - ``u_history_ctrl.u_clock_gate_capture_c0_bw1``
+     - read data beside ``u_hist_c0_bw1``
+     - 32
+     - a port-0 read of that SRAM in flight
+     - none
+   * - ``u_history_ctrl.u_clock_gate_capture_c1_bw1``
+     - read data beside ``u_hist_c1_bw1``
+     - 32
+     - a port-0 read of that SRAM in flight
+     - none
+   * - ``u_hist_gate_c0_bw2``
+     - ``clk0`` of ``u_hist_c0_bw2``
+     - (macro)
+     - the SRAM's port-0 enable (``en0``)
+     - 1 in 20
+   * - ``u_hist_gate_c1_bw2``
+     - ``clk0`` of ``u_hist_c1_bw2``
+     - (macro)
+     - the SRAM's port-0 enable (``en0``)
+     - 1 in 20
+   * - ``u_hist_gate_c0_bw1``
+     - ``clk0`` of ``u_hist_c0_bw1``
+     - (macro)
+     - the SRAM's port-0 enable (``en0``)
+     - 1 in 40
+   * - ``u_hist_gate_c1_bw1``
+     - ``clk0`` of ``u_hist_c1_bw1``
+     - (macro)
+     - the SRAM's port-0 enable (``en0``)
+     - 1 in 40
+   * - ``u_cfg_regs.u_clock_gate_config``
+     - writable registers, read data
+     - 108
+     - a register access performed
+     - none
+   * - ``u_cfg_regs.u_clock_gate_count``
+     - detection and abort counters
+     - 32
+     - a detection or an abort
+     - none
+   * - ``u_sync_fsm.u_clock_gate_detect``
+     - packet values taken at detection
+     - 95
+     - a detection
+     - none
+
+Each local gate is placed at the middle of the pins it clocks and drives a tree of its own, which is padded ahead
+of the gate to the common latency. The search region's gates are fed in groups of about five, each group from a
+driver at its middle that a buffer beside the regional gate reaches over a double-width wire; a gate whose tree
+still ends late gets such a wire of its own. The three gates of the root hang from one more start buffer on the
+trunk. Where a routed tree still ends above 3.46 ns late-derated, the ECO takes a pad off ahead of its gate, or
+gives the gate the stronger sdlclkp_4 (``u_history_ctrl.u_clock_gate_stored`` in the signed layout). A local
+gate's enable launches from registers at full insertion delay into a gate that sees the clock 0.6 to 1.3 ns
+earlier than its registers, so its loop is timed as the regional one is.
 
 ``reg_clk`` has its own tree on the north side, padded at its root to the same latency target as ``core_clk``, so that
 in shift, where ``scan_clk`` drives both pins, all port registers share one arrival window.

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set sinks [clock_sinks_by_region]
+set sinks [clock_sinks_by_gate]
 
 # Proc to give an instance's location in microns
 proc location_of {name} {
@@ -30,9 +30,51 @@ set root_start [insert_buffer -buffer_cell $clock_start_buffer -load_pins [get_p
   -net_name clock_root]
 set tree_nets [list [get_full_name [get_nets -of_objects [get_pins [get_full_name $root_start]/X]]]]
 set kept [list $root_start]
+set feed_nets {}
+
+# Move each local gate to the middle of the pins it clocks, so that its own tree stays short
+set gates_by_region {}
+foreach name [local_clock_gates] {
+  set inst [$block findInst $name]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "clock: local gate $name clocks no pin"
+    exit 1
+  }
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+  dict lappend gates_by_region [lindex [clock_trace [$inst findITerm CLK]] 0] $name
+}
+puts "clock: [llength [local_clock_gates]] local gates, [join [lmap {region names} $gates_by_region { string cat "$region [llength $names]" }] {, }]"
+detailed_placement
+
+# Clock the root's local gates from their own start, which is not padded, so that the trees below them can be
+set trunk_loads [list [get_full_name $root_start]/A]
+if {[dict exists $gates_by_region root]} {
+  set names [dict get $gates_by_region root]
+  set start [insert_buffer -buffer_cell $clock_start_buffer -load_pins [get_pins [lmap name $names { string cat $name/CLK }]] \
+    -location [list [expr {$gate_x + 2 * $gate_cluster_pitch}] [expr {$gate_y - 2 * $row_height}]] \
+    -buffer_name clock_start_root_gates -net_name clock_root_gates]
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $start]/X]]]
+  lappend kept $start
+  lappend trunk_loads [get_full_name $start]/A
+  puts "clock: tree root_gates starts at [get_full_name $start] with [llength $names] local gates"
+}
 
 # Drive the four gates and the root tree from one trunk buffer in the cluster's middle
-set trunk_loads [list [get_full_name $root_start]/A]
 foreach region {search cfo xcorr avg} {
   lappend trunk_loads u_gate_$region.u_cell/CLK
 }
@@ -73,6 +115,85 @@ foreach region {search cfo xcorr avg} {
     puts "clock: tree $part starts at [get_full_name $start] with [llength $names] sinks"
     incr offset 6
   }
+
+  # Group the region's local gates by place, a few to a group, and feed each group from one driver at its middle,
+  # which a spoke buffer beside the regional gate reaches over one wire on the trunk's rule. A tree to all of
+  # them would be balanced to the farthest, beside the SRAMs at the die's ends, and make the gates nearer the
+  # middle, which carry the largest trees, as late; a feed of its own to each gate doubles the long wires.
+  if {[dict exists $gates_by_region $region]} {
+    set names [dict get $gates_by_region $region]
+    set count [expr {int(ceil([llength $names] / double($clock_feed_group)))}]
+
+    # Seed the groups with gates spread along x, then settle each gate in the group with the nearest middle
+    set by_x [lsort -real -index 1 [lmap name $names { concat [list $name] [location_of $name] }]]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend centres [lrange [lindex $by_x [expr {int(($index + 0.5) * [llength $by_x] / $count)}]] 1 2]
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+      set members [lrepeat $count {}]
+      foreach item $by_x {
+        lassign $item name gate_x gate_y
+        set best 0
+        set best_distance Inf
+        for {set index 0} {$index < $count} {incr index} {
+          lassign [lindex $centres $index] centre_x centre_y
+          set distance [expr {abs($gate_x - $centre_x) + abs($gate_y - $centre_y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        lset members $best [concat [lindex $members $best] [list $item]]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        set group [lindex $members $index]
+        if {[llength $group]} {
+          lset centres $index [list [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}] \
+            [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]]
+        }
+      }
+    }
+
+    # Drive each group from its middle, and each middle from a spoke beside the regional gate
+    set spoke_index 0
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lindex $members $index]
+      if {![llength $group]} {
+        continue
+      }
+      lassign [lindex $centres $index] centre_x centre_y
+      set driver [insert_buffer -buffer_cell $clock_feed_buffer \
+        -load_pins [get_pins [lmap item $group { string cat [lindex $item 0] /CLK }]] \
+        -location [list $centre_x $centre_y] -buffer_name clock_feed_${region}_$index -net_name clock_feed_${region}_$index]
+      set spoke [insert_buffer -buffer_cell $clock_feed_buffer -load_pins [get_pins [get_full_name $driver]/A] \
+        -location [list [expr {$x + $offset + 6 * ($spoke_index % 4)}] [expr {$y - (3 + $spoke_index / 4) * $row_height}]] \
+        -buffer_name clock_spoke_${region}_$index -net_name clock_spoke_${region}_$index]
+      lappend kept $driver $spoke
+      lappend feed_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spoke]/X]]]
+      puts [format "clock: %d local gates of %s fed from (%.0f, %.0f)" [llength $group] $region $centre_x $centre_y]
+      incr spoke_index
+    }
+  }
+}
+
+# Build a tree on each local gate's output. A gate that clocks a single macro pin gets a start buffer instead,
+# since the tree builder leaves so small a clock unbuffered. Trees below local gates are padded ahead of the
+# gate, the others ahead of their start.
+foreach name [local_clock_gates] {
+  set pins [dict get $sinks $name]
+  if {[llength $pins] > 1} {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $name/GCLK]]]
+    puts "clock: tree [clock_label $name] starts at $name with [llength $pins] sinks"
+    continue
+  }
+  lassign [location_of $name] x y
+  set start [insert_buffer -buffer_cell $clock_start_buffer -load_pins [get_pins $pins] \
+    -location [list $x [expr {$y + $row_height}]] -buffer_name clock_start_[clock_label $name] \
+    -net_name clock_[clock_label $name]]
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $start]/X]]]
+  lappend kept $start
+  puts "clock: tree [clock_label $name] starts at [get_full_name $start] with [llength $pins] sinks"
 }
 
 # Start the reg_clk tree with a buffer beside its pin, so that it is padded like the others
@@ -83,16 +204,20 @@ lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name 
 lappend kept $reg_start
 set_dont_touch $kept
 
-# Route the trunk, the gate outputs and the tree starts with double width and spacing
+# Route the trunk, the gate outputs and the local gates' feeds with double width and spacing
 create_ndr -name $clock_trunk_rule -width *2 -spacing *2
 foreach pin [concat [list [get_full_name $trunk]/A [get_full_name $trunk]/X] \
     [lmap region {search cfo xcorr avg} { string cat u_gate_$region.u_cell/GCLK }]] {
   assign_ndr -ndr $clock_trunk_rule -net [get_full_name [get_nets -of_objects [get_pins $pin]]]
 }
+foreach net $feed_nets {
+  assign_ndr -ndr $clock_trunk_rule -net $net
+}
 
 # Build one tree below each start; the trunk stays as placed
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_tree_skew -sink_clustering_size $clock_cluster_size
+
 set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
@@ -103,6 +228,44 @@ pad_clock_tree
 detailed_placement
 estimate_parasitics -placement
 report_regions padded
+
+# Give a local gate whose tree still ends above the target, with no pad left to take off, a spoke of its own
+# beside the regional gate, which saves its group driver's delay. All are found before any is changed.
+set by_gate [clock_sinks_by_gate]
+set late {}
+foreach name [local_clock_gates] {
+  set region [lindex [clock_trace [[$block findInst $name] findITerm CLK]] 0]
+  if {$region eq "root" || [pad_ahead_of $name/CLK] ne ""} {
+    continue
+  }
+  set mean [clock_mean_arrival [spread_sample [dict get $by_gate $name] 24] $slow_corner]
+  if {$mean > $clock_latency_target + $clock_latency_tolerance} {
+    dict set late $name [list $region $mean]
+  }
+}
+set index 0
+dict for {name item} $late {
+  lassign $item region mean
+  lassign [location_of u_gate_$region.u_cell] x y
+  unset_dont_touch [get_cells $name]
+  set spoke [insert_buffer -buffer_cell $clock_feed_buffer -load_pins [get_pins $name/CLK] \
+    -location [list [expr {$x + 6 * $index}] [expr {$y + (3 + $index) * $row_height}]] \
+    -buffer_name clock_spoke_[clock_label $name] -net_name clock_spoke_[clock_label $name]]
+  set input [[$block findInst [get_full_name $spoke]] findITerm A]
+  $input disconnect
+  $input connect [[[$block findInst u_gate_$region.u_cell] findITerm GCLK] getNet]
+  set_dont_touch [list $spoke [get_cells $name]]
+  assign_ndr -ndr $clock_trunk_rule -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spoke]/X]]]
+  puts [format "clock: %s ends at %.3f ns unpadded, given a spoke of its own" [clock_label $name] $mean]
+  incr index
+}
+if {[dict size $late]} {
+  estimate_clock_parasitics
+  pad_clock_tree
+  detailed_placement
+  estimate_parasitics -placement
+  report_regions respoked
+}
 
 # Keep the trees from timing repair, which otherwise resizes their cells and made the root tree about 90 ps
 # later

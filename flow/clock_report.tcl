@@ -126,6 +126,20 @@ foreach region {search cfo xcorr avg} {
   figure "trunk latency to u_gate_$region" [format "%.3f ns (late %.3f ns)" [expr {[tcl::mathop::+ {*}$arrival] / 2.0}] [lindex $arrival 1]]
 }
 
+# Each local gate: its clock, earlier than the registers', and the latency of the pins below it
+set by_gate [clock_sinks_by_gate]
+foreach name [local_clock_gates] {
+  set arrival [clock_arrival_at $name/CLK $slow_corner]
+  if {[llength $arrival] != 2 || ![dict exists $by_gate $name]} {
+    judge "local gate $name" "no arrival or no sinks" 0
+    continue
+  }
+  set values [lmap pin [dict get $by_gate $name] { tcl::mathop::/ [tcl::mathop::+ {*}[clock_arrival_at $pin $slow_corner]] 2.0 }]
+  figure [format "local gate %s" [string map {.u_cell ""} $name]] [format "%s, %d pins, gate %.3f ns, pins %.3f to %.3f ns" \
+    [lindex [clock_trace [[$block findInst $name] findITerm CLK]] 0] [llength $values] \
+    [expr {[tcl::mathop::+ {*}$arrival] / 2.0}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 # West port registers: those that capture fe_* inputs and those that drive fe_* outputs
 set port_registers {}
 set unregistered {}
@@ -180,6 +194,13 @@ foreach inst [$block getInsts] {
     incr gated_flops $gated
   }
 }
+set local_flops 0
+foreach {name pins} $by_gate {
+  if {$name ni {root search cfo xcorr avg reg_clk}} {
+    incr local_flops [llength [lsearch -all -inline -not [lmap pin $pins { expr {[[[$block findInst [file dirname $pin]] getMaster] isBlock] ? "" : $pin} }] ""]]
+  }
+}
+figure "core_clk flops behind a local gate" "$local_flops, on [llength [local_clock_gates]] local gates"
 set share [expr {$core_flops ? double($gated_flops) / $core_flops : 0.0}]
 judge "core_clk flops behind a clock gate (>= [expr {int($gated_share_limit * 100)}]%)" \
   [format "%.1f%% (%d of %d)" [expr {100.0 * $share}] $gated_flops $core_flops] [expr {$share >= $gated_share_limit}]

@@ -40,8 +40,52 @@ report_tns -digits 3
 free_scan_enable
 report_worst_slack -min -digits 3
 
+# A local tree whose latest pin ends above the ceiling, late-derated, is hastened
+set local_tree_ceiling 3.46
+set local_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
+
+# Proc to hasten each local tree whose routed latest pin ends above the ceiling: a pad right ahead of its gate is
+# taken off, or else the gate takes the stronger clock-gating cell, which drives the tree's root faster. All late
+# trees are found first, on the routed parasitics, since a changed net loses them until it is routed again.
+proc hasten_late_local_trees {} {
+  global slow_corner local_tree_ceiling local_gate_strong_cell
+  set block [ord::get_db_block]
+  set by_gate [clock_sinks_by_gate]
+  set late {}
+  foreach name [local_clock_gates] {
+    if {![dict exists $by_gate $name]} {
+      continue
+    }
+    set latest 0.0
+    foreach pin [dict get $by_gate $name] {
+      set latest [expr {max($latest, [lindex [clock_arrival_at $pin $slow_corner] 1])}]
+    }
+    if {$latest > $local_tree_ceiling} {
+      dict set late $name $latest
+    }
+  }
+  dict for {name latest} $late {
+    set inst [$block findInst $name]
+    set pad [pad_ahead_of $name/CLK]
+    if {$pad ne ""} {
+      unset_dont_touch [get_cells $pad]
+      remove_buffers [get_cells $pad]
+      puts [format "clock: %s ended at %.3f ns late, pad %s taken off" [clock_label $name] $latest $pad]
+    } elseif {[[$inst getMaster] getName] ne $local_gate_strong_cell} {
+      unset_dont_touch [get_cells $name]
+      $inst swapMaster [[ord::get_db] findMaster $local_gate_strong_cell]
+      set_dont_touch [get_cells $name]
+      puts [format "clock: %s ended at %.3f ns late, gate now %s" [clock_label $name] $latest $local_gate_strong_cell]
+    } else {
+      puts [format "clock: %s ends at %.3f ns late, above %.3f ns, with nothing left to hasten" [clock_label $name] \
+        $latest $local_tree_ceiling]
+    }
+  }
+}
+
 # Repair, route and check in rounds until no net is over a slew or load limit, at most three. The first round
-# of the functional ECO also raises the early west port registers into their window, from the routed arrivals.
+# of the functional ECO also raises the early west port registers into their window, and hastens the local trees
+# that end late, from the routed arrivals.
 set over_limit {}
 for {set round 1} {$round <= 3} {incr round} {
   # Record each cell's master and place, to find what the repair changes
@@ -52,6 +96,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   if {$mode eq "func" && $round == 1} {
     raise_port_registers
+    hasten_late_local_trees
   }
 
   # Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads
@@ -122,6 +167,38 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+
+  # Route the nets of any marker the router leaves anew, twice at most, since a crowded spot can keep a short
+  # that a fresh start clears
+  for {set retry 1} {$retry <= 2} {incr retry} {
+    set marked {}
+    if {[file exists $build/${target_stage}_drc.rpt]} {
+      set handle [open $build/${target_stage}_drc.rpt]
+      foreach {entry name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set marked [$net getName] $net
+        }
+      }
+      close $handle
+    }
+    if {![dict size $marked]} {
+      break
+    }
+    puts "eco: round $round, routing the [dict size $marked] nets of the router's markers anew"
+    global_route -start_incremental
+    dict for {name net} $marked {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+  }
   filler_placement $filler_cells
   global_connect
   check_placement -verbose

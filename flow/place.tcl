@@ -62,13 +62,21 @@ foreach region {search cfo xcorr avg} {
 }
 puts "place: regional gates fixed beside the core_clk pin at y [format %.1f $pin_y]"
 
-# Keep the state machine's and the core reset's registers in a region just east of the gate cluster, so that
-# the gate enables and the root clock tree stay short. The region is sized for the registers at a low density,
-# so that their next-state logic fits beside them, and other cells may share it.
+# Keep the registers that form the regional gates' enables, and the core reset's, in a region just east of the
+# gate cluster, so that the enables and the root clock tree stay short. The state machine's packet registers are
+# left free: held in the region with them, their fan-out east overflowed the routing beside it. The region is
+# sized for the registers at a low density, so that their next-state logic fits beside them, and other cells may
+# share it.
 set fsm_registers {}
 set fsm_area 0.0
+set enable_registers {}
+foreach region {search cfo xcorr avg} {
+  lappend enable_registers {*}[registers_before [[[$block findInst u_gate_$region.u_cell] findITerm GATE] getNet] 6]
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(sync_fsm|core_reset)\.} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  set name [$inst getName]
+  if {([regexp {^u_core_reset\.} $name] || ([regexp {^u_sync_fsm\.} $name] && $name in $enable_registers)) &&
+      [$inst findITerm CLK] ne "NULL"} {
     lappend fsm_registers $inst
     set master [$inst getMaster]
     set fsm_area [expr {$fsm_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

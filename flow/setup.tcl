@@ -98,21 +98,29 @@ set fsm_region_density 0.25
 set fsm_region_offset 10.0
 set tie_cell sky130_fd_sc_hd__conb_1
 
-# Clock tree settings. One strong trunk buffer beside the gate cluster drives the four regional gates and the
-# root tree. Each region starts with its own buffers beside its gate, and a region whose registers lie on both
-# sides of the middle macro column gets a near and a far tree, split at the column's centre line, so that no
-# tree reaches back across the die from its far centre. Inverters in the tree take about half a buffer's delay
-# a level at the slow corner. Every tree is then padded at its start to the common target, about 3.07 ns, which
-# keeps the west port registers within 3.05 to 3.33 ns and every pin at most 3.33 ns underated.
+# Clock tree settings. One strong trunk buffer beside the gate cluster drives the four regional gates and the root
+# tree. Each region starts with its own buffers beside its gate, and a region whose registers lie on both sides of
+# the middle macro column gets a near and a far tree, split at the column's centre line, so that no tree reaches
+# back across the die from its far centre. The local gates of a region are fed in groups of about five from a driver
+# at each group's middle, reached from beside the regional gate, and those of the root from one more start on the
+# trunk. Neither is padded, so that each local gate's own tree, built on its output beside it, can be padded ahead
+# of the gate. Inverters in the tree take about half a buffer's delay a level at the slow corner, so the trees use
+# inverters alone. Every tree that reaches registers or macros is padded to 3.02 ns, and a tree that clocks west
+# port registers to 3.07 ns. Routing adds 0.1 to 0.3 ns to the placement estimate, so this keeps the west port
+# registers within 3.05 to 3.33 ns and every pin about 30 ps under the 3.5 ns limit once late-derated.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_start_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_feed_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_feed_group 5
+set clock_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
 set clock_tree_skew 0.15
 set clock_split_least 32
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-set clock_latency_target 3.07
+set clock_latency_target 3.02
+set clock_port_target 3.07
+set clock_latency_tolerance 0.02
 set port_register_floor 3.10
 set port_register_ceiling 3.25
 set clock_trunk_rule clock_double
@@ -238,6 +246,71 @@ proc estimate_clock_parasitics {} {
 }
 set clock_estimate -placement
 
+# Proc to list the local clock gates: every clock gate below the trunk other than the four regional ones
+proc local_clock_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *lclkp* [[$inst getMaster] getName]] && ![regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+
+# Proc to find the gate or port that a clock pin hangs from through buffers: a local gate's instance name, else
+# the region as clock_trace gives it
+proc clock_owner_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *lclkp* [[$inst getMaster] getName]]} {
+      if {![regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]} {
+        return [$inst getName]
+      }
+      break
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  lindex [clock_trace $iterm] 0
+}
+
+# Proc to name a local gate's tree: its instance path without the u_ prefixes and the cell
+proc clock_label {name} {
+  set label [string map {. _} [regsub -all {(^|\.)u_} [file rootname $name] {\1}]]
+  regsub -all {clock_gate_} $label {}
+}
+
+# Proc to list the clock sinks by the gate right above them: a local gate, or the region where no local gate
+# lies between
+proc clock_sinks_by_gate {} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {region names} [clock_sinks_by_region] {
+    foreach name $names {
+      dict lappend found [clock_owner_of [$block findITerm $name]] $name
+    }
+  }
+  return $found
+}
+
 # Proc to print each region's latency range at the slow corner
 proc report_regions {label} {
   global slow_corner
@@ -250,7 +323,8 @@ proc report_regions {label} {
   }
 }
 
-# Proc to find the tree start above a clock pin: the clock_start buffer that its path passes, or the port
+# Proc to find the tree start above a clock pin: the clock_start buffer or local gate that its path passes, or
+# the port
 proc clock_start_of {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -271,6 +345,9 @@ proc clock_start_of {iterm} {
     }
     set inst [$driver getInst]
     if {[string match clock_start_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {[string match *lclkp* [[$inst getMaster] getName]] && ![regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]} {
       return [$inst getName]
     }
     set iterm [$inst findITerm A]
@@ -308,13 +385,13 @@ proc pad_ahead_of {pin} {
 }
 
 # Proc to chain delay cells ahead of one input pin until the sample pins reach the target. Pads right ahead of
-# the pin are taken off first while the mean is more than 50 ps above the target, since repair and routing
-# move a tree. Each new cell is kept only if the mean stays within 50 ps above the target, largest cells first.
+# the pin are taken off first while the mean is above the target and its tolerance, since repair and routing
+# move a tree. Each new cell is kept only if the mean stays within the tolerance, largest cells first.
 # Pads are kept from repair.
-proc pad_to_target {label pin sample} {
-  global clock_delay_buffers clock_latency_target slow_corner
+proc pad_to_target {label pin sample target} {
+  global clock_delay_buffers clock_latency_tolerance slow_corner
   set removed 0
-  while {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target + 0.05} {
+  while {[clock_mean_arrival $sample $slow_corner] > $target + $clock_latency_tolerance} {
     set pad [pad_ahead_of $pin]
     if {$pad eq ""} {
       break
@@ -330,7 +407,7 @@ proc pad_to_target {label pin sample} {
       set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
         -buffer_name clock_pad_$label -net_name clock_pad_$label]
       estimate_clock_parasitics
-      if {[clock_mean_arrival $sample $slow_corner] > $clock_latency_target + 0.05} {
+      if {[clock_mean_arrival $sample $slow_corner] > $target + $clock_latency_tolerance} {
         remove_buffers [list $pad]
         estimate_clock_parasitics
         break
@@ -399,16 +476,10 @@ proc registers_before {net depth} {
   return [lsort -unique $found]
 }
 
-# Proc to raise the west port registers that their trees clock early into the window that the front end's
-# timing needs (3.2 to 3.5 ns late-derated, 3.05 to 3.33 ns underated). It runs on the routed layout with its
-# extracted parasitics, because the placement estimate of the tree was up to 0.2 ns off the routed arrival. The
-# early registers of each leaf net get one delay cell of their own: the one that lifts them over the floor with
-# the lowest latest arrival, or else the one that lifts them most without passing the ceiling.
-proc raise_port_registers {} {
-  global slow_corner clock_delay_buffers port_register_floor port_register_ceiling
-  set block [ord::get_db_block]
+# Proc to list the west port registers: those that capture fe_* inputs and those that drive fe_* outputs
+proc west_port_registers {} {
   set registers {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match fe_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
@@ -418,7 +489,18 @@ proc raise_port_registers {} {
       lappend registers {*}[registers_before [$bterm getNet] 6]
     }
   }
-  set registers [lsort -unique $registers]
+  lsort -unique $registers
+}
+
+# Proc to raise the west port registers that their trees clock early into the window that the front end's
+# timing needs (3.2 to 3.5 ns late-derated, 3.05 to 3.33 ns underated). It runs on the routed layout with its
+# extracted parasitics, because the placement estimate of the tree was up to 0.2 ns off the routed arrival. The
+# early registers of each leaf net get one delay cell of their own: the one that lifts them over the floor with
+# the lowest latest arrival, or else the one that lifts them most without passing the ceiling.
+proc raise_port_registers {} {
+  global slow_corner clock_delay_buffers port_register_floor port_register_ceiling
+  set block [ord::get_db_block]
+  set registers [west_port_registers]
   set early {}
   foreach name $registers {
     if {[clock_mean_arrival [list $name/CLK] $slow_corner] < $port_register_floor} {
@@ -466,7 +548,9 @@ proc raise_port_registers {} {
 # that the gates keep seeing the clock near the trunk's latency, and the reg_clk tree, so that in shift both
 # clock pins' trees share one arrival window
 proc pad_clock_tree {} {
+  global clock_latency_target clock_port_target
   set trees [clock_sinks_by_start]
+  set port_pins [lmap name [west_port_registers] { string cat $name/CLK }]
   foreach needed {clock_start_root* clock_start_reg_clk*} {
     if {![llength [lsearch -glob [dict keys $trees] $needed]]} {
       puts "clock: tree $needed has no sinks"
@@ -475,8 +559,22 @@ proc pad_clock_tree {} {
   }
   dict for {start names} $trees {
     set sample [spread_sample $names 24]
+    if {[string match clock_start_* $start]} {
+      set label [string range $start 12 end]
+      set pin $start/A
+    } else {
+      set label [clock_label $start]
+      set pin $start/CLK
+    }
+    set target $clock_latency_target
+    foreach name $names {
+      if {$name in $port_pins} {
+        set target $clock_port_target
+        break
+      }
+    }
     unset_dont_touch [get_cells $start]
-    pad_to_target [string range $start 12 end] $start/A $sample
+    pad_to_target $label $pin $sample $target
     set_dont_touch [get_cells $start]
   }
 }
