@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and aga
 row gives a failing case that the reviewers worked through, its severity, the change made to the plan, and the test
 or run that covers it. Rows C1 to C8 are faults found after the RTL freeze by the reference model, its schedule
 model and the layout runs, each fixed with the reason given. Rows M1 to M3 are the mutants that sign-off's
-mutant check leaves alive, with the reason that no further test at the ports catches them. Bench runs are the
+mutant check leaves alive, with the reason that no further test at the ports catches them. Rows P1 to P7 are the
+findings of the review of release 1.0 and the faults found while release 1.1 added the local clock gates. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
@@ -203,3 +204,53 @@ mutant check leaves alive, with the reason that no further test at the ports cat
      - None. The flush count is loaded only with 16 and read only as non-zero, and the mutated count also reaches
        zero after 16 steps. A lane's start is only ever raised with its shift. Both are equivalent by reading.
      - reading of ``rtl/xcorr_array.sv`` and ``rtl/xcorr_reference.sv``
+   * - P1
+     - The latest ``core_clk`` insertion of release 1.0, 3.492 ns late-derated, is 8 ps inside its limit, and a
+       local gate adds a stage to the tree.
+     - medium
+     - Trees that clock no west port register are padded to 3.02 ns (3.07 ns before) within 20 ps (50 ps), the
+       trees use inverters alone, and each local gate is fed from its own buffer beside the regional gate.
+     - ``make clock-report`` on the layout of run ``m6``: latest pin 3.466 ns, 34 ps inside the limit
+   * - P2
+     - Global routing of release 1.0 left 1,207 congested gcell edges, against 583 before, around the state machine
+       beside the gate cluster.
+     - medium
+     - The congestion report put the hot spots at x 200 to 400 um, y 600 to 800 um, on the state machine's
+       packet registers, all of which were held in the region beside the gate cluster with its 228 registers. Only
+       the registers that form the regional gates' enables (10) stay there now.
+     - global routing of run ``m6``: 583 congested gcell edges in the report (1,207 in ``m5``), 736 edges over the adjusted capacity by 1,042 tracks (1,596 by 1,746), all with free tracks
+   * - P3
+     - The correlator's gate held open (row M1) is caught only by ``make bench``'s regional clock check, which
+       sign-off's bench does not run.
+     - low
+     - None. Sign-off's bench may not reach inside the design, because the same bench also runs on the netlists,
+       whose names differ, and the check reads the gated clocks and the state inside it. Row M1 stays.
+     - ``make bench`` (regional clock check, every run)
+   * - P4
+     - The README said that release 1.0 was tagged, but the repository as it lands holds no tags.
+     - low
+     - Releases are named by commit alone.
+     - README
+   * - P5
+     - A reset held from power-up has no falling edge in simulation, so a register with an asynchronous reset
+       behind a closed local gate never cleared, and ten of thirteen bench runs failed.
+     - high
+     - Gates whose registers have an asynchronous reset also open while the synchronized reset is asserted.
+     - bench, all runs; four-state simulation
+   * - P6
+     - One gate for registers at both ends of the band (the read data of the four history SRAMs, the captured
+       samples of both chains) gave trees 0.2 to 0.35 ns later than the rest, over the insertion limit once
+       routed.
+     - medium
+     - One gate per SRAM for the read data and one per stream for the captured samples, each beside its
+       registers, and one gate per bank of each STF sample buffer, whose flops the placer spreads along the
+       macro channels.
+     - ``make clock-report``, local gate rows
+   * - P7
+     - A clock tree built to all the local gates of the search region was balanced to the farthest, beside the
+       SRAMs at the die's ends, which made every local gate's tree as late.
+     - medium
+     - The gates are fed in groups of about five, each from a driver at its middle, which a buffer beside the
+       regional gate reaches over one double-width wire. A tree still late after padding gets such a wire of its
+       own, and the ECO gives a gate whose routed tree ends above 3.46 ns the stronger sdlclkp_4.
+     - ``make clock-report``, local gate rows
