@@ -5,8 +5,9 @@ This page tells you what you need to place ``styrax_sync`` in the station chip: 
 at the ports, the clocks, power and the scan test. The behaviour at the ports is in :doc:`interface` and the
 arithmetic in :doc:`specification`.
 
-Figures on this page are from run ``m5``, the signed layout: the ECO stage (``eco.odb``) of the layout that
-``make`` built from the RTL of commit ba20b91 with the flow scripts of commit 7aafc43. Each figure names the make
+Figures on this page are from run ``m6``, the signed layout of release 1.1: the ECO stage (``eco.odb``) of the
+layout that ``make`` built from the RTL of commit 2a0ea7f with the flow scripts of commit 7e153e3. A figure that
+names run ``m5`` is from release 1.0. Each figure names the make
 target that writes it, and those targets are rerun on every new layout.
 
 Hand-off views
@@ -68,7 +69,7 @@ arc. The SRAMs have a typical timing view only, so every view uses that one, and
 estimates.
 
 The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
-balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m5``
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m6``
 (``make port-timing``):
 
 .. list-table::
@@ -81,20 +82,20 @@ balances to the block's ports and not to the registers inside. At a clock transi
      - Midpoint
    * - ``core_clk``
      - ss_100C_1v60
-     - 2.981 to 3.295 ns
-     - 3.138 ns
+     - 2.962 to 3.302 ns
+     - 3.132 ns
    * - ``reg_clk``
      - ss_100C_1v60
-     - 3.097 to 3.101 ns
-     - 3.099 ns
+     - 2.980 to 2.984 ns
+     - 2.982 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.107 to 1.252 ns
-     - 1.180 ns
+     - 1.075 to 1.229 ns
+     - 1.152 ns
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 1.198 to 1.204 ns
-     - 1.201 ns
+     - 1.155 to 1.159 ns
+     - 1.157 ns
 
 Port timing
 -----------
@@ -110,7 +111,7 @@ T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-out
 its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
 than the 20 ns of the 40 ns shift period.
 
-Run ``m5``, every figure in ns:
+Run ``m6``, every figure in ns:
 
 .. list-table::
    :header-rows: 1
@@ -122,72 +123,72 @@ Run ``m5``, every figure in ns:
      - ff_n40C_1v95, value (budget)
    * - West (``fe_*``)
      - Input setup
-     - -0.407 (<= 0.887)
-     - -0.332 (<= 2.845)
+     - -1.038 (<= 0.893)
+     - -0.474 (<= 2.873)
    * -
      - Input hold
-     - 2.424 (<= 3.088)
-     - 0.908 (<= 1.130)
+     - 2.378 (<= 3.082)
+     - 0.877 (<= 1.102)
    * -
      - Clock-to-output, latest
-     - 4.996 (<= 7.163)
-     - 1.792 (<= 5.205)
+     - 5.507 (<= 7.157)
+     - 1.971 (<= 5.177)
    * -
      - Clock-to-output, earliest
-     - 4.403 (>= 3.188)
-     - 1.612 (>= 1.230)
+     - 4.949 (>= 3.182)
+     - 1.828 (>= 1.202)
    * - East (``dm_*``)
      - Input setup
-     - 1.704 (<= 3.387)
-     - 0.449 (<= 5.345)
+     - 1.162 (<= 3.393)
+     - 0.305 (<= 5.373)
    * -
      - Input hold
-     - 1.821 (<= 3.088)
-     - 0.782 (<= 1.130)
+     - 1.879 (<= 3.082)
+     - 0.744 (<= 1.102)
    * -
      - Clock-to-output, latest
-     - 5.714 (<= 9.663)
-     - 1.995 (<= 7.705)
+     - 5.290 (<= 9.657)
+     - 1.853 (<= 7.677)
    * -
      - Clock-to-output, earliest
-     - 4.504 (>= 3.188)
-     - 1.598 (>= 1.230)
+     - 4.286 (>= 3.182)
+     - 1.539 (>= 1.202)
    * - North (``cfg_*``, ``reg_clk``)
      - Input setup
-     - -0.553 (<= 26.526)
-     - -0.426 (<= 28.424)
+     - -0.634 (<= 26.643)
+     - -0.445 (<= 28.468)
    * -
      - Input hold
-     - 2.209 (<= 3.049)
-     - 0.914 (<= 1.151)
+     - 1.973 (<= 2.932)
+     - 0.884 (<= 1.107)
    * -
      - Clock-to-output, latest
-     - 4.834 (<= 32.724)
-     - 1.773 (<= 30.826)
+     - 4.792 (<= 32.607)
+     - 1.753 (<= 30.782)
    * -
      - Clock-to-output, earliest
-     - 4.594 (>= 3.149)
-     - 1.672 (>= 1.251)
+     - 4.517 (>= 3.032)
+     - 1.643 (>= 1.207)
    * - Scan (``scan_*``)
      - Input setup
-     - -1.020 (<= 2.737)
-     - -0.508 (<= 4.695)
+     - -0.753 (<= 2.743)
+     - -0.423 (<= 4.723)
    * -
      - Input hold
-     - 2.331 (<= 3.088)
-     - 0.891 (<= 1.130)
+     - 2.268 (<= 3.082)
+     - 0.837 (<= 1.102)
    * -
      - Clock-to-output, latest (``core_clk`` chains)
-     - 5.085 (<= 9.013)
-     - 1.809 (<= 7.055)
+     - 5.164 (<= 9.007)
+     - 1.816 (<= 7.027)
    * -
      - Clock-to-output, earliest (``core_clk`` chains)
-     - 4.286 (>= 3.188)
-     - 1.560 (>= 1.230)
+     - 4.453 (>= 3.182)
+     - 1.616 (>= 1.202)
 
-Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.22 to 0.35 ns)
-and the earliest clock-to-output there (0.33 to 0.42 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
-flops, is timed from ``reg_clk``: 5.411 to 5.646 ns at ss and 1.967 to 2.045 ns at ff. ``make test-port-timing``
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.22 to 0.36 ns)
+and the earliest clock-to-output there (0.34 to 0.63 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
+flops, is timed from ``reg_clk``: 5.408 to 5.600 ns at ss and 1.972 to 2.040 ns at ff. ``make test-port-timing``
 shows the table failing when the front end takes 12 ns of the period on its inputs.
 
 Clocks
@@ -217,10 +218,13 @@ Clocks
      - One chip-level clock on both clock pins in scan shift (see Test).
 
 ``core_clk`` runs through one trunk buffer beside its pin to the four regional clock gates, which stand together
-near the pin, and each region is balanced below its gate. The trunk latency and the latency and skew of each region
-were measured by ``make clock-report`` on the signed layout of run ``m5`` at ss, underated, from the ``core_clk``
-pin (``reg_clk`` from its own pin), with the kit's maximum-RC rules that sign-off uses at ss. Run ``m3``'s figures
-took the platform's rules and read 0.1 to 0.17 ns early. The late-derated figures are 5% higher.
+near the pin, and each region is balanced below its gate. Below the search region's gate and in the root, 47 local
+clock gates stop the banks that load only on a strobe and the history SRAMs' ``clk0`` (the specification lists
+them). Each drives a tree of its own, padded ahead of the gate so that its registers share the region's latency. The
+trunk latency and the latency and skew of each region were measured by ``make clock-report`` on the ECO layout of
+run ``m6`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's maximum-RC
+rules that sign-off uses at ss. The late-derated figures are 5% higher. A region's pins include those behind its
+local gates.
 
 .. list-table::
    :header-rows: 1
@@ -231,40 +235,42 @@ took the platform's rules and read 0.1 to 0.17 ns early. The late-derated figure
      - Clock pins
      - Latency, mean (earliest to latest)
      - Skew
-   * - root (ungated)
+   * - root (no regional gate)
      - none
      - 377
-     - 3.266 (3.242 to 3.313) ns
-     - 0.070 ns
+     - 3.055 (2.978 to 3.136) ns
+     - 0.158 ns
    * - ``search``
-     - 0.291 ns
-     - 3,124
-     - 3.112 (3.013 to 3.194) ns
-     - 0.180 ns
+     - 0.293 ns
+     - 3,123
+     - 3.102 (2.978 to 3.301) ns
+     - 0.323 ns
    * - ``cfo``
-     - 0.291 ns
-     - 1,772
-     - 3.280 (3.110 to 3.325) ns
-     - 0.215 ns
+     - 0.293 ns
+     - 1,773
+     - 3.162 (3.115 to 3.193) ns
+     - 0.078 ns
    * - ``xcorr``
-     - 0.291 ns
+     - 0.292 ns
      - 5,410
-     - 3.135 (3.039 to 3.189) ns
-     - 0.150 ns
+     - 3.215 (3.074 to 3.280) ns
+     - 0.206 ns
    * - ``avg``
-     - 0.291 ns
+     - 0.293 ns
      - 399
-     - 3.206 (3.067 to 3.259) ns
-     - 0.192 ns
+     - 3.144 (3.121 to 3.162) ns
+     - 0.041 ns
    * - ``reg_clk``
      - none
      - 50
-     - 3.128 (3.127 to 3.131) ns
-     - 0.004 ns
+     - 3.024 (3.022 to 3.025) ns
+     - 0.003 ns
 
-The skew over every ``core_clk`` pin is 0.312 ns, the latest pin sees 3.492 ns late-derated (limit 3.5 ns), and the
-117 west port registers see 3.267 to 3.421 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
-3.5 ns arrival needs.
+The skew over every ``core_clk`` pin is 0.323 ns, the latest pin sees 3.466 ns late-derated (limit 3.5 ns), and the
+117 west port registers see 3.271 to 3.286 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
+3.5 ns arrival needs. The local gates see the clock at 1.77 to 2.55 ns, 0.6 to 1.3 ns before the registers below
+them. Of the 11,071 ``core_clk`` flops, 10,929 (98.7%) have a clock gate between them and the trunk, counted once
+whether the gate is regional or local; 3,216 of them sit behind a local gate.
 
 Front end
 ---------
@@ -300,11 +306,11 @@ instead.
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``m5``, in mW, with the share of each group of the total:
+Run ``m6`` (release 1.1), in mW, with the share of each group of the total:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 16 16 16 12 12
+   :widths: 16 10 14 14 14 12 10 10
 
    * - Activity
      - Total
@@ -312,39 +318,82 @@ Run ``m5``, in mW, with the share of each group of the total:
      - Registers
      - SRAMs
      - Logic
-     - Gates open
+     - Local gates open
+     - All gates open
    * - Search on noise
-     - 30.45
-     - 7.31 (24.0%)
-     - 12.81 (42.1%)
-     - 8.93 (29.3%)
-     - 1.40 (4.6%)
-     - 84.12
+     - 6.52
+     - 3.07 (47.1%)
+     - 2.01 (30.9%)
+     - 0.42 (6.5%)
+     - 1.01 (15.5%)
+     - 34.43
+     - 88.11
    * - One packet
-     - 72.14
-     - 15.72 (21.8%)
-     - 31.76 (44.0%)
-     - 15.92 (22.1%)
-     - 8.75 (12.1%)
-     - 95.18
+     - 48.66
+     - 11.74 (24.1%)
+     - 21.01 (43.2%)
+     - 7.56 (15.5%)
+     - 8.35 (17.2%)
+     - 76.39
+     - 99.20
    * - Workload
-     - 45.76
-     - 10.25 (22.4%)
-     - 19.60 (42.8%)
-     - 11.24 (24.6%)
-     - 4.66 (10.2%)
-     - 88.85
+     - 21.99
+     - 6.10 (27.7%)
+     - 8.83 (40.1%)
+     - 2.81 (12.8%)
+     - 4.26 (19.4%)
+     - 49.82
+     - 92.84
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
-clock pins. "Gates open" is an estimate from the same activity with every pin below the four regional clock gates
-(the layout's only clock gates) toggling at the full clock rate, the data unchanged. In search the gates save
-53.7 mW, 64% of the ungated estimate, most of it in the registers (26.5 mW), the clock tree (15.2 mW) and the
-SRAMs' clock pins (11.9 mW). Over the workload they save 43.1 mW (48.5%).
+clock pins. "Local gates open" is an estimate from the same activity with every pin below a local gate toggling at
+the full clock rate, the data and the regional gates unchanged, and "All gates open" the same below every gate. In
+search the local gates save 27.9 mW on top of the regional gates, 81% of what remains with only the regional
+gates at work, and over the workload 27.8 mW.
 
-The SRAM figures rest on the macros' typical-only views and are estimates. Those views give each history SRAM
-about 2.8 mW on the workload and each averaging SRAM 0.09 mW. Sign-off's power check adds 4 mW in each SRAM, the
-figure that the IR-drop target assumes, and gave 69.4 mW on the workload of run ``m5``. Less those 24 mW, that is
-within 0.4 mW of the 45.76 mW above, and each of its groups is within 0.21 mW.
+Against release 1.0 (run ``m5``), the same windows of the same runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Activity, mW
+     - Total
+     - Clock tree
+     - Registers
+     - SRAMs
+     - Logic
+     - 1.1 against 1.0
+   * - Search on noise
+     - 30.45 to 6.52
+     - 7.31 to 3.07
+     - 12.81 to 2.01
+     - 8.93 to 0.42
+     - 1.40 to 1.01
+     - -78.6%
+   * - One packet
+     - 72.14 to 48.66
+     - 15.72 to 11.74
+     - 31.76 to 21.01
+     - 15.92 to 7.56
+     - 8.75 to 8.35
+     - -32.5%
+   * - Workload
+     - 45.76 to 21.99
+     - 10.25 to 6.10
+     - 19.60 to 8.83
+     - 11.24 to 2.81
+     - 4.66 to 4.26
+     - -51.9%
+
+In search the SRAMs' clock pins, which the local gates now stop between samples, fall from 8.93 to 0.42 mW, the
+registers from 12.81 to 2.01 mW and the clock tree from 7.31 to 3.07 mW. The tree's figure includes the feeds to the
+local gates, which toggle at the full rate. Over one packet release 1.1 takes 23.5 mW less than 1.0, and its local
+gates save 27.7 mW against the same layout with them open.
+
+The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
+SRAM, the figure that the IR-drop target assumes, and gave 45.8 mW on the workload of run ``m6`` (69.4 mW on
+``m5``).
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
@@ -399,7 +448,7 @@ Test
 
 ``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
 flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
-scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m5``:
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m6``:
 
 .. list-table::
    :header-rows: 1
@@ -414,37 +463,37 @@ scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk``
      - ``scan_out[0]``
      - 1,391
      - none
-     - search 1,241, root 145, xcorr 5
+     - search 1,382, root 9
    * - ``scan_in[1]``
      - ``scan_out[1]``
      - 1,391
      - none
-     - search 676, root 211, xcorr 361, cfo 143
+     - search 1,354, cfo 37
    * - ``scan_in[2]``
      - ``scan_out[2]``
      - 1,391
-     - ``scan_lockup_2`` (dlxtn_2), before the ``reg_clk`` flops
-     - search 567, cfo 497, xcorr 187, avg 79, root 11, ``reg_clk`` 50
+     - ``scan_lockup_2`` (dlxtn_1), before the ``reg_clk`` flops
+     - cfo 982, search 213, xcorr 51, root 95, ``reg_clk`` 50
    * - ``scan_in[3]``
      - ``scan_out[3]``
      - 1,391
      - none
-     - search 584, cfo 734, root 10, xcorr 63
+     - cfo 700, xcorr 284, root 266, search 134, avg 7
    * - ``scan_in[4]``
      - ``scan_out[4]``
      - 1,391
      - none
-     - xcorr 884, cfo 398, search 51, avg 58
+     - xcorr 1,167, cfo 53, search 36, root 7, avg 128
    * - ``scan_in[5]``
      - ``scan_out[5]``
      - 1,391
      - none
-     - xcorr 1,321, avg 70
+     - xcorr 1,383, avg 8
    * - ``scan_in[6]``
      - ``scan_out[6]``
      - 1,391
      - none
-     - avg 190, xcorr 1,201
+     - xcorr 1,137, avg 254
    * - ``scan_in[7]``
      - ``scan_out[7]``
      - 1,384

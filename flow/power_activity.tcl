@@ -48,7 +48,8 @@ proc plain_name {name} {
 }
 
 # Proc to list the clock pins below clock gates, with the clock that feeds each gate. Which is regional for the
-# four regional gates, with the gates below them left as they are, or all for every gate.
+# four regional gates, with the gates below them left as they are, local for the gates below those, or all for
+# every gate.
 proc gated_clock_pins {which} {
   set block [ord::get_db_block]
   set queue {}
@@ -56,7 +57,8 @@ proc gated_clock_pins {which} {
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
       continue
     }
-    if {$which eq "regional" && ![regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]} {
+    set regional [regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]
+    if {($which eq "regional" && !$regional) || ($which eq "local" && $regional)} {
       continue
     }
     set source [lindex [clock_trace [$inst findITerm CLK]] 0]
@@ -117,13 +119,17 @@ proc open_gates {which} {
   }
 }
 
-# Report the layout as gated, then with the regional gates open, then with every gate open
+# Report the layout as gated, then with the local gates open, then, from the window's activity again, with the
+# regional gates open, then with every gate open
 set gated [power_groups]
 with_output_to_variable report {report_power -corner $corner -digits 6}
 set handle [open $analysis/power_$name.rpt w]
 puts $handle "Power on $name ($window window of $plusargs, $first_ns to $last_ns ns), $corner, [file tail $build]"
 puts $handle $annotation
 puts $handle $report
+open_gates local
+set local [power_groups]
+annotate_activity $analysis $name
 open_gates regional
 set regional [power_groups]
 open_gates all
@@ -140,14 +146,15 @@ set row [list $name $window $plusargs [format %.1f $first_ns] [format %.1f $last
 foreach group {Clock Sequential Macro Combinational} {
   lappend row [format %.2f [dict get $gated $group]] [format %.1f [expr {100.0 * [dict get $gated $group] / $total}]]
 }
-lappend row [format %.2f [dict get $regional Total]] [format %.2f [dict get $ungated Total]] \
+lappend row [format %.2f [dict get $local Total]] [format %.2f [dict get $regional Total]] [format %.2f [dict get $ungated Total]] \
   [format %.1f [expr {100.0 * (1.0 - $total / [dict get $ungated Total])}]] [format %.1f $annotated_pct]
 set handle [open $analysis/power_$name.csv w]
 puts $handle [join {activity window plusargs from_ns to_ns cycles total_mw clock_mw clock_pct sequential_mw sequential_pct
-  macro_mw macro_pct combinational_mw combinational_pct regional_gates_open_mw all_gates_open_mw gate_saving_pct
+  macro_mw macro_pct combinational_mw combinational_pct local_gates_open_mw regional_gates_open_mw all_gates_open_mw
+  gate_saving_pct
   annotated_pct} ,]
 puts $handle [join [lmap item $row {expr {[string match {* *} $item] ? "\"$item\"" : $item}}] ,]
 close $handle
-puts [format "power: %s %.2f mW; clock tree %.2f, registers %.2f, SRAMs %.2f, logic %.2f; regional gates open %.2f, all gates open %.2f mW" \
+puts [format "power: %s %.2f mW; clock tree %.2f, registers %.2f, SRAMs %.2f, logic %.2f; local gates open %.2f, regional gates open %.2f, all gates open %.2f mW" \
   $name $total [dict get $gated Clock] [dict get $gated Sequential] [dict get $gated Macro] [dict get $gated Combinational] \
-  [dict get $regional Total] [dict get $ungated Total]]
+  [dict get $local Total] [dict get $regional Total] [dict get $ungated Total]]

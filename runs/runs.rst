@@ -118,5 +118,23 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 661,917
      - :doc:`release_1_0`
+   * - ``t1``
+     - ECO, clock report
+     - +0.062
+     - 0
+     - +0.125
+     - 869 edges
+     - 0
+     - 
+     - :doc:`signoff_m6` (first local gates; insertion 3.580 ns, over the limit)
+   * - ``m6``
+     - sign-off
+     - +0.831
+     - 0
+     - +0.156
+     - 583 edges
+     - 0
+     - 662,832
+     - :doc:`signoff_m6`
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
