@@ -410,15 +410,15 @@ west and east edges. ``make ir-feed`` repeats the check fed at the west ends onl
      - ``VSS``
      - Worst place
    * - West and east ends (signed)
-     - 0.19% (3.38 mV)
-     - 0.18% (3.30 mV)
-     - ``u_hist_c0_bw1`` (1203, 260 um)
+     - 0.13% (2.32 mV)
+     - 0.13% (2.30 mV)
+     - ``u_hist_c1_bw1`` (1203, 1121 um)
    * - West ends only
-     - 0.51% (9.13 mV)
-     - 0.49% (8.86 mV)
-     - ``u_avg_c0`` (1869, 254 um)
+     - 0.40% (7.27 mV)
+     - 0.40% (7.18 mV)
+     - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
 
-Rerun by ``make ir-feed``, the check fed at both ends gave the signed figures exactly. Both variants are within the
+These are run ``m6``'s. The check fed at both ends is the one that sign-off runs. Both variants are within the
 3% limit of each rail. The limit is the block's share of the chip's budget, since the drops at each level add, so
 the chip's own drop to the feed points must fit in the rest.
 

@@ -136,5 +136,14 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 662,832
      - :doc:`signoff_m6`
+   * - ``r2``
+     - release sign-off
+     - +0.831
+     - 0
+     - +0.156
+     - 583 edges
+     - 0
+     - 662,832
+     - :doc:`release_1_1`
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
