@@ -209,7 +209,8 @@ findings of the review of release 1.0 and the faults found while release 1.1 add
        local gate adds a stage to the tree.
      - medium
      - Trees that clock no west port register are padded to 3.02 ns (3.07 ns before) within 20 ps (50 ps), the
-       trees use inverters alone, and each local gate is fed from its own buffer beside the regional gate.
+       trees use inverters below their root buffer, and the local gates are fed in groups from beside the regional
+       gate (row P7).
      - ``make clock-report`` on the layout of run ``m6``: latest pin 3.466 ns, 34 ps inside the limit
    * - P2
      - Global routing of release 1.0 left 1,207 congested gcell edges, against 583 before, around the state machine
