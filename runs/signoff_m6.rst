@@ -72,8 +72,9 @@ The registers figures include the internal power of their clock pins. The larges
 buffers (512 and 256 flops, 1.63 and 0.81 mW each) and the sums, squares and thresholds of ``stf_detect`` (0.11 to
 0.24 mW each). ``fe_capture``'s port registers (96 flops, 0.58 mW) load every cycle and stay ungated, and so does
 the state machine's packet bank, which loads under a dozen packet conditions (about 0.5 mW in search); the detection
-bank of ``sync_fsm`` has a gate. The files are ``analysis/power_groups_search.csv`` and ``power_units_search.csv``
-of each run.
+bank of ``sync_fsm`` has a gate. ``make power-groups`` (``flow/power_groups.tcl``) wrote the tables, one row per register
+bank with its flops, power, clock and data toggle rates and the net that loads it, and one row per unit; the search
+tables of both runs are kept in ``runs/power_groups/``.
 
 Trees below the local gates
 ---------------------------
