@@ -1166,6 +1166,78 @@ and channels, and met5 straps of 1.6 um at a 27.2 um pitch run west-east over th
 meet the chip's straps. Each SRAM's met4 supply pins are joined from met5. Signals use met1 to met4 only. The drop
 is computed with the met5 straps fed at both block edges, with 4 mW in each SRAM.
 
+Spare cells and decoupling
+--------------------------
+
+A logic fix found after the masks are made must go into the metal layers alone, so the layout carries spare cells
+in groups. Every group holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell (sky130_fd_sc_hd)
+     - Count
+     - Use in a fix
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - Any two-input function, wide ANDs and ORs as trees
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND with inversion, a gated enable in one cell
+   * - ``xor2_1``
+     - 1
+     - Compare and parity
+   * - ``mux2_1``
+     - 1
+     - Select and hold
+   * - ``inv_1``
+     - 2
+     - Polarity
+   * - ``buf_2``, ``buf_4``
+     - 1 each
+     - Load and long nets, and delay for hold
+   * - ``dfrtp_1``
+     - 1
+     - New state, with an asynchronous reset
+   * - ``sdlclkp_1``
+     - 1
+     - A clock gate with a test enable, as every gate of the design has
+   * - ``conb_1``
+     - 1
+     - Ties the group's inputs low, and is itself a spare tie
+
+A group is 15 cells and 112.6 um2. Groups stand on the rows so that every point of a row, in the logic band, the
+two gaps and the channels along the die edges, lies within 100 um of a group. The sites are picked by the flow from
+points sampled on the rows: first one beside the register port's ``reg_clk`` logic, one beside the west port
+registers and one beside the east port registers, then, one at a time, the site that covers most of the points
+still uncovered, after which every site whose points other sites also cover is dropped. On this floorplan that
+takes about 115 groups, about 1,700 cells and 13,000 um2, or 2% of the 661,917 um2 of cells that enter
+placement. The count follows from the reach and not from an expected size of fix: a fix of a few tens of gates,
+such as a counter's saturation or a new status bit, finds the cells it needs within 200 um, and a group within
+100 um keeps the longest new net to about the length of a routed signal net in the band. The starting
+utilization stays defined without the spares (45%), and the floorplan check gives it with the spares as well.
+
+Spares are added after global placement, once the tie cells have been spread, and are legalized with the rest.
+Every input is tied to the group's tie cell and every output is open. They are created after the scan chains are
+stitched and are plain cells, so no chain passes them, and the flop's and the clock gate's clock pins are tied
+low, off every clock tree. The spare gates are kept from repair and resizing. The flops are left free, because
+the tree builder stops on a fixed flop, and nothing connects to them.
+
+A fix reaches a clock from a spare flop by joining its clock pin to the leaf net of the tree that clocks the
+registers it works with (for a counter, the net of that counter's local gate), and a reset by joining
+``RESET_B`` to the reset net of those registers. The clock report then gives the new pin's arrival with the rest.
+A new clock gate takes its ``CLK`` from a leaf net in the same way and its ``SCE`` from ``scan_en``. The metal-only
+ECO stage (:doc:`integration`) maps a synthesized patch onto the nearest free spares of each type and routes it on
+the metal layers alone.
+
+Decoupling. After the last placement change and before detailed routing, every gap in the rows of three sites or
+more takes a decap cell, the largest that fits first (``decap_12`` down to ``decap_3``), and only the gaps of one
+or two sites take plain fill. The current steps hardest where the regional gates open, at detection and at each
+step of a packet, and these gates stand beside the trunk's root. Because every gap takes a decap, these areas get
+all the decap their free sites allow. An ECO takes the decaps out for its edits and puts them back before it
+routes. The capacitance of each decap cell is taken from the kit's device models (``runs/decap/``).
+
 Timing budgets
 --------------
 
