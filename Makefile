@@ -71,7 +71,7 @@ $(eval $(call stamp,floorplan,$(SYNTH_DIR)/synth.v $(COMMON_SCRIPTS) flow/floorp
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(SYNTH_DIR)/synth.v
 	$(LAYOUT_RUN) $(BUILD)/floorplan.log flow/floorplan.tcl
 
-$(eval $(call stamp,place,$(BUILD)/floorplan.odb $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
+$(eval $(call stamp,place,$(BUILD)/floorplan.odb $(COMMON_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_cover.py,$(BUILD)/floorplan.odb))
 $(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/floorplan.odb
 	$(LAYOUT_RUN) $(BUILD)/place.log flow/place.tcl
 
@@ -97,6 +97,11 @@ $(BUILD)/final.gds $(BUILD)/eco.gds: $(BUILD)/%.gds: $(BUILD)/%.odb flow/merge_g
 $(BUILD)/final.png $(BUILD)/eco.png: $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_STAGE=$* $(PICTURE_RUN) $(BUILD)/$*_picture.log flow/picture.tcl
 
+# Picture of the spare groups on the signed layout
+$(BUILD)/spares.png: $(BUILD)/eco.odb flow/spare_picture.py
+	klayout -zz -r flow/spare_picture.py -rd def=$(BUILD)/eco.def -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS))" \
+	  -rd out=$@ 2>&1 | tee $(BUILD)/spare_picture.log
+
 # ECO on the finished layout, the functional mode first, then hold in shift; ECO_SPEF_DIR may name a folder
 # of CORNER.spef from sign-off for the first pass
 $(eval $(call stamp,eco,$(BUILD)/final.odb $(COMMON_SCRIPTS) constraints/shift.sdc flow/eco.tcl,$(BUILD)/final.odb))
@@ -109,7 +114,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.png
-eco: $(BUILD)/eco.odb $(BUILD)/eco.gds $(BUILD)/eco.png
+eco: $(BUILD)/eco.odb $(BUILD)/eco.gds $(BUILD)/eco.png $(BUILD)/spares.png
 
 # Stage of the signed layout, as the sign-off configuration names it
 SIGNED_STAGE := $(shell awk -F '"' '/^\[/ { vars = ($$0 == "[vars]") } vars && /^stage *=/ { print $$2 }' signoff/styrax_sync.toml)
@@ -132,7 +137,7 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_DATABASE=$< $(LAYOUT_RUN) $(BUILD)/check_floorplan_$(CHECK_STAGE).log flow/check_floorplan.tcl
 
 # The same check must fail on a placed design with a mirrored SRAM, an SRAM ground left open, a signal wire on
-# met5 and a netlist grown by 2% inside the fixed outline
+# met5, a netlist grown by 2% inside the fixed outline and no spares at the west end
 test-check-floorplan: $(BUILD)/place.odb
 	$(LAYOUT_RUN) $(BUILD)/rotated_macro.log tests/cases/rotated_macro.tcl
 	! CHECK_DATABASE=$(BUILD)/rotated_macro.odb $(LAYOUT_RUN) $(BUILD)/check_rotated_macro.log flow/check_floorplan.tcl
@@ -150,6 +155,10 @@ test-check-floorplan: $(BUILD)/place.odb
 	! CHECK_DATABASE=$(BUILD)/grown_netlist.odb $(LAYOUT_RUN) $(BUILD)/check_grown_netlist.log flow/check_floorplan.tcl
 	grep -qE "MISS start utilization [0-9.]+% is not 45.0%" $(BUILD)/check_grown_netlist.log
 	@echo "test-check-floorplan: the check failed on the netlist grown past the fixed outline, as it must"
+	$(LAYOUT_RUN) $(BUILD)/missing_spares.log tests/cases/missing_spares.tcl
+	! CHECK_DATABASE=$(BUILD)/missing_spares.odb $(LAYOUT_RUN) $(BUILD)/check_missing_spares.log flow/check_floorplan.tcl
+	grep -qE "MISS row point .* um from the nearest spare group" $(BUILD)/check_missing_spares.log
+	@echo "test-check-floorplan: the check failed on the spare groups taken out of the west end, as it must"
 
 # Picture of the placed design
 picture: $(BUILD)/place.odb
@@ -334,7 +343,15 @@ test-scan-chains: $(BUILD)/floorplan.odb
 	grep -q "MISS scan_in" $(BUILD)/scan_chains_floorplan.log
 	@echo "test-scan-chains: the trace failed on the unstitched floorplan, as it must"
 
-analysis: port-timing test-port-timing scan-chains power-activity ir-feed
+# Decap, fill and spares of the signed layout, and the decap against the packet window's switched capacitance
+.PHONY: decap-report
+decap-report: $(BUILD)/$(SIGNED_STAGE).odb $(ANALYSIS_DIR)/power.csv flow/decap_report.tcl runs/decap/decap_capacitance.csv
+	CHECK_DATABASE=$< DECAP_REPORT=$(ANALYSIS_DIR)/decap.csv POWER_TABLE=$(ANALYSIS_DIR)/power.csv \
+	  $(LAYOUT_RUN) $(ANALYSIS_DIR)/decap_report.log flow/decap_report.tcl
+$(ANALYSIS_DIR)/power.csv: power-activity
+
+analysis: port-timing test-port-timing scan-chains power-activity ir-feed decap-report
+
 
 clean:
 	rm -rf $(BUILD)

@@ -28,7 +28,7 @@ proc cell_density {name box} {
   set cells 0.0
   set blocked 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $::filler_cells} {
+    if {[[$inst getMaster] getName] in [concat $::filler_cells $::decap_cells]} {
       continue
     }
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -54,6 +54,7 @@ set core_height [expr {$core_top - $core_bottom}]
 set macro_area 0.0
 set start_area 0.0
 set all_area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -66,8 +67,11 @@ foreach inst [$block getInsts] {
   if {[$inst getSourceType] eq "NONE"} {
     set start_area [expr {$start_area + $area}]
   }
-  if {[$inst getSourceType] ne "DIST"} {
+  if {[$inst getSourceType] ne "DIST" && [[$inst getMaster] getName] ni $decap_cells} {
     set all_area [expr {$all_area + $area}]
+  }
+  if {[string match spare_g* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   }
 }
 set free_area [expr {$core_width * $core_height - $macro_area}]
@@ -92,6 +96,8 @@ if {$routed} {
 } else {
   puts [format "check: starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of core less macros), now %.1f%%" \
     [expr {100 * $measured_utilization}] $start_area $free_area [expr {100 * $all_area / $free_area}]]
+  puts [format "check: starting utilization with the spares %.1f%% (%.0f um2 of spares)" \
+    [expr {100 * ($start_area + $spare_area) / $free_area}] $spare_area]
   if {abs($measured_utilization - $start_utilization) > 0.01} {
     miss "start utilization [format %.1f%% [expr {100 * $measured_utilization}]] is not [expr {100 * $start_utilization}]%"
   }
@@ -409,6 +415,81 @@ if {[llength $lengths] != 8 || [tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::ma
 }
 if {$traced != $scan_flops} {
   miss "[expr {$scan_flops - $traced}] scan flops are on no chain"
+}
+
+# Spare groups: each complete, its free cells tied low with open outputs, and one within reach of every row point
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+if {![dict size $groups]} {
+  miss "no spare groups"
+}
+set expected [list $tie_cell 1]
+foreach {cell count} $spare_mix {
+  lappend expected sky130_fd_sc_hd__$cell $count
+}
+set used 0
+set centres {}
+dict for {group members} $groups {
+  set counts {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    dict incr counts [[$inst getMaster] getName]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+    if {[string match *_tie [$inst getName]]} {
+      continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_tie_low")} {
+        set tied 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set tied 0
+      }
+    }
+    if {!$tied} {
+      incr used
+    }
+  }
+  foreach {master count} $expected {
+    if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+      miss "spare group $group has [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] $master, not $count"
+    }
+  }
+  lappend centres [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+}
+set farthest 0.0
+set farthest_point {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {round([$box yMin] / ($row_height * $dbu)) % 4} {
+    continue
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  for {set x [expr {[$box xMin] / double($dbu) + 5.0}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + 10.0}]} {
+    set nearest 1e9
+    foreach {centre_x centre_y} $centres {
+      set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_point [format "(%.0f, %.0f)" $x $y]
+    }
+  }
+}
+puts [format "check: %d spare groups, %d cells in use, farthest row point %s %.1f um from a group" [dict size $groups] \
+  $used $farthest_point $farthest]
+# Legalisation moves a group's cells by up to about 10 um from its site, so a group's centre may lie that much further
+if {$farthest > $spare_cover_radius + 10.0} {
+  miss [format "row point %s is %.1f um from the nearest spare group" $farthest_point $farthest]
 }
 
 # Report density in the band, the channels and the gaps

@@ -101,6 +101,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads
   # more wire capacitance than the flow's, so slew and load are repaired with a margin under their limits.
+  remove_decaps
   remove_fillers
   global_route -start_incremental
   # After the first round, drop the wires of nets still over a limit, since a rerouted net can take a long
@@ -162,10 +163,15 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: round $round, [dict size $touched] nets touched"
   global_route -end_incremental
 
-  # Route the touched nets, repair antennas on them, then fill and join the supplies
+  # Route the touched nets with the decaps back in, repair antennas on them, then fill and join the supplies. The
+  # decaps come out for the antenna repair, which needs free sites for its diodes, and go back before the router
+  # runs again.
+  place_decaps
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
+  remove_decaps
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  place_decaps
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/${target_stage}_drc.rpt
 
   # Route the nets of any marker the router leaves anew, twice at most, since a crowded spot can keep a short

@@ -116,6 +116,9 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
+
+# Add the spare groups once the ties are spread, so that they keep their own tie cells
+source flow/spares.tcl
 detailed_placement
 check_placement -verbose
 

@@ -54,7 +54,7 @@ proc gated_clock_pins {which} {
   set block [ord::get_db_block]
   set queue {}
   foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     set regional [regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]

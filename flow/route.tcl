@@ -38,6 +38,9 @@ global_route -end_incremental
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# Put decap cells into the free sites before the router sees the rows
+place_decaps
+
 # Route in detail on met1 to met4 and count what the router leaves
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $build/route_drc.rpt

@@ -98,6 +98,10 @@ set fsm_region_density 0.25
 set fsm_region_offset 10.0
 set tie_cell sky130_fd_sc_hd__conb_1
 
+# Spare settings: one group of this mix within 100 um of every row, a tie cell each
+set spare_mix {nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 xor2_1 1 mux2_1 1 inv_1 2 buf_2 1 buf_4 1 dfrtp_1 1 sdlclkp_1 1}
+set spare_cover_radius 100.0
+
 # Clock tree settings. One strong trunk buffer beside the gate cluster drives the four regional gates and the root
 # tree. Each region starts with its own buffers beside its gate, and a region whose registers lie on both sides of
 # the middle macro column gets a near and a far tree, split at the column's centre line, so that no tree reaches
@@ -123,6 +127,7 @@ set clock_port_target 3.07
 set clock_latency_tolerance 0.02
 set port_register_floor 3.10
 set port_register_ceiling 3.25
+set port_register_pads {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set clock_trunk_rule clock_double
 
 # Repair margins: hold at the fast corner gets room for what extraction adds after the estimate
@@ -135,8 +140,52 @@ set clock_layers met3-met4
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 
-# Finishing settings
+# Finishing settings: decap in every gap that takes one before detailed routing, largest first, then fill
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Proc to put decap cells into the free sites, the largest that fits first, and plain fill into the gaps of one or
+# two sites that no decap takes; the placer stops on a gap that its list can't fill
+proc place_decaps {} {
+  global decap_cells filler_cells tie_cell
+  filler_placement -prefix DECAP_ [concat $decap_cells sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1]
+
+  # Take out each decap that abuts a tie cell, whose padding keeps poly away from it (npc.2), and fill there
+  set block [ord::get_db_block]
+  set tie_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_cell} {
+      set box [$inst getBBox]
+      dict set tie_edges [$box yMin],[$box xMin] 1
+      dict set tie_edges [$box yMin],[$box xMax] 1
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} {
+      set box [$inst getBBox]
+      if {[dict exists $tie_edges [$box yMin],[$box xMax]] || [dict exists $tie_edges [$box yMin],[$box xMin]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  filler_placement -prefix DECAP_FILL_ $filler_cells
+  puts "decaps: $removed beside tie cells replaced by fill"
+  global_connect
+}
+
+# Proc to take every decap cell out, so that repair and legalisation find the free sites
+proc remove_decaps {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "decaps: $removed removed"
+}
 
 # Proc to follow a clock pin back to its source through buffers, inverters and gates. Returns the region (the
 # regional gate above it, root for the ungated core_clk, or the port name) and whether any clock gate lies on
@@ -250,7 +299,8 @@ set clock_estimate -placement
 proc local_clock_gates {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *lclkp* [[$inst getMaster] getName]] && ![regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]]} {
+    if {[string match *lclkp* [[$inst getMaster] getName]] && ![regexp {^u_gate_[a-z]+\.u_cell$} [$inst getName]] &&
+        ![string match spare_g* [$inst getName]]} {
       lappend found [$inst getName]
     }
   }
@@ -496,9 +546,11 @@ proc west_port_registers {} {
 # timing needs (3.2 to 3.5 ns late-derated, 3.05 to 3.33 ns underated). It runs on the routed layout with its
 # extracted parasitics, because the placement estimate of the tree was up to 0.2 ns off the routed arrival. The
 # early registers of each leaf net get one delay cell of their own: the one that lifts them over the floor with
-# the lowest latest arrival, or else the one that lifts them most without passing the ceiling.
+# the lowest latest arrival, or else the one that lifts them most without passing the ceiling. Strong clock buffers
+# are tried too, since they add the smallest steps: on one layout no delay cell lifted the early registers of any
+# of 8 leaf nets without passing the ceiling.
 proc raise_port_registers {} {
-  global slow_corner clock_delay_buffers port_register_floor port_register_ceiling
+  global slow_corner port_register_pads port_register_floor port_register_ceiling
   set block [ord::get_db_block]
   set registers [west_port_registers]
   set early {}
@@ -513,7 +565,7 @@ proc raise_port_registers {} {
   dict for {net pins} $early {
     set best ""
     set best_key {}
-    foreach cell $clock_delay_buffers {
+    foreach cell $port_register_pads {
       set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
         -buffer_name clock_port_trial -net_name clock_port_trial]
       set arrivals [lmap pin $pins { clock_mean_arrival [list $pin] $slow_corner }]
@@ -550,7 +602,7 @@ proc raise_port_registers {} {
 proc pad_clock_tree {} {
   global clock_latency_target clock_port_target
   set trees [clock_sinks_by_start]
-  set port_pins [lmap name [west_port_registers] { string cat $name/CLK }]
+  set port_pins [lmap name [west_port_registers] { string map {\\ {}} $name/CLK }]
   foreach needed {clock_start_root* clock_start_reg_clk*} {
     if {![llength [lsearch -glob [dict keys $trees] $needed]]} {
       puts "clock: tree $needed has no sinks"
