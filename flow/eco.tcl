@@ -40,51 +40,124 @@ report_tns -digits 3
 free_scan_enable
 report_worst_slack -min -digits 3
 
-# A local tree whose latest pin ends above the ceiling, late-derated, is hastened
-set local_tree_ceiling 3.46
+# A tree whose latest pin ends above the ceiling, late-derated, is hastened: 40 ps under the 3.5 ns limit
+set tree_ceiling 3.46
 set local_gate_strong_cell sky130_fd_sc_hd__sdlclkp_4
+set pad_speed_order {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
-# Proc to hasten each local tree whose routed latest pin ends above the ceiling: a pad right ahead of its gate is
-# taken off, or else the gate takes the stronger clock-gating cell, which drives the tree's root faster. All late
-# trees are found first, on the routed parasitics, since a changed net loses them until it is routed again.
-proc hasten_late_local_trees {} {
-  global slow_corner local_tree_ceiling local_gate_strong_cell
+# Proc to give the latest late arrival over a list of clock pins
+proc latest_arrival {pins} {
+  global slow_corner
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [lindex [clock_arrival_at $pin $slow_corner] 1])}]
+  }
+  return $latest
+}
+
+# Proc to give every small clock inverter on the way from a late pin up to its tree's start the largest size, and
+# count them
+proc upsize_late_paths {pins} {
+  global tree_ceiling slow_corner clock_buffers
   set block [ord::get_db_block]
-  set by_gate [clock_sinks_by_gate]
-  set late {}
-  foreach name [local_clock_gates] {
-    if {![dict exists $by_gate $name]} {
+  set large [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set upsized 0
+  foreach pin $pins {
+    if {[lindex [clock_arrival_at $pin $slow_corner] 1] <= $tree_ceiling} {
       continue
     }
-    set latest 0.0
-    foreach pin [dict get $by_gate $name] {
-      set latest [expr {max($latest, [lindex [clock_arrival_at $pin $slow_corner] 1])}]
-    }
-    if {$latest > $local_tree_ceiling} {
-      dict set late $name $latest
+    set iterm [$block findITerm $pin]
+    for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clock_start_* [$inst getName]] || [string match *lclkp* $master]} {
+        break
+      }
+      if {$master in [lrange $clock_buffers 1 end]} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $large
+        $inst setDoNotTouch $kept
+        incr upsized
+      }
+      set iterm [$inst findITerm A]
     }
   }
-  dict for {name latest} $late {
-    set inst [$block findInst $name]
-    set pad [pad_ahead_of $name/CLK]
+  return $upsized
+}
+
+# Proc to hasten each tree, below a local gate or a region's start buffer, whose routed latest pin ends above the
+# ceiling. The pad right ahead of the tree takes the slowest faster cell that brings the tree under the ceiling,
+# else it is taken off; a local gate with no pad takes the stronger clock-gating cell, which drives its tree's
+# root faster; a region's tree with no pad gets its small inverters on the way to the late pins at the largest
+# size. All late trees are found first, on the routed parasitics, since a changed net loses them until it is
+# routed again.
+proc hasten_late_trees {} {
+  global tree_ceiling local_gate_strong_cell pad_speed_order
+  set block [ord::get_db_block]
+  set late {}
+  dict for {start pins} [clock_sinks_by_start] {
+    if {[$block findInst $start] eq "NULL"} {
+      continue
+    }
+    set latest [latest_arrival $pins]
+    if {$latest > $tree_ceiling} {
+      dict set late $start [list $latest $pins]
+    }
+  }
+  dict for {start entry} $late {
+    lassign $entry latest pins
+    set inst [$block findInst $start]
+    set local [string match *lclkp* [[$inst getMaster] getName]]
+    set label [expr {$local ? [clock_label $start] : [string range $start 12 end]}]
+    set pad [pad_ahead_of [expr {$local ? "$start/CLK" : "$start/A"}]]
     if {$pad ne ""} {
+      set pad_inst [$block findInst $pad]
+      set original [[$pad_inst getMaster] getName]
+      set chosen ""
       unset_dont_touch [get_cells $pad]
-      remove_buffers [get_cells $pad]
-      puts [format "clock: %s ended at %.3f ns late, pad %s taken off" [clock_label $name] $latest $pad]
-    } elseif {[[$inst getMaster] getName] ne $local_gate_strong_cell} {
-      unset_dont_touch [get_cells $name]
+      foreach cell [lrange $pad_speed_order [expr {[lsearch -exact $pad_speed_order $original] + 1}] end] {
+        $pad_inst swapMaster [[ord::get_db] findMaster $cell]
+        if {[latest_arrival $pins] <= $tree_ceiling} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen ne ""} {
+        set_dont_touch [get_cells $pad]
+        puts [format "clock: %s ended at %.3f ns late, pad %s now %s, %.3f ns" $label $latest $pad $chosen \
+          [latest_arrival $pins]]
+      } else {
+        $pad_inst swapMaster [[ord::get_db] findMaster $original]
+        remove_buffers [get_cells $pad]
+        puts [format "clock: %s ended at %.3f ns late, pad %s taken off" $label $latest $pad]
+      }
+    } elseif {$local && [[$inst getMaster] getName] ne $local_gate_strong_cell} {
+      unset_dont_touch [get_cells $start]
       $inst swapMaster [[ord::get_db] findMaster $local_gate_strong_cell]
-      set_dont_touch [get_cells $name]
-      puts [format "clock: %s ended at %.3f ns late, gate now %s" [clock_label $name] $latest $local_gate_strong_cell]
+      set_dont_touch [get_cells $start]
+      puts [format "clock: %s ended at %.3f ns late, gate now %s" $label $latest $local_gate_strong_cell]
+    } elseif {!$local && [set upsized [upsize_late_paths $pins]]} {
+      puts [format "clock: %s ended at %.3f ns late, %d inverters on the way to its late pins upsized, %.3f ns" \
+        $label $latest $upsized [latest_arrival $pins]]
     } else {
-      puts [format "clock: %s ends at %.3f ns late, above %.3f ns, with nothing left to hasten" [clock_label $name] \
-        $latest $local_tree_ceiling]
+      puts [format "clock: %s ends at %.3f ns late, above %.3f ns, with nothing left to hasten" $label $latest \
+        $tree_ceiling]
     }
   }
 }
 
 # Repair, route and check in rounds until no net is over a slew or load limit, at most three. The first round
-# of the functional ECO also raises the early west port registers into their window, and hastens the local trees
+# of the functional ECO also raises the early west port registers into their window, and hastens the trees
 # that end late, from the routed arrivals.
 set over_limit {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -96,7 +169,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   if {$mode eq "func" && $round == 1} {
     raise_port_registers
-    hasten_late_local_trees
+    hasten_late_trees
   }
 
   # Repair slew, load, setup and hold at both corners within an incremental route. Sign-off's extraction reads
