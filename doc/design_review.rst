@@ -6,7 +6,9 @@ row gives a failing case that the reviewers worked through, its severity, the ch
 or run that covers it. Rows C1 to C8 are faults found after the RTL freeze by the reference model, its schedule
 model and the layout runs, each fixed with the reason given. Rows M1 to M3 are the mutants that sign-off's
 mutant check leaves alive, with the reason that no further test at the ports catches them. Rows P1 to P7 are the
-findings of the review of release 1.0 and the faults found while release 1.1 added the local clock gates. Bench runs are the
+findings of the review of release 1.0 and the faults found while release 1.1 added the local clock gates. Rows
+E1 to E7 are the findings of the review of release 1.1 and the faults found while release 1.2 added the spare cells,
+the decaps and the metal-only ECO stage. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
@@ -255,3 +257,52 @@ findings of the review of release 1.0 and the faults found while release 1.1 add
        regional gate reaches over one double-width wire. A tree still late after padding gets such a wire of its
        own, and the ECO gives a gate whose routed tree ends above 3.46 ns the stronger sdlclkp_4.
      - ``make clock-report``, local gate rows
+   * - E1
+     - The block had no decoupling capacitance: the rows held plain fill only, while the supply current steps from
+       search to a packet (6.52 to 48.66 mW) each time a regional gate opens beside the trunk's root.
+     - medium
+     - Decap cells fill every gap of three sites or more before detailed routing, largest first, and the ECO puts
+       them back before it routes.
+     - ``make decap-report`` on run ``m7``; sign-off drc, lvs and power
+   * - E2
+     - The block had no spare cells, so a logic fix found after the masks are made would need every layer again.
+     - medium
+     - 115 spare groups of 15 cells within 100 um of every row, and a metal-only ECO stage that maps a synthesized
+       patch onto them.
+     - ``make check-floorplan`` (spare groups and reach), the ECO drill (``runs/eco_drill.rst``)
+   * - E3
+     - The insertion margin of release 1.1 (34 ps) rested on where the placer put the local trees; only the local
+       trees had a guard after routing. With the spares and decaps in, the far ``xcorr`` tree, which has no pad,
+       ended at 3.484 ns.
+     - medium
+     - The ECO stage hastens every tree, local or regional, whose routed latest pin passes 3.46 ns: a pad takes a
+       faster cell or comes off, a local gate takes sdlclkp_4, a regional tree gets its small inverters on the way
+       to the late pins upsized. This step holds the margin at 40 ps or more.
+     - ``make clock-report`` on run ``m7``: latest pin 3.447 ns
+   * - E4
+     - The search region's 100 west port registers, on one tree with 38 other registers, ended 0.1 ns under the
+       front end's window once routed, and the smallest delay cell that the ECO could add lifted them 0.24 ns, over
+       the window's ceiling. The match of port pins against tree pins compared escaped with plain names, so no tree
+       had been padded to the port target of 3.07 ns, only to the common 3.02 ns.
+     - medium
+     - The west port registers of each region get a tree of their own, padded to 3.07 ns, and the names are
+       compared plain.
+     - ``make clock-report`` on run ``m7``: west port registers 3.237 to 3.296 ns
+   * - E5
+     - A decap that abuts a tie cell sits in the padding that the flow keeps beside tie cells for the kit's npc.2
+       rule, and the ECO's placement check failed on 59 of them.
+     - low
+     - Decaps that abut a tie cell are replaced by fill.
+     - ECO placement check, sign-off drc on run ``m7``
+   * - E6
+     - Branch coverage fell to 97.4% in release 1.1, because each register behind a local gate keeps its own load
+       condition, which its gate's enable already gives.
+     - low
+     - None in this release: the RTL is that of 1.1. The README keeps it as the first item of a later area
+       recovery.
+     - sign-off coverage
+   * - E7
+     - The README's targets paragraph had a doubled comma.
+     - low
+     - Corrected.
+     - README

@@ -88,8 +88,8 @@ set split_x [expr {$column_x + [[[$block findInst u_hist_c1_bw1.u_macro] getMast
 
 # Start each region's trees with buffers beside its gate: one tree, or a near and a far tree where enough
 # registers lie on both sides of the split line. The region's west port registers get a tree of their own, padded
-# to the front end's window apart from the rest: in one tree with the other 3,000 search pins they sat at its early
-# end, 0.1 ns under the window's floor once routed, and the smallest delay cell lifted them by 0.24 ns.
+# to the front end's window apart from the rest: in one tree with other registers they ended 0.1 ns under the
+# window's floor once routed, and the smallest delay cell lifted them by 0.24 ns.
 set port_pins [lmap name [west_port_registers] { string map {\\ {}} $name/CLK }]
 foreach region {search cfo xcorr avg} {
   set near {}
