@@ -278,16 +278,18 @@ the decaps and the metal-only ECO stage. Bench runs are the
      - The ECO stage hastens every tree, local or regional, whose routed latest pin passes 3.46 ns: a pad takes a
        faster cell or comes off, a local gate takes sdlclkp_4, a regional tree gets its small inverters on the way
        to the late pins upsized. This step holds the margin at 40 ps or more.
-     - ``make clock-report`` on run ``m7``: latest pin 3.447 ns
+     - ``make clock-report`` on runs ``m7`` (three inverters upsized, latest pin 3.447 ns) and ``m8`` (two local
+       gates at sdlclkp_4, latest pin 3.457 ns)
    * - E4
      - The search region's 100 west port registers, on one tree with 38 other registers, ended 0.1 ns under the
        front end's window once routed, and the smallest delay cell that the ECO could add lifted them 0.24 ns, over
        the window's ceiling. The match of port pins against tree pins compared escaped with plain names, so no tree
-       had been padded to the port target of 3.07 ns, only to the common 3.02 ns.
+       had been padded to the port target, only to the common 3.02 ns. A tree of their own (run ``m7``) put them
+       in the window but cost 0.29 mW of clock power in search and raised the workload's power over release 1.1's.
      - medium
-     - The west port registers of each region get a tree of their own, padded to 3.07 ns, and the names are
-       compared plain.
-     - ``make clock-report`` on run ``m7``: west port registers 3.237 to 3.296 ns
+     - The names are compared plain, so the two trees that clock west port registers (the root's and the search
+       region's own) are padded to the port target, now 3.12 ns, and the west port registers stay on them.
+     - ``make clock-report`` on run ``m8``: west port registers 3.298 to 3.383 ns
    * - E5
      - A decap that abuts a tie cell sits in the padding that the flow keeps beside tie cells for the kit's npc.2
        rule, and the ECO's placement check failed on 59 of them.

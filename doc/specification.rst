@@ -1253,7 +1253,9 @@ uncertainty, and hold also at the fast corner.
    * - ``core_clk`` insertion
      - At most 3.5 ns late-derated to every flop and macro clock pin, so at most 3.33 ns underated. The trunk to the
        gates takes about 0.3 ns and every region, the root and the ``reg_clk`` tree are padded to a common target of
-       3.07 ns underated, which centres the west port registers in their window.
+       3.02 ns underated. The two trees that clock west port registers (the root's and the search region's own)
+       are padded to 3.12 ns, which centres those registers in their window once routed. After routing, the ECO
+       hastens every tree whose latest pin passes 3.46 ns late-derated, which keeps 40 ps of margin.
    * - Skew
      - At most 0.6 ns, the spread of underated arrivals.
    * - West port registers

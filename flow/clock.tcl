@@ -87,19 +87,11 @@ lassign [location_of u_hist_c1_bw1.u_macro] column_x
 set split_x [expr {$column_x + [[[$block findInst u_hist_c1_bw1.u_macro] getMaster] getWidth] / 2.0 / $dbu}]
 
 # Start each region's trees with buffers beside its gate: one tree, or a near and a far tree where enough
-# registers lie on both sides of the split line. The region's west port registers get a tree of their own, padded
-# to the front end's window apart from the rest: in one tree with other registers they ended 0.1 ns under the
-# window's floor once routed, and the smallest delay cell lifted them by 0.24 ns.
-set port_pins [lmap name [west_port_registers] { string map {\\ {}} $name/CLK }]
+# registers lie on both sides of the split line
 foreach region {search cfo xcorr avg} {
   set near {}
   set far {}
-  set port {}
   foreach name [dict get $sinks $region] {
-    if {$name in $port_pins} {
-      lappend port $name
-      continue
-    }
     lassign [location_of [file dirname $name]] x
     if {$x < $split_x} {
       lappend near $name
@@ -111,9 +103,6 @@ foreach region {search cfo xcorr avg} {
     set parts [list $region [concat $near $far]]
   } else {
     set parts [list ${region}_near $near ${region}_far $far]
-  }
-  if {[llength $port]} {
-    lappend parts ${region}_port $port
   }
   lassign [location_of u_gate_$region.u_cell] x y
   set offset 0

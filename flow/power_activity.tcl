@@ -84,8 +84,9 @@ proc gated_clock_pins {which} {
       set master [[$inst getMaster] getName]
       set passes [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master]
       if {$passes || ($which eq "all" && [string match *sdlclkp* $master])} {
+        # The antenna repair hangs gates with an open output on some nets, clock nets among them
         foreach next [$inst getITerms] {
-          if {[$next isOutputSignal]} {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
             lappend queue [list $next $clock]
           }
         }

@@ -110,8 +110,9 @@ set spare_cover_radius 100.0
 # trunk. Neither is padded, so that each local gate's own tree, built on its output beside it, can be padded ahead
 # of the gate. Inverters in the tree take about half a buffer's delay a level at the slow corner, so the trees use
 # inverters alone. Every tree that reaches registers or macros is padded to 3.02 ns, and a tree that clocks west
-# port registers to 3.07 ns. Routing adds 0.1 to 0.3 ns to the placement estimate, so this keeps the west port
-# registers within 3.05 to 3.33 ns and every pin about 30 ps under the 3.5 ns limit once late-derated.
+# port registers, the root's and the search region's own, to 3.12 ns. Routing moved such a tree by -0.02 to +0.1 ns
+# from its placement estimate, so this keeps the west port registers within 3.05 to 3.33 ns; the ECO's hastening of
+# late trees keeps every pin at least 40 ps under the 3.5 ns limit once late-derated.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_start_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_feed_buffer sky130_fd_sc_hd__clkbuf_16
@@ -123,7 +124,7 @@ set clock_tree_skew 0.15
 set clock_split_least 32
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_latency_target 3.02
-set clock_port_target 3.07
+set clock_port_target 3.12
 set clock_latency_tolerance 0.02
 set port_register_floor 3.10
 set port_register_ceiling 3.25
