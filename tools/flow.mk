@@ -10,6 +10,9 @@ SYNTH_SETUP_MARGIN ?= 1.5
 CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_2
 CLOCK_GATE_MIN_BITS ?= 8
 
+# Synthesis of a metal-only patch onto the spare cells
+ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
+
 # Place and route; a layout script is $(LAYOUT_RUN) SCRIPT LOG
 LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit -log
 
