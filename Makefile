@@ -345,13 +345,16 @@ test-scan-chains: $(BUILD)/floorplan.odb
 
 # Decap, fill and spares of the signed layout, and the decap against the packet window's switched capacitance
 .PHONY: decap-report
-decap-report: $(BUILD)/$(SIGNED_STAGE).odb $(ANALYSIS_DIR)/power.csv flow/decap_report.tcl runs/decap/decap_capacitance.csv
+decap-report: $(BUILD)/$(SIGNED_STAGE).odb $(ANALYSIS_DIR)/power.csv $(ANALYSIS_DIR)/power_groups_packet.csv \
+  flow/decap_report.tcl runs/decap/decap_capacitance.csv
 	CHECK_DATABASE=$< DECAP_REPORT=$(ANALYSIS_DIR)/decap.csv POWER_TABLE=$(ANALYSIS_DIR)/power.csv \
+	  POWER_GROUPS=$(ANALYSIS_DIR)/power_groups_packet.csv \
 	  $(LAYOUT_RUN) $(ANALYSIS_DIR)/decap_report.log flow/decap_report.tcl
 $(ANALYSIS_DIR)/power.csv: power-activity
 
 analysis: port-timing test-port-timing scan-chains power-activity ir-feed decap-report
 
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -94,7 +94,13 @@ proc decap_within {x y radius} {
 
 # Decap near the trunk, the regional gates and the local gates' feed drivers
 note "place,x_um,y_um,decap_50um_pf,decap_100um_pf,decap_200um_pf"
-set places [list clock_trunk u_gate_search.u_cell u_gate_cfo.u_cell u_gate_xcorr.u_cell u_gate_avg.u_cell]
+set places {}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk* [$inst getName]]} {
+    lappend places [$inst getName]
+  }
+}
+lappend places u_gate_search.u_cell u_gate_cfo.u_cell u_gate_xcorr.u_cell u_gate_avg.u_cell
 foreach inst [$block getInsts] {
   if {[string match clock_feed_* [$inst getName]]} {
     lappend places [$inst getName]
@@ -139,6 +145,50 @@ if {[info exists ::env(POWER_TABLE)] && $::env(POWER_TABLE) ne ""} {
     $switched $total_capacitance [expr {$total_capacitance / $switched}]]
   note [format "step from search (%.2f mW) to packet: %.1f pF a cycle more, %.0f pC a cycle at %.2f V" $search_mw $step \
     [expr {$step * $supply}] $supply]
+}
+# First estimate of the droop as each regional gate opens: one cycle's charge of the region's clock tree, gates,
+# registers and SRAMs in the packet window, drawn from the decap inside the region's box alone, with no help from
+# the supply or the idle logic
+if {[info exists ::env(POWER_GROUPS)] && $::env(POWER_GROUPS) ne ""} {
+  set region_mw {}
+  set groups_handle [open $::env(POWER_GROUPS)]
+  set header [split [gets $groups_handle] ,]
+  set region_column [lsearch -exact $header region]
+  set mw_column [lsearch -exact $header mw]
+  while {[gets $groups_handle line] >= 0} {
+    set fields [split $line ,]
+    set region [lindex $fields $region_column]
+    set sum [expr {[dict exists $region_mw $region] ? [dict get $region_mw $region] : 0.0}]
+    dict set region_mw $region [expr {$sum + [lindex $fields $mw_column]}]
+  }
+  close $groups_handle
+  note "region,box_um,packet_mw,charge_pc_per_cycle,decap_in_box_pf,droop_mv"
+  dict for {region pins} [clock_sinks_by_region] {
+    if {$region ni {cfo xcorr avg} || ![dict exists $region_mw $region]} {
+      continue
+    }
+    set left 1e9
+    set bottom 1e9
+    set right -1e9
+    set top -1e9
+    foreach pin $pins {
+      set box [[$block findInst [file dirname $pin]] getBBox]
+      set left [expr {min($left, [$box xMin] / double($dbu))}]
+      set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
+      set right [expr {max($right, [$box xMax] / double($dbu))}]
+      set top [expr {max($top, [$box yMax] / double($dbu))}]
+    }
+    set inside 0.0
+    foreach {decap_x decap_y cap} $decaps {
+      if {$decap_x >= $left && $decap_x <= $right && $decap_y >= $bottom && $decap_y <= $top} {
+        set inside [expr {$inside + $cap / 1000.0}]
+      }
+    }
+    set mw [dict get $region_mw $region]
+    set charge [expr {$mw * 1e-3 / ($supply * $frequency) * 1e12}]
+    note [format "%s,%.0f %.0f %.0f %.0f,%.2f,%.1f,%.1f,%.0f" $region $left $bottom $right $top $mw $charge $inside \
+      [expr {1000.0 * $charge / $inside}]]
+  }
 }
 close $handle
 puts "decap: report in $report_file"
