@@ -2,13 +2,14 @@ Integration notes
 =================
 
 This page tells you what you need to place ``styrax_sync`` in the station chip: the hand-off views, the timing
-at the ports, the clocks, power and the scan test. The behaviour at the ports is in :doc:`interface` and the
-arithmetic in :doc:`specification`.
+at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only fixes. The
+behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
 
-Figures on this page are from run ``m6``, the signed layout of release 1.1: the ECO stage (``eco.odb``) of the
-layout that ``make`` built from the RTL of commit 2a0ea7f with the flow scripts of commit 7e153e3. A figure that
-names run ``m5`` is from release 1.0. Each figure names the make
-target that writes it, and those targets are rerun on every new layout.
+Figures on this page are from run ``m8``, the signed layout of release 1.2: the ECO stage (``eco.odb``) of the
+layout that ``make`` built from the RTL of release 1.1 (commit 2a0ea7f) with the flow scripts of release 1.2,
+which add the decap cells and the spare cells. A figure that names run ``m6`` is from release 1.1, and one that
+names run ``m5`` is from release 1.0. Each figure names the make target that writes it, and those targets are
+rerun on every new layout.
 
 Hand-off views
 --------------
@@ -31,7 +32,8 @@ Hand-off views
        (north and south edges), the ``VDD`` and ``VSS`` pins on met5, obstructions on the wells, li1 and met1 to met5
      - none
    * - ``styrax_sync.v``
-     - Final netlist with scan, without supply pins and without fill cells
+     - Final netlist with scan, the decap cells and the spare cells, without supply pins and without plain fill
+       cells
      - none
    * - ``styrax_sync_power.v``
      - The same netlist with the supply pins of every cell (``VPWR``, ``VGND``, ``VPB``, ``VNB`` and the SRAMs'
@@ -59,8 +61,8 @@ one rebuilt from the layout.
 
 Each parasitics file is extracted with the kit's RC rules of its corner (the maximum rules at ss, nominal at tt,
 minimum at ff) and the kit's contact resistances, which are the RC models that sign-off uses at the same corners.
-The extractors differ: on run ``m5`` the router's files hold 8.1% (ss), 5.9% (tt) and 5.3% (ff) more total
-capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 23% more.
+The extractors differ: on run ``m8`` the router's files hold 8.9% (ss), 7.0% (tt) and 6.4% (ff) more total
+capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 24% more.
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, so that no corner
 takes another's clock-to-output, and it is timed on the parasitics file of the same corner. Its constraints are
@@ -69,7 +71,7 @@ arc. The SRAMs have a typical timing view only, so every view uses that one, and
 estimates.
 
 The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
-balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m6``
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m8``
 (``make port-timing``):
 
 .. list-table::
@@ -82,20 +84,20 @@ balances to the block's ports and not to the registers inside. At a clock transi
      - Midpoint
    * - ``core_clk``
      - ss_100C_1v60
-     - 2.962 to 3.302 ns
-     - 3.132 ns
+     - 2.935 to 3.262 ns
+     - 3.098 ns
    * - ``reg_clk``
      - ss_100C_1v60
-     - 2.980 to 2.984 ns
-     - 2.982 ns
+     - 2.925 to 2.928 ns
+     - 2.927 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.075 to 1.229 ns
-     - 1.152 ns
+     - 1.079 to 1.219 ns
+     - 1.149 ns
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 1.155 to 1.159 ns
-     - 1.157 ns
+     - 1.137 to 1.142 ns
+     - 1.139 ns
 
 Port timing
 -----------
@@ -111,7 +113,7 @@ T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-out
 its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
 than the 20 ns of the 40 ns shift period.
 
-Run ``m6``, every figure in ns:
+Run ``m8``, every figure in ns:
 
 .. list-table::
    :header-rows: 1
@@ -123,72 +125,72 @@ Run ``m6``, every figure in ns:
      - ff_n40C_1v95, value (budget)
    * - West (``fe_*``)
      - Input setup
-     - -1.038 (<= 0.893)
-     - -0.474 (<= 2.873)
+     - -0.781 (<= 0.927)
+     - -0.394 (<= 2.876)
    * -
      - Input hold
-     - 2.378 (<= 3.082)
-     - 0.877 (<= 1.102)
+     - 2.255 (<= 3.048)
+     - 0.857 (<= 1.099)
    * -
      - Clock-to-output, latest
-     - 5.507 (<= 7.157)
-     - 1.971 (<= 5.177)
+     - 5.392 (<= 7.123)
+     - 1.941 (<= 5.174)
    * -
      - Clock-to-output, earliest
-     - 4.949 (>= 3.182)
-     - 1.828 (>= 1.202)
+     - 4.868 (>= 3.148)
+     - 1.787 (>= 1.199)
    * - East (``dm_*``)
      - Input setup
-     - 1.162 (<= 3.393)
-     - 0.305 (<= 5.373)
+     - 1.912 (<= 3.427)
+     - 0.465 (<= 5.376)
    * -
      - Input hold
-     - 1.879 (<= 3.082)
-     - 0.744 (<= 1.102)
+     - 1.842 (<= 3.048)
+     - 0.755 (<= 1.099)
    * -
      - Clock-to-output, latest
-     - 5.290 (<= 9.657)
-     - 1.853 (<= 7.677)
+     - 5.178 (<= 9.623)
+     - 1.789 (<= 7.674)
    * -
      - Clock-to-output, earliest
-     - 4.286 (>= 3.182)
-     - 1.539 (>= 1.202)
+     - 4.243 (>= 3.148)
+     - 1.512 (>= 1.199)
    * - North (``cfg_*``, ``reg_clk``)
      - Input setup
-     - -0.634 (<= 26.643)
-     - -0.445 (<= 28.468)
+     - -0.580 (<= 26.698)
+     - -0.427 (<= 28.486)
    * -
      - Input hold
-     - 1.973 (<= 2.932)
-     - 0.884 (<= 1.107)
+     - 2.009 (<= 2.877)
+     - 0.889 (<= 1.089)
    * -
      - Clock-to-output, latest
-     - 4.792 (<= 32.607)
-     - 1.753 (<= 30.782)
+     - 4.707 (<= 32.552)
+     - 1.725 (<= 30.764)
    * -
      - Clock-to-output, earliest
-     - 4.517 (>= 3.032)
-     - 1.643 (>= 1.207)
+     - 4.473 (>= 2.977)
+     - 1.629 (>= 1.189)
    * - Scan (``scan_*``)
      - Input setup
-     - -0.753 (<= 2.743)
-     - -0.423 (<= 4.723)
+     - -0.801 (<= 2.777)
+     - -0.438 (<= 4.726)
    * -
      - Input hold
-     - 2.268 (<= 3.082)
-     - 0.837 (<= 1.102)
+     - 2.056 (<= 3.048)
+     - 0.793 (<= 1.099)
    * -
      - Clock-to-output, latest (``core_clk`` chains)
-     - 5.164 (<= 9.007)
-     - 1.816 (<= 7.027)
+     - 5.094 (<= 8.973)
+     - 1.799 (<= 7.024)
    * -
      - Clock-to-output, earliest (``core_clk`` chains)
-     - 4.453 (>= 3.182)
-     - 1.616 (>= 1.202)
+     - 4.446 (>= 3.148)
+     - 1.619 (>= 1.199)
 
-Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.22 to 0.36 ns)
-and the earliest clock-to-output there (0.34 to 0.63 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
-flops, is timed from ``reg_clk``: 5.408 to 5.600 ns at ss and 1.972 to 2.040 ns at ff. ``make test-port-timing``
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.20 to 0.34 ns)
+and the earliest clock-to-output there (0.31 to 0.59 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
+flops, is timed from ``reg_clk``: 5.482 to 5.707 ns at ss and 1.997 to 2.071 ns at ff. ``make test-port-timing``
 shows the table failing when the front end takes 12 ns of the period on its inputs.
 
 Clocks
@@ -222,7 +224,7 @@ near the pin, and each region is balanced below its gate. Below the search regio
 clock gates stop the banks that load only on a strobe and the history SRAMs' ``clk0`` (the specification lists
 them). Each drives a tree of its own, padded ahead of the gate so that its registers share the region's latency. The
 trunk latency and the latency and skew of each region were measured by ``make clock-report`` on the ECO layout of
-run ``m6`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's maximum-RC
+run ``m8`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's maximum-RC
 rules that sign-off uses at ss. The late-derated figures are 5% higher. A region's pins include those behind its
 local gates.
 
@@ -238,37 +240,37 @@ local gates.
    * - root (no regional gate)
      - none
      - 377
-     - 3.055 (2.978 to 3.136) ns
-     - 0.158 ns
+     - 3.097 (3.044 to 3.160) ns
+     - 0.116 ns
    * - ``search``
-     - 0.293 ns
+     - 0.313 ns
      - 3,123
-     - 3.102 (2.978 to 3.301) ns
-     - 0.323 ns
+     - 3.109 (2.973 to 3.279) ns
+     - 0.306 ns
    * - ``cfo``
-     - 0.293 ns
+     - 0.313 ns
      - 1,773
-     - 3.162 (3.115 to 3.193) ns
-     - 0.078 ns
+     - 3.150 (3.094 to 3.191) ns
+     - 0.097 ns
    * - ``xcorr``
-     - 0.292 ns
+     - 0.313 ns
      - 5,410
-     - 3.215 (3.074 to 3.280) ns
-     - 0.206 ns
+     - 3.193 (3.055 to 3.292) ns
+     - 0.237 ns
    * - ``avg``
-     - 0.293 ns
+     - 0.313 ns
      - 399
-     - 3.144 (3.121 to 3.162) ns
-     - 0.041 ns
+     - 3.109 (3.088 to 3.220) ns
+     - 0.131 ns
    * - ``reg_clk``
      - none
      - 50
-     - 3.024 (3.022 to 3.025) ns
+     - 2.967 (2.965 to 2.968) ns
      - 0.003 ns
 
-The skew over every ``core_clk`` pin is 0.323 ns, the latest pin sees 3.466 ns late-derated (limit 3.5 ns), and the
-117 west port registers see 3.271 to 3.286 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
-3.5 ns arrival needs. The local gates see the clock at 1.77 to 2.55 ns, 0.6 to 1.3 ns before the registers below
+The skew over every ``core_clk`` pin is 0.319 ns, the latest pin sees 3.457 ns late-derated (limit 3.5 ns), and the
+117 west port registers see 3.298 to 3.383 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
+3.5 ns arrival needs. The local gates see the clock at 1.80 to 2.55 ns, 0.6 to 1.3 ns before the registers below
 them. Of the 11,071 ``core_clk`` flops, 10,929 (98.7%) have a clock gate between them and the trunk, counted once
 whether the gate is regional or local; 3,216 of them sit behind a local gate.
 
@@ -306,7 +308,7 @@ instead.
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``m6`` (release 1.1), in mW, with the share of each group of the total:
+Run ``m8`` (release 1.2), in mW, with the share of each group of the total:
 
 .. list-table::
    :header-rows: 1
@@ -321,37 +323,37 @@ Run ``m6`` (release 1.1), in mW, with the share of each group of the total:
      - Local gates open
      - All gates open
    * - Search on noise
-     - 6.52
-     - 3.07 (47.1%)
-     - 2.01 (30.9%)
-     - 0.42 (6.5%)
-     - 1.01 (15.5%)
-     - 34.43
-     - 88.11
+     - 6.65
+     - 3.25 (48.9%)
+     - 2.01 (30.2%)
+     - 0.42 (6.3%)
+     - 0.97 (14.6%)
+     - 34.64
+     - 87.92
    * - One packet
-     - 48.66
-     - 11.74 (24.1%)
-     - 21.01 (43.2%)
-     - 7.56 (15.5%)
-     - 8.35 (17.2%)
-     - 76.39
-     - 99.20
+     - 48.29
+     - 11.54 (23.9%)
+     - 20.99 (43.5%)
+     - 7.56 (15.7%)
+     - 8.19 (17.0%)
+     - 76.09
+     - 98.88
    * - Workload
-     - 21.99
-     - 6.10 (27.7%)
-     - 8.83 (40.1%)
+     - 21.95
+     - 6.16 (28.0%)
+     - 8.82 (40.2%)
      - 2.81 (12.8%)
-     - 4.26 (19.4%)
-     - 49.82
-     - 92.84
+     - 4.17 (19.0%)
+     - 49.85
+     - 92.59
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
 clock pins. "Local gates open" is an estimate from the same activity with every pin below a local gate toggling at
 the full clock rate, the data and the regional gates unchanged, and "All gates open" the same below every gate. In
-search the local gates save 27.9 mW on top of the regional gates, 81% of what remains with only the regional
-gates at work, and over the workload 27.8 mW.
+search the local gates save 28.0 mW on top of the regional gates, 81% of what remains with only the regional
+gates at work, and over the workload 27.9 mW.
 
-Against release 1.0 (run ``m5``), the same windows of the same runs:
+Against release 1.1 (run ``m6``), the same windows of the same runs:
 
 .. list-table::
    :header-rows: 1
@@ -363,37 +365,39 @@ Against release 1.0 (run ``m5``), the same windows of the same runs:
      - Registers
      - SRAMs
      - Logic
-     - 1.1 against 1.0
+     - 1.2 against 1.1
    * - Search on noise
-     - 30.45 to 6.52
-     - 7.31 to 3.07
-     - 12.81 to 2.01
-     - 8.93 to 0.42
-     - 1.40 to 1.01
-     - -78.6%
+     - 6.52 to 6.65
+     - 3.07 to 3.25
+     - 2.01 to 2.01
+     - 0.42 to 0.42
+     - 1.01 to 0.97
+     - +2.1%
    * - One packet
-     - 72.14 to 48.66
-     - 15.72 to 11.74
-     - 31.76 to 21.01
-     - 15.92 to 7.56
-     - 8.75 to 8.35
-     - -32.5%
+     - 48.66 to 48.29
+     - 11.74 to 11.54
+     - 21.01 to 20.99
+     - 7.56 to 7.56
+     - 8.35 to 8.19
+     - -0.8%
    * - Workload
-     - 45.76 to 21.99
-     - 10.25 to 6.10
-     - 19.60 to 8.83
-     - 11.24 to 2.81
-     - 4.66 to 4.26
-     - -51.9%
+     - 21.99 to 21.95
+     - 6.10 to 6.16
+     - 8.83 to 8.82
+     - 2.81 to 2.81
+     - 4.26 to 4.17
+     - -0.2%
 
-In search the SRAMs' clock pins, which the local gates now stop between samples, fall from 8.93 to 0.42 mW, the
-registers from 12.81 to 2.01 mW and the clock tree from 7.31 to 3.07 mW. The tree's figure includes the feeds to the
-local gates, which toggle at the full rate. Over one packet release 1.1 takes 23.5 mW less than 1.0, and its local
-gates save 27.7 mW against the same layout with them open.
+In search release 1.2 takes 0.14 mW more than 1.1. The rise is in the clock trees of the search region and the
+root (0.15 and 0.03 mW by ``make power-groups``). These two trees clock the west port registers, and release 1.2
+pads them to 3.12 ns to centre those registers in their window. The logic takes 0.04 mW less. Over one packet
+release 1.2 takes 0.37 mW less than 1.1 and over the workload 0.04 mW less, and its local gates save 27.8 mW over a
+packet against the same layout with them open. Release 1.1's local gates had cut search power from 30.45 mW in
+release 1.0 (run ``m5``) to 6.52 mW.
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
-SRAM, the figure that the IR-drop target assumes, and gave 45.8 mW on the workload of run ``m6`` (69.4 mW on
-``m5``).
+SRAM, the figure that the IR-drop target assumes, and gave 45.7 mW on the workload of run ``m8`` (45.8 mW on
+``m6``).
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
@@ -410,17 +414,163 @@ west and east edges. ``make ir-feed`` repeats the check fed at the west ends onl
      - ``VSS``
      - Worst place
    * - West and east ends (signed)
-     - 0.13% (2.32 mV)
-     - 0.13% (2.30 mV)
+     - 0.13% (2.31 mV)
+     - 0.13% (2.29 mV)
      - ``u_hist_c1_bw1`` (1203, 1121 um)
    * - West ends only
-     - 0.40% (7.27 mV)
-     - 0.40% (7.18 mV)
+     - 0.40% (7.25 mV)
+     - 0.40% (7.15 mV)
      - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
 
-These are run ``m6``'s. The check fed at both ends is the one that sign-off runs. Both variants are within the
+These are run ``m8``'s. The check fed at both ends is the one that sign-off runs. Both variants are within the
 3% limit of each rail. The limit is the block's share of the chip's budget, since the drops at each level add, so
 the chip's own drop to the feed points must fit in the rest.
+
+Decoupling
+~~~~~~~~~~
+
+Every gap of three sites or more in the rows holds a decap cell, the largest that fits first. Plain fill takes the
+gaps of one or two sites, and the place of any decap that would abut a tie cell. The capacitance of each decap cell
+is estimated at tt from the kit's device models (``runs/decap/``). It is the gate capacitance of the cell's two
+transistors alone, without wiring or well capacitance. Run ``m8`` (``make decap-report``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell
+     - Cells
+     - Area (um2)
+     - Capacitance each (fF)
+     - Capacitance (pF)
+   * - ``decap_12``
+     - 24,958
+     - 374,729
+     - 51.70
+     - 1,290.2
+   * - ``decap_8``
+     - 9,984
+     - 99,936
+     - 31.73
+     - 316.7
+   * - ``decap_6``
+     - 5,668
+     - 42,551
+     - 21.74
+     - 123.2
+   * - ``decap_4``
+     - 8,161
+     - 40,844
+     - 11.77
+     - 96.1
+   * - ``decap_3``
+     - 9,060
+     - 34,008
+     - 6.77
+     - 61.3
+   * - Total
+     - 57,831
+     - 592,068
+     -
+     - 1,887.5
+
+The plain fill left is 23,259 cells and 39,259 um2 (15,257 ``fill_1``, 7,972 ``fill_2``, 16 ``fill_4`` and 14
+``fill_8``).
+
+One packet's 48.29 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 186.3 pF a cycle, so the decap is 10.1
+times the capacitance switched in one cycle over the packet window. The step from search (6.65 mW) to a packet
+adds 160.6 pF a cycle, or 289 pC a cycle at 1.80 V.
+
+The trunk buffer and the four regional gates stand together within about 30 um of the core's west edge, so part
+of each circle below lies outside the rows. Decap within each distance of the cell's centre:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Cell
+     - Centre (um)
+     - Within 50 um (pF)
+     - Within 100 um (pF)
+     - Within 200 um (pF)
+   * - Trunk buffer (``clock_trunk2935``)
+     - 33.1, 705.8
+     - 4.99
+     - 18.28
+     - 77.98
+   * - ``u_gate_search``
+     - 28.5, 681.4
+     - 5.15
+     - 16.56
+     - 77.02
+   * - ``u_gate_cfo``
+     - 38.2, 681.4
+     - 5.70
+     - 18.98
+     - 80.58
+   * - ``u_gate_xcorr``
+     - 26.2, 684.1
+     - 4.76
+     - 15.86
+     - 75.68
+   * - ``u_gate_avg``
+     - 42.3, 684.1
+     - 6.02
+     - 20.02
+     - 82.13
+
+The nine buffers that feed the search region's local gates (``clock_feed_search_*``) have 3.1 to 8.7 pF within
+50 um, 11.9 to 36.2 pF within 100 um and 27.0 to 119.6 pF within 200 um.
+
+The Liberty files give each decap a leakage of 0.00324 nW at tt, and 0.0030 to 0.0038 nW at ss depending on the
+cell. Times the counts above, the decaps leak 0.19 uW at tt and 0.20 uW at ss. These are Liberty's figures. The
+device models give no DC current through a decap, since their gate tunnelling is off and every junction is at zero
+bias. The power analysis reads the hand-off netlist, which holds the decaps, so the power figures above include
+this leakage.
+Search power with the decaps in is 6.65 mW on run ``m8``, against 6.52 mW on run ``m6`` without them, and the
+decaps take 0.0002 mW of it.
+
+No tool on this machine computes dynamic drop, so the droop when a regional gate opens is an estimate only. At
+detection only the ``cfo`` gate opens. The ``xcorr`` gate opens at the step to the cross-correlation, and the
+``avg`` gate after it. For each of these regions ``make decap-report`` takes one cycle's charge of the region's
+clock tree, gates, registers and SRAMs over the packet window, P / (V f) with the region's power from
+``power_groups_packet.csv``. It draws that charge from the decap inside the box of the region's clock pins, with
+no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``m8``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 15 15 15 15
+
+   * - Region
+     - Box of the clock pins (um)
+     - Power over the packet (mW)
+     - Charge a cycle (pC)
+     - Decap in the box (pF)
+     - Droop (mV)
+   * - ``cfo``
+     - 477, 22 to 1240, 911
+     - 2.22
+     - 15.4
+     - 436.5
+     - 35
+   * - ``xcorr``
+     - 94, 30 to 2193, 1349
+     - 24.50
+     - 170.2
+     - 1,465.4
+     - 116
+   * - ``avg``
+     - 1020, 55 to 2109, 1327
+     - 1.07
+     - 7.5
+     - 645.1
+     - 12
+
+The power is the mean over the whole packet window, and each gate is open for part of that window only. By the
+clock toggles of their registers in ``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of the window,
+``xcorr`` for 73% and ``avg`` for 18%. A cycle with the gate open therefore draws about 4.7, 1.4 and 5.7 times the
+charge in the table, and the estimate scales with it, to about 165, 160 and 65 mV. The supply's own help and the
+idle logic's capacitance work the other way, so these figures give an order of size, not a limit.
 
 Test
 ----
@@ -448,7 +598,7 @@ Test
 
 ``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
 flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
-scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m6``:
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m8``:
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +622,7 @@ scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk``
    * - ``scan_in[2]``
      - ``scan_out[2]``
      - 1,391
-     - ``scan_lockup_2`` (dlxtn_1), before the ``reg_clk`` flops
+     - ``scan_lockup_2`` (dlxtn_2), before the ``reg_clk`` flops
      - cfo 982, search 213, xcorr 51, root 95, ``reg_clk`` 50
    * - ``scan_in[3]``
      - ``scan_out[3]``
@@ -500,9 +650,81 @@ scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk``
      - none
      - xcorr 1,384
 
-The eight chains hold all 11,121 scan flops. Within ``core_clk`` the chains cross regions without lock-up latches,
-since in shift every gate is open and the regions share one tree with 0.312 ns of skew. ``make test-scan-chains``
-shows the trace failing on the floorplan, where the chains are not stitched yet.
+The eight chains hold all 11,121 scan flops, and none of the spare flops. Within ``core_clk`` the chains cross
+regions without lock-up latches, since in shift every gate is open and the regions share one tree with 0.319 ns of
+skew. ``make test-scan-chains`` shows the trace failing on the floorplan, where the chains are not stitched yet.
+
+Spare cells
+-----------
+
+A logic fix found after the masks are made must go into the metal layers alone, so the layout carries spare cells
+in groups. Every group holds the same mix of sky130_fd_sc_hd cells, which the specification explains
+(section "Spare cells and decoupling"). Run ``m8`` has 115 groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - In each group
+     - In the block
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - 230 each
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 115 each
+   * - ``xor2_1``
+     - 1
+     - 115
+   * - ``mux2_1``
+     - 1
+     - 115
+   * - ``inv_1``
+     - 2
+     - 230
+   * - ``buf_2``, ``buf_4``
+     - 1 each
+     - 115 each
+   * - ``dfrtp_1`` (flop with an asynchronous reset)
+     - 1
+     - 115
+   * - ``sdlclkp_1`` (clock gate with a test enable)
+     - 1
+     - 115
+   * - ``conb_1`` (the group's tie cell)
+     - 1
+     - 115
+   * - Total
+     - 15
+     - 1,725 (12,950 um2, about 2% of the cell area)
+
+The flow places the groups after global placement. It first puts one beside the register port's ``reg_clk``
+logic (``spare_g000``), one beside the west port registers (``spare_g001``) and one beside the east port registers
+(``spare_g002``). It then adds groups until every point sampled on the rows (every 10 um along every fourth row)
+lies within 100 um of one. The floorplan check measures each sampled point's distance to the nearest group's centre.
+On run ``m8`` the farthest point lies 102.1 um from a group's centre on the placed layout and 103.2 um on the
+signed layout. Legalization moves a group's cells away from its site, so the check allows 110 um.
+
+.. figure:: images/spares.png
+   :alt: Spare groups as red squares with their numbers, between and around the six SRAMs
+   :width: 600
+
+   The 115 spare groups of run ``m8``, each drawn at least 25 um wide so that it can be seen, among the six SRAMs
+
+A spare cell is named ``spare_gNNN_CELL_K``, where NNN is the group, CELL the cell without the library prefix and
+K its index among the group's cells of that type (``spare_g017_nand2_1_1``, for example). Each group's tie cell
+``spare_gNNN_tie`` drives the net ``spare_gNNN_tie_low`` from its ``LO`` output. Every input of the group's other
+cells is on that net and every output is open, so the cells switch nothing. They are created after the scan chains
+are stitched, so no chain passes them. The clock pins of the flop and the clock gate are tied low as well, so the
+spare cells are off every clock tree and outside the clock report's count of ``core_clk`` flops. The hand-off
+netlist holds them. The flow keeps the spare gates from repair and resizing, and you must keep them, and the spare
+flops, through any removal of unloaded cells in your own flow.
+
+Metal-only fixes
+----------------
+
+.. metal-only fixes: to be written
 
 SRAM models
 -----------
@@ -536,12 +758,26 @@ instead. The files named are in the build folder:
      - ``analysis/activity_NAME.saif`` and ``.window`` for the windows search, packet and workload
    * - ``make power-activity``
      - ``analysis/power.csv`` and ``power_NAME.rpt``: power by group, gated and with the gates open
+   * - ``make power-groups``
+     - ``analysis/power_groups_NAME.csv``: the power of each window by unit and register bank, with each bank's
+       clock and data toggles a cycle
    * - ``make feed-points``
      - ``signoff/power_sources_west.toml`` from the feed points that the floorplan wrote (``FEED_EDGE`` picks
        the edge)
    * - ``make ir-feed``
      - ``analysis/ir.csv``: sign-off's ir check fed at both ends and at one end, each in its own output folder
+   * - ``make decap-report``
+     - ``analysis/decap.csv``: the decap cells, the plain fill and the spares, the decap near the trunk, the
+       regional gates and the local gates' feed drivers, the packet's switched capacitance and the droop estimate
+       of each region, from the power of the packet window
    * - ``make analysis``
-     - ``port-timing``, ``test-port-timing``, ``scan-chains``, ``power-activity`` and ``ir-feed`` in turn
+     - ``port-timing``, ``test-port-timing``, ``scan-chains``, ``power-activity``, ``ir-feed`` and
+       ``decap-report`` in turn
    * - ``make clock-report``
      - The clock figures of the Clocks section
+   * - ``make check-floorplan``, ``make check-floorplan CHECK_STAGE=eco``
+     - ``check_floorplan_place.log`` and ``check_floorplan_eco.log``: among the floorplan and scan checks, the
+       spare check of the placed and of the signed layout (each group complete and unused, the farthest row point)
+   * - ``make test-check-floorplan``
+     - The same checks on broken copies of the placed layout, which must fail, one of them with the spare groups
+       taken out of the west end
