@@ -724,7 +724,76 @@ flops, through any removal of unloaded cells in your own flow.
 Metal-only fixes
 ----------------
 
-.. metal-only fixes: to be written
+A logic fix found after the masks are made goes through ``make metal-eco``. The stage starts from the signed
+layout, never writes into its folder, and changes the metal and via layers alone: it reconnects spare cells,
+reroutes the nets whose pins changed, mends timing with spare buffers and streams a new GDS. No cell is added,
+removed, moved or resized, and the decaps and fill stay where they are.
+
+.. code-block:: shell
+
+   make metal-eco ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
+   make eco-equivalence ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
+   make eco-signoff ECO_PATCH=eco/NAME ECO_START=build/styrax_sync ECO_SIGNOFF_ONLY=logic
+
+``ECO_START`` is the build folder of the signed layout (its ``eco.odb``), and the stage works in
+``build/eco_NAME`` (``ECO_BUILD``). A fix needs only its patch folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The change to the RTL, which make applies to a copy in the build folder. The copy, synthesized with the
+       normal script, is the reference for the equivalence check and the sign-off of the changed layout.
+   * - ``patch.sv``
+     - The new logic as one module. Its inputs are signals that the signed netlist already has, its outputs the
+       signals that replace existing ones, and its registers keep the names that the RTL change gives them.
+   * - ``bindings.txt``
+     - One line a port: ``input PORT register NAME`` (a register's output), ``input PORT pin INST/PIN`` (the net
+       on that pin now), ``input PORT net NAME``, ``output PORT pin INST/PIN`` (the pin moves to the port's net),
+       or ``output PORT loads INST/PIN cone REGISTERS`` (the loads of that driver's net that lie in the fan-in
+       cones of those registers move). A bus binds bit by bit, as in ``abort_count[15:12]``.
+   * - ``patch.sdc``
+     - Optional: the clock and port delays for the patch's synthesis.
+
+Write the bindings against the signed netlist (``build/styrax_sync/eco.v``). Register names are the RTL's, and
+the names of cells that synthesis made stay the same for as long as the signed layout does. Reuse what the
+netlist already computes where you can: the drill takes two four-bit partial products of ``ABORT_COUNT`` from
+cells that were there, which keeps the load on those registers' outputs as signed.
+
+The stage then runs these steps:
+
+1. It synthesizes ``patch.sv`` with every cell but the spare mix kept out (``tools/eco_synth.tcl``).
+2. ``flow/eco_map.py`` gives each patch cell the nearest free spare of its type, from the mean place of what it
+   connects to. A ``nand2_1`` may take an ``o21ai_1`` or an ``a21oi_1``, a ``nor2_1`` an ``a21oi_1``, an
+   ``inv_1`` a ``nand2_1`` and each buffer the other, with inputs joined or left tied. It fails with a ``MISS`` line on a cell outside the mix, a binding to a net, pin or
+   register that the layout lacks, a net driven twice or read by nothing, and a spare farther than
+   ``ECO_REACH`` (200 um) from its place. ``make test-metal-eco`` shows it failing on two bad patches in
+   ``tests/cases``.
+3. ``flow/metal_eco.tcl`` makes the connections, reroutes the changed nets on met1 to met4, and times the patch at
+   ss and ff on the extracted routes. A pin that misses setup, hold or the 1.0 ns slew limit gets a free spare
+   buffer ahead of it, twice at most, and the stage fails if any miss remains. It writes ``metal_eco.def``, the
+   netlist and the GDS, and ``metal_eco.rpt`` with the spares used, the nets rerouted and the slack before and
+   after.
+
+A spare flop reaches its clock and its reset by binding them like any input: the drill joins its flag flop's
+``CLK`` to the net on ``u_cfg_regs.detect_count[0]/CLK``, the leaf of the counters' local gate, and ``RESET_B`` to
+the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. A spare clock gate
+takes its ``CLK`` from a leaf net in the same way, and its ``SCE`` from ``scan_en``. The spare flops are not scan
+flops and stay outside the chains.
+
+Layers. The sign-off configuration of a fix holds the cells and their places, the ports, pins, pin order and
+outline, and the wires and vias of ``via4`` and ``met5``, which carry only the supply grid, to the signed layout
+(its ``[frozen]`` table). Everything from ``mcon`` to ``met4`` may change: a new connection to a spare's pin lands
+an ``mcon`` on the pin's ``li1`` and runs on ``met1`` and up. The cells' own ``li1`` and ``licon`` are part of
+their drawn layouts and stay with them, but ``li1`` is not held in the frozen check, because each new ``mcon``
+brings its landing pad on ``li1`` inside the pin; the router lays no ``li1`` wire.
+
+The drill (``eco/drill``, not released) saturates ``DETECT_COUNT`` and ``ABORT_COUNT`` at 0xFFFF and shows the
+lost count in ``STATUS[9]``. Its record, with the spares used, the nets rerouted, the slack and the sign-off
+excerpts, is ``runs/eco_drill.rst``.
 
 SRAM models
 -----------

@@ -235,8 +235,8 @@ proc pin_point {iterm} {
 # Proc to mend one net's misses. A hold miss gets a buf_2 within 40 um of the failing pin. A setup or slew miss
 # gets a buf_4 within 40 um of the driver, which then drives the far loads: on a net of the patch every load farther
 # than 20 um from the driver, on a net of the start only the spare cells that the patch joined to it, so that the
-# start's own loads keep their wire. Where no buffer is left that near, one halfway to those loads serves, within
-# a fifth of their distance from the midpoint.
+# start's own loads keep their wire. Where no buffer is left that near, one halfway to those loads serves, no
+# farther from the midpoint than the midpoint is from the driver.
 proc mend_net {net_name kind pin_names} {
   global new_nets
   set block [ord::get_db_block]
@@ -289,7 +289,7 @@ proc mend_net {net_name kind pin_names} {
   set middle [list [expr {([lindex $origin 0] + $sum_x / [llength $far]) / 2}] \
     [expr {([lindex $origin 1] + $sum_y / [llength $far]) / 2}]]
   set span [expr {abs([lindex $middle 0] - [lindex $origin 0]) + abs([lindex $middle 1] - [lindex $origin 1])}]
-  buffer_ahead_of $far $middle $masters $kind [expr {0.4 * $span}]
+  buffer_ahead_of $far $middle $masters $kind [expr {$span}]
 }
 
 # Proc to tell a data net, which mending may buffer: no tie net, clock net or reset net

@@ -6,7 +6,10 @@ module eco_drill_patch (
   input  logic detect_event,
   input  logic abort_event,
   input  logic [15:0] detect_count,
-  input  logic [15:0] abort_count,
+  input  logic [3:0] abort_count_15_12,
+  input  logic [3:0] abort_count_7_4,
+  input  logic abort_count_3_0_full,
+  input  logic abort_count_11_8_full_n,
   input  logic status_select,
   input  logic status_bit_9_n,
   output logic detect_increment,
@@ -20,7 +23,7 @@ module eco_drill_patch (
 
   // Stop each counter at all ones
   assign detect_full = &detect_count;
-  assign abort_full = &abort_count;
+  assign abort_full = &abort_count_15_12 & &abort_count_7_4 & abort_count_3_0_full & ~abort_count_11_8_full_n;
   assign detect_increment = detect_event & ~detect_full;
   assign abort_increment = abort_event & ~abort_full;
 
