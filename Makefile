@@ -42,11 +42,12 @@ $(BUILD):
 	mkdir -p $@
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a stage is redone
-# only when the content of what it reads has changed
+# only when the content of what it reads has changed. Each make call writes its own new sum, so that calls side
+# by side on one build folder do not remove each other's.
 define stamp
 $(BUILD)/$(1).sum: FORCE $(3) | $(BUILD)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 # Macro views
