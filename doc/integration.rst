@@ -733,6 +733,7 @@ removed, moved or resized, and the decaps and fill stay where they are.
 
    make metal-eco ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
    make eco-equivalence ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
+   make eco-clock-report ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
    make eco-signoff ECO_PATCH=eco/NAME ECO_START=build/styrax_sync ECO_SIGNOFF_ONLY=logic
 
 ``ECO_START`` is the build folder of the signed layout (its ``eco.odb``), and the stage works in

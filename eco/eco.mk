@@ -18,7 +18,7 @@ ECO_MACRO_LEFS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m).lef)
 ECO_MACRO_LIBS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m)_TT_1p8V_25C.lib)
 ECO_ENV = BUILD=$(ECO_BUILD) MACRO_LEFS="$(ECO_MACRO_LEFS)" MACRO_LIBS="$(ECO_MACRO_LIBS)"
 
-.PHONY: metal-eco eco-equivalence eco-drill-sim eco-signoff test-metal-eco
+.PHONY: metal-eco eco-equivalence eco-drill-sim eco-clock-report eco-signoff test-metal-eco
 
 $(ECO_MACRO_DIR)/done: $(ECO_START)/macros/done
 	mkdir -p $(ECO_MACRO_DIR)
@@ -97,6 +97,10 @@ eco-equivalence: $(ECO_BUILD)/metal_eco.v $(ECO_BUILD)/synth/synth.v
 # The patch's own testbench on the patched layout's netlist
 eco-drill-sim: $(ECO_BUILD)/metal_eco.v
 	tests/eco_drill_sim.sh $(ECO_BUILD)/drill_sim $<
+
+# The project's clock report on the patched layout
+eco-clock-report: $(ECO_BUILD)/metal_eco.odb
+	CHECK_DATABASE=$< $(ECO_ENV) $(LAYOUT_RUN) $(ECO_BUILD)/clock_report.log flow/clock_report.tcl
 
 # Sign-off of the patched layout; ECO_SIGNOFF_ONLY names groups or checks, each set with its own output folder
 ECO_SIGNOFF_CONFIG ?= signoff/styrax_sync_$(ECO_NAME).toml
