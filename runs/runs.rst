@@ -146,4 +146,59 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 662,832
      - :doc:`release_1_1`
 
+   * - ``m7``
+     - ECO
+     - +0.788
+     - 0
+     - +0.086
+     - 
+     - 0
+     - 662,832
+     - :doc:`signoff_m8` (spares and decaps; west port registers under their window, far ``xcorr`` tree at 3.484 ns, workload 22.04 mW)
+   * - ``m8``
+     - sign-off
+     - +0.520
+     - 0
+     - +0.146
+     - 480 edges
+     - 0
+     - 662,832
+     - :doc:`signoff_m8`
+   * - ``r3``
+     - release sign-off
+     - +0.520
+     - 0
+     - +0.146
+     - 480 edges
+     - 0
+     - 662,832
+     - :doc:`release_1_2` (commit 0d2a884)
+   * - ``r4``
+     - release sign-off
+     - +0.520
+     - 0
+     - +0.146
+     - 480 edges
+     - 0
+     - 662,832
+     - :doc:`release_1_2` (commit 6db4016, release 1.2)
+   * - ``d1``
+     - metal-only ECO (drill), logic and timing sign-off
+     - +0.520
+     - 0
+     - +0.146
+     - 
+     - 0
+     - 662,832
+     - :doc:`eco_drill`
+   * - ``d2``
+     - metal-only ECO (drill), logic, timing, layout and decks sign-off
+     - +0.520
+     - 0
+     - +0.146
+     - 
+     - 0
+     - 662,832
+     - :doc:`eco_drill`
+
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
