@@ -115,8 +115,5 @@ figure = "corr_lane_cycles"
 value = "bench_corr_cycles * bench_lanes"
 max = 129.0
 
-# outline at RTL freeze: the die that gives 45% starting utilization, 2,202.94 x 1,387.20 um
-[[goal]]
-figure = "die_area_um2"
-min = 3049000.0
-max = 3062000.0
+# outline: rectangle 1.6:1 at 45% starting utilization, measured by the project's floorplan check;
+# no die-area goal while the outline follows the recovered cell area
