@@ -37,7 +37,7 @@ fi
 echo "equivalence: reference findings: $(awk '{ print $1 }' "$run/in/ref.findings" | sort | uniq -c | tr -s ' \n' ' ')"
 
 # Copy the netlist without the scan_out port; the chains are held still by scan_en and test_mode at 0
-perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' "$netlist" > "$run/in/netlist.v"
+perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^ +output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' "$netlist" > "$run/in/netlist.v"
 if grep -qE '^ *output .*scan_out' "$run/in/netlist.v" || ! grep -q '^ wire \[7:0\] scan_out;' "$run/in/netlist.v"; then
   echo "equivalence: FAIL, scan_out could not be taken off the netlist"
   exit 1
