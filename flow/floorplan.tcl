@@ -59,6 +59,14 @@ if {[llength $macros] != 6} {
   exit 1
 }
 
+# Report the outline that the netlist's cells would give at the starting utilization and aspect ratio, on the
+# site and row grid; the fixed outline below is set from this line at RTL freeze
+set derived_core_area [expr {$cell_area / $start_utilization + $macro_area}]
+set derived_height [snap_up [expr {sqrt($derived_core_area / $aspect_ratio)}] $row_height]
+set derived_width [snap_up [expr {$derived_core_area / $derived_height}] $site_width]
+puts [format "floorplan: %.0f%% at %.1f:1 gives a core of %.2f x %.2f um" [expr {100 * $start_utilization}] \
+  $aspect_ratio $derived_width $derived_height]
+
 # Fixed outline, frozen with the RTL at 45% starting utilization and 1.6:1. The core stands on the site and row
 # grid, 10.12 um in from the west and east die edges and 10.88 um from the south and north edges.
 set die_width 2202.94
