@@ -107,13 +107,14 @@ module fe_capture
   );
 
   // Sample indices, counted one edge after capture
+  // The gate passes only the strobe's edges, so the indices count on every edge they see.
   logic [15:0] latest_index_bw2;
   logic [15:0] latest_index_bw1;
 
   always_ff @(posedge sample_clk_bw2 or negedge rst_n) begin
     if (!rst_n) begin
       latest_index_bw2 <= 16'hffff;
-    end else if (port_strobe[SUBBAND_BW2]) begin
+    end else begin
       latest_index_bw2 <= latest_index_bw2 + 16'd1;
     end
   end
@@ -121,7 +122,7 @@ module fe_capture
   always_ff @(posedge sample_clk_bw1 or negedge rst_n) begin
     if (!rst_n) begin
       latest_index_bw1 <= 16'hffff;
-    end else if (port_strobe[SUBBAND_BW1]) begin
+    end else begin
       latest_index_bw1 <= latest_index_bw1 + 16'd1;
     end
   end
@@ -146,6 +147,7 @@ module fe_capture
 
   // Hold each sample for the history write, and its quantized form beside it (edge 1)
   // Each stream's registers stand between its SRAM and the autocorrelator, so each stream has a gate of its own.
+  // They load on every edge of their gate, which opens only on the strobe.
   logic stream_clk_c0_bw2;
   logic [FE_WIDTH-1:0] sample_i_c0_bw2;
   logic [FE_WIDTH-1:0] sample_q_c0_bw2;
@@ -167,12 +169,10 @@ module fe_capture
   );
 
   always_ff @(posedge stream_clk_c0_bw2) begin
-    if (port_strobe[SUBBAND_BW2]) begin
-      sample_i_c0_bw2 <= port_i[STREAM_C0_BW2];
-      sample_q_c0_bw2 <= port_q[STREAM_C0_BW2];
-      quant_i_c0_bw2 <= quantize(port_i[STREAM_C0_BW2]);
-      quant_q_c0_bw2 <= quantize(port_q[STREAM_C0_BW2]);
-    end
+    sample_i_c0_bw2 <= port_i[STREAM_C0_BW2];
+    sample_q_c0_bw2 <= port_q[STREAM_C0_BW2];
+    quant_i_c0_bw2 <= quantize(port_i[STREAM_C0_BW2]);
+    quant_q_c0_bw2 <= quantize(port_q[STREAM_C0_BW2]);
   end
 
   local_clock_gate u_clock_gate_c1_bw2 (
@@ -183,12 +183,10 @@ module fe_capture
   );
 
   always_ff @(posedge stream_clk_c1_bw2) begin
-    if (port_strobe[SUBBAND_BW2]) begin
-      sample_i_c1_bw2 <= port_i[STREAM_C1_BW2];
-      sample_q_c1_bw2 <= port_q[STREAM_C1_BW2];
-      quant_i_c1_bw2 <= quantize(port_i[STREAM_C1_BW2]);
-      quant_q_c1_bw2 <= quantize(port_q[STREAM_C1_BW2]);
-    end
+    sample_i_c1_bw2 <= port_i[STREAM_C1_BW2];
+    sample_q_c1_bw2 <= port_q[STREAM_C1_BW2];
+    quant_i_c1_bw2 <= quantize(port_i[STREAM_C1_BW2]);
+    quant_q_c1_bw2 <= quantize(port_q[STREAM_C1_BW2]);
   end
 
   local_clock_gate u_clock_gate_c0_bw1 (
@@ -199,12 +197,10 @@ module fe_capture
   );
 
   always_ff @(posedge stream_clk_c0_bw1) begin
-    if (port_strobe[SUBBAND_BW1]) begin
-      sample_i_c0_bw1 <= port_i[STREAM_C0_BW1];
-      sample_q_c0_bw1 <= port_q[STREAM_C0_BW1];
-      quant_i_c0_bw1 <= quantize(port_i[STREAM_C0_BW1]);
-      quant_q_c0_bw1 <= quantize(port_q[STREAM_C0_BW1]);
-    end
+    sample_i_c0_bw1 <= port_i[STREAM_C0_BW1];
+    sample_q_c0_bw1 <= port_q[STREAM_C0_BW1];
+    quant_i_c0_bw1 <= quantize(port_i[STREAM_C0_BW1]);
+    quant_q_c0_bw1 <= quantize(port_q[STREAM_C0_BW1]);
   end
 
   local_clock_gate u_clock_gate_c1_bw1 (
@@ -215,12 +211,10 @@ module fe_capture
   );
 
   always_ff @(posedge stream_clk_c1_bw1) begin
-    if (port_strobe[SUBBAND_BW1]) begin
-      sample_i_c1_bw1 <= port_i[STREAM_C1_BW1];
-      sample_q_c1_bw1 <= port_q[STREAM_C1_BW1];
-      quant_i_c1_bw1 <= quantize(port_i[STREAM_C1_BW1]);
-      quant_q_c1_bw1 <= quantize(port_q[STREAM_C1_BW1]);
-    end
+    sample_i_c1_bw1 <= port_i[STREAM_C1_BW1];
+    sample_q_c1_bw1 <= port_q[STREAM_C1_BW1];
+    quant_i_c1_bw1 <= quantize(port_i[STREAM_C1_BW1]);
+    quant_q_c1_bw1 <= quantize(port_q[STREAM_C1_BW1]);
   end
 
   // Register strobes (edge 1)

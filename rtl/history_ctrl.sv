@@ -177,14 +177,13 @@ module history_ctrl
   );
 
   // capture read data beside each macro
-  // These registers hold data only and have no reset.
+  // These registers hold data only and have no reset. Each loads on every edge of its gate, which opens only
+  // for a read of its own macro.
   for (genvar stream = 0; stream < 4; stream++) begin : g_capture
     logic [31:0] read_word;
 
     always_ff @(posedge capture_clk[stream]) begin
-      if (read_pending && (read_stream == 2'(stream))) begin
-        read_word <= port0_rdata[stream];
-      end
+      read_word <= port0_rdata[stream];
     end
 
     assign capture[stream] = read_word;

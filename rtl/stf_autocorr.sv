@@ -134,11 +134,12 @@ module stf_autocorr
   end
 
   // Advance the write pointer and note the first wrap
+  // Outside reset the gate opens only on quant_valid.
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       buffer_full <= 1'b0;
-    end else if (quant_valid) begin
+    end else begin
       write_pointer <= write_pointer + 1'b1;
       if (write_pointer == ADDRESS_WIDTH'(DEPTH - 1)) begin
         buffer_full <= 1'b1;

@@ -319,6 +319,7 @@ module sync_fsm
   );
 
   // take packet values at detection
+  // Outside reset the gate opens only on a detection.
   always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       detect_subband <= 1'b0;
@@ -330,7 +331,7 @@ module sync_fsm
       loop_periods <= '0;
       search_length <= '0;
       xcorr_threshold <= '0;
-    end else if (detect_event) begin
+    end else begin
       detect_subband <= ~detect_bw2;
       packet_reference_index_bw2 <= reference_index_bw2;
       packet_reference_index_bw1 <= reference_index_bw1;
