@@ -557,11 +557,18 @@ ahead of their start buffers to the common target.
 Local clock gates. Below the regional gates, 47 more sdlclkp_1 cells gate the register banks that load only on a
 strobe, and each history SRAM's ``clk0``, which is written once per sample. A search on noise would otherwise clock
 these registers 20 to 160 times for each load. Every local gate's enable is its registers' own load condition, or
-the union of them, formed from register outputs, and the registers keep that condition, so a gate held open
-changes no function. Gates whose registers have an asynchronous reset are also open while the synchronized reset
-is asserted, so that those registers see a clock edge during a reset held from power-up. Every test enable is
-``scan_en``, which opens the gates in shift. The west port registers, the strobe and valid registers, which load
-every cycle, and the state machine's own registers stay on the region's or the root's clock.
+the union of them, formed from register outputs. Gates whose registers have an asynchronous reset are also open
+while the synchronized reset is asserted, so that those registers see a clock edge during a reset held from
+power-up. Where the enable is exactly the registers' condition outside reset, the registers load on every edge
+that the gate passes and have no condition of their own, which saves an enable flop or a mux per bit. These are
+the sample indices and stream samples of ``fe_capture``, the write pointer of each ``stf_autocorr``, the read
+data captured in ``history_ctrl`` and the packet values of ``sync_fsm``. The testbench checks at every edge of
+these 15 gates that an open enable comes with the condition. A register keeps its condition where it is
+narrower than the enable (a word of a buffer bank, one of two counters), and where the gate also opens during
+reset and the register has no reset to hold it (the products of ``stf_autocorr``, the read data of
+``cfg_regs``). Every test enable is ``scan_en``, which opens the gates in shift. The west port registers, the
+strobe and valid registers, which load every cycle, and the state machine's own registers stay on the region's or
+the root's clock.
 
 The flop counts are those of the layout of run ``m6``. The last column gives how often the gate opens during a search
 on noise, in edges of ``core_clk``.
