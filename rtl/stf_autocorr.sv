@@ -110,27 +110,19 @@ module stf_autocorr
 
   // Store the new sample (edge 2)
   always_ff @(posedge bank_clk[0]) begin
-    if (bank_write[0]) begin
-      bank0[write_offset] <= write_word;
-    end
+    bank0[write_offset] <= write_word;
   end
 
   always_ff @(posedge bank_clk[1]) begin
-    if (bank_write[1]) begin
-      bank1[write_offset] <= write_word;
-    end
+    bank1[write_offset] <= write_word;
   end
 
   always_ff @(posedge bank_clk[2]) begin
-    if (bank_write[2]) begin
-      bank2[write_offset] <= write_word;
-    end
+    bank2[write_offset] <= write_word;
   end
 
   always_ff @(posedge bank_clk[3]) begin
-    if (bank_write[3]) begin
-      bank3[write_offset] <= write_word;
-    end
+    bank3[write_offset] <= write_word;
   end
 
   // Advance the write pointer and note the first wrap
@@ -181,7 +173,7 @@ module stf_autocorr
     end else if (quant_valid) begin
       fetch_active <= 1'b1;
       fetch_bank <= '0;
-    end else if (fetch_active) begin
+    end else begin
       lagged[fetch_bank] <= lag_written ? read_word : '0;
       fetch_bank <= fetch_bank + 1'b1;
       fetch_active <= (fetch_bank != 2'd3);

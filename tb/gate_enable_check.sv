@@ -6,7 +6,7 @@
 // registers had, formed here again from the registers it came from.
 module gate_enable_check;
 
-  localparam int GATES = 15;
+  localparam int GATES = 35;
   localparam int MAX_REPORTS = 10;
   localparam logic [3:0] STATE_SEARCH = 4'd1;
 
@@ -64,6 +64,68 @@ module gate_enable_check;
   assign gate_enable[9] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_sample.enable;
   assign load_condition[9] = valid_c1_bw1;
 
+  // Autocorrelators: circular buffer banks, and the lagged-word fetch
+  assign gate_clk[15] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank0.clk;
+  assign gate_enable[15] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank0.enable;
+  assign load_condition[15] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.bank_write[0];
+  assign gate_clk[16] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank1.clk;
+  assign gate_enable[16] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank1.enable;
+  assign load_condition[16] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.bank_write[1];
+  assign gate_clk[17] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank2.clk;
+  assign gate_enable[17] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank2.enable;
+  assign load_condition[17] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.bank_write[2];
+  assign gate_clk[18] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank3.clk;
+  assign gate_enable[18] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank3.enable;
+  assign load_condition[18] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.bank_write[3];
+  assign gate_clk[19] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank0.clk;
+  assign gate_enable[19] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank0.enable;
+  assign load_condition[19] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.bank_write[0];
+  assign gate_clk[20] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank1.clk;
+  assign gate_enable[20] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank1.enable;
+  assign load_condition[20] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.bank_write[1];
+  assign gate_clk[21] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank2.clk;
+  assign gate_enable[21] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank2.enable;
+  assign load_condition[21] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.bank_write[2];
+  assign gate_clk[22] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank3.clk;
+  assign gate_enable[22] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_bank3.enable;
+  assign load_condition[22] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.bank_write[3];
+  assign gate_clk[23] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank0.clk;
+  assign gate_enable[23] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank0.enable;
+  assign load_condition[23] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.bank_write[0];
+  assign gate_clk[24] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank1.clk;
+  assign gate_enable[24] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank1.enable;
+  assign load_condition[24] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.bank_write[1];
+  assign gate_clk[25] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank2.clk;
+  assign gate_enable[25] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank2.enable;
+  assign load_condition[25] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.bank_write[2];
+  assign gate_clk[26] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank3.clk;
+  assign gate_enable[26] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_bank3.enable;
+  assign load_condition[26] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.bank_write[3];
+  assign gate_clk[27] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank0.clk;
+  assign gate_enable[27] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank0.enable;
+  assign load_condition[27] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.bank_write[0];
+  assign gate_clk[28] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank1.clk;
+  assign gate_enable[28] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank1.enable;
+  assign load_condition[28] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.bank_write[1];
+  assign gate_clk[29] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank2.clk;
+  assign gate_enable[29] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank2.enable;
+  assign load_condition[29] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.bank_write[2];
+  assign gate_clk[30] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank3.clk;
+  assign gate_enable[30] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank3.enable;
+  assign load_condition[30] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.bank_write[3];
+  assign gate_clk[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_fetch.clk;
+  assign gate_enable[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_fetch.enable;
+  assign load_condition[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.fetch_active;
+  assign gate_clk[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_fetch.clk;
+  assign gate_enable[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_fetch.enable;
+  assign load_condition[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.fetch_active;
+  assign gate_clk[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_fetch.clk;
+  assign gate_enable[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_fetch.enable;
+  assign load_condition[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.fetch_active;
+  assign gate_clk[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_fetch.clk;
+  assign gate_enable[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_fetch.enable;
+  assign load_condition[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.fetch_active;
+
   // History port 0: read data captured beside each macro
   wire read_pending = styrax_sync_tb.dut.u_history_ctrl.read_pending;
   wire [1:0] read_stream = styrax_sync_tb.dut.u_history_ctrl.read_stream;
@@ -105,6 +167,26 @@ module gate_enable_check;
     gate_name[12] = "u_history_ctrl.u_clock_gate_capture_c0_bw1";
     gate_name[13] = "u_history_ctrl.u_clock_gate_capture_c1_bw1";
     gate_name[14] = "u_sync_fsm.u_clock_gate_detect";
+    gate_name[15] = "u_stf_autocorr_c0_bw2.u_clock_gate_bank0";
+    gate_name[16] = "u_stf_autocorr_c0_bw2.u_clock_gate_bank1";
+    gate_name[17] = "u_stf_autocorr_c0_bw2.u_clock_gate_bank2";
+    gate_name[18] = "u_stf_autocorr_c0_bw2.u_clock_gate_bank3";
+    gate_name[19] = "u_stf_autocorr_c1_bw2.u_clock_gate_bank0";
+    gate_name[20] = "u_stf_autocorr_c1_bw2.u_clock_gate_bank1";
+    gate_name[21] = "u_stf_autocorr_c1_bw2.u_clock_gate_bank2";
+    gate_name[22] = "u_stf_autocorr_c1_bw2.u_clock_gate_bank3";
+    gate_name[23] = "u_stf_autocorr_c0_bw1.u_clock_gate_bank0";
+    gate_name[24] = "u_stf_autocorr_c0_bw1.u_clock_gate_bank1";
+    gate_name[25] = "u_stf_autocorr_c0_bw1.u_clock_gate_bank2";
+    gate_name[26] = "u_stf_autocorr_c0_bw1.u_clock_gate_bank3";
+    gate_name[27] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank0";
+    gate_name[28] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank1";
+    gate_name[29] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank2";
+    gate_name[30] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank3";
+    gate_name[31] = "u_stf_autocorr_c0_bw2.u_clock_gate_fetch";
+    gate_name[32] = "u_stf_autocorr_c1_bw2.u_clock_gate_fetch";
+    gate_name[33] = "u_stf_autocorr_c0_bw1.u_clock_gate_fetch";
+    gate_name[34] = "u_stf_autocorr_c1_bw1.u_clock_gate_fetch";
   end
 
   // Judge each gate at every edge of its input clock, with the values its latch holds at that edge
