@@ -510,29 +510,30 @@ module xcorr_array #(
   end
 
   // coefficient ring
-  logic [LANES-1:0] lane_shift;
-  logic [LANES-1:0] lane_start;
-  logic [LANES-1:0] lane_live;
+  logic [LEAVES-1:0] leaf_shift;
+  logic [LEAVES-1:0] leaf_start;
+  logic [LEAVES-1:0] leaf_live;
   logic signed [styrax_pkg::XCORR_COEF_WIDTH-1:0] tap_i [LANES];
   logic signed [styrax_pkg::XCORR_COEF_WIDTH-1:0] tap_q [LANES];
   logic [LANES-1:0] tap_first;
   logic [LANES-1:0] tap_last;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_ring_control
-    assign lane_shift[lane] = leaf[lane / LANES_PER_LEAF].shift;
-    assign lane_start[lane] = leaf[lane / LANES_PER_LEAF].start;
-    assign lane_live[lane] = leaf[lane / LANES_PER_LEAF].live;
+  for (genvar index = 0; index < LEAVES; index++) begin : g_ring_control
+    assign leaf_shift[index] = leaf[index].shift;
+    assign leaf_start[index] = leaf[index].start;
+    assign leaf_live[index] = leaf[index].live;
   end
 
   xcorr_reference #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .LANES_PER_LEAF(LANES_PER_LEAF)
   ) u_reference (
     .clk(clk),
     .rst_n(rst_n),
     .bandwidth(decided_bandwidth),
-    .lane_shift(lane_shift),
-    .lane_start(lane_start),
-    .lane_live(lane_live),
+    .leaf_shift(leaf_shift),
+    .leaf_start(leaf_start),
+    .leaf_live(leaf_live),
     .tap_i(tap_i),
     .tap_q(tap_q),
     .tap_first(tap_first),

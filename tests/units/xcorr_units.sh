@@ -32,6 +32,9 @@ run() {
   fi
 }
 
+for lanes in 24 32 48; do
+  run xcorr_reference "lanes${lanes}" -GLANES=$lanes
+done
 run xcorr_lane default
 run xcorr_peak default
 run ltf_average bw2 -GBANDWIDTH=0
