@@ -356,8 +356,8 @@ searches or ``XCORR_BW1`` after 25,600 cycles. The averaging of a 1 MHz outcome 
 Rotator
 -------
 
-One pipelined CORDIC serves vectoring and rotation, one operation per cycle, for the CFO estimate, the loop and the
-correction. It has 16 iterations on 24-bit signed X and Y and a 16-bit angle Z, with the table
+One CORDIC serves vectoring and rotation for the CFO estimate, the loop and the correction. It has 16 iterations on
+24-bit signed X and Y and a 16-bit angle Z, with the table
 alpha\ :sub:`i` = round(2\ :sup:`16` atan(2\ :sup:`-i`) / (2 pi)) for i = 0..15.
 
 Vectoring. The input (X, Y) is L shifted right arithmetically by the smallest s in 0..12 for which both components lie
@@ -373,6 +373,17 @@ A stored sample enters as X = I << 4, Y = Q << 4 (24-bit). After the iterations 
 g(v) = (v >>> 1) + (v >>> 3) - (v >>> 6) - (v >>> 9), close to the inverse CORDIC gain, and the result is
 saturate16((g(v) + 8) >>> 4). For the loop, L\ :sub:`m` is normalized as for vectoring, rotated, and the rotated X
 and Y are vectored without scaling.
+
+Folding. The iterations run in a loop of four stages of two iterations each, and every operation goes round it
+twice, through iterations 0 to 7 and then 8 to 15. An operation's result leaves the rotator 12 cycles after the
+operation enters, and the rotator takes one operation every two cycles on average. An operation on its first pass
+takes the loop's entry again four cycles after it entered, so no operation may enter four cycles after another.
+The estimate and the loop issue one operation at a time. The correction needs one port 0 read and one port 0 write
+for each sample of each chain, so the port bounds it to 10 operations in 20 cycles, which the rotator meets.
+``cfo_loop`` reads first and writes in the cycles in which it asks for no read, keeps at most 8 samples between
+read and write, and never asks for a read four cycles after one was taken, because each read's sample enters the
+rotator a fixed number of cycles later. The unit and top-level testbenches measure 2.4 to 2.7 cycles for each
+sample of each chain, setup included, within the bound of 3 that the schedule uses.
 
 Correlator schedule
 -------------------
@@ -859,7 +870,7 @@ Units
      - Full-precision lag-W autocorrelation over the CFO window and loop periods, band decision
    * - ``rotator``
      - cfo
-     - Pipelined CORDIC, vectoring and rotation
+     - Folded CORDIC, vectoring and rotation
    * - ``cfo_loop``
      - cfo
      - Coarse estimate, second-order loop, word, correction sequencing

@@ -48,6 +48,7 @@ module cfo_loop (
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int ROTATOR_LOOP = 4;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -111,8 +112,9 @@ module cfo_loop (
   logic read_chain;
   logic [15:0] write_index;
   logic write_chain;
+  logic [15:0] read_next;
   logic read_stored;
-  logic settled;
+  logic [ROTATOR_LOOP-1:0] recent_reads;
   logic [3:0] in_flight;
   logic can_read;
   logic read_taken;
@@ -148,15 +150,17 @@ module cfo_loop (
     end
   end
 
-  // Port 0 requests, writes first
-  assign can_read = state == CORRECT && read_index != takeover_index && settled && read_stored &&
-                    in_flight < 4'(QUEUE_DEPTH) && queue_count == 4'd0;
+  // Port 0 requests, reads first
+  // A read's sample enters the rotator a fixed number of cycles later, and the rotator cannot take an operation
+  // four cycles after another, so no read follows another by four cycles. A write waits while a read is asked for.
+  assign can_read = state == CORRECT && read_index != takeover_index && read_stored &&
+                    in_flight < 4'(QUEUE_DEPTH) && !recent_reads[ROTATOR_LOOP-1];
   assign correct_read_req = can_read && correct_start;
   assign correct_read_stream = {correct_subband, read_chain};
   assign correct_read_addr = read_index[8:0];
   assign read_taken = correct_read_req && hist_read_ready;
 
-  assign hist_write_req = state == CORRECT && queue_count != 4'd0 && correct_start;
+  assign hist_write_req = state == CORRECT && queue_count != 4'd0 && correct_start && !can_read;
   assign hist_write_stream = {correct_subband, write_chain};
   assign hist_write_addr = write_index[8:0];
   assign hist_write_data = queue_data[queue_head];
@@ -200,11 +204,16 @@ module cfo_loop (
 
   assign rotator_flush = stopped;
 
+  // look ahead to the index of the next read, so that reads can follow each other
+  assign read_next = read_index + 16'(read_taken && read_chain);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stored <= 1'b0;
+      recent_reads <= '0;
     end else begin
-      read_stored <= is_stored(correct_subband ? stored_index_bw1 : stored_index_bw2, read_index);
+      read_stored <= is_stored(correct_subband ? stored_index_bw1 : stored_index_bw2, read_next);
+      recent_reads <= {recent_reads[ROTATOR_LOOP-2:0], read_taken};
     end
   end
 
@@ -233,7 +242,6 @@ module cfo_loop (
       read_chain <= 1'b0;
       write_index <= 16'd0;
       write_chain <= 1'b0;
-      settled <= 1'b0;
       in_flight <= 4'd0;
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
@@ -244,7 +252,6 @@ module cfo_loop (
       period <= 3'd0;
       word_ready <= 1'b0;
       cfo_word <= 16'd0;
-      settled <= 1'b0;
       in_flight <= 4'd0;
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
@@ -363,13 +370,9 @@ module cfo_loop (
       endcase
 
       // Correction traffic
-      settled <= state == CORRECT && !(read_taken && read_chain);
-
       if (read_taken) begin
         read_chain <= !read_chain;
-        if (read_chain) begin
-          read_index <= read_index + 16'd1;
-        end
+        read_index <= read_next;
       end
 
       // angle (n1 - n) v falls by v per sample

@@ -1,4 +1,4 @@
-// CFO rotator, pipelined CORDIC
+// CFO rotator, folded CORDIC
 module rotator (
   input  logic clk,
   input  logic rst_n,
@@ -20,7 +20,8 @@ module rotator (
 );
 
   localparam int ITERATIONS = 16;
-  localparam int STAGES = ITERATIONS / 2;
+  localparam int HALF = ITERATIONS / 2;
+  localparam int STAGES = HALF / 2;
 
   // round(2^16 atan(2^-i) / (2 pi))
   localparam logic [15:0] ALPHA [ITERATIONS] = '{
@@ -74,46 +75,71 @@ module rotator (
 
   // Quadrant stage
   logic quadrant_flip;
-
-  logic [STAGES:0] iter_valid;
-  logic [STAGES-1:0] iter_rotate;
-  logic [STAGES:0] iter_scale;
-  logic [STAGES:0][23:0] iter_x;
-  logic [STAGES:0][23:0] iter_y;
-  logic [STAGES:0][15:0] iter_z;
+  logic start_valid;
+  logic start_rotate;
+  logic start_scale;
+  logic signed [23:0] start_x;
+  logic signed [23:0] start_y;
+  logic [15:0] start_z;
 
   // vectoring folds the left half plane, rotation the angles beyond a quarter turn
   assign quadrant_flip = norm_rotate ? (norm_angle[15] ^ norm_angle[14]) : norm_x[23];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      iter_valid[0] <= 1'b0;
+      start_valid <= 1'b0;
     end else begin
-      iter_valid[0] <= norm_valid && !flush;
+      start_valid <= norm_valid && !flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    iter_rotate[0] <= norm_rotate;
-    iter_scale[0] <= norm_scale;
-    iter_x[0] <= quadrant_flip ? -norm_x : norm_x;
-    iter_y[0] <= quadrant_flip ? -norm_y : norm_y;
+    start_rotate <= norm_rotate;
+    start_scale <= norm_scale;
+    start_x <= quadrant_flip ? -norm_x : norm_x;
+    start_y <= quadrant_flip ? -norm_y : norm_y;
     if (norm_rotate) begin
-      iter_z[0] <= norm_angle ^ {quadrant_flip, 15'd0};
+      start_z <= norm_angle ^ {quadrant_flip, 15'd0};
     end else begin
-      iter_z[0] <= {quadrant_flip, 15'd0};
+      start_z <= {quadrant_flip, 15'd0};
     end
   end
 
-  // Iterations, two per stage
+  // Iteration loop
+  // Each operation passes the four stages twice, iterations 0 to 7 on the first pass and 8 to 15 on the second,
+  // so one operation can enter every two cycles on average. An operation on its first pass leaves the last stage
+  // in the cycle in which an operation that entered four cycles after it would reach the first stage. cfo_loop
+  // spaces its operations so that this never happens, and the testbenches check it.
+  logic recirculate;
+  logic [STAGES-1:0] loop_valid;
+  logic [STAGES-1:0] loop_second;
+  logic [STAGES-1:0] loop_rotate;
+  logic [STAGES-1:0] loop_scale;
+  logic [STAGES-1:0][23:0] loop_x;
+  logic [STAGES-1:0][23:0] loop_y;
+  logic [STAGES-1:0][15:0] loop_z;
+
+  assign recirculate = loop_valid[STAGES-1] && !loop_second[STAGES-1];
+
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int FIRST = 2 * stage;
     localparam int SECOND = 2 * stage + 1;
 
-    logic first_ccw;
-    logic second_ccw;
+    logic this_valid;
+    logic this_second;
+    logic this_rotate;
+    logic this_scale;
     logic signed [23:0] this_x;
     logic signed [23:0] this_y;
+    logic [15:0] this_z;
+    logic first_ccw;
+    logic second_ccw;
+    logic signed [23:0] first_x_shift;
+    logic signed [23:0] first_y_shift;
+    logic [15:0] first_alpha;
+    logic signed [23:0] second_x_shift;
+    logic signed [23:0] second_y_shift;
+    logic [15:0] second_alpha;
     logic signed [23:0] mid_x;
     logic signed [23:0] mid_y;
     logic [15:0] mid_z;
@@ -121,62 +147,103 @@ module rotator (
     logic signed [23:0] next_y;
     logic [15:0] next_z;
 
+    // take a second pass ahead of a new operation
+    if (stage == 0) begin : g_entry
+      assign this_valid = recirculate || start_valid;
+      assign this_second = recirculate;
+      assign this_rotate = recirculate ? loop_rotate[STAGES-1] : start_rotate;
+      assign this_scale = recirculate ? loop_scale[STAGES-1] : start_scale;
+      assign this_x = recirculate ? loop_x[STAGES-1] : start_x;
+      assign this_y = recirculate ? loop_y[STAGES-1] : start_y;
+      assign this_z = recirculate ? loop_z[STAGES-1] : start_z;
+    end else begin : g_chain
+      assign this_valid = loop_valid[stage-1];
+      assign this_second = loop_second[stage-1];
+      assign this_rotate = loop_rotate[stage-1];
+      assign this_scale = loop_scale[stage-1];
+      assign this_x = loop_x[stage-1];
+      assign this_y = loop_y[stage-1];
+      assign this_z = loop_z[stage-1];
+    end
+
+    // pick the shifts and angles of this pass
+    always_comb begin
+      if (this_second) begin
+        first_x_shift = this_x >>> (FIRST + HALF);
+        first_y_shift = this_y >>> (FIRST + HALF);
+        first_alpha = ALPHA[FIRST+HALF];
+      end else begin
+        first_x_shift = this_x >>> FIRST;
+        first_y_shift = this_y >>> FIRST;
+        first_alpha = ALPHA[FIRST];
+      end
+    end
+
     // turn counterclockwise toward Z = 0 or toward Y = 0
-    assign this_x = iter_x[stage];
-    assign this_y = iter_y[stage];
+    always_comb begin
+      first_ccw = this_rotate ? !this_z[15] : this_y[23];
+      if (first_ccw) begin
+        mid_x = this_x - first_y_shift;
+        mid_y = this_y + first_x_shift;
+        mid_z = this_z - first_alpha;
+      end else begin
+        mid_x = this_x + first_y_shift;
+        mid_y = this_y - first_x_shift;
+        mid_z = this_z + first_alpha;
+      end
+    end
 
     always_comb begin
-      first_ccw = iter_rotate[stage] ? !iter_z[stage][15] : this_y[23];
-      if (first_ccw) begin
-        mid_x = this_x - (this_y >>> FIRST);
-        mid_y = this_y + (this_x >>> FIRST);
-        mid_z = iter_z[stage] - ALPHA[FIRST];
+      if (this_second) begin
+        second_x_shift = mid_x >>> (SECOND + HALF);
+        second_y_shift = mid_y >>> (SECOND + HALF);
+        second_alpha = ALPHA[SECOND+HALF];
       end else begin
-        mid_x = this_x + (this_y >>> FIRST);
-        mid_y = this_y - (this_x >>> FIRST);
-        mid_z = iter_z[stage] + ALPHA[FIRST];
+        second_x_shift = mid_x >>> SECOND;
+        second_y_shift = mid_y >>> SECOND;
+        second_alpha = ALPHA[SECOND];
       end
+    end
 
-      second_ccw = iter_rotate[stage] ? !mid_z[15] : mid_y[23];
+    always_comb begin
+      second_ccw = this_rotate ? !mid_z[15] : mid_y[23];
       if (second_ccw) begin
-        next_x = mid_x - (mid_y >>> SECOND);
-        next_y = mid_y + (mid_x >>> SECOND);
-        next_z = mid_z - ALPHA[SECOND];
+        next_x = mid_x - second_y_shift;
+        next_y = mid_y + second_x_shift;
+        next_z = mid_z - second_alpha;
       end else begin
-        next_x = mid_x + (mid_y >>> SECOND);
-        next_y = mid_y - (mid_x >>> SECOND);
-        next_z = mid_z + ALPHA[SECOND];
+        next_x = mid_x + second_y_shift;
+        next_y = mid_y - second_x_shift;
+        next_z = mid_z + second_alpha;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        iter_valid[stage+1] <= 1'b0;
+        loop_valid[stage] <= 1'b0;
       end else begin
-        iter_valid[stage+1] <= iter_valid[stage] && !flush;
-      end
-    end
-
-    // the mode is not needed after the last stage
-    if (stage < STAGES - 1) begin : g_mode
-      always_ff @(posedge clk) begin
-        iter_rotate[stage+1] <= iter_rotate[stage];
+        loop_valid[stage] <= this_valid && !flush;
       end
     end
 
     always_ff @(posedge clk) begin
-      iter_scale[stage+1] <= iter_scale[stage];
-      iter_x[stage+1] <= next_x;
-      iter_y[stage+1] <= next_y;
-      iter_z[stage+1] <= next_z;
+      loop_second[stage] <= this_second;
+      loop_rotate[stage] <= this_rotate;
+      loop_scale[stage] <= this_scale;
+      loop_x[stage] <= next_x;
+      loop_y[stage] <= next_y;
+      loop_z[stage] <= next_z;
     end
   end
 
   // Unscaled result
-  assign out_valid = iter_valid[STAGES] && !iter_scale[STAGES];
-  assign out_x = iter_x[STAGES];
-  assign out_y = iter_y[STAGES];
-  assign out_angle = iter_z[STAGES];
+  logic finished;
+
+  assign finished = loop_valid[STAGES-1] && loop_second[STAGES-1];
+  assign out_valid = finished && !loop_scale[STAGES-1];
+  assign out_x = loop_x[STAGES-1];
+  assign out_y = loop_y[STAGES-1];
+  assign out_angle = loop_z[STAGES-1];
 
   // Gain scaling of samples
   logic scaled_valid;
@@ -203,14 +270,14 @@ module rotator (
       scaled_valid <= 1'b0;
       sample_valid <= 1'b0;
     end else begin
-      scaled_valid <= iter_valid[STAGES] && iter_scale[STAGES] && !flush;
+      scaled_valid <= finished && loop_scale[STAGES-1] && !flush;
       sample_valid <= scaled_valid && !flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_x <= inverse_gain(signed'(iter_x[STAGES]));
-    scaled_y <= inverse_gain(signed'(iter_y[STAGES]));
+    scaled_x <= inverse_gain(signed'(loop_x[STAGES-1]));
+    scaled_y <= inverse_gain(signed'(loop_y[STAGES-1]));
   end
 
   // round to the stored format

@@ -150,6 +150,26 @@ module cfo_loop_tb #(
     end
   end
 
+  // Rotator entry and demand
+  // The rotator loses an operation that reaches its loop entry while an earlier one takes it for a second pass.
+  logic [19:0] recent_operations = '0;
+  int most_operations = 0;
+  int entry_collisions = 0;
+  real worst_rate = 0.0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      recent_operations = {recent_operations[18:0], rotator_in_valid && !rotator_flush};
+      if ($countones(recent_operations) > most_operations) begin
+        most_operations = $countones(recent_operations);
+      end
+      if (u_rotator.start_valid && u_rotator.recirculate) begin
+        entry_collisions++;
+        check(1'b0, "operation lost at the rotator's loop entry");
+      end
+    end
+  end
+
   // Nothing on port 0 while both starts are low
   always @(posedge clk) begin
     if (rst_n && !cfo_start && !correct_start) begin
@@ -392,6 +412,33 @@ module cfo_loop_tb #(
              latency, takeover_index[0], takeover_index[1], signed'(16'(takeover_index[0] - search_start[0])),
              expected_dual ? signed'(16'(takeover_index[1] - search_start[1])) : 0, timeout + 1);
 
+    // Without port stalls a correction keeps to the schedule's bound: the take-over, then 40 cycles for each
+    // subband and 3 for each sample of each chain
+    begin
+      int spans [2];
+      int subbands;
+      int bound;
+      subbands = 0;
+      bound = 8;
+      for (int band = 0; band < 2; band++) begin
+        spans[band] = signed'(16'(takeover_index[band] - search_start[band]));
+        if ((band == 0 || expected_dual) && spans[band] > 0) begin
+          subbands++;
+          bound += 40 + 6 * spans[band];
+        end else begin
+          spans[band] = 0;
+        end
+      end
+      if (spans[0] + spans[1] > 0) begin
+        if (real'(timeout + 1) / real'(2 * (spans[0] + spans[1])) > worst_rate && !stall_enable) begin
+          worst_rate = real'(timeout + 1) / real'(2 * (spans[0] + spans[1]));
+        end
+        if (!stall_enable) begin
+          check(timeout + 1 <= bound, $sformatf("correction in %0d cycles, bound %0d", timeout + 1, bound));
+        end
+      end
+    end
+
     // Every address of both chains of both subbands: corrected below n1 from p_lo where the subband is
     // corrected (2 MHz always, 1 MHz for a dual packet), as delivered elsewhere
     for (int band = 0; band < 2; band++) begin
@@ -449,6 +496,9 @@ module cfo_loop_tb #(
 
     $display("worst latency from the last sample stored to edge E: %0d cycles", worst_latency);
     $display("read latency %0d cycles", READ_LATENCY);
+    $display("rotator: at most %0d operations in any 20 cycles, %0d lost at the loop entry", most_operations,
+             entry_collisions);
+    $display("correction without port stalls: at most %0.2f cycles for each sample of each chain", worst_rate);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "cfo_loop_tb failed");

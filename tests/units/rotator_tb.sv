@@ -168,9 +168,9 @@ module rotator_tb;
     end
   endtask
 
-  // Compare outputs against the queues
+  // Compare outputs against the queues; a result in the cycle of a flush may or may not be one the flush drops
   always @(posedge clk) begin
-    if (rst_n && out_valid) begin
+    if (rst_n && out_valid && !flush) begin
       raw_t expected;
       if (raw_queue.size() == 0) begin
         check(1'b0, "unexpected out_valid");
@@ -197,7 +197,7 @@ module rotator_tb;
         end
       end
     end
-    if (rst_n && sample_valid) begin
+    if (rst_n && sample_valid && !flush) begin
       sample_t expected;
       if (sample_queue.size() == 0) begin
         check(1'b0, "unexpected sample_valid");
@@ -229,9 +229,47 @@ module rotator_tb;
     end
   end
 
+  // Operations issued in the last four cycles, newest in bit 0. An operation may not follow another by four
+  // cycles, because the first one then takes the loop's entry for its second pass.
+  logic [3:0] recent = '0;
+  int entry_collisions = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && dut.start_valid && dut.recirculate) begin
+      entry_collisions++;
+      check(1'b0, "operation lost at the loop entry");
+    end
+  end
+
+  task automatic next_cycle(input bit issued);
+    @(posedge clk);
+    recent = {recent[2:0], issued};
+  endtask
+
   task automatic idle_cycle();
     in_valid <= 1'b0;
-    @(posedge clk);
+    next_cycle(1'b0);
+  endtask
+
+  // Issue one operation if the rotator can take it, else wait a cycle; return whether it was issued
+  task automatic offer(input int kind, output bit issued);
+    issued = !recent[3];
+    if (issued) begin
+      issue(kind);
+      next_cycle(1'b1);
+    end else begin
+      idle_cycle();
+    end
+  endtask
+
+  task automatic drain();
+    idle_cycle();
+    repeat (20) idle_cycle();
+    check(raw_queue.size() == 0 && sample_queue.size() == 0, "every result delivered");
+    raw_queue.delete();
+    sample_queue.delete();
   endtask
 
   initial begin
@@ -240,29 +278,50 @@ module rotator_tb;
     rst_n <= 1'b1;
     @(posedge clk);
 
-    // one kind at a time, back to back
+    // one kind at a time, as fast as the rotator takes them
     for (int kind = 0; kind < 4; kind++) begin
-      $display("kind %0d: 2000 operations back to back", kind);
-      for (int n = 0; n < 2000; n++) begin
-        issue(kind);
-        @(posedge clk);
+      longint first_cycle;
+      first_cycle = cycle;
+      for (int n = 0; n < 2000;) begin
+        bit issued;
+        offer(kind, issued);
+        n += int'(issued);
       end
-      idle_cycle();
-      repeat (20) @(posedge clk);
+      $display("kind %0d: 2000 operations at full rate in %0d cycles", kind, cycle - first_cycle);
+      check(cycle - first_cycle <= 4000, "one operation every two cycles at full rate");
+      drain();
     end
 
     // all kinds mixed, with gaps
     $display("mixed kinds with gaps: 4000 operations");
-    for (int n = 0; n < 4000; n++) begin
+    for (int n = 0; n < 4000;) begin
+      bit issued;
       if ($urandom_range(3, 0) == 0) begin
         idle_cycle();
       end else begin
-        issue($urandom_range(3, 0));
-        @(posedge clk);
+        offer($urandom_range(3, 0), issued);
+        n += int'(issued);
       end
     end
-    idle_cycle();
-    repeat (20) @(posedge clk);
+    drain();
+
+    // every pattern of eight cycles that the rotator takes, repeated
+    $display("patterns of eight cycles");
+    for (int pattern = 0; pattern < 256; pattern++) begin
+      if ((pattern & (pattern >> 4) & 15) != 0) begin
+        continue;
+      end
+      for (int n = 0; n < 24; n++) begin
+        if (pattern[n % 8]) begin
+          check(!recent[3], "pattern allowed");
+          issue($urandom_range(3, 0));
+          next_cycle(1'b1);
+        end else begin
+          idle_cycle();
+        end
+      end
+    end
+    drain();
 
     // axes and extremes
     $display("axes and extremes");
@@ -271,6 +330,9 @@ module rotator_tb;
     end
     for (int n = 0; n < 8; n++) begin
       logic signed [31:0] big;
+      while (recent[3]) begin
+        idle_cycle();
+      end
       big = n[0] ? 32'h7fffffff : 32'h80000000;
       in_valid <= 1'b1;
       in_rotate <= 1'b0;
@@ -290,32 +352,34 @@ module rotator_tb;
         raw.bound = 4.0;
         raw_queue.push_back(raw);
       end
-      @(posedge clk);
+      next_cycle(1'b1);
     end
-    idle_cycle();
-    repeat (20) @(posedge clk);
+    drain();
 
-    // flush drops operations in flight
-    $display("flush");
-    for (int n = 0; n < 6; n++) begin
-      issue(n % 4);
-      @(posedge clk);
+    // flush drops operations in flight, whatever stage or pass they are in, and the next one goes through
+    $display("flush after 1 to 16 cycles of operations");
+    for (int length = 1; length <= 16; length++) begin
+      for (int n = 0; n < length; n++) begin
+        bit issued;
+        offer(n % 4, issued);
+      end
+      in_valid <= 1'b0;
+      flush <= 1'b1;
+      next_cycle(1'b0);
+      flush <= 1'b0;
+      raw_queue.delete();
+      sample_queue.delete();
+      recent = '0;
+      for (int n = 0; n < 6; n++) begin
+        bit issued;
+        offer(n % 4, issued);
+      end
+      drain();
     end
-    in_valid <= 1'b0;
-    flush <= 1'b1;
-    @(posedge clk);
-    flush <= 1'b0;
-    raw_queue.delete();
-    sample_queue.delete();
-    repeat (20) @(posedge clk);
-    issue(0);
-    @(posedge clk);
-    idle_cycle();
-    repeat (20) @(posedge clk);
-    check(raw_queue.size() == 0 && sample_queue.size() == 0, "result after flush");
 
     $display("atan2 on %0d vectors of magnitude 2^20 or more: worst %0d LSB; worst scaled sample error %f LSB",
              atan_checked, atan_worst, scale_worst);
+    $display("%0d operations lost at the loop entry", entry_collisions);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "rotator_tb failed");
