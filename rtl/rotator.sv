@@ -246,7 +246,6 @@ module rotator (
   assign out_angle = loop_z[STAGES-1];
 
   // Gain scaling of samples
-  logic scaled_valid;
   logic signed [23:0] scaled_x;
   logic signed [23:0] scaled_y;
   logic signed [20:0] rounded_x;
@@ -265,24 +264,20 @@ module rotator (
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scaled_valid <= 1'b0;
-      sample_valid <= 1'b0;
-    end else begin
-      scaled_valid <= finished && loop_scale[STAGES-1] && !flush;
-      sample_valid <= scaled_valid && !flush;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    scaled_x <= inverse_gain(signed'(loop_x[STAGES-1]));
-    scaled_y <= inverse_gain(signed'(loop_y[STAGES-1]));
-  end
+  assign scaled_x = inverse_gain(signed'(loop_x[STAGES-1]));
+  assign scaled_y = inverse_gain(signed'(loop_y[STAGES-1]));
 
   // round to the stored format
   assign rounded_x = 21'((25'(scaled_x) + 25'sd8) >>> 4);
   assign rounded_y = 21'((25'(scaled_y) + 25'sd8) >>> 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= finished && loop_scale[STAGES-1] && !flush;
+    end
+  end
 
   always_ff @(posedge clk) begin
     sample_i <= saturate16(rounded_x);
