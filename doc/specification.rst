@@ -375,16 +375,17 @@ saturate16((g(v) + 8) >>> 4). For the loop, L\ :sub:`m` is normalized as for vec
 and Y are vectored without scaling.
 
 Folding. The iterations run in a loop of four stages of two iterations each, and every operation goes round it twice,
-through iterations 0 to 7 and then 8 to 15. A vectoring or rotation result is ready 10 cycles after its operation
-enters, and a corrected sample 11 cycles after, with the gain scaling and rounding in one stage. The rotator takes one
-operation every two cycles on average. An operation on its first pass takes the loop's entry again four cycles after
-it entered, so no operation may enter four cycles after another. The estimate and the loop issue one operation at a
-time. The correction needs one port 0 read and one port 0 write for each sample of each chain, so the port holds it to
-one operation every two cycles on average. The testbench runs see at most 11 operations in any 20 cycles, and the
-rotator can take 12. ``cfo_loop`` reads first and writes in the cycles in which it asks for no read, keeps at most 8
-samples between read and write, and never asks for a read four cycles after one was taken, because each read's sample
-enters the rotator a fixed number of cycles later. The unit and top-level testbenches measure 2.4 to 2.7 cycles for
-each sample of each chain, setup included, within the bound of 3 that the schedule uses.
+through iterations 0 to 7 and then 8 to 15. A vectoring or rotation result is ready 9 cycles after its operation
+enters, and a corrected sample 10 cycles after, with the normalization and quadrant fold in one stage before the loop
+and the gain scaling and rounding in one stage after it. The rotator takes one operation every two cycles on average.
+An operation on its first pass takes the loop's entry again four cycles after it entered, so no operation may enter
+four cycles after another. The estimate and the loop issue one operation at a time. The correction needs one port 0
+read and one port 0 write for each sample of each chain, so the port holds it to one operation every two cycles on
+average. The testbench runs see at most 11 operations in any 20 cycles, and the rotator can take 12. ``cfo_loop``
+reads first and writes in the cycles in which it asks for no read, keeps at most 8 samples between read and write, and
+never asks for a read four cycles after one was taken, because each read's sample enters the rotator a fixed number of
+cycles later. The unit and top-level testbenches measure 2.3 to 2.6 cycles for each sample of each chain, setup
+included, within the bound of 3 that the schedule uses.
 
 Correlator schedule
 -------------------

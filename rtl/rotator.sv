@@ -29,17 +29,20 @@ module rotator (
     16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
   };
 
-  // Normalization stage
+  // Normalization and quadrant stage
   logic [3:0] shift;
   logic [30:0] change_x;
   logic [30:0] change_y;
+  logic signed [23:0] shifted_x;
+  logic signed [23:0] shifted_y;
+  logic quadrant_flip;
 
-  logic norm_valid;
-  logic norm_rotate;
-  logic norm_scale;
-  logic signed [23:0] norm_x;
-  logic signed [23:0] norm_y;
-  logic [15:0] norm_angle;
+  logic start_valid;
+  logic start_rotate;
+  logic start_scale;
+  logic signed [23:0] start_x;
+  logic signed [23:0] start_y;
+  logic [15:0] start_z;
 
   // mark bits that differ from the sign
   assign change_x = in_x[30:0] ^ {31{in_x[31]}};
@@ -57,49 +60,27 @@ module rotator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      norm_valid <= 1'b0;
-    end else begin
-      norm_valid <= in_valid && !flush;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    norm_rotate <= in_rotate;
-    norm_scale <= in_scale;
-    norm_x <= 24'($signed(in_x) >>> shift);
-    norm_y <= 24'($signed(in_y) >>> shift);
-    norm_angle <= in_angle;
-  end
-
-  // Quadrant stage
-  logic quadrant_flip;
-  logic start_valid;
-  logic start_rotate;
-  logic start_scale;
-  logic signed [23:0] start_x;
-  logic signed [23:0] start_y;
-  logic [15:0] start_z;
+  assign shifted_x = 24'($signed(in_x) >>> shift);
+  assign shifted_y = 24'($signed(in_y) >>> shift);
 
   // vectoring folds the left half plane, rotation the angles beyond a quarter turn
-  assign quadrant_flip = norm_rotate ? (norm_angle[15] ^ norm_angle[14]) : norm_x[23];
+  assign quadrant_flip = in_rotate ? (in_angle[15] ^ in_angle[14]) : shifted_x[23];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_valid <= 1'b0;
     end else begin
-      start_valid <= norm_valid && !flush;
+      start_valid <= in_valid && !flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    start_rotate <= norm_rotate;
-    start_scale <= norm_scale;
-    start_x <= quadrant_flip ? -norm_x : norm_x;
-    start_y <= quadrant_flip ? -norm_y : norm_y;
-    if (norm_rotate) begin
-      start_z <= norm_angle ^ {quadrant_flip, 15'd0};
+    start_rotate <= in_rotate;
+    start_scale <= in_scale;
+    start_x <= quadrant_flip ? -shifted_x : shifted_x;
+    start_y <= quadrant_flip ? -shifted_y : shifted_y;
+    if (in_rotate) begin
+      start_z <= in_angle ^ {quadrant_flip, 15'd0};
     end else begin
       start_z <= {quadrant_flip, 15'd0};
     end
