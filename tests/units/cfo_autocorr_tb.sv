@@ -153,6 +153,46 @@ module cfo_autocorr_tb #(
     end
   endtask
 
+  // L2 and L1 {Re, Im} of the signed packets. A negative min whose magnitude is even (5 in L1, 6 in L2) takes
+  // the carry of floor(min / 2), and the ones' complements tie, with the sign deciding the order, in 7 (L2) and 8 (L1).
+  int signed_sums [5:8][4] = '{
+    '{-3200, -1601, -500, -1000},
+    '{-1602, -3212, -1003, -503},
+    '{2664, -2665, -833, 832},
+    '{-3211, -1610, -837, 836}
+  };
+
+  // Unit lagged samples on chain 0 and zero on chain 1, so that L is the sum of the window's chain 0 values
+  task automatic set_unit_lag();
+    int from_bw2;
+    int from_bw1;
+    from_bw2 = source.position(capture_index_bw2) + 1;
+    from_bw1 = source.position(capture_index_bw1) + 1;
+    for (int p = from_bw2; p < from_bw2 + 400; p++) begin
+      source.words[0][p] = {12'sd1, 4'd0, 12'sd0, 4'd0};
+      source.words[1][p] = {12'sd0, 4'd0, 12'sd0, 4'd0};
+    end
+    for (int p = from_bw1; p < from_bw1 + 200; p++) begin
+      source.words[2][p] = {12'sd1, 4'd0, 12'sd0, 4'd0};
+      source.words[3][p] = {12'sd0, 4'd0, 12'sd0, 4'd0};
+    end
+  endtask
+
+  // Window samples of one subband after reference m whose chain 0 values add up to L
+  task automatic set_window(input int subband, input logic [15:0] reference, input int sum_i, input int sum_q);
+    int period;
+    int first;
+    period = subband == 0 ? 32 : 16;
+    first = source.position(reference) + 1;
+    for (int k = 0; k < period; k++) begin
+      int value_i;
+      int value_q;
+      value_i = sum_i / period + (k == 0 ? sum_i % period : 0);
+      value_q = sum_q / period + (k == 0 ? sum_q % period : 0);
+      source.words[2 * subband][first + k] = {12'(value_i), 4'd0, 12'(value_q), 4'd0};
+    end
+  endtask
+
   // One packet: detection reference now, windows after it
   task automatic run_packet(input int kind, input int periods, input bit abort_early, input bit strong_pass = 1'b1);
     logic [15:0] reference_bw2;
@@ -166,12 +206,21 @@ module cfo_autocorr_tb #(
                 kind == 0, 0.0007, 1000);
     source.fill(1, source.position(capture_index_bw1) + 1, source.position(capture_index_bw1) + 200,
                 kind == 1, 0.0014, 1000);
-    if (kind >= 3) begin
+    if (kind == 3 || kind == 4) begin
       set_decision_edge(kind == 3);
+    end
+    if (kind >= 5) begin
+      set_unit_lag();
     end
     repeat (40 * 40) @(posedge clk);
     reference_bw2 = capture_index_bw2;
     reference_bw1 = capture_index_bw1;
+
+    // negative components at the decision edge (5, 8) and one step below it (6, 7)
+    if (kind >= 5) begin
+      set_window(0, reference_bw2, signed_sums[kind][0], signed_sums[kind][1]);
+      set_window(1, reference_bw1, signed_sums[kind][2], signed_sums[kind][3]);
+    end
 
     expected_dual = 64'(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1)))) * 16 >=
                     64'(magnitude(window_sum(0, 16'(reference_bw2 + 16'd1)))) * 5 || !strong_pass;
@@ -184,6 +233,13 @@ module cfo_autocorr_tb #(
     if (kind == 4) begin
       check(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1))) * 16 + 256 ==
             magnitude(window_sum(0, 16'(reference_bw2 + 16'd1))) * 5, "one step below the decision edge");
+    end
+    if (kind >= 5) begin
+      check(window_sum(0, 16'(reference_bw2 + 16'd1)) == {32'(signed_sums[kind][0]), 32'(signed_sums[kind][1])} &&
+            window_sum(1, 16'(reference_bw1 + 16'd1)) == {32'(signed_sums[kind][2]), 32'(signed_sums[kind][3])},
+            "window sums as set");
+      check(magnitude(window_sum(1, 16'(reference_bw1 + 16'd1))) * 16 + ((kind == 6 || kind == 7) ? 1 : 0) ==
+            magnitude(window_sum(0, 16'(reference_bw2 + 16'd1))) * 5, "signed sums at or one below the edge");
     end
     if (kind == 0) begin
       check(expected_dual == !strong_pass, "a 2 MHz packet is decided 2 MHz when the strong test passed");
@@ -215,6 +271,7 @@ module cfo_autocorr_tb #(
       timeout++;
       if (estimate_valid) begin
         logic [15:0] first;
+        $display("- estimate %0d after %0d cycles", received, timeout);
         check(bandwidth_valid, "bandwidth valid with the first estimate");
         check(dual == expected_dual, $sformatf("dual %0d expected %0d", dual, expected_dual));
         if (dual) begin
@@ -275,6 +332,12 @@ module cfo_autocorr_tb #(
     $display("strong test failed at m2");
     run_packet(0, 2, 1'b0, 1'b0);
     run_packet(4, 1, 1'b0, 1'b0);
+    $display("signed sums at the decision edge");
+    run_packet(5, 1, 1'b0);
+    run_packet(6, 1, 1'b0);
+    run_packet(7, 1, 1'b0);
+    run_packet(8, 1, 1'b0);
+    run_packet(6, 1, 1'b0, 1'b0);
     pass_through();
     $display("reads %0d", history.reads_seen);
     $display("read latency %0d cycles", READ_LATENCY);
