@@ -240,43 +240,55 @@ module cfo_autocorr
 
   // Band decision, mag(z) = max + min / 2. A packet is searched in both bandwidths, with the CFO
   // path on the 1 MHz subband, unless 16 mag(L1) < 5 mag(L2) and the 2 MHz strong test passed at m2.
-  logic [31:0] magnitude_large;
-  logic [31:0] magnitude_small;
-  logic [31:0] absolute_i;
-  logic [31:0] absolute_q;
-  logic i_larger;
-  logic [32:0] magnitude;
-  logic [32:0] magnitude_bw1;
-  logic [32:0] magnitude_bw2;
-  logic [35:0] magnitude_bw2_five;
   logic signed [31:0] decide_i;
   logic signed [31:0] decide_q;
+  logic sign_i;
+  logic sign_q;
+  logic [31:0] folded_i;
+  logic [31:0] folded_q;
+  logic i_larger;
+  logic [31:0] folded_large;
+  logic [31:0] folded_small;
+  logic sign_large;
+  logic sign_small;
+  logic [31:0] magnitude;
+  logic [31:0] magnitude_bw1;
+  logic [31:0] magnitude_bw2;
+  logic [37:0] decision_margin;
 
   // 1 MHz first, then 2 MHz
   assign decide_i = decide_step < 3'd3 ? sum_bw1_i : sum_bw2_i;
   assign decide_q = decide_step < 3'd3 ? sum_bw1_q : sum_bw2_q;
-  assign magnitude_large = i_larger ? absolute_i : absolute_q;
-  assign magnitude_small = i_larger ? absolute_q : absolute_i;
-  assign magnitude = {1'b0, magnitude_large} + 33'(magnitude_small >> 1);
+
+  // Take |x| as the ones' complement plus the sign bit. Each sign enters the next sum as a carry, so the
+  // absolute values need neither a negation nor a register of their own.
+  assign sign_i = decide_i[31];
+  assign sign_q = decide_q[31];
+  assign folded_i = decide_i ^ {32{sign_i}};
+  assign folded_q = decide_q ^ {32{sign_q}};
+
+  // max + floor(min / 2); a negative min adds its carry only where its ones' complement is odd
+  assign folded_large = i_larger ? folded_i : folded_q;
+  assign folded_small = i_larger ? folded_q : folded_i;
+  assign sign_large = i_larger ? sign_i : sign_q;
+  assign sign_small = i_larger ? sign_q : sign_i;
+  assign magnitude = folded_large + (folded_small >> 1) + 32'(sign_large) + 32'(sign_small && folded_small[0]);
+
+  // 16 mag(L1) - 5 mag(L2)
+  assign decision_margin = {2'b0, magnitude_bw1, 4'b0} - {6'b0, magnitude_bw2} - {4'b0, magnitude_bw2, 2'b0};
 
   always_ff @(posedge clk) begin
     if (phase == DECIDE) begin
       case (decide_step)
         3'd0, 3'd3: begin
-          absolute_i <= decide_i[31] ? 32'(-decide_i) : 32'(decide_i);
-          absolute_q <= decide_q[31] ? 32'(-decide_q) : 32'(decide_q);
+          // order by the ones' complements, with the sign breaking a tie
+          i_larger <= {folded_i, sign_i} >= {folded_q, sign_q};
         end
-        3'd1, 3'd4: begin
-          i_larger <= absolute_i >= absolute_q;
-        end
-        3'd2: begin
+        3'd1: begin
           magnitude_bw1 <= magnitude;
         end
-        3'd5: begin
+        3'd4: begin
           magnitude_bw2 <= magnitude;
-        end
-        3'd6: begin
-          magnitude_bw2_five <= {3'b0, magnitude_bw2} + {1'b0, magnitude_bw2, 2'b0};
         end
         default: begin
         end
@@ -371,7 +383,7 @@ module cfo_autocorr
           if (decide_step == 3'd7) begin
             phase <= EMIT;
             bandwidth_known <= 1'b1;
-            cfo_subband <= ({magnitude_bw1, 4'b0} >= {1'b0, magnitude_bw2_five}) || !strong_bw2;
+            cfo_subband <= !decision_margin[37] || !strong_bw2;
           end
         end
         EMIT: begin
