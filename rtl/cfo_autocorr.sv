@@ -254,7 +254,7 @@ module cfo_autocorr
   logic [31:0] magnitude;
   logic [31:0] magnitude_bw1;
   logic [31:0] magnitude_bw2;
-  logic [37:0] decision_margin;
+  logic signed [37:0] decision_margin;
 
   // 1 MHz first, then 2 MHz
   assign decide_i = decide_step < 3'd3 ? sum_bw1_i : sum_bw2_i;
@@ -383,7 +383,7 @@ module cfo_autocorr
           if (decide_step == 3'd7) begin
             phase <= EMIT;
             bandwidth_known <= 1'b1;
-            cfo_subband <= !decision_margin[37] || !strong_bw2;
+            cfo_subband <= decision_margin >= 38'sd0 || !strong_bw2;
           end
         end
         EMIT: begin
