@@ -2,7 +2,7 @@
 # CFO autocorrelator cycles against a reference commit
 
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 threads=${THREADS:-2}
 build=${UNIT_BUILD:-build/units}/cfo_autocorr_cycles
