@@ -54,6 +54,7 @@ module stf_detect
   assign corr_strobe[SUBBAND_BW1] = corr_valid[STREAM_C0_BW1] | corr_valid[STREAM_C1_BW1];
 
   // Gate each subband's sums on its chain strobe
+  // The strobe is the sums' only load condition, so the registers below load on every gated edge.
   logic [SUBBANDS-1:0] sum_clk;
 
   local_clock_gate u_clock_gate_sum_bw2 (
@@ -78,13 +79,11 @@ module stf_detect
     logic [ENERGY_WIDTH-1:0] r;
 
     always_ff @(posedge sum_clk[subband]) begin
-      if (corr_strobe[subband]) begin
-        p_i <= corr_p_i[2*subband] + corr_p_i[2*subband+1];
-        p_q <= corr_p_q[2*subband] + corr_p_q[2*subband+1];
-        h_i <= corr_h_i[2*subband] + corr_h_i[2*subband+1];
-        h_q <= corr_h_q[2*subband] + corr_h_q[2*subband+1];
-        r <= corr_r[2*subband] + corr_r[2*subband+1];
-      end
+      p_i <= corr_p_i[2*subband] + corr_p_i[2*subband+1];
+      p_q <= corr_p_q[2*subband] + corr_p_q[2*subband+1];
+      h_i <= corr_h_i[2*subband] + corr_h_i[2*subband+1];
+      h_q <= corr_h_q[2*subband] + corr_h_q[2*subband+1];
+      r <= corr_r[2*subband] + corr_r[2*subband+1];
     end
 
     assign sum_p_i[subband] = p_i;
@@ -110,7 +109,7 @@ module stf_detect
     end
   end
 
-  // Gate each subband's squares on its sum strobe
+  // Gate each subband's squares on its sum strobe, which is also their load condition
   logic [SUBBANDS-1:0] square_clk;
 
   local_clock_gate u_clock_gate_square_bw2 (
@@ -134,14 +133,12 @@ module stf_detect
     logic [ENERGY_SQUARE_WIDTH-1:0] half;
 
     always_ff @(posedge square_clk[subband]) begin
-      if (sum_valid[subband]) begin
-        p <= unsigned'(SQUARE_WIDTH'(sum_p_i[subband] * sum_p_i[subband]))
-          + unsigned'(SQUARE_WIDTH'(sum_p_q[subband] * sum_p_q[subband]));
-        h <= unsigned'(SQUARE_WIDTH'(sum_h_i[subband] * sum_h_i[subband]))
-          + unsigned'(SQUARE_WIDTH'(sum_h_q[subband] * sum_h_q[subband]));
-        full <= energy_square[subband] >> full_shift;
-        half <= energy_square[subband] >> half_shift;
-      end
+      p <= unsigned'(SQUARE_WIDTH'(sum_p_i[subband] * sum_p_i[subband]))
+        + unsigned'(SQUARE_WIDTH'(sum_p_q[subband] * sum_p_q[subband]));
+      h <= unsigned'(SQUARE_WIDTH'(sum_h_i[subband] * sum_h_i[subband]))
+        + unsigned'(SQUARE_WIDTH'(sum_h_q[subband] * sum_h_q[subband]));
+      full <= energy_square[subband] >> full_shift;
+      half <= energy_square[subband] >> half_shift;
     end
 
     assign square_p[subband] = p;
@@ -152,9 +149,7 @@ module stf_detect
 
   // Halve the 2 MHz energy square for the strong flag
   always_ff @(posedge square_clk[SUBBAND_BW2]) begin
-    if (sum_valid[SUBBAND_BW2]) begin
-      strong_threshold <= energy_square[SUBBAND_BW2] >> 1;
-    end
+    strong_threshold <= energy_square[SUBBAND_BW2] >> 1;
   end
 
   // Compare without division
@@ -278,11 +273,12 @@ module stf_detect
   end
 
   // Register the detection references (edge 6)
+  // Outside reset the gate opens only on a square strobe, so the references load on every gated edge.
   always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       reference_index_bw2 <= '0;
       reference_index_bw1 <= '0;
-    end else if (square_valid != '0) begin
+    end else begin
       reference_index_bw2 <= edge0_index[SUBBAND_BW2];
       reference_index_bw1 <= edge0_index[SUBBAND_BW1];
     end

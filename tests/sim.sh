@@ -28,8 +28,9 @@ if [ -n "${DUT_FILES:-}" ]; then
 else
   mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
-# The regional clock check reaches inside the design, so only these runs take it, not the sign-off benches
-bench_files=(tb/models/*.sv tb/styrax_sync_tb.sv tb/clock_region_check.sv)
+# The regional clock check and the detection gate check reach inside the design, so only these runs take them,
+# not the sign-off benches
+bench_files=(tb/models/*.sv tb/styrax_sync_tb.sv tb/clock_region_check.sv tb/detect_gate_check.sv)
 kit_files=(-v "$kit_verilog/primitives.v" -v "$kit_verilog/sky130_fd_sc_hd.v")
 mkdir -p "$build"
 
