@@ -93,21 +93,15 @@ module stf_detect
     assign sum_r[subband] = r;
   end
 
-  // Square the sums and shift the energy square (edge 5), data without reset
+  // Square the sums and the energy (edge 5), data without reset
+  // Each subband holds its energy square with the shift amounts of this edge, and the compare shifts it. That
+  // takes fewer flops than holding the three shifted thresholds.
   logic [SQUARE_WIDTH-1:0] square_p [SUBBANDS];
   logic [SQUARE_WIDTH-1:0] square_h [SUBBANDS];
-  logic [ENERGY_SQUARE_WIDTH-1:0] full_threshold [SUBBANDS];
-  logic [ENERGY_SQUARE_WIDTH-1:0] half_threshold [SUBBANDS];
-  logic [ENERGY_SQUARE_WIDTH-1:0] strong_threshold;
   logic [ENERGY_SQUARE_WIDTH-1:0] energy_square [SUBBANDS];
+  logic [3:0] full_shift_held [SUBBANDS];
+  logic [3:0] half_shift_held [SUBBANDS];
   logic [SUBBANDS-1:0] square_valid;
-
-  // one energy square per subband feeds every threshold
-  always_comb begin
-    for (int subband = 0; subband < SUBBANDS; subband++) begin
-      energy_square[subband] = ENERGY_SQUARE_WIDTH'(sum_r[subband] * sum_r[subband]);
-    end
-  end
 
   // Gate each subband's squares on its sum strobe, which is also their load condition
   logic [SUBBANDS-1:0] square_clk;
@@ -129,41 +123,44 @@ module stf_detect
   for (genvar subband = 0; subband < SUBBANDS; subband++) begin : g_square
     logic [SQUARE_WIDTH-1:0] p;
     logic [SQUARE_WIDTH-1:0] h;
-    logic [ENERGY_SQUARE_WIDTH-1:0] full;
-    logic [ENERGY_SQUARE_WIDTH-1:0] half;
+    logic [ENERGY_SQUARE_WIDTH-1:0] energy;
+    logic [3:0] full_amount;
+    logic [3:0] half_amount;
 
     always_ff @(posedge square_clk[subband]) begin
       p <= unsigned'(SQUARE_WIDTH'(sum_p_i[subband] * sum_p_i[subband]))
         + unsigned'(SQUARE_WIDTH'(sum_p_q[subband] * sum_p_q[subband]));
       h <= unsigned'(SQUARE_WIDTH'(sum_h_i[subband] * sum_h_i[subband]))
         + unsigned'(SQUARE_WIDTH'(sum_h_q[subband] * sum_h_q[subband]));
-      full <= energy_square[subband] >> full_shift;
-      half <= energy_square[subband] >> half_shift;
+      energy <= ENERGY_SQUARE_WIDTH'(sum_r[subband] * sum_r[subband]);
+      full_amount <= full_shift;
+      half_amount <= half_shift;
     end
 
     assign square_p[subband] = p;
     assign square_h[subband] = h;
-    assign full_threshold[subband] = full;
-    assign half_threshold[subband] = half;
-  end
-
-  // Halve the 2 MHz energy square for the strong flag
-  always_ff @(posedge square_clk[SUBBAND_BW2]) begin
-    strong_threshold <= energy_square[SUBBAND_BW2] >> 1;
+    assign energy_square[subband] = energy;
+    assign full_shift_held[subband] = full_amount;
+    assign half_shift_held[subband] = half_amount;
   end
 
   // Compare without division
   logic [SUBBANDS-1:0] full_pass;
   logic [SUBBANDS-1:0] tone_found;
   logic [SUBBANDS-1:0] sample_pass;
+  logic strong_pass;
 
   always_comb begin
     for (int subband = 0; subband < SUBBANDS; subband++) begin
-      full_pass[subband] = square_p[subband] > SQUARE_WIDTH'(full_threshold[subband]);
-      tone_found[subband] = reject_enable & (square_h[subband] > SQUARE_WIDTH'(half_threshold[subband]));
+      full_pass[subband] = square_p[subband] > SQUARE_WIDTH'(energy_square[subband] >> full_shift_held[subband]);
+      tone_found[subband] = reject_enable
+        & (square_h[subband] > SQUARE_WIDTH'(energy_square[subband] >> half_shift_held[subband]));
       sample_pass[subband] = full_pass[subband] & ~tone_found[subband];
     end
   end
+
+  // Halve the 2 MHz energy square for the strong flag
+  assign strong_pass = square_p[SUBBAND_BW2] > SQUARE_WIDTH'(energy_square[SUBBAND_BW2] >> 1);
 
   // Find the sample that completes each plateau
   logic [COUNT_WIDTH-1:0] plateau_length [SUBBANDS];
@@ -206,7 +203,7 @@ module stf_detect
       plateau_count[SUBBAND_BW1] <= '0;
     end else begin
       if (square_valid[SUBBAND_BW2]) begin
-        strong_flag <= square_p[SUBBAND_BW2] > SQUARE_WIDTH'(strong_threshold);
+        strong_flag <= strong_pass;
       end
       for (int subband = 0; subband < SUBBANDS; subband++) begin
         if (square_valid[subband]) begin
