@@ -1,13 +1,16 @@
 // Detection gate check
 
 // Bound into the top-level testbench by tests/sim.sh only, since it reads signals inside the design. The chain
-// sums, the squares with their thresholds and the detection references of stf_detect load on every edge that
-// their local gate passes. Each check below takes the gate's enable and test enable as the gate sees them before
-// the edge, and fails if the gate opens without the load condition that the registers no longer test.
+// sums, the squares with the energy square and shift amounts, and the detection references of stf_detect load on
+// every edge that their local gate passes. Each gate check below takes the gate's enable and test enable as the
+// gate sees them before the edge, and fails if the gate opens without the load condition that the registers no
+// longer test. The unit's index tracking takes a subband's chain strobes to come at least five edges apart, so
+// the last check fails if they come closer.
 module detect_gate_check;
 
   localparam int CHECKS = 5;
   localparam int MAX_REPORTS = 10;
+  localparam int STROBE_SPACING = 5;
 
   wire clk = styrax_sync_tb.dut.u_stf_detect.clk;
   wire rst_n = styrax_sync_tb.dut.u_stf_detect.rst_n;
@@ -38,8 +41,8 @@ module detect_gate_check;
     corr_valid[1] | corr_valid[0]
   };
 
-  string check_name [CHECKS] = '{"2 MHz sums", "1 MHz sums", "2 MHz squares and strong threshold",
-                                 "1 MHz squares", "detection references"};
+  string check_name [CHECKS] = '{"2 MHz sums", "1 MHz sums", "2 MHz squares", "1 MHz squares",
+                                 "detection references"};
   int edges_open [CHECKS];
   int reports = 0;
 
@@ -58,9 +61,38 @@ module detect_gate_check;
     end
   end
 
+  // Count the edges since each subband's last chain strobe
+  wire [1:0] chain_strobe = {corr_valid[3] | corr_valid[2], corr_valid[1] | corr_valid[0]};
+  int edges_since [2];
+  bit strobe_seen [2];
+  int closest_spacing = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n !== 1'b1) begin
+      strobe_seen = '{default: 1'b0};
+    end else begin
+      for (int subband = 0; subband < 2; subband++) begin
+        edges_since[subband]++;
+        if (chain_strobe[subband] === 1'b1) begin
+          if (strobe_seen[subband] && (closest_spacing == 0 || edges_since[subband] < closest_spacing)) begin
+            closest_spacing = edges_since[subband];
+          end
+          if (strobe_seen[subband] && edges_since[subband] < STROBE_SPACING && reports < MAX_REPORTS) begin
+            reports++;
+            $display("BENCH ERROR at %0.1f ns: subband %0d strobed %0d edges after its last strobe, fewer than %0d",
+              $realtime, subband, edges_since[subband], STROBE_SPACING);
+            $display("BENCH FAIL");
+          end
+          strobe_seen[subband] = 1'b1;
+          edges_since[subband] = 0;
+        end
+      end
+    end
+  end
+
   final begin
-    $display("detection gate check: %0d, %0d, %0d, %0d, %0d open edges, %0d faults", edges_open[0], edges_open[1],
-      edges_open[2], edges_open[3], edges_open[4], reports);
+    $display("detection gate check: %0d, %0d, %0d, %0d, %0d open edges, closest strobes %0d edges apart, %0d faults",
+      edges_open[0], edges_open[1], edges_open[2], edges_open[3], edges_open[4], closest_spacing, reports);
   end
 
 endmodule

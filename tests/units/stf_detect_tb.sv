@@ -222,8 +222,14 @@ module stf_detect_tb;
         expected[subband][slot].square_p = result.square_p;
         expected[subband][slot].square_r = result.square_r;
       end else begin
-        corr_p_i[2*subband] = 15'($urandom);
-        corr_r[2*subband] = 14'($urandom);
+        // Change every input outside the strobe cycle, since the unit reads them only in that cycle
+        for (int chain = 2 * subband; chain < 2 * subband + 2; chain++) begin
+          corr_p_i[chain] = 15'($urandom);
+          corr_p_q[chain] = 15'($urandom);
+          corr_h_i[chain] = 15'($urandom);
+          corr_h_q[chain] = 15'($urandom);
+          corr_r[chain] = 14'($urandom);
+        end
       end
     end
   endtask
