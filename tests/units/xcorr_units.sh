@@ -38,6 +38,7 @@ for lanes in 24 32 48; do
   run xcorr_reference "lanes${lanes}" -GLANES=$lanes
 done
 run xcorr_lane default
+run xcorr_lane_timing default
 run xcorr_peak default
 run ltf_average bw2 -GBANDWIDTH=0
 run ltf_average bw1 -GBANDWIDTH=1
