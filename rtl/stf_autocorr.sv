@@ -60,72 +60,80 @@ module stf_autocorr
     .gated_clk(fetch_clk)
   );
 
-  // Circular buffer of quantized samples, one register bank for each of the four banks, data without reset
-  localparam int BANK_DEPTH = DEPTH / BANKS;
+  // Shift register of quantized samples in four segments of half a period, data without reset
+  localparam int SEGMENT_DEPTH = DEPTH / BANKS;
 
-  logic [WORD_WIDTH-1:0] bank0 [BANK_DEPTH];
-  logic [WORD_WIDTH-1:0] bank1 [BANK_DEPTH];
-  logic [WORD_WIDTH-1:0] bank2 [BANK_DEPTH];
-  logic [WORD_WIDTH-1:0] bank3 [BANK_DEPTH];
+  logic [WORD_WIDTH-1:0] segment0 [SEGMENT_DEPTH];
+  logic [WORD_WIDTH-1:0] segment1 [SEGMENT_DEPTH];
+  logic [WORD_WIDTH-1:0] segment2 [SEGMENT_DEPTH];
+  logic [WORD_WIDTH-1:0] segment3 [SEGMENT_DEPTH];
   logic [ADDRESS_WIDTH-1:0] write_pointer;
   logic buffer_full;
   logic [BANKS-1:0] bank_clk;
-  logic [BANKS-1:0] bank_write;
-  logic [OFFSET_WIDTH-1:0] write_offset;
   logic [WORD_WIDTH-1:0] write_word;
 
-  // Gate each bank on a sample written into it
-  // A bank takes the writes of half a period in four, and its tree stays small.
-  assign bank_write = {BANKS{quant_valid}} & (BANKS'(1) << write_pointer[ADDRESS_WIDTH-1 -: 2]);
-  assign write_offset = write_pointer[OFFSET_WIDTH-1:0];
   assign write_word = {quant_i, quant_q};
 
+  // Gate each segment on the sample strobe
+  // Every segment shifts on each sample, and four gates keep each clock tree small.
   local_clock_gate u_clock_gate_bank0 (
     .clk(clk),
-    .enable(bank_write[0]),
+    .enable(quant_valid),
     .test_enable(scan_en),
     .gated_clk(bank_clk[0])
   );
 
   local_clock_gate u_clock_gate_bank1 (
     .clk(clk),
-    .enable(bank_write[1]),
+    .enable(quant_valid),
     .test_enable(scan_en),
     .gated_clk(bank_clk[1])
   );
 
   local_clock_gate u_clock_gate_bank2 (
     .clk(clk),
-    .enable(bank_write[2]),
+    .enable(quant_valid),
     .test_enable(scan_en),
     .gated_clk(bank_clk[2])
   );
 
   local_clock_gate u_clock_gate_bank3 (
     .clk(clk),
-    .enable(bank_write[3]),
+    .enable(quant_valid),
     .test_enable(scan_en),
     .gated_clk(bank_clk[3])
   );
 
-  // Store the new sample (edge 2)
+  // Shift in the new sample (edge 2)
   always_ff @(posedge bank_clk[0]) begin
-    bank0[write_offset] <= write_word;
+    segment0[0] <= write_word;
+    for (int entry = 1; entry < SEGMENT_DEPTH; entry++) begin
+      segment0[entry] <= segment0[entry - 1];
+    end
   end
 
   always_ff @(posedge bank_clk[1]) begin
-    bank1[write_offset] <= write_word;
+    segment1[0] <= segment0[SEGMENT_DEPTH - 1];
+    for (int entry = 1; entry < SEGMENT_DEPTH; entry++) begin
+      segment1[entry] <= segment1[entry - 1];
+    end
   end
 
   always_ff @(posedge bank_clk[2]) begin
-    bank2[write_offset] <= write_word;
+    segment2[0] <= segment1[SEGMENT_DEPTH - 1];
+    for (int entry = 1; entry < SEGMENT_DEPTH; entry++) begin
+      segment2[entry] <= segment2[entry - 1];
+    end
   end
 
   always_ff @(posedge bank_clk[3]) begin
-    bank3[write_offset] <= write_word;
+    segment3[0] <= segment2[SEGMENT_DEPTH - 1];
+    for (int entry = 1; entry < SEGMENT_DEPTH; entry++) begin
+      segment3[entry] <= segment3[entry - 1];
+    end
   end
 
-  // Advance the write pointer and note the first wrap
+  // Count samples up to the first wrap
   // Outside reset the gate opens only on quant_valid.
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,22 +147,21 @@ module stf_autocorr
     end
   end
 
-  // Lagged words for the next sample, bank j holding q[n - (4 - j) W/2]
+  // Lagged words for the next sample, tap j holding q[n - (4 - j) W/2]
   logic [WORD_WIDTH-1:0] lagged [BANKS];
   logic [1:0] fetch_bank;
-  logic [ADDRESS_WIDTH-1:0] read_address;
   logic [ADDRESS_WIDTH:0] lag;
   logic lag_written;
 
   logic [WORD_WIDTH-1:0] read_word;
 
-  assign read_address = {write_pointer[ADDRESS_WIDTH-1 -: 2] + fetch_bank, write_pointer[OFFSET_WIDTH-1:0]};
+  // Pick the tap at the end of segment 3 - j
   always_comb begin
-    case (read_address[ADDRESS_WIDTH-1 -: 2])
-      2'd0: read_word = bank0[read_address[OFFSET_WIDTH-1:0]];
-      2'd1: read_word = bank1[read_address[OFFSET_WIDTH-1:0]];
-      2'd2: read_word = bank2[read_address[OFFSET_WIDTH-1:0]];
-      default: read_word = bank3[read_address[OFFSET_WIDTH-1:0]];
+    case (fetch_bank)
+      2'd0: read_word = segment3[SEGMENT_DEPTH - 1];
+      2'd1: read_word = segment2[SEGMENT_DEPTH - 1];
+      2'd2: read_word = segment1[SEGMENT_DEPTH - 1];
+      default: read_word = segment0[SEGMENT_DEPTH - 1];
     endcase
   end
 
