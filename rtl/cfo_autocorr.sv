@@ -4,6 +4,7 @@ module cfo_autocorr
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cfo_start,
   input  logic [15:0] reference_index_bw2,
   input  logic [15:0] reference_index_bw1,
@@ -134,18 +135,35 @@ module cfo_autocorr
     end
   end
 
+  // Gate the held word on an even read word, and the operand pair on an odd one
+  logic held_clk;
+  logic pair_clk;
+
+  local_clock_gate u_clock_gate_held (
+    .clk(clk),
+    .enable(hist_read_valid && !word_odd),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  local_clock_gate u_clock_gate_pair (
+    .clk(clk),
+    .enable(hist_read_valid && word_odd),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
   // take the 12-bit value of each stored component
-  always_ff @(posedge clk) begin
-    if (hist_read_valid && !word_odd) begin
-      held_i <= hist_read_data[31:20];
-      held_q <= hist_read_data[15:4];
-    end
-    if (hist_read_valid && word_odd) begin
-      sample_i <= held_i;
-      sample_q <= held_q;
-      lagged_i <= hist_read_data[31:20];
-      lagged_q <= hist_read_data[15:4];
-    end
+  always_ff @(posedge held_clk) begin
+    held_i <= hist_read_data[31:20];
+    held_q <= hist_read_data[15:4];
+  end
+
+  always_ff @(posedge pair_clk) begin
+    sample_i <= held_i;
+    sample_q <= held_q;
+    lagged_i <= hist_read_data[31:20];
+    lagged_q <= hist_read_data[15:4];
   end
 
   // Products, real part then imaginary part
@@ -205,6 +223,8 @@ module cfo_autocorr
   logic signed [31:0] addend;
   logic clear_sums;
   logic pipeline_empty;
+  logic [3:0] sum_load;
+  logic [3:0] sum_clk;
 
   assign clear_sums = (phase == IDLE && cfo_start) || phase == EMIT;
 
@@ -219,20 +239,51 @@ module cfo_autocorr
 
   assign accumulated = addend + 32'(sum);
 
-  always_ff @(posedge clk) begin
-    if (clear_sums) begin
-      sum_bw2_i <= '0;
-      sum_bw2_q <= '0;
-      sum_bw1_i <= '0;
-      sum_bw1_q <= '0;
-    end else if (sum_valid) begin
-      case ({sum_subband, sum_imaginary})
-        2'b00: sum_bw2_i <= accumulated;
-        2'b01: sum_bw2_q <= accumulated;
-        2'b10: sum_bw1_i <= accumulated;
-        default: sum_bw1_q <= accumulated;
-      endcase
-    end
+  // Gate each accumulator on a clear, or on a sum that adds to it
+  assign sum_load = {4{clear_sums}} | ({3'd0, sum_valid} << {sum_subband, sum_imaginary});
+
+  local_clock_gate u_clock_gate_sum_bw2_i (
+    .clk(clk),
+    .enable(sum_load[0]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk[0])
+  );
+
+  local_clock_gate u_clock_gate_sum_bw2_q (
+    .clk(clk),
+    .enable(sum_load[1]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk[1])
+  );
+
+  local_clock_gate u_clock_gate_sum_bw1_i (
+    .clk(clk),
+    .enable(sum_load[2]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk[2])
+  );
+
+  local_clock_gate u_clock_gate_sum_bw1_q (
+    .clk(clk),
+    .enable(sum_load[3]),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk[3])
+  );
+
+  always_ff @(posedge sum_clk[0]) begin
+    sum_bw2_i <= clear_sums ? '0 : accumulated;
+  end
+
+  always_ff @(posedge sum_clk[1]) begin
+    sum_bw2_q <= clear_sums ? '0 : accumulated;
+  end
+
+  always_ff @(posedge sum_clk[2]) begin
+    sum_bw1_i <= clear_sums ? '0 : accumulated;
+  end
+
+  always_ff @(posedge sum_clk[3]) begin
+    sum_bw1_q <= clear_sums ? '0 : accumulated;
   end
 
   assign pipeline_empty = outstanding == 4'd0 && !word_odd && !pair_valid && !imaginary_turn &&
@@ -277,23 +328,37 @@ module cfo_autocorr
   // 16 mag(L1) - 5 mag(L2)
   assign decision_margin = {2'b0, magnitude_bw1, 4'b0} - {6'b0, magnitude_bw2} - {4'b0, magnitude_bw2, 2'b0};
 
+  // order by the ones' complements, with the sign breaking a tie
   always_ff @(posedge clk) begin
-    if (phase == DECIDE) begin
-      case (decide_step)
-        3'd0, 3'd3: begin
-          // order by the ones' complements, with the sign breaking a tie
-          i_larger <= {folded_i, sign_i} >= {folded_q, sign_q};
-        end
-        3'd1: begin
-          magnitude_bw1 <= magnitude;
-        end
-        3'd4: begin
-          magnitude_bw2 <= magnitude;
-        end
-        default: begin
-        end
-      endcase
+    if (phase == DECIDE && (decide_step == 3'd0 || decide_step == 3'd3)) begin
+      i_larger <= {folded_i, sign_i} >= {folded_q, sign_q};
     end
+  end
+
+  // Gate each magnitude on its own decision step
+  logic magnitude_bw1_clk;
+  logic magnitude_bw2_clk;
+
+  local_clock_gate u_clock_gate_magnitude_bw1 (
+    .clk(clk),
+    .enable(phase == DECIDE && decide_step == 3'd1),
+    .test_enable(scan_en),
+    .gated_clk(magnitude_bw1_clk)
+  );
+
+  local_clock_gate u_clock_gate_magnitude_bw2 (
+    .clk(clk),
+    .enable(phase == DECIDE && decide_step == 3'd4),
+    .test_enable(scan_en),
+    .gated_clk(magnitude_bw2_clk)
+  );
+
+  always_ff @(posedge magnitude_bw1_clk) begin
+    magnitude_bw1 <= magnitude;
+  end
+
+  always_ff @(posedge magnitude_bw2_clk) begin
+    magnitude_bw2 <= magnitude;
   end
 
   // Sequence

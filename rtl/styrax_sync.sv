@@ -593,6 +593,7 @@ module styrax_sync
   cfo_autocorr u_cfo_autocorr (
     .clk(cfo_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfo_start(cfo_start),
     .reference_index_bw2(reference_index_bw2),
     .reference_index_bw1(reference_index_bw1),

@@ -9,6 +9,7 @@ build=${UNIT_BUILD:-build/units}/cfo_autocorr_cycles
 reference=${REFERENCE_COMMIT:-6db4016}
 candidate=${CANDIDATE_RTL:-rtl}
 models="tests/units/cordic_model.sv tests/units/stream_source.sv tests/units/history_model.sv"
+kit_verilog=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 passed=0
 failed=0
 
@@ -21,15 +22,16 @@ if ! git archive "$reference" rtl | tar -x -C "$build/reference_rtl"; then
   exit 1
 fi
 
-# Build and run the unit bench on one RTL folder: RTL folder, name, read latency
+# Build and run the unit bench on one RTL folder: RTL folder, name, read latency; the clock gates take the kit's cell
 run() {
   local rtl=$1
   local name=$2
   local latency=$3
   local folder="$build/${name}_latency$latency"
   if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-      -I"$rtl" --top-module cfo_autocorr_tb --Mdir "$folder" -o sim -GREAD_LATENCY="$latency" \
-      "$rtl/styrax_pkg.sv" "$rtl/cfo_autocorr.sv" $models tests/units/cfo_autocorr_tb.sv > "$folder.log" 2>&1; then
+      -DFUNCTIONAL -DUNIT_DELAY= -I"$rtl" --top-module cfo_autocorr_tb --Mdir "$folder" -o sim -GREAD_LATENCY="$latency" \
+      "$rtl/styrax_pkg.sv" "$rtl/local_clock_gate.sv" "$rtl/cfo_autocorr.sv" $models tests/units/cfo_autocorr_tb.sv \
+      -v "$kit_verilog/primitives.v" -v "$kit_verilog/sky130_fd_sc_hd.v" > "$folder.log" 2>&1; then
     echo "build failed, see $folder.log"
     return 1
   fi

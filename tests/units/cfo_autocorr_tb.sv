@@ -5,6 +5,7 @@ module cfo_autocorr_tb #(
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic stall_enable = 1'b0;
   int phase_bw2 = 3;
   int phase_bw1 = 17;
@@ -251,6 +252,8 @@ module cfo_autocorr_tb #(
       $display("  abort in window 0");
     end
 
+    // Raise cfo_start between edges, where the latch of a clock gate that opens on it can take it
+    @(negedge clk);
     reference_index_bw2 <= reference_bw2;
     reference_index_bw1 <= reference_bw1;
     strong_bw2 <= strong_pass;

@@ -7,6 +7,7 @@ module cfo_loop_tb #(
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic stall_enable = 1'b0;
   int phase_bw2 = 7;
   int phase_bw1 = 31;
@@ -333,6 +334,8 @@ module cfo_loop_tb #(
     stored_edge = 0;
     takeover_edge = 0;
     correction_over = 1'b0;
+    // Raise cfo_start between edges, where the latch of a clock gate that opens on it can take it
+    @(negedge clk);
     strong_bw2 <= strong_pass;
     search_offset_bw2 <= 16'(offset_samples);
     search_offset_bw1 <= 16'(offset_samples_bw1);
