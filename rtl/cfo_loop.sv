@@ -2,6 +2,7 @@
 module cfo_loop (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cfo_start,
   input  logic correct_start,
   input  logic [2:0] loop_periods,
@@ -136,17 +137,28 @@ module cfo_loop (
   assign step = correct_subband ? {cfo_word[14:0], 1'b0} : cfo_word;
 
   // Write queue
-  logic [QUEUE_DEPTH-1:0][31:0] queue_data;
+  logic [31:0] queue_data [QUEUE_DEPTH];
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
   logic [3:0] queue_count;
   logic queue_push;
+  logic [QUEUE_DEPTH-1:0] entry_push;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
 
   assign queue_push = rotator_sample_valid && state == CORRECT;
+  assign entry_push = {QUEUE_DEPTH{queue_push}} & (QUEUE_DEPTH'(1) << queue_tail);
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_tail] <= {rotator_sample_i, rotator_sample_q};
+  // Gate each entry on a push into it
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    local_clock_gate u_clock_gate_entry (
+      .clk(clk),
+      .enable(entry_push[entry]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      queue_data[entry] <= {rotator_sample_i, rotator_sample_q};
     end
   end
 

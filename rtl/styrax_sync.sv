@@ -640,6 +640,7 @@ module styrax_sync
   cfo_loop u_cfo_loop (
     .clk(cfo_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfo_start(cfo_start),
     .correct_start(correct_start),
     .loop_periods(loop_periods),
