@@ -2,6 +2,7 @@
 module ltf_average (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // packet control
   input  logic average_start,
@@ -216,12 +217,20 @@ module ltf_average (
     end
   end
 
+  // Gate the write data on an element that reaches the SRAM
+  logic write_data_clk;
+
+  local_clock_gate u_clock_gate_write_data (
+    .clk(clk),
+    .enable(element_data.valid),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
   // first repetition writes, later ones add to what is stored
-  always_ff @(posedge clk) begin
-    if (element_data.valid) begin
-      avg_wdata_c0 <= element_data.first ? scaled_c0 : add_components(capture_c0, scaled_c0);
-      avg_wdata_c1 <= element_data.first ? scaled_c1 : add_components(capture_c1, scaled_c1);
-    end
+  always_ff @(posedge write_data_clk) begin
+    avg_wdata_c0 <= element_data.first ? scaled_c0 : add_components(capture_c0, scaled_c0);
+    avg_wdata_c1 <= element_data.first ? scaled_c1 : add_components(capture_c1, scaled_c1);
   end
 
   // capture read data beside the macros
@@ -235,11 +244,19 @@ module ltf_average (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_pending) begin
-      capture_c0 <= avg_rdata_c0;
-      capture_c1 <= avg_rdata_c1;
-    end
+  // Gate the capture on a pending read
+  logic capture_clk;
+
+  local_clock_gate u_clock_gate_capture (
+    .clk(clk),
+    .enable(capture_pending),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_c0 <= avg_rdata_c0;
+    capture_c1 <= avg_rdata_c1;
   end
 
   assign readout_valid = capture_readout;

@@ -751,6 +751,7 @@ module styrax_sync
   ltf_average u_ltf_average (
     .clk(avg_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .average_start(average_start),
     .bandwidth(search_subband),
     .timing_index(packet_timing_index),

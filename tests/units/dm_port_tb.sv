@@ -39,6 +39,7 @@ module dm_port_tb;
   ltf_average u_average (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .average_start(1'b0),
     .bandwidth(bandwidth),
     .timing_index(16'd0),

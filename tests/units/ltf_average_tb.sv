@@ -91,6 +91,7 @@ module ltf_average_tb;
   ltf_average dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .average_start(average_start),
     .bandwidth(bandwidth),
     .timing_index(timing_index),
