@@ -593,6 +593,7 @@ module styrax_sync
   cfo_autocorr u_cfo_autocorr (
     .clk(cfo_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfo_start(cfo_start),
     .reference_index_bw2(reference_index_bw2),
     .reference_index_bw1(reference_index_bw1),
@@ -639,6 +640,7 @@ module styrax_sync
   cfo_loop u_cfo_loop (
     .clk(cfo_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfo_start(cfo_start),
     .correct_start(correct_start),
     .loop_periods(loop_periods),
@@ -749,6 +751,7 @@ module styrax_sync
   ltf_average u_ltf_average (
     .clk(avg_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .average_start(average_start),
     .bandwidth(search_subband),
     .timing_index(packet_timing_index),
