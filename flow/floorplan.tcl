@@ -67,14 +67,14 @@ set derived_width [snap_up [expr {$derived_core_area / $derived_height}] $site_w
 puts [format "floorplan: %.0f%% at %.1f:1 gives a core of %.2f x %.2f um" [expr {100 * $start_utilization}] \
   $aspect_ratio $derived_width $derived_height]
 
-# Fixed outline, frozen with the RTL at 45% starting utilization and 1.6:1. The core stands on the site and row
-# grid, 10.12 um in from the west and east die edges and 10.88 um from the south and north edges.
-set die_width 2202.94
-set die_height 1387.20
+# Fixed outline, frozen with the RTL of release 2.0 at 45% starting utilization and 1.6:1. The core stands on the
+# site and row grid, 10.12 um in from the west and east die edges and 10.88 um from the south and north edges.
+set die_width 2121.52
+set die_height 1338.24
 set core_left 10.12
 set core_bottom 10.88
-set core_width 2182.70
-set core_height 1365.44
+set core_width 2101.28
+set core_height 1316.48
 
 # Hold the outline to the grid, the die and the macro rows
 foreach {name value step} [list core_left $core_left $site_width core_width $core_width $site_width \
