@@ -43,6 +43,16 @@ proc read_paths {file path_type} {
       dict set path type $type
     } elseif {[regexp {^-?[0-9.]+ data (arrival|required) time$} $text -> which] && ![dict exists $path $which]} {
       dict set path $which $text
+    } elseif {[dict exists $path arrival] && ![dict exists $path edge] &&
+              [regexp {^-?[0-9.]+ (-?[0-9.]+) clock \S+ \((rise|fall) edge\)$} $text -> edge_time]} {
+      dict set path edge $edge_time
+    } elseif {[regexp {(-?[0-9.]+) [\^v] (\S+)/\S+ \(} $text -> time pin_owner]} {
+      # Note the clock arrival at the start's and the end's clock pin, the first line that names each
+      set side [expr {[dict exists $path arrival] ? "end" : "start"}]
+      regexp {^\S+: (\S+)} [dict get $path $side] -> owner
+      if {$pin_owner eq $owner && ![dict exists $path ${side}_clock]} {
+        dict set path ${side}_clock $time
+      }
     } elseif {[regexp {^(-?[0-9.]+) slack \((MET|VIOLATED)\)$} $text -> slack]} {
       dict set path slack $slack
       dict set path slack_line $text
@@ -86,6 +96,12 @@ proc excerpt {title relative path_type} {
     puts "     [dict get $path start]"
     puts "     [dict get $path end]"
     puts "     [dict get $path arrival]; [dict get $path required]"
+    set launch [expr {[dict exists $path start_clock] ? "[dict get $path start_clock] ns" : "none (a port)"}]
+    set capture "none (a port)"
+    if {[dict exists $path end_clock] && [dict exists $path edge]} {
+      set capture [format "%.4f ns" [expr {[dict get $path end_clock] - [dict get $path edge]}]]
+    }
+    puts "     clock arrival at the start $launch, at the end $capture after its edge"
   }
   puts ""
 }
