@@ -53,18 +53,21 @@ Shifts written ``>>>`` are arithmetic (floor). Sums never overflow at the widths
 Detection
 ---------
 
-Sliding autocorrelation. Each stream has its own autocorrelator with a circular buffer of 2W quantized samples in
-flip-flops, one word written per sample. For the newest quantized sample q[n]:
+Sliding autocorrelation. Each stream has its own autocorrelator, which keeps the last 2W quantized samples in
+flip-flops. The circular delay buffer of the method is built as a shift register in four segments of W/2 words,
+which gives the same delayed words. It shifts one place on each sample, and the only words read, q[n-W/2], q[n-W],
+q[n-3W/2] and q[n-2W], come from four fixed taps at the ends of the segments. For the newest quantized sample q[n]:
 
 * P[n] = P[n-1] + q[n] conj(q[n-W]) - q[n-W] conj(q[n-2W]), the lag-W correlation of the last W samples
 * R[n] = R[n-1] + \|q[n]\|\ :sup:`2` - \|q[n-W]\|\ :sup:`2`, the energy of the last W samples
 * H[n] = H[n-1] + q[n] conj(q[n-W/2]) - q[n-W] conj(q[n-3W/2]), the lag-W/2 correlation of the last W samples
 
-The buffer, P, R and H start at zero after reset, so each equals its defining sum over the last W samples with
-samples before the first taken as zero. P and H are 15-bit signed per component and R is 14-bit unsigned. The two P
-products share the operand q[n-W] and are formed with four 4 x 5 multipliers as in section 3.3 of Kim and Park:
-Re = Re(b)(Re(a) - Re(c)) + Im(b)(Im(a) - Im(c)) and Im = Re(b)(Im(a) + Im(c)) - Im(b)(Re(a) + Re(c)), with a =
-q[n], b = q[n-W], c = q[n-2W].
+P, R and H start at zero after reset. The shift register has no reset, so a sample count and a wrap flag mark which
+taps already hold samples, and a tap older than the first sample after reset is read as zero. Each sum therefore
+equals its defining sum over the last W samples with samples before the first taken as zero. P and H are 15-bit
+signed per component and R is 14-bit unsigned. The two P products share the operand q[n-W] and are formed with four
+4 x 5 multipliers as in section 3.3 of Kim and Park: Re = Re(b)(Re(a) - Re(c)) + Im(b)(Im(a) - Im(c)) and Im =
+Re(b)(Im(a) + Im(c)) - Im(b)(Re(a) + Re(c)), with a = q[n], b = q[n-W], c = q[n-2W].
 
 Quantizer. Rounding instead of taking ``x[11:8]`` removes a bias of half a step from every quantized sample.
 With the top bits alone, weak noise (\|x\| well under 256) quantizes to 0 and -1 with a DC component, whose lag-W
@@ -110,7 +113,9 @@ Hs = H\ :sub:`c0` + H\ :sub:`c1`, Rs = R\ :sub:`c0` + R\ :sub:`c1`. The plateau 
 
 with k and h from ``THRESHOLD`` (reset 2 and 2, so both thresholds are 1/4 on the squares, 1/2 on the magnitudes).
 The half-lag test rejects a tone or DC offset: for those, the lag-W/2 correlation is as large as the lag-W one,
-while for either STF it is small, because the STF tones alternate in sign at a lag of half the period.
+while for either STF it is small, because the STF tones alternate in sign at a lag of half the period. Each subband
+registers Rs\ :sup:`2` once, together with k and h as they stand at that edge, and the compare shifts it, so no
+shifted copy of the energy square is held.
 
 Plateau. Each subband counts consecutive samples that pass, and resets the count on a sample that fails. The
 count stops at 1023. The plateau completes on the sample that brings the count to ``PLATEAU_BW2`` (2 MHz) or
@@ -138,15 +143,15 @@ words are fetched during the 19 idle cycles before, so no stage waits on them.
      - Sample register, and beside it the quantized sample, rounded from the port register; lagged words in
        operand registers
    * - 2
-     - Products, buffer write
+     - Products, buffer shift
    * - 3
      - P, H and R updated
    * - 4
      - Chain sums
    * - 5
-     - Squares
+     - Squares, energy squares with k and h
    * - 6
-     - Compares, plateau count and the completion flag
+     - Compares against the shifted energy squares, plateau count and the completion flag
    * - 7
      - State register, regional gate enables, ``fe_agc_freeze``
 
@@ -392,16 +397,22 @@ Correlator schedule
 
 The correlator has ``LANES`` lanes, each with one complex multiply-accumulate and an accumulator for each chain. A
 pass streams samples of the searched subband from the history SRAMs' read ports, chain 0 and chain 1 alternately,
-one per cycle, through a pipelined broadcast tree of equal depth to every lane. The reference coefficient reaches
-each lane from a 128-entry coefficient ring fed by the reference ROM, which advances once per sample pair. Lane l
-starts its window at an offset from the pass start q and restarts every 128 samples, so each lane yields the
-positions q + offset + 128 j.
+one per cycle, through a pipelined broadcast tree of equal depth to every lane. Lane l starts its window at an
+offset from the pass start q and restarts every 128 samples, so each lane yields the positions q + offset + 128 j.
 
 * Catch-up passes use the offsets floor(128 l / LANES), so the results of a pass are spread evenly, one every
   128/LANES sample pairs, and ceil(128/LANES) passes with starts q, q + 1, ... cover every position. A catch-up pass
   covers the positions whose samples are all stored when the pass starts.
 * Live passes use the offsets l, one sample apart, so a pass of 127 + LANES sample pairs yields ``LANES``
   consecutive positions. A live pass starts once its last sample is stored.
+
+The reference coefficients reach the lanes through a coefficient ring that shifts once per sample pair. Lane 0
+reads the reference ROM directly, and each further lane takes its coefficient from a ring segment as long as the
+catch-up spacing to the lane before (5 or 6 pairs at 24 lanes). A catch-up pass taps the last entry of each
+segment and a live pass the first. Beside each leaf of the broadcast tree (four lanes) a 7-bit pair count and a
+wrapped flag give the pair of the pass at the lanes. Lane 0 reads the ROM at the count of leaf 0, and each lane's
+window start and end are decoded from the count of its leaf. The window starts when the count reaches the lane's
+offset and ends 127 pairs later.
 
 Live and catch-up passes share the whole array in time. At 2 MHz the live stream needs ``LANES`` positions per
 20 ``LANES`` cycles, and a live pass takes 2 (127 + ``LANES``) cycles, so live work takes (127 + ``LANES``) /
@@ -567,24 +578,48 @@ buffer beside the gate, because the history capture registers of a region stand 
 band. Trees use clock inverters below their root buffer, 24 sinks a leaf, and are padded with delay cells
 ahead of their start buffers to the common target.
 
-Local clock gates. Below the regional gates, 47 more sdlclkp_1 cells gate the register banks that load only on a
+Local clock gates. Below the regional gates, 71 more sdlclkp_1 cells gate the register groups that load only on a
 strobe, and each history SRAM's ``clk0``, which is written once per sample. A search on noise would otherwise clock
-these registers 20 to 160 times for each load. Every local gate's enable is its registers' own load condition, or
-the union of them, formed from register outputs. Gates whose registers have an asynchronous reset are also open
-while the synchronized reset is asserted, so that those registers see a clock edge during a reset held from
-power-up. Where the enable is exactly the registers' condition outside reset, the registers load on every edge
-that the gate passes and have no condition of their own, which saves an enable flop or a mux per bit. These are
-the sample indices and stream samples of ``fe_capture``, the write pointer of each ``stf_autocorr``, the read
-data captured in ``history_ctrl`` and the packet values of ``sync_fsm``. The testbench checks at every edge of
-these 15 gates that an open enable comes with the condition. A register keeps its condition where it is
-narrower than the enable (a word of a buffer bank, one of two counters), and where the gate also opens during
-reset and the register has no reset to hold it (the products of ``stf_autocorr``, the read data of
-``cfg_regs``). Every test enable is ``scan_en``, which opens the gates in shift. The west port registers, the
-strobe and valid registers, which load every cycle, and the state machine's own registers stay on the region's or
-the root's clock.
+the gated registers of the search region 20 to 40 times for each load. The local gates of the CFO, correlator and
+averaging regions see no edge while searching, because their regional gates are closed. Every local gate's enable is
+its registers' own load condition, or the union of them, formed from register outputs. Gates whose registers have an
+asynchronous reset are also open while the synchronized reset is asserted, so that those registers see a clock edge
+during a reset held from power-up. Every test enable is ``scan_en``, which opens the gates in shift. The west port
+registers, the strobe and valid registers, which load every cycle, and the state machine's own registers stay on the
+region's or the root's clock.
 
-The flop counts are those of the layout of run ``m6``. The last column gives how often the gate opens during a search
-on noise, in edges of ``core_clk``.
+Where the enable is exactly the registers' condition outside reset, the registers load on every edge that the gate
+passes and test no condition of their own, which saves an enable flop or a multiplexer per bit. All the registers
+behind 55 gates do so: the six of ``fe_capture``, the 16 buffer segment gates of the autocorrelators, the chain sum
+and square gates of ``stf_detect``, the four read data captures of ``history_ctrl``, the detection gate of
+``sync_fsm``, the eight gates of ``cfo_autocorr``, the eight write queue entries of ``cfo_loop``, the two gates of
+``ltf_average`` and the six ring gates of the correlator. The accumulators of ``cfo_autocorr`` load on every gated
+edge and take the clear as a data select. Behind nine more gates some registers keep a condition of their own:
+
+* The products of each ``stf_autocorr`` keep ``quant_valid``, because their gate also opens during reset and they
+  have no reset to hold them. The write pointer and wrap flag load on every edge.
+* The sliding sums of each ``stf_autocorr`` keep the product strobe, which is narrower than the enable of the
+  fetch gate. The lagged words and the fetch state load on every edge.
+* The pass flags, plateau counts and strong flag of ``stf_detect`` keep their own subband's square strobe, while
+  the detection gate opens on either. The detection references load on every edge.
+
+Behind the other seven gates every register keeps its condition, or the gate clocks a macro. Each stored index of
+``history_ctrl`` loads on its own subband's write strobe, each counter of ``cfg_regs`` on its own event, and each
+writable register of ``cfg_regs`` on a write to its address. The read data of ``cfg_regs`` keeps the performed
+access, because its gate also opens during reset and it has no reset. The four history SRAM gates clock the macros,
+which also take ``en0``.
+
+The testbench checks the 64 gates whose registers dropped a condition at every edge of the gate's input clock,
+outside reset and shift. ``tb/gate_enable_check.sv`` covers the 35 gates of ``fe_capture``, the autocorrelators,
+the read data captures of ``history_ctrl`` and ``sync_fsm``, ``tb/detect_gate_check.sv`` the five of
+``stf_detect``, ``tb/ring_gate_check.sv`` the six of the coefficient ring and ``tb/unit_gate_check.sv`` the 18 of
+``cfo_autocorr``, ``cfo_loop`` and ``ltf_average``. Each check fails a run when a gate opens without the condition
+that its registers dropped. The ring and unit checks also fail it when the gate stays closed with the condition.
+
+The flop counts are those of the layout of run ``n1``, 4,772 flops behind the 71 gates. The tree of
+``u_stf_autocorr_c1_bw1.u_clock_gate_bank1`` also clocks the scan lock-up latch of one chain, so the clock report
+counts 65 pins there and 4,773 in all. The last column gives how often the gate opens during a search on noise, in
+edges of ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -635,26 +670,11 @@ on noise, in edges of ``core_clk``.
      - 109
      - ``quant_valid``, fetch active, product valid
      - 5 in 20
-   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank0``
-     - buffer bank 0
-     - 128
-     - ``quant_valid`` with the write pointer in bank 0
-     - 1 in 80
-   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank1``
-     - buffer bank 1
-     - 128
-     - ``quant_valid`` with the write pointer in bank 1
-     - 1 in 80
-   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank2``
-     - buffer bank 2
-     - 128
-     - ``quant_valid`` with the write pointer in bank 2
-     - 1 in 80
-   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank3``
-     - buffer bank 3
-     - 128
-     - ``quant_valid`` with the write pointer in bank 3
-     - 1 in 80
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank0`` to ``bank3`` (4 gates)
+     - buffer segments 0 to 3, one each
+     - 128 each
+     - ``quant_valid``
+     - 1 in 20
    * - ``u_stf_autocorr_c1_bw2.u_clock_gate_sample``
      - write pointer, wrap flag, products
      - 57
@@ -665,26 +685,11 @@ on noise, in edges of ``core_clk``.
      - 109
      - ``quant_valid``, fetch active, product valid
      - 5 in 20
-   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank0``
-     - buffer bank 0
-     - 128
-     - ``quant_valid`` with the write pointer in bank 0
-     - 1 in 80
-   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank1``
-     - buffer bank 1
-     - 128
-     - ``quant_valid`` with the write pointer in bank 1
-     - 1 in 80
-   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank2``
-     - buffer bank 2
-     - 128
-     - ``quant_valid`` with the write pointer in bank 2
-     - 1 in 80
-   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank3``
-     - buffer bank 3
-     - 128
-     - ``quant_valid`` with the write pointer in bank 3
-     - 1 in 80
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank0`` to ``bank3`` (4 gates)
+     - buffer segments 0 to 3, one each
+     - 128 each
+     - ``quant_valid``
+     - 1 in 20
    * - ``u_stf_autocorr_c0_bw1.u_clock_gate_sample``
      - write pointer, wrap flag, products
      - 56
@@ -695,26 +700,11 @@ on noise, in edges of ``core_clk``.
      - 109
      - ``quant_valid``, fetch active, product valid
      - 5 in 40
-   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank0``
-     - buffer bank 0
-     - 64
-     - ``quant_valid`` with the write pointer in bank 0
-     - 1 in 160
-   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank1``
-     - buffer bank 1
-     - 64
-     - ``quant_valid`` with the write pointer in bank 1
-     - 1 in 160
-   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank2``
-     - buffer bank 2
-     - 64
-     - ``quant_valid`` with the write pointer in bank 2
-     - 1 in 160
-   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank3``
-     - buffer bank 3
-     - 64
-     - ``quant_valid`` with the write pointer in bank 3
-     - 1 in 160
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank0`` to ``bank3`` (4 gates)
+     - buffer segments 0 to 3, one each
+     - 64 each
+     - ``quant_valid``
+     - 1 in 40
    * - ``u_stf_autocorr_c1_bw1.u_clock_gate_sample``
      - write pointer, wrap flag, products
      - 56
@@ -725,26 +715,11 @@ on noise, in edges of ``core_clk``.
      - 109
      - ``quant_valid``, fetch active, product valid
      - 5 in 40
-   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank0``
-     - buffer bank 0
-     - 64
-     - ``quant_valid`` with the write pointer in bank 0
-     - 1 in 160
-   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank1``
-     - buffer bank 1
-     - 64
-     - ``quant_valid`` with the write pointer in bank 1
-     - 1 in 160
-   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank2``
-     - buffer bank 2
-     - 64
-     - ``quant_valid`` with the write pointer in bank 2
-     - 1 in 160
-   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank3``
-     - buffer bank 3
-     - 64
-     - ``quant_valid`` with the write pointer in bank 3
-     - 1 in 160
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank0`` to ``bank3`` (4 gates)
+     - buffer segments 0 to 3, one each
+     - 64 each
+     - ``quant_valid``
+     - 1 in 40
    * - ``u_stf_detect.u_clock_gate_sum_bw2``
      - chain sums
      - 74
@@ -756,13 +731,13 @@ on noise, in edges of ``core_clk``.
      - either chain's ``corr_valid``
      - 1 in 40
    * - ``u_stf_detect.u_clock_gate_square_bw2``
-     - squared sums and thresholds, strong threshold
-     - 144
+     - squared sums, energy square, shift amounts
+     - 96
      - the subband's sum valid
      - 1 in 20
    * - ``u_stf_detect.u_clock_gate_square_bw1``
-     - squared sums and thresholds
-     - 116
+     - squared sums, energy square, shift amounts
+     - 96
      - the subband's sum valid
      - 1 in 40
    * - ``u_stf_detect.u_clock_gate_detect``
@@ -830,15 +805,100 @@ on noise, in edges of ``core_clk``.
      - 95
      - a detection
      - none
+   * - ``u_cfo_autocorr.u_clock_gate_held``
+     - held word
+     - 24
+     - a read word with ``word_odd`` low
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_pair``
+     - operand pair
+     - 48
+     - a read word with ``word_odd`` high
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_sum_bw2_i``
+     - accumulator, 2 MHz I
+     - 32
+     - the clear, or a sum for that accumulator
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_sum_bw2_q``
+     - accumulator, 2 MHz Q
+     - 32
+     - the clear, or a sum for that accumulator
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_sum_bw1_i``
+     - accumulator, 1 MHz I
+     - 32
+     - the clear, or a sum for that accumulator
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_sum_bw1_q``
+     - accumulator, 1 MHz Q
+     - 32
+     - the clear, or a sum for that accumulator
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_magnitude_bw1``
+     - 1 MHz magnitude
+     - 32
+     - decision step 1
+     - none
+   * - ``u_cfo_autocorr.u_clock_gate_magnitude_bw2``
+     - 2 MHz magnitude
+     - 32
+     - decision step 4
+     - none
+   * - ``u_cfo_loop.g_entry[0].u_clock_gate_entry`` to ``g_entry[7]`` (8 gates)
+     - write queue entries 0 to 7, one each
+     - 32 each
+     - a corrected sample in ``CORRECT`` with the queue tail at the gate's entry
+     - none
+   * - ``u_ltf_average.u_clock_gate_write_data``
+     - SRAM write data of both chains
+     - 64
+     - the valid bit of the element at the SRAM stage
+     - none
+   * - ``u_ltf_average.u_clock_gate_capture``
+     - read data captured beside both macros
+     - 64
+     - ``capture_pending``
+     - none
+   * - ``u_xcorr_array.u_reference.g_gate[0].u_clock_gate_ring``
+     - ring segments of leaf 0 (lanes 1 to 3)
+     - 128
+     - the leaf's shift bit
+     - none
+   * - ``u_xcorr_array.u_reference.g_gate[1].u_clock_gate_ring``
+     - ring segments of leaf 1 (lanes 4 to 7)
+     - 168
+     - the leaf's shift bit
+     - none
+   * - ``u_xcorr_array.u_reference.g_gate[2].u_clock_gate_ring``
+     - ring segments of leaf 2 (lanes 8 to 11)
+     - 168
+     - the leaf's shift bit
+     - none
+   * - ``u_xcorr_array.u_reference.g_gate[3].u_clock_gate_ring``
+     - ring segments of leaf 3 (lanes 12 to 15)
+     - 176
+     - the leaf's shift bit
+     - none
+   * - ``u_xcorr_array.u_reference.g_gate[4].u_clock_gate_ring``
+     - ring segments of leaf 4 (lanes 16 to 19)
+     - 168
+     - the leaf's shift bit
+     - none
+   * - ``u_xcorr_array.u_reference.g_gate[5].u_clock_gate_ring``
+     - ring segments of leaf 5 (lanes 20 to 23)
+     - 168
+     - the leaf's shift bit
+     - none
 
-Each local gate is placed at the middle of the pins it clocks and drives a tree of its own, which is padded ahead
-of the gate to the common latency. The search region's gates are fed in groups of about five, each group from a
-driver at its middle that a buffer beside the regional gate reaches over a double-width wire; a gate whose tree
-still ends late gets such a wire of its own. The three gates of the root hang from one more start buffer on the
-trunk. Where a routed tree still ends above 3.46 ns late-derated, the ECO takes a pad off ahead of its gate, or
-gives the gate the stronger sdlclkp_4 (``u_history_ctrl.u_clock_gate_stored`` in the signed layout). A local
-gate's enable launches from registers at full insertion delay into a gate that sees the clock 0.6 to 1.3 ns
-earlier than its registers, so its loop is timed as the regional one is.
+Each local gate is placed at the middle of the pins it clocks and drives a tree of its own, which is padded ahead of
+the gate to the common latency. The search region's gates are fed in groups of about five, each group from a driver
+at its middle that a buffer beside the regional gate reaches over a double-width wire; a gate whose tree still ends
+late gets such a wire of its own. The three gates of the root hang from one more start buffer on the trunk. Where a
+routed tree still ends above 3.46 ns late-derated, the ECO takes a pad off ahead of its gate, or gives the gate the
+stronger sdlclkp_4 (``u_history_ctrl.u_clock_gate_stored`` in the signed layout of release 1.2). A local gate's
+enable launches from registers at full insertion delay into a gate that sees the clock 0.6 to 1.3 ns earlier than
+its registers, so its loop is timed as the regional one is.
 
 ``reg_clk`` has its own tree on the north side, padded at its root to the same latency target as ``core_clk``, so that
 in shift, where ``scan_clk`` drives both pins, all port registers share one arrival window.
@@ -864,7 +924,7 @@ Units
      - West port registers, subband sample indices, 4-bit quantizers, history write data
    * - ``stf_autocorr`` x4
      - search
-     - Sliding lag-W and lag-W/2 autocorrelation and energy of one stream, circular buffer in flip-flops
+     - Sliding lag-W and lag-W/2 autocorrelation and energy of one stream, shift-register buffer in flip-flops
    * - ``stf_detect``
      - search
      - Chain sums, squares, division-free compares, plateau counts, detection references
@@ -906,131 +966,193 @@ Units
 Unit sizes
 ~~~~~~~~~~
 
-The table gives each unit's cells, flip-flops and cell area in the synthesized netlist of run ``m4`` (the RTL of
-commit ba20b91, ``LANES`` = 24), as ``make unit-sizes`` counts them. Flip-flops and clock gates carry their unit's
-instance path in the flat netlist. A gate goes to the one unit whose registers it feeds or, where it feeds several,
-to the one among them that also feeds it, and the rest are counted as shared. Areas are slow-corner Liberty areas
-before the scan flops are swapped in. The plan column holds the estimates from which the block was first sized,
-with the correlator at 32 lanes. The RTL at the freeze (commit 1481f7e) gave 56,529 cells in all, 595 fewer.
+The table gives each unit's cells, flip-flops and cell area as ``make unit-sizes`` counts them in the synthesized
+netlist, with ``LANES`` = 24, for release 1.2 (the RTL of commit 6db4016 synthesized with that release's flow, run
+``u12``) and for release 2.0 (this RTL synthesized with its own flow, run ``n1``). Flip-flops and clock gates carry
+their unit's instance path in the flat netlist. A gate goes to the one unit whose registers it feeds or, where it
+feeds several, to the one among them that also feeds it, and the rest are counted as shared. Areas are slow-corner
+Liberty areas before the scan flops are swapped in. Between two synthesis runs a unit whose RTL did not change can
+move by up to about 400 cells. The flow of release 2.0 synthesizes without the extra setup margin of release 1.2,
+which on the same RTL gives 4,632 um2 less. The plan columns hold the estimates from which the block was first
+sized, with the correlator at 32 lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 14 17 17
+   :widths: 20 11 9 10 11 9 10 10 10
 
    * - Unit
-     - Cells
-     - Flops
-     - Area (um2)
+     - 1.2 cells
+     - 1.2 flops
+     - 1.2 area (um2)
+     - 2.0 cells
+     - 2.0 flops
+     - 2.0 area (um2)
      - Plan cells
      - Plan flops
    * - ``fe_capture``
-     - 616
+     - 608
      - 266
-     - 8,501
+     - 8,472
+     - 495
+     - 266
+     - 6,817
      - 900
      - 220
    * - ``stf_autocorr`` x4
-     - 8,872
+     - 9,503
      - 2,206
-     - 105,547
+     - 105,340
+     - 5,703
+     - 2,206
+     - 81,127
      - 7,200
      - 2,900
    * - ``stf_detect``
-     - 5,199
+     - 4,974
      - 481
-     - 48,429
+     - 48,086
+     - 4,426
+     - 413
+     - 40,420
      - 2,000
      - 250
    * - ``sync_fsm``
-     - 873
+     - 872
      - 228
-     - 9,955
+     - 10,021
+     - 677
+     - 228
+     - 9,005
      - 500
      - 80
    * - ``history_ctrl``
      - 266
      - 166
-     - 5,325
+     - 5,373
+     - 224
+     - 166
+     - 4,021
      - 900
      - 150
    * - ``cfo_autocorr``
-     - 3,109
+     - 3,035
      - 516
-     - 32,203
+     - 31,470
+     - 2,676
+     - 414
+     - 24,778
      - 2,200
      - 150
    * - ``rotator`` + ``cfo_loop``
-     - 9,408 + 2,082
+     - 9,747 + 2,051
      - 745 + 511
-     - 93,261
+     - 95,091
+     - 5,784 + 1,990
+     - 372 + 514
+     - 62,490
      - 3,800
      - 1,000
    * - ``xcorr_array``, of which 24 ``xcorr_lane``
-     - 22,991, of which 17,694
+     - 22,839, of which 17,547
      - 5,072, of which 2,928
-     - 246,660, of which 166,825
+     - 246,142, of which 166,139
+     - 21,215, of which 16,344
+     - 4,842, of which 2,928
+     - 225,915, of which 163,116
      - 15,500 (32 lanes)
      - 1,900 (32 lanes)
    * - ``xcorr_peak``
-     - 1,285
+     - 1,316
      - 334
-     - 13,786
+     - 13,951
+     - 1,252
+     - 334
+     - 13,831
      - 1,400
      - 200
    * - ``ltf_average`` + ``dm_port``
-     - 1,033 + 276
+     - 1,039 + 284
      - 252 + 145
-     - 17,114
+     - 17,286
+     - 970 + 286
+     - 252 + 145
+     - 15,642
      - 1,100
      - 200
    * - ``cfg_port`` + ``cfg_regs``
-     - 72 + 579
+     - 72 + 601
      - 48 + 147
-     - 8,119
+     - 8,294
+     - 73 + 618
+     - 48 + 147
+     - 8,310
      - 1,300
      - 420
    * - Clock gates, reset synchronizers
-     - 18
+     - 43
      - 4
-     - 248
+     - 423
+     - 39
+     - 4
+     - 408
      -
      -
    * - Shared between units
-     - 439
+     - 430
      - 0
-     - 3,122
+     - 2,972
+     - 480
+     - 0
+     - 3,202
      -
      -
    * - Total, less the six macros
-     - 57,118
+     - 57,680
      - 11,121
-     - 592,269
+     - 592,921
+     - 46,908
+     - 10,351
+     - 495,966
      - 36,800
      - 7,470
+
+The clock gates row holds the gate cells that stand at the top level (the four regional gates and the four history
+SRAM gates) with the reset synchronizers. Every other local gate is counted in the unit whose registers it clocks.
 
 Where a unit is larger than its plan, the netlist shows why (``make unit-sizes UNIT_DETAIL="UNIT ..."`` lists a
 unit's gates by the registers they feed). Neither function was added nor taken away to reach a size.
 
-* ``xcorr_array``: each lane registers a 15-bit complex product and keeps two 22-bit complex accumulators, 122
-  flops a lane and 2,928 in all, more than the plan gave the whole array at 32 lanes. The complex multiply of a
-  10-bit sample by a 4-bit coefficient takes about 350 gates a lane and the two accumulator adders about 200. Outside
-  the lanes the coefficient ring holds 1,243 flops, the broadcast tree 216 and the port 1 capture registers 120.
-* ``rotator`` and ``cfo_loop``: the CORDIC is pipelined for one operation a cycle, with 24-bit X and Y and a
-  16-bit angle registered after every stage (576 flops), and its adders take about 7,700 gates. ``cfo_loop`` adds
-  the correction write queue and the 20-bit frequency and integral registers.
-* ``stf_detect``: the squarers of the 15-bit chain sums take about 2,600 gates, more than the plan gave the unit.
-* ``cfo_autocorr``: the full-precision sums of both subbands, their absolute values and magnitudes (32 to 35
-  bits) are registered, 516 flops against 150.
-* ``stf_autocorr`` x4: fewer flops than planned, but every bit of the circular buffer is loaded through an AND-OR
-  gate and the lagged reads take about 1,200 more gates.
+* ``xcorr_array``: each lane registers a 15-bit complex product and keeps two 22-bit complex accumulators, 122 flops
+  a lane and 2,928 in all, more than the plan gave the whole array at 32 lanes. The complex multiply of a 10-bit
+  sample by a 4-bit coefficient takes about 350 gates a lane and the two accumulator adders about 200. Outside the
+  lanes the coefficient ring holds 976 flops in its segments, which load behind six local gates, and 54 in the pair
+  counts and pass kinds beside the leaves. The broadcast tree holds 216 flops and the port 1 capture registers 120.
+  In release 1.2 the ring also carried a start and an end marker beside each entry, 1,243 flops in all.
+* ``rotator`` and ``cfo_loop``: the folded CORDIC registers 24-bit X and Y and a 16-bit angle after the
+  normalization stage and after each of its four loop stages, and with the control bits and the rounded sample that
+  makes 372 flops, where release 1.2's pipeline for one operation a cycle had 745. Its cells are the normalization
+  shift, the adders of eight iterations, the choice between the two passes and the gain scaling. ``cfo_loop`` adds
+  the correction write queue (eight 32-bit entries, each behind a local gate) and the 20-bit frequency and integral
+  registers.
+* ``stf_detect``: the squarers of the chain sums, four of 15 bits and one of 14 bits for each subband, took about
+  2,600 gates in release 1.2, more than the plan gave the unit. The two subbands keep squarers of their own,
+  because both can strobe in the same cycle, and a squarer shared between them measured larger. The 413 flops hold
+  the chain sums, the squares with the energy square and the shift amounts, and the plateau state.
+* ``cfo_autocorr``: the full-precision sums of both subbands are held in four 32-bit accumulators, with the
+  operand, product and sum registers ahead of them and the two 32-bit magnitudes of the band decision, 414 flops
+  against 150. Of these, 264 load behind eight local gates. Release 1.2 also registered the absolute values, with
+  516 flops.
 * ``sync_fsm``: it holds the packet's 16-bit results for the registers and the header, both subbands' search
   starts, the first search's metric for a dual packet and the ``fe_cfo_word`` port register.
 * ``ltf_average``, ``dm_port``, ``xcorr_peak``, ``history_ctrl``, ``fe_capture``: more flops than planned
   (``dm_port`` registers the output word and the next one, ``xcorr_peak`` its 21- to 23-bit magnitudes and
   metrics), with cells near or below the plan.
 
-The scan flops swapped in after the floorplan add about 12% of the area (661,917 um2 enters placement), and the
-layout adds its buffers.
+The autocorrelators are now below their plan. Their buffer shifts and is read at four fixed taps, so release 1.2's
+write decode on every bit and read multiplexer over the whole buffer are gone.
+
+With the scan flops swapped in after the floorplan, release 2.0 enters placement with 560,789 um2 of cells
+(release 1.2: 662,832 um2), and the layout adds its buffers.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -1156,26 +1278,26 @@ Floorplan
 
 The outline is a rectangle of 1.6:1 along the west-east flow of the samples, sized from the starting utilization
 of 45%: the cell area entering placement, scan flops included, over the core area less the macros. With the
-synthesized 655,603 um2 of cells (run ``m1``) the core less macros is 655,603 / 0.45 = 1,456,900 um2, and with the
-1,519,579 um2 of the six macros the core is 2,976,500 um2, or 2,182 x 1,364 um at 1.6:1. The outline was frozen
-with the RTL: the die is 2,202.94 x 1,387.20 um and the core 2,182.70 x 1,365.44 um, 10.12 um in from the west
-and east edges and 10.88 um from the south and north edges, on the site and row grid. The floorplan script takes
-these figures and reports the starting utilization that results. The RTL changes after the freeze raised it from
-44.9% to 45.3% (661,917 um2 of cells over 1,460,767 um2, run ``m4``), within the floorplan check's tolerance of one
-point.
+synthesized 560,789 um2 of cells of release 2.0 (run ``n1``) the core less macros is 560,789 / 0.45 = 1,246,198 um2,
+and with the 1,519,579 um2 of the six macros the core is 2,765,777 um2, or 2,101.28 x 1,316.48 um at 1.6:1 on the
+site and row grid. The outline was frozen with the RTL of release 2.0: the die is 2,121.52 x 1,338.24 um and the
+core 2,101.28 x 1,316.48 um, 10.12 um in from the west and east edges and 10.88 um from the south and north edges.
+The floorplan script takes these figures and reports the starting utilization that results, 45.0% in run ``n1``
+(560,789 um2 of cells over 1,246,714 um2). Release 1.2, with 662,832 um2 of cells, had a die of 2,202.94 x
+1,387.20 um.
 
-The six macros take half of the core, so they stand in two rows along the north and south edges, with the logic band
-between them. Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the averaging SRAM of
-one chain (chain 1 north, chain 0 south), so that both chains of one subband share a column and the history port 1
-data reach the correlator from both sides of the band. Port 0 faces the band (north row R0, south row MX). The two
-rows are 683.1 + 683.1 + 479.8 = 1,846 um of macros; the remaining width goes to two gaps of about 84 um between
-the macros and to the row ends. A channel of about 40 um between each row and the core edge, and the gaps, have rows
-and hold the port 1 capture registers, the SRAM address drivers and ties, and the register port under the north
-pins. Soft blockages stand only at the gap mouths, where global routing would otherwise overflow. The band is about
-445 um tall and holds, west to east, the gate cluster and the state machine beside the ``core_clk`` pin with the
-west port registers, the search region, the CFO region, the correlator with its broadcast tree along the band, and
-the averaging region with the east port registers. At placement the band stands at 56% density, the channels at 16
-to 19% and the gaps at 32 to 46% (run ``m1``).
+The six macros take more than half of the core, so they stand in two rows along the north and south edges, with the
+logic band between them. Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the
+averaging SRAM of one chain (chain 1 north, chain 0 south), so that both chains of one subband share a column and
+the history port 1 data reach the correlator from both sides of the band. Port 0 faces the band (north row R0, south
+row MX). The two rows are 683.1 + 683.1 + 479.8 = 1,846 um of macros; the remaining width goes to two gaps of about
+64 um between the macros and to the row ends. A channel of about 40 um between each row and the core edge, and the
+gaps, have rows and hold the port 1 capture registers, the SRAM address drivers and ties, and the register port
+under the north pins. Soft blockages stand only at the gap mouths, where global routing would otherwise overflow.
+The band is about 403 um tall and holds, west to east, the gate cluster and the state machine beside the
+``core_clk`` pin with the west port registers, the search region, the CFO region, the correlator with its broadcast
+tree along the band, and the averaging region with the east port registers. In release 1.2's placement the band
+stood at 56% density, the channels at 16 to 19% and the gaps at 32 to 46% (run ``m1``).
 
 Pins stay on their edges (front end west, demodulator east, register port north in the west gap, scan south in the
 two gaps), in the data order of their buses. The floorplan script finds every macro and port by query and sets the
@@ -1232,8 +1354,8 @@ two gaps and the channels along the die edges, lies within 100 um of a group. Th
 points sampled on the rows: first one beside the register port's ``reg_clk`` logic, one beside the west port
 registers and one beside the east port registers, then, one at a time, the site that covers most of the points
 still uncovered, after which every site whose points other sites also cover is dropped. On this floorplan that
-takes about 115 groups, about 1,700 cells and 13,000 um2, or 2% of the 661,917 um2 of cells that enter
-placement. The count follows from the reach and not from an expected size of fix: a fix of a few tens of gates,
+takes about 115 groups, about 1,700 cells and 13,000 um2, or about 2% of the 560,789 um2 of cells that
+enter placement. The count follows from the reach and not from an expected size of fix: a fix of a few tens of gates,
 such as a counter's saturation or a new status bit, finds the cells it needs within 200 um, and a group within
 100 um keeps the longest new net to about the length of a routed signal net in the band. The starting
 utilization stays defined without the spares (45%), and the floorplan check gives it with the spares as well.
