@@ -690,7 +690,6 @@ module styrax_sync
   xcorr_array u_xcorr_array (
     .clk(xcorr_clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .xcorr_start(xcorr_start),
     .bandwidth(search_subband),
     .search_start(search_start),

@@ -4,7 +4,6 @@ module xcorr_array #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   // packet control
   input  logic xcorr_start,
@@ -531,7 +530,6 @@ module xcorr_array #(
   ) u_reference (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .bandwidth(decided_bandwidth),
     .leaf_shift(leaf_shift),
     .leaf_start(leaf_start),

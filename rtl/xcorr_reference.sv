@@ -7,7 +7,6 @@ module xcorr_reference
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic bandwidth,
 
   // pass control at each leaf, asserted in the cycle before the pair reaches the lanes
@@ -66,19 +65,6 @@ module xcorr_reference
   assign tap_i[0] = rom_word[7:4];
   assign tap_q[0] = rom_word[3:0];
 
-  // Clock the ring segments of each leaf only on its shifts. The enable is taken straight from the leaf's
-  // broadcast register, so it settles early in the cycle, and the segments load on every edge the gate passes.
-  logic [LEAVES-1:0] ring_clk;
-
-  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_gate
-    local_clock_gate u_clock_gate_ring (
-      .clk(clk),
-      .enable(leaf_shift[leaf]),
-      .test_enable(scan_en),
-      .gated_clk(ring_clk[leaf])
-    );
-  end
-
   // One ring segment per further lane. A segment is as long as the catch-up spacing to the lane before,
   // and a live pass taps only its first entry, so the ring shortens to one pair per lane.
   for (genvar lane = 1; lane < LANES; lane++) begin : g_segment
@@ -89,12 +75,14 @@ module xcorr_reference
     logic signed [styrax_pkg::XCORR_COEF_WIDTH-1:0] entry_q [LENGTH];
 
     // shift coefficients
-    always_ff @(posedge ring_clk[LEAF]) begin
-      entry_i[0] <= tap_i[lane - 1];
-      entry_q[0] <= tap_q[lane - 1];
-      for (int index = 1; index < LENGTH; index++) begin
-        entry_i[index] <= entry_i[index - 1];
-        entry_q[index] <= entry_q[index - 1];
+    always_ff @(posedge clk) begin
+      if (leaf_shift[LEAF]) begin
+        entry_i[0] <= tap_i[lane - 1];
+        entry_q[0] <= tap_q[lane - 1];
+        for (int index = 1; index < LENGTH; index++) begin
+          entry_i[index] <= entry_i[index - 1];
+          entry_q[index] <= entry_q[index - 1];
+        end
       end
     end
 

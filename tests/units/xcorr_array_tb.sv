@@ -45,7 +45,6 @@ module xcorr_array_tb;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
     .xcorr_start(xcorr_start),
     .bandwidth(bandwidth),
     .search_start(search_start),

@@ -17,9 +17,6 @@ module xcorr_reference_tb;
   always #5 clk = ~clk;
 
   logic bandwidth = 1'b0;
-  logic request_shift = 1'b0;
-  logic request_start = 1'b0;
-  logic request_live = 1'b0;
   logic shift = 1'b0;
   logic start = 1'b0;
   logic live = 1'b0;
@@ -28,14 +25,6 @@ module xcorr_reference_tb;
   logic [LANES-1:0] tap_first;
   logic [LANES-1:0] tap_last;
 
-  // Register the controls as a leaf of the broadcast tree does. The ring's clock gates open on the shift, so
-  // it must come from a register, as in the array, and not change in the step of a clock edge.
-  always_ff @(posedge clk) begin
-    shift <= request_shift;
-    start <= request_start;
-    live <= request_live;
-  end
-
   // every leaf sees the same controls, as at the leaves of the broadcast tree
   xcorr_reference #(
     .LANES(LANES),
@@ -43,7 +32,6 @@ module xcorr_reference_tb;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
     .bandwidth(bandwidth),
     .leaf_shift({LEAVES{shift}}),
     .leaf_start({LEAVES{start}}),
@@ -159,17 +147,17 @@ module xcorr_reference_tb;
   task automatic run_pass(input bit live_pass, input bit pass_bandwidth_in, input int pairs, input int spacing_max);
     checking <= 1'b0;
     bandwidth <= pass_bandwidth_in;
-    request_live <= live_pass;
+    live <= live_pass;
     repeat (2) @(posedge clk);
     for (int index = 0; index < pairs; index++) begin
-      request_shift <= 1'b1;
-      request_start <= (index == 0);
+      shift <= 1'b1;
+      start <= (index == 0);
       @(posedge clk);
-      request_shift <= 1'b0;
-      request_start <= 1'b0;
+      shift <= 1'b0;
+      start <= 1'b0;
       repeat (1 + $urandom_range(0, spacing_max - 2)) @(posedge clk);
     end
-    request_live <= !live_pass;
+    live <= !live_pass;
     repeat ($urandom_range(1, 6)) @(posedge clk);
   endtask
 
