@@ -575,26 +575,38 @@ Clock structure. One ``clkbuf_16`` in the gate cluster, a few microns from the `
 gates and the start buffer of the root tree, on a double-width, double-spacing rule. Below each gate, a region whose
 registers lie on both sides of the middle SRAM column gets a near tree and a far tree, each from its own start
 buffer beside the gate, because the history capture registers of a region stand beside SRAMs at both ends of the
-band. Trees use clock inverters below their root buffer, 24 sinks a leaf, and are padded with delay cells
-ahead of their start buffers to the common target.
+band. A tree of more than 1,000 sinks is cut into equal parts from south to north, each with a start buffer of its
+own beside the gate. An earlier far tree of the correlator, with 3,592 sinks, ended 0.13 ns above the insertion
+limit in one piece and 0.17 ns above in two. In run ``n7`` the correlator's far tree holds 4,492 sinks, the ring
+segments included, and is built in five parts. A regional gate with more than four loads (tree starts and spokes to
+local gates) drives them through a ``clkbuf_16`` beside it. The correlator's gate took 0.73 ns when it drove eleven
+such loads itself, against 0.31 ns with three loads in release 1.2. In run ``n7`` the search, CFO and correlator
+gates drive 14, 5 and 6 loads in this way, and the averaging gate drives its fewer loads itself. Trees use clock
+inverters below their root buffer, 24 sinks a leaf, and are padded with delay cells ahead of their start buffers to
+the common target.
 
-Local clock gates. Below the regional gates, 71 more sdlclkp_1 cells gate the register groups that load only on a
+Local clock gates. Below the regional gates, 65 more sdlclkp_1 cells gate the register groups that load only on a
 strobe, and each history SRAM's ``clk0``, which is written once per sample. A search on noise would otherwise clock
-the gated registers of the search region 20 to 40 times for each load. The local gates of the CFO, correlator and
-averaging regions see no edge while searching, because their regional gates are closed. Every local gate's enable is
-its registers' own load condition, or the union of them, formed from register outputs. Gates whose registers have an
+the gated registers of the search region 20 to 40 times for each load. The local gates of the CFO and averaging
+regions see no edge while searching, because their regional gates are closed. Every local gate's enable is its
+registers' own load condition, or the union of them, formed from register outputs. Gates whose registers have an
 asynchronous reset are also open while the synchronized reset is asserted, so that those registers see a clock edge
 during a reset held from power-up. Every test enable is ``scan_en``, which opens the gates in shift. The west port
 registers, the strobe and valid registers, which load every cycle, and the state machine's own registers stay on the
 region's or the root's clock.
 
+The 976 segment flops of the coefficient ring also stay on the correlator's regional clock, each loading on the shift
+bit of its leaf. Gates of their own would stand at the east end of the band, 1.8 to 2.3 mm from the regional gate,
+and in the layouts tried with such gates the latest of their trees ended 3.51 to 4.34 ns late-derated, above the
+insertion limit, however the gates were fed.
+
 Where the enable is exactly the registers' condition outside reset, the registers load on every edge that the gate
 passes and test no condition of their own, which saves an enable flop or a multiplexer per bit. All the registers
-behind 55 gates do so: the six of ``fe_capture``, the 16 buffer segment gates of the autocorrelators, the chain sum
+behind 49 gates do so: the six of ``fe_capture``, the 16 buffer segment gates of the autocorrelators, the chain sum
 and square gates of ``stf_detect``, the four read data captures of ``history_ctrl``, the detection gate of
-``sync_fsm``, the eight gates of ``cfo_autocorr``, the eight write queue entries of ``cfo_loop``, the two gates of
-``ltf_average`` and the six ring gates of the correlator. The accumulators of ``cfo_autocorr`` load on every gated
-edge and take the clear as a data select. Behind nine more gates some registers keep a condition of their own:
+``sync_fsm``, the eight gates of ``cfo_autocorr``, the eight write queue entries of ``cfo_loop`` and the two gates of
+``ltf_average``. The accumulators of ``cfo_autocorr`` load on every gated edge and take the clear as a data select.
+Behind nine more gates some registers keep a condition of their own:
 
 * The products of each ``stf_autocorr`` keep ``quant_valid``, because their gate also opens during reset and they
   have no reset to hold them. The write pointer and wrap flag load on every edge.
@@ -609,16 +621,16 @@ writable register of ``cfg_regs`` on a write to its address. The read data of ``
 access, because its gate also opens during reset and it has no reset. The four history SRAM gates clock the macros,
 which also take ``en0``.
 
-The testbench checks the 64 gates whose registers dropped a condition at every edge of the gate's input clock,
+The testbench checks the 58 gates whose registers dropped a condition at every edge of the gate's input clock,
 outside reset and shift. ``tb/gate_enable_check.sv`` covers the 35 gates of ``fe_capture``, the autocorrelators,
 the read data captures of ``history_ctrl`` and ``sync_fsm``, ``tb/detect_gate_check.sv`` the five of
-``stf_detect``, ``tb/ring_gate_check.sv`` the six of the coefficient ring and ``tb/unit_gate_check.sv`` the 18 of
-``cfo_autocorr``, ``cfo_loop`` and ``ltf_average``. Each check fails a run when a gate opens without the condition
-that its registers dropped. The ring and unit checks also fail it when the gate stays closed with the condition.
+``stf_detect`` and ``tb/unit_gate_check.sv`` the 18 of ``cfo_autocorr``, ``cfo_loop`` and ``ltf_average``. Each
+check fails a run when a gate opens without the condition that its registers dropped. The unit check also fails it
+when the gate stays closed with the condition.
 
-The flop counts are those of the layout of run ``n1``, 4,772 flops behind the 71 gates. The tree of
+The flop counts are those of the layout of run ``n7``, 3,796 flops behind the 65 gates. The tree of
 ``u_stf_autocorr_c1_bw1.u_clock_gate_bank1`` also clocks the scan lock-up latch of one chain, so the clock report
-counts 65 pins there and 4,773 in all. The last column gives how often the gate opens during a search on noise, in
+counts 65 pins there and 3,797 in all. The last column gives how often the gate opens during a search on noise, in
 edges of ``core_clk``.
 
 .. list-table::
@@ -860,45 +872,18 @@ edges of ``core_clk``.
      - 64
      - ``capture_pending``
      - none
-   * - ``u_xcorr_array.u_reference.g_gate[0].u_clock_gate_ring``
-     - ring segments of leaf 0 (lanes 1 to 3)
-     - 128
-     - the leaf's shift bit
-     - none
-   * - ``u_xcorr_array.u_reference.g_gate[1].u_clock_gate_ring``
-     - ring segments of leaf 1 (lanes 4 to 7)
-     - 168
-     - the leaf's shift bit
-     - none
-   * - ``u_xcorr_array.u_reference.g_gate[2].u_clock_gate_ring``
-     - ring segments of leaf 2 (lanes 8 to 11)
-     - 168
-     - the leaf's shift bit
-     - none
-   * - ``u_xcorr_array.u_reference.g_gate[3].u_clock_gate_ring``
-     - ring segments of leaf 3 (lanes 12 to 15)
-     - 176
-     - the leaf's shift bit
-     - none
-   * - ``u_xcorr_array.u_reference.g_gate[4].u_clock_gate_ring``
-     - ring segments of leaf 4 (lanes 16 to 19)
-     - 168
-     - the leaf's shift bit
-     - none
-   * - ``u_xcorr_array.u_reference.g_gate[5].u_clock_gate_ring``
-     - ring segments of leaf 5 (lanes 20 to 23)
-     - 168
-     - the leaf's shift bit
-     - none
 
 Each local gate is placed at the middle of the pins it clocks and drives a tree of its own, which is padded ahead of
-the gate to the common latency. The search region's gates are fed in groups of about five, each group from a driver
-at its middle that a buffer beside the regional gate reaches over a double-width wire; a gate whose tree still ends
-late gets such a wire of its own. The three gates of the root hang from one more start buffer on the trunk. Where a
-routed tree still ends above 3.46 ns late-derated, the ECO takes a pad off ahead of its gate, or gives the gate the
-stronger sdlclkp_4 (``u_history_ctrl.u_clock_gate_stored`` in the signed layout of release 1.2). A local gate's
-enable launches from registers at full insertion delay into a gate that sees the clock 0.6 to 1.3 ns earlier than
-its registers, so its loop is timed as the regional one is.
+the gate to the common latency. A region's local gates are fed in groups of about five. Each group has a driver at
+its middle, which a spoke (a buffer beside the regional gate and its double-width wire) reaches. A gate whose tree
+still ends late after padding gets a spoke of its own. Such a spoke longer than 1,000 um is repeated halfway by a
+second ``clkbuf_16``, because one buffer took 1.03 ns to drive a spoke of 2 mm. Run ``n7`` repeats two spokes, of
+1,043 and 1,384 um. The spokes are kept from timing repair, which would otherwise buffer them as signal nets. The
+three gates of the root hang from one more start buffer on the trunk. Where a routed tree still ends above 3.46 ns
+late-derated, the ECO takes a pad off ahead of its gate, or gives the gate the stronger sdlclkp_4
+(``u_history_ctrl.u_clock_gate_stored`` in the signed layout of release 1.2). A local gate's enable launches from
+registers at full insertion delay into a gate that sees the clock 0.6 to 1.3 ns earlier than its registers, so its
+loop is timed as the regional one is.
 
 ``reg_clk`` has its own tree on the north side, padded at its root to the same latency target as ``core_clk``, so that
 in shift, where ``scan_clk`` drives both pins, all port registers share one arrival window.
@@ -968,7 +953,7 @@ Unit sizes
 
 The table gives each unit's cells, flip-flops and cell area as ``make unit-sizes`` counts them in the synthesized
 netlist, with ``LANES`` = 24, for release 1.2 (the RTL of commit 6db4016 synthesized with that release's flow, run
-``u12``) and for release 2.0 (this RTL synthesized with its own flow, run ``n1``). Flip-flops and clock gates carry
+``u12``) and for release 2.0 (this RTL synthesized with its own flow, run ``n7``). Flip-flops and clock gates carry
 their unit's instance path in the flat netlist. A gate goes to the one unit whose registers it feeds or, where it
 feeds several, to the one among them that also feeds it, and the rest are counted as shared. Areas are slow-corner
 Liberty areas before the scan flops are swapped in. Between two synthesis runs a unit whose RTL did not change can
@@ -993,126 +978,126 @@ sized, with the correlator at 32 lanes.
      - 608
      - 266
      - 8,472
-     - 495
+     - 515
      - 266
-     - 6,817
+     - 6,955
      - 900
      - 220
    * - ``stf_autocorr`` x4
      - 9,503
      - 2,206
      - 105,340
-     - 5,703
+     - 5,691
      - 2,206
-     - 81,127
+     - 81,041
      - 7,200
      - 2,900
    * - ``stf_detect``
      - 4,974
      - 481
      - 48,086
-     - 4,426
+     - 4,384
      - 413
-     - 40,420
+     - 40,390
      - 2,000
      - 250
    * - ``sync_fsm``
      - 872
      - 228
      - 10,021
-     - 677
+     - 672
      - 228
-     - 9,005
+     - 9,027
      - 500
      - 80
    * - ``history_ctrl``
      - 266
      - 166
      - 5,373
-     - 224
+     - 221
      - 166
-     - 4,021
+     - 4,011
      - 900
      - 150
    * - ``cfo_autocorr``
      - 3,035
      - 516
      - 31,470
-     - 2,676
+     - 2,710
      - 414
-     - 24,778
+     - 24,779
      - 2,200
      - 150
    * - ``rotator`` + ``cfo_loop``
      - 9,747 + 2,051
      - 745 + 511
      - 95,091
-     - 5,784 + 1,990
+     - 5,684 + 1,998
      - 372 + 514
-     - 62,490
+     - 62,198
      - 3,800
      - 1,000
    * - ``xcorr_array``, of which 24 ``xcorr_lane``
      - 22,839, of which 17,547
      - 5,072, of which 2,928
      - 246,142, of which 166,139
-     - 21,215, of which 16,344
+     - 21,124, of which 16,273
      - 4,842, of which 2,928
-     - 225,915, of which 163,116
+     - 235,661, of which 163,397
      - 15,500 (32 lanes)
      - 1,900 (32 lanes)
    * - ``xcorr_peak``
      - 1,316
      - 334
      - 13,951
-     - 1,252
+     - 1,259
      - 334
-     - 13,831
+     - 13,828
      - 1,400
      - 200
    * - ``ltf_average`` + ``dm_port``
      - 1,039 + 284
      - 252 + 145
      - 17,286
-     - 970 + 286
+     - 959 + 279
      - 252 + 145
-     - 15,642
+     - 15,638
      - 1,100
      - 200
    * - ``cfg_port`` + ``cfg_regs``
      - 72 + 601
      - 48 + 147
      - 8,294
-     - 73 + 618
+     - 71 + 566
      - 48 + 147
-     - 8,310
+     - 8,015
      - 1,300
      - 420
    * - Clock gates, reset synchronizers
      - 43
      - 4
      - 423
-     - 39
+     - 41
      - 4
-     - 408
+     - 406
      -
      -
    * - Shared between units
      - 430
      - 0
      - 2,972
-     - 480
+     - 482
      - 0
-     - 3,202
+     - 3,169
      -
      -
    * - Total, less the six macros
      - 57,680
      - 11,121
      - 592,921
-     - 46,908
+     - 46,656
      - 10,351
-     - 495,966
+     - 505,119
      - 36,800
      - 7,470
 
@@ -1125,9 +1110,11 @@ unit's gates by the registers they feed). Neither function was added nor taken a
 * ``xcorr_array``: each lane registers a 15-bit complex product and keeps two 22-bit complex accumulators, 122 flops
   a lane and 2,928 in all, more than the plan gave the whole array at 32 lanes. The complex multiply of a 10-bit
   sample by a 4-bit coefficient takes about 350 gates a lane and the two accumulator adders about 200. Outside the
-  lanes the coefficient ring holds 976 flops in its segments, which load behind six local gates, and 54 in the pair
-  counts and pass kinds beside the leaves. The broadcast tree holds 216 flops and the port 1 capture registers 120.
-  In release 1.2 the ring also carried a start and an end marker beside each entry, 1,243 flops in all.
+  lanes the coefficient ring holds 976 flops in its segments, and 54 in the pair counts and pass kinds beside the
+  leaves. The segments stay on the correlator's regional clock as flops with an enable, the shift bit of their leaf
+  (see `Clocks and regions`_). The broadcast tree holds 216 flops and the port 1 capture registers 120. In release
+  1.2 the ring also carried a start and an end marker beside each entry, 1,243 flops in all. These marker rings are
+  gone, because each lane's window start and end are decoded from the pair count of its leaf.
 * ``rotator`` and ``cfo_loop``: the folded CORDIC registers 24-bit X and Y and a 16-bit angle after the
   normalization stage and after each of its four loop stages, and with the control bits and the rounded sample that
   makes 372 flops, where release 1.2's pipeline for one operation a cycle had 745. Its cells are the normalization
@@ -1151,8 +1138,8 @@ unit's gates by the registers they feed). Neither function was added nor taken a
 The autocorrelators are now below their plan. Their buffer shifts and is read at four fixed taps, so release 1.2's
 write decode on every bit and read multiplexer over the whole buffer are gone.
 
-With the scan flops swapped in after the floorplan, release 2.0 enters placement with 560,789 um2 of cells
-(release 1.2: 662,832 um2), and the layout adds its buffers.
+With the scan flops swapped in after the floorplan, release 2.0 enters placement with 569,943 um2 of cells, 14.0%
+less than the 662,832 um2 of release 1.2, and the layout adds its buffers.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -1278,23 +1265,23 @@ Floorplan
 
 The outline is a rectangle of 1.6:1 along the west-east flow of the samples, sized from the starting utilization
 of 45%: the cell area entering placement, scan flops included, over the core area less the macros. With the
-synthesized 560,789 um2 of cells of release 2.0 (run ``n1``) the core less macros is 560,789 / 0.45 = 1,246,198 um2,
-and with the 1,519,579 um2 of the six macros the core is 2,765,777 um2, or 2,101.28 x 1,316.48 um at 1.6:1 on the
-site and row grid. The outline was frozen with the RTL of release 2.0: the die is 2,121.52 x 1,338.24 um and the
-core 2,101.28 x 1,316.48 um, 10.12 um in from the west and east edges and 10.88 um from the south and north edges.
-The floorplan script takes these figures and reports the starting utilization that results, 45.0% in run ``n1``
-(560,789 um2 of cells over 1,246,714 um2). Release 1.2, with 662,832 um2 of cells, had a die of 2,202.94 x
-1,387.20 um.
+synthesized 569,943 um2 of cells of release 2.0 (run ``n7``) the core less macros is 569,943 / 0.45 = 1,266,540 um2,
+and with the 1,519,579 um2 of the six macros the core is 2,786,119 um2. At 1.6:1, rounded up to the row and site
+grid, that gives a core of 2,107.72 x 1,321.92 um (1.594:1). The outline was frozen with the RTL of release 2.0: the
+die is 2,127.96 x 1,343.68 um and the core 2,107.72 x 1,321.92 um, 10.12 um in from the west and east edges and
+10.88 um from the south and north edges. The floorplan script takes these figures and reports the starting
+utilization that results, 45.0% in run ``n7`` (569,943 um2 of cells over 1,266,658 um2). Release 1.2, with 662,832
+um2 of cells, had a die of 2,202.94 x 1,387.20 um.
 
 The six macros take more than half of the core, so they stand in two rows along the north and south edges, with the
 logic band between them. Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the
 averaging SRAM of one chain (chain 1 north, chain 0 south), so that both chains of one subband share a column and
 the history port 1 data reach the correlator from both sides of the band. Port 0 faces the band (north row R0, south
 row MX). The two rows are 683.1 + 683.1 + 479.8 = 1,846 um of macros; the remaining width goes to two gaps of about
-64 um between the macros and to the row ends. A channel of about 40 um between each row and the core edge, and the
+66 um between the macros and to the row ends. A channel of about 40 um between each row and the core edge, and the
 gaps, have rows and hold the port 1 capture registers, the SRAM address drivers and ties, and the register port
 under the north pins. Soft blockages stand only at the gap mouths, where global routing would otherwise overflow.
-The band is about 403 um tall and holds, west to east, the gate cluster and the state machine beside the
+The band is about 409 um tall and holds, west to east, the gate cluster and the state machine beside the
 ``core_clk`` pin with the west port registers, the search region, the CFO region, the correlator with its broadcast
 tree along the band, and the averaging region with the east port registers. In release 1.2's placement the band
 stood at 56% density, the channels at 16 to 19% and the gaps at 32 to 46% (run ``m1``).
@@ -1322,7 +1309,7 @@ in groups. Every group holds the same mix:
      - Count
      - Use in a fix
    * - ``nand2_1``, ``nor2_1``
-     - 2 each
+     - 2 and 1
      - Any two-input function, wide ANDs and ORs as trees
    * - ``a21oi_1``, ``o21ai_1``
      - 1 each
@@ -1330,11 +1317,8 @@ in groups. Every group holds the same mix:
    * - ``xor2_1``
      - 1
      - Compare and parity
-   * - ``mux2_1``
-     - 1
-     - Select and hold
    * - ``inv_1``
-     - 2
+     - 1
      - Polarity
    * - ``buf_2``, ``buf_4``
      - 1 each
@@ -1349,16 +1333,18 @@ in groups. Every group holds the same mix:
      - 1
      - Ties the group's inputs low, and is itself a spare tie
 
-A group is 15 cells and 112.6 um2. Groups stand on the rows so that every point of a row, in the logic band, the
-two gaps and the channels along the die edges, lies within 100 um of a group. The sites are picked by the flow from
+A group is 12 cells and 93.8 um2. Groups stand on the rows so that every point of a row, in the logic band, the two
+gaps and the channels along the die edges, lies within 100 um of a group. The sites are picked by the flow from
 points sampled on the rows: first one beside the register port's ``reg_clk`` logic, one beside the west port
-registers and one beside the east port registers, then, one at a time, the site that covers most of the points
-still uncovered, after which every site whose points other sites also cover is dropped. On this floorplan that
-takes about 115 groups, about 1,700 cells and 13,000 um2, or about 2% of the 560,789 um2 of cells that
-enter placement. The count follows from the reach and not from an expected size of fix: a fix of a few tens of gates,
-such as a counter's saturation or a new status bit, finds the cells it needs within 200 um, and a group within
-100 um keeps the longest new net to about the length of a routed signal net in the band. The starting
-utilization stays defined without the spares (45%), and the floorplan check gives it with the spares as well.
+registers and one beside the east port registers, then, one at a time, the site that covers most of the points still
+uncovered, after which every site whose points other sites also cover is dropped. In run ``n7`` the groups take
+10,229 um2, 1.8% of the 569,943 um2 of cells that enter placement. Release 1.2's group of 15 cells (112.6 um2, with
+a ``mux2_1`` and a second ``nor2_1`` and ``inv_1``) would have taken 2.2% of release 2.0's smaller cell area, so the
+mix was cut to the one above. The number of groups follows from the reach and not from an expected size of fix: a
+fix of a few tens of gates, such as a counter's saturation or a new status bit, finds the cells it needs within
+200 um, and a group within 100 um keeps the longest new net to about the length of a routed signal net in the band. The
+starting utilization stays defined without the spares (45%), and the floorplan check gives it with the spares as
+well.
 
 Spares are added after global placement, once the tie cells have been spread, and are legalized with the rest.
 Every input is tied to the group's tie cell and every output is open. They are created after the scan chains are
