@@ -104,6 +104,25 @@ foreach region {search cfo xcorr avg} {
   } else {
     set parts [list ${region}_near $near ${region}_far $far]
   }
+
+  # Split a tree of more sinks than a tree can take in its levels into parts from south to north, each with its
+  # own start. The correlator's far tree of 3,592 sinks ended 0.13 ns over the insertion ceiling in one piece, and
+  # 0.17 ns over in two.
+  set split_parts {}
+  foreach {part names} $parts {
+    set count [expr {int(ceil([llength $names] / double($clock_tree_most)))}]
+    if {$count <= 1} {
+      lappend split_parts $part $names
+      continue
+    }
+    set by_y [lsort -real -index 1 [lmap name $names { list $name [lindex [location_of [file dirname $name]] 1] }]]
+    set size [expr {int(ceil([llength $by_y] / double($count)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set slice [lrange $by_y [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      lappend split_parts ${part}_[expr {$index + 1}] [lmap item $slice { lindex $item 0 }]
+    }
+  }
+  set parts $split_parts
   lassign [location_of u_gate_$region.u_cell] x y
   set offset 0
   foreach {part names} $parts {
@@ -255,11 +274,47 @@ dict for {name item} $late {
   $input disconnect
   $input connect [[[$block findInst u_gate_$region.u_cell] findITerm GCLK] getNet]
   set_dont_touch [list $spoke [get_cells $name]]
-  assign_ndr -ndr $clock_trunk_rule -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spoke]/X]]]
+  set spoke_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spoke]/X]]]
+  assign_ndr -ndr $clock_trunk_rule -net $spoke_net
   puts [format "clock: %s ends at %.3f ns unpadded, given a spoke of its own" [clock_label $name] $mean]
+
+  # Repeat a spoke that crosses most of the band halfway: a gate 2 mm east took 1.03 ns from one spoke buffer.
+  # A repeated spoke of about 1 mm was the latest tree of its layout, so shorter ones stay whole.
+  lassign [location_of $name] local_x local_y
+  set spoke_x [expr {$x + 6 * $index}]
+  set spoke_y [expr {$y + (3 + $index) * $row_height}]
+  if {abs($local_x - $spoke_x) + abs($local_y - $spoke_y) > $clock_spoke_reach} {
+    unset_dont_touch [list $spoke]
+    set repeater [insert_buffer -buffer_cell $clock_feed_buffer -net $spoke_net \
+      -location [list [expr {($local_x + $spoke_x) / 2.0}] [expr {($local_y + $spoke_y) / 2.0}]] \
+      -buffer_name clock_spoke_[clock_label $name]_repeat -net_name clock_spoke_[clock_label $name]_far]
+    set_dont_touch [list $spoke $repeater]
+    assign_ndr -ndr $clock_trunk_rule -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $repeater]/X]]]
+    puts [format "clock: spoke of %s repeated halfway, %.0f um" [clock_label $name] \
+      [expr {abs($local_x - $spoke_x) + abs($local_y - $spoke_y)}]]
+  }
   incr index
 }
-if {[dict size $late]} {
+
+# Drive the loads of a regional gate with many from a clock buffer beside it. The correlator's gate drove five
+# tree starts and six spokes and took 0.73 ns, against 0.31 ns with three loads in release 1.2.
+set driven 0
+foreach region {search cfo xcorr avg} {
+  set gate_output [[[$block findInst u_gate_$region.u_cell] findITerm GCLK] getNet]
+  set loads [expr {[llength [$gate_output getITerms]] - 1}]
+  if {$loads <= $clock_gate_loads_most} {
+    continue
+  }
+  lassign [location_of u_gate_$region.u_cell] x y
+  set drive [insert_buffer -buffer_cell $clock_feed_buffer -net [$gate_output getName] \
+    -location [list [expr {$x + 3 * $gate_cluster_pitch}] $y] -buffer_name clock_drive_$region \
+    -net_name clock_drive_$region]
+  set_dont_touch [list $drive]
+  assign_ndr -ndr $clock_trunk_rule -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $drive]/X]]]
+  puts "clock: u_gate_$region drives $loads loads through [get_full_name $drive]"
+  incr driven
+}
+if {[dict size $late] || $driven} {
   estimate_clock_parasitics
   pad_clock_tree
   detailed_placement

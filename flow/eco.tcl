@@ -56,12 +56,14 @@ proc latest_arrival {pins} {
 }
 
 # Proc to give every small clock inverter on the way from a late pin up to its tree's start the largest size, and
-# count them
+# count them. The larger inputs load the levels above, so the sizes go back where the latest pin ends later.
 proc upsize_late_paths {pins} {
   global tree_ceiling slow_corner clock_buffers
   set block [ord::get_db_block]
   set large [[ord::get_db] findMaster [lindex $clock_buffers 0]]
   set upsized 0
+  set swapped {}
+  set before [latest_arrival $pins]
   foreach pin $pins {
     if {[lindex [clock_arrival_at $pin $slow_corner] 1] <= $tree_ceiling} {
       continue
@@ -87,20 +89,31 @@ proc upsize_late_paths {pins} {
         $inst setDoNotTouch 0
         $inst swapMaster $large
         $inst setDoNotTouch $kept
+        lappend swapped $inst $master
         incr upsized
       }
       set iterm [$inst findITerm A]
     }
+  }
+  if {$upsized && [latest_arrival $pins] >= $before} {
+    foreach {inst master} $swapped {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch $kept
+    }
+    puts [format "clock: upsizing %d inverters made the latest pin later, sizes restored" $upsized]
+    return 0
   }
   return $upsized
 }
 
 # Proc to hasten each tree, below a local gate or a region's start buffer, whose routed latest pin ends above the
 # ceiling. The pad right ahead of the tree takes the slowest faster cell that brings the tree under the ceiling,
-# else it is taken off; a local gate with no pad takes the stronger clock-gating cell, which drives its tree's
-# root faster; a region's tree with no pad gets its small inverters on the way to the late pins at the largest
-# size. All late trees are found first, on the routed parasitics, since a changed net loses them until it is
-# routed again.
+# else it is taken off and a local gate also takes the stronger clock-gating cell, which drives its tree's
+# root faster, as does a local gate with no pad; a region's tree with no pad gets its small inverters on the way
+# to the late pins at the largest size. All late trees are found first, on the routed parasitics, since a changed
+# net loses them until it is routed again.
 proc hasten_late_trees {} {
   global tree_ceiling local_gate_strong_cell pad_speed_order
   set block [ord::get_db_block]
@@ -140,6 +153,14 @@ proc hasten_late_trees {} {
         $pad_inst swapMaster [[ord::get_db] findMaster $original]
         remove_buffers [get_cells $pad]
         puts [format "clock: %s ended at %.3f ns late, pad %s taken off" $label $latest $pad]
+
+        # Give a local gate the stronger cell as well, since the pad's delay alone may not be enough
+        if {$local && [[$inst getMaster] getName] ne $local_gate_strong_cell} {
+          unset_dont_touch [get_cells $start]
+          $inst swapMaster [[ord::get_db] findMaster $local_gate_strong_cell]
+          set_dont_touch [get_cells $start]
+          puts [format "clock: %s gate now %s as well" $label $local_gate_strong_cell]
+        }
       }
     } elseif {$local && [[$inst getMaster] getName] ne $local_gate_strong_cell} {
       unset_dont_touch [get_cells $start]
@@ -189,6 +210,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # repair; sign-off's electrical check still counts it, so free it for this step
   set test_mode_case [expr {$mode eq "func" ? 0 : 1}]
   unset_case_analysis [get_ports test_mode]
+  hold_clock_spokes 1
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis $test_mode_case [get_ports test_mode]
   if {$mode eq "func" && $round == 1} {
@@ -197,6 +219,7 @@ for {set round 1} {$round <= 3} {incr round} {
     free_scan_enable
   }
   repair_timing -hold -hold_margin $hold_margin
+  hold_clock_spokes 0
 
   # Legalize with the unchanged cells locked, so that only new and resized cells move
   set locked {}

@@ -69,12 +69,12 @@ puts [format "floorplan: %.0f%% at %.1f:1 gives a core of %.2f x %.2f um" [expr 
 
 # Fixed outline, frozen with the RTL of release 2.0 at 45% starting utilization and 1.6:1. The core stands on the
 # site and row grid, 10.12 um in from the west and east die edges and 10.88 um from the south and north edges.
-set die_width 2121.52
-set die_height 1338.24
+set die_width 2127.96
+set die_height 1343.68
 set core_left 10.12
 set core_bottom 10.88
-set core_width 2101.28
-set core_height 1316.48
+set core_width 2107.72
+set core_height 1321.92
 
 # Hold the outline to the grid, the die and the macro rows
 foreach {name value step} [list core_left $core_left $site_width core_width $core_width $site_width \

@@ -26,11 +26,13 @@ report_worst_slack -min -digits 3
 # padding here would take off pads that the routed design needs.
 report_regions global
 global_route -start_incremental
+hold_clock_spokes 1
 repair_design
 hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
+hold_clock_spokes 0
 detailed_placement
 global_route -end_incremental
 

@@ -50,6 +50,21 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Proc to keep the spokes to local gates from repair, or to free them again for the clock steps. Repair takes a
+# long spoke for a signal net and buffers it: a 2.3 mm spoke to a coefficient ring gate at the east end made its
+# tree 0.8 ns late.
+proc hold_clock_spokes {state} {
+  set spokes [get_nets -quiet clock_spoke_*]
+  if {[llength $spokes] == 0} {
+    return
+  }
+  if {$state} {
+    set_dont_touch $spokes
+  } else {
+    unset_dont_touch $spokes
+  }
+}
+
 # Proc to read the functional constraints; scan_en stays free so that hold repair sees the shift paths
 proc read_functional_constraints {} {
   global platform_dir
@@ -99,7 +114,7 @@ set fsm_region_offset 10.0
 set tie_cell sky130_fd_sc_hd__conb_1
 
 # Spare settings: one group of this mix within 100 um of every row, a tie cell each
-set spare_mix {nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 xor2_1 1 mux2_1 1 inv_1 2 buf_2 1 buf_4 1 dfrtp_1 1 sdlclkp_1 1}
+set spare_mix {nand2_1 2 nor2_1 1 a21oi_1 1 o21ai_1 1 xor2_1 1 inv_1 1 buf_2 1 buf_4 1 dfrtp_1 1 sdlclkp_1 1}
 set spare_cover_radius 100.0
 
 # Clock tree settings. One strong trunk buffer beside the gate cluster drives the four regional gates and the root
@@ -122,6 +137,9 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 24
 set clock_tree_skew 0.15
 set clock_split_least 32
+set clock_tree_most 1000
+set clock_spoke_reach 1500.0
+set clock_gate_loads_most 4
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set clock_latency_target 3.02
 set clock_port_target 3.12
