@@ -137,7 +137,11 @@ module cfo_loop (
   assign step = correct_subband ? {cfo_word[14:0], 1'b0} : cfo_word;
 
   // Write queue
-  logic [31:0] queue_data [QUEUE_DEPTH];
+  // The entries stay one packed array, written by one gated block each, so that their registers keep the names
+  // of release 1.2 for the equivalence check.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [QUEUE_DEPTH-1:0][31:0] queue_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
   logic [3:0] queue_count;
