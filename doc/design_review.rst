@@ -8,7 +8,8 @@ model and the layout runs, each fixed with the reason given. Rows M1 to M3 are t
 mutant check leaves alive, with the reason that no further test at the ports catches them. Rows P1 to P7 are the
 findings of the review of release 1.0 and the faults found while release 1.1 added the local clock gates. Rows
 E1 to E7 are the findings of the review of release 1.1 and the faults found while release 1.2 added the spare cells,
-the decaps and the metal-only ECO stage. Bench runs are the
+the decaps and the metal-only ECO stage. Rows F1 to F15 are the findings of the review of release 1.2 and what the
+area recovery and the derivative outline of release 2.0 found. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
@@ -308,3 +309,87 @@ the decaps and the metal-only ECO stage. Bench runs are the
      - low
      - Corrected.
      - README
+   * - F1
+     - Release 1.2's registers behind local gates keep their own load condition, which their gate's enable already
+       gives, and branch coverage fell to 97.4% (row E6).
+     - low
+     - Where a gate's enable is exactly the condition outside reset, the registers load on every edge that the gate
+       passes. The equivalence tool cannot pair these registers with release 1.2's, because it reads the old
+       condition as part of the data and not as the gate's enable, so four bench files (``tb/gate_enable_check.sv``,
+       ``tb/detect_gate_check.sv``, ``tb/ring_gate_check.sv``, ``tb/unit_gate_check.sv``) check at every edge of
+       every run that each gate's enable implies the condition that its registers dropped. Each was seen to fail on
+       an RTL copy with one enable widened.
+     - ``make bench`` (all 13 runs, 0 faults); sign-off coverage: branches 99.35%, lines 99.73%
+   * - F2
+     - Registers with an asynchronous reset behind a gate that is also open during reset (the sample indices of
+       ``fe_capture``) now take new data at the edge on which the reset is released, where they took their own value
+       before. The value they keep then rests on the reset's removal timing.
+     - low
+     - None: the removal check at every corner holds the reset release to the edge after it.
+     - sign-off slack (removal, both modes, ss and ff)
+   * - F3
+     - The rotator was pipelined for one operation a cycle (576 iteration flops) while the schedule issues at most
+       10 operations in 20 cycles, sample correction included.
+     - medium
+     - The CORDIC is folded: four stages of two iterations, two passes an operation, one operation every two cycles
+       on average and at most 12 in 20 cycles. ``cfo_loop`` never asks for a read four cycles after one was taken,
+       and writes only in cycles with no read. ``tb/rotator_check.sv`` fails a run that loses an operation at the
+       loop entry or whose correction takes longer than the schedule allows.
+     - unit benches ``rotator_tb``, ``cfo_loop_tb``; ``make bench``
+   * - F4
+     - The correlator's coefficient ring carried start and end markers for every lane (244 flops) and a head
+       register, and its 976 segment flops each kept an enable.
+     - low
+     - The markers come from a pair count at each of the six broadcast leaves, and the segments sit behind one local
+       gate a leaf. ``tb/ring_gate_check.sv`` checks each ring gate against its leaf's shift.
+     - unit bench ``xcorr_reference_tb`` (every lane, tap, bandwidth and pass kind); ``make bench``
+   * - F5
+     - ``stf_detect``'s squarers were to be shared across the streams, since each sum changes once a sample.
+     - low
+     - Not taken. The two subbands can strobe on the same edge and the AGC freeze is fixed at 9 cycles, so only two
+       cycles are free for each subband's five squares. The one sharing that fits (three squarers a subband)
+       measured 331 um2 smaller but 610 cells and 60 flops larger. The thresholds are held instead as one energy
+       square and two shift amounts (68 flops fewer).
+     - unit bench ``stf_detect_tb``; ``make bench``
+   * - F6
+     - ``cfo_autocorr`` registered the absolute values of both subbands' sums and five times a magnitude, which the
+       decision can form within its step.
+     - low
+     - The absolute values are formed unregistered from the inverted bits and the sign, and the last decision step
+       takes one three-input sum (102 flops fewer). Every estimate comes on the same cycle as in release 1.2.
+     - unit bench ``cfo_autocorr_tb``; ``tests/cfo_autocorr_cycles.sh`` against commit 6db4016
+   * - F7
+     - Each ``stf_autocorr`` wrote its circular buffer through a decode into every bit and read its four lagged
+       words through a multiplexer over the whole buffer, about 1,200 gates an instance.
+     - medium
+     - The buffer is a shift register that moves once a sample, so the four lags sit at fixed taps and the fetch
+       picks one of four. Every buffer flop now toggles once a sample, which costs clock power in search.
+     - unit bench ``stf_autocorr_tb``; ``make bench``; search power in ``runs/release_2_0.rst``
+   * - F8
+     - Removing each lane's product register would take 768 flops out of the correlator.
+     - low
+     - Not taken. With the multiply and the 22-bit accumulate in one cycle, the lane path arrives at 13.29 ns in
+       synthesis's estimate, over the 12.5 ns period.
+     - synthesis timing report of the trial, ``runs/release_2_0.rst``
+   * - F9
+     - The coefficient ring's segments behind six local gates (4,773 flops behind local gates, 10,224 um2 less)
+       put gates 1.8 to 2.3 mm east of the correlator's regional gate, and the latest of their trees ended 3.51 to
+       4.34 ns late-derated on five layouts of the derivative outline (runs ``n1`` to ``n6``), whatever their feed.
+     - high
+     - Reverted: the segments are back on the regional clock with their own enable, and the cells entering
+       placement are 14.0% below release 1.2's instead of 15.4%.
+     - ``make clock-report`` on runs ``n1`` to ``n7``
+   * - F10
+     - On the derivative outline the correlator's regional gate drove five tree starts and six spokes and took
+       0.73 ns, its far tree of 3,592 sinks ended 0.13 ns over the insertion ceiling, and the repair after global
+       routing buffered a 2.3 mm spoke as a signal net (0.8 ns late).
+     - medium
+     - A tree of more than 1,000 sinks is split from south to north, each part with its own start; a regional gate
+       with more than four loads drives them through a ``clkbuf_16``; a spoke longer than 1,000 um is repeated
+       halfway; and every spoke is held from repair.
+     - ``make clock-report`` on run ``n7``
+   * - F11
+     - The spare groups of release 1.2 (15 cells, 112.6 um2 a group) came to 2.3% of the smaller cell area.
+     - low
+     - The mix drops one ``nor2_1``, one ``inv_1`` and the ``mux2_1`` (12 cells, 93.8 um2 a group).
+     - ``make check-floorplan`` on run ``n7``

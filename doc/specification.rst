@@ -876,12 +876,13 @@ edges of ``core_clk``.
 Each local gate is placed at the middle of the pins it clocks and drives a tree of its own, which is padded ahead of
 the gate to the common latency. A region's local gates are fed in groups of about five. Each group has a driver at
 its middle, which a spoke (a buffer beside the regional gate and its double-width wire) reaches. A gate whose tree
-still ends late after padding gets a spoke of its own. Such a spoke longer than 1,000 um is repeated halfway by a
-second ``clkbuf_16``, because one buffer took 1.03 ns to drive a spoke of 2 mm. Run ``n7`` repeats two spokes, of
-1,043 and 1,384 um. The spokes are kept from timing repair, which would otherwise buffer them as signal nets. The
-three gates of the root hang from one more start buffer on the trunk. Where a routed tree still ends above 3.46 ns
-late-derated, the ECO takes a pad off ahead of its gate, or gives the gate the stronger sdlclkp_4
-(``u_history_ctrl.u_clock_gate_stored`` in the signed layout of release 1.2). A local gate's enable launches from
+still ends late after padding gets a spoke of its own. Such a spoke longer than 1,500 um is repeated halfway by a
+second ``clkbuf_16``, because one buffer took 1.03 ns to drive a spoke of 2 mm; in run ``n9`` no spoke is that
+long. The spokes are kept from timing repair, which would otherwise buffer them as signal nets. The three gates of
+the root hang from one more start buffer on the trunk. Where a routed tree still ends above 3.46 ns late-derated,
+the ECO takes a pad off ahead of its gate and gives the gate the stronger sdlclkp_4, or upsizes the inverters on
+the way to a region tree's late pins (run ``n9``: ``u_history_ctrl.u_clock_gate_capture_c1_bw1`` and the
+correlator's near tree). A local gate's enable launches from
 registers at full insertion delay into a gate that sees the clock 0.6 to 1.3 ns earlier than its registers, so its
 loop is timed as the regional one is.
 
@@ -956,8 +957,9 @@ netlist, with ``LANES`` = 24, for release 1.2 (the RTL of commit 6db4016 synthes
 ``u12``) and for release 2.0 (this RTL synthesized with its own flow, run ``n7``). Flip-flops and clock gates carry
 their unit's instance path in the flat netlist. A gate goes to the one unit whose registers it feeds or, where it
 feeds several, to the one among them that also feeds it, and the rest are counted as shared. Areas are slow-corner
-Liberty areas before the scan flops are swapped in. Between two synthesis runs a unit whose RTL did not change can
-move by up to about 400 cells. The flow of release 2.0 synthesizes without the extra setup margin of release 1.2,
+Liberty areas before the scan flops are swapped in. A unit whose RTL did not change can come out differently from
+one synthesis run to the next: the 24 lanes have 1,274 fewer cells in run ``n7`` than in ``u12``, for 1.6% less
+area. The flow of release 2.0 synthesizes without the extra setup margin of release 1.2,
 which on the same RTL gives 4,632 um2 less. The plan columns hold the estimates from which the block was first
 sized, with the correlator at 32 lanes.
 

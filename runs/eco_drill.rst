@@ -226,3 +226,52 @@ Together, the four groups show what the stage is for: the patched layout keeps e
 shape of the signed one, is equivalent to the drill's RTL, meets timing at the same slack, and is clean in DRC and
 LVS. Run ``d2`` took 176 s for the stage, 99 s for equivalence, 10 s for the drill's bench, and 1,224 + about 540
 + 926 + 2,470 s for the four sign-off groups, which ran two at a time.
+
+Drill on the layout of release 2.0 (run d3)
+-------------------------------------------
+
+Run ``d3`` derived the drill's bindings and patch again for release 2.0's netlist and ran the stage on the layout
+of run ``n9``. The drill does not close there, so release 2.0 has no drill record that passes. The files in
+``eco/drill`` stay those of release 1.2, and the attempt is recorded here.
+
+Release 2.0's netlist is built differently around the counters: no gate ANDs abort bits without the event, the
+eleven-to-eight ``nand4`` is gone, and the detection event reaches bits 5 and up inverted through an inverter
+that the state machine also reads. The patch therefore took all 16 abort registers, a second output for the
+inverted detection event, and moved bit 0 of the abort count instead of gating the late abort event (gating it
+cost 0.114 ns of setup). Checked exhaustively over all 2^16 counts and the event, the rewired counter cones of
+the netlist gave 0 wrong bits patched and 16 a counter unpatched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Step
+     - Time
+     - Result
+   * - ``make metal-eco`` at the stage's reach of 200 um
+     - 3 s
+     - FAIL: ``no free spare of nand2_1 or its stand-ins within 200 um of (787.5, 948.4); 207 free in the whole
+       layout``
+   * - the same at a reach of 250 um
+     - 40 s
+     - FAIL: 36 spares in 6 groups (farthest 112.5 um), 208 pin edits, 84 nets rerouted, 0 cells added, moved or
+       resized, slack unchanged (setup +0.063 ns at ss, hold +0.160 ns at ff), but ``7 patch pins still miss
+       setup, hold or slew after mending``, the worst a slew miss of 0.99 ns on the ``nand4_1`` partial's net
+       to a group 150 um away
+   * - the drill's bench on the released RTL, and on the drill's RTL
+     - 3 s each
+     - fails on the released RTL (``DRILL FAIL: 10 errors``), as it must; passes on the drill's RTL
+   * - ``make test-metal-eco``
+     - 4 s
+     - FAIL: its cases bound a gate of release 1.2's netlist (``no cell or register _077671_ in the database``);
+       the cases now bind registers only
+   * - equivalence, the drill's bench on the ECO netlist, the clock report, sign-off's groups
+     - 
+     - not run, since the stage wrote no layout
+
+Release 2.0's spare groups hold six gates each that the patch can use, against eight in release 1.2, and the
+patch needs 35. It fills every gate of the six groups nearest the counters, and the mapper's first pass, which
+takes the nearest free spare for each gate in turn, runs out within 200 um even though the final assignment lies
+within 113 um. The slew misses come from the ``_1`` spare drivers on nets of 100 to 150 um, which two rounds of
+mend buffers did not cure. A larger reach is not taken as the fix: the mix of the spare groups, or a mapper that
+assigns the whole patch at once, is the next step, and the drill stays open for release 2.0.
