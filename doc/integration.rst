@@ -1,15 +1,101 @@
 Integration notes
 =================
 
-This page tells you what you need to place ``styrax_sync`` in the station chip: the hand-off views, the timing
-at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only fixes. The
-behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
+This page tells you what you need to place ``styrax_sync`` in the station chip: the outline and pins, the hand-off
+views, the timing at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only
+fixes. The behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
 
-Figures on this page are from run ``m8``, the signed layout of release 1.2: the ECO stage (``eco.odb``) of the
-layout that ``make`` built from the RTL of release 1.1 (commit 2a0ea7f) with the flow scripts of release 1.2,
-which add the decap cells and the spare cells. A figure that names run ``m6`` is from release 1.1, and one that
-names run ``m5`` is from release 1.0. Each figure names the make target that writes it, and those targets are
-rerun on every new layout.
+Figures on this page are from run ``n10``, a layout of release 2.0: the ECO stage (``eco.odb``) of the layout that
+``make`` built from the RTL of commit 0988629 with the flow scripts of commit e5ce89c, on the smaller outline that
+release 2.0's cell area gives. Sign-off stopped on run ``n10`` on two faults of the flow, which the next layout
+removes: a clock pad named with brackets (``clock_pad_cfo_loop_g_entry\[0\]_entry``), which sign-off's parasitics
+reader rejects, and a scan chain that ends on a synchronizer stage (see Test). A figure that names run ``m8`` is
+from release 1.2, the layout of the larger outline, and is there for comparison or because release 2.0's figure has
+not been measured yet. Each figure names the make target or the log that gives it, and those targets are rerun on
+every new layout.
+
+Outline and pins
+----------------
+
+Release 2.0 has the function and ports of release 1.2 on a smaller die. Its cells take 14% less area, and the
+outline is sized from them at the same 45% starting utilization and 1.6:1 (``flow/floorplan.tcl``). The die is
+2,127.96 x 1,343.68 um and the core 2,107.72 x 1,321.92 um, 10.12 um in from the west and east edges and 10.88 um
+from the south and north edges. Release 1.2's die was 2,202.94 x 1,387.20 um, so every pin has moved and you must
+place the block again.
+
+The six SRAMs stand in two rows along the north and south edges, with the logic band of about 409 um between them.
+Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the averaging SRAM of one chain.
+Run ``n10`` (``floorplan.log``), corners in um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 10 28
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left to upper right
+   * - ``u_hist_c1_bw2.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - R0
+     - 75.90, 872.26 to 759.00, 1,288.80
+   * - ``u_hist_c1_bw1.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - R0
+     - 824.78, 872.26 to 1,507.88, 1,288.80
+   * - ``u_avg_c1.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - R0
+     - 1,573.66, 888.30 to 2,053.44, 1,285.80
+   * - ``u_hist_c0_bw2.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - MX
+     - 75.90, 52.18 to 759.00, 468.72
+   * - ``u_hist_c0_bw1.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - MX
+     - 824.78, 52.18 to 1,507.88, 468.72
+   * - ``u_avg_c0.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - MX
+     - 1,573.66, 55.18 to 2,053.44, 452.68
+
+The pins keep their edges, layers and order along each edge from release 1.2, and moved with the outline. Run
+``n10`` (``views/pin_order.csv``, equal to ``doc/pin_order.csv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 24 50
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+     - Ports, in order
+   * - west
+     - 119
+     - met3
+     - y 752.42 down to 591.94
+     - Chain 1's 2 MHz and 1 MHz samples, ``fe_cfo_word``, ``fe_agc_freeze``, ``core_clk`` (y 661.30),
+       ``core_rst_n``, chain 0's 1 MHz and 2 MHz samples
+   * - north
+     - 45
+     - met2
+     - x 771.65 to 812.13
+     - ``reg_clk``, ``reg_rst_n``, then the ``cfg_*`` port, in the west gap between the macros
+   * - east
+     - 68
+     - met3
+     - y 626.62 to 717.74
+     - ``dm_*``
+   * - south
+     - 18
+     - met2
+     - x 787.75 to 796.03 and 1,537.55 to 1,543.99
+     - ``scan_en``, ``test_mode`` and chains 0 to 3 in the west gap, chains 4 to 7 in the east gap
+
+Against release 1.2 the west pins moved 21.76 um south, the east pins 21.76 um south (and the edge 74.98 um west),
+the north pins 27.60 um west, and the south pins 27.60 um west in the west gap and 46.00 um west in the east gap.
 
 Hand-off views
 --------------
@@ -28,7 +114,7 @@ Hand-off views
      - Layout with the kit's cells and the six SRAM macros merged
      - none
    * - ``styrax_sync.lef``
-     - Abstract of 2,202.94 x 1,387.20 um (class BLOCK): signal pins on met3 (west and east edges) and met2
+     - Abstract of 2,127.96 x 1,343.68 um (class BLOCK): signal pins on met3 (west and east edges) and met2
        (north and south edges), the ``VDD`` and ``VSS`` pins on met5, obstructions on the wells, li1 and met1 to met5
      - none
    * - ``styrax_sync.v``
@@ -61,8 +147,9 @@ one rebuilt from the layout.
 
 Each parasitics file is extracted with the kit's RC rules of its corner (the maximum rules at ss, nominal at tt,
 minimum at ff) and the kit's contact resistances, which are the RC models that sign-off uses at the same corners.
-The extractors differ: on run ``m8`` the router's files hold 8.9% (ss), 7.0% (tt) and 6.4% (ff) more total
-capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 24% more.
+The extractors differ: on run ``n10`` the router's files hold 9.4% (ss), 7.3% (tt) and 6.5% (ff) more total
+capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 24% more
+(release 1.2, run ``m8``: 8.9%, 7.0% and 6.4%).
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, so that no corner
 takes another's clock-to-output, and it is timed on the parasitics file of the same corner. Its constraints are
@@ -71,7 +158,7 @@ arc. The SRAMs have a typical timing view only, so every view uses that one, and
 estimates.
 
 The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
-balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``m8``
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``n10``
 (``make port-timing``):
 
 .. list-table::
@@ -84,20 +171,20 @@ balances to the block's ports and not to the registers inside. At a clock transi
      - Midpoint
    * - ``core_clk``
      - ss_100C_1v60
-     - 2.935 to 3.262 ns
-     - 3.098 ns
+     - 2.914 to 3.255 ns
+     - 3.084 ns
    * - ``reg_clk``
      - ss_100C_1v60
-     - 2.925 to 2.928 ns
-     - 2.927 ns
+     - 2.965 to 2.972 ns
+     - 2.969 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.079 to 1.219 ns
-     - 1.149 ns
+     - 1.079 to 1.225 ns
+     - 1.152 ns
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 1.137 to 1.142 ns
-     - 1.139 ns
+     - 1.156 to 1.163 ns
+     - 1.159 ns
 
 Port timing
 -----------
@@ -113,7 +200,7 @@ T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-out
 its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
 than the 20 ns of the 40 ns shift period.
 
-Run ``m8``, every figure in ns:
+Run ``n10``, every figure in ns:
 
 .. list-table::
    :header-rows: 1
@@ -125,72 +212,72 @@ Run ``m8``, every figure in ns:
      - ff_n40C_1v95, value (budget)
    * - West (``fe_*``)
      - Input setup
-     - -0.781 (<= 0.927)
-     - -0.394 (<= 2.876)
+     - -0.742 (<= 0.941)
+     - -0.398 (<= 2.873)
    * -
      - Input hold
-     - 2.255 (<= 3.048)
-     - 0.857 (<= 1.099)
+     - 2.253 (<= 3.034)
+     - 0.872 (<= 1.102)
    * -
      - Clock-to-output, latest
-     - 5.392 (<= 7.123)
-     - 1.941 (<= 5.174)
+     - 5.505 (<= 7.109)
+     - 1.962 (<= 5.177)
    * -
      - Clock-to-output, earliest
-     - 4.868 (>= 3.148)
-     - 1.787 (>= 1.199)
+     - 4.782 (>= 3.134)
+     - 1.743 (>= 1.202)
    * - East (``dm_*``)
      - Input setup
-     - 1.912 (<= 3.427)
-     - 0.465 (<= 5.376)
+     - 1.178 (<= 3.441)
+     - 0.265 (<= 5.373)
    * -
      - Input hold
-     - 1.842 (<= 3.048)
-     - 0.755 (<= 1.099)
+     - 1.767 (<= 3.034)
+     - 0.744 (<= 1.102)
    * -
      - Clock-to-output, latest
-     - 5.178 (<= 9.623)
-     - 1.789 (<= 7.674)
+     - 5.284 (<= 9.609)
+     - 1.837 (<= 7.677)
    * -
      - Clock-to-output, earliest
-     - 4.243 (>= 3.148)
-     - 1.512 (>= 1.199)
+     - 4.521 (>= 3.134)
+     - 1.588 (>= 1.202)
    * - North (``cfg_*``, ``reg_clk``)
      - Input setup
-     - -0.580 (<= 26.698)
-     - -0.427 (<= 28.486)
+     - -0.594 (<= 26.656)
+     - -0.409 (<= 28.466)
    * -
      - Input hold
-     - 2.009 (<= 2.877)
-     - 0.889 (<= 1.089)
+     - 1.883 (<= 2.919)
+     - 0.810 (<= 1.109)
    * -
      - Clock-to-output, latest
-     - 4.707 (<= 32.552)
-     - 1.725 (<= 30.764)
+     - 4.463 (<= 32.594)
+     - 1.642 (<= 30.784)
    * -
      - Clock-to-output, earliest
-     - 4.473 (>= 2.977)
-     - 1.629 (>= 1.189)
+     - 4.260 (>= 3.019)
+     - 1.565 (>= 1.209)
    * - Scan (``scan_*``)
      - Input setup
-     - -0.801 (<= 2.777)
-     - -0.438 (<= 4.726)
+     - -0.458 (<= 2.791)
+     - -0.318 (<= 4.723)
    * -
      - Input hold
-     - 2.056 (<= 3.048)
-     - 0.793 (<= 1.099)
+     - 1.943 (<= 3.034)
+     - 0.750 (<= 1.102)
    * -
      - Clock-to-output, latest (``core_clk`` chains)
-     - 5.094 (<= 8.973)
-     - 1.799 (<= 7.024)
+     - 5.338 (<= 8.959)
+     - 1.862 (<= 7.027)
    * -
      - Clock-to-output, earliest (``core_clk`` chains)
-     - 4.446 (>= 3.148)
-     - 1.619 (>= 1.199)
+     - 4.154 (>= 3.134)
+     - 1.489 (>= 1.202)
 
-Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.20 to 0.34 ns)
-and the earliest clock-to-output there (0.31 to 0.59 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
-flops, is timed from ``reg_clk``: 5.482 to 5.707 ns at ss and 1.997 to 2.071 ns at ff. ``make test-port-timing``
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.23 to 0.36 ns)
+and the earliest clock-to-output there (0.29 to 0.54 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
+flops, is timed from ``reg_clk``: 4.643 to 4.771 ns at ss and 1.749 to 1.771 ns at ff. ``make test-port-timing``
 shows the table failing when the front end takes 12 ns of the period on its inputs.
 
 Clocks
@@ -220,13 +307,28 @@ Clocks
      - One chip-level clock on both clock pins in scan shift (see Test).
 
 ``core_clk`` runs through one trunk buffer beside its pin to the four regional clock gates, which stand together
-near the pin, and each region is balanced below its gate. Below the search region's gate and in the root, 47 local
-clock gates stop the banks that load only on a strobe and the history SRAMs' ``clk0`` (the specification lists
-them). Each drives a tree of its own, padded ahead of the gate so that its registers share the region's latency. The
-trunk latency and the latency and skew of each region were measured by ``make clock-report`` on the ECO layout of
-run ``m8`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's maximum-RC
-rules that sign-off uses at ss. The late-derated figures are 5% higher. A region's pins include those behind its
-local gates.
+near the pin, and each region is balanced below its gate. Below the gates of the search, CFO and averaging regions
+and in the root, 65 local clock gates stop the register groups that load only on a strobe and the history SRAMs'
+``clk0`` (the specification lists them). The correlator's region has no local gate. The coefficient ring's segment
+flops stay on its regional clock, because in every layout tried with gates of their own, at the east end of the
+band, the latest of their trees ended above the insertion limit. Each local gate drives a tree of its own, padded
+ahead of the gate so that its registers share the region's latency.
+
+A tree of more than 1,000 sinks is cut into parts from south to north, each with a start buffer of its own beside
+the gate. On run ``n10`` (``cts.log``) the correlator's far tree is built in five parts of 892 to 895 sinks, beside
+a near tree of 708. A regional gate with more than four loads drives them through a ``clkbuf_16`` beside it
+(``clock_drive_*``): the search, CFO and correlator gates drive 11, 5 and 6 loads in this way, and the averaging
+gate drives its three itself. The local gates are fed in groups, each from a driver at its middle that a spoke from
+the gate cluster reaches: nine groups in the search region, four in the CFO region and one in the averaging
+region. One gate, ``u_stf_autocorr_c0_bw1.u_clock_gate_bank1``, has a spoke of its own, because its tree still
+ended late after padding. No spoke is longer than 1,500 um, so none is repeated halfway. The three local gates of
+the root hang from one more start buffer on the trunk. The 15 spokes and the three gate drivers are kept from
+timing repair, which would otherwise buffer them as signal nets.
+
+The trunk latency and the latency and skew of each region were measured by ``make clock-report`` on the ECO layout
+of run ``n10`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's
+maximum-RC rules that sign-off uses at ss. The late-derated figures are 5% higher. A region's pins include those
+behind its local gates.
 
 .. list-table::
    :header-rows: 1
@@ -240,39 +342,41 @@ local gates.
    * - root (no regional gate)
      - none
      - 377
-     - 3.097 (3.044 to 3.160) ns
-     - 0.116 ns
+     - 3.098 (3.014 to 3.198) ns
+     - 0.184 ns
    * - ``search``
-     - 0.313 ns
-     - 3,123
-     - 3.109 (2.973 to 3.279) ns
-     - 0.306 ns
+     - 0.297 ns
+     - 3,056
+     - 3.068 (2.940 to 3.271) ns
+     - 0.332 ns
    * - ``cfo``
-     - 0.313 ns
-     - 1,773
-     - 3.150 (3.094 to 3.191) ns
-     - 0.097 ns
+     - 0.297 ns
+     - 1,300
+     - 3.073 (3.015 to 3.238) ns
+     - 0.223 ns
    * - ``xcorr``
-     - 0.313 ns
-     - 5,410
-     - 3.193 (3.055 to 3.292) ns
-     - 0.237 ns
+     - 0.297 ns
+     - 5,180
+     - 3.073 (2.945 to 3.202) ns
+     - 0.257 ns
    * - ``avg``
-     - 0.313 ns
+     - 0.297 ns
      - 399
-     - 3.109 (3.088 to 3.220) ns
-     - 0.131 ns
+     - 3.113 (3.015 to 3.191) ns
+     - 0.176 ns
    * - ``reg_clk``
      - none
      - 50
-     - 2.967 (2.965 to 2.968) ns
-     - 0.003 ns
+     - 3.055 (3.051 to 3.057) ns
+     - 0.006 ns
 
-The skew over every ``core_clk`` pin is 0.319 ns, the latest pin sees 3.457 ns late-derated (limit 3.5 ns), and the
-117 west port registers see 3.298 to 3.383 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's
-3.5 ns arrival needs. The local gates see the clock at 1.80 to 2.55 ns, 0.6 to 1.3 ns before the registers below
-them. Of the 11,071 ``core_clk`` flops, 10,929 (98.7%) have a clock gate between them and the trunk, counted once
-whether the gate is regional or local; 3,216 of them sit behind a local gate.
+The skew over every ``core_clk`` pin is 0.332 ns. The latest pin (``u_fe_capture.latest_index_bw1[2]``) sees
+3.435 ns late-derated (limit 3.5 ns) and the latest ``reg_clk`` pin 3.210 ns. The 117 west port registers see
+3.343 to 3.427 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's 3.5 ns arrival needs. The
+local gates see the clock at 1.72 to 2.63 ns, 0.63 to 1.34 ns before the registers below them. Of the 10,301
+``core_clk`` flops, 10,159 (98.6%) have a clock gate between them and the trunk, counted once whether the gate is
+regional or local, and 3,797 of them sit behind a local gate. Release 1.2 (run ``m8``) had 0.319 ns of skew, a
+latest pin of 3.457 ns and its west port registers at 3.298 to 3.383 ns.
 
 Front end
 ---------
@@ -308,7 +412,8 @@ instead.
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``m8`` (release 1.2), in mW, with the share of each group of the total:
+Run ``n10``, in mW, with the share of each group of the total. The workload window has not been simulated on run
+``n10`` yet, so its row is missing here and stands in the comparison below as release 1.2's only.
 
 .. list-table::
    :header-rows: 1
@@ -323,37 +428,29 @@ Run ``m8`` (release 1.2), in mW, with the share of each group of the total:
      - Local gates open
      - All gates open
    * - Search on noise
-     - 6.65
-     - 3.25 (48.9%)
-     - 2.01 (30.2%)
-     - 0.42 (6.3%)
-     - 0.97 (14.6%)
-     - 34.64
-     - 87.92
+     - 6.53
+     - 3.14 (48.0%)
+     - 2.13 (32.6%)
+     - 0.42 (6.4%)
+     - 0.85 (12.9%)
+     - 38.10
+     - 85.12
    * - One packet
-     - 48.29
-     - 11.54 (23.9%)
-     - 20.99 (43.5%)
-     - 7.56 (15.7%)
-     - 8.19 (17.0%)
-     - 76.09
-     - 98.88
-   * - Workload
-     - 21.95
-     - 6.16 (28.0%)
-     - 8.82 (40.2%)
-     - 2.81 (12.8%)
-     - 4.17 (19.0%)
-     - 49.85
-     - 92.59
+     - 46.36
+     - 11.28 (24.3%)
+     - 19.65 (42.4%)
+     - 7.59 (16.4%)
+     - 7.83 (16.9%)
+     - 77.74
+     - 95.82
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
 clock pins. "Local gates open" is an estimate from the same activity with every pin below a local gate toggling at
 the full clock rate, the data and the regional gates unchanged, and "All gates open" the same below every gate. In
-search the local gates save 28.0 mW on top of the regional gates, 81% of what remains with only the regional
-gates at work, and over the workload 27.9 mW.
+search the local gates save 31.6 mW on top of the regional gates, 83% of what remains with only the regional gates
+at work, and over one packet 31.4 mW.
 
-Against release 1.1 (run ``m6``), the same windows of the same runs:
+Against release 1.2 (run ``m8``), the same windows of the same runs:
 
 .. list-table::
    :header-rows: 1
@@ -365,45 +462,44 @@ Against release 1.1 (run ``m6``), the same windows of the same runs:
      - Registers
      - SRAMs
      - Logic
-     - 1.2 against 1.1
+     - 2.0 against 1.2
    * - Search on noise
-     - 6.52 to 6.65
-     - 3.07 to 3.25
-     - 2.01 to 2.01
+     - 6.65 to 6.53
+     - 3.25 to 3.14
+     - 2.01 to 2.13
      - 0.42 to 0.42
-     - 1.01 to 0.97
-     - +2.1%
+     - 0.97 to 0.85
+     - -1.8%
    * - One packet
-     - 48.66 to 48.29
-     - 11.74 to 11.54
-     - 21.01 to 20.99
-     - 7.56 to 7.56
-     - 8.35 to 8.19
-     - -0.8%
+     - 48.29 to 46.36
+     - 11.54 to 11.28
+     - 20.99 to 19.65
+     - 7.56 to 7.59
+     - 8.19 to 7.83
+     - -4.0%
    * - Workload
-     - 21.99 to 21.95
-     - 6.10 to 6.16
-     - 8.83 to 8.82
-     - 2.81 to 2.81
-     - 4.26 to 4.17
-     - -0.2%
+     - 21.95 (``m8``)
+     - 6.16 (``m8``)
+     - 8.82 (``m8``)
+     - 2.81 (``m8``)
+     - 4.17 (``m8``)
+     - not run on ``n10``
 
-In search release 1.2 takes 0.14 mW more than 1.1. The rise is in the clock trees of the search region and the
-root (0.15 and 0.03 mW by ``make power-groups``). These two trees clock the west port registers, and release 1.2
-pads them to 3.12 ns to centre those registers in their window. The logic takes 0.04 mW less. Over one packet
-release 1.2 takes 0.37 mW less than 1.1 and over the workload 0.04 mW less, and its local gates save 27.8 mW over a
-packet against the same layout with them open. Release 1.1's local gates had cut search power from 30.45 mW in
-release 1.0 (run ``m5``) to 6.52 mW.
+Release 2.0 takes 0.12 mW less than release 1.2 in search and 1.93 mW less over one packet. In search the clock
+tree and the logic take less, and the registers 0.12 mW more. The split by unit and register bank
+(``make power-groups``) has not been run on run ``n10``, so the cause of that rise is not measured. Over a packet
+the registers take 1.34 mW less, and release 2.0 has 770 fewer flops.
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
-SRAM, the figure that the IR-drop target assumes, and gave 45.7 mW on the workload of run ``m8`` (45.8 mW on
-``m6``).
+SRAM, the figure that the IR-drop target assumes. It gave 45.7 mW on the workload of release 1.2 (run ``m8``) and
+has not been run on run ``n10``.
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
 workload's power, with 4 mW added in each SRAM. The signed figure assumes feeds at both ends of every strap, at the
-west and east edges. ``make ir-feed`` repeats the check fed at the west ends only (the ``feed`` variable of
-``signoff/styrax_sync.toml``, ``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
+west and east edges (on run ``n10`` at x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``). ``make ir-feed``
+repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/styrax_sync.toml``,
+``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -422,17 +518,21 @@ west and east edges. ``make ir-feed`` repeats the check fed at the west ends onl
      - 0.40% (7.15 mV)
      - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
 
-These are run ``m8``'s. The check fed at both ends is the one that sign-off runs. Both variants are within the
-3% limit of each rail. The limit is the block's share of the chip's budget, since the drops at each level add, so
+These figures are release 1.2's (run ``m8``). Sign-off's ir check and ``make ir-feed`` have not been run on run
+``n10``. The check fed at both ends is the one that sign-off runs. Both variants are within the 3% limit of each
+rail on release 1.2. The limit is the block's share of the chip's budget, since the drops at each level add, so
 the chip's own drop to the feed points must fit in the rest.
 
 Decoupling
 ~~~~~~~~~~
 
+``make decap-report`` has not been run on run ``n10``, so the decap figures below are release 1.2's (run ``m8``),
+on its larger outline. Release 2.0 fills its rows in the same way.
+
 Every gap of three sites or more in the rows holds a decap cell, the largest that fits first. Plain fill takes the
 gaps of one or two sites, and the place of any decap that would abut a tie cell. The capacitance of each decap cell
 is estimated at tt from the kit's device models (``runs/decap/``). It is the gate capacitance of the cell's two
-transistors alone, without wiring or well capacitance. Run ``m8`` (``make decap-report``):
+transistors alone, without wiring or well capacitance. Release 1.2, run ``m8`` (``make decap-report``):
 
 .. list-table::
    :header-rows: 1
@@ -474,15 +574,16 @@ transistors alone, without wiring or well capacitance. Run ``m8`` (``make decap-
      -
      - 1,887.5
 
-The plain fill left is 23,259 cells and 39,259 um2 (15,257 ``fill_1``, 7,972 ``fill_2``, 16 ``fill_4`` and 14
-``fill_8``).
+On run ``m8`` the plain fill left is 23,259 cells and 39,259 um2 (15,257 ``fill_1``, 7,972 ``fill_2``, 16
+``fill_4`` and 14 ``fill_8``).
 
-One packet's 48.29 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 186.3 pF a cycle, so the decap is 10.1
-times the capacitance switched in one cycle over the packet window. The step from search (6.65 mW) to a packet
-adds 160.6 pF a cycle, or 289 pC a cycle at 1.80 V.
+On run ``m8`` one packet's 48.29 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 186.3 pF a cycle, so the
+decap is 10.1 times the capacitance switched in one cycle over the packet window. The step from search (6.65 mW) to
+a packet adds 160.6 pF a cycle, or 289 pC a cycle at 1.80 V. On run ``n10`` a packet's 46.36 mW switches 178.9 pF a
+cycle, and the step from search (6.53 mW) adds 153.7 pF, or 277 pC a cycle.
 
 The trunk buffer and the four regional gates stand together within about 30 um of the core's west edge, so part
-of each circle below lies outside the rows. Decap within each distance of the cell's centre:
+of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``m8``:
 
 .. list-table::
    :header-rows: 1
@@ -526,16 +627,15 @@ The Liberty files give each decap a leakage of 0.00324 nW at tt, and 0.0030 to 0
 cell. Times the counts above, the decaps leak 0.19 uW at tt and 0.20 uW at ss. These are Liberty's figures. The
 device models give no DC current through a decap, since their gate tunnelling is off and every junction is at zero
 bias. The power analysis reads the hand-off netlist, which holds the decaps, so the power figures above include
-this leakage.
-Search power with the decaps in is 6.65 mW on run ``m8``, against 6.52 mW on run ``m6`` without them, and the
-decaps take 0.0002 mW of it.
+this leakage. On run ``m8`` the decaps took 0.0002 mW of the 6.65 mW of search power.
 
 No tool on this machine computes dynamic drop, so the droop when a regional gate opens is an estimate only. At
 detection only the ``cfo`` gate opens. The ``xcorr`` gate opens at the step to the cross-correlation, and the
 ``avg`` gate after it. For each of these regions ``make decap-report`` takes one cycle's charge of the region's
 clock tree, gates, registers and SRAMs over the packet window, P / (V f) with the region's power from
 ``power_groups_packet.csv``. It draws that charge from the decap inside the box of the region's clock pins, with
-no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``m8``:
+no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Release 1.2,
+run ``m8``:
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +669,8 @@ no help from the supply or from the idle logic, and gives the droop as that char
 The power is the mean over the whole packet window, and each gate is open for part of that window only. By the
 clock toggles of their registers in ``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of the window,
 ``xcorr`` for 73% and ``avg`` for 18%. A cycle with the gate open therefore draws about 4.7, 1.4 and 5.7 times the
-charge in the table, and the estimate scales with it, to about 165, 160 and 65 mV. The supply's own help and the
-idle logic's capacitance work the other way, so these figures give an order of size, not a limit.
+charge in the table, and the estimate scales with it, to about 165, 160 and 65 mV on release 1.2. The supply's own
+help and the idle logic's capacitance work the other way, so these figures give an order of size, not a limit.
 
 Test
 ----
@@ -591,14 +691,15 @@ Test
      - 25 MHz (40 ns), one chip-level ``scan_clk`` driving both ``core_clk`` and ``reg_clk``
    * - Clock pin skew in shift
      - The hop from the last ``core_clk`` flop to the first ``reg_clk`` flop passes a lock-up latch, so either
-       pin may lead the other by nearly half the shift period. The scan shift simulation passed with ``reg_clk``
-       1 ns early, and 1 ns and 10 ns late.
+       pin may lead the other by nearly half the shift period. The scan shift simulation of release 1.2 (run
+       ``m8``) passed with ``reg_clk`` 1 ns early, and 1 ns and 10 ns late.
    * - Port timing in shift
      - 20 ns of the 40 ns period outside the block on every input and output (``shift.sdc``)
 
 ``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
 flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
-scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``m8``:
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. The trace has not been run
+on run ``n10`` yet, so the table is release 1.2's (run ``m8``):
 
 .. list-table::
    :header-rows: 1
@@ -650,16 +751,22 @@ scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk``
      - none
      - xcorr 1,384
 
-The eight chains hold all 11,121 scan flops, and none of the spare flops. Within ``core_clk`` the chains cross
-regions without lock-up latches, since in shift every gate is open and the regions share one tree with 0.319 ns of
-skew. ``make test-scan-chains`` shows the trace failing on the floorplan, where the chains are not stitched yet.
+Release 1.2's eight chains hold all its 11,121 scan flops, and none of the spare flops. Release 2.0 stitches its
+10,351 scan flops (10,301 on ``core_clk`` and 50 on ``reg_clk``, by the clock report of run ``n10``) into the same
+eight chains. On run ``n10`` chain 2 ends on ``u_reg_reset.stage2``, the second stage of the ``reg_clk`` reset
+synchronizer, which sign-off's crossing check rejects, so ``scan_out[2]`` of that layout must not be taken as
+final. Within ``core_clk`` the chains cross regions without lock-up latches, since in shift every gate is open and
+the regions share one tree with 0.332 ns of skew (run ``n10``). ``make test-scan-chains`` shows the trace failing
+on the floorplan, where the chains are not stitched yet.
 
 Spare cells
 -----------
 
 A logic fix found after the masks are made must go into the metal layers alone, so the layout carries spare cells
 in groups. Every group holds the same mix of sky130_fd_sc_hd cells, which the specification explains
-(section "Spare cells and decoupling"). Run ``m8`` has 115 groups:
+(section "Spare cells and decoupling"). Release 2.0's group is 12 cells and 93.8 um2. It has no ``mux2_1`` and
+one ``nor2_1`` and one ``inv_1`` where release 1.2's group of 15 cells had two, because that group would have taken
+2.2% of the smaller cell area. Run ``n10`` has 112 groups (``place.log``):
 
 .. list-table::
    :header-rows: 1
@@ -668,49 +775,54 @@ in groups. Every group holds the same mix of sky130_fd_sc_hd cells, which the sp
    * - Cell
      - In each group
      - In the block
-   * - ``nand2_1``, ``nor2_1``
-     - 2 each
-     - 230 each
+   * - ``nand2_1``
+     - 2
+     - 224
+   * - ``nor2_1``
+     - 1
+     - 112
    * - ``a21oi_1``, ``o21ai_1``
      - 1 each
-     - 115 each
+     - 112 each
    * - ``xor2_1``
      - 1
-     - 115
-   * - ``mux2_1``
-     - 1
-     - 115
+     - 112
    * - ``inv_1``
-     - 2
-     - 230
+     - 1
+     - 112
    * - ``buf_2``, ``buf_4``
      - 1 each
-     - 115 each
+     - 112 each
    * - ``dfrtp_1`` (flop with an asynchronous reset)
      - 1
-     - 115
+     - 112
    * - ``sdlclkp_1`` (clock gate with a test enable)
      - 1
-     - 115
+     - 112
    * - ``conb_1`` (the group's tie cell)
      - 1
-     - 115
+     - 112
    * - Total
-     - 15
-     - 1,725 (12,950 um2, about 2% of the cell area)
+     - 12
+     - 1,344 (10,510 um2, 1.8% of the 569,943 um2 of cells that enter placement)
 
-The flow places the groups after global placement. It first puts one beside the register port's ``reg_clk``
-logic (``spare_g000``), one beside the west port registers (``spare_g001``) and one beside the east port registers
+Release 1.2 (run ``m8``) had 115 groups of 15 cells, 1,725 cells and 12,950 um2.
+
+The flow places the groups after global placement. It first puts one beside the register port's ``reg_clk`` logic
+(``spare_g000``), one beside the west port registers (``spare_g001``) and one beside the east port registers
 (``spare_g002``). It then adds groups until every point sampled on the rows (every 10 um along every fourth row)
-lies within 100 um of one. The floorplan check measures each sampled point's distance to the nearest group's centre.
-On run ``m8`` the farthest point lies 102.1 um from a group's centre on the placed layout and 103.2 um on the
-signed layout. Legalization moves a group's cells away from its site, so the check allows 110 um.
+lies within 100 um of one. On run ``n10`` this takes 112 sites, and the farthest of the 11,352 row points lies
+100.0 um from one (``place.log``). The floorplan check measures each sampled point's distance to the nearest
+group's centre. The check has not been run on run ``n10``. On release 1.2 (run ``m8``) the farthest point lay
+102.1 um from a group's centre on the placed layout and 103.2 um on the signed layout. Legalization moves a group's
+cells away from its site, so the check allows 110 um.
 
 .. figure:: images/spares.png
    :alt: Spare groups as red squares with their numbers, between and around the six SRAMs
    :width: 600
 
-   The 115 spare groups of run ``m8``, each drawn at least 25 um wide so that it can be seen, among the six SRAMs
+   The 115 spare groups of release 1.2 (run ``m8``), each drawn at least 25 um wide so that it can be seen, among
+   the six SRAMs. The flow draws the current layout's groups in ``spares.png`` of the build folder.
 
 A spare cell is named ``spare_gNNN_CELL_K``, where NNN is the group, CELL the cell without the library prefix and
 K its index among the group's cells of that type (``spare_g017_nand2_1_1``, for example). Each group's tie cell
@@ -761,8 +873,8 @@ removed, moved or resized, and the decaps and fill stay where they are.
 
 Write the bindings against the signed netlist (``build/styrax_sync/eco.v``). Register names are the RTL's, and
 the names of cells that synthesis made stay the same for as long as the signed layout does. Reuse what the
-netlist already computes where you can: the drill takes two four-bit partial products of ``ABORT_COUNT`` from
-cells that were there, which keeps the load on those registers' outputs as signed.
+netlist already computes where you can: the drill on release 1.2 takes two four-bit partial products of
+``ABORT_COUNT`` from cells that were there, which keeps the load on those registers' outputs as signed.
 
 The stage then runs these steps:
 
@@ -772,18 +884,19 @@ The stage then runs these steps:
    ``inv_1`` a ``nand2_1`` and each buffer the other, with inputs joined or left tied. It fails with a ``MISS`` line on a cell outside the mix, a binding to a net, pin or
    register that the layout lacks, a net driven twice or read by nothing, and a spare farther than
    ``ECO_REACH`` (200 um) from its place. ``make test-metal-eco`` shows it failing on two bad patches in
-   ``tests/cases``.
+   ``tests/cases``, which bind registers only, so that they hold for any synthesis. On run ``n10`` each stops on
+   its own fault: a cell outside the mix, and a register that the layout lacks.
 3. ``flow/metal_eco.tcl`` makes the connections, reroutes the changed nets on met1 to met4, and times the patch at
    ss and ff on the extracted routes. A pin that misses setup, hold or the 1.0 ns slew limit gets a free spare
    buffer ahead of it, twice at most, and the stage fails if any miss remains. It writes ``metal_eco.def``, the
    netlist and the GDS, and ``metal_eco.rpt`` with the spares used, the nets rerouted and the slack before and
    after.
 
-A spare flop reaches its clock and its reset by binding them like any input: the drill joins its flag flop's
-``CLK`` to the net on ``u_cfg_regs.detect_count[0]/CLK``, the leaf of the counters' local gate, and ``RESET_B`` to
-the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. A spare clock gate
-takes its ``CLK`` from a leaf net in the same way, and its ``SCE`` from ``scan_en``. The spare flops are not scan
-flops and stay outside the chains.
+A spare flop reaches its clock and its reset by binding them like any input: the drill on release 1.2 joins its
+flag flop's ``CLK`` to the net on ``u_cfg_regs.detect_count[0]/CLK``, the leaf of the counters' local gate, and
+``RESET_B`` to the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. A spare
+clock gate takes its ``CLK`` from a leaf net in the same way, and its ``SCE`` from ``scan_en``. The spare flops are
+not scan flops and stay outside the chains.
 
 Layers. The sign-off configuration of a fix holds the cells and their places, the ports, pins, pin order and
 outline, and the wires and vias of ``via4`` and ``met5``, which carry only the supply grid, to the signed layout
@@ -793,15 +906,30 @@ their drawn layouts and stay with them, but ``li1`` is not held in the frozen ch
 brings its landing pad on ``li1`` inside the pin; the router lays no ``li1`` wire.
 
 The drill (``eco/drill``, not released) saturates ``DETECT_COUNT`` and ``ABORT_COUNT`` at 0xFFFF and shows the
-lost count in ``STATUS[9]``. Its record, with the spares used, the nets rerouted, the slack and the sign-off
-excerpts, is ``runs/eco_drill.rst``.
+lost count in ``STATUS[9]``. It closes on release 1.2: on the layout of run ``m8`` (run ``d2``) the stage, the
+equivalence check, the drill's testbench and the four groups of sign-off that it ran (logic, timing, layout and
+decks) all passed.
+
+The drill does not close on release 2.0, so release 2.0 has no metal-only fix that has been shown to pass. Run
+``d3`` derived the drill's bindings and patch again for release 2.0's netlist and ran the stage on the layout of run
+``n9``, which has the same 12-cell mix as run ``n10``. The patch needs 35 gates, and a release 2.0 group holds six
+gates that it can use, against eight in release 1.2, so the patch fills every gate of the six groups nearest the
+counters. At the stage's reach of 200 um the mapper, which takes the nearest free spare for each gate in turn,
+found no free ``nand2_1`` or stand-in within reach of one gate, although 207 were free in the whole layout and the
+final assignment lies within 113 um. At a reach of 250 um it placed the patch on 36 spares in six groups, with the
+slack of the layout unchanged, but seven patch pins still missed setup, hold or slew after mending. The worst is a
+slew miss of 0.99 ns on a net to a group 150 um away. The slew misses come from the ``_1`` spare drivers on nets of
+100 to 150 um, which two rounds of mend buffers did not cure. A larger reach alone is not taken as the fix. The next
+step is the spare mix, or a mapper that assigns the whole patch at once, and until the drill closes you should not
+count on a metal-only fix of release 2.0 of this size (about 35 gates in one place). Both records, with the spares
+used, the nets rerouted, the slack and the sign-off excerpts, are in ``runs/eco_drill.rst``.
 
 SRAM models
 -----------
 
-The sky130 SRAM macros have typical timing views only. Every figure that passes through them is an estimate:
-their read paths and clock pins in the timing views, which carry a 10% derate on the macros' cell delays, and their share of the
-power. Confirm those paths with the chip's own SRAM characterization where it has one.
+The sky130 SRAM macros have typical timing views only. Every figure that passes through them is an estimate: their
+read paths and clock pins in the timing views, which carry a 10% derate on the macros' cell delays, and their share
+of the power. Confirm those paths with the chip's own SRAM characterization where it has one.
 
 Rerunning the figures
 ---------------------
