@@ -398,7 +398,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set tail [expr {$last eq "" ? -1 : [reaches_port [[$last findITerm Q] getNet] "scan_out\[$chain\]"]}]
   if {$tail < 0} {
     miss "chain $chain does not reach scan_out\[$chain\]"
-  } elseif {[scan_is_first_stage $last]} {
+  } elseif {[scan_is_synchronizer_stage $last]} {
     miss "chain $chain ends on the synchronizer stage [$last getName]"
   } elseif {($inversions + $tail) % 2} {
     miss "chain $chain inverts the shifted data"

@@ -140,9 +140,10 @@ proc scan_serpentine {flops} {
   return $order
 }
 
-# Proc to tell a synchronizer's first stage, on which no chain may end
-proc scan_is_first_stage {inst} {
-  string match *stage1* [$inst getName]
+# Proc to tell a synchronizer stage, on which no chain may end: sign-off's crossing check fails a synchronizer
+# whose stage drives scan_out
+proc scan_is_synchronizer_stage {inst} {
+  regexp {(^|\.)(stage[12]|u_sync_[^.]*\.q)(\[|\$|$)} [$inst getName]
 }
 
 # Proc to stitch placed scan flops into balanced chains by location
@@ -217,13 +218,13 @@ proc scan_stitch_chains {} {
     incr start $size
   }
 
-  # Move any synchronizer first stage off the end of a core chain
+  # Move any synchronizer stage off the end of a core chain
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [lindex $chains $chain]
     if {$chain == $best} {
       continue
     }
-    for {set index [expr {[llength $order] - 1}]} {$index > 0 && [scan_is_first_stage [lindex $order end]]} {incr index -1} {
+    for {set index [expr {[llength $order] - 1}]} {$index > 0 && [scan_is_synchronizer_stage [lindex $order end]]} {incr index -1} {
       set order [concat [list [lindex $order end]] [lrange $order 0 end-1]]
     }
     lset chains $chain $order
@@ -231,7 +232,7 @@ proc scan_stitch_chains {} {
 
   # Put the reg_clk flops, north to south, at the end of their chain
   set reg_order [lmap item [lsort -real -decreasing -index 0 [lmap flop $reg_flops { list [lindex [$flop getLocation] 1] $flop }]] { lindex $item 1 }]
-  while {[llength $reg_order] > 1 && [scan_is_first_stage [lindex $reg_order end]]} {
+  while {[llength $reg_order] > 1 && [scan_is_synchronizer_stage [lindex $reg_order end]]} {
     set reg_order [concat [list [lindex $reg_order end]] [lrange $reg_order 0 end-1]]
   }
 

@@ -124,8 +124,9 @@ set spare_cover_radius 100.0
 # at each group's middle, reached from beside the regional gate, and those of the root from one more start on the
 # trunk. Neither is padded, so that each local gate's own tree, built on its output beside it, can be padded ahead
 # of the gate. Inverters in the tree take about half a buffer's delay a level at the slow corner, so the trees use
-# inverters alone. Every tree that reaches registers or macros is padded to 3.02 ns, and a tree that clocks west
-# port registers, the root's and the search region's own, to 3.12 ns. Routing moved such a tree by -0.02 to +0.1 ns
+# inverters alone. Every tree that reaches registers or macros is padded to 2.98 ns, and a tree that clocks west
+# port registers, the root's and the search region's own, to 3.12 ns. On the derivative outline a padded tree of
+# the averaging region ended 10 ps over the insertion limit at 3.02 ns (run n11). Routing moved such a tree by -0.02 to +0.1 ns
 # from its placement estimate, so this keeps the west port registers within 3.05 to 3.33 ns; the ECO's hastening of
 # late trees keeps every pin at least 40 ps under the 3.5 ns limit once late-derated.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
@@ -141,7 +142,7 @@ set clock_tree_most 1000
 set clock_spoke_reach 1500.0
 set clock_gate_loads_most 4
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-set clock_latency_target 3.02
+set clock_latency_target 2.98
 set clock_port_target 3.12
 set clock_latency_tolerance 0.02
 set port_register_floor 3.10
@@ -363,7 +364,7 @@ proc clock_owner_of {iterm} {
 
 # Proc to name a local gate's tree: its instance path without the u_ prefixes and the cell
 proc clock_label {name} {
-  set label [string map {. _} [regsub -all {(^|\.)u_} [file rootname $name] {\1}]]
+  set label [string map {. _ \\ {} [ _ ] {}} [regsub -all {(^|\.)u_} [file rootname $name] {\1}]]
   regsub -all {clock_gate_} $label {}
 }
 
