@@ -393,3 +393,16 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
      - low
      - The mix drops one ``nor2_1``, one ``inv_1`` and the ``mux2_1`` (12 cells, 93.8 um2 a group).
      - ``make check-floorplan`` on run ``n7``
+   * - F12
+     - With each write-queue entry of ``cfo_loop`` behind a gate of its own, the queue was an unpacked array, which
+       sign-off's RTL reader took for a memory that maps to no cell (``$mem_v2``), and the ``rtl`` check stopped.
+     - medium
+     - The queue stays one packed array, a gated block for each 32-bit slice, as release 1.2's register names were.
+     - sign-off rtl on run ``n11``
+   * - F13
+     - A clock pad named after a gate inside a generate block carried brackets that sign-off's parasitics file could
+       not take back (``exceptions`` stopped on a syntax error), and the reset synchronizer's second stage ended a
+       scan chain (``crossings`` failed).
+     - medium
+     - Clock cells are named without brackets, and no chain ends on any synchronizer stage.
+     - sign-off exceptions and crossings on run ``n11``

@@ -1339,10 +1339,12 @@ A group is 12 cells and 93.8 um2. Groups stand on the rows so that every point o
 gaps and the channels along the die edges, lies within 100 um of a group. The sites are picked by the flow from
 points sampled on the rows: first one beside the register port's ``reg_clk`` logic, one beside the west port
 registers and one beside the east port registers, then, one at a time, the site that covers most of the points still
-uncovered, after which every site whose points other sites also cover is dropped. In run ``n7`` the groups take
-10,229 um2, 1.8% of the 569,943 um2 of cells that enter placement. Release 1.2's group of 15 cells (112.6 um2, with
-a ``mux2_1`` and a second ``nor2_1`` and ``inv_1``) would have taken 2.2% of release 2.0's smaller cell area, so the
-mix was cut to the one above. The number of groups follows from the reach and not from an expected size of fix: a
+uncovered, after which every site whose points other sites also cover is dropped. In run ``n12`` 112 groups take
+10,510 um2, 1.8% of the 570,269 um2 of cells that the floorplan check counts on the placed design, and the farthest
+row point is 103.3 um from a group. Release 1.2's group of 15 cells (112.6 um2, with a ``mux2_1`` and a second
+``nor2_1`` and ``inv_1``) took 2.3% of release 2.0's smaller cell area in run ``n1``, so the mix was cut to the one
+above. The smaller groups hold six gates each that a patch can use, against eight in release 1.2, and the drill of
+the metal-only stage does not map onto them within the stage's reach (``runs/eco_drill.rst``, run ``d3``). The number of groups follows from the reach and not from an expected size of fix: a
 fix of a few tens of gates, such as a counter's saturation or a new status bit, finds the cells it needs within
 200 um, and a group within 100 um keeps the longest new net to about the length of a routed signal net in the band. The
 starting utilization stays defined without the spares (45%), and the floorplan check gives it with the spares as

@@ -200,5 +200,149 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 662,832
      - :doc:`eco_drill`
+   * - ``u12``
+     - synthesis of release 1.2's RTL with its flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 592,921 before scan
+     - :doc:`release_2_0`
+   * - ``n0``
+     - tree (release 1.2's outline, RTL before its last changes)
+     - +0.480
+     - 0
+     - +0.100
+     - 
+     - 
+     - 606,774
+     - :doc:`release_2_0`
+   * - ``n0m``
+     - tree, without the synthesis margin
+     - +0.274
+     - 0
+     - 
+     - 
+     - 
+     - 592,133
+     - :doc:`release_2_0`
+   * - ``n1``
+     - routed, derivative outline, ring gates
+     - +0.754
+     - 0
+     - +0.097
+     - 489 edges
+     - 0
+     - 560,789
+     - :doc:`release_2_0`
+   * - ``n2``
+     - routed, no long spokes, 12-cell spare groups
+     - +0.176
+     - 0
+     - 
+     - 
+     - 0
+     - 560,789
+     - :doc:`release_2_0`
+   * - ``n3``
+     - routed, far tree in two
+     - +0.106
+     - 0
+     - 
+     - 
+     - 0
+     - 560,789
+     - :doc:`release_2_0`
+   * - ``n4``
+     - routed, spokes held from repair
+     - -0.005
+     - 
+     - 
+     - 
+     - 0
+     - 560,789
+     - :doc:`release_2_0`
+   * - ``n5``
+     - routed, far tree in four
+     - +0.048
+     - 0
+     - 
+     - 
+     - 0
+     - 560,789
+     - :doc:`release_2_0`
+   * - ``n6``
+     - routed, gate drivers, repeated spokes
+     - -0.269
+     - 
+     - 
+     - 
+     - 0
+     - 560,789
+     - :doc:`release_2_0`
+   * - ``n7``
+     - routed, ring segments back on the regional clock
+     - -0.044
+     - 
+     - 
+     - 
+     - 0
+     - 569,943
+     - :doc:`release_2_0`
+   * - ``n8``
+     - routed, spokes repeated over 1,500 um
+     - -0.063
+     - 
+     - 
+     - 
+     - 0
+     - 569,943
+     - :doc:`release_2_0`
+   * - ``n9``
+     - ECO, stronger gate after a pad comes off
+     - +0.063
+     - 0
+     - +0.160
+     - 417 edges
+     - 0
+     - 569,943
+     - :doc:`release_2_0`
+   * - ``n10``
+     - ECO, write queue packed; sign-off stopped on its SPEF and crossings
+     - +0.099
+     - 0
+     - +0.128
+     - 451 edges
+     - 0
+     - 569,943
+     - :doc:`release_2_0`
+   * - ``n11``
+     - ECO, no chain ends on a synchronizer stage; insertion 3.510 ns
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 569,943
+     - :doc:`release_2_0`
+   * - ``n12``
+     - ECO, trees padded to 2.98 ns; the release 2.0 layout
+     - +0.049
+     - 0
+     - +0.159
+     - 524 edges
+     - 0
+     - 569,943
+     - :doc:`release_2_0`
+   * - ``d3``
+     - metal-only ECO (drill) on run n9, stopped at mapping
+     - +0.063
+     - 0
+     - +0.160
+     - 
+     - 
+     - 569,943
+     - :doc:`eco_drill`
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.

@@ -1,0 +1,207 @@
+Release 2.0 (runs u12, n0 to n12, and their sign-off)
+======================================================
+
+Release 2.0 takes out logic that the block does not need, with the function unchanged, and lays the block out
+again on the smaller outline that the recovered cell area gives at 45% starting utilization. The RTL is that of
+commit 0988629; the layout is that of run ``n12`` (the flow of commit 886ce31). Release 1.2 stays the release for its own footprint.
+
+Area by candidate
+-----------------
+
+Run ``u12`` synthesized release 1.2's RTL (commit 6db4016) with release 1.2's flow, and run ``n7`` the final RTL
+with this release's flow, each counted by ``make unit-sizes`` (slow-corner Liberty areas, before the scan flops
+are swapped in). A unit whose RTL did not change can come out differently from one synthesis run to the next (the
+24 lanes have 1,274 fewer cells in ``n7`` than in ``u12``, for 1.6% less area), so the smaller differences below
+are not all the candidate's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Candidate
+     - Units
+     - Release 1.2 (``u12``): cells, flops, um2
+     - Release 2.0 (``n7``): cells, flops, um2
+   * - a. Load conditions that the local gates give
+     - ``fe_capture``, ``history_ctrl``, ``sync_fsm``
+     - 1,746; 660; 23,866
+     - 1,408; 660; 19,993
+   * - b. Rotator folded (four stages, two passes an operation), scaling and the quadrant fold merged
+     - ``rotator``, ``cfo_loop``
+     - 11,798; 1,256; 95,091
+     - 7,682; 886; 62,198
+   * - c. Ring markers from a pair count at each leaf
+     - ``xcorr_array`` outside the lanes
+     - 5,292; 2,144; 80,003
+     - 4,851; 1,914; 72,264
+   * - d. Thresholds held as an energy square and two shifts (squarers not shared, see below)
+     - ``stf_detect``
+     - 4,974; 481; 48,086
+     - 4,384; 413; 40,390
+   * - e. Band decision without registered absolute values; operand and sum registers behind gates
+     - ``cfo_autocorr``
+     - 3,035; 516; 31,470
+     - 2,710; 414; 24,779
+   * - Circular buffer as a shift register with four fixed taps
+     - ``stf_autocorr`` x4
+     - 9,503; 2,206; 105,340
+     - 5,691; 2,206; 81,041
+   * - Write data and read capture behind gates
+     - ``ltf_average``
+     - 1,039; 252; 12,150
+     - 959; 252; 10,503
+   * - f. Synthesis without the extra setup margin
+     - all
+     - 
+     - 4,632 um2 less on the same RTL
+   * - Unchanged units (lanes, ``xcorr_peak``, ``dm_port``, ``cfg_*``, gates, shared)
+     - 
+     - 20,293; 3,606; 196,915
+     - 18,971; 3,606; 193,950
+   * - Total, less the six macros
+     - 
+     - 57,680; 11,121; 592,921
+     - 46,656; 10,351; 505,119
+
+The cells entering placement, with every flop as its scan twin, fell from 662,832 um2 (run ``m8``) to
+569,943 um2 at the floorplan (570,269 um2 as the floorplan check counts them on the placed layout of run
+``n12``), 14.0% less. Without candidate c's second step, which put the ring's segments behind six
+local gates and was taken back (below), the figure was 560,789 um2 (15.4%).
+
+Candidates measured and not taken:
+
+* ``stf_detect``'s squarers shared across the streams. The subbands can strobe on the same edge and the AGC freeze
+  is fixed at 9 cycles, so each subband has two cycles for its five squares. The one sharing that fits, three
+  squarers a subband, synthesized 331 um2 smaller but 610 cells and 60 flops larger, so it was left out.
+* The lanes' product register (768 flops). With the multiply and the 22-bit accumulate in one cycle, synthesis's
+  estimate put the lane path at 13.29 ns, over the 12.5 ns period.
+* The coefficient ring's 976 segment flops behind one local gate a leaf (10,224 um2 less). The six gates stand at
+  the east end of the band, 1.8 to 2.3 mm from the correlator's regional gate, and on every layout that had them
+  the latest of their trees ended over the 3.5 ns insertion limit (runs ``n1`` to ``n6``, 3.51 to 4.34 ns
+  late-derated). Commit a69920a puts the segments back on the regional clock.
+* Power recovery in the layout (``repair_timing -recover_power``) on the tree stage of run ``n0m`` changed no
+  cell, because the setup slack of +0.274 ns sits below the 0.3 ns margin it keeps.
+
+Each change was shown exact by the locked testbench (13 runs, the same outputs as release 1.2 bit for bit), the
+unit benches against their models, and, where the registers still pair, the equivalence tool. The registers pair
+only for candidate a, and there the tool finds the registers different, because it reads a dropped condition as
+data and not as the gate's enable; bench files then check at every edge of every run that each gate's enable
+implies the condition its registers dropped (``tb/gate_enable_check.sv``, ``tb/detect_gate_check.sv``,
+``tb/unit_gate_check.sv``), and each was seen to fail on a copy of the RTL with one enable widened. Sign-off's
+coverage and mutants ran on the merged RTL before the ring segments went back (run ``so_cov``): lines 99.73%,
+branches 99.35%, mutants 28 of 30 and 19 of 20.
+
+Outline
+-------
+
+At RTL freeze (commit 0988629, whose synthesis has the cells of a69920a) the floorplan stage reported 569,943 um2 of cells entering placement, which at 45%
+and 1.6:1 gives a core of 2,107.72 x 1,321.92 um (1.594:1). The die is 2,127.96 x 1,343.68 um (2,859,255 um2,
+6.4% less than release 1.2's 3,055,918 um2), with the core 10.12 um and 10.88 um inside it as before. The six
+SRAMs keep their rows: the history SRAMs in the west and middle columns nearest the front end, the averaging
+SRAMs in the east column nearest the demodulator. The band between the rows is 408.9 um, the channels 40 um and
+the gaps between the columns 66 um. The first global route of the derivative outline (run ``n1``) left 489 gcell
+edges over the adjusted capacity, all with free tracks, against 480 on release 1.2, and the router none; run
+``n12`` left 524, so the channels stay as they are.
+
+Layout runs
+-----------
+
+Every run below started from the same synthesized netlist, except ``n0`` and ``n0m`` (on release 1.2's outline,
+before the last RTL changes), ``n7`` to ``n9`` (after the ring segments went back) and ``n10`` and ``n11`` (the
+write queue as one packed array, commit 0988629, which sign-off's RTL read needs). Slack is the flow's own at
+ss; insertion is the clock report's latest pin, late-derated, against 3.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 12 24
+
+   * - Run
+     - Change
+     - Tree WNS (ns)
+     - Routed WNS (ns)
+     - Insertion (ns), latest tree
+   * - ``n0``
+     - RTL of this release, release 1.2's outline and synthesis margin (placed WNS -2.406)
+     - +0.480
+     - 
+     - 
+   * - ``n0m``
+     - the same without the synthesis margin (placed WNS -1.630)
+     - +0.274
+     - 
+     - 
+   * - ``n1``
+     - derivative outline, 2,101.28 x 1,316.48 um core
+     - +0.374
+     - +0.754
+     - 4.343, ring gate 4: its 2.3 mm spoke buffered by the repair as a signal net
+   * - ``n2``
+     - no spoke beyond 1,000 um; spare groups of 12 cells
+     - +0.235
+     - +0.176
+     - 3.596, the correlator's far tree of 3,592 sinks
+   * - ``n3``
+     - far tree in two parts
+     - +0.295
+     - +0.106
+     - 3.581, ring gates without spokes
+   * - ``n4``
+     - spokes again, held from the repairs
+     - +0.291
+     - -0.005
+     - 3.638, far tree parts
+   * - ``n5``
+     - far tree in four parts; upsizing restored where it makes a tree later
+     - +0.316
+     - +0.048
+     - 3.693, ring gate 4 (its regional gate took 0.73 ns with eleven loads)
+   * - ``n6``
+     - regional gates drive through a ``clkbuf_16``; spokes over 1,000 um repeated
+     - +0.203
+     - -0.269
+     - 3.751, ring gates; skew 0.700
+   * - ``n7``
+     - ring segments back on the regional clock (commit a69920a); outline re-derived, 2,107.72 x 1,321.92 um
+     - +0.338
+     - -0.044
+     - 3.514, a history capture gate behind a repeated 1,043 um spoke
+   * - ``n8``
+     - spokes repeated only over 1,500 um
+     - +0.202
+     - -0.063
+     - 3.508, the same gate with its pad taken off
+   * - ``n9``
+     - the ECO gives that gate the stronger cell as well
+     - +0.202
+     - -0.063
+     - 3.477, a correlator capture register on the near tree
+   * - ``n10``
+     - write queue as one packed array (commit 0988629); the far tree in five parts
+     - +0.215
+     - +0.149
+     - 3.435, a front-end index register
+   * - ``n11``
+     - no scan chain ends on a synchronizer stage; clock cells named without brackets
+     - 
+     - 
+     - 3.510, a padded tree of the averaging region, after the ECO took its pad off
+   * - ``n12``
+     - every tree padded to 2.98 ns in place of 3.02 ns
+     - +0.145
+     - +0.109
+     - 3.444, a history capture register
+
+The routed WNS is the router's own extraction before the ECO; the ECO's repair closes it (run ``n12``: +0.049 ns
+at ss on the router's extraction), and sign-off's figure is below.
+
+Two whole sign-offs with ``RECORD=1`` stopped before the one that signed, each as soon as a check failed:
+
+* On run ``n9``, the ``rtl`` check could not read the RTL: ``these cells are in no Liberty file and no [[macro]]:
+  $mem_v2``. The write queue of ``cfo_loop``, with each entry behind a gate of its own, was an unpacked array,
+  which the check's reader took for a memory. Commit 0988629 keeps it one packed array, as in release 1.2 (run
+  ``n10``).
+* On run ``n10``, the ``exceptions`` check stopped on a syntax error in sign-off's own parasitics file, at a clock
+  pad named after a gate inside a generate block (``clock_pad_cfo_loop_g_entry\[0\]_entry``), and ``crossings``
+  failed on ``u_reg_reset.stage2 reaches scan_out[2], which is no flip-flop``: the reset synchronizer's second
+  stage ended a scan chain. The flow now names clock cells without brackets and keeps every synchronizer stage,
+  not only the first, off the end of a chain (run ``n11``).
