@@ -6,11 +6,13 @@ cd "$(dirname "$0")/../.."
 
 threads=${THREADS:-3}
 build=${UNIT_BUILD:-build/units}
-rtl="rtl/styrax_pkg.sv rtl/xcorr_reference_rom.sv rtl/xcorr_reference.sv rtl/xcorr_lane.sv rtl/xcorr_array.sv
-  rtl/xcorr_peak.sv rtl/ltf_average.sv rtl/dm_port.sv tests/units/sram_dual_model.sv"
+kit_verilog=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+rtl="rtl/styrax_pkg.sv rtl/local_clock_gate.sv rtl/xcorr_reference_rom.sv rtl/xcorr_reference.sv rtl/xcorr_lane.sv
+  rtl/xcorr_array.sv rtl/xcorr_peak.sv rtl/ltf_average.sv rtl/dm_port.sv tests/units/sram_dual_model.sv"
 status=0
 
-# Build and run one testbench: name, build folder, extra options
+# Build and run one testbench: name, build folder, extra options; the averaging unit's clock gates take the kit's
+# cell models
 run() {
   local name=$1
   local folder=$2
@@ -18,8 +20,9 @@ run() {
   echo "== $name ($folder)"
   mkdir -p "$build/$name"
   if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --x-assign unique \
-      --x-initial unique -Irtl --top-module "${name}_tb" --Mdir "$build/$name/$folder" -o sim "$@" \
-      $rtl "tests/units/${name}_tb.sv" > "$build/$name/$folder.log" 2>&1; then
+      --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module "${name}_tb" --Mdir "$build/$name/$folder" \
+      -o sim "$@" $rtl "tests/units/${name}_tb.sv" -v "$kit_verilog/primitives.v" -v "$kit_verilog/sky130_fd_sc_hd.v" \
+      > "$build/$name/$folder.log" 2>&1; then
     echo "build failed, see $build/$name/$folder.log"
     status=1
     return
