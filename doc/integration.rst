@@ -5,14 +5,13 @@ This page tells you what you need to place ``styrax_sync`` in the station chip: 
 views, the timing at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only
 fixes. The behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
 
-Figures on this page are from run ``n10``, a layout of release 2.0: the ECO stage (``eco.odb``) of the layout that
-``make`` built from the RTL of commit 0988629 with the flow scripts of commit e5ce89c, on the smaller outline that
-release 2.0's cell area gives. Sign-off stopped on run ``n10`` on two faults of the flow, which the next layout
-removes: a clock pad named with brackets (``clock_pad_cfo_loop_g_entry\[0\]_entry``), which sign-off's parasitics
-reader rejects, and a scan chain that ends on a synchronizer stage (see Test). A figure that names run ``m8`` is
-from release 1.2, the layout of the larger outline, and is there for comparison or because release 2.0's figure has
-not been measured yet. Each figure names the make target or the log that gives it, and those targets are rerun on
-every new layout.
+Figures on this page are from run ``n12``, the layout of release 2.0: the ECO stage (``eco.odb``) of the layout that
+``make`` built from the RTL of commit 0988629 with the flow scripts of commit 886ce31, on the smaller outline that
+release 2.0's cell area gives. That flow keeps every synchronizer stage off the ends of the scan chains and names
+clock cells without brackets, the two faults on which sign-off stopped on the earlier layout ``n10``, and pads the
+clock trees to 2.98 ns in place of 3.02 ns. A figure that names run ``m8`` is from release 1.2, the layout of the
+larger outline, and is there for comparison or because release 2.0's figure has not been measured yet. Each figure
+names the make target or the log that gives it, and those targets are rerun on every new layout.
 
 Outline and pins
 ----------------
@@ -21,11 +20,13 @@ Release 2.0 has the function and ports of release 1.2 on a smaller die. Its cell
 outline is sized from them at the same 45% starting utilization and 1.6:1 (``flow/floorplan.tcl``). The die is
 2,127.96 x 1,343.68 um and the core 2,107.72 x 1,321.92 um, 10.12 um in from the west and east edges and 10.88 um
 from the south and north edges. Release 1.2's die was 2,202.94 x 1,387.20 um, so every pin has moved and you must
-place the block again.
+place the block again. On run ``n12`` the floorplan check (``check_floorplan_place.log``) measures a starting
+utilization of 45.0%, 570,269 um2 of cells over the 1,266,658 um2 of core less the macros, and 45.9% with the spare
+cells.
 
 The six SRAMs stand in two rows along the north and south edges, with the logic band of about 409 um between them.
 Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the averaging SRAM of one chain.
-Run ``n10`` (``floorplan.log``), corners in um:
+Run ``n12`` (``floorplan.log``), corners in um:
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ Run ``n10`` (``floorplan.log``), corners in um:
      - 1,573.66, 55.18 to 2,053.44, 452.68
 
 The pins keep their edges, layers and order along each edge from release 1.2, and moved with the outline. Run
-``n10`` (``views/pin_order.csv``, equal to ``doc/pin_order.csv``):
+``n12`` (``views/pin_order.csv``, equal to ``doc/pin_order.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ one rebuilt from the layout.
 
 Each parasitics file is extracted with the kit's RC rules of its corner (the maximum rules at ss, nominal at tt,
 minimum at ff) and the kit's contact resistances, which are the RC models that sign-off uses at the same corners.
-The extractors differ: on run ``n10`` the router's files hold 9.4% (ss), 7.3% (tt) and 6.5% (ff) more total
+The extractors differ: on run ``n12`` the router's files hold 9.4% (ss), 7.3% (tt) and 6.5% (ff) more total
 capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 24% more
 (release 1.2, run ``m8``: 8.9%, 7.0% and 6.4%).
 
@@ -158,7 +159,7 @@ arc. The SRAMs have a typical timing view only, so every view uses that one, and
 estimates.
 
 The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
-balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``n10``
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``n12``
 (``make port-timing``):
 
 .. list-table::
@@ -171,20 +172,20 @@ balances to the block's ports and not to the registers inside. At a clock transi
      - Midpoint
    * - ``core_clk``
      - ss_100C_1v60
-     - 2.914 to 3.255 ns
-     - 3.084 ns
+     - 2.827 to 3.264 ns
+     - 3.046 ns
    * - ``reg_clk``
      - ss_100C_1v60
-     - 2.965 to 2.972 ns
-     - 2.969 ns
+     - 2.781 to 2.790 ns
+     - 2.786 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.079 to 1.225 ns
-     - 1.152 ns
+     - 1.052 to 1.220 ns
+     - 1.136 ns
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 1.156 to 1.163 ns
-     - 1.159 ns
+     - 1.091 to 1.099 ns
+     - 1.095 ns
 
 Port timing
 -----------
@@ -200,7 +201,7 @@ T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-out
 its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
 than the 20 ns of the 40 ns shift period.
 
-Run ``n10``, every figure in ns:
+Run ``n12``, every figure in ns:
 
 .. list-table::
    :header-rows: 1
@@ -212,73 +213,75 @@ Run ``n10``, every figure in ns:
      - ff_n40C_1v95, value (budget)
    * - West (``fe_*``)
      - Input setup
-     - -0.742 (<= 0.941)
-     - -0.398 (<= 2.873)
+     - -0.827 (<= 0.979)
+     - -0.425 (<= 2.889)
    * -
      - Input hold
-     - 2.253 (<= 3.034)
-     - 0.872 (<= 1.102)
+     - 2.185 (<= 2.996)
+     - 0.850 (<= 1.086)
    * -
      - Clock-to-output, latest
-     - 5.505 (<= 7.109)
-     - 1.962 (<= 5.177)
+     - 5.337 (<= 7.071)
+     - 1.895 (<= 5.161)
    * -
      - Clock-to-output, earliest
-     - 4.782 (>= 3.134)
-     - 1.743 (>= 1.202)
+     - 4.798 (>= 3.096)
+     - 1.756 (>= 1.186)
    * - East (``dm_*``)
      - Input setup
-     - 1.178 (<= 3.441)
-     - 0.265 (<= 5.373)
+     - 0.638 (<= 3.479)
+     - 0.027 (<= 5.389)
    * -
      - Input hold
-     - 1.767 (<= 3.034)
-     - 0.744 (<= 1.102)
+     - 2.037 (<= 2.996)
+     - 0.824 (<= 1.086)
    * -
      - Clock-to-output, latest
-     - 5.284 (<= 9.609)
-     - 1.837 (<= 7.677)
+     - 5.373 (<= 9.571)
+     - 1.780 (<= 7.661)
    * -
      - Clock-to-output, earliest
-     - 4.521 (>= 3.134)
-     - 1.588 (>= 1.202)
+     - 4.409 (>= 3.096)
+     - 1.562 (>= 1.186)
    * - North (``cfg_*``, ``reg_clk``)
      - Input setup
-     - -0.594 (<= 26.656)
-     - -0.409 (<= 28.466)
+     - -0.866 (<= 26.839)
+     - -0.468 (<= 28.530)
    * -
      - Input hold
-     - 1.883 (<= 2.919)
-     - 0.810 (<= 1.109)
+     - 2.079 (<= 2.736)
+     - 0.880 (<= 1.045)
    * -
      - Clock-to-output, latest
-     - 4.463 (<= 32.594)
-     - 1.642 (<= 30.784)
+     - 4.633 (<= 32.411)
+     - 1.696 (<= 30.720)
    * -
      - Clock-to-output, earliest
-     - 4.260 (>= 3.019)
-     - 1.565 (>= 1.209)
+     - 4.326 (>= 2.836)
+     - 1.584 (>= 1.145)
    * - Scan (``scan_*``)
      - Input setup
-     - -0.458 (<= 2.791)
-     - -0.318 (<= 4.723)
+     - -0.732 (<= 2.829)
+     - -0.395 (<= 4.739)
    * -
      - Input hold
-     - 1.943 (<= 3.034)
-     - 0.750 (<= 1.102)
+     - 2.068 (<= 2.996)
+     - 0.800 (<= 1.086)
    * -
      - Clock-to-output, latest (``core_clk`` chains)
-     - 5.338 (<= 8.959)
-     - 1.862 (<= 7.027)
+     - 5.373 (<= 8.921)
+     - 1.863 (<= 7.011)
    * -
      - Clock-to-output, earliest (``core_clk`` chains)
-     - 4.154 (>= 3.134)
-     - 1.489 (>= 1.202)
+     - 4.274 (>= 3.096)
+     - 1.538 (>= 1.186)
 
-Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.23 to 0.36 ns)
-and the earliest clock-to-output there (0.29 to 0.54 ns). ``scan_out[2]``, the chain that ends on ``reg_clk``
-flops, is timed from ``reg_clk``: 4.643 to 4.771 ns at ss and 1.749 to 1.771 ns at ff. ``make test-port-timing``
-shows the table failing when the front end takes 12 ns of the period on its inputs.
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.17 ns on the
+north edge, 0.24 to 0.29 ns on the others) and the earliest clock-to-output there (0.35 to 0.57 ns).
+``scan_out[2]``, the chain that ends on ``reg_clk`` flops, is timed from ``reg_clk``: 4.843 to 5.010 ns at ss and
+1.782 to 1.833 ns at ff. ``make test-port-timing`` shows the table failing when the front end takes 12 ns of the
+period on its inputs: on the views of run ``n12`` the west input setup then misses by 2.094 ns at ss and 0.586 ns
+at ff.
 
 Clocks
 ------
@@ -312,21 +315,24 @@ and in the root, 65 local clock gates stop the register groups that load only on
 ``clk0`` (the specification lists them). The correlator's region has no local gate. The coefficient ring's segment
 flops stay on its regional clock, because in every layout tried with gates of their own, at the east end of the
 band, the latest of their trees ended above the insertion limit. Each local gate drives a tree of its own, padded
-ahead of the gate so that its registers share the region's latency.
+ahead of the gate so that its registers share the region's latency. The flow pads every tree to 2.98 ns at ss, and
+a tree that clocks west port registers to 3.12 ns.
 
 A tree of more than 1,000 sinks is cut into parts from south to north, each with a start buffer of its own beside
-the gate. On run ``n10`` (``cts.log``) the correlator's far tree is built in five parts of 892 to 895 sinks, beside
-a near tree of 708. A regional gate with more than four loads drives them through a ``clkbuf_16`` beside it
-(``clock_drive_*``): the search, CFO and correlator gates drive 11, 5 and 6 loads in this way, and the averaging
+the gate. On run ``n12`` (``cts.log``) the correlator's far tree is built in five parts of 891 to 895 sinks, beside
+a near tree of 709. A regional gate with more than four loads drives them through a ``clkbuf_16`` beside it
+(``clock_drive_*``): the search, CFO and correlator gates drive 15, 5 and 6 loads in this way, and the averaging
 gate drives its three itself. The local gates are fed in groups, each from a driver at its middle that a spoke from
 the gate cluster reaches: nine groups in the search region, four in the CFO region and one in the averaging
-region. One gate, ``u_stf_autocorr_c0_bw1.u_clock_gate_bank1``, has a spoke of its own, because its tree still
-ended late after padding. No spoke is longer than 1,500 um, so none is repeated halfway. The three local gates of
-the root hang from one more start buffer on the trunk. The 15 spokes and the three gate drivers are kept from
-timing repair, which would otherwise buffer them as signal nets.
+region. Five gates of the search region have spokes of their own, because their trees still ended late after
+padding: ``u_stf_autocorr_c0_bw1.u_clock_gate_bank0``, ``bank1``, ``bank3`` and ``fetch``, and
+``u_stf_detect.u_clock_gate_detect``. A spoke longer than 1,500 um is repeated halfway, and only the one to
+``u_stf_autocorr_c0_bw1.u_clock_gate_bank3`` (1,577 um) is that long. The three local gates of the root hang from
+one more start buffer on the trunk. The 19 spokes, the repeater and the three gate drivers are kept from timing
+repair, which would otherwise buffer them as signal nets.
 
 The trunk latency and the latency and skew of each region were measured by ``make clock-report`` on the ECO layout
-of run ``n10`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's
+of run ``n12`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's
 maximum-RC rules that sign-off uses at ss. The late-derated figures are 5% higher. A region's pins include those
 behind its local gates.
 
@@ -342,41 +348,41 @@ behind its local gates.
    * - root (no regional gate)
      - none
      - 377
-     - 3.098 (3.014 to 3.198) ns
-     - 0.184 ns
+     - 3.109 (3.044 to 3.191) ns
+     - 0.147 ns
    * - ``search``
-     - 0.297 ns
+     - 0.299 ns
      - 3,056
-     - 3.068 (2.940 to 3.271) ns
-     - 0.332 ns
+     - 3.030 (2.855 to 3.280) ns
+     - 0.425 ns
    * - ``cfo``
-     - 0.297 ns
+     - 0.299 ns
      - 1,300
-     - 3.073 (3.015 to 3.238) ns
-     - 0.223 ns
+     - 3.017 (2.946 to 3.223) ns
+     - 0.276 ns
    * - ``xcorr``
-     - 0.297 ns
+     - 0.298 ns
      - 5,180
-     - 3.073 (2.945 to 3.202) ns
-     - 0.257 ns
+     - 3.052 (2.944 to 3.169) ns
+     - 0.225 ns
    * - ``avg``
-     - 0.297 ns
+     - 0.299 ns
      - 399
-     - 3.113 (3.015 to 3.191) ns
-     - 0.176 ns
+     - 3.043 (3.004 to 3.124) ns
+     - 0.120 ns
    * - ``reg_clk``
      - none
      - 50
-     - 3.055 (3.051 to 3.057) ns
-     - 0.006 ns
+     - 2.862 (2.857 to 2.865) ns
+     - 0.008 ns
 
-The skew over every ``core_clk`` pin is 0.332 ns. The latest pin (``u_fe_capture.latest_index_bw1[2]``) sees
-3.435 ns late-derated (limit 3.5 ns) and the latest ``reg_clk`` pin 3.210 ns. The 117 west port registers see
-3.343 to 3.427 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's 3.5 ns arrival needs. The
-local gates see the clock at 1.72 to 2.63 ns, 0.63 to 1.34 ns before the registers below them. Of the 10,301
-``core_clk`` flops, 10,159 (98.6%) have a clock gate between them and the trunk, counted once whether the gate is
-regional or local, and 3,797 of them sit behind a local gate. Release 1.2 (run ``m8``) had 0.319 ns of skew, a
-latest pin of 3.457 ns and its west port registers at 3.298 to 3.383 ns.
+The skew over every ``core_clk`` pin is 0.425 ns, that of the search region. The latest pin
+(``u_history_ctrl.g_capture[3].read_word[3]``) sees 3.444 ns late-derated (limit 3.5 ns) and the latest ``reg_clk``
+pin 3.008 ns. The 117 west port registers see 3.323 to 3.415 ns late-derated, within the window of 3.2 to 3.5 ns
+that the front end's 3.5 ns arrival needs. The local gates see the clock at 1.70 to 2.61 ns, 0.65 to 1.26 ns before
+the registers below them. Of the 10,301 ``core_clk`` flops, 10,159 (98.6%) have a clock gate between them and the
+trunk, counted once whether the gate is regional or local, and 3,797 of them sit behind a local gate. Release 1.2
+(run ``m8``) had 0.319 ns of skew, a latest pin of 3.457 ns and its west port registers at 3.298 to 3.383 ns.
 
 Front end
 ---------
@@ -412,8 +418,7 @@ instead.
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``n10``, in mW, with the share of each group of the total. The workload window has not been simulated on run
-``n10`` yet, so its row is missing here and stands in the comparison below as release 1.2's only.
+Run ``n12`` (``analysis/power.csv``), in mW, with the share of each group of the total:
 
 .. list-table::
    :header-rows: 1
@@ -428,27 +433,35 @@ Run ``n10``, in mW, with the share of each group of the total. The workload wind
      - Local gates open
      - All gates open
    * - Search on noise
-     - 6.53
-     - 3.14 (48.0%)
-     - 2.13 (32.6%)
-     - 0.42 (6.4%)
-     - 0.85 (12.9%)
-     - 38.10
-     - 85.12
+     - 6.67
+     - 3.26 (48.9%)
+     - 2.13 (32.0%)
+     - 0.42 (6.3%)
+     - 0.86 (12.8%)
+     - 38.30
+     - 85.77
    * - One packet
-     - 46.36
-     - 11.28 (24.3%)
-     - 19.65 (42.4%)
-     - 7.59 (16.4%)
-     - 7.83 (16.9%)
-     - 77.74
-     - 95.82
+     - 46.85
+     - 11.56 (24.7%)
+     - 19.65 (42.0%)
+     - 7.59 (16.2%)
+     - 8.04 (17.2%)
+     - 78.29
+     - 96.66
+   * - Workload
+     - 21.27
+     - 6.11 (28.7%)
+     - 8.29 (39.0%)
+     - 2.81 (13.2%)
+     - 4.07 (19.1%)
+     - 52.83
+     - 90.44
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
 clock pins. "Local gates open" is an estimate from the same activity with every pin below a local gate toggling at
 the full clock rate, the data and the regional gates unchanged, and "All gates open" the same below every gate. In
 search the local gates save 31.6 mW on top of the regional gates, 83% of what remains with only the regional gates
-at work, and over one packet 31.4 mW.
+at work, over one packet 31.4 mW and over the workload 31.6 mW.
 
 Against release 1.2 (run ``m8``), the same windows of the same runs:
 
@@ -464,40 +477,41 @@ Against release 1.2 (run ``m8``), the same windows of the same runs:
      - Logic
      - 2.0 against 1.2
    * - Search on noise
-     - 6.65 to 6.53
-     - 3.25 to 3.14
+     - 6.65 to 6.67
+     - 3.25 to 3.26
      - 2.01 to 2.13
      - 0.42 to 0.42
-     - 0.97 to 0.85
-     - -1.8%
+     - 0.97 to 0.86
+     - +0.3%
    * - One packet
-     - 48.29 to 46.36
-     - 11.54 to 11.28
+     - 48.29 to 46.85
+     - 11.54 to 11.56
      - 20.99 to 19.65
      - 7.56 to 7.59
-     - 8.19 to 7.83
-     - -4.0%
+     - 8.19 to 8.04
+     - -3.0%
    * - Workload
-     - 21.95 (``m8``)
-     - 6.16 (``m8``)
-     - 8.82 (``m8``)
-     - 2.81 (``m8``)
-     - 4.17 (``m8``)
-     - not run on ``n10``
+     - 21.95 to 21.27
+     - 6.16 to 6.11
+     - 8.82 to 8.29
+     - 2.81 to 2.81
+     - 4.17 to 4.07
+     - -3.1%
 
-Release 2.0 takes 0.12 mW less than release 1.2 in search and 1.93 mW less over one packet. In search the clock
-tree and the logic take less, and the registers 0.12 mW more. The split by unit and register bank
-(``make power-groups``) has not been run on run ``n10``, so the cause of that rise is not measured. Over a packet
-the registers take 1.34 mW less, and release 2.0 has 770 fewer flops.
+Release 2.0 takes 0.02 mW more than release 1.2 in search, 1.44 mW less over one packet and 0.68 mW less over the
+workload. In search the logic takes 0.11 mW less and the registers 0.12 mW more. Release 1.2's split of the search
+window by unit and register bank (``make power-groups``) is not kept, so the cause of that rise is not measured,
+although run ``n12``'s own split is in ``analysis/power_groups_search.csv``. Over a packet the registers take
+1.34 mW less, and release 2.0 has 770 fewer flops.
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
-SRAM, the figure that the IR-drop target assumes. It gave 45.7 mW on the workload of release 1.2 (run ``m8``) and
-has not been run on run ``n10``.
+SRAM, the figure that the IR-drop target assumes. It gave 45.7 mW on the workload of release 1.2 (run ``m8``). The
+whole sign-off of run ``n12`` had not finished when this page was written, so run ``n12`` has no such figure here.
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
 workload's power, with 4 mW added in each SRAM. The signed figure assumes feeds at both ends of every strap, at the
-west and east edges (on run ``n10`` at x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``). ``make ir-feed``
+west and east edges (on run ``n12`` at x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``). ``make ir-feed``
 repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/styrax_sync.toml``,
 ``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
 
@@ -518,21 +532,18 @@ repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/
      - 0.40% (7.15 mV)
      - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
 
-These figures are release 1.2's (run ``m8``). Sign-off's ir check and ``make ir-feed`` have not been run on run
-``n10``. The check fed at both ends is the one that sign-off runs. Both variants are within the 3% limit of each
-rail on release 1.2. The limit is the block's share of the chip's budget, since the drops at each level add, so
-the chip's own drop to the feed points must fit in the rest.
+These figures are release 1.2's (run ``m8``). Sign-off's ir check had not finished on run ``n12`` when this page was
+written, and ``make ir-feed`` has not been run on it. The check fed at both ends is the one that sign-off runs. Both
+variants are within the 3% limit of each rail on release 1.2. The limit is the block's share of the chip's budget,
+since the drops at each level add, so the chip's own drop to the feed points must fit in the rest.
 
 Decoupling
 ~~~~~~~~~~
 
-``make decap-report`` has not been run on run ``n10``, so the decap figures below are release 1.2's (run ``m8``),
-on its larger outline. Release 2.0 fills its rows in the same way.
-
 Every gap of three sites or more in the rows holds a decap cell, the largest that fits first. Plain fill takes the
 gaps of one or two sites, and the place of any decap that would abut a tie cell. The capacitance of each decap cell
 is estimated at tt from the kit's device models (``runs/decap/``). It is the gate capacitance of the cell's two
-transistors alone, without wiring or well capacitance. Release 1.2, run ``m8`` (``make decap-report``):
+transistors alone, without wiring or well capacitance. Run ``n12`` (``make decap-report``, ``analysis/decap.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -544,46 +555,53 @@ transistors alone, without wiring or well capacitance. Release 1.2, run ``m8`` (
      - Capacitance each (fF)
      - Capacitance (pF)
    * - ``decap_12``
-     - 24,958
-     - 374,729
+     - 20,513
+     - 307,990
      - 51.70
-     - 1,290.2
+     - 1,060.4
    * - ``decap_8``
-     - 9,984
-     - 99,936
+     - 8,177
+     - 81,848
      - 31.73
-     - 316.7
+     - 259.4
    * - ``decap_6``
-     - 5,668
-     - 42,551
+     - 4,742
+     - 35,599
      - 21.74
-     - 123.2
+     - 103.1
    * - ``decap_4``
-     - 8,161
-     - 40,844
+     - 6,978
+     - 34,923
      - 11.77
-     - 96.1
+     - 82.1
    * - ``decap_3``
-     - 9,060
-     - 34,008
+     - 6,867
+     - 25,776
      - 6.77
-     - 61.3
+     - 46.5
    * - Total
+     - 47,277
+     - 486,137
+     -
+     - 1,551.5
+   * - Release 1.2 (run ``m8``), total
      - 57,831
      - 592,068
      -
      - 1,887.5
 
-On run ``m8`` the plain fill left is 23,259 cells and 39,259 um2 (15,257 ``fill_1``, 7,972 ``fill_2``, 16
-``fill_4`` and 14 ``fill_8``).
+On run ``n12`` the plain fill left is 19,566 cells and 32,836 um2 (12,994 ``fill_1``, 6,541 ``fill_2``, 20
+``fill_4`` and 11 ``fill_8``).
 
-On run ``m8`` one packet's 48.29 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 186.3 pF a cycle, so the
-decap is 10.1 times the capacitance switched in one cycle over the packet window. The step from search (6.65 mW) to
-a packet adds 160.6 pF a cycle, or 289 pC a cycle at 1.80 V. On run ``n10`` a packet's 46.36 mW switches 178.9 pF a
-cycle, and the step from search (6.53 mW) adds 153.7 pF, or 277 pC a cycle.
+On run ``n12`` one packet's 46.85 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 180.7 pF a cycle, so the
+decap is 8.6 times the capacitance switched in one cycle over the packet window. The step from search (6.67 mW) to
+a packet adds 155.0 pF a cycle, or 279 pC a cycle at 1.80 V. Release 1.2 (run ``m8``) had 10.1 times (1,887.5 pF
+against 186.3 pF) and a step of 160.6 pF, or 289 pC a cycle. The ratio of run ``n12`` falls short of the 10 aimed
+at. Every gap that takes a decap already holds one, and the smaller outline leaves less free row area for them
+(486,137 um2 of decap against 592,068 um2 on release 1.2).
 
 The trunk buffer and the four regional gates stand together within about 30 um of the core's west edge, so part
-of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``m8``:
+of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``n12``:
 
 .. list-table::
    :header-rows: 1
@@ -594,48 +612,47 @@ of each circle below lies outside the rows. Decap within each distance of the ce
      - Within 50 um (pF)
      - Within 100 um (pF)
      - Within 200 um (pF)
-   * - Trunk buffer (``clock_trunk2935``)
-     - 33.1, 705.8
-     - 4.99
-     - 18.28
-     - 77.98
+   * - Trunk buffer (``clock_trunk2441``)
+     - 29.9, 675.9
+     - 7.25
+     - 17.63
+     - 64.28
    * - ``u_gate_search``
-     - 28.5, 681.4
-     - 5.15
-     - 16.56
-     - 77.02
+     - 28.5, 659.6
+     - 6.63
+     - 17.53
+     - 64.06
    * - ``u_gate_cfo``
-     - 38.2, 681.4
-     - 5.70
-     - 18.98
-     - 80.58
+     - 38.2, 659.6
+     - 6.97
+     - 19.61
+     - 67.18
    * - ``u_gate_xcorr``
-     - 26.2, 684.1
-     - 4.76
-     - 15.86
-     - 75.68
+     - 26.2, 662.3
+     - 6.50
+     - 16.71
+     - 63.08
    * - ``u_gate_avg``
-     - 42.3, 684.1
-     - 6.02
-     - 20.02
-     - 82.13
+     - 42.3, 662.3
+     - 7.05
+     - 20.59
+     - 68.52
 
-The nine buffers that feed the search region's local gates (``clock_feed_search_*``) have 3.1 to 8.7 pF within
-50 um, 11.9 to 36.2 pF within 100 um and 27.0 to 119.6 pF within 200 um.
+The nine buffers that feed the search region's local gates (``clock_feed_search_*``) have 2.2 to 6.6 pF within
+50 um, 6.9 to 29.7 pF within 100 um and 24.9 to 110.1 pF within 200 um.
 
 The Liberty files give each decap a leakage of 0.00324 nW at tt, and 0.0030 to 0.0038 nW at ss depending on the
-cell. Times the counts above, the decaps leak 0.19 uW at tt and 0.20 uW at ss. These are Liberty's figures. The
-device models give no DC current through a decap, since their gate tunnelling is off and every junction is at zero
-bias. The power analysis reads the hand-off netlist, which holds the decaps, so the power figures above include
-this leakage. On run ``m8`` the decaps took 0.0002 mW of the 6.65 mW of search power.
+cell. Times the counts above, the decaps of run ``n12`` leak 0.15 uW at tt and 0.16 uW at ss. These are Liberty's
+figures. The device models give no DC current through a decap, since their gate tunnelling is off and every
+junction is at zero bias. The power analysis reads the hand-off netlist, which holds the decaps, so the power
+figures above include this leakage, 0.00015 mW of the 6.67 mW in search.
 
 No tool on this machine computes dynamic drop, so the droop when a regional gate opens is an estimate only. At
 detection only the ``cfo`` gate opens. The ``xcorr`` gate opens at the step to the cross-correlation, and the
 ``avg`` gate after it. For each of these regions ``make decap-report`` takes one cycle's charge of the region's
 clock tree, gates, registers and SRAMs over the packet window, P / (V f) with the region's power from
 ``power_groups_packet.csv``. It draws that charge from the decap inside the box of the region's clock pins, with
-no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Release 1.2,
-run ``m8``:
+no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``n12``:
 
 .. list-table::
    :header-rows: 1
@@ -648,29 +665,30 @@ run ``m8``:
      - Decap in the box (pF)
      - Droop (mV)
    * - ``cfo``
-     - 477, 22 to 1240, 911
-     - 2.22
-     - 15.4
-     - 436.5
-     - 35
+     - 166, 498 to 964, 966
+     - 1.14
+     - 7.9
+     - 283.1
+     - 28
    * - ``xcorr``
-     - 94, 30 to 2193, 1349
-     - 24.50
-     - 170.2
-     - 1,465.4
-     - 116
+     - 76, 24 to 2118, 1314
+     - 24.18
+     - 167.9
+     - 1,255.8
+     - 134
    * - ``avg``
-     - 1020, 55 to 2109, 1327
-     - 1.07
-     - 7.5
-     - 645.1
-     - 12
+     - 939, 55 to 2053, 1286
+     - 1.03
+     - 7.2
+     - 532.1
+     - 13
 
-The power is the mean over the whole packet window, and each gate is open for part of that window only. By the
-clock toggles of their registers in ``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of the window,
-``xcorr`` for 73% and ``avg`` for 18%. A cycle with the gate open therefore draws about 4.7, 1.4 and 5.7 times the
-charge in the table, and the estimate scales with it, to about 165, 160 and 65 mV on release 1.2. The supply's own
-help and the idle logic's capacitance work the other way, so these figures give an order of size, not a limit.
+Release 1.2 (run ``m8``) gave 35, 116 and 12 mV in the same way. The power is the mean over the whole packet
+window, and each gate is open for part of that window only. By the clock toggles of their registers in
+``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of the window, ``xcorr`` for 73% and ``avg`` for 18%.
+A cycle with the gate open therefore draws about 4.8, 1.4 and 5.7 times the charge in the table, and the estimate
+scales with it, to about 133, 183 and 76 mV on run ``n12`` (about 165, 160 and 65 mV on release 1.2). The supply's
+own help and the idle logic's capacitance work the other way, so these figures give an order of size, not a limit.
 
 Test
 ----
@@ -698,8 +716,7 @@ Test
 
 ``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
 flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
-scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. The trace has not been run
-on run ``n10`` yet, so the table is release 1.2's (run ``m8``):
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``n12``:
 
 .. list-table::
    :header-rows: 1
@@ -712,51 +729,51 @@ on run ``n10`` yet, so the table is release 1.2's (run ``m8``):
      - Clock domains, flops in each
    * - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,391
+     - 1,294
      - none
-     - search 1,382, root 9
+     - search 1,284, root 10
    * - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,391
+     - 1,294
      - none
-     - search 1,354, cfo 37
+     - search 746, cfo 548
    * - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,391
+     - 1,294
      - ``scan_lockup_2`` (dlxtn_2), before the ``reg_clk`` flops
-     - cfo 982, search 213, xcorr 51, root 95, ``reg_clk`` 50
+     - search 502, cfo 666, root 76, ``reg_clk`` 50
    * - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,391
+     - 1,294
      - none
-     - cfo 700, xcorr 284, root 266, search 134, avg 7
+     - search 479, cfo 86, root 291, xcorr 426, avg 12
    * - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,391
+     - 1,294
      - none
-     - xcorr 1,167, cfo 53, search 36, root 7, avg 128
+     - xcorr 1,132, search 40, avg 122
    * - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,391
+     - 1,294
      - none
-     - xcorr 1,383, avg 8
+     - xcorr 1,293, avg 1
    * - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,391
+     - 1,294
      - none
-     - xcorr 1,137, avg 254
+     - xcorr 1,032, avg 262
    * - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,384
+     - 1,293
      - none
-     - xcorr 1,384
+     - xcorr 1,293
 
-Release 1.2's eight chains hold all its 11,121 scan flops, and none of the spare flops. Release 2.0 stitches its
-10,351 scan flops (10,301 on ``core_clk`` and 50 on ``reg_clk``, by the clock report of run ``n10``) into the same
-eight chains. On run ``n10`` chain 2 ends on ``u_reg_reset.stage2``, the second stage of the ``reg_clk`` reset
-synchronizer, which sign-off's crossing check rejects, so ``scan_out[2]`` of that layout must not be taken as
-final. Within ``core_clk`` the chains cross regions without lock-up latches, since in shift every gate is open and
-the regions share one tree with 0.332 ns of skew (run ``n10``). ``make test-scan-chains`` shows the trace failing
+Release 2.0's eight chains hold all its 10,351 scan flops (10,301 on ``core_clk`` and 50 on ``reg_clk``, by the
+clock report), and none of the spare flops. Chain 2 ends on ``u_cfg_port.cfg_rdata[2]``, a ``reg_clk`` flop of the
+register port, and no chain ends on a synchronizer stage, which sign-off's crossing check would reject. Release 1.2
+(run ``m8``) stitched its 11,121 scan flops into the same eight chains, of 1,384 to 1,391 flops. Within
+``core_clk`` the chains cross regions without lock-up latches, since in shift every gate is open and the regions
+share one tree with 0.425 ns of skew (run ``n12``). ``make test-scan-chains`` shows the trace failing
 on the floorplan, where the chains are not stitched yet.
 
 Spare cells
@@ -766,7 +783,7 @@ A logic fix found after the masks are made must go into the metal layers alone, 
 in groups. Every group holds the same mix of sky130_fd_sc_hd cells, which the specification explains
 (section "Spare cells and decoupling"). Release 2.0's group is 12 cells and 93.8 um2. It has no ``mux2_1`` and
 one ``nor2_1`` and one ``inv_1`` where release 1.2's group of 15 cells had two, because that group would have taken
-2.2% of the smaller cell area. Run ``n10`` has 112 groups (``place.log``):
+2.2% of the smaller cell area. Run ``n12`` has 112 groups (``place.log``):
 
 .. list-table::
    :header-rows: 1
@@ -811,18 +828,19 @@ Release 1.2 (run ``m8``) had 115 groups of 15 cells, 1,725 cells and 12,950 um2.
 The flow places the groups after global placement. It first puts one beside the register port's ``reg_clk`` logic
 (``spare_g000``), one beside the west port registers (``spare_g001``) and one beside the east port registers
 (``spare_g002``). It then adds groups until every point sampled on the rows (every 10 um along every fourth row)
-lies within 100 um of one. On run ``n10`` this takes 112 sites, and the farthest of the 11,352 row points lies
+lies within 100 um of one. On run ``n12`` this takes 112 sites, and the farthest of the 11,352 row points lies
 100.0 um from one (``place.log``). The floorplan check measures each sampled point's distance to the nearest
-group's centre. The check has not been run on run ``n10``. On release 1.2 (run ``m8``) the farthest point lay
-102.1 um from a group's centre on the placed layout and 103.2 um on the signed layout. Legalization moves a group's
-cells away from its site, so the check allows 110 um.
+group's centre. On run ``n12`` the farthest point lies 103.3 um from a group's centre on both the placed and the
+signed layout (``check_floorplan_place.log``, ``check_floorplan_eco.log``), and every group is complete and
+unused. Release 1.2 (run ``m8``) had 102.1 um on the placed layout and 103.2 um on the signed layout.
+Legalization moves a group's cells away from its site, so the check allows 110 um.
 
 .. figure:: images/spares.png
    :alt: Spare groups as red squares with their numbers, between and around the six SRAMs
    :width: 600
 
-   The 115 spare groups of release 1.2 (run ``m8``), each drawn at least 25 um wide so that it can be seen, among
-   the six SRAMs. The flow draws the current layout's groups in ``spares.png`` of the build folder.
+   The 112 spare groups of run ``n12``, each drawn at least 25 um wide so that it can be seen, among the six
+   SRAMs. The flow draws the current layout's groups in ``spares.png`` of the build folder.
 
 A spare cell is named ``spare_gNNN_CELL_K``, where NNN is the group, CELL the cell without the library prefix and
 K its index among the group's cells of that type (``spare_g017_nand2_1_1``, for example). Each group's tie cell
@@ -884,7 +902,7 @@ The stage then runs these steps:
    ``inv_1`` a ``nand2_1`` and each buffer the other, with inputs joined or left tied. It fails with a ``MISS`` line on a cell outside the mix, a binding to a net, pin or
    register that the layout lacks, a net driven twice or read by nothing, and a spare farther than
    ``ECO_REACH`` (200 um) from its place. ``make test-metal-eco`` shows it failing on two bad patches in
-   ``tests/cases``, which bind registers only, so that they hold for any synthesis. On run ``n10`` each stops on
+   ``tests/cases``, which bind registers only, so that they hold for any synthesis. On run ``n12`` each stops on
    its own fault: a cell outside the mix, and a register that the layout lacks.
 3. ``flow/metal_eco.tcl`` makes the connections, reroutes the changed nets on met1 to met4, and times the patch at
    ss and ff on the extracted routes. A pin that misses setup, hold or the 1.0 ns slew limit gets a free spare
@@ -912,7 +930,7 @@ decks) all passed.
 
 The drill does not close on release 2.0, so release 2.0 has no metal-only fix that has been shown to pass. Run
 ``d3`` derived the drill's bindings and patch again for release 2.0's netlist and ran the stage on the layout of run
-``n9``, which has the same 12-cell mix as run ``n10``. The patch needs 35 gates, and a release 2.0 group holds six
+``n9``, which has the same 12-cell mix as run ``n12``. The patch needs 35 gates, and a release 2.0 group holds six
 gates that it can use, against eight in release 1.2, so the patch fills every gate of the six groups nearest the
 counters. At the stage's reach of 200 um the mapper, which takes the nearest free spare for each gate in turn,
 found no free ``nand2_1`` or stand-in within reach of one gate, although 207 were free in the whole layout and the
