@@ -9,9 +9,11 @@ Figures on this page are from run ``n12``, the layout of release 2.0: the ECO st
 ``make`` built from the RTL of commit 0988629 with the flow scripts of commit 886ce31, on the smaller outline that
 release 2.0's cell area gives. That flow keeps every synchronizer stage off the ends of the scan chains and names
 clock cells without brackets, the two faults on which sign-off stopped on the earlier layout ``n10``, and pads the
-clock trees to 2.98 ns in place of 3.02 ns. A figure that names run ``m8`` is from release 1.2, the layout of the
-larger outline, and is there for comparison or because release 2.0's figure has not been measured yet. Each figure
-names the make target or the log that gives it, and those targets are rerun on every new layout.
+clock trees to 2.98 ns in place of 3.02 ns. The whole sign-off of run ``n12`` passed, and its output gives the
+figures of sign-off's own checks below (the extraction comparison, the power total and the IR drop). A figure that
+names run ``m8`` is from release 1.2, the layout of the larger outline, and is there for comparison or because
+release 2.0's figure has not been measured yet. Each figure names the make target or the log that gives it, and
+those targets are rerun on every new layout.
 
 Outline and pins
 ----------------
@@ -505,8 +507,8 @@ although run ``n12``'s own split is in ``analysis/power_groups_search.csv``. Ove
 1.34 mW less, and release 2.0 has 770 fewer flops.
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
-SRAM, the figure that the IR-drop target assumes. It gave 45.7 mW on the workload of release 1.2 (run ``m8``). The
-whole sign-off of run ``n12`` had not finished when this page was written, so run ``n12`` has no such figure here.
+SRAM, the figure that the IR-drop target assumes. On the workload it gives 45.05 mW on run ``n12``, against
+45.7 mW on release 1.2 (run ``m8``).
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
@@ -523,18 +525,22 @@ repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/
      - ``VDD``
      - ``VSS``
      - Worst place
-   * - West and east ends (signed)
+   * - West and east ends (signed), run ``n12``
+     - 0.12% (2.24 mV)
+     - 0.12% (2.19 mV)
+     - ``u_hist_c1_bw1`` (1166, 1081 um) for ``VDD``, ``u_hist_c0_bw1`` (1166, 260 um) for ``VSS``
+   * - West and east ends, release 1.2 (run ``m8``)
      - 0.13% (2.31 mV)
      - 0.13% (2.29 mV)
      - ``u_hist_c1_bw1`` (1203, 1121 um)
-   * - West ends only
+   * - West ends only, release 1.2 (run ``m8``)
      - 0.40% (7.25 mV)
      - 0.40% (7.15 mV)
      - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
 
-These figures are release 1.2's (run ``m8``). Sign-off's ir check had not finished on run ``n12`` when this page was
-written, and ``make ir-feed`` has not been run on it. The check fed at both ends is the one that sign-off runs. Both
-variants are within the 3% limit of each rail on release 1.2. The limit is the block's share of the chip's budget,
+The figure fed at both ends on run ``n12`` is that of its whole sign-off, which passed. ``make ir-feed`` has not
+been run on run ``n12``, so the west-fed figure is release 1.2's only. The check fed at both ends is the one that
+sign-off runs. Each figure is within the 3% limit of each rail. The limit is the block's share of the chip's budget,
 since the drops at each level add, so the chip's own drop to the feed points must fit in the rest.
 
 Decoupling
