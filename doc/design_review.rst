@@ -8,7 +8,7 @@ model and the layout runs, each fixed with the reason given. Rows M1 to M3 are t
 mutant check leaves alive, with the reason that no further test at the ports catches them. Rows P1 to P7 are the
 findings of the review of release 1.0 and the faults found while release 1.1 added the local clock gates. Rows
 E1 to E7 are the findings of the review of release 1.1 and the faults found while release 1.2 added the spare cells,
-the decaps and the metal-only ECO stage. Rows F1 to F15 are the findings of the review of release 1.2 and what the
+the decaps and the metal-only ECO stage. Rows F1 to F18 are the findings of the review of release 1.2 and what the
 area recovery and the derivative outline of release 2.0 found. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
@@ -319,7 +319,7 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
        ``tb/detect_gate_check.sv``, ``tb/ring_gate_check.sv``, ``tb/unit_gate_check.sv``) check at every edge of
        every run that each gate's enable implies the condition that its registers dropped. Each was seen to fail on
        an RTL copy with one enable widened.
-     - ``make bench`` (all 13 runs, 0 faults); sign-off coverage: branches 99.35%, lines 99.73%
+     - ``make bench`` (all 13 runs, 0 faults); sign-off coverage on run ``n12``: branches 99.34%, lines 99.73%
    * - F2
      - Registers with an asynchronous reset behind a gate that is also open during reset (the sample indices of
        ``fe_capture``) now take new data at the edge on which the reset is released, where they took their own value
@@ -387,22 +387,63 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
      - A tree of more than 1,000 sinks is split from south to north, each part with its own start; a regional gate
        with more than four loads drives them through a ``clkbuf_16``; a spoke longer than 1,000 um is repeated
        halfway; and every spoke is held from repair.
-     - ``make clock-report`` on run ``n7``
+     - ``make clock-report`` on run ``n12``
    * - F11
      - The spare groups of release 1.2 (15 cells, 112.6 um2 a group) came to 2.3% of the smaller cell area.
      - low
      - The mix drops one ``nor2_1``, one ``inv_1`` and the ``mux2_1`` (12 cells, 93.8 um2 a group).
-     - ``make check-floorplan`` on run ``n7``
+     - ``make check-floorplan`` on runs ``n1`` and ``n12``
    * - F12
      - With each write-queue entry of ``cfo_loop`` behind a gate of its own, the queue was an unpacked array, which
        sign-off's RTL reader took for a memory that maps to no cell (``$mem_v2``), and the ``rtl`` check stopped.
      - medium
      - The queue stays one packed array, a gated block for each 32-bit slice, as release 1.2's register names were.
-     - sign-off rtl on run ``n11``
+     - sign-off rtl on run ``n12``
    * - F13
      - A clock pad named after a gate inside a generate block carried brackets that sign-off's parasitics file could
        not take back (``exceptions`` stopped on a syntax error), and the reset synchronizer's second stage ended a
        scan chain (``crossings`` failed).
      - medium
      - Clock cells are named without brackets, and no chain ends on any synchronizer stage.
-     - sign-off exceptions and crossings on run ``n11``
+     - sign-off exceptions and crossings on run ``n12``
+   * - F14
+     - Setup slack fell from +0.831 ns (run ``m6``) to +0.520 ns (run ``m8``) on ``stf_detect``'s squarer between
+       two local gates' trees, and the record did not trace the path further.
+     - medium
+     - Traced on both layouts from sign-off's reports (``make path-excerpts`` now gives each worst path's clock
+       arrival at its start and end). On ``m8`` the squarer path launched at 3.237 ns and was captured 2.863 ns
+       after its edge, so 0.374 ns of skew between the two gates' trees took the slack. On release 2.0's layout
+       the worst path is the ring's live select into lane 18's product (+0.213 ns), launched at 3.197 ns and
+       captured at 2.826 ns: 0.371 ns between two parts of the correlator's far tree, which are balanced only to
+       the common target and not to each other. Not fixed in this release: a trim of those parts against each
+       other needs a layout run and a sign-off that did not fit, so the slack is met with 0.213 ns.
+     - sign-off slack, ``make path-excerpts`` on runs ``r4`` and ``n12``
+   * - F15
+     - The droop estimate for a cycle with a gate open was 160 to 165 mV for ``cfo`` and ``xcorr`` on release 1.2,
+       and the smaller outline leaves less free area for decap.
+     - medium
+     - Estimated again on run ``n12``: 134 mV for ``xcorr``, 28 mV for ``cfo`` and 13 mV for ``avg``, by charge
+       over the decap in each region's box. The decap is 1,551.5 pF against 180.7 pF switched a cycle over a
+       packet, 8.6 times, below the 10 times aimed at; every row gap of three sites or more already holds a decap,
+       so only more free area (a lower starting utilization) would raise it. The droop fell, so no staging of the
+       gate enables is needed.
+     - ``make decap-report`` on run ``n12``
+   * - F16
+     - Search power could rise with the shift-register buffer, whose 1,536 flops each take a clock edge once a
+       sample instead of one word a sample.
+     - low
+     - Measured on run ``n12``: 6.67 mW, 0.02 mW over release 1.2's 6.65 mW, while the packet (46.85 mW) and the
+       workload (21.27 mW) fell. The search figure is listed as a miss in the README.
+     - ``make power-activity`` on run ``n12``
+   * - F17
+     - CI took 1,558 to 1,775 s on release 1.2.
+     - low
+     - The cycle comparison of the CFO autocorrelator against release 1.2 (3.5 minutes) runs on demand, outside CI.
+       CI on commit 118e563 is recorded in ``runs/release_2_0.rst``.
+     - ``.ci/run``
+   * - F18
+     - Every figure of release 1.2's record named the run that made it.
+     - low
+     - Kept for release 2.0: the README, ``runs/release_2_0.rst``, the specification and the integration notes
+       name the run of each figure.
+     - review of the documents

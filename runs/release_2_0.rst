@@ -205,3 +205,170 @@ Two whole sign-offs with ``RECORD=1`` stopped before the one that signed, each a
   failed on ``u_reg_reset.stage2 reaches scan_out[2], which is no flip-flop``: the reset synchronizer's second
   stage ended a scan chain. The flow now names clock cells without brackets and keeps every synchronizer stage,
   not only the first, off the end of a chain (run ``n11``).
+
+Sign-off of run n12
+-------------------
+
+One command signed the layout of run ``n12`` and wrote the record (``runs/signoff.csv``), in 38 minutes at 8
+threads:
+
+.. code-block:: text
+
+   make signoff BUILD=build/n1 RECORD=1 THREADS=8
+
+   PASS  crossings    9 of 9 items passed, 252 s
+   PASS  slack        48 of 48 items passed, 378 s
+   PASS  coverage     3 of 3 items passed, 681 s
+   PASS  bench        16 of 16 items passed, 737 s
+   PASS  lvs          11 of 11 items passed, 1216 s
+   PASS  ir           2 of 2 items passed, 1354 s
+   PASS  rtl          7 of 7 items passed, 1688 s
+   PASS  mutants      2 of 2 items passed, 1780 s
+   PASS  drc          3 of 3 items passed, 2211 s
+           note: density was not checked
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_lanes=24 bench_corr_cycles=5.087 synth_cells=46656 die_area_um2=2.8593e+06 core_area_um2=2.7862e+06
+            cell_area_um2=6.6754e+05 wire_length_um=2.625e+06 power_mw=45.046 period_ns=12.5 setup_slack_ns=0.2131
+            hold_slack_ns=0.12083 timed_endpoints=49936 exceptions=10 excepted_endpoints=270 max_delays_ns=12.5
+            corr_lane_cycles=122.09
+   SIGNOFF PASS styrax_sync: 30 passed; not applicable: frozen, levels, faults, record
+
+The other checks passed as well: rebuilt, lock, design, size, structure, placement, antenna, parasitics,
+electrical, corners, grid, exceptions, clocks, constrained, sdc, equiv, routing, macros, power, gatesim and goals.
+Coverage is 99.73% of lines and 99.34% of branches (903 of 909); the six branches left are the ones listed before
+this release outside the gated registers. Mutants: 28 of 30 and 19 of 20, with the survivors of rows M1 to M3.
+The RTL check proved every output and 9,855 of 10,537 registers' next states, and the rest held over 64 random
+runs of 20,000 cycles. Static IR drop is 0.124% on VDD and 0.121% on VSS fed at both ends of the met5 straps.
+
+The project's own scripts passed on the same layout in the same command: the clock report (insertion 3.444 ns,
+skew 0.425 ns, west port registers 3.323 to 3.415 ns, 10,159 of 10,301 flops behind a gate), the floorplan, spare
+and scan check on the placed layout (starting utilization 45.0%, 45.9% with the spares) and on the ECO layout
+(chains of 1,294 and 1,293 flops holding all 10,351, 112 spare groups, farthest row point 103.3 um), the scan
+shift simulation of the ECO netlist through every chain with ``reg_clk`` 1 ns early and 1 and 10 ns late, and the
+four-state simulation of all twelve testbench runs with no unknown control output.
+
+Worst paths and their clock arrivals
+------------------------------------
+
+``make path-excerpts`` on the sign-off's timing reports gives the clock arrival at each worst path's start and at
+its end, after the capturing edge:
+
+.. code-block:: text
+
+   Setup, func, ss
+     1. 0.2131 slack, u_xcorr_array.u_reference.live[4] -> u_xcorr_array.g_lane[18].u_lane.product_q[13]
+        clock arrival at the start 3.1969 ns, at the end 2.8262 ns after its edge
+     2. 0.2246 slack, u_xcorr_array.u_reference.live[5] -> u_xcorr_array.g_lane[20].u_lane.product_q[14]
+        clock arrival at the start 3.2082 ns, at the end 2.9998 ns after its edge
+     5. 0.2563 slack, u_stf_detect.reference_index_bw2[0] -> u_sync_fsm.search_start_bw2[14]
+        clock arrival at the start 3.1518 ns, at the end 2.8993 ns after its edge
+   Hold, func, ff
+     1. 0.1208 slack, cfg_addr[0] -> u_cfg_port.access_address[0]
+        clock arrival at the start none (a port), at the end 1.1626 ns after its edge
+
+The worst setup paths run from the coefficient ring's live select into the lanes' products, and each loses about
+0.37 ns to the clock: the ring registers sit on one part of the correlator's far tree and the lanes' products on
+another, each padded to the common target but not to each other, so the capturing part ends 0.37 ns earlier. On
+release 1.2 the squarer path of ``stf_detect`` lost 0.374 ns the same way, between two local gates' trees (run
+``r4``: launched at 3.237 ns, captured at 2.863 ns). Balancing the far tree's parts against each other, or
+hanging the ring's leaf registers on the same part as the lanes they feed, is the fix; it needs another layout and
+sign-off, which did not fit in this release, so the setup slack is met with +0.213 ns.
+
+Power, decap and spares
+-----------------------
+
+``make power-activity`` and ``make decap-report`` on the views of run ``n12``, at tt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``m8`` (1.2)
+     - ``n12`` (2.0)
+     - Change
+   * - Search on noise
+     - 6.65 mW
+     - 6.67 mW
+     - +0.02 mW
+   * - One packet
+     - 48.29 mW
+     - 46.85 mW
+     - -1.44 mW
+   * - Workload
+     - 21.95 mW
+     - 21.27 mW
+     - -0.68 mW
+   * - Decap
+     - 57,831 cells, 1,887.5 pF
+     - 47,277 cells, 1,551.5 pF
+     - 
+   * - Switched capacitance a cycle over a packet, decap ratio
+     - 186.3 pF, 10.1 times
+     - 180.7 pF, 8.6 times
+     - 
+   * - Droop estimate with the gate open: ``xcorr``, ``cfo``, ``avg``
+     - about 160 to 165 mV for ``cfo`` and ``xcorr``
+     - 134, 28 and 13 mV
+     - 
+   * - Spares
+     - 115 groups of 15 cells, 12,950 um2 (2.0%)
+     - 112 groups of 12 cells, 10,510 um2 (1.8%)
+     - 
+
+Search power is 0.02 mW over release 1.2's: the shift-register buffer of ``stf_autocorr`` clocks its 1,536 flops
+once a sample, where the circular buffer clocked one word. The packet and the workload fell. Every row gap of three
+sites or more holds a decap, so the decap ratio of 8.6 is what the free area of the smaller outline allows; the
+droop estimate, by charge over the decap in each region's box, fell for ``xcorr`` from release 1.2's, so no staging
+of a gate's enable is needed. The figures are estimates: the decap rests on the device models' gate capacitance,
+and the droop on charge alone, since no tool here computes dynamic drop.
+
+Against release 1.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``m8`` (1.2)
+     - ``n12`` (2.0)
+   * - Cells synthesized, less the macros
+     - 57,680
+     - 46,656
+   * - Cells entering placement
+     - 662,832 um2
+     - 570,269 um2
+   * - Die
+     - 2,202.94 x 1,387.20 um, 3,055,918 um2
+     - 2,127.96 x 1,343.68 um, 2,859,255 um2
+   * - Setup (func, ss), hold (func, ff)
+     - +0.520 ns, +0.146 ns
+     - +0.213 ns, +0.121 ns
+   * - Insertion, latest pin, late-derated; skew
+     - 3.457 ns; 0.319 ns
+     - 3.444 ns; 0.425 ns
+   * - West port registers
+     - 3.298 to 3.383 ns
+     - 3.323 to 3.415 ns
+   * - Flops behind a gate; local gates
+     - 98.7% (10,929 of 11,071); 47
+     - 98.6% (10,159 of 10,301); 65
+   * - Branch coverage, mutants
+     - 97.4%; 28 of 30, 19 of 20
+     - 99.34%; 28 of 30, 19 of 20
+   * - IR drop, both ends fed
+     - 0.13%
+     - 0.12%
+   * - Sign-off power, workload
+     - 45.71 mW
+     - 45.05 mW
+   * - Wire length
+     - 2,988,500 um
+     - 2,625,000 um
+   * - Metal-only ECO drill
+     - closes (run ``d2``)
+     - does not close (run ``d3``)
+
+Not run on release 2.0: the IR drop with the straps fed at the west end only (``make ir-feed``), and the sign-off
+groups of the drill, whose stage wrote no layout.
