@@ -374,7 +374,8 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
    * - F9
      - The coefficient ring's segments behind six local gates (4,773 flops behind local gates, 10,224 um2 less)
        put gates 1.8 to 2.3 mm east of the correlator's regional gate, and the latest of their trees ended 3.51 to
-       4.34 ns late-derated on five layouts of the derivative outline (runs ``n1`` to ``n6``), whatever their feed.
+       4.34 ns late-derated on runs ``n1``, ``n2``, ``n3``, ``n5`` and ``n6`` of the derivative outline, whatever their
+       feed.
      - high
      - Reverted: the segments are back on the regional clock with their own enable, and the cells entering
        placement are 14.0% below release 1.2's instead of 15.4%.
@@ -385,7 +386,7 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
        routing buffered a 2.3 mm spoke as a signal net (0.8 ns late).
      - medium
      - A tree of more than 1,000 sinks is split from south to north, each part with its own start; a regional gate
-       with more than four loads drives them through a ``clkbuf_16``; a spoke longer than 1,000 um is repeated
+       with more than four loads drives them through a ``clkbuf_16``; a spoke longer than 1,500 um is repeated
        halfway; and every spoke is held from repair.
      - ``make clock-report`` on run ``n12``
    * - F11

@@ -76,9 +76,10 @@ Candidates measured and not taken:
 * The lanes' product register (768 flops). With the multiply and the 22-bit accumulate in one cycle, synthesis's
   estimate put the lane path at 13.29 ns, over the 12.5 ns period.
 * The coefficient ring's 976 segment flops behind one local gate a leaf (10,224 um2 less). The six gates stand at
-  the east end of the band, 1.8 to 2.3 mm from the correlator's regional gate, and on every layout that had them
-  the latest of their trees ended over the 3.5 ns insertion limit (runs ``n1`` to ``n6``, 3.51 to 4.34 ns
-  late-derated). Commit a69920a puts the segments back on the regional clock.
+  the east end of the band, 1.8 to 2.3 mm from the correlator's regional gate, and the latest of their trees
+  ended over the 3.5 ns insertion limit on runs ``n1``, ``n2``, ``n3``, ``n5`` and ``n6`` (3.51 to 4.34 ns
+  late-derated; on ``n4`` a far tree part was later still). Commit a69920a puts the segments back on the regional
+  clock.
 * Power recovery in the layout (``repair_timing -recover_power``) on the tree stage of run ``n0m`` changed no
   cell, because the setup slack of +0.274 ns sits below the 0.3 ns margin it keeps.
 
