@@ -327,13 +327,13 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 569,943
      - :doc:`release_2_0`
    * - ``n12``
-     - ECO, trees padded to 2.98 ns; the release 2.0 layout
-     - +0.049
+     - sign-off with ``RECORD=1``; trees padded to 2.98 ns; the release 2.0 layout
+     - +0.213
      - 0
-     - +0.159
+     - +0.121
      - 524 edges
      - 0
-     - 569,943
+     - 570,269
      - :doc:`release_2_0`
    * - ``d3``
      - metal-only ECO (drill) on run n9, stopped at mapping
