@@ -1,9 +1,10 @@
-Release 2.0 (runs u12, n0 to n12, and their sign-off)
-======================================================
+Release 2.0 (runs u12, n0 to n12, and r5)
+=========================================
 
 Release 2.0 takes out logic that the block does not need, with the function unchanged, and lays the block out
 again on the smaller outline that the recovered cell area gives at 45% starting utilization. The RTL is that of
-commit 0988629; the layout is that of run ``n12`` (the flow of commit 886ce31). Release 1.2 stays the release for its own footprint.
+commit 0988629; the layout is that of run ``n12`` (the flow of commit 886ce31). Release 2.0 is commit 118e563, signed off
+by run ``r5``. Release 1.2 stays the release for its own footprint.
 
 Area by candidate
 -----------------
@@ -373,3 +374,37 @@ Against release 1.2
 
 Not run on release 2.0: the IR drop with the straps fed at the west end only (``make ir-feed``), and the sign-off
 groups of the drill, whose stage wrote no layout.
+
+Run r5
+------
+
+Commit 118e563, which holds the record of run ``n12``, was cloned afresh beside the development checkout, where
+the locked copies of the limits and the testbench stand, with an empty ``build`` folder of its own, and one command
+rebuilt and signed it:
+
+.. code-block:: text
+
+   make signoff RELEASE=1 THREADS=8
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 4 s
+   PASS  slack        48 of 48 items passed, 302 s
+   PASS  bench        16 of 16 items passed, 1124 s
+   PASS  lvs          11 of 11 items passed, 1229 s
+   PASS  mutants      2 of 2 items passed, 1809 s
+   PASS  rtl          7 of 7 items passed, 1944 s
+   PASS  drc          3 of 3 items passed, 2246 s
+           note: density was not checked
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS styrax_sync: 31 passed; not applicable: frozen, levels, faults
+   exit 0 after 3050 s
+
+The run took 51 minutes at 8 threads on a 15-core machine with 47 GB, with CI sharing the machine for its first
+27. Its ECO layout (``eco.def``) is byte for byte that of run ``n12``, so every figure above holds for it. The
+lock check compared the project with its locked copies, the record check compared the run's figures with
+``runs/signoff.csv`` within 2%, and ``signoff/pending`` is empty. The project's own scripts passed on the same
+layout: the clock report, the floorplan check on the placed and on the ECO layout, the scan shift simulation
+(4 passed) and the four-state simulation (12 passed).
+
+CI (``.ci/run`` from a fresh clone of the same commit, with an empty ``HOME``) passed all 8 steps in 1,606 s at 5
+threads, while run ``r5`` shared the machine.

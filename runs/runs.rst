@@ -335,6 +335,15 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 570,269
      - :doc:`release_2_0`
+   * - ``r5``
+     - release sign-off of commit 118e563
+     - +0.213
+     - 0
+     - +0.121
+     - 524 edges
+     - 0
+     - 570,269
+     - :doc:`release_2_0` (commit 118e563, release 2.0)
    * - ``d3``
      - metal-only ECO (drill) on run n9, stopped at mapping
      - +0.063
