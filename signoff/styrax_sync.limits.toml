@@ -115,5 +115,8 @@ figure = "corr_lane_cycles"
 value = "bench_corr_cycles * bench_lanes"
 max = 129.0
 
-# outline: rectangle 1.6:1 at 45% starting utilization, measured by the project's floorplan check;
-# no die-area goal while the outline follows the recovered cell area
+# outline at the derivative's RTL freeze: the die that gives 45% starting utilization, 2,127.96 x 1,343.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 2852000.0
+max = 2866000.0
