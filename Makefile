@@ -235,6 +235,22 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 path-excerpts:
 	tclsh scripts/path_excerpts.tcl $(SIGNOFF_OUT)
 
+# Clock loss on the worst setup paths of a signed layout: skew, derate on the unshared clock path and the
+# reconvergence credit, from sign-off's parasitics and constraints at the slow corner
+.PHONY: clock-loss
+LOSS_PATHS ?= 10
+clock-loss: $(BUILD)/$(SIGNED_STAGE).odb
+	CHECK_DATABASE=$< SIGNOFF_OUT=$(SIGNOFF_OUT) LOSS_PATHS=$(LOSS_PATHS) LOSS_OUT=$(BUILD)/analysis/clock_loss \
+	  FLOW_CORNERS=ss_100C_1v60 $(LAYOUT_RUN) $(BUILD)/clock_loss.log scripts/clock_loss.tcl
+
+# With two corners loaded the fast corner's clock would mix in: the script must refuse
+.PHONY: test-clock-loss
+test-clock-loss: $(BUILD)/$(SIGNED_STAGE).odb
+	! CHECK_DATABASE=$< SIGNOFF_OUT=$(SIGNOFF_OUT) LOSS_PATHS=2 LOSS_OUT=$(BUILD)/analysis/clock_loss_bad \
+	  FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LAYOUT_RUN) $(BUILD)/clock_loss_bad.log scripts/clock_loss.tcl
+	grep -q "clock loss: FAIL, load one corner only" $(BUILD)/clock_loss_bad.log
+	@echo "test-clock-loss: the script refused two corners, as it must"
+
 # Cells, flops and area per unit of the synthesized netlist; UNIT_DETAIL lists the gates of some units by the
 # registers they feed
 .PHONY: unit-sizes
