@@ -15,20 +15,6 @@ proc location_of {name} {
   list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-# Proc to give the correlator's coefficient leaf that a clock pin's register belongs to, or "other"
-proc coefficient_leaf {pin_name} {
-  set name [string map {\\ ""} $pin_name]
-  if {[regexp {^u_xcorr_array\.g_lane\[(\d+)\]\.} $name -> lane] ||
-      [regexp {^u_xcorr_array\.u_reference\.g_segment\[(\d+)\]\.} $name -> lane]} {
-    return leaf[expr {$lane / $::xcorr_lanes_per_leaf / $::xcorr_leaves_per_tree}]
-  }
-  if {[regexp {^u_xcorr_array\.u_reference\.(live|pair_tap|wrapped)\[(\d+)\]} $name -> register leaf] ||
-      [regexp {^u_xcorr_array\.(leaf)\[(\d+)\]} $name -> register leaf]} {
-    return leaf[expr {$leaf / $::xcorr_leaves_per_tree}]
-  }
-  return other
-}
-
 # Find the gate cluster's centre
 set gate_x 0.0
 set gate_y 0.0
@@ -119,26 +105,14 @@ foreach region {search cfo xcorr avg} {
     set parts [list ${region}_near $near ${region}_far $far]
   }
 
-  # Split a tree of more sinks than a tree can take in its levels into parts, each with its own start. The
-  # correlator's far tree of 3,592 sinks ended 0.13 ns over the insertion ceiling in one piece, and 0.17 ns over in
-  # two. Its registers go by coefficient leaf, so that a leaf's pass flag and counter share a tree with the four
-  # lanes they steer; split from south to north, the two ends of its worst paths shared only the regional driver
-  # and lost 0.2 ns to the derate on 2.2 ns of clock path each.
+  # Split a tree of more sinks than a tree can take in its levels into parts from south to north, each with its
+  # own start. The correlator's far tree of 3,592 sinks ended 0.13 ns over the insertion ceiling in one piece, and
+  # 0.17 ns over in two.
   set split_parts {}
   foreach {part names} $parts {
     set count [expr {int(ceil([llength $names] / double($clock_tree_most)))}]
     if {$count <= 1} {
       lappend split_parts $part $names
-      continue
-    }
-    set by_leaf [dict create]
-    foreach name $names {
-      dict lappend by_leaf [coefficient_leaf $name] $name
-    }
-    if {[dict size $by_leaf] > 1 && [tcl::mathfunc::max {*}[lmap {leaf members} $by_leaf { llength $members }]] <= $clock_tree_most} {
-      foreach leaf [lsort [dict keys $by_leaf]] {
-        lappend split_parts ${part}_$leaf [dict get $by_leaf $leaf]
-      }
       continue
     }
     set by_y [lsort -real -index 1 [lmap name $names { list $name [lindex [location_of [file dirname $name]] 1] }]]

@@ -139,9 +139,6 @@ set clock_cluster_size 24
 set clock_tree_skew 0.15
 set clock_split_least 32
 set clock_tree_most 1000
-# The correlator steers its lanes in leaves of four (LANES_PER_LEAF in xcorr_array)
-set xcorr_lanes_per_leaf 4
-set xcorr_leaves_per_tree 1
 set clock_spoke_reach 1500.0
 set clock_gate_loads_most 4
 set clock_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
