@@ -150,8 +150,10 @@ set port_register_ceiling 3.25
 set port_register_pads {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set clock_trunk_rule clock_double
 
-# Repair margins: hold at the fast corner gets room for what extraction adds after the estimate
-set setup_margin 0.05
+# Repair margins: hold at the fast corner gets room for what extraction adds after the estimate. Setup is
+# repaired 0.55 ns past the limit, since synthesis runs without a setup margin and leaves adder chains that
+# sign-off found 0.3 ns short of release 1.2's slack with no clock loss on them.
+set setup_margin 0.55
 set hold_margin 0.1
 
 # Routing settings: signals on met1 to met4, met5 for the grid alone
