@@ -427,12 +427,19 @@ foreach inst [$block getInsts] {
 if {![dict size $groups]} {
   miss "no spare groups"
 }
-set expected [list $tie_cell 1]
-foreach {cell count} $spare_mix {
-  lappend expected sky130_fd_sc_hd__$cell $count
+# Proc to give a mix as the count of each master, the tie cell included
+proc spare_counts {mix} {
+  set counts [dict create $::tie_cell 1]
+  foreach {cell count} $mix {
+    dict incr counts sky130_fd_sc_hd__$cell $count
+  }
+  return $counts
 }
+set common_counts [spare_counts $spare_mix]
+set control_counts [spare_counts $spare_control_mix]
 set used 0
 set centres {}
+set control_centres {}
 dict for {group members} $groups {
   set counts {}
   set sum_x 0.0
@@ -459,12 +466,17 @@ dict for {group members} $groups {
       incr used
     }
   }
-  foreach {master count} $expected {
-    if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
-      miss "spare group $group has [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] $master, not $count"
+  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  lappend centres {*}$centre
+  if {[lsort -stride 2 $counts] eq [lsort -stride 2 $control_counts]} {
+    lappend control_centres {*}$centre
+  } elseif {[lsort -stride 2 $counts] ne [lsort -stride 2 $common_counts]} {
+    set held {}
+    dict for {master count} [lsort -stride 2 $counts] {
+      lappend held "$count [string map {sky130_fd_sc_hd__ {}} $master]"
     }
+    miss "spare group $group holds neither the common nor the control mix: [join $held {, }]"
   }
-  lappend centres [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
 set farthest 0.0
 set farthest_point {}
@@ -490,6 +502,35 @@ puts [format "check: %d spare groups, %d cells in use, farthest row point %s %.1
 # Legalisation moves a group's cells by up to about 10 um from its site, so a group's centre may lie that much further
 if {$farthest > $spare_cover_radius + 10.0} {
   miss [format "row point %s is %.1f um from the nearest spare group" $farthest_point $farthest]
+}
+
+# Control groups: one within reach of every register of the control logic
+set control_far 0.0
+set control_far_name ""
+set control_registers 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [lsearch -exact $spare_control_modules [lindex [split [$inst getName] .] 0]] < 0} {
+    continue
+  }
+  incr control_registers
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set nearest 1e9
+  foreach {centre_x centre_y} $control_centres {
+    set nearest [expr {min($nearest, hypot(($x0 + $x1) / 2.0 - $centre_x, ($y0 + $y1) / 2.0 - $centre_y))}]
+  }
+  if {$nearest > $control_far} {
+    set control_far $nearest
+    set control_far_name [$inst getName]
+  }
+}
+puts [format "check: %d control spare groups, %d registers of the control logic, farthest %s %.1f um from one" \
+  [expr {[llength $control_centres] / 2}] $control_registers $control_far_name $control_far]
+if {!$control_registers} {
+  miss "no registers of $spare_control_modules"
+} elseif {![llength $control_centres]} {
+  miss "no spare group holds the control mix"
+} elseif {$control_far > $spare_control_radius + 10.0} {
+  miss [format "control register %s is %.1f um from the nearest control spare group" $control_far_name $control_far]
 }
 
 # Report density in the band, the channels and the gaps

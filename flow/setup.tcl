@@ -113,8 +113,14 @@ set fsm_region_density 0.25
 set fsm_region_offset 10.0
 set tie_cell sky130_fd_sc_hd__conb_1
 
-# Spare settings: one group of this mix within 100 um of every row, a tie cell each
-set spare_mix {nand2_1 2 nor2_1 1 a21oi_1 1 o21ai_1 1 xor2_1 1 inv_1 1 buf_2 1 buf_4 1 dfrtp_1 1 sdlclkp_1 1}
+# Spare settings. Groups of the control mix, which adds wide ANDs, a second flop, a clock gate and a buf_8 for nets
+# of 100 to 150 um, stand within 75 um of every register of the control logic. Groups of the common mix fill in
+# until a group lies within 100 um of every row point. Each group has a tie cell.
+set spare_mix {nand2_1 2 nor2_1 1 and4_1 1 a21oi_1 1 o21ai_1 1 inv_2 1 buf_4 1 dfrtp_1 1}
+set spare_control_mix {nand2_1 3 nor2_1 2 nand3_1 1 nand4_1 1 and4_1 2 nor3_1 1 a21oi_1 1 o21ai_1 1 a21o_1 1 \
+  xor2_1 1 inv_2 2 buf_4 1 buf_8 1 dfrtp_1 2 sdlclkp_1 1}
+set spare_control_modules {u_sync_fsm u_history_ctrl u_cfg_regs u_cfg_port u_xcorr_peak u_dm_port}
+set spare_control_radius 75.0
 set spare_cover_radius 100.0
 
 # Clock tree settings. One strong trunk buffer beside the gate cluster drives the four regional gates and the root

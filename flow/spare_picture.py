@@ -92,6 +92,7 @@ macro_layer = layout.layer(3, 0)
 spare_layer = layout.layer(4, 0)
 label_layer = layout.layer(5, 0)
 name_layer = layout.layer(6, 0)
+control_layer = layout.layer(7, 0)
 top.shapes(die_layer).insert(die)
 
 # Merge the rows into the standard cell area
@@ -113,14 +114,16 @@ for name, box in macros:
     text.valign = pya.VAlign.VAlignCenter
     top.shapes(name_layer).insert(text)
 
-# Mark each group by its cells' bounding box, widened to at least the marker size
+# Mark each group by its cells' bounding box, widened to at least the marker size; a group with more cells than the
+# smallest holds the control mix
 markers = {}
+smallest = min(len(boxes) for boxes in groups.values())
 for group, boxes in sorted(groups.items()):
     bounds = pya.DBox()
     for box in boxes:
         bounds += box
     marker = bounds.enlarged(max(marker_um - bounds.width(), 0) / 2, max(marker_um - bounds.height(), 0) / 2)
-    top.shapes(spare_layer).insert(marker)
+    top.shapes(control_layer if len(boxes) > smallest else spare_layer).insert(marker)
     markers[group] = marker
 
 # Label each group on the side of its marker where the label covers the fewest other markers and labels. The view
@@ -156,6 +159,7 @@ styles = [
     (row_layer, 0xdde8f0, 0xdde8f0, 0),
     (macro_layer, 0xb9bec7, 0x30333a, 0),
     (spare_layer, 0xe8200c, 0x7a0f00, 0),
+    (control_layer, 0x1f4fd1, 0x0b2470, 0),
     (label_layer, 0x7a0f00, 0x7a0f00, 0),
     (name_layer, 0x30333a, 0x30333a, 0),
 ]

@@ -61,9 +61,30 @@ foreach {reason names} [list register_port $register_port west_port [west_port_r
 }
 close $handle
 
-# Pick the group sites
+# List the control logic's registers, which the control groups must reach
+set control_file $build/spare_control.txt
+set handle [open $control_file w]
+set control_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_register $inst] && [lsearch -exact $spare_control_modules [lindex [split $name .] 0]] >= 0} {
+    set box [$inst getBBox]
+    puts $handle [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    incr control_count
+  }
+}
+close $handle
+if {!$control_count} {
+  puts "spares: no registers of $spare_control_modules"
+  exit 1
+}
+puts "spares: $control_count registers of the control logic"
+
+# Pick the group sites and the mix of each
 set sites_file $build/spare_sites.txt
-if {[catch {exec python3 flow/spare_cover.py $points_file $forced_file $spare_cover_radius $sites_file} result]} {
+if {[catch {exec python3 flow/spare_cover.py $points_file $forced_file $control_file $spare_cover_radius \
+    $spare_control_radius $sites_file} result]} {
   puts $result
   puts "spares: no group sites"
   exit 1
@@ -71,17 +92,20 @@ if {[catch {exec python3 flow/spare_cover.py $points_file $forced_file $spare_co
 puts $result
 
 # Create each group on three rows, tie every input low and leave every output open
-set group_width 0.0
-foreach {cell count} $spare_mix {
-  set group_width [expr {$group_width + $count * [[[ord::get_db] findMaster sky130_fd_sc_hd__$cell] getWidth] / double($dbu)}]
-}
 set tie_master [[ord::get_db] findMaster $tie_cell]
 set group 0
 set spare_area 0.0
 set spare_cells 0
+set mix_groups {}
 set handle [open $sites_file]
 foreach line [split [string trim [read $handle]] "\n"] {
-  lassign $line site_x site_y reason
+  lassign $line site_x site_y reason mix_name
+  set mix [expr {$mix_name eq "control" ? $spare_control_mix : $spare_mix}]
+  dict incr mix_groups $mix_name
+  set group_width 0.0
+  foreach {cell count} $mix {
+    set group_width [expr {$group_width + $count * [[[ord::get_db] findMaster sky130_fd_sc_hd__$cell] getWidth] / double($dbu)}]
+  }
   set label [format "spare_g%03d" $group]
   set x [expr {$site_x - $group_width / 6.0}]
   set y [expr {floor($site_y / $row_height) * $row_height}]
@@ -89,7 +113,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
   set tie_net [odb::dbNet_create $block ${label}_tie_low]
   [$tie findITerm LO] connect $tie_net
   set members [list $tie]
-  foreach {cell count} $spare_mix {
+  foreach {cell count} $mix {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${label}_${cell}_$index]
@@ -124,4 +148,5 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-puts [format "spares: %d groups of %d cells, %.0f um2" $group [expr {$spare_cells / $group}] $spare_area]
+puts [format "spares: %d groups (%d of the common mix, %d of the control mix), %d cells, %.0f um2" $group \
+  [dict get $mix_groups common] [dict get $mix_groups control] $spare_cells $spare_area]
