@@ -232,11 +232,11 @@ proc pin_point {iterm} {
   lrange [$iterm getAvgXY] 1 2
 }
 
-# Proc to mend one net's misses. A hold miss gets a buf_2 within 40 um of the failing pin. A setup or slew miss
-# gets a buf_4 within 40 um of the driver, which then drives the far loads: on a net of the patch every load farther
-# than 20 um from the driver, on a net of the start only the spare cells that the patch joined to it, so that the
-# start's own loads keep their wire. Where no buffer is left that near, one halfway to those loads serves, no
-# farther from the midpoint than the midpoint is from the driver.
+# Proc to mend one net's misses. A hold miss gets a buf_2 or buf_4 within 40 um of the failing pin. A setup or slew
+# miss gets a buf_4 or buf_8 within 40 um of the driver, which then drives the far loads: on a net of the patch every
+# load farther than 20 um from the driver, on a net of the start only the spare cells that the patch joined to it,
+# so that the start's own loads keep their wire. Where no buffer is left that near, one halfway to those loads
+# serves, no farther from the midpoint than the midpoint is from the driver.
 proc mend_net {net_name kind pin_names} {
   global new_nets
   set block [ord::get_db_block]
@@ -280,7 +280,7 @@ proc mend_net {net_name kind pin_names} {
     puts "metal eco: net $net_name misses $kind with every load beside its driver, which a buffer can't mend"
     return
   }
-  set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
+  set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_2}
   set near [nearest_free_spare $masters $origin]
   if {$near ne "" && [lindex $near 1] <= 40 * $dbu} {
     buffer_ahead_of $far $origin $masters $kind [expr {40 * $dbu}]
@@ -351,8 +351,8 @@ set violations [route_touched [dict keys $touched] "patch"]
 set rerouted $touched
 extract_parasitics -for_timing -ext_model_file $eco_rules
 
-# Mend what the patch's pins miss with free spare buffers, twice at most: a hold miss gets a buf_2 ahead of the
-# failing pin, a setup or slew miss a buf_4
+# Mend what the patch's pins miss with free spare buffers, twice at most: a hold miss gets a buf_2 or buf_4 ahead of
+# the failing pin, a setup or slew miss a buf_4 or buf_8
 set mend_rounds [expr {[info exists ::env(ECO_MEND_ROUNDS)] ? $::env(ECO_MEND_ROUNDS) : 2}]
 set mends {}
 for {set round 1} {$round <= $mend_rounds} {incr round} {
