@@ -117,7 +117,7 @@ test-metal-eco:
 	  ECO_BUILD=$(ECO_BAD_BUILD)/cell ECO_START=$(ECO_START)
 	! $(MAKE) --no-print-directory $(ECO_BAD_BUILD)/cell/edits.tsv ECO_PATCH=tests/cases/eco_bad_cell \
 	  ECO_BUILD=$(ECO_BAD_BUILD)/cell ECO_START=$(ECO_START)
-	grep -q "MISS patch cell .*: and4_1 is not in the spare mix" $(ECO_BAD_BUILD)/cell/eco_map.log
+	grep -q "MISS patch cell .*: mux2_1 is not in the spare mix" $(ECO_BAD_BUILD)/cell/eco_map.log
 	@echo "test-metal-eco: the mapper refused the cell outside the spare mix, as it must"
 	$(MAKE) --no-print-directory $(ECO_BAD_BUILD)/register/patch/patch.v ECO_PATCH=tests/cases/eco_bad_register \
 	  ECO_BUILD=$(ECO_BAD_BUILD)/register ECO_START=$(ECO_START)

@@ -8,15 +8,14 @@ module eco_bad_cell_patch (
 
   logic low_ones;
 
-  // Take a four-input AND, which no spare group holds
-  sky130_fd_sc_hd__and4_1 u_low_ones (
-    .A(detect_count[0]),
-    .B(detect_count[1]),
-    .C(detect_count[2]),
-    .D(detect_count[3]),
-    .X(low_ones)
-  );
+  assign low_ones = &detect_count[2:0];
 
-  assign status_bit_9_patched_n = status_bit_9_n & ~low_ones;
+  // Take a two-input multiplexer, which no spare group holds
+  sky130_fd_sc_hd__mux2_1 u_pick (
+    .A0(status_bit_9_n),
+    .A1(detect_count[3]),
+    .S(low_ones),
+    .X(status_bit_9_patched_n)
+  );
 
 endmodule
