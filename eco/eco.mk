@@ -2,7 +2,8 @@
 
 # A patch folder holds patch.sv, the new logic as one module, and bindings.txt, which joins its ports to the
 # signed netlist; patch.sdc may time the patch for its synthesis, and an rtl.patch changes a copy of the RTL,
-# which is then the reference for the result.
+# which is then the reference for the result. Its testbench, tests/eco_NAME_sim.sh with tb/eco_NAME_tb.sv, runs on
+# an RTL folder or a netlist.
 # ECO_START is the build folder of the signed layout, whose eco.odb the stage starts from and never writes.
 ECO_PATCH ?= eco/drill
 ECO_NAME := $(notdir $(ECO_PATCH))
@@ -18,7 +19,7 @@ ECO_MACRO_LEFS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m).lef)
 ECO_MACRO_LIBS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m)_TT_1p8V_25C.lib)
 ECO_ENV = BUILD=$(ECO_BUILD) MACRO_LEFS="$(ECO_MACRO_LEFS)" MACRO_LIBS="$(ECO_MACRO_LIBS)"
 
-.PHONY: metal-eco eco-equivalence eco-drill-sim eco-clock-report eco-signoff test-metal-eco
+.PHONY: metal-eco eco-equivalence eco-sim eco-drill-sim test-eco-sim eco-clock-report eco-signoff test-metal-eco
 
 $(ECO_MACRO_DIR)/done: $(ECO_START)/macros/done
 	mkdir -p $(ECO_MACRO_DIR)
@@ -94,9 +95,21 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_SOURCE)/done tools/synth.tcl $(SYNTH_SDC) $(EC
 eco-equivalence: $(ECO_BUILD)/metal_eco.v $(ECO_BUILD)/synth/synth.v
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_BUILD)/synth $(ECO_ENV) tools/equivalence.sh $<
 
-# The patch's own testbench on the patched layout's netlist
-eco-drill-sim: $(ECO_BUILD)/metal_eco.v
-	tests/eco_drill_sim.sh $(ECO_BUILD)/drill_sim $<
+# The patch's own testbench on the patched layout's netlist; eco-drill-sim is the drill's name for it
+ECO_SIM := tests/eco_$(ECO_NAME)_sim.sh
+eco-sim: $(ECO_BUILD)/metal_eco.v
+	$(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim $<
+eco-drill-sim: eco-sim
+
+# The same testbench must pass on the patched RTL copy and fail, by its own verdict, on the released RTL and on
+# the start's netlist
+test-eco-sim: $(ECO_SOURCE)/done $(ECO_START)/eco.v
+	$(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim_patched_rtl $(ECO_SOURCE)/rtl
+	! $(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim_released_rtl rtl
+	grep -qE "^[A-Z ]*FAIL: [0-9]+ errors" $(ECO_BUILD)/$(ECO_NAME)_sim_released_rtl/eco_$(ECO_NAME).log
+	! $(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim_start_netlist $(ECO_START)/eco.v
+	grep -qE "^[A-Z ]*FAIL: [0-9]+ errors" $(ECO_BUILD)/$(ECO_NAME)_sim_start_netlist/eco_$(ECO_NAME).log
+	@echo "test-eco-sim: the testbench passed on the patched RTL and failed on the released RTL and netlist, as it must"
 
 # The project's clock report on the patched layout
 eco-clock-report: $(ECO_BUILD)/metal_eco.odb
