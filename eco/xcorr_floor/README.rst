@@ -1,5 +1,5 @@
 ECO patch: confirmation floor of the correlator peak
-===================================================
+====================================================
 
 This patch is a small functional change in the correlator's peak logic. It exercises the metal-only ECO stage in
 the correlator region of release 2.0's layout, with another kind of logic than the drill's counters in the
@@ -13,8 +13,8 @@ Function
 A search is confirmed when its peak metric is at least ``XCORR_THRESHOLD`` times 128. In release 2.0 a threshold
 of 0 confirms every search, including one over samples of exact zero, whose metric is 0. The confirmation pass of
 such a search also ties at 0, so the timing index lies 128 positions before the searched range, and the block hands
-over an averaged LTF of silence. The case ``tests/cases/zero_search`` shows it: the search starts at position 643
-and the header gives the timing index 515.
+over whatever samples lie there as the averaged LTF. The case ``tests/cases/zero_search`` shows it: the search
+starts at position 643 and the header gives the timing index 515.
 
 With the patch, a peak is confirmed only if its metric is also at least 128, so a threshold of 0 acts as 1, as a
 length of 0 does in ``PLATEAU_BW2`` and ``SEARCH_LENGTH``. Every threshold from 1 up behaves as before, and the
@@ -43,7 +43,7 @@ RTL change
 
 ``rtl.patch`` changes ``rtl/xcorr_peak.sv`` only. At the edge at which the search result is taken, ``xcorr_found``
 loads ``found`` and the OR of ``best_metric[22:7]``. The compare register ``found`` and every other register stay as
-they were, so the registers of the changed layout pair with those of the patched RTL one to one.
+they were, so the patched RTL has exactly the registers of release 2.0, as the changed layout does.
 
 The patch applies in a copy of the repository root that holds ``rtl/``::
 
@@ -120,3 +120,5 @@ the header 0x0203ff7601397f00 (timing index 515) and ``fe_agc_freeze`` stays hig
 
 The bench cannot tell which bits of the metric the patch reads, since every metric it plays is 0 or far above 128.
 The equivalence check of the changed layout with the patched RTL covers the whole function.
+
+The results on release 2.0's signed layout are in ``runs/eco_xcorr_floor.rst``.
