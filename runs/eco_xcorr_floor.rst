@@ -1,5 +1,5 @@
-Confirmation floor ECO on release 2.0's layout (run x1)
-=======================================================
+Confirmation floor ECO on release 2.0's layout (runs x1 and x2)
+===============================================================
 
 The second patch of the metal-only ECO stage makes an ``XCORR_THRESHOLD`` of 0 act as 1 in the correlator's peak
 logic (``eco/xcorr_floor/README.rst``). It differs from the drill in kind and in place: a decision qualified by a
@@ -282,6 +282,34 @@ The GDS that the stage streamed holds every shape and cell of its database. The 
 markers, and LVS compared 140,359 instances, 61,320 nets and 252 ports with no open, short or port fault, the same
 counts as on the signed layout. Sign-off did not check density, as in the release run ``r5``, and says so in a note.
 
+With the whole-patch mapper (run x2)
+------------------------------------
+
+The mapper that assigns the whole patch at once, with spare buffers on nets past their driver's load, reached
+``main`` in commit 179b351 after run ``x1``. Run ``x2`` ran the stage of that commit (its ``eco_map.py`` and
+``metal_eco.tcl``) on the same patch and start, from an exported copy of the commit in a build folder of its own.
+It mapped the patch but failed in the layout step, after 100 s:
+
+.. code-block:: text
+
+   eco map: 16 cells assigned at once: cost 3234 um after the assignment rounds, 3118 um after annealing
+   eco map: drive: spare buf_2 on best_metric_high[10] (tapped, 85 fF against 73 fF of sdfrtp_1)
+   ...
+   eco map: 21 spares in 5 groups, 5 a21oi_1, 3 buf_2, 2 buf_4, 6 nand2_1, 5 nor2_1; 5 as stand-ins; farthest 118.2 um of 200
+   metal eco: patch, 44 nets routed, 0 router violations
+   metal eco: _073164_/B misses slew by -0.110 ns
+   metal eco: no free spare of sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_2 within 124 um for spare_g095_buf_2_0/A
+   metal eco: FAIL, 6 patch pins still miss setup, hold or slew after mending, first _073164_/B slew -0.11
+
+The mapper put four tap buffers on the outputs of ``best_metric[15]`` to ``best_metric[18]`` and one on a patch net,
+so it took 5 of the 10 spare buffers within reach before the stage could mend. The taps on ``best_metric[15]`` and
+``best_metric[18]`` stand in g039, within 62 um of their registers, but those on ``best_metric[16]`` and
+``best_metric[17]`` stand in g095, 173 and 176 um from theirs. The net of ``best_metric[17]``, whose register is an
+``sdfrtp_1``, now misses the slew limit by 0.11 ns at the register's own five loads and at the tap's input, and no
+free buffer was left within 124 um of it. Run ``x1``'s
+mapper put the ``nor2_1`` gates straight on these nets, and the stage mended the patch's own nets with the same
+groups' buffers. The whole-patch mapper therefore does not serve this patch on release 2.0's layout as it stands.
+
 What the second patch shows
 ---------------------------
 
@@ -290,11 +318,13 @@ reach of 200 um, with the slack, the frozen layers and the decks as signed. It d
 larger fix there: the 5 groups within 200 um of this patch's centre hold 30 gates that a patch can use, and it took
 15 of them and one gate of a sixth group. A fix of the drill's size (35 gates) would have to reach beyond them around
 the peak logic as well. Every slew miss came again from a ``_1`` spare driving a net of more than 100 um to another
-group. Unlike the drill's misses in run ``d3``, these were all mended in one round.
+group. Unlike the drill's misses in run ``d3``, these were all mended in one round. The same patch does not close
+with the whole-patch mapper (run ``x2``), so the result holds for the mapper of commit 9e168b1 only.
 
 Open items:
 
-* The run table (``runs.rst``) has no row for run ``x1`` yet.
+* The run table (``runs.rst``) has no rows for runs ``x1`` and ``x2`` yet.
 * The stage lets the router move clock wires near the patch. The clock figures above stay within their limits, but
   the stage's report does not show these moves.
-* The new spare mix and mapper were not tried on this patch, because neither had landed on ``main`` when it ran.
+* The whole-patch mapper fails on this patch (run ``x2``): a tap buffer far from its register makes the register's
+  net miss slew, and its taps leave no buffer to mend it. The new spare mix needs a new layout and was not tried.
