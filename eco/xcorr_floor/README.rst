@@ -42,8 +42,8 @@ RTL change
 ----------
 
 ``rtl.patch`` changes ``rtl/xcorr_peak.sv`` only. At the edge at which the search result is taken, ``xcorr_found``
-loads ``found`` and the OR of ``best_metric[22:7]``. The compare register ``found`` and every other register stay as
-they were, so the patched RTL has exactly the registers of release 2.0, as the changed layout does.
+loads ``found`` only if ``best_metric[22:7]`` is not zero, and 0 otherwise. The compare register ``found`` and every
+other register stay as they were, so the patched RTL has the registers of release 2.0, as the changed layout does.
 
 The patch applies in a copy of the repository root that holds ``rtl/``::
 
