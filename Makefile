@@ -160,6 +160,11 @@ test-check-floorplan: $(BUILD)/place.odb
 	! CHECK_DATABASE=$(BUILD)/missing_spares.odb $(LAYOUT_RUN) $(BUILD)/check_missing_spares.log flow/check_floorplan.tcl
 	grep -qE "MISS row point .* um from the nearest spare group" $(BUILD)/check_missing_spares.log
 	@echo "test-check-floorplan: the check failed on the spare groups taken out of the west end, as it must"
+	$(LAYOUT_RUN) $(BUILD)/stripped_control_spares.log tests/cases/stripped_control_spares.tcl
+	! CHECK_DATABASE=$(BUILD)/stripped_control_spares.odb $(LAYOUT_RUN) $(BUILD)/check_stripped_control_spares.log \
+	  flow/check_floorplan.tcl
+	grep -q "MISS no spare group holds the control mix" $(BUILD)/check_stripped_control_spares.log
+	@echo "test-check-floorplan: the check failed on the control groups without their strong buffer, as it must"
 
 # Picture of the placed design
 picture: $(BUILD)/place.odb
