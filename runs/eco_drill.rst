@@ -1,5 +1,5 @@
-ECO drill on the release layout (runs d1 and d2)
-================================================
+ECO drill on the release layouts (runs d1 to d4)
+=================================================
 
 The drill proves the metal-only ECO stage on a fix that is not released: ``DETECT_COUNT`` and ``ABORT_COUNT``
 saturate at 0xFFFF and a sticky flag in ``STATUS[9]`` shows a lost count (``eco/drill/README.rst``). It ran with
@@ -275,3 +275,81 @@ takes the nearest free spare for each gate in turn, runs out within 200 um even 
 within 113 um. The slew misses come from the ``_1`` spare drivers on nets of 100 to 150 um, which two rounds of
 mend buffers did not cure. A larger reach is not taken as the fix: the mix of the spare groups, or a mapper that
 assigns the whole patch at once, is the next step, and the drill stays open for release 2.0.
+
+Drill on the layout of release 2.1 (run d4)
+-------------------------------------------
+
+Run ``d4`` ran the drill of ``eco/drill`` (bound to release 2.0's netlist, which release 2.1 keeps byte for byte)
+on run ``n13``, the layout of release 2.1, with its control spare groups and the mapper that assigns the whole
+patch at once. The mix was sized from this drill.
+
+.. code-block:: shell
+
+   make metal-eco ECO_START=build/n13 ECO_BUILD=build/eco_drill_n13 THREADS=4
+   make eco-equivalence eco-drill-sim test-eco-sim test-metal-eco eco-clock-report ECO_START=build/n13 ECO_BUILD=build/eco_drill_n13 THREADS=4
+   make eco-signoff ECO_START=build/n13 ECO_BUILD=build/eco_drill_n13 ECO_SIGNOFF_ONLY=GROUP THREADS=4
+
+Synthesis put the patch on 20 cells of the new mix. The mapper added three buffers ahead of nets that their
+drivers could not carry at ss (the ``nor2_1`` that drives ``detect_increment``, a ``nand3_1``, and the layout's
+``nand4_1`` on bits 5:0 of ``DETECT_COUNT``), and placed all 23 on spares of three control groups, 49.5 um at most
+from what each connects to. From ``metal_eco.rpt``:
+
+.. code-block:: text
+
+   eco map: 23 spares in 3 groups, 1 a21o_1, 1 a21oi_1, 3 and4_1, 1 buf_4, 2 buf_8, 1 dfrtp_1, 4 nand2_1,
+            2 nand3_1, 3 nand4_1, 3 nor2_1, 1 nor3_1, 1 o21ai_1; 4 as stand-ins; farthest 49.5 um of 200
+
+   Worst slack, ns, functional constraints, maximum-RC extraction
+   check  corner             start       eco
+   setup  ss_100C_1v60       0.554     0.554
+   setup  ff_n40C_1v95       3.032     3.032
+   hold   ss_100C_1v60       0.572     0.572
+   hold   ff_n40C_1v95       0.129     0.129
+   Through the patch (67 pins): worst setup 1.227 ns, worst hold 0.325 ns, at both corners
+
+   Pin edits 161, mends 0, router violations 0, antenna violations 0
+   Cells added, removed, moved or resized: 0
+   Patch pins still missing setup, hold or slew: 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Step
+     - Time
+     - Result
+   * - ``make metal-eco`` at the stage's reach of 200 um
+     - 32 s
+     - pass, as above; 60 nets rerouted (23 new)
+   * - ``make eco-equivalence``
+     - 152 s
+     - pass: the ECO netlist is equivalent to the drill's RTL
+   * - ``make eco-drill-sim``, ``make test-eco-sim``
+     - 7 s, 10 s
+     - ``DRILL PASS`` on the ECO netlist and the drill's RTL; ``DRILL FAIL: 10 errors`` on the released RTL and on
+       run ``n13``'s netlist, as the rule requires
+   * - ``make test-metal-eco``
+     - 9 s
+     - both bad patches refused
+   * - ``make eco-clock-report``
+     - 16 s
+     - pass: insertion 3.472 ns, skew 0.450 ns, west port registers 3.332 to 3.409 ns, 10,160 of 10,302 flops behind
+       a gate (the drill's flag flop is the new one)
+   * - sign-off, logic group (frozen check included)
+     - 1,176 s
+     - pass, 6 checks: the frozen check finds 0 changes in all eight items; equivalence with the synthesized
+       RTL of the fix in every output, register, clock and reset; the RTL check
+   * - sign-off, timing group
+     - 585 s
+     - pass, 8 checks: setup +0.690 ns at ss, hold +0.102 ns at ff, as signed on run ``n13``
+   * - sign-off, layout group
+     - 1,319 s
+     - pass, 7 checks: 0 opens, shorts or router violations, no signal above met4, IR drop 0.124% as signed
+   * - sign-off, decks group
+     - 1,927 s
+     - pass: LVS clean, DRC 0 markers in the 236 rules (density not checked, as on the released layout)
+
+The flag flop joins the counters' leaf net, and the router moved clock wires near the patch, so the latest
+``core_clk`` pin went from 3.459 ns on run ``n13`` to 3.472 ns: 28 ps inside the 3.5 ns limit, 2 ps short of the
+30 ps that the released layout keeps. The drill is not released, and the stage does not hold clock nets; the
+integration notes tell you to check the clock report of every fix.

@@ -1,5 +1,5 @@
-Confirmation floor ECO on release 2.0's layout (runs x1 and x2)
-===============================================================
+Confirmation floor ECO on the layouts of releases 2.0 and 2.1 (runs x1 to x3)
+=============================================================================
 
 The second patch of the metal-only ECO stage makes an ``XCORR_THRESHOLD`` of 0 act as 1 in the correlator's peak
 logic (``eco/xcorr_floor/README.rst``). It differs from the drill in kind and in place: a decision qualified by a
@@ -316,10 +316,74 @@ the peak logic as well. Every slew miss came again from a ``_1`` spare driving a
 group. Unlike the drill's misses in run ``d3``, these were all mended in one round. The same patch does not close
 with the whole-patch mapper (run ``x2``), so the result holds for the mapper of commit 9e168b1 only.
 
-Open items:
+Open items of runs ``x1`` and ``x2``, as they stood before run ``x3``:
 
-* The run table (``runs.rst``) has no rows for runs ``x1`` and ``x2`` yet.
 * The stage lets the router move clock wires near the patch. The clock figures above stay within their limits, but
   the stage's report does not show these moves.
-* The whole-patch mapper fails on this patch (run ``x2``): a tap buffer far from its register makes the register's
-  net miss slew, and its taps leave no buffer to mend it. The new spare mix needs a new layout and was not tried.
+* The whole-patch mapper fails on this patch on release 2.0's layout (run ``x2``): a tap buffer far from its
+  register makes the register's net miss slew, and its taps leave no buffer to mend it.
+
+Patch on the layout of release 2.1 (run x3)
+-------------------------------------------
+
+Run ``x3`` ran the same patch on run ``n13``, the layout of release 2.1, whose control spare groups stand around
+the peak logic as well as the register block, with the whole-patch mapper:
+
+.. code-block:: shell
+
+   make metal-eco ECO_PATCH=eco/xcorr_floor ECO_START=build/n13 ECO_BUILD=build/eco_xcorr_floor_n13 THREADS=4
+
+Synthesis put the patch on 11 gates of the new mix (the four-input gates take the 16-input OR in fewer cells). The
+mapper added a ``buf_4`` ahead of a ``nand4_1``'s net of 134 um, which that output could not carry at ss, and
+placed all 12 on spares of three groups, 69.1 um at most from what each connects to:
+
+.. code-block:: text
+
+   eco map: 12 spares in 3 groups, 2 a21oi_1, 1 buf_4, 2 nand4_1, 5 nor2_1, 1 nor3_1, 1 o21ai_1; 3 as stand-ins;
+            farthest 69.1 um of 200
+
+   setup  ss_100C_1v60       0.554     0.554
+   hold   ff_n40C_1v95       0.129     0.129
+   Through the patch (32 pins): worst setup 7.656 ns, worst hold 0.474 ns, at both corners
+   Pin edits 76, mends 0, router violations 0, antenna violations 0
+   Cells added, removed, moved or resized: 0
+   Patch pins still missing setup, hold or slew: 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Step
+     - Time
+     - Result
+   * - ``make metal-eco`` at the stage's reach of 200 um
+     - 165 s
+     - pass, as above
+   * - ``make eco-equivalence``
+     - 76 s
+     - pass: the ECO netlist is equivalent to the patch's RTL
+   * - ``make eco-sim``, ``make test-eco-sim``
+     - 6 s, 11 s
+     - passes on the ECO netlist and the patch's RTL; fails on the released RTL and on run ``n13``'s netlist, as the
+       rule requires
+   * - ``make eco-clock-report``
+     - 16 s
+     - pass: insertion 3.461 ns, skew 0.440 ns, west port registers 3.332 to 3.409 ns
+   * - sign-off, logic group (frozen check included)
+     - 1,180 s
+     - pass, 6 checks: the frozen check finds 0 changes in all eight items; equivalence with the synthesized
+       RTL of the fix in every output, register, clock and reset; the RTL check
+   * - sign-off, timing group
+     - 593 s
+     - pass, 8 checks: setup +0.690 ns at ss, hold +0.102 ns at ff, as signed on run ``n13``
+   * - sign-off, layout group
+     - 1,307 s
+     - pass, 7 checks: 0 opens, shorts or router violations, no signal above met4, IR drop 0.124% as signed
+   * - sign-off, decks group
+     - 1,906 s
+     - pass: LVS clean, DRC 0 markers in the 236 rules (density not checked, as on the released layout)
+
+On release 2.1's layout the patch maps within the reach onto groups that hold four-input gates and a strong
+buffer, with no mend, so the mix serves a patch of another kind, in another region, than the drill that it was
+sized from. The router again moved clock wires near the patch: the latest ``core_clk`` pin went from 3.459 to
+3.461 ns.

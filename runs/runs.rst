@@ -353,5 +353,95 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 
      - 569,943
      - :doc:`eco_drill`
+   * - ``x1``
+     - metal-only ECO (``xcorr_floor``) on run n12, old mapper; its sign-off groups
+     - +0.215
+     - 0
+     - +0.121
+     - 
+     - 0
+     - 570,269
+     - :doc:`eco_xcorr_floor`
+   * - ``x2``
+     - metal-only ECO (``xcorr_floor``) on run n12, new mapper, stopped on a slew miss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 570,269
+     - :doc:`eco_xcorr_floor`
+   * - ``p1``
+     - sign-off slack only; far tree split by coefficient leaf
+     - +0.182
+     - 0
+     - +0.105
+     - 
+     - 
+     - 570,269
+     - :doc:`release_2_1`
+   * - ``p2``
+     - sign-off slack only; ``p1`` with setup repairs 0.4 ns past the limit
+     - +0.409
+     - 0
+     - +0.105
+     - 
+     - 
+     - 570,269
+     - :doc:`release_2_1`
+   * - ``p3``
+     - sign-off slack only; ``p1`` with setup repairs 0.55 ns past the limit
+     - +0.552
+     - 0
+     - +0.109
+     - 
+     - 
+     - 570,269
+     - :doc:`release_2_1`
+   * - ``p4``
+     - sign-off slack only; release 2.0's tree, setup repairs 0.55 ns past the limit
+     - +0.545
+     - 0
+     - +0.119
+     - 
+     - 
+     - 570,269
+     - :doc:`release_2_1`
+   * - ``n13``
+     - sign-off with ``RECORD=1``; the new spare plan; the release 2.1 layout
+     - +0.690
+     - 0
+     - +0.102
+     - 416 edges
+     - 0
+     - 570,269
+     - :doc:`release_2_1`
+   * - ``r6``
+     - release sign-off of commit e2003cc
+     - +0.690
+     - 0
+     - +0.102
+     - 416 edges
+     - 0
+     - 570,269
+     - :doc:`release_2_1` (release 2.1)
+   * - ``d4``
+     - metal-only ECO (drill) on run n13, stage and sign-off groups
+     - +0.554
+     - 0
+     - +0.129
+     - 
+     - 0
+     - 570,269
+     - :doc:`eco_drill`
+   * - ``x3``
+     - metal-only ECO (``xcorr_floor``) on run n13, stage and sign-off groups
+     - +0.554
+     - 0
+     - +0.129
+     - 
+     - 0
+     - 570,269
+     - :doc:`eco_xcorr_floor`
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.

@@ -6,8 +6,8 @@ released. The released RTL in ``rtl/`` never changes: the ECO stage applies ``rt
 its own build folder, and that copy is the reference for the changed layout.
 
 The patch and its bindings in this folder are made for the netlist of release 2.0 (run ``n12``, whose signed
-layout is ``eco.odb`` with the netlist ``eco.v``). Release 2.1 keeps the RTL and synthesis of release 2.0, so its
-gates should carry the same names. Every cell that the bindings name is a register or a gate of the synthesized
+layout is ``eco.odb`` with the netlist ``eco.v``). Release 2.1 keeps the RTL and synthesis of release 2.0, and its
+synthesized netlist is the same byte for byte, so its gates carry the same names. Every cell that the bindings name is a register or a gate of the synthesized
 netlist, never a buffer that the layout added, and ``check_cones.py --synth`` tells you whether each of them is
 still there.
 
@@ -188,18 +188,21 @@ The check was seen to fail on a patch whose detection full term leaves out bit 1
 and the flag's D wrong in 5 cases), on bindings that put the inverted detection output on the other pin of the
 ``nor2``, and with ``--synth`` on a synthesized netlist in which ``_053555_`` had another name.
 
-Stage on release 2.0's layout
------------------------------
+Stage on the layouts of releases 2.0 and 2.1
+--------------------------------------------
 
-With the present mapper and spare mix, the stage does not close on release 2.0's layout. The spare groups hold
-six gates each that the patch can use, and the nearest groups lie 53, 114, 117 and 131 um from the patch's
-centre. At the stage's reach of 200 um the mapper stops:
+On release 2.0's layout (run ``n12``), with that release's mapper and spare mix, the stage does not close. The
+spare groups hold six gates each that the patch can use, and the nearest groups lie 53, 114, 117 and 131 um from
+the patch's centre. At the stage's reach of 200 um the mapper stops:
 
 .. code-block:: text
 
    MISS patch cell _051_ (nor2_1): no free spare of nor2_1 or its stand-ins within 200 um of (803.4, 906.2); 106 free in the whole layout
 
-The drill stays open for release 2.0 until the spare mix or the mapper changes.
+On release 2.1's layout (run ``n13``), with its control spare groups and the mapper that assigns the whole patch at
+once, the patch takes 20 cells, and the stage closes at the 200 um reach (run ``d4``): 23 spares in three groups,
+three of them buffers that the mapper put ahead of long nets, the farthest 49.5 um from what it connects to, and
+no patch pin missing setup, hold or slew (``runs/eco_drill.rst``).
 
 Test
 ----
@@ -249,5 +252,4 @@ and the detecting subband, and bit 8 for the packet that passes its band decisio
 
 On the released RTL of release 2.0, and on its netlist ``eco.v``, the test fails with 10 errors, the first at the
 second detection of the detect run, where ``DETECT_COUNT`` wraps to 0x0000 and ``STATUS[9]`` reads 0. On the
-drill's RTL copy it passes. No netlist of the drill on release 2.0's layout exists yet, so the test has not run
-on one.
+drill's RTL copy it passes. On the ECO netlist of run ``d4`` (release 2.1's layout) it passes.
