@@ -9,7 +9,8 @@ mutant check leaves alive, with the reason that no further test at the ports cat
 findings of the review of release 1.0 and the faults found while release 1.1 added the local clock gates. Rows
 E1 to E7 are the findings of the review of release 1.1 and the faults found while release 1.2 added the spare cells,
 the decaps and the metal-only ECO stage. Rows F1 to F18 are the findings of the review of release 1.2 and what the
-area recovery and the derivative outline of release 2.0 found. Bench runs are the
+area recovery and the derivative outline of release 2.0 found. Rows G1 to G8 are what release 2.1 found, and
+corrections to earlier rows are added below them, with the run that shows each. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
@@ -418,7 +419,12 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
        captured at 2.826 ns: 0.371 ns between two parts of the correlator's far tree, which are balanced only to
        the common target and not to each other. Not fixed in this release: a trim of those parts against each
        other needs a layout run and a sign-off that did not fit, so the slack is met with 0.213 ns.
-     - sign-off slack, ``make path-excerpts`` on runs ``r4`` and ``n12``
+       Correction (release 2.1, ``make clock-loss`` on run ``n12`` with its sign-off's parasitics): both
+       arrivals are derated. Underated, the two parts differ by 0.071 ns; the other 0.301 ns is the 5% derate,
+       of which the timer's reconvergence credit gives back 0.095 ns for the 0.95 ns of clock path shared down to
+       the regional drive buffer. The path is charged 0.276 ns, 0.206 ns of it the derate on the unshared part,
+       and balancing the parts could have recovered 0.071 ns at most. See row G2.
+     - sign-off slack, ``make path-excerpts`` on runs ``r4`` and ``n12``; ``make clock-loss`` on run ``n12``
    * - F15
      - The droop estimate for a cycle with a gate open was 160 to 165 mV for ``cfo`` and ``xcorr`` on release 1.2,
        and the smaller outline leaves less free area for decap.
@@ -446,5 +452,70 @@ area recovery and the derivative outline of release 2.0 found. Bench runs are th
      - Every figure of release 1.2's record named the run that made it.
      - low
      - Kept for release 2.0: the README, ``runs/release_2_0.rst``, the specification and the integration notes
-       name the run of each figure.
+       name the run of each figure. Correction (release 2.1): the README's targets table of release 2.0 named
+       run ``n12`` but gave run ``n10``'s insertion (3.435 ns with 65 ps), skew (0.332 ns) and west port
+       registers (3.343 to 3.427 ns); run ``n12``'s clock report gave 3.444 ns with 56 ps, 0.425 ns and 3.323 to
+       3.415 ns. See row G1.
      - review of the documents
+   * - G1
+     - A figure under one run's name came from another run (row F18's correction).
+     - medium
+     - The README's rows were set to run ``n12``'s clock report in commit 96ca6a5. For release 2.1 each figure of
+       the README, the specification and the integration notes was taken from the report of the run it names.
+     - review of the documents against ``clock_report.rpt`` of runs ``n12`` and ``n13``
+   * - G2
+     - The worst setup paths of release 2.0 were put down to 0.37 ns of skew between two parts of the correlator's
+       far tree (row F14), and the setup slack at ss was +0.213 ns against release 1.2's +0.520 ns.
+     - medium
+     - ``make clock-loss`` splits each worst path's clock charge into underated skew, derate on the unshared
+       clock path and the timer's credit. On release 2.0's ten worst paths the derate is 0.12 to 0.27 ns and the
+       skew small or in the path's favour; with no clock loss at all, the worst path would still have 0.25 ns. A
+       far tree split by coefficient leaf cut the live-select paths' loss from 0.276 to 0.083 ns but raised the
+       packet power by 0.94 mW, over the 1% allowed, and was reverted (runs ``p1``, ``p3``). The data paths, which
+       synthesis without its 1.5 ns setup margin had left long, are repaired 0.55 ns past the limit in the layout
+       (commit 57d8c7b): +0.690 ns at ss on run ``n13``, with 46.66 mW over a packet.
+     - ``make clock-loss`` on runs ``n12``, ``p1``, ``p4`` and ``n13``; sign-off slack
+   * - G3
+     - Release 2.0's spare groups (six usable two-input gates with ``_1`` outputs) did not take the metal-only
+       drill within the 200 um reach, and the mapper, which took the nearest spare for each gate in turn, ran out
+       where a whole assignment fitted (run ``d3``).
+     - high
+     - Control groups of 22 cells (four-input gates, ``a21o_1``, two flops, a clock gate, ``inv_2`` and a
+       ``buf_8``) within 75 um of every control register, and common groups of 10 cells for the 100 um cover,
+       1.86% of the cell area. The mapper assigns the whole patch at once and buffers any net that its driver
+       can't carry. The drill maps onto 23 spares within 49.5 um on run ``n13``.
+     - runs ``d4``, ``make test-metal-eco``, ``make test-check-floorplan`` (control groups without their strong
+       buffer)
+   * - G4
+     - A mix sized from one patch may serve only that patch.
+     - medium
+     - A second drill of another kind in another region (``eco/xcorr_floor``, the peak logic's threshold) maps onto
+       12 spares within 69.1 um and passes the stage, equivalence and its testbench on run ``n13``. On release
+       2.0's layout the new mapper mapped it but left a slew miss, since those groups hold no strong buffer (run
+       ``x2``).
+     - runs ``x1`` to ``x3``
+   * - G5
+     - A metal-only fix moves clock wires: the router reroutes around the patch, and a new flop joins a leaf net.
+     - low
+     - On run ``d4`` the latest ``core_clk`` pin went from 3.459 to 3.472 ns (28 ps inside the limit). The drills
+       are not released; the integration notes tell you to check the clock report of every fix.
+     - ``make eco-clock-report`` on runs ``d4`` and ``x3``
+   * - G6
+     - The decap could fall below 8.5 times the switched capacitance once the spares grew.
+     - medium
+     - The new spares take 73 um2 more than release 2.0's; the repairs' larger cells took most of the 11.3 pF of
+       decap lost. Run ``n13`` has 1,540.2 pF against 180.0 pF, 8.6 times.
+     - ``make decap-report`` on runs ``n12`` and ``n13``
+   * - G7
+     - The IR drop fed at the west ends only was not run on release 2.0.
+     - low
+     - Run on release 2.1's layout beside the both-ends figure (``doc/integration.rst``).
+     - ``make ir-feed`` on run ``n13``
+   * - G8
+     - A make target that reads a layout (``make clock-loss``, ``make power-activity``) rebuilds that layout first
+       when the flow files' content has changed since it was built, so an analysis of an older trial folder
+       replaces it. Run ``p3``'s layout was rebuilt this way before it was split.
+     - low
+     - Analyse a trial folder before the flow changes, or name its database as up to date (``make -o``). The
+       signed folders are rebuilt from their own commit.
+     - runs ``p3``, ``p4``

@@ -5,15 +5,15 @@ This page tells you what you need to place ``styrax_sync`` in the station chip: 
 views, the timing at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only
 fixes. The behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
 
-Figures on this page are from run ``n12``, the layout of release 2.0: the ECO stage (``eco.odb``) of the layout that
-``make`` built from the RTL of commit 0988629 with the flow scripts of commit 886ce31, on the smaller outline that
-release 2.0's cell area gives. That flow keeps every synchronizer stage off the ends of the scan chains and names
-clock cells without brackets, the two faults on which sign-off stopped on the earlier layout ``n10``, and pads the
-clock trees to 2.98 ns in place of 3.02 ns. The whole sign-off of run ``n12`` passed, and its output gives the
-figures of sign-off's own checks below (the extraction comparison, the power total and the IR drop). A figure that
-names run ``m8`` is from release 1.2, the layout of the larger outline, and is there for comparison or because
-release 2.0's figure has not been measured yet. Each figure names the make target or the log that gives it, and
-those targets are rerun on every new layout.
+The power, decoupling, spare cell, metal-only fix and IR figures on this page are from run ``n13``, the layout of
+release 2.1: the ECO stage (``eco.odb``) of the layout that ``make`` built from the RTL of commit 0988629 with the
+flow of release 2.1, on release 2.0's outline, pins and synthesized netlist. Release 2.1 differs from release 2.0 in
+its spare cells and in its repairs, which aim 0.55 ns past the setup limit. The whole sign-off of run ``n13``
+passed, and its output gives the figures of sign-off's own checks (the power total and the IR drop). The outline,
+pins, views, port timing, clock and scan sections still give release 2.0's figures (run ``n12``), each under that
+run's name. The outline, pins and netlist are the same in both, and run ``n13``'s clock figures are in the README.
+A figure that names run ``m8`` is from release 1.2, the layout of the larger outline, and is there for comparison.
+Each figure names the make target or the log that gives it, and those targets are rerun on every new layout.
 
 Outline and pins
 ----------------
@@ -420,7 +420,7 @@ instead.
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``n12`` (``analysis/power.csv``), in mW, with the share of each group of the total:
+Run ``n13`` (``analysis/power.csv``), in mW, with the share of each group of the total:
 
 .. list-table::
    :header-rows: 1
@@ -436,34 +436,34 @@ Run ``n12`` (``analysis/power.csv``), in mW, with the share of each group of the
      - All gates open
    * - Search on noise
      - 6.67
-     - 3.26 (48.9%)
-     - 2.13 (32.0%)
+     - 3.26 (48.8%)
+     - 2.14 (32.0%)
      - 0.42 (6.3%)
-     - 0.86 (12.8%)
-     - 38.30
-     - 85.77
+     - 0.85 (12.8%)
+     - 38.28
+     - 85.58
    * - One packet
-     - 46.85
-     - 11.56 (24.7%)
-     - 19.65 (42.0%)
-     - 7.59 (16.2%)
-     - 8.04 (17.2%)
-     - 78.29
-     - 96.66
+     - 46.66
+     - 11.56 (24.8%)
+     - 19.68 (42.2%)
+     - 7.59 (16.3%)
+     - 7.82 (16.8%)
+     - 78.09
+     - 96.27
    * - Workload
-     - 21.27
-     - 6.11 (28.7%)
-     - 8.29 (39.0%)
-     - 2.81 (13.2%)
-     - 4.07 (19.1%)
-     - 52.83
-     - 90.44
+     - 21.18
+     - 6.10 (28.8%)
+     - 8.30 (39.2%)
+     - 2.81 (13.3%)
+     - 3.96 (18.7%)
+     - 52.72
+     - 90.15
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
 clock pins. "Local gates open" is an estimate from the same activity with every pin below a local gate toggling at
 the full clock rate, the data and the regional gates unchanged, and "All gates open" the same below every gate. In
 search the local gates save 31.6 mW on top of the regional gates, 83% of what remains with only the regional gates
-at work, over one packet 31.4 mW and over the workload 31.6 mW.
+at work, over one packet 31.4 mW and over the workload 31.5 mW.
 
 Against release 1.2 (run ``m8``), the same windows of the same runs:
 
@@ -500,6 +500,11 @@ Against release 1.2 (run ``m8``), the same windows of the same runs:
      - 4.17 to 4.07
      - -3.1%
 
+Against release 2.0 (run ``n12``: 6.67, 46.85 and 21.27 mW), release 2.1 takes the same in search, 0.19 mW less
+over one packet and 0.09 mW less over the workload, all within the 1% that the release allows. The logic takes
+0.22 mW less over a packet: the repairs that aim 0.55 ns past the setup limit replaced slow chains of small cells
+with fewer, larger ones. The table below compares release 2.0 with release 1.2.
+
 Release 2.0 takes 0.02 mW more than release 1.2 in search, 1.44 mW less over one packet and 0.68 mW less over the
 workload. In search the logic takes 0.11 mW less and the registers 0.12 mW more. Release 1.2's split of the search
 window by unit and register bank (``make power-groups``) is not kept, so the cause of that rise is not measured,
@@ -507,13 +512,13 @@ although run ``n12``'s own split is in ``analysis/power_groups_search.csv``. Ove
 1.34 mW less, and release 2.0 has 770 fewer flops.
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
-SRAM, the figure that the IR-drop target assumes. On the workload it gives 45.05 mW on run ``n12``, against
-45.7 mW on release 1.2 (run ``m8``).
+SRAM, the figure that the IR-drop target assumes. On the workload it gives 44.96 mW on run ``n13``, 45.05 mW on
+run ``n12`` and 45.7 mW on release 1.2 (run ``m8``).
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
 workload's power, with 4 mW added in each SRAM. The signed figure assumes feeds at both ends of every strap, at the
-west and east edges (on run ``n12`` at x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``). ``make ir-feed``
+west and east edges (on run ``n13`` at x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``). ``make ir-feed``
 repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/styrax_sync.toml``,
 ``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
 
@@ -525,21 +530,26 @@ repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/
      - ``VDD``
      - ``VSS``
      - Worst place
-   * - West and east ends (signed), run ``n12``
+   * - West and east ends (signed), run ``n13``
      - 0.12% (2.24 mV)
      - 0.12% (2.19 mV)
      - ``u_hist_c1_bw1`` (1166, 1081 um) for ``VDD``, ``u_hist_c0_bw1`` (1166, 260 um) for ``VSS``
-   * - West and east ends, release 1.2 (run ``m8``)
-     - 0.13% (2.31 mV)
-     - 0.13% (2.29 mV)
-     - ``u_hist_c1_bw1`` (1203, 1121 um)
+   * - West ends only, run ``n13``
+     - 0.39% (7.02 mV)
+     - 0.38% (6.88 mV)
+     - the east end of the band: a spare ``buf_4`` (2116, 764 um) for ``VDD``, a clock inverter of the
+       correlator's far tree (2063, 778 um) for ``VSS``
+   * - West and east ends, release 2.0 (run ``n12``)
+     - 0.12% (2.24 mV)
+     - 0.12% (2.19 mV)
+     - as run ``n13``
    * - West ends only, release 1.2 (run ``m8``)
      - 0.40% (7.25 mV)
      - 0.40% (7.15 mV)
      - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
 
-The figure fed at both ends on run ``n12`` is that of its whole sign-off, which passed. ``make ir-feed`` has not
-been run on run ``n12``, so the west-fed figure is release 1.2's only. The check fed at both ends is the one that
+The figure fed at both ends on run ``n13`` is that of its whole sign-off, which passed, and ``make ir-feed`` gave
+the same again in its own output folder; the west-fed figure is from the same target. The check fed at both ends is the one that
 sign-off runs. Each figure is within the 3% limit of each rail. The limit is the block's share of the chip's budget,
 since the drops at each level add, so the chip's own drop to the feed points must fit in the rest.
 
@@ -549,7 +559,7 @@ Decoupling
 Every gap of three sites or more in the rows holds a decap cell, the largest that fits first. Plain fill takes the
 gaps of one or two sites, and the place of any decap that would abut a tie cell. The capacitance of each decap cell
 is estimated at tt from the kit's device models (``runs/decap/``). It is the gate capacitance of the cell's two
-transistors alone, without wiring or well capacitance. Run ``n12`` (``make decap-report``, ``analysis/decap.csv``):
+transistors alone, without wiring or well capacitance. Run ``n13`` (``make decap-report``, ``analysis/decap.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -561,31 +571,36 @@ transistors alone, without wiring or well capacitance. Run ``n12`` (``make decap
      - Capacitance each (fF)
      - Capacitance (pF)
    * - ``decap_12``
-     - 20,513
-     - 307,990
+     - 20,012
+     - 300,468
      - 51.70
-     - 1,060.4
+     - 1,034.5
    * - ``decap_8``
-     - 8,177
-     - 81,848
+     - 8,243
+     - 82,509
      - 31.73
-     - 259.4
+     - 261.5
    * - ``decap_6``
-     - 4,742
-     - 35,599
+     - 4,893
+     - 36,733
      - 21.74
-     - 103.1
+     - 106.4
    * - ``decap_4``
-     - 6,978
-     - 34,923
+     - 7,364
+     - 36,855
      - 11.77
-     - 82.1
+     - 86.7
    * - ``decap_3``
-     - 6,867
-     - 25,776
+     - 7,555
+     - 28,358
      - 6.77
-     - 46.5
+     - 51.1
    * - Total
+     - 48,067
+     - 484,924
+     -
+     - 1,540.2
+   * - Release 2.0 (run ``n12``), total
      - 47,277
      - 486,137
      -
@@ -596,18 +611,19 @@ transistors alone, without wiring or well capacitance. Run ``n12`` (``make decap
      -
      - 1,887.5
 
-On run ``n12`` the plain fill left is 19,566 cells and 32,836 um2 (12,994 ``fill_1``, 6,541 ``fill_2``, 20
-``fill_4`` and 11 ``fill_8``).
+On run ``n13`` the plain fill left is 22,565 cells and 38,366 um2 (14,541 ``fill_1``, 8,003 ``fill_2``, 13
+``fill_4`` and 8 ``fill_8``), against 32,836 um2 on run ``n12``.
 
-On run ``n12`` one packet's 46.85 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 180.7 pF a cycle, so the
-decap is 8.6 times the capacitance switched in one cycle over the packet window. The step from search (6.67 mW) to
-a packet adds 155.0 pF a cycle, or 279 pC a cycle at 1.80 V. Release 1.2 (run ``m8``) had 10.1 times (1,887.5 pF
-against 186.3 pF) and a step of 160.6 pF, or 289 pC a cycle. The ratio of run ``n12`` falls short of the 10 aimed
-at. Every gap that takes a decap already holds one, and the smaller outline leaves less free row area for them
-(486,137 um2 of decap against 592,068 um2 on release 1.2).
+On run ``n13`` one packet's 46.66 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 180.0 pF a cycle, so the
+decap is 8.6 times the capacitance switched in one cycle over the packet window, above the 8.5 times that release
+2.1 keeps. The step from search (6.67 mW) to a packet adds 154.3 pF a cycle, or 278 pC a cycle at 1.80 V. Release
+2.0 (run ``n12``) had 8.6 times (1,551.5 pF against 180.7 pF) and release 1.2 (run ``m8``) 10.1 times (1,887.5 pF
+against 186.3 pF). Every gap that takes a decap already holds one. Against release 2.0 the spares take 73 um2 more,
+and the repairs, which aim 0.55 ns past the setup limit, put larger cells into the rows and leave more gaps of one
+or two sites, so 11.3 pF of decap went.
 
 The trunk buffer and the four regional gates stand together within about 30 um of the core's west edge, so part
-of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``n12``:
+of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``n13``:
 
 .. list-table::
    :header-rows: 1
@@ -620,35 +636,35 @@ of each circle below lies outside the rows. Decap within each distance of the ce
      - Within 200 um (pF)
    * - Trunk buffer (``clock_trunk2441``)
      - 29.9, 675.9
-     - 7.25
-     - 17.63
-     - 64.28
+     - 7.24
+     - 16.97
+     - 62.88
    * - ``u_gate_search``
      - 28.5, 659.6
-     - 6.63
-     - 17.53
-     - 64.06
+     - 6.90
+     - 16.86
+     - 62.28
    * - ``u_gate_cfo``
      - 38.2, 659.6
-     - 6.97
-     - 19.61
-     - 67.18
+     - 7.17
+     - 18.62
+     - 65.23
    * - ``u_gate_xcorr``
      - 26.2, 662.3
-     - 6.50
-     - 16.71
-     - 63.08
+     - 6.74
+     - 16.15
+     - 61.67
    * - ``u_gate_avg``
      - 42.3, 662.3
-     - 7.05
-     - 20.59
-     - 68.52
+     - 7.39
+     - 19.66
+     - 66.86
 
-The nine buffers that feed the search region's local gates (``clock_feed_search_*``) have 2.2 to 6.6 pF within
-50 um, 6.9 to 29.7 pF within 100 um and 24.9 to 110.1 pF within 200 um.
+The nine buffers that feed the search region's local gates (``clock_feed_search_*``) have 2.0 to 6.7 pF within
+50 um, 7.0 to 29.9 pF within 100 um and 25.5 to 108.0 pF within 200 um.
 
 The Liberty files give each decap a leakage of 0.00324 nW at tt, and 0.0030 to 0.0038 nW at ss depending on the
-cell. Times the counts above, the decaps of run ``n12`` leak 0.15 uW at tt and 0.16 uW at ss. These are Liberty's
+cell. Times the counts above, the decaps of run ``n13`` leak 0.16 uW at tt and at ss. These are Liberty's
 figures. The device models give no DC current through a decap, since their gate tunnelling is off and every
 junction is at zero bias. The power analysis reads the hand-off netlist, which holds the decaps, so the power
 figures above include this leakage, 0.00015 mW of the 6.67 mW in search.
@@ -658,7 +674,7 @@ detection only the ``cfo`` gate opens. The ``xcorr`` gate opens at the step to t
 ``avg`` gate after it. For each of these regions ``make decap-report`` takes one cycle's charge of the region's
 clock tree, gates, registers and SRAMs over the packet window, P / (V f) with the region's power from
 ``power_groups_packet.csv``. It draws that charge from the decap inside the box of the region's clock pins, with
-no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``n12``:
+no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``n13``:
 
 .. list-table::
    :header-rows: 1
@@ -671,30 +687,31 @@ no help from the supply or from the idle logic, and gives the droop as that char
      - Decap in the box (pF)
      - Droop (mV)
    * - ``cfo``
-     - 166, 498 to 964, 966
-     - 1.14
-     - 7.9
-     - 283.1
+     - 166, 498 to 965, 966
+     - 1.13
+     - 7.8
+     - 276.7
      - 28
    * - ``xcorr``
-     - 76, 24 to 2118, 1314
-     - 24.18
-     - 167.9
-     - 1,255.8
-     - 134
+     - 76, 24 to 2118, 1308
+     - 24.26
+     - 168.5
+     - 1,212.0
+     - 139
    * - ``avg``
      - 939, 55 to 2053, 1286
-     - 1.03
-     - 7.2
-     - 532.1
+     - 1.00
+     - 6.9
+     - 526.0
      - 13
 
-Release 1.2 (run ``m8``) gave 35, 116 and 12 mV in the same way. The power is the mean over the whole packet
-window, and each gate is open for part of that window only. By the clock toggles of their registers in
-``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of the window, ``xcorr`` for 73% and ``avg`` for 18%.
-A cycle with the gate open therefore draws about 4.8, 1.4 and 5.7 times the charge in the table, and the estimate
-scales with it, to about 133, 183 and 76 mV on run ``n12`` (about 165, 160 and 65 mV on release 1.2). The supply's
-own help and the idle logic's capacitance work the other way, so these figures give an order of size, not a limit.
+Release 2.0 (run ``n12``) gave 28, 134 and 13 mV, and release 1.2 (run ``m8``) 35, 116 and 12 mV, in the same way.
+The power is the mean over the whole packet window, and each gate is open for part of that window only. By the
+clock toggles of their registers in run ``n12``'s ``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of
+the window, ``xcorr`` for 73% and ``avg`` for 18%. A cycle with the gate open therefore draws about 4.8, 1.4 and
+5.7 times the charge in the table, and the estimate scales with it, to about 134, 195 and 74 mV on run ``n13``
+(about 165, 160 and 65 mV on release 1.2). The supply's own help and the idle logic's capacitance work the other
+way, so these figures give an order of size, not a limit.
 
 Test
 ----
@@ -786,67 +803,89 @@ Spare cells
 -----------
 
 A logic fix found after the masks are made must go into the metal layers alone, so the layout carries spare cells
-in groups. Every group holds the same mix of sky130_fd_sc_hd cells, which the specification explains
-(section "Spare cells and decoupling"). Release 2.0's group is 12 cells and 93.8 um2. It has no ``mux2_1`` and
-one ``nor2_1`` and one ``inv_1`` where release 1.2's group of 15 cells had two, because that group would have taken
-2.2% of the smaller cell area. Run ``n12`` has 112 groups (``place.log``):
+in groups of two mixes of sky130_fd_sc_hd cells, which the specification explains (section "Spare cells and
+decoupling"). Control groups stand where the control logic is placed, because fixes land there, and common groups
+fill in the 100 um cover. Run ``n13`` has 97 groups (``place.log``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 16 34
 
    * - Cell
-     - In each group
-     - In the block
+     - Common group
+     - Control group
+     - In the block (63 common, 34 control groups)
    * - ``nand2_1``
      - 2
-     - 224
+     - 3
+     - 228
    * - ``nor2_1``
      - 1
-     - 112
+     - 2
+     - 131
+   * - ``and4_1``
+     - 1
+     - 2
+     - 131
+   * - ``nand3_1``, ``nand4_1``, ``nor3_1``, ``a21o_1``, ``xor2_1``
+     - 0
+     - 1 each
+     - 34 each
    * - ``a21oi_1``, ``o21ai_1``
      - 1 each
-     - 112 each
-   * - ``xor2_1``
-     - 1
-     - 112
-   * - ``inv_1``
-     - 1
-     - 112
-   * - ``buf_2``, ``buf_4``
      - 1 each
-     - 112 each
+     - 97 each
+   * - ``inv_2``
+     - 1
+     - 2
+     - 131
+   * - ``buf_4``
+     - 1
+     - 1
+     - 97
+   * - ``buf_8``
+     - 0
+     - 1
+     - 34
    * - ``dfrtp_1`` (flop with an asynchronous reset)
      - 1
-     - 112
+     - 2
+     - 131
    * - ``sdlclkp_1`` (clock gate with a test enable)
+     - 0
      - 1
-     - 112
+     - 34
    * - ``conb_1`` (the group's tie cell)
      - 1
-     - 112
+     - 1
+     - 97
    * - Total
-     - 12
-     - 1,344 (10,510 um2, 1.8% of the 569,943 um2 of cells that enter placement)
+     - 10 (70.1 um2)
+     - 22 (181.2 um2)
+     - 1,378 (10,583 um2, 1.86% of the 570,269 um2 of cells that enter placement)
 
-Release 1.2 (run ``m8``) had 115 groups of 15 cells, 1,725 cells and 12,950 um2.
+Release 2.0 (run ``n12``) had 112 groups of one 12-cell mix, 1,344 cells and 10,510 um2, and release 1.2 (run
+``m8``) 115 groups of 15 cells.
 
 The flow places the groups after global placement. It first puts one beside the register port's ``reg_clk`` logic
 (``spare_g000``), one beside the west port registers (``spare_g001``) and one beside the east port registers
-(``spare_g002``). It then adds groups until every point sampled on the rows (every 10 um along every fourth row)
-lies within 100 um of one. On run ``n12`` this takes 112 sites, and the farthest of the 11,352 row points lies
-100.0 um from one (``place.log``). The floorplan check measures each sampled point's distance to the nearest
-group's centre. On run ``n12`` the farthest point lies 103.3 um from a group's centre on both the placed and the
-signed layout (``check_floorplan_place.log``, ``check_floorplan_eco.log``), and every group is complete and
-unused. Release 1.2 (run ``m8``) had 102.1 um on the placed layout and 103.2 um on the signed layout.
-Legalization moves a group's cells away from its site, so the check allows 110 um.
+(``spare_g002``). It then adds control groups until every register of ``u_sync_fsm``, ``u_history_ctrl``,
+``u_cfg_regs``, ``u_cfg_port``, ``u_xcorr_peak`` and ``u_dm_port`` lies within 75 um of one, and common groups until
+every point sampled on the rows (every 10 um along every fourth row) lies within 100 um of a group, and then drops,
+merges and spreads the common sites that others cover. On run ``n13`` this takes 97 sites from the greedy cover's
+118. The floorplan check measures each sampled point's distance to the nearest group's centre and each control
+register's to the nearest control group. On run ``n13`` the farthest point lies 103.8 um from a group on the placed
+layout and 103.9 um on the signed layout, and the farthest control register 77.5 um from a control group
+(``check_floorplan_place.log``, ``check_floorplan_eco.log``). Legalization moves a group's cells away from its
+site, so the check allows 110 um and 85 um. It fails a group that holds neither mix.
 
 .. figure:: images/spares.png
-   :alt: Spare groups as red squares with their numbers, between and around the six SRAMs
+   :alt: Spare groups as squares with their numbers, between and around the six SRAMs
    :width: 600
 
-   The 112 spare groups of run ``n12``, each drawn at least 25 um wide so that it can be seen, among the six
-   SRAMs. The flow draws the current layout's groups in ``spares.png`` of the build folder.
+   The 97 spare groups of run ``n13``, control groups in blue and common groups in red, each drawn at least 25 um
+   wide so that it can be seen, among the six SRAMs. The flow draws the current layout's groups in ``spares.png``
+   of the build folder.
 
 A spare cell is named ``spare_gNNN_CELL_K``, where NNN is the group, CELL the cell without the library prefix and
 K its index among the group's cells of that type (``spare_g017_nand2_1_1``, for example). Each group's tie cell
@@ -869,6 +908,7 @@ removed, moved or resized, and the decaps and fill stay where they are.
 
    make metal-eco ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
    make eco-equivalence ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
+   make eco-sim ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
    make eco-clock-report ECO_PATCH=eco/NAME ECO_START=build/styrax_sync
    make eco-signoff ECO_PATCH=eco/NAME ECO_START=build/styrax_sync ECO_SIGNOFF_ONLY=logic
 
@@ -897,28 +937,38 @@ removed, moved or resized, and the decaps and fill stay where they are.
 
 Write the bindings against the signed netlist (``build/styrax_sync/eco.v``). Register names are the RTL's, and
 the names of cells that synthesis made stay the same for as long as the signed layout does. Reuse what the
-netlist already computes where you can: the drill on release 1.2 takes two four-bit partial products of
-``ABORT_COUNT`` from cells that were there, which keeps the load on those registers' outputs as signed.
+netlist already computes where you can: the drill takes the all-ones term of bits 5:0 of ``DETECT_COUNT`` from a
+``nand4`` that was there, which keeps the load on those registers' outputs as signed. Release 2.1 keeps release
+2.0's netlist byte for byte, so bindings written against either hold for both.
 
 The stage then runs these steps:
 
 1. It synthesizes ``patch.sv`` with every cell but the spare mix kept out (``tools/eco_synth.tcl``).
-2. ``flow/eco_map.py`` gives each patch cell the nearest free spare of its type, from the mean place of what it
-   connects to. A ``nand2_1`` may take an ``o21ai_1`` or an ``a21oi_1``, a ``nor2_1`` an ``a21oi_1``, an
-   ``inv_1`` a ``nand2_1`` and each buffer the other, with inputs joined or left tied. It fails with a ``MISS`` line on a cell outside the mix, a binding to a net, pin or
-   register that the layout lacks, a net driven twice or read by nothing, and a spare farther than
-   ``ECO_REACH`` (200 um) from its place. ``make test-metal-eco`` shows it failing on two bad patches in
-   ``tests/cases``, which bind registers only, so that they hold for any synthesis. On run ``n12`` each stops on
-   its own fault: a cell outside the mix, and a register that the layout lacks.
+2. ``flow/eco_map.py`` maps the whole patch at once. Each patch cell is priced at each free spare of its type, or
+   of a stand-in, within ``ECO_REACH`` (200 um) of the mean place of what it connects to: the wire to those pins,
+   weighted by the patch's estimated timing, a fixed charge for a stand-in, and the load past what the spare's
+   output carries at the slow corner (``LIB_SLOW``). A minimum-cost assignment of all cells, and a greedy build that
+   keeps the rest matchable, are refined by annealing and descent with a fixed seed, so a run repeats. A net whose
+   load then passes what its driver carries gets a spare ``buf_4`` or ``buf_8`` ahead of its far loads, and the
+   patch is mapped again. A ``nand2_1`` may take a ``nand3_1``, ``nand4_1``, ``o21ai_1`` or ``a21oi_1``, a
+   ``nor2_1`` a ``nor3_1`` or ``a21oi_1``, an ``inv_2`` a ``nand2_1`` or ``nor2_1``, and any cell another drive of
+   its own function, with inputs joined or left tied. The mapper fails with a ``MISS`` line on a cell outside the
+   mixes, a binding to a net, pin or register that the layout lacks, a net driven twice or read by nothing, a cell
+   with no free spare of its type or stand-in within reach, and a patch that needs more such spares than lie
+   there. ``make test-metal-eco`` shows it failing on two bad patches in ``tests/cases`` (a ``mux2_1``, which no
+   group holds, and a register that the layout lacks), which bind registers only, so that they hold for any
+   synthesis.
 3. ``flow/metal_eco.tcl`` makes the connections, reroutes the changed nets on met1 to met4, and times the patch at
    ss and ff on the extracted routes. A pin that misses setup, hold or the 1.0 ns slew limit gets a free spare
-   buffer ahead of it, twice at most, and the stage fails if any miss remains. It writes ``metal_eco.def``, the
-   netlist and the GDS, and ``metal_eco.rpt`` with the spares used, the nets rerouted and the slack before and
-   after.
+   buffer ahead of it (``buf_4`` or ``buf_8`` for setup and slew, ``buf_4`` for hold), twice at most, and the stage
+   fails if any miss remains. It writes ``metal_eco.def``, the netlist and the GDS, and ``metal_eco.rpt`` with the
+   spares used, the nets rerouted and the slack before and after.
 
-A spare flop reaches its clock and its reset by binding them like any input: the drill on release 1.2 joins its
+A spare flop reaches its clock and its reset by binding them like any input: the drill joins its
 flag flop's ``CLK`` to the net on ``u_cfg_regs.detect_count[0]/CLK``, the leaf of the counters' local gate, and
-``RESET_B`` to the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. A spare
+``RESET_B`` to the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. On run
+``d4`` that added pin and the rerouted nets around it moved the latest ``core_clk`` pin from 3.459 to 3.472 ns,
+which leaves 28 ps of the 3.5 ns limit, so check the clock report of every fix. A spare
 clock gate takes its ``CLK`` from a leaf net in the same way, and its ``SCE`` from ``scan_en``. The spare flops are
 not scan flops and stay outside the chains.
 
@@ -929,24 +979,44 @@ an ``mcon`` on the pin's ``li1`` and runs on ``met1`` and up. The cells' own ``l
 their drawn layouts and stay with them, but ``li1`` is not held in the frozen check, because each new ``mcon``
 brings its landing pad on ``li1`` inside the pin; the router lays no ``li1`` wire.
 
-The drill (``eco/drill``, not released) saturates ``DETECT_COUNT`` and ``ABORT_COUNT`` at 0xFFFF and shows the
-lost count in ``STATUS[9]``. It closes on release 1.2: on the layout of run ``m8`` (run ``d2``) the stage, the
-equivalence check, the drill's testbench and the four groups of sign-off that it ran (logic, timing, layout and
-decks) all passed.
+Two drills, neither released, show the stage on release 2.1's layout (run ``n13``). Both records, with the spares
+used, the nets rerouted, the slack and the sign-off excerpts, are in ``runs/eco_drill.rst`` and
+``runs/eco_xcorr_floor.rst``.
 
-The drill does not close on release 2.0, so release 2.0 has no metal-only fix that has been shown to pass. Run
-``d3`` derived the drill's bindings and patch again for release 2.0's netlist and ran the stage on the layout of run
-``n9``, which has the same 12-cell mix as run ``n12``. The patch needs 35 gates, and a release 2.0 group holds six
-gates that it can use, against eight in release 1.2, so the patch fills every gate of the six groups nearest the
-counters. At the stage's reach of 200 um the mapper, which takes the nearest free spare for each gate in turn,
-found no free ``nand2_1`` or stand-in within reach of one gate, although 207 were free in the whole layout and the
-final assignment lies within 113 um. At a reach of 250 um it placed the patch on 36 spares in six groups, with the
-slack of the layout unchanged, but seven patch pins still missed setup, hold or slew after mending. The worst is a
-slew miss of 0.99 ns on a net to a group 150 um away. The slew misses come from the ``_1`` spare drivers on nets of
-100 to 150 um, which two rounds of mend buffers did not cure. A larger reach alone is not taken as the fix. The next
-step is the spare mix, or a mapper that assigns the whole patch at once, and until the drill closes you should not
-count on a metal-only fix of release 2.0 of this size (about 35 gates in one place). Both records, with the spares
-used, the nets rerouted, the slack and the sign-off excerpts, are in ``runs/eco_drill.rst``.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Figure
+     - ``eco/drill`` (run ``d4``)
+     - ``eco/xcorr_floor`` (run ``x3``)
+   * - Fix
+     - ``DETECT_COUNT`` and ``ABORT_COUNT`` saturate at 0xFFFF, and a sticky flag in ``STATUS[9]`` shows a lost count
+     - ``XCORR_THRESHOLD`` = 0 acts as 1, so a search over zeros is no longer confirmed
+   * - Region
+     - register block, about (830, 842) um
+     - correlator peak logic, about 240 um east
+   * - Patch cells, spares used
+     - 20 cells and 3 mapper buffers on 23 spares in 3 groups, farthest 49.5 um
+     - 11 cells and 1 mapper buffer on 12 spares in 3 groups, farthest 69.1 um
+   * - Stage
+     - 161 pin edits, 60 nets rerouted, no mend, 0 router and antenna violations, no patch pin missing setup, hold
+       or slew; slack of the layout unchanged (+0.554 ns setup at ss, +0.129 ns hold at ff by the stage's
+       extraction)
+     - 76 pin edits, no mend, 0 router and antenna violations, no patch pin missing setup, hold or slew; slack of
+       the layout unchanged
+   * - Equivalence with the fix's RTL, its testbench
+     - pass; the testbench passes on the ECO netlist and fails on the released RTL and netlist
+     - pass; the testbench passes on the ECO netlist and fails on the released RTL and netlist
+   * - Sign-off groups
+     - logic (frozen layers and cells unchanged), timing, layout and decks groups pass (DRC 0, LVS clean)
+     - logic (frozen layers and cells unchanged), timing, layout and decks groups pass (DRC 0, LVS clean)
+
+The spare mix was sized from the first drill, the saturating counters of the register block. The second drill is
+of another kind (a qualified strobe, no new register) in another region, and mapped within reach as well. On
+release 2.0's layout (run ``n12``) the first drill did not map with the old mapper (run ``d3``), and with the new
+mapper it mapped but kept five slew misses, since release 2.0's groups hold no strong driver; the second drill
+closed there with the old mapper (run ``x1``) but not with the new one (run ``x2``).
 
 SRAM models
 -----------

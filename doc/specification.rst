@@ -960,7 +960,9 @@ feeds several, to the one among them that also feeds it, and the rest are counte
 Liberty areas before the scan flops are swapped in. A unit whose RTL did not change can come out differently from
 one synthesis run to the next: the 24 lanes have 1,274 fewer cells in run ``n7`` than in ``u12``, for 1.6% less
 area. The flow of release 2.0 synthesizes without the extra setup margin of release 1.2,
-which on the same RTL gives 4,632 um2 less. The plan columns hold the estimates from which the block was first
+which on the same RTL gives 4,632 um2 less. Its adder chains came out long enough that the setup slack at ss fell
+to +0.213 ns, so release 2.1 repairs setup in the layout 0.55 ns past the limit instead, which gives +0.690 ns on
+the same netlist (run ``n13``). The plan columns hold the estimates from which the block was first
 sized, with the correlator at 32 lanes.
 
 .. list-table::
@@ -1301,54 +1303,244 @@ Spare cells and decoupling
 --------------------------
 
 A logic fix found after the masks are made must go into the metal layers alone, so the layout carries spare cells
-in groups. Every group holds the same mix:
+in groups. Two mixes are used. Groups of the control mix stand where the control logic is placed, because that is
+where fixes land: every register of the detection state machine (``u_sync_fsm``), the history control
+(``u_history_ctrl``), the register block (``u_cfg_regs``, ``u_cfg_port``), the correlator's peak logic
+(``u_xcorr_peak``) and the demodulator port (``u_dm_port``) lies within 75 um of one. Groups of the common mix fill
+in until every row point in the band, the two gaps and the channels lies within 100 um of a group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 30 12 12 46
 
    * - Cell (sky130_fd_sc_hd)
-     - Count
+     - Common
+     - Control
      - Use in a fix
-   * - ``nand2_1``, ``nor2_1``
-     - 2 and 1
-     - Any two-input function, wide ANDs and ORs as trees
+   * - ``nand2_1``
+     - 2
+     - 3
+     - Any two-input function, and the stand-in for most gates of a patch
+   * - ``nor2_1``
+     - 1
+     - 2
+     - Any two-input function
+   * - ``and4_1``
+     - 1
+     - 2
+     - All-ones and compare terms, with a second stage that drives a longer net
+   * - ``nand3_1``, ``nand4_1``, ``nor3_1``
+     - 0
+     - 1 each
+     - Wide ANDs and ORs in one level
    * - ``a21oi_1``, ``o21ai_1``
      - 1 each
+     - 1 each
      - AND-OR and OR-AND with inversion, a gated enable in one cell
+   * - ``a21o_1``
+     - 0
+     - 1
+     - A flag ORed into a read-back bit
    * - ``xor2_1``
+     - 0
      - 1
      - Compare and parity
-   * - ``inv_1``
+   * - ``inv_2``
      - 1
-     - Polarity
-   * - ``buf_2``, ``buf_4``
-     - 1 each
-     - Load and long nets, and delay for hold
+     - 2
+     - Polarity, and a driver for a long net
+   * - ``buf_4``
+     - 1
+     - 1
+     - Long nets, and delay for hold
+   * - ``buf_8``
+     - 0
+     - 1
+     - A net of 100 to 150 um with many loads
    * - ``dfrtp_1``
      - 1
+     - 2
      - New state, with an asynchronous reset
    * - ``sdlclkp_1``
+     - 0
      - 1
      - A clock gate with a test enable, as every gate of the design has
    * - ``conb_1``
      - 1
+     - 1
      - Ties the group's inputs low, and is itself a spare tie
+   * - Group
+     - 10 cells, 70.1 um2
+     - 22 cells, 181.2 um2
+     -
 
-A group is 12 cells and 93.8 um2. Groups stand on the rows so that every point of a row, in the logic band, the two
-gaps and the channels along the die edges, lies within 100 um of a group. The sites are picked by the flow from
-points sampled on the rows: first one beside the register port's ``reg_clk`` logic, one beside the west port
-registers and one beside the east port registers, then, one at a time, the site that covers most of the points still
-uncovered, after which every site whose points other sites also cover is dropped. In run ``n12`` 112 groups take
-10,510 um2, 1.8% of the 570,269 um2 of cells that the floorplan check counts on the placed design, and the farthest
-row point is 103.3 um from a group. Release 1.2's group of 15 cells (112.6 um2, with a ``mux2_1`` and a second
-``nor2_1`` and ``inv_1``) took 2.3% of release 2.0's smaller cell area in run ``n1``, so the mix was cut to the one
-above. The smaller groups hold six gates each that a patch can use, against eight in release 1.2, and the drill of
-the metal-only stage does not map onto them within the stage's reach (``runs/eco_drill.rst``, run ``d3``). The number of groups follows from the reach and not from an expected size of fix: a
-fix of a few tens of gates, such as a counter's saturation or a new status bit, finds the cells it needs within
-200 um, and a group within 100 um keeps the longest new net to about the length of a routed signal net in the band. The
-starting utilization stays defined without the spares (45%), and the floorplan check gives it with the spares as
-well.
+Choice of the mix
+~~~~~~~~~~~~~~~~~
+
+The mix follows what fixes use. In release 2.0's netlist the six control units above hold 1,840 gates in the data
+cones of their 1,068 registers (gates whose cone reaches only that unit's ``D``, ``DE`` or ``GATE`` pins, without
+buffers and clock cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Gate family
+     - Gates
+     - Share
+   * - ``a22o``, ``a22oi`` (load enables and read multiplexers)
+     - 402
+     - 21.8%
+   * - ``nand2``
+     - 207
+     - 11.2%
+   * - ``inv``
+     - 195
+     - 10.6%
+   * - ``o21ai``, ``a21oi``
+     - 200
+     - 10.9%
+   * - ``o22ai``, ``o221ai``, ``a221oi``, ``a221o``
+     - 199
+     - 10.8%
+   * - ``and2``, ``nor2``
+     - 167
+     - 9.1%
+   * - ``xor2``, ``xnor2``
+     - 101
+     - 5.5%
+   * - ``fa`` (counters)
+     - 69
+     - 3.8%
+   * - ``nand3``, ``nand4``, ``and3``, ``nor3``
+     - 62
+     - 3.4%
+   * - Other
+     - 238
+     - 12.9%
+
+In release 2.0's layout (run ``n12``) the register block lies at x 784 to 980 um and y 787 to 1,318 um, with
+the event counters about (830, 842) and the register port in the west gap above it, the state machine about
+(872, 805), the peak logic at x 969 to 1,481 um and the demodulator port at x 1,326 to 1,908 um, all in the band.
+
+A fix seldom adds a load enable or a read multiplexer of its own. It changes the term that drives one, as the
+ECO drill does. What it adds are terms over a counter or a state: all-ones and compare terms, a flag ORed into a
+read-back bit, inversions, and one flop per flag. On release 2.0's mix, the drill's patch (saturating
+``DETECT_COUNT`` and ``ABORT_COUNT`` and a flag in ``STATUS[9]``) took 35 cells (16 ``nand2_1``, 10 ``nor2_1``,
+4 ``inv_1``, 3 ``a21oi_1``, 1 ``o21ai_1``, 1 ``dfrtp_1``), because its two all-ones detectors (11 and 15 inputs)
+take 24 of the 34 gates in two-input gates alone. With four-input gates the same patch takes 20 cells (3
+``and4_1``, 3 ``nand4_1``, 4 ``nand2_1``, 3 ``nor2_1``, 2 ``inv_2``, 1 each of ``a21o_1``, ``a21oi_1``,
+``nand3_1``, ``nor3_1`` and ``dfrtp_1``). No multiplexer, ``xor2`` or ``a22oi`` was used in either build, so the
+control mix keeps one ``xor2_1`` and the common mix none. The counts of the control mix were sized from this
+drill, the saturating counters of the register block: three control groups hold the gates of one such patch, and
+every control register has at least one control group within 85 um.
+
+The drive of each spare output follows from the slow library. The table gives the load at which the output
+transition reaches 0.75 ns (of the 1.0 ns limit) from a 0.5 ns input at ss, 1.60 V, 100 C, and the routed
+length that this load allows with 5 fF of pins and 0.21 fF per um (run ``n12``'s signal nets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15
+
+   * - Driver
+     - Area, um2
+     - Load, fF
+     - Routed length, um
+   * - ``a21oi_1``, ``o21ai_1``, ``nand4_1``
+     - 5.0 to 6.3
+     - 22 to 23
+     - 80 to 87
+   * - ``nor2_1``
+     - 3.8
+     - 25
+     - 95
+   * - ``nand2_1``
+     - 3.8
+     - 46
+     - 197
+   * - ``and4_1``
+     - 8.8
+     - 49
+     - 211
+   * - ``inv_2``
+     - 3.8
+     - 103
+     - 467
+   * - ``buf_4``
+     - 7.5
+     - 174
+     - 802
+   * - ``buf_8``
+     - 15.0
+     - 306
+     - 1,432
+
+A spare output that runs 100 to 150 um to another group or to the layout's loads is therefore too long for the
+``_1`` AND-OR gates and for ``nor2_1``, which is what the drill's slew misses on release 2.0's layout came from.
+``inv_2`` has the area of ``inv_1`` and 1.7 times its drive, so it replaces ``inv_1``. Every group keeps a
+``buf_4``, and each control group adds a ``buf_8``. The mapper puts one of them ahead of any patch net that its
+driver can't carry (see :doc:`integration`). ``buf_2`` is dropped, since a ``buf_4`` serves for hold as well.
+
+Each group holds one ``dfrtp_1``, and a control group two, because a fix that adds state (a sticky flag, a
+saturation bit) lands in the control logic and needs a flop within reach of the registers it works with. The
+clock gate stays in the control groups alone.
+
+Group plan
+~~~~~~~~~~
+
+The flow picks the sites after global placement from points sampled on the rows (every 10 um along every fourth
+row). It first puts one group beside the register port's ``reg_clk`` logic, one beside the west port registers
+and one beside the east port registers. It then takes, one at a time, the site that brings most control registers
+within 75 um, until every one is, and drops each such site whose registers others also reach. These sites get the
+control mix. It then adds common groups, one at a time, at the site that covers most row points still uncovered.
+Last, it drops every common site whose points other sites cover, replaces two common sites by one wherever one
+covers all that only those two cover, and moves each common site to where it overlaps the others least, six times
+with a fixed seed. The three forced sites keep the common mix unless a control site falls on the same point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 2.0 (run ``n12``)
+     - Run ``n13``
+   * - Groups
+     - 112
+     - 97 (34 control, 63 common)
+   * - Spare cells
+     - 1,344
+     - 1,378
+   * - Spare area
+     - 10,510 um2
+     - 10,583 um2
+   * - Share of the 570,269 um2 of cells
+     - 1.84%
+     - 1.86%
+   * - Farthest row point from a group, placed and signed layout
+     - 103.3 um
+     - 103.8 and 104.1 um
+   * - Farthest control register from a control group
+     -
+     - 77.5 um
+   * - Free logic gates within 200 um of the counters (830, 842)
+     - 51 (15 ``nand2_1``, 8 ``o21ai_1``, 7 each of ``nor2_1``, ``a21oi_1``, ``xor2_1`` and ``inv_1``)
+     - 134, 41 of them ``and4_1``, ``nand4_1``, ``nand3_1`` or ``nor3_1``
+   * - Decap, against 8.5 times the packet's switched capacitance
+     - 1,551.5 pF (8.6 times 180.7 pF)
+     - 1,540.2 pF (8.6 times 180.0 pF)
+
+The cover takes fewer groups than release 2.0's (97 against 112) because the merging and spreading of common sites
+saves 21 of the greedy cover's 118 sites, so the richer groups fit in about the same area. Legalization moves a
+group's cells away from its site, so the floorplan check allows 110 um to a row point and 85 um to a control
+register. The starting utilization stays defined without the spares (45.0%), and is 45.9% with them.
+
+Every free gap holds decap, so area that the spares or the repairs take comes out of the decap. Run ``n13`` has
+11.3 pF less decap than run ``n12`` (``make decap-report``). The spares take 73 um2 more than release 2.0's. Most
+of the rest went to the repairs of the layout, which aim 0.55 ns past the setup limit in release 2.1 and size up
+and buffer the long adder chains, and to the gaps of one or two sites that those cells leave for plain fill. The
+decap is 8.6 times the switched capacitance of the packet window (1,540.2 pF against 180.0 pF), above the 8.5
+times that the release keeps.
 
 Spares are added after global placement, once the tie cells have been spread, and are legalized with the rest.
 Every input is tied to the group's tie cell and every output is open. They are created after the scan chains are
@@ -1360,8 +1552,8 @@ A fix reaches a clock from a spare flop by joining its clock pin to the leaf net
 registers it works with (for a counter, the net of that counter's local gate), and a reset by joining
 ``RESET_B`` to the reset net of those registers. The clock report then gives the new pin's arrival with the rest.
 A new clock gate takes its ``CLK`` from a leaf net in the same way and its ``SCE`` from ``scan_en``. The metal-only
-ECO stage (:doc:`integration`) maps a synthesized patch onto the nearest free spares of each type and routes it on
-the metal layers alone.
+ECO stage (:doc:`integration`) maps a synthesized patch onto free spares within its reach of 200 um, all cells at
+once, and routes it on the metal layers alone.
 
 Decoupling. After the last placement change and before detailed routing, every gap in the rows of three sites or
 more takes a decap cell, the largest that fits first (``decap_12`` down to ``decap_3``), and only the gaps of one
@@ -1385,7 +1577,7 @@ uncertainty, and hold also at the fast corner.
    * - ``core_clk`` insertion
      - At most 3.5 ns late-derated to every flop and macro clock pin, so at most 3.33 ns underated. The trunk to the
        gates takes about 0.3 ns and every region, the root and the ``reg_clk`` tree are padded to a common target of
-       3.02 ns underated. The two trees that clock west port registers (the root's and the search region's own)
+       2.98 ns underated. The two trees that clock west port registers (the root's and the search region's own)
        are padded to 3.12 ns, which centres those registers in their window once routed. After routing, the ECO
        hastens every tree whose latest pin passes 3.46 ns late-derated, which keeps 40 ps of margin.
    * - Skew
