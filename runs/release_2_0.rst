@@ -276,6 +276,14 @@ release 1.2 the squarer path of ``stf_detect`` lost 0.374 ns the same way, betwe
 hanging the ring's leaf registers on the same part as the lanes they feed, is the fix; it needs another layout and
 sign-off, which did not fit in this release, so the setup slack is met with +0.213 ns.
 
+Correction, from release 2.1 (``make clock-loss`` on run ``n12`` with this sign-off's parasitics,
+``runs/release_2_1.rst``): the 0.37 ns above is between derated arrivals. With no derate the launch arrives at
+3.046 ns and the capture at 2.976 ns, so the two parts of the far tree differ by 0.071 ns. The other 0.301 ns is
+the 5% derate on both clock paths, of which the timer's reconvergence credit gives back 0.095 ns for the 0.95 ns
+that both share down to the regional drive buffer. The path is charged 0.276 ns, 0.206 ns of it the derate on the
+clock path below that buffer, so balancing the parts could have recovered 0.071 ns at most. Release 2.1 keeps this
+tree and repairs the data paths instead (run ``n13``: +0.690 ns).
+
 Power, decap and spares
 -----------------------
 
