@@ -913,7 +913,9 @@ removed, moved or resized, and the decaps and fill stay where they are.
    make eco-signoff ECO_PATCH=eco/NAME ECO_START=build/styrax_sync ECO_SIGNOFF_ONLY=logic
 
 ``ECO_START`` is the build folder of the signed layout (its ``eco.odb``), and the stage works in
-``build/eco_NAME`` (``ECO_BUILD``). A fix needs only its patch folder:
+``build/eco_NAME`` (``ECO_BUILD``). The stage needs only the fix's patch folder. ``make eco-sim`` runs the fix's own
+testbench through ``tests/eco_NAME_sim.sh``, and ``make eco-signoff`` reads ``signoff/styrax_sync_NAME.toml``, so
+give a fix those two files as well, as ``eco/drill`` and ``eco/xcorr_floor`` have them. The patch folder holds:
 
 .. list-table::
    :header-rows: 1
