@@ -253,8 +253,10 @@ patch at once within the 200 um reach, as a minimum-cost assignment refined with
      - 1,551.5 pF, 180.7 pF, 8.6
      - 1,540.2 pF, 180.0 pF, 8.6
 
-The spares take 73 um2 more than release 2.0's. The decap fell by 11.3 pF, mostly because the repairs that now aim
-0.55 ns past the setup limit put larger cells and buffers into the rows.
+The spares take 73 um2 more than release 2.0's, about 0.23 pF of decap at the mean 3.18 fF per um2 of run ``n13``'s
+decap cells. The decap fell by 11.3 pF in all, mostly because the repairs that now aim 0.55 ns past the setup limit
+put larger cells and buffers into the rows and leave more gaps of one or two sites for plain fill (38,366 um2
+against 32,836 um2).
 
 Drills
 ------
