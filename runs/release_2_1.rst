@@ -361,7 +361,8 @@ CI (``.ci/run`` in a fresh clone of commit e2003cc, with an empty ``HOME`` and 4
 2,443 s, with the release run and both drills' sign-off groups sharing the machine: model 26 s, schedule 77 s,
 sign-off's lock, design, bench, coverage and mutants 1,450 s, unit testbenches 620 s, the flow through global
 placement with its floorplan and scan checks 173 s, equivalence of the placed netlist with the RTL 41 s, scan shift
-16 s and the four-state simulation 32 s.
+16 s and the four-state simulation 32 s. CI passed all 8 steps again on commit a2727f0, after the documents of the
+release, in 1,396 s at 8 threads.
 
 Before and after
 ----------------
