@@ -1,9 +1,10 @@
 # Metal-only ECO on the signed layout
 
 # A patch folder holds patch.sv, the new logic as one module, and bindings.txt, which joins its ports to the
-# signed netlist; patch.sdc may time the patch for its synthesis, and an rtl.patch changes a copy of the RTL,
-# which is then the reference for the result. Its testbench, tests/eco_NAME_sim.sh with tb/eco_NAME_tb.sv, runs on
-# an RTL folder or a netlist.
+# signed netlist; patch.sdc may time the patch for its synthesis, and a .patch file changes a copy of the project,
+# whose RTL is then the reference for the result. cases.txt names the test cases that the patched model writes
+# anew in that copy, each with the testbench run that plays it. The patch's own testbench, tests/eco_NAME_sim.sh
+# with tb/eco_NAME_tb.sv, runs on an RTL folder or a netlist.
 # ECO_START is the build folder of the signed layout, whose eco.odb the stage starts from and never writes.
 ECO_PATCH ?= eco/drill
 ECO_NAME := $(notdir $(ECO_PATCH))
@@ -19,7 +20,8 @@ ECO_MACRO_LEFS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m).lef)
 ECO_MACRO_LIBS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m)_TT_1p8V_25C.lib)
 ECO_ENV = BUILD=$(ECO_BUILD) MACRO_LEFS="$(ECO_MACRO_LEFS)" MACRO_LIBS="$(ECO_MACRO_LIBS)"
 
-.PHONY: metal-eco eco-equivalence eco-sim eco-drill-sim test-eco-sim eco-clock-report eco-signoff test-metal-eco
+.PHONY: metal-eco eco-equivalence eco-sim eco-drill-sim test-eco-sim eco-clock-report eco-signoff test-metal-eco \
+  eco-views eco-case eco-release test-eco-sim-rtl
 
 $(ECO_MACRO_DIR)/done: $(ECO_START)/macros/done
 	mkdir -p $(ECO_MACRO_DIR)
@@ -70,22 +72,40 @@ $(ECO_BUILD)/metal_eco.gds: $(ECO_BUILD)/metal_eco.odb flow/merge_gds.py
 metal-eco: $(ECO_BUILD)/metal_eco.odb $(ECO_BUILD)/metal_eco.v $(ECO_BUILD)/metal_eco.gds
 	cat $(ECO_BUILD)/metal_eco.rpt
 
-# Patched copy of the RTL, its design file and its synthesis, the reference of the changed layout
+# Patched copy of the project: the patch's change to the RTL and the model, the test cases that cases.txt names
+# written anew by the patched model, and every other file as committed. Its build folder is a link to this one's,
+# so that its testbenches and sign-off find the layouts. The patched RTL is the reference of the changed layout.
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-$(ECO_SOURCE)/done: $(RTL_FILES) $(wildcard $(ECO_PATCH)/rtl.patch)
+ECO_SOURCE_PATCHES := $(wildcard $(ECO_PATCH)/*.patch)
+ECO_CASES := $(wildcard $(ECO_PATCH)/cases.txt)
+ECO_COPIED := design.json rtl model tb tests constraints signoff tools doc runs
+$(ECO_BUILD)/source.sum: FORCE
+	mkdir -p $(ECO_BUILD)
+	@new=$@.new.$$$$; sha256sum $$(find $(ECO_COPIED) -type f | sort) $(ECO_SOURCE_PATCHES) $(ECO_CASES) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: ECO source copy inputs changed"; fi
+
+$(ECO_SOURCE)/done: $(ECO_BUILD)/source.sum
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/
-	if [ -f $(ECO_PATCH)/rtl.patch ]; then patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)/rtl.patch; fi
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	ln -s $$(realpath --relative-to=$(ECO_SOURCE) build) $(ECO_SOURCE)/build
+	for patch_file in $(ECO_SOURCE_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch_file || exit 1; done
+	if [ -n "$(ECO_CASES)" ]; then cd $(ECO_SOURCE) && \
+	  python3 model/make_cases.py $$(awk '/^[a-z]/ { print $$1 }' $(abspath $(ECO_CASES))); fi
 	touch $@
+
+# Content stamp of the patched RTL, which its synthesis reads
+$(ECO_BUILD)/source_rtl.sum: $(ECO_SOURCE)/done
+	@new=$@.new.$$$$; (cd $(ECO_SOURCE) && sha256sum $(RTL_FILES)) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: patched RTL changed"; fi
 
 $(ECO_BUILD)/design.json: design.json $(ECO_SOURCE)/done
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(ECO_SOURCE) $@
 
-$(ECO_BUILD)/synth/synth.v: $(ECO_SOURCE)/done tools/synth.tcl $(SYNTH_SDC) $(ECO_MACRO_DIR)/done
+$(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/source_rtl.sum tools/synth.tcl $(SYNTH_SDC) $(ECO_MACRO_DIR)/done
 	mkdir -p $(ECO_BUILD)/synth
 	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_BUILD)/synth $(ECO_ENV) $(SYNTH_RUN) 2>&1 | \
 	  tee $(ECO_BUILD)/synth/synth.log
@@ -102,25 +122,74 @@ eco-sim: $(ECO_BUILD)/metal_eco.v
 eco-drill-sim: eco-sim
 
 # The same testbench must pass on the patched RTL copy and fail, by its own verdict, on the released RTL and on
-# the start's netlist
-test-eco-sim: $(ECO_SOURCE)/done $(ECO_START)/eco.v
+# the start's netlist; test-eco-sim-rtl, which needs no layout, runs the first two in CI
+test-eco-sim-rtl: $(ECO_SOURCE)/done
 	$(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim_patched_rtl $(ECO_SOURCE)/rtl
 	! $(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim_released_rtl rtl
 	grep -qE "^[A-Z ]*FAIL: [0-9]+ errors" $(ECO_BUILD)/$(ECO_NAME)_sim_released_rtl/eco_$(ECO_NAME).log
+	@echo "test-eco-sim-rtl: the testbench passed on the patched RTL and failed on the released RTL, as it must"
+test-eco-sim: test-eco-sim-rtl $(ECO_START)/eco.v
 	! $(ECO_SIM) $(ECO_BUILD)/$(ECO_NAME)_sim_start_netlist $(ECO_START)/eco.v
 	grep -qE "^[A-Z ]*FAIL: [0-9]+ errors" $(ECO_BUILD)/$(ECO_NAME)_sim_start_netlist/eco_$(ECO_NAME).log
-	@echo "test-eco-sim: the testbench passed on the patched RTL and failed on the released RTL and netlist, as it must"
+	@echo "test-eco-sim: the testbench failed on the start's netlist, as it must"
 
 # The project's clock report on the patched layout
 eco-clock-report: $(ECO_BUILD)/metal_eco.odb
 	CHECK_DATABASE=$< $(ECO_ENV) $(LAYOUT_RUN) $(ECO_BUILD)/clock_report.log flow/clock_report.tcl
 
-# Sign-off of the patched layout; ECO_SIGNOFF_ONLY names groups or checks, each set with its own output folder
+# Hand-off views of the patched layout: netlist, LEF, SPEF, pin order and GDS in one session, then each mode's SDC
+# and each corner's Liberty in a session of its own
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+$(ECO_VIEW_DIR)/done: $(ECO_BUILD)/metal_eco.odb $(ECO_BUILD)/metal_eco.gds flow/views.tcl
+	mkdir -p $(ECO_VIEW_DIR)
+	cp $(ECO_BUILD)/metal_eco.gds $(ECO_VIEW_DIR)/$(DESIGN_TOP).gds
+	VIEW_STAGE=metal_eco $(ECO_ENV) $(LAYOUT_RUN) $(ECO_BUILD)/views.log flow/views.tcl
+	$(foreach mode,func shift,VIEW_STAGE=metal_eco VIEW_MODE=$(mode) $(ECO_ENV) \
+	  $(LAYOUT_RUN) $(ECO_BUILD)/views_$(mode).log flow/views.tcl &&) true
+	$(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=metal_eco FLOW_CORNERS=$(corner) $(ECO_ENV) \
+	  $(LAYOUT_RUN) $(ECO_BUILD)/views_$(corner).log flow/views.tcl &&) true
+	touch $@
+eco-views: $(ECO_VIEW_DIR)/done
+	ls -l $(ECO_VIEW_DIR)
+
+# The locked testbench's runs that play the cases rewritten by the patched model: they must pass on the patched
+# copy and fail, by the testbench's own verdict, on the released RTL
+ECO_CASE_RUNS = $(shell awk '/^[a-z]/ { $$1 = ""; print }' $(ECO_CASES) | sort -u)
+eco-case: $(ECO_SOURCE)/done
+	@test -n "$(ECO_CASES)" || { echo "eco-case: $(ECO_PATCH) has no cases.txt"; exit 1; }
+	cd $(ECO_SOURCE) && BENCH_BUILD=$(abspath $(ECO_BUILD))/case_patched SKIP_SIMULATOR=1 tests/sim.sh $(ECO_CASE_RUNS)
+	! (cd $(ECO_SOURCE) && BENCH_BUILD=$(abspath $(ECO_BUILD))/case_released SKIP_SIMULATOR=1 \
+	  DUT_FILES="$(abspath $(RTL_FILES))" tests/sim.sh $(ECO_CASE_RUNS))
+	grep -l "^BENCH FAIL" $(ECO_BUILD)/case_released/*.log
+	@echo "eco-case: the rewritten cases passed on the patched copy and failed on the released RTL, as they must"
+
+# Sign-off of the patched layout. It runs in the patched copy, whose testbench cases are the patch's, with the copy's
+# records; RECORD=1 brings those back. The lock check compares the repository, whose cases are as locked, so it
+# runs from the repository's root. ECO_SIGNOFF_ONLY names groups or checks, each set with its own output folder.
 ECO_SIGNOFF_CONFIG ?= signoff/styrax_sync_$(ECO_NAME).toml
 ECO_SIGNOFF_ONLY ?=
-eco-signoff: $(ECO_BUILD)/metal_eco.v $(ECO_BUILD)/metal_eco.gds $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) -D start=$(ECO_START) -j $(THREADS) $(if \
-	  $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY) --out $(ECO_BUILD)/signoff_$(subst $(comma),_,$(ECO_SIGNOFF_ONLY)))
+ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff_$(subst $(comma),_,$(ECO_SIGNOFF_ONLY))
+eco-signoff: $(ECO_BUILD)/metal_eco.v $(ECO_BUILD)/metal_eco.gds $(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/design.json \
+  $(ECO_SOURCE)/done $(ECO_VIEW_DIR)/done
+	cd $(ECO_SOURCE) && signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) -D start=$(ECO_START) -j $(THREADS) \
+	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY) --out $(abspath $(ECO_SIGNOFF_OUT)),$(SIGNOFF_FLAGS))
+	$(if $(and $(RECORD),$(if $(ECO_SIGNOFF_ONLY),,1)),cp $(ECO_SOURCE)/runs/signoff.csv runs/signoff.csv)
+	$(if $(ECO_SIGNOFF_ONLY),,signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) -D start=$(ECO_START) \
+	  --only lock --out $(ECO_BUILD)/signoff_lock)
+
+# The whole sign-off of a released fix, after its layout's: the command, then the project's own scripts on the
+# patched layout and copy
+eco-release:
+	status=0; \
+	$(MAKE) metal-eco eco-views || exit 1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-clock-report || status=1; \
+	CHECK_DATABASE=$(ECO_BUILD)/metal_eco.odb $(ECO_ENV) $(LAYOUT_RUN) $(ECO_BUILD)/check_floorplan.log \
+	  flow/check_floorplan.tcl || status=1; \
+	tests/scan_sim.sh $(ECO_BUILD)/metal_eco.v || status=1; \
+	(cd $(ECO_SOURCE) && XPROP_DIR=$(abspath $(ECO_BUILD))/xprop tests/xprop_sim.sh) || status=1; \
+	$(MAKE) eco-sim test-eco-sim eco-case test-metal-eco || status=1; \
+	exit $$status
 
 # The mapper must refuse a patch with a cell outside the spare mix, and one bound to a register the layout lacks
 comma := ,

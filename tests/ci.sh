@@ -66,6 +66,7 @@ step flow make ci-flow
 step equivalence make equivalence
 step scan make scan-sim test-scan-sim
 step xprop make xprop-sim test-xprop-sim
+step eco_fix make test-eco-sim-rtl ECO_PATCH=eco/xcorr_floor
 
 echo "ci: $(($(date +%s) - run_start)) s${failures[*]:+, failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
