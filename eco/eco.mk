@@ -50,9 +50,11 @@ $(ECO_BUILD)/edits.tsv: $(ECO_BUILD)/patch/patch.v $(ECO_PATCH)/bindings.txt $(w
 	mv $@.tmp $@
 
 # Patched layout, reconnected and rerouted, then the shift mode's timing of the start and of the result
+# The stage routes in scratch sessions of its own, which it starts with ECO_ROUTE_RUN
 $(ECO_BUILD)/metal_eco.odb: $(ECO_BUILD)/edits.tsv $(ECO_START_DB) $(COMMON_SCRIPTS) constraints/shift.sdc \
-  flow/metal_eco.tcl flow/metal_eco_shift.tcl
+  flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_wires.tcl flow/metal_eco_shift.tcl
 	ECO_START_DB=$(ECO_START_DB) ECO_EDITS=$< ECO_TABLE=$(ECO_BUILD)/spares.tsv ECO_TO=metal_eco $(ECO_ENV) \
+	  ECO_ROUTE_RUN="$(LAYOUT_RUN)" \
 	  $(LAYOUT_RUN) $(ECO_BUILD)/metal_eco.log flow/metal_eco.tcl || { rm -f $@; exit 1; }
 	ECO_CHECK_DB=$(ECO_START_DB) ECO_CHECK_LABEL=start $(ECO_ENV) \
 	  $(LAYOUT_RUN) $(ECO_BUILD)/metal_eco_shift_start.log flow/metal_eco_shift.tcl

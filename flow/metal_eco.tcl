@@ -1,6 +1,7 @@
 # Metal-only ECO on the signed layout
 
 source flow/setup.tcl
+source flow/metal_eco_wires.tcl
 set started [clock seconds]
 set target_stage $::env(ECO_TO)
 set edits_file $::env(ECO_EDITS)
@@ -51,6 +52,12 @@ proc cell_record {} {
   return $record
 }
 set cells_before [cell_record]
+
+# Record every net's wire, which no step here may change but on the nets it reroutes
+set wires_before {}
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [join [wire_steps $net] "\n"]
+}
 
 # Proc to run an edit on a cell or net that is kept from repair, and keep it so afterwards
 proc untouched_edit {objects script} {
@@ -129,30 +136,188 @@ foreach line [split [string trimright [read $handle] "\n"] "\n"] {
 close $handle
 puts "metal eco: $edit_count pin edits, [llength $new_nets] new nets, [dict size $touched] nets touched"
 
-# Proc to route the touched nets anew on met1 to met4 and count the router's markers
-proc route_touched {nets label} {
-  global signal_layers build target_stage
+# Proc to list the clock nets: every net of sig type CLOCK, and every net from a clock or gate pin back through
+# buffers, inverters and clock gates to its source, so the trunk, the spokes and the gate outputs too. The tie nets
+# of the spare groups, which hold their clock gates' pins, are no clock nets.
+proc clock_net_names {} {
   set block [ord::get_db_block]
-  global_route -start_incremental
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set found [$net getName] 1
+    }
+  }
+  set starts [lmap pin [all_registers -clock_pins] { $block findITerm [get_full_name $pin] }]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+        lappend starts $iterm
+      }
+    }
+  }
+  set traced {}
+  foreach iterm $starts {
+    for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $traced [$net getName]]} {
+        break
+      }
+      dict set traced [$net getName] 1
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver ne "" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      dict set found [$net getName] 1
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *lclkp* $master]} {
+        set iterm [$inst findITerm CLK]
+      } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|dlybuf)[a-z0-9]*_[0-9]+$} $master]} {
+        set iterm [$inst findITerm A]
+      } else {
+        break
+      }
+    }
+  }
+  return $found
+}
+set clock_nets [clock_net_names]
+set clock_file $build/${target_stage}_clock_nets.txt
+set handle [open $clock_file w]
+puts $handle [join [dict keys $clock_nets] "\n"]
+close $handle
+set ::env(ECO_ROUTE_CLOCKS) $clock_file
+puts "metal eco: [dict size $clock_nets] clock nets, which no routing here may move or pass close by"
+
+# Proc to list the nets that may give way to the new wires: those with a shape within some distance of a router
+# marker, other than clock nets, special nets and nets routed already
+proc nets_beside_markers {drc_report reach routed} {
+  global clock_nets
+  set block [ord::get_db_block]
+  set windows {}
+  if {![file exists $drc_report]} {
+    return {}
+  }
+  set handle [open $drc_report]
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+    [read $handle]] {
+    lappend windows [lmap value [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] \
+      [expr {$y2 + $reach}]] { expr {round($value * [$block getDbUnitsPerMicron])} }]
+  }
+  close $handle
+  if {![llength $windows]} {
+    return {}
+  }
+  set found {}
+  set x_low [tcl::mathfunc::min {*}[lmap window $windows { lindex $window 0 }]]
+  set y_low [tcl::mathfunc::min {*}[lmap window $windows { lindex $window 1 }]]
+  set x_high [tcl::mathfunc::max {*}[lmap window $windows { lindex $window 2 }]]
+  set y_high [tcl::mathfunc::max {*}[lmap window $windows { lindex $window 3 }]]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_nets $name] || $name in $routed} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape] && $name ni $found} {
+      if {[$shape xMax] <= $x_low || [$shape xMin] >= $x_high || [$shape yMax] <= $y_low || [$shape yMin] >= $y_high} {
+        continue
+      }
+      foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+          lappend found $name
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Proc to route the touched nets anew on met1 to met4 and count the router's markers. The router moves the wires
+# beside the ones it lays, clock wires among them, whatever their wire type or dont_touch. So the nets are routed
+# in a scratch session from this layout's DEF, in which every other net is special with its wire as special
+# wiring, and only the new wires come back. Where the router can't close among held wires, the nets with a shape
+# within 1 um of its markers, clock nets aside, may give way in a second try, within 2 um in a third. A net that
+# gave way comes back only if its wire changed; every other wire stays as it is.
+set scratch_run 0
+set gave_way {}
+proc route_touched {nets label} {
+  global build target_stage scratch_run gave_way
+  set block [ord::get_db_block]
   foreach name $nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  set drc_report $build/${target_stage}_drc.rpt
-  file delete $drc_report
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
-    -output_drc $drc_report
-  set violations 0
-  if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  set ::env(ECO_ROUTE_DEF) $build/${target_stage}_unrouted.def
+  write_def $::env(ECO_ROUTE_DEF)
+  set ::env(ECO_ROUTE_NETS) $build/${target_stage}_route_nets.txt
+  set ::env(ECO_ROUTE_WIRES) $build/${target_stage}_route_wires.txt
+  set ::env(ECO_ROUTE_DRC) $build/${target_stage}_drc.rpt
+  set routed $nets
+  foreach reach {0 1 2} {
+    if {$reach} {
+      set more [nets_beside_markers $::env(ECO_ROUTE_DRC) $reach $routed]
+      if {![llength $more]} {
+        break
+      }
+      puts "metal eco: $label, [llength $more] nets within $reach um of the markers may give way"
+      lappend routed {*}$more
+    }
+    set handle [open $::env(ECO_ROUTE_NETS) w]
+    puts $handle [join $routed "\n"]
     close $handle
+    file delete $::env(ECO_ROUTE_DRC)
+    incr scratch_run
+    set log $build/${target_stage}_route_$scratch_run.log
+    if {[catch {exec {*}$::env(ECO_ROUTE_RUN) $log flow/metal_eco_route.tcl > /dev/null 2>@ stderr}]} {
+      puts "metal eco: FAIL, the scratch routing stopped, see $log"
+      exit 1
+    }
+    set violations 0
+    if {[file exists $::env(ECO_ROUTE_DRC)]} {
+      set handle [open $::env(ECO_ROUTE_DRC)]
+      set violations [regexp -all -line {^\s*violation type} [read $handle]]
+      close $handle
+    }
+    puts "metal eco: $label, scratch routing $scratch_run, [llength $routed] nets routed with every other wire\
+      held, $violations router violations"
+    if {!$violations} {
+      break
+    }
   }
-  puts "metal eco: $label, [llength $nets] nets routed, $violations router violations"
+
+  # Take the new wires back, each checked against the shapes that the scratch session drew
+  set handle [open $::env(ECO_ROUTE_WIRES)]
+  foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+    lassign $line name steps shapes
+    set net [$block findNet $name]
+    if {$name ni $nets} {
+      if {[wire_shapes $net] eq $shapes} {
+        continue
+      }
+      dict set gave_way $name 1
+    }
+    wire_build $net $steps
+    if {[wire_shapes $net] ne $shapes} {
+      puts "metal eco: FAIL, the wire of $name differs from the scratch session's"
+      exit 1
+    }
+  }
+  close $handle
   return $violations
 }
 
@@ -439,6 +604,23 @@ dict for {name entry} $cells_after {
   }
 }
 
+# No other wire may change: every net but those rerouted and those that gave way keeps its wire as it was
+set wires_changed {}
+set wires_held 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $rerouted $name] || [dict exists $gave_way $name]} {
+    continue
+  }
+  incr wires_held
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [join [wire_steps $net] "\n"]} {
+    lappend wires_changed $name
+  }
+}
+set clock_wires_changed [llength [lmap name [concat $wires_changed [dict keys $gave_way]] {
+  expr {[dict exists $clock_nets $name] ? $name : [continue]}
+}]]
+
 # Write the layout, then the report
 write_stage $target_stage
 set seconds [expr {[clock seconds] - $started}]
@@ -457,6 +639,12 @@ puts $handle "Nets rerouted: [dict size $rerouted] ([llength $new_nets] new)"
 foreach name [lsort [dict keys $rerouted]] {
   puts $handle "  $name"
 }
+puts $handle "Nets that gave way to the new wires: [dict size $gave_way]"
+foreach name [lsort [dict keys $gave_way]] {
+  puts $handle "  $name"
+}
+puts $handle "Wires changed on the $wires_held other nets: [llength $wires_changed], on the [dict size $clock_nets] clock\
+  nets: $clock_wires_changed"
 puts $handle ""
 puts $handle "Worst slack, ns, functional constraints, maximum-RC extraction"
 puts $handle [format "%-6s %-14s %9s %9s" check corner start eco]
@@ -492,6 +680,11 @@ if {$antenna_violations} {
 }
 if {[llength $changed]} {
   puts "metal eco: FAIL, [llength $changed] cells added, removed, moved or resized, first [lindex $changed 0]"
+  set status 1
+}
+if {[llength $wires_changed] || $clock_wires_changed} {
+  puts "metal eco: FAIL, [llength $wires_changed] wires changed beyond the rerouted nets, first\
+    [lindex $wires_changed 0], and $clock_wires_changed clock wires"
   set status 1
 }
 if {[llength $misses]} {
