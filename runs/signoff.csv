@@ -15,3 +15,19 @@ styrax_sync,setup_slack_ns,0.689673
 styrax_sync,synth_cells,46656
 styrax_sync,timed_endpoints,49936
 styrax_sync,wire_length_um,2.60626e+06
+styrax_sync_xcorr_floor,bench_corr_cycles,5.087
+styrax_sync_xcorr_floor,bench_lanes,24
+styrax_sync_xcorr_floor,cell_area_um2,663221
+styrax_sync_xcorr_floor,core_area_um2,2.78624e+06
+styrax_sync_xcorr_floor,corr_lane_cycles,122.088
+styrax_sync_xcorr_floor,die_area_um2,2.8593e+06
+styrax_sync_xcorr_floor,excepted_endpoints,270
+styrax_sync_xcorr_floor,exceptions,10
+styrax_sync_xcorr_floor,hold_slack_ns,0.101674
+styrax_sync_xcorr_floor,max_delays_ns,12.5
+styrax_sync_xcorr_floor,period_ns,12.5
+styrax_sync_xcorr_floor,power_mw,44.9635
+styrax_sync_xcorr_floor,setup_slack_ns,0.689746
+styrax_sync_xcorr_floor,synth_cells,46875
+styrax_sync_xcorr_floor,timed_endpoints,49936
+styrax_sync_xcorr_floor,wire_length_um,2.60843e+06
