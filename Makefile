@@ -256,6 +256,27 @@ test-clock-loss: $(BUILD)/$(SIGNED_STAGE).odb
 	grep -q "clock loss: FAIL, load one corner only" $(BUILD)/clock_loss_bad.log
 	@echo "test-clock-loss: the script refused two corners, as it must"
 
+# Enable timing of the four regional clock gates and the worst local one on a signed layout, setup at ss and hold
+# at ff, each corner in a session of its own with sign-off's parasitics and constraints. The targets read the layout
+# that CHECK_DATABASE names and never rebuild it, so that they can read an older run's folder.
+.PHONY: gate-enables test-gate-enables
+GATE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+GATE_OUT = $(BUILD)/analysis/gate_enables
+gate-enables test-gate-enables: CHECK_DATABASE ?= $(BUILD)/$(SIGNED_STAGE).odb
+gate-enables: $(MACRO_DIR)/done
+	$(foreach corner,$(GATE_CORNERS),CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) GATE_OUT=$(GATE_OUT) \
+	  FLOW_CORNERS=$(corner) $(LAYOUT_RUN) $(BUILD)/gate_enables_$(corner).log scripts/gate_enables.tcl &&) true
+	head -1 $(GATE_OUT)/gate_enables_$(firstword $(GATE_CORNERS)).csv > $(GATE_OUT)/gate_enables.csv
+	for corner in $(GATE_CORNERS); do tail -n +2 $(GATE_OUT)/gate_enables_$$corner.csv; done >> $(GATE_OUT)/gate_enables.csv
+	cut -d, -f1-10 $(GATE_OUT)/gate_enables.csv | column -s, -t
+
+# With two corners loaded the fast view would take the slow delays, so the script must refuse them
+test-gate-enables: $(MACRO_DIR)/done
+	! CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) GATE_OUT=$(BUILD)/analysis/gate_enables_bad \
+	  FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LAYOUT_RUN) $(BUILD)/gate_enables_bad.log scripts/gate_enables.tcl
+	grep -q "gate enables: FAIL, load one corner only" $(BUILD)/gate_enables_bad.log
+	@echo "test-gate-enables: the script refused two corners, as it must"
+
 # Cells, flops and area per unit of the synthesized netlist; UNIT_DETAIL lists the gates of some units by the
 # registers they feed
 .PHONY: unit-sizes

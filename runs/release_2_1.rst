@@ -309,6 +309,116 @@ On the first drill the new flag flop joins the counters' leaf net, and the route
 patch: the latest ``core_clk`` pin went from 3.459 to 3.472 ns, 28 ps inside the limit, 2 ps short of the 30 ps
 that the released layout keeps. The drill is not released, so this is listed and not mended.
 
+Clock gate enables
+------------------
+
+The enables of the regional gates are the state machine's next state, so they launch at full insertion delay into
+gates that see the clock about 3 ns earlier, within one cycle. ``make gate-enables`` times the enable pin
+(``GATE``) of each of the four regional gates and the worst of the 65 local gates' enables on a signed layout, with
+sign-off's parasitics and effective functional constraints: setup at ss, then hold at ff in a session of its own.
+It fails when a regional gate is missing or has no timed enable path, when two corners are loaded, or when a
+report does not read as expected (``make test-gate-enables`` shows it refusing two corners). It reads the layout
+that ``CHECK_DATABASE`` names and never rebuilds it. On run ``n13`` with its whole sign-off's output:
+
+.. code-block:: text
+
+   make gate-enables BUILD=build/n13 CHECK_DATABASE=build/n13/eco.odb SIGNOFF_OUT=build/signoff_n13_whole
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 9 27 9 9 8
+
+   * - Gate
+     - Check
+     - Slack
+     - Launched by
+     - Launch clock
+     - Gate clock
+     - Data path
+   * - ``u_gate_search``
+     - setup, ss
+     - +0.991
+     - ``u_sync_fsm.state[3]``
+     - 3.364
+     - 0.279
+     - 7.604
+   * - ``u_gate_cfo``
+     - setup, ss
+     - +1.030
+     - ``u_sync_fsm.state[3]``
+     - 3.364
+     - 0.279
+     - 7.688
+   * - ``u_gate_xcorr``
+     - setup, ss
+     - +1.049
+     - ``u_sync_fsm.state[3]``
+     - 3.364
+     - 0.279
+     - 7.545
+   * - ``u_gate_avg``
+     - setup, ss
+     - +1.122
+     - ``u_sync_fsm.state[3]``
+     - 3.364
+     - 0.279
+     - 7.618
+   * - worst local, ``u_stf_autocorr_c0_bw2.u_clock_gate_fetch``
+     - setup, ss
+     - +2.086
+     - ``u_core_reset.stage2``
+     - 3.366
+     - 1.858
+     - 8.041
+   * - ``u_gate_search``
+     - hold, ff
+     - +1.842
+     - ``u_cfg_regs.auto_rearm``
+     - 1.100
+     - 0.120
+     - 0.857
+   * - ``u_gate_cfo``
+     - hold, ff
+     - +1.976
+     - ``u_cfg_regs.auto_rearm``
+     - 1.100
+     - 0.120
+     - 0.924
+   * - ``u_gate_xcorr``
+     - hold, ff
+     - +1.947
+     - ``u_cfg_regs.auto_rearm``
+     - 1.100
+     - 0.120
+     - 0.963
+   * - ``u_gate_avg``
+     - hold, ff
+     - +1.925
+     - ``u_cfg_regs.auto_rearm``
+     - 1.100
+     - 0.120
+     - 0.942
+   * - worst local, ``u_stf_detect.u_clock_gate_square_bw2``
+     - hold, ff
+     - +0.623
+     - ``u_stf_detect.sum_valid[0]``
+     - 1.119
+     - 0.753
+     - 0.231
+
+Figures are in ns. The launch clock is the arrival at the launching register's clock pin and the gate clock the
+arrival at the gate's ``CLK`` pin, each derated as the check takes it (late launch and early gate for setup, the
+other way for hold). The data path runs from that clock pin to ``GATE``, clock-to-output included.
+
+The state register launches 3.08 ns after the regional gates see the clock, as the specification's budget has it.
+From launch to the gates' setup there are 8.60 ns (12.5 + 0.279 - 3.364 - 0.375 uncertainty + 0.029 credit - 0.474
+setup of the gate cell), 0.31 ns less than the budget's 8.9 ns, mostly because the budget takes the launch at 3.1 ns
+without the late derate. The 7.55 to 7.69 ns of clock-to-output and next-state logic leave +0.99 ns or more. Hold at the regional gates is set by the configuration bit
+``auto_rearm``, whose local gate's tree is early, and has more than 1.8 ns in hand. The worst local enables are the
+reset term of a buffer fetch gate for setup and ``stf_detect``'s sum strobe into its square gate for hold. All 65
+local gates have a timed enable at both corners. Sign-off's own slack at the same four regional pins
+(``sta.tsv`` of each corner's timing folder) differs from these by at most 2.5 ps.
+
 Sign-off of run n13
 -------------------
 
