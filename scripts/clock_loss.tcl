@@ -22,6 +22,8 @@ foreach file [list $database $sdc $spef] {
 }
 read_db $database
 set ::clock_tree_built 1
+# Sign-off writes its constraints with capacitance in fF, and the cells' unit is pF
+set_cmd_units -time ns -capacitance fF
 read_sdc $sdc
 read_spef $spef
 set block [ord::get_db_block]
