@@ -413,11 +413,12 @@ other way for hold). The data path runs from that clock pin to ``GATE``, clock-t
 The state register launches 3.08 ns after the regional gates see the clock, as the specification's budget has it.
 From launch to the gates' setup there are 8.60 ns (12.5 + 0.279 - 3.364 - 0.375 uncertainty + 0.029 credit - 0.474
 setup of the gate cell), 0.31 ns less than the budget's 8.9 ns, mostly because the budget takes the launch at 3.1 ns
-without the late derate. The 7.55 to 7.69 ns of clock-to-output and next-state logic leave +0.99 ns or more. Hold at the regional gates is set by the configuration bit
-``auto_rearm``, whose local gate's tree is early, and has more than 1.8 ns in hand. The worst local enables are the
-reset term of a buffer fetch gate for setup and ``stf_detect``'s sum strobe into its square gate for hold. All 65
-local gates have a timed enable at both corners. Sign-off's own slack at the same four regional pins
-(``sta.tsv`` of each corner's timing folder) differs from these by at most 2.5 ps.
+without the late derate. The 7.55 to 7.69 ns of clock-to-output and next-state logic leave +0.99 ns or more. Hold at
+the regional gates is set by the configuration bit ``auto_rearm``, whose local gate's tree is early, and has more
+than 1.8 ns in hand. The worst local enables are the reset term of a buffer fetch gate for setup and
+``stf_detect``'s sum strobe into its square gate for hold. All 65 local gates have a timed enable at both corners.
+Sign-off's own slack at the same four regional pins (``sta.tsv`` of each corner's timing folder) differs from these
+by at most 2.5 ps.
 
 Sign-off of run n13
 -------------------
