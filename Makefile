@@ -277,6 +277,29 @@ test-gate-enables: $(MACRO_DIR)/done
 	grep -q "gate enables: FAIL, load one corner only" $(BUILD)/gate_enables_bad.log
 	@echo "test-gate-enables: the script refused two corners, as it must"
 
+# Worst setup paths of a signed layout at ss with the place of every pin, the cell and wire delays and the hop
+# lengths, for comparing two layouts with scripts/path_moves.py. PLACES_ENDPOINTS may name a file of more endpoints,
+# such as another run's worst. Like gate-enables it reads the layout that CHECK_DATABASE names and never rebuilds it.
+.PHONY: path-places test-path-places
+PLACES_PATHS ?= 10
+PLACES_ENDPOINTS ?=
+PLACES_OUT ?= $(BUILD)/analysis/path_places
+path-places test-path-places: CHECK_DATABASE ?= $(BUILD)/$(SIGNED_STAGE).odb
+path-places: $(MACRO_DIR)/done
+	CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACES_OUT=$(PLACES_OUT) \
+	  PLACES_PATHS=$(PLACES_PATHS) PLACES_ENDPOINTS=$(PLACES_ENDPOINTS) FLOW_CORNERS=ss_100C_1v60 \
+	  $(LAYOUT_RUN) $(BUILD)/path_places.log scripts/path_places.tcl
+
+# An endpoint that the layout does not hold must stop the script
+test-path-places: $(MACRO_DIR)/done
+	mkdir -p $(BUILD)/analysis
+	echo 'u_stf_detect.no_such_register/D' > $(BUILD)/analysis/missing_endpoint.txt
+	! CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACES_OUT=$(BUILD)/analysis/path_places_bad \
+	  PLACES_PATHS=2 PLACES_ENDPOINTS=$(BUILD)/analysis/missing_endpoint.txt FLOW_CORNERS=ss_100C_1v60 \
+	  $(LAYOUT_RUN) $(BUILD)/path_places_bad.log scripts/path_places.tcl
+	grep -q "path places: FAIL, endpoint u_stf_detect.no_such_register/D not found" $(BUILD)/path_places_bad.log
+	@echo "test-path-places: the script stopped on the missing endpoint, as it must"
+
 # Cells, flops and area per unit of the synthesized netlist; UNIT_DETAIL lists the gates of some units by the
 # registers they feed
 .PHONY: unit-sizes

@@ -514,8 +514,10 @@ corrections to earlier rows are added below them, with the run that shows each. 
    * - G8
      - A make target that reads a layout (``make clock-loss``, ``make power-activity``) rebuilds that layout first
        when the flow files' content has changed since it was built, so an analysis of an older trial folder
-       replaces it. Run ``p3``'s layout was rebuilt this way before it was split.
+       replaces it. Run ``p3``'s layout was rebuilt this way before it was split, and run ``p4``'s placement
+       after its layout was signed (``runs/p4_n13_paths.rst``).
      - low
      - Analyse a trial folder before the flow changes, or name its database as up to date (``make -o``). The
-       signed folders are rebuilt from their own commit.
-     - runs ``p3``, ``p4``
+       signed folders are rebuilt from their own commit. ``make gate-enables`` and ``make path-places`` read the
+       layout that ``CHECK_DATABASE`` names and never rebuild it.
+     - runs ``p3`` and ``p4``, ``make gate-enables`` on run ``n13`` and ``make path-places`` on runs ``p4`` and ``n13``

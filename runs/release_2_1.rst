@@ -207,7 +207,8 @@ no gain from the tree.
 The repair margin acts on the data paths. With release 2.0's tree and the setup repairs aimed 0.55 ns past the
 limit, the repairs size up and buffer the adder chains: setup went to +0.545 ns at ss, hold stayed at +0.119 ns,
 the packet power fell to 46.74 mW, and only two endpoints stayed under +0.520 ns. Run ``n13`` is that flow with
-the new spare plan.
+the new spare plan. Its 0.145 ns more setup slack than ``p4`` came from the repairs landing
+differently on a placement that the spares nudged, not from the spares themselves (:doc:`p4_n13_paths`).
 
 Spare plan
 ----------
