@@ -256,6 +256,50 @@ test-clock-loss: $(BUILD)/$(SIGNED_STAGE).odb
 	grep -q "clock loss: FAIL, load one corner only" $(BUILD)/clock_loss_bad.log
 	@echo "test-clock-loss: the script refused two corners, as it must"
 
+# Enable timing of the four regional clock gates and the worst local one on a signed layout, setup at ss and hold
+# at ff, each corner in a session of its own with sign-off's parasitics and constraints. The targets read the layout
+# that CHECK_DATABASE names and never rebuild it, so that they can read an older run's folder.
+.PHONY: gate-enables test-gate-enables
+GATE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+GATE_OUT = $(BUILD)/analysis/gate_enables
+gate-enables test-gate-enables: CHECK_DATABASE ?= $(BUILD)/$(SIGNED_STAGE).odb
+gate-enables: $(MACRO_DIR)/done
+	$(foreach corner,$(GATE_CORNERS),CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) GATE_OUT=$(GATE_OUT) \
+	  FLOW_CORNERS=$(corner) $(LAYOUT_RUN) $(BUILD)/gate_enables_$(corner).log scripts/gate_enables.tcl &&) true
+	head -1 $(GATE_OUT)/gate_enables_$(firstword $(GATE_CORNERS)).csv > $(GATE_OUT)/gate_enables.csv
+	for corner in $(GATE_CORNERS); do tail -n +2 $(GATE_OUT)/gate_enables_$$corner.csv; done >> $(GATE_OUT)/gate_enables.csv
+	cut -d, -f1-10 $(GATE_OUT)/gate_enables.csv | column -s, -t
+
+# With two corners loaded the fast view would take the slow delays, so the script must refuse them
+test-gate-enables: $(MACRO_DIR)/done
+	! CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) GATE_OUT=$(BUILD)/analysis/gate_enables_bad \
+	  FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LAYOUT_RUN) $(BUILD)/gate_enables_bad.log scripts/gate_enables.tcl
+	grep -q "gate enables: FAIL, load one corner only" $(BUILD)/gate_enables_bad.log
+	@echo "test-gate-enables: the script refused two corners, as it must"
+
+# Worst setup paths of a signed layout at ss with the place of every pin, the cell and wire delays and the hop
+# lengths, for comparing two layouts with scripts/path_moves.py. PLACES_ENDPOINTS may name a file of more endpoints,
+# such as another run's worst. Like gate-enables it reads the layout that CHECK_DATABASE names and never rebuilds it.
+.PHONY: path-places test-path-places
+PLACES_PATHS ?= 10
+PLACES_ENDPOINTS ?=
+PLACES_OUT ?= $(BUILD)/analysis/path_places
+path-places test-path-places: CHECK_DATABASE ?= $(BUILD)/$(SIGNED_STAGE).odb
+path-places: $(MACRO_DIR)/done
+	CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACES_OUT=$(PLACES_OUT) \
+	  PLACES_PATHS=$(PLACES_PATHS) PLACES_ENDPOINTS=$(PLACES_ENDPOINTS) FLOW_CORNERS=ss_100C_1v60 \
+	  $(LAYOUT_RUN) $(BUILD)/path_places.log scripts/path_places.tcl
+
+# An endpoint that the layout does not hold must stop the script
+test-path-places: $(MACRO_DIR)/done
+	mkdir -p $(BUILD)/analysis
+	echo 'u_stf_detect.no_such_register/D' > $(BUILD)/analysis/missing_endpoint.txt
+	! CHECK_DATABASE=$(CHECK_DATABASE) SIGNOFF_OUT=$(SIGNOFF_OUT) PLACES_OUT=$(BUILD)/analysis/path_places_bad \
+	  PLACES_PATHS=2 PLACES_ENDPOINTS=$(BUILD)/analysis/missing_endpoint.txt FLOW_CORNERS=ss_100C_1v60 \
+	  $(LAYOUT_RUN) $(BUILD)/path_places_bad.log scripts/path_places.tcl
+	grep -q "path places: FAIL, endpoint u_stf_detect.no_such_register/D not found" $(BUILD)/path_places_bad.log
+	@echo "test-path-places: the script stopped on the missing endpoint, as it must"
+
 # Cells, flops and area per unit of the synthesized netlist; UNIT_DETAIL lists the gates of some units by the
 # registers they feed
 .PHONY: unit-sizes
