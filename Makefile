@@ -248,6 +248,29 @@ clock-loss: $(BUILD)/$(SIGNED_STAGE).odb
 	CHECK_DATABASE=$< SIGNOFF_OUT=$(SIGNOFF_OUT) LOSS_PATHS=$(LOSS_PATHS) LOSS_OUT=$(BUILD)/analysis/clock_loss \
 	  FLOW_CORNERS=ss_100C_1v60 $(LAYOUT_RUN) $(BUILD)/clock_loss.log scripts/clock_loss.tcl
 
+# Clock nets' extracted capacitance and their drivers' arrivals on a layout, with the clock report's extraction, to
+# compare two layouts' clock reports net by net (scripts/clock_compare.py)
+.PHONY: clock-parasitics
+CLOCK_DATABASE ?= $(BUILD)/$(SIGNED_STAGE).odb
+CLOCK_PARASITICS_OUT ?= $(BUILD)/analysis/clock_parasitics
+clock-parasitics: $(CLOCK_DATABASE)
+	mkdir -p $(dir $(CLOCK_PARASITICS_OUT))
+	CHECK_DATABASE=$< CLOCK_PARASITICS_OUT=$(CLOCK_PARASITICS_OUT) FLOW_CORNERS=ss_100C_1v60 \
+	  $(LAYOUT_RUN) $(CLOCK_PARASITICS_OUT).log scripts/clock_parasitics.tcl
+
+# Free spare cells within the ECO mapper's reach of each clock region's registers, on a layout (SPARE_BEFORE: the
+# dump of the layout before a fix, to list the spares that the fix took)
+.PHONY: spare-pool
+SPARE_POOL_OUT ?= $(BUILD)/analysis/spare_pool
+SPARE_BEFORE ?=
+spare-pool: CHECK_DATABASE ?= $(BUILD)/$(SIGNED_STAGE).odb
+spare-pool: $(MACRO_DIR)/done
+	mkdir -p $(dir $(SPARE_POOL_OUT))
+	CHECK_DATABASE=$(CHECK_DATABASE) SPARE_POOL_DUMP=$(SPARE_POOL_OUT).tsv FLOW_CORNERS=ss_100C_1v60 \
+	  $(LAYOUT_RUN) $(SPARE_POOL_OUT).log scripts/spare_pool.tcl
+	python3 scripts/spare_pool.py $(SPARE_POOL_OUT).tsv $(if $(SPARE_BEFORE),--before $(SPARE_BEFORE)) \
+	  --csv $(SPARE_POOL_OUT).csv
+
 # With two corners loaded the fast corner's clock would mix in: the script must refuse
 .PHONY: test-clock-loss
 test-clock-loss: $(BUILD)/$(SIGNED_STAGE).odb
@@ -309,9 +332,11 @@ unit-sizes: $(SYNTH_DIR)/synth.v
 	  $(foreach unit,$(UNIT_DETAIL),--detail $(unit))
 
 # Sign-off: the whole command on the signed layout, then the project's own scripts on the same layout, and the
-# floorplan check on the placed design for the starting utilization. RELEASE=1 applies the release bars, and
-# RECORD=1 writes the run's main figures to runs/signoff.csv.
+# floorplan check on the placed design for the starting utilization; then each released metal-only fix on that
+# layout, in the same way (eco/eco.mk). RELEASE=1 applies the release bars, and RECORD=1 writes the run's main
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
+RELEASED_ECOS := eco/xcorr_floor
 signoff: eco views
 	@test -n "$(SIGNED_STAGE)" || { echo "signoff: no stage in signoff/styrax_sync.toml"; exit 1; }
 	status=0; \
@@ -321,6 +346,7 @@ signoff: eco views
 	$(MAKE) check-floorplan CHECK_STAGE=$(SIGNED_STAGE) || status=1; \
 	$(MAKE) $(BUILD)/$(SIGNED_STAGE).v && tests/scan_sim.sh $(BUILD)/$(SIGNED_STAGE).v || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(foreach patch,$(RELEASED_ECOS),$(MAKE) eco-release ECO_PATCH=$(patch) ECO_START=$(BUILD) || status=1;) \
 	exit $$status
 
 # ---------------------------------------------------------------------------------------------------------------

@@ -53,8 +53,18 @@ puts "metal eco route: [dict size $routed] nets to route, $held nets held with $
 
 # Keep the new wires two tracks clear of each clock wire on its layer, since extraction counts a new neighbour into
 # the clock net's capacitance: a wire of the patch beside clock wires moved a latest clock pin by 6 ps with every
-# clock wire held. Each clock wire gets a copy widened on every side, except where that copy would cover a pin of
-# a net to route.
+# clock wire held. Each clock wire gets a copy widened on every side, so that the router still reaches the pins to
+# route in one of two ways (ECO_CLOCK_CLEAR):
+# - drop, the stage's way: a copy that would come within its reach of such a pin is left out whole. On the
+#   correlator floor's patch a net that gave way then ran 241 um beside a met4 trunk of the xcorr tree, 0.645 um
+#   from it, which added 12.7 fF to that trunk and moved the latest clock pin by 7 ps.
+# - holes: the copy is kept but for a hole around each such pin. On the same patch the router then left a short and
+#   two antenna violations after three tries, with 54 nets giving way for the stage's 22.
+set clock_clear [expr {[info exists ::env(ECO_CLOCK_CLEAR)] ? $::env(ECO_CLOCK_CLEAR) : "drop"}]
+if {$clock_clear ni {drop holes}} {
+  puts "metal eco route: FAIL, ECO_CLOCK_CLEAR is $clock_clear, not drop or holes"
+  exit 1
+}
 set clock_clear_tracks 2
 set pin_boxes {}
 foreach name [dict keys $routed] {
@@ -64,10 +74,45 @@ foreach name [dict keys $routed] {
     lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# Proc to take some holes out of a box: the pieces of the box that no hole covers, as boxes
+proc box_minus_holes {box holes} {
+  if {![llength $holes]} {
+    return [list $box]
+  }
+  lassign $box x1 y1 x2 y2
+  set rest [lrange $holes 1 end]
+  lassign [lindex $holes 0] hx1 hy1 hx2 hy2
+  if {$hx2 <= $x1 || $hx1 >= $x2 || $hy2 <= $y1 || $hy1 >= $y2} {
+    return [box_minus_holes $box $rest]
+  }
+  set pieces {}
+  if {$hx1 > $x1} {
+    lappend pieces [list $x1 $y1 $hx1 $y2]
+  }
+  if {$hx2 < $x2} {
+    lappend pieces [list $hx2 $y1 $x2 $y2]
+  }
+  set mx1 [expr {max($x1, $hx1)}]
+  set mx2 [expr {min($x2, $hx2)}]
+  if {$hy1 > $y1} {
+    lappend pieces [list $mx1 $y1 $mx2 $hy1]
+  }
+  if {$hy2 < $y2} {
+    lappend pieces [list $mx1 $hy2 $mx2 $y2]
+  }
+  set result {}
+  foreach piece $pieces {
+    lappend result {*}[box_minus_holes $piece $rest]
+  }
+  return $result
+}
+
 set handle [open $::env(ECO_ROUTE_CLOCKS)]
 set clock_names [split [string trim [read $handle]] "\n"]
 close $handle
 set cleared 0
+set holed 0
 foreach name $clock_names {
   set net [$block findNet $name]
   if {$net eq "NULL" || ![$net isSpecial] || [dict exists $routed $name]} {
@@ -80,26 +125,35 @@ foreach name $clock_names {
       }
       set layer [$box getTechLayer]
       set reach [expr {$clock_clear_tracks * [$layer getPitch]}]
-      set x1 [expr {[$box xMin] - $reach}]
-      set y1 [expr {[$box yMin] - $reach}]
-      set x2 [expr {[$box xMax] + $reach}]
-      set y2 [expr {[$box yMax] + $reach}]
-      set covers 0
+      set widened [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+        [expr {[$box yMax] + $reach}]]
+      set holes {}
       foreach pin_box $pin_boxes {
         lassign $pin_box pin_x1 pin_y1 pin_x2 pin_y2
-        if {$x2 > $pin_x1 - $reach && $x1 < $pin_x2 + $reach && $y2 > $pin_y1 - $reach && $y1 < $pin_y2 + $reach} {
-          set covers 1
-          break
+        set hole [list [expr {$pin_x1 - $reach}] [expr {$pin_y1 - $reach}] [expr {$pin_x2 + $reach}] \
+          [expr {$pin_y2 + $reach}]]
+        lassign $hole hx1 hy1 hx2 hy2
+        lassign $widened x1 y1 x2 y2
+        if {$hx2 > $x1 && $hx1 < $x2 && $hy2 > $y1 && $hy1 < $y2} {
+          lappend holes $hole
         }
       }
-      if {!$covers} {
-        odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 NONE
+      set pieces [box_minus_holes $widened $holes]
+      if {[llength $pieces] != 1 || [lindex $pieces 0] ne $widened} {
+        incr holed
+        if {$clock_clear eq "drop"} {
+          set pieces {}
+        }
+      }
+      foreach piece $pieces {
+        odb::dbSBox_create $special_wire $layer {*}$piece NONE
         incr cleared
       }
     }
   }
 }
-puts "metal eco route: $cleared clock wires kept $clock_clear_tracks tracks clear"
+puts "metal eco route: $holed clock wires near pins to route, [expr {$clock_clear eq "drop" ? "left without a copy" : "with holes around those pins"}]"
+puts "metal eco route: $cleared widened pieces of clock wire keep new wires $clock_clear_tracks tracks clear"
 
 # Route them on met1 to met4, bridging antennas with metal as the stage always has
 set_routing_layers -signal $signal_layers -clock $clock_layers
