@@ -335,7 +335,8 @@ Addresses not listed read as zero and ignore writes.
      - ``XCORR_THRESHOLD``
      - RW
      - 0x0040
-     - [15:0] a peak is confirmed only if its metric is at least this value times 128
+     - [15:0] a peak is confirmed only if its metric is at least this value times 128; from release 2.2 a value
+       of 0 acts as 1 and reads back as 0 (release 2.1 and earlier confirm every peak at 0)
    * - 0x0A
      - ``CFO_WORD``
      - RO

@@ -312,6 +312,11 @@ through the 128-sample confirmation pass and until the average that follows has 
 schedule`_). The skip comes for a peak early in a long search, within the first 94 positions or more at the
 ``SEARCH_LENGTH`` clamp. The 1 MHz search has no confirmation, since its 128-tap reference spans both LTS, and
 t = p\ :sub:`max`. A search is confirmed if M\ :sub:`max` >= 128 ``XCORR_THRESHOLD``.
+From release 2.2 a threshold of 0 acts as 1, as a length of 0 does in ``PLATEAU_BW2`` and ``SEARCH_LENGTH``: a
+search is confirmed if M\ :sub:`max` >= 128 max(``XCORR_THRESHOLD``, 1), and the register reads back what was
+written. Release 2.1 and earlier confirm every search at a threshold of 0, a search over samples of exact zero
+included, whose confirmation pass then ties as well and puts the timing index 128 positions before the searched
+range. Every threshold from 1 up behaves the same in all releases.
 
 Outcome. A 2 MHz packet is averaged and handed over after a confirmed search, and aborts at once after an
 unconfirmed one. A dual packet takes confirmed\ :sub:`2`, M\ :sub:`2` and t\ :sub:`2` from its first search, averages

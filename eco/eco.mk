@@ -12,6 +12,8 @@ ECO_BUILD ?= build/eco_$(ECO_NAME)
 ECO_START ?= $(BUILD)
 ECO_START_DB := $(ECO_START)/eco.odb
 ECO_REACH ?= 200
+# A Python with the klayout module, for the mask comparison
+PYTHON_EXE ?= python3
 ECO_TOP = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(ECO_PATCH)/patch.sv | head -1)
 
 # The stage's own copies of the SRAM views, which its layout scripts and its sign-off read from its build folder
@@ -21,7 +23,7 @@ ECO_MACRO_LIBS := $(foreach m,$(SRAM_MASTERS),$(ECO_MACRO_DIR)/$(m)_TT_1p8V_25C.
 ECO_ENV = BUILD=$(ECO_BUILD) MACRO_LEFS="$(ECO_MACRO_LEFS)" MACRO_LIBS="$(ECO_MACRO_LIBS)"
 
 .PHONY: metal-eco eco-equivalence eco-sim eco-drill-sim test-eco-sim eco-clock-report eco-signoff test-metal-eco \
-  eco-views eco-case eco-release test-eco-sim-rtl
+  eco-views eco-case eco-release test-eco-sim-rtl eco-patch-timing eco-masks test-eco-masks
 
 $(ECO_MACRO_DIR)/done: $(ECO_START)/macros/done
 	mkdir -p $(ECO_MACRO_DIR)
@@ -138,6 +140,29 @@ test-eco-sim: test-eco-sim-rtl $(ECO_START)/eco.v
 # The project's clock report on the patched layout
 eco-clock-report: $(ECO_BUILD)/metal_eco.odb
 	CHECK_DATABASE=$< $(ECO_ENV) $(LAYOUT_RUN) $(ECO_BUILD)/clock_report.log flow/clock_report.tcl
+
+# Setup and hold through every spare output that the fix uses, in each mode at each corner, each in a session of its
+# own with the ECO sign-off's parasitics and effective constraints (ECO_SIGNOFF_DIR, a whole run's output folder)
+ECO_SIGNOFF_DIR ?= $(ECO_BUILD)/../signoff/styrax_sync_$(ECO_NAME)
+ECO_PATCH_TIMING := $(ECO_BUILD)/analysis/patch_timing
+eco-patch-timing: $(ECO_BUILD)/metal_eco.odb
+	mkdir -p $(ECO_PATCH_TIMING)
+	$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),CHECK_DATABASE=$< SIGNOFF_OUT=$(ECO_SIGNOFF_DIR) \
+	  PATCH_MODE=$(mode) PATCH_TIMING_OUT=$(ECO_PATCH_TIMING)/$(mode)_$(corner).csv FLOW_CORNERS=$(corner) $(ECO_ENV) \
+	  $(LAYOUT_RUN) $(ECO_PATCH_TIMING)/$(mode)_$(corner).log scripts/patch_timing.tcl &&)) true
+	grep -h "patch timing: [a-z]* " $(ECO_PATCH_TIMING)/*.log | grep -v "FAIL\|PASS\|constraints"
+
+# The masks that the fix changes: the placed cells and macros of the start and of the patched layout compared, then
+# their routing layer by layer (scripts/gds_layer_diff.py); test-eco-masks shows it failing on a moved cell
+eco-masks: $(ECO_BUILD)/metal_eco.gds
+	mkdir -p $(ECO_BUILD)/analysis
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(ECO_START)/eco.gds $< | tee $(ECO_BUILD)/analysis/masks.log
+test-eco-masks: $(ECO_BUILD)/metal_eco.gds
+	mkdir -p $(ECO_BUILD)/analysis
+	$(PYTHON_EXE) tests/moved_cell_gds.py $< $(ECO_BUILD)/analysis/moved_cell.gds
+	! $(PYTHON_EXE) scripts/gds_layer_diff.py $< $(ECO_BUILD)/analysis/moved_cell.gds > $(ECO_BUILD)/analysis/masks_moved.log
+	grep -q "placed cells differ" $(ECO_BUILD)/analysis/masks_moved.log
+	@echo "test-eco-masks: the comparison failed on the moved cell, as it must"
 
 # Hand-off views of the patched layout: netlist, LEF, SPEF, pin order and GDS in one session, then each mode's SDC
 # and each corner's Liberty in a session of its own
