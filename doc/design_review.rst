@@ -10,7 +10,8 @@ findings of the review of release 1.0 and the faults found while release 1.1 add
 E1 to E7 are the findings of the review of release 1.1 and the faults found while release 1.2 added the spare cells,
 the decaps and the metal-only ECO stage. Rows F1 to F18 are the findings of the review of release 1.2 and what the
 area recovery and the derivative outline of release 2.0 found. Rows G1 to G8 are what release 2.1 found, and
-corrections to earlier rows are added below them, with the run that shows each. Bench runs are the
+rows H1 to H6 the findings of the review of release 2.1 and what release 2.2's metal-only fix found. Corrections
+to earlier rows are added below them, with the run that shows each. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
 .. list-table::
@@ -521,3 +522,48 @@ corrections to earlier rows are added below them, with the run that shows each. 
        signed folders are rebuilt from their own commit. ``make gate-enables`` and ``make path-places`` read the
        layout that ``CHECK_DATABASE`` names and never rebuild it.
      - runs ``p3`` and ``p4``, ``make gate-enables`` on run ``n13`` and ``make path-places`` on runs ``p4`` and ``n13``
+   * - H1
+     - ``XCORR_THRESHOLD`` = 0 confirms a search over samples of exact zero; the confirmation pass ties as well, and
+       the block hands over the samples 128 positions before the searched range as the averaged LTF
+       (``zero_search``).
+     - medium
+     - Released as a metal-only fix, ``eco/xcorr_floor``: a threshold of 0 acts as 1. The RTL, model and case change
+       is a patch that make applies to a copy, so that release 2.1's layout still builds from ``rtl/``.
+     - ``make eco-case`` (fails on release 2.1's RTL, passes on the copy, runs ``c1`` and ``r7``), ``make
+       test-eco-sim-rtl`` in CI, ``make eco-sim test-eco-sim``, sign-off of ``styrax_sync_xcorr_floor`` (run ``r7``)
+   * - H2
+     - The gate-enable loops are the first known risk, and their own figures were not drawn out.
+     - medium
+     - ``make gate-enables`` on release 2.2's layout gives each regional gate's enable at ss and ff, with its
+       launching register and the gate's clock arrival, and the worst local gate's: +0.991 ns setup and +0.623 ns
+       hold at the least.
+     - ``make gate-enables`` on run ``r7``'s ECO layout, ``make test-gate-enables``
+   * - H3
+     - The metal-only stage moved clock wires near its patch, and the clock report moved with them (run ``x3``).
+     - medium
+     - The stage routes the patch in a scratch session in which every other wire is held and each clock wire has a
+       copy widened by two tracks; no clock wire changes. The report still moves by 7 ps: a net that gave way ran
+       241 um beside a met4 trunk where the widened copy was left out for a nearby pin, adding 12.7 fF. Holes
+       around the pins instead did not route (run ``x5``). The limit holds with 34 ps.
+     - runs ``x4`` to ``x6``, ``make clock-parasitics``, ``scripts/clock_compare.py``, ``scripts/wire_neighbours.py``
+   * - H4
+     - The setup slack of runs ``p4`` and ``n13`` differs by 0.145 ns though only the spare plan differs.
+     - low
+     - Placement variation carried by the repairs: no spare cell lies on the worst paths, and the cells moved about a
+       micron (``runs/p4_n13_paths.rst``).
+     - ``make path-places`` on runs ``p4`` and ``n13``, ``scripts/path_moves.py``
+   * - H5
+     - A metal-only fix must leave the base layers, ``via4`` and ``met5`` as signed, and the chip needs to know
+       which masks change.
+     - medium
+     - Sign-off's frozen check keeps base layers, placement, clock tree, ports, pins, pin order, outline and the
+       layers ``via4`` and ``met5`` against release 2.1's signed layout. ``make eco-masks`` compares the GDS files:
+       ``mcon`` to ``met4`` change, ``li1`` only inside the cells' pins.
+     - sign-off ``frozen`` (run ``r7``), ``make eco-masks``, ``make test-eco-masks`` (a moved cell)
+   * - H6
+     - A make target run with the fix's build folder as ``BUILD`` remade the stage's copy of the SRAM views, and the
+       next ECO target then remade the stage (row G8 again).
+     - low
+     - The remade ``metal_eco.def`` was byte for byte the signed one. Run analyses of a fix with the signed
+       layout's ``BUILD`` and name the fix's database with ``CHECK_DATABASE``.
+     - run ``r7``'s folder, ``make eco-patch-timing``

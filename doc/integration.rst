@@ -5,8 +5,9 @@ This page tells you what you need to place ``styrax_sync`` in the station chip: 
 views, the timing at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only
 fixes. The behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
 
-The power, decoupling, spare cell, metal-only fix and IR figures on this page are from run ``n13``, the layout of
-release 2.1: the ECO stage (``eco.odb``) of the layout that ``make`` built from the RTL of commit 0988629 with the
+Release 2.2 is release 2.1's layout with one fix on the metal masks; its change note comes first below, with the
+figures of runs ``x6`` and ``r7``. The power, decoupling, spare cell, metal-only fix and IR figures elsewhere on
+this page are from run ``n13``, the layout of release 2.1, which release 2.2 keeps below ``mcon``: the ECO stage (``eco.odb``) of the layout that ``make`` built from the RTL of commit 0988629 with the
 flow of release 2.1, on release 2.0's outline, pins and synthesized netlist. Release 2.1 differs from release 2.0 in
 its spare cells and in its repairs, which aim 0.55 ns past the setup limit. The whole sign-off of run ``n13``
 passed, and its output gives the figures of sign-off's own checks (the power total and the IR drop). The outline,
@@ -14,6 +15,195 @@ pins, views, port timing, clock and scan sections still give release 2.0's figur
 run's name. The outline, pins and netlist are the same in both, and run ``n13``'s clock figures are in the README.
 A figure that names run ``m8`` is from release 1.2, the layout of the larger outline, and is there for comparison.
 Each figure names the make target or the log that gives it, and those targets are rerun on every new layout.
+
+Change note: release 2.2
+------------------------
+
+Release 2.2 is release 2.1's layout with one fix made on the metal masks alone (``runs/release_2_2.rst``, runs
+``x6`` and ``r7``). Take its hand-off views from ``build/eco_xcorr_floor/views`` (``make eco-views
+ECO_PATCH=eco/xcorr_floor``, run by ``make signoff``): the netlist, the GDS, and SPEF and Liberty for each corner
+are new; the LEF and the pin order are release 2.1's, and sign-off's ``rebuilt`` check shows them equal.
+
+Function. ``XCORR_THRESHOLD`` = 0 now acts as 1: a search is confirmed only if its peak metric is at least 128.
+Release 2.1 confirmed every search at 0, a search over samples of exact zero included, and then handed over the
+samples 128 positions before the searched range as the averaged LTF. Every threshold from 1 up behaves as before,
+and the register reads back what was written (:doc:`interface`, :doc:`specification`). No port, register,
+latency or timing budget changes. The function of release 2.2 is ``rtl/`` with ``eco/xcorr_floor/source.patch``
+applied (``make build/eco_xcorr_floor/source/done ECO_PATCH=eco/xcorr_floor`` writes that copy); the repository's
+``rtl/`` stays release 2.1's, from which the base layers were made.
+
+Masks. ``make eco-masks`` compares the two GDS files (run ``r7``). Every cell and macro is placed and drawn as
+before. The masks that change are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and
+``met4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layers
+     - Release 2.2 against 2.1
+     - Shown by
+   * - wells, diffusion, implants, ``poly``, ``licon1``
+     - unchanged
+     - sign-off ``frozen`` (base layers, placement with fill); every placed cell drawn and placed alike
+   * - ``li1``
+     - unchanged as a mask: the new ``mcon`` landing pads lie inside the cells' own ``li1`` pins
+     - ``make eco-masks``
+   * - ``mcon`` to ``met4``
+     - changed: 143 ``mcon``, 738 ``via``, 492 ``via2`` and 370 ``via3`` polygons of difference, 321 um2 of
+       ``met1``, 309 um2 of ``met2``, 1,187 um2 of ``met3`` and 720 um2 of ``met4``
+     - ``make eco-masks``
+   * - ``via4``, ``met5``
+     - unchanged
+     - sign-off ``frozen`` (layers ``via4``, ``met5``) and ``make eco-masks``
+
+Spares used. 13 spare cells in three groups, farthest 69.1 um from what each connects to: in ``spare_g003``
+(about 998, 798 um) a ``nor2_1``; in ``spare_g004`` (about 1,168, 806 um) an ``a21oi_1``, a ``buf_4``, a ``nand4_1``,
+two ``nor2_1`` and a ``nor3_1``; in ``spare_g017`` (about 1,046, 808 um) an ``a21oi_1``, a ``nand4_1``, two
+``nor2_1``, an ``o21ai_1`` and a ``buf_8`` that the stage added for slew. The fix adds, removes, moves and resizes no
+cell.
+
+Timing through the patch. Every path through the patch ends at ``u_xcorr_peak.xcorr_found``. With sign-off's
+parasitics and constraints (``make eco-patch-timing``, run ``r7``), setup has +8.008 ns at ss, +10.116 ns at tt
+and +10.900 ns at ff in the functional mode and more than 35 ns in the shift mode; hold has +1.563 ns at ss,
++0.772 ns at tt and +0.439 ns at ff in both modes. The block's own slack is release 2.1's: +0.690 ns setup (func,
+ss) and +0.102 ns hold (func, ff). The clock report moves by 7 ps: the latest ``core_clk`` pin is 3.466 ns, 34 ps
+inside the 3.5 ns limit, and the skew 0.445 ns, because a net that gave way to the patch runs beside a clock trunk
+(``runs/release_2_2.rst``). Take the ``core_clk`` latency of the new Liberty views, not release 2.1's.
+
+Spare pool for the next fix. Free spare cells within the mapper's 200 um reach of at least one register of each
+clock region, after the fix (``make spare-pool CHECK_DATABASE=build/eco_xcorr_floor/metal_eco.odb``, run ``x6``;
+1,268 of 1,281 spare cells are free):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 6 6 6 6 6 6 6 6 6 6 6 6 6 6
+
+   * - Region
+     - Groups
+     - ``nand2_1``
+     - ``nor2_1``
+     - ``and4_1``
+     - ``inv_2``
+     - ``nand3_1``
+     - ``nand4_1``
+     - ``nor3_1``
+     - ``a21o_1``
+     - ``a21oi_1``
+     - ``o21ai_1``
+     - ``xor2_1``
+     - ``buf_4``
+     - ``buf_8``
+     - ``dfrtp_1``
+     - ``sdlclkp_1``
+   * - ``root``
+     - 27
+     - 72
+     - 40
+     - 48
+     - 48
+     - 21
+     - 19
+     - 20
+     - 21
+     - 25
+     - 26
+     - 22
+     - 25
+     - 21
+     - 49
+     - 22
+   * - ``search``
+     - 57
+     - 141
+     - 79
+     - 84
+     - 84
+     - 27
+     - 25
+     - 26
+     - 27
+     - 55
+     - 56
+     - 27
+     - 56
+     - 26
+     - 83
+     - 27
+   * - ``cfo``
+     - 32
+     - 87
+     - 51
+     - 55
+     - 55
+     - 23
+     - 22
+     - 23
+     - 23
+     - 31
+     - 30
+     - 23
+     - 31
+     - 22
+     - 55
+     - 23
+   * - ``xcorr``
+     - 59
+     - 138
+     - 75
+     - 81
+     - 82
+     - 22
+     - 20
+     - 21
+     - 23
+     - 57
+     - 58
+     - 23
+     - 58
+     - 22
+     - 82
+     - 23
+   * - ``avg``
+     - 31
+     - 77
+     - 42
+     - 49
+     - 49
+     - 19
+     - 16
+     - 17
+     - 20
+     - 28
+     - 29
+     - 19
+     - 30
+     - 18
+     - 50
+     - 19
+   * - ``reg_clk`` (register port)
+     - 7
+     - 17
+     - 11
+     - 11
+     - 11
+     - 3
+     - 4
+     - 4
+     - 4
+     - 7
+     - 7
+     - 4
+     - 7
+     - 4
+     - 10
+     - 4
+
+All 13 of the fix's spares lie within reach of the ``root``, ``search``, ``xcorr`` and ``avg`` regions, and 7 of
+them within reach of ``cfo`` (the ``search`` region now reaches 79 ``nor2_1`` and 25 ``nand4_1`` where it reached 84
+and 27). Every ``core_clk``
+region still reaches at least 27 groups and at least 16 cells of every type. The 50 ``reg_clk`` registers of the
+register port reach 7 groups, with 3 to 17 cells of each type, none of them taken by this fix.
 
 Outline and pins
 ----------------
@@ -923,9 +1113,15 @@ give a fix those two files as well, as ``eco/drill`` and ``eco/xcorr_floor`` hav
 
    * - File
      - Contents
-   * - ``rtl.patch``
-     - The change to the RTL, which make applies to a copy in the build folder. The copy, synthesized with the
-       normal script, is the reference for the equivalence check and the sign-off of the changed layout.
+   * - ``*.patch``
+     - The change to the project, for ``patch -p1``, which make applies to a copy of the project in the build
+       folder (``build/eco_NAME/source``): the RTL, and where the function changes the reference model and the
+       case generator too (``eco/xcorr_floor/source.patch``). The copy's RTL, synthesized with the normal script, is
+       the reference for the equivalence check and the sign-off of the changed layout, which runs in the copy.
+       The drill's ``rtl.patch`` changes the RTL alone.
+   * - ``cases.txt``
+     - Optional: the test cases that the patched model writes anew in the copy, each with the testbench run that
+       plays it (``make eco-case`` runs them on the copy and on the released RTL).
    * - ``patch.sv``
      - The new logic as one module. Its inputs are signals that the signed netlist already has, its outputs the
        signals that replace existing ones, and its registers keep the names that the RTL change gives them.
@@ -981,7 +1177,9 @@ an ``mcon`` on the pin's ``li1`` and runs on ``met1`` and up. The cells' own ``l
 their drawn layouts and stay with them, but ``li1`` is not held in the frozen check, because each new ``mcon``
 brings its landing pad on ``li1`` inside the pin; the router lays no ``li1`` wire.
 
-Two drills, neither released, show the stage on release 2.1's layout (run ``n13``). Both records, with the spares
+Two drills show the stage on release 2.1's layout (run ``n13``). The second, ``eco/xcorr_floor``, is released as
+release 2.2 (the change note at the top of this page, ``runs/release_2_2.rst``); the table gives its first
+trial, run ``x3``, before the stage held the other wires. Both records, with the spares
 used, the nets rerouted, the slack and the sign-off excerpts, are in ``runs/eco_drill.rst`` and
 ``runs/eco_xcorr_floor.rst``.
 

@@ -443,5 +443,50 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 570,269
      - :doc:`eco_xcorr_floor`
+   * - ``c1``
+     - the case ``zero_search`` on the patched copy and on release 2.1's RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_2_2`
+   * - ``x4``
+     - metal-only fix ``xcorr_floor`` on run n13 with every other wire held; whole sign-off with ``RECORD=1``
+     - +0.690
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 570,269
+     - :doc:`release_2_2`
+   * - ``x5``
+     - ``x4`` with holes in the clock wires' widened copies (``ECO_CLOCK_CLEAR=holes``); the stage failed
+     - 
+     - 
+     - 
+     - 
+     - 1 short
+     - 570,269
+     - :doc:`release_2_2`
+   * - ``x6``
+     - ``x4`` repeated on commit 9b7ca9e; clock nets compared, power, decap and spare pool
+     - +0.557 (stage)
+     - 0
+     - +0.129 (stage)
+     - 
+     - 0
+     - 570,269
+     - :doc:`release_2_2`
+   * - ``r7``
+     - release sign-off of commit 9b7ca9e: release 2.1's layout and the fix
+     - +0.690
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 570,269
+     - :doc:`release_2_2` (release 2.2)
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
