@@ -63,7 +63,8 @@ two ``nor2_1`` and a ``nor3_1``; in ``spare_g017`` (about 1,046, 808 um) an ``a2
 ``nor2_1``, an ``o21ai_1`` and a ``buf_8`` that the stage added for slew. The fix adds, removes, moves and resizes no
 cell.
 
-Timing through the patch. Every path through the patch ends at ``u_xcorr_peak.xcorr_found``. With sign-off's
+Timing through the patch. The worst path through the patch ends at ``u_xcorr_peak.xcorr_found`` in each mode at
+every corner. With sign-off's
 parasitics and constraints (``make eco-patch-timing``, run ``r7``), setup has +8.008 ns at ss, +10.116 ns at tt
 and +10.900 ns at ff in the functional mode and more than 35 ns in the shift mode; hold has +1.563 ns at ss,
 +0.772 ns at tt and +0.439 ns at ff in both modes. The block's own slack is release 2.1's: +0.690 ns setup (func,

@@ -1,11 +1,12 @@
-Release 2.2, the correlator's confirmation floor in metal only (runs c1, x4 to x6 and r7)
-=========================================================================================
+Release 2.2, the correlator's confirmation floor in metal only (runs c1, x4 to x6, r7 and r8)
+==============================================================================================
 
 Release 2.2 is release 2.1's layout (run ``n13``) with the fix ``eco/xcorr_floor`` made on the metal masks alone.
-Its function is ``rtl/`` with ``eco/xcorr_floor/source.patch`` applied. Release 2.2 is commit 9b7ca9e, and run
-``r7`` signed it off from a clean clone: one ``make signoff RELEASE=1`` rebuilt release 2.1's layout and the fix,
-and both sign-off configurations ended in ``SIGNOFF PASS`` with the release bars. Every figure below names the run
-that made it; runs ``x6`` and ``r7`` give the same ECO layout (``metal_eco.def`` byte for byte).
+Its function is ``rtl/`` with ``eco/xcorr_floor/source.patch`` applied. Release 2.2 is commit 6af7a61, and run
+``r8`` signed it off from a clean clone: one ``make signoff RELEASE=1`` rebuilt release 2.1's layout and the fix,
+and both sign-off configurations ended in ``SIGNOFF PASS`` with the release bars. Run ``r7`` had done the same on
+commit 9b7ca9e, before this record and the documents were written, and most figures here are its. Every figure below
+names the run that made it; runs ``x6`` and ``r7`` give the same ECO layout (``metal_eco.def`` byte for byte).
 
 The defect and the fix
 ----------------------
@@ -52,7 +53,7 @@ The ECO stage (runs x4 to x6)
 The stage reconnects spare cells by the mapper's edit list and routes the patch's nets in a scratch session from
 the reconnected layout's DEF, in which every other net is special with its wire as special wiring, and takes only
 the new wires back. Each clock wire also carries a copy widened by two tracks, so that new wires keep clear of it.
-Run ``x6`` (commit 9b7ca9e, on run ``n13`` rebuilt in this session from commit acf26cb) repeated run ``x4``
+Run ``x6`` (commit 9b7ca9e, on run ``n13`` rebuilt from commit acf26cb) repeated run ``x4``
 (commit 1acfcdc) line for line:
 
 .. code-block:: shell
@@ -148,8 +149,9 @@ near tree, 0.645 um from it. That trunk gained 12.7 fF, and the leaves below it 
 not the latest pins of their region. The trunk lost its widened copy because the scratch session left out a
 clock wire's whole copy wherever it would come within its reach of a pin to route, so that the router could still
 reach that pin. The latest pin (3.459 to 3.466 ns) is a leaf of the local gate
-``u_history_ctrl.u_clock_gate_capture_c1_bw1`` (net ``_000417_``). Its first branch gained 2.4 fF from the patch's own rerouted nets (``best_metric[7]`` to
-``[12]`` and ``net348``, which run beside it 0.8 to 1.3 um away for up to 37.5 um, and cross it).
+``u_history_ctrl.u_clock_gate_capture_c1_bw1`` (net ``_000417_``). Its first branch gained 2.4 fF from rerouted
+nets, the patch's ``best_metric[7]`` to ``[12]`` and ``net348``, which gave way: they run beside it 0.8 to 1.3 um
+away, for up to 37.5 um, and cross it.
 
 Run ``x5`` (``ECO_CLOCK_CLEAR=holes``, which the stage keeps as an option) kept every copy but for a hole around
 each such pin. The router then could not close: after three scratch routings, with 54 nets giving way instead of
@@ -169,7 +171,7 @@ command, with the analyses of run ``x6`` sharing the machine:
 
    make signoff RELEASE=1 THREADS=8
 
-It rebuilt release 2.1's layout (``eco.def`` byte for byte that of run ``n13`` of this session, sha256
+It rebuilt release 2.1's layout (``eco.def`` byte for byte that of the rebuilt run ``n13``, sha256
 4d5acf161a91ca26...), signed it off, ran the project's scripts on it, then built the fix on it
 (``metal_eco.def`` byte for byte that of run ``x6``) and signed that off in the patched copy, 99 minutes in all:
 
@@ -195,9 +197,10 @@ It rebuilt release 2.1's layout (``eco.def`` byte for byte that of run ``n13`` o
    PASS  lock         2 of 2 items passed, 0 s                                    (repository root, --only lock)
 
 The record check compared the ECO's figures with its own rows in ``runs/signoff.csv``, which run ``x4``'s whole
-``RECORD=1`` sign-off wrote (commit 4296ec1) on a layout that run ``x6`` and run ``r7`` repeat. The lock check was
-not applicable in the patched copy (the line is left out above), since no locked files lie beside the copy; and
-the copy's ``zero_search`` is the patch's, which differs from the locked case by design; the same configuration's lock check, run from the repository's root, passed. Every other group passed
+``RECORD=1`` sign-off wrote (commit 4296ec1), on the layout whose stage report and clock report run ``x6``
+repeated line for line. The lock check was not applicable in the patched copy (the line is left out above), since
+no locked files lie beside the copy, and the copy's ``zero_search`` is the patch's, which differs from the locked
+case by design. The same configuration's lock check, run from the repository's root, passed. Every other group passed
 (design, size, structure, grid, antenna, crossings, placement, parasitics, electrical, slack, corners, exceptions,
 constrained, clocks, sdc, routing, macros, power, lvs, gatesim, ir).
 
@@ -235,6 +238,36 @@ Each check that the release asked of the fix, and where it ran:
      - netlist, GDS, LEF, pin order, both SDC files, and SPEF and Liberty for each corner, each corner's Liberty
        written in a session of its own (``make eco-views``, ``build/eco_xcorr_floor/views``)
 
+Release run r8 and CI
+---------------------
+
+Commit 6af7a61 added this record, the change note, the review rows and the README; its code differs from
+9b7ca9e's in the analysis targets and scripts alone (``make eco-masks``, ``make eco-patch-timing``) and its documents
+in the threshold's statements. Run ``r8`` cloned it afresh beside the locked copies and ran the same command with
+an empty build folder, with CI sharing the machine, in 106 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS styrax_sync: 31 passed; not applicable: frozen, levels, faults
+   ...
+   PASS  frozen       9 of 9 items passed, 513 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS styrax_sync_xcorr_floor: 31 passed; not applicable: lock, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s                                    (repository root, --only lock)
+   eco-case: the rewritten cases passed on the patched copy and failed on the released RTL, as they must
+   test-metal-eco: the mapper refused the binding to a missing register, as it must
+
+Its ``eco.def`` and ``metal_eco.def`` are byte for byte run ``r7``'s, and so is the fix's clock report. The
+project's scripts passed on both layouts as in run ``r7``.
+
+CI (``.ci/run`` in a fresh clone, an empty ``HOME``, 4 threads) passed all 9 steps on commit b8f2180 in 1,714 s and
+on commit 0648497, which adds only ``tools/README.rst`` to 6af7a61, in 1,746 s: model, schedule, sign-off's lock,
+design, bench, coverage and mutants (929 s), the unit testbenches, the flow through global placement with its
+checks, equivalence, scan shift, the four-state simulation, and ``eco_fix``, the fix's testbench on the patched
+copy and on the released RTL (5 s).
+
 Timing through the patch
 ------------------------
 
@@ -261,7 +294,8 @@ each mode at each corner in a session of its own, with the ECO sign-off's parasi
    patch timing: shift ff_n40C_1v95  setup worst +38.400 ns through spare_g004_nand4_1_0 to u_xcorr_peak.xcorr_found$_DFFE_PP0P_/D
    patch timing: shift ff_n40C_1v95  hold  worst +0.439 ns through spare_g017_o21ai_1_0 to u_xcorr_peak.xcorr_found$_DFFE_PP0P_/D
 
-Every path through the patch ends at the confirmation flag ``u_xcorr_peak.xcorr_found``. Setup has at least 8.0 ns
+The worst path through the patch ends at the confirmation flag ``u_xcorr_peak.xcorr_found`` in each mode at
+every corner. Setup has at least 8.0 ns
 and hold at least 0.44 ns in hand, in both modes at every corner. The stage's own figures (7.927 and 0.490 ns, on
 its own extraction and functional constraints at ss and ff) are close to these. The target first remade the stage
 in run ``r7``'s folder, since an earlier ``make gate-enables BUILD=build/eco_xcorr_floor`` in that folder had remade

@@ -480,7 +480,16 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 570,269
      - :doc:`release_2_2`
    * - ``r7``
-     - release sign-off of commit 9b7ca9e: release 2.1's layout and the fix
+     - release sign-off of commit 9b7ca9e: release 2.1's layout and the fix (same layouts as ``r8``)
+     - +0.690
+     - 0
+     - +0.102
+     - 
+     - 0
+     - 570,269
+     - :doc:`release_2_2`
+   * - ``r8``
+     - release sign-off of commit 6af7a61 (release 2.2): release 2.1's layout and the fix
      - +0.690
      - 0
      - +0.102
