@@ -58,6 +58,9 @@ package styrax_pkg;
   // failing samples that end a plateau during the CFO estimate
   parameter int PLATEAU_LOSS_SAMPLES = 8;
 
+  // edges after a return from IDLE in which a sample captured before it can still complete a plateau
+  parameter int RESUME_EDGES = 6;
+
   // timing positions searched at most
   parameter int SEARCH_LENGTH_MAX = 320;
 

@@ -109,6 +109,7 @@ module sync_fsm
   logic cfo_taken;
   logic [9:0] clamped_length;
   logic detect_clk;
+  logic [2:0] resume_count;
 
   // decode region membership
   function automatic logic in_cfo_region(state_t value);
@@ -128,7 +129,10 @@ module sync_fsm
   endfunction
 
   // detection and plateau loss
-  assign detect_any = detect_bw2 | detect_bw1;
+  // The search region's clock stops in IDLE with a sample part way along the detection pipeline, and that sample
+  // completes within the first RESUME_EDGES edges after the return. It still counts, but its completion was
+  // dropped with the enable and must not start a packet.
+  assign detect_any = (detect_bw2 | detect_bw1) & (resume_count == 3'd0);
   assign fail_now = detect_subband ? (pass_valid_bw1 & ~pass_bw1) : (pass_valid_bw2 & ~pass_bw2);
   assign pass_now = detect_subband ? (pass_valid_bw1 & pass_bw1) : (pass_valid_bw2 & pass_bw2);
   assign plateau_lost = (fail_count == 3'(PLATEAU_LOSS_SAMPLES - 1)) & fail_now;
@@ -251,6 +255,17 @@ module sync_fsm
       end else if (cfo_taken) begin
         fe_cfo_word <= cfo_word;
       end
+    end
+  end
+
+  // count the edges after a return from IDLE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_count <= '0;
+    end else if (state == STATE_IDLE && next_state == STATE_SEARCH) begin
+      resume_count <= 3'(RESUME_EDGES);
+    end else if (resume_count != 3'd0) begin
+      resume_count <= resume_count - 3'd1;
     end
   end
 

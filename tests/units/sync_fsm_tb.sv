@@ -240,9 +240,9 @@ module sync_fsm_tb;
     check(state == STATE_SEARCH, "enable starts search");
     check(gate_enable_search && !gate_enable_cfo && !gate_enable_xcorr && !gate_enable_avg, "search gate only");
 
-    // freeze latency
+    // freeze latency, from the first flag that the return lets through
     $display("sync_fsm_tb: detection to freeze");
-    step(5);
+    step(RESUME_EDGES);
     reference_index_bw2 = 16'd1000;
     reference_index_bw1 = 16'd500;
     strong_bw2 = 1'b1;
@@ -586,6 +586,16 @@ module sync_fsm_tb;
     control_enable = 1'b1;
     step();
     check(state == STATE_SEARCH, "enable restarts search");
+
+    // flags in the first edges after the return come from samples captured before IDLE
+    $display("sync_fsm_tb: completions after a return from IDLE");
+    detect_bw2 = 1'b1;
+    step(RESUME_EDGES);
+    check(state == STATE_SEARCH && detect_events == count_before,
+          "no detection from the first edges after the return");
+    check(gate_enable_cfo, "the flag set at the sixth edge after the return is taken");
+    detect_bw2 = 1'b0;
+    #1;
     control_enable = 1'b0;
     detect_bw2 = 1'b1;
     step();
@@ -595,7 +605,7 @@ module sync_fsm_tb;
     // reset in mid-packet
     $display("sync_fsm_tb: reset in a packet");
     control_enable = 1'b1;
-    step(2);
+    step(RESUME_EDGES + 1);
     detect(1'b0, 16'd90, 16'd95);
     cfo_done = 1'b1;
     cfo_word = 16'h0042;
