@@ -361,8 +361,8 @@ def cfo_word(l_coarse, l_loop):
     estimate = f0
     for l_value in l_loop:
         error = loop_error(l_value, estimate)
-        integral = wrap(integral + (error >> 2), 20)
-        estimate = wrap(f0 + integral + (error >> 1), 20)
+        integral = wrap(integral + (error >> 2) + (error >> 3), 20)
+        estimate = wrap(f0 + integral + (error >> 4), 20)
     word = saturate((estimate + 16) >> 5, 16)
     return estimate, word
 

@@ -310,8 +310,8 @@ module cfo_loop (
           end
         end
         UPDATE: begin
-          integral <= integral + 20'(error >>> 2);
-          partial <= coarse_frequency + 20'(error >>> 1);
+          integral <= integral + 20'(error >>> 2) + 20'(error >>> 3);
+          partial <= coarse_frequency + 20'(error >>> 4);
           state <= UPDATE_SUM;
         end
         UPDATE_SUM: begin

@@ -6,7 +6,9 @@ import sys
 import numpy as np
 import pytest
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+# STYRAX_MODEL_DIR runs the checks against another copy of the model, such as a release's
+sys.path.insert(0, os.environ.get("STYRAX_MODEL_DIR") or
+                os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
 
 import ltf_reference as reference  # noqa: E402
 import styrax_model as model  # noqa: E402
@@ -388,3 +390,57 @@ def test_clip_edge_detections_depend_on_the_clip():
 
     moved = model.Model(streams, case.offset, registers, wrong_clip).run()
     assert not {p.detect_sample for p in moved} & {p.detect_sample for p in packets}
+
+
+def loop_word_errors(count, seed):
+    """Return the word error in units of 2^-16 turns per sample at LOOP_PERIODS 0 to 7, one row per pattern.
+
+    Each pattern repeats 32 random QPSK samples of +-500 per component on both chains, each chain with its own
+    phase, a CFO uniform in +-400 units and white noise of 120 rms per component (12.4 dB a sample). The coarse
+    window and the seven loop periods follow sample m2 = 31, and every LOOP_PERIODS value takes the same samples.
+    """
+    rng = np.random.default_rng(seed)
+    n = np.arange(9 * 32)
+    m2 = 31
+    errors = np.zeros((count, 8))
+    for k in range(count):
+        pattern = rng.choice([-500.0, 500.0], 32) + 1j * rng.choice([-500.0, 500.0], 32)
+        cfo = rng.uniform(-400.0, 400.0)
+        chains = []
+        for _ in range(2):
+            clean = pattern[n % 32] * np.exp(2j * np.pi * (rng.uniform() + cfo * n / 65536))
+            noise = rng.normal(0.0, 120.0, len(n)) + 1j * rng.normal(0.0, 120.0, len(n))
+            chains.append(model.to_12bit(clean + noise))
+        coarse = model.lag_sum(chains, m2 + 1, 32, 32)
+        loop = [model.lag_sum(chains, m2 + 1 + 32 * m, 32, 32) for m in range(1, 8)]
+        for periods in range(8):
+            errors[k, periods] = model.cfo_word(coarse, loop[:periods])[1] - cfo
+    return errors
+
+
+def test_loop_periods_refine_the_word():
+    # Every LOOP_PERIODS value sees the same patterns, so each comparison is made on the per-pattern differences
+    # of squared error, against three standard errors of their mean. For the loop's gains the linearized error
+    # falls at every period, but by 3% of the RMS or less from LOOP_PERIODS 5 on, which 3,000 patterns do not
+    # resolve, so those steps must only show no significant rise. The fixed seed makes the run repeatable, and
+    # seeds 1 to 8 gave a largest rise of 0.4 standard errors.
+    errors = loop_word_errors(3000, 1)
+    squares = errors ** 2
+    rms = np.sqrt(np.mean(squares, axis=0))
+    print("RMS word error by LOOP_PERIODS: " + ", ".join("%d: %.2f" % (m, r) for m, r in enumerate(rms)))
+
+    def change(later, earlier):
+        difference = squares[:, later] - squares[:, earlier]
+        return difference.mean(), difference.std(ddof=1) / np.sqrt(len(difference))
+
+    # Compare LOOP_PERIODS 2 with the coarse estimate, then each value with the next
+    gain, gain_error = change(2, 0)
+    print("LOOP_PERIODS 0 to 2: mean square %+.2f, standard error %.2f" % (gain, gain_error))
+    rises = []
+    for periods in range(7):
+        mean, error = change(periods + 1, periods)
+        print("LOOP_PERIODS %d to %d: mean square %+.2f, standard error %.2f" % (periods, periods + 1, mean, error))
+        if mean > 3 * error:
+            rises.append(periods + 1)
+    assert gain + 3 * gain_error < 0, "LOOP_PERIODS 2 is not better than the coarse estimate"
+    assert not rises, "the word error rises at LOOP_PERIODS %s" % rises

@@ -235,11 +235,37 @@ module cfo_loop_tb #(
       normalized = normalize(sum[63:32], sum[31:0]);
       turned = rotate(normalized[47:24], normalized[23:0], 16'(-frequency[15:0]));
       error = signed'(vector(turned[47:24], turned[23:0]));
-      integral = integral + 20'(error >>> 2);
-      frequency = coarse + integral + 20'(error >>> 1);
+      integral = integral + 20'(error >>> 2) + 20'(error >>> 3);
+      frequency = coarse + integral + 20'(error >>> 4);
     end
     return frequency;
   endfunction
+
+  // Turn the samples of loop period 1 of a subband, both chains, so that periods 1 and 2 measure errors of
+  // opposite sign
+  task automatic turn_period(input int subband, input logic [15:0] reference, input real degrees);
+    int period;
+    real angle;
+    period = subband == 0 ? 32 : 16;
+    angle = degrees * cordic_model::PI / 180.0;
+    for (int n = period + 1; n <= 2 * period; n++) begin
+      for (int chain = 0; chain < 2; chain++) begin
+        int p;
+        real re;
+        real im;
+        int turned_re;
+        int turned_im;
+        p = source.position(16'(reference + 16'(n)));
+        re = real'(source.value_i(2 * subband + chain, 16'(reference + 16'(n))));
+        im = real'(source.value_q(2 * subband + chain, 16'(reference + 16'(n))));
+        turned_re = $rtoi($floor(re * $cos(angle) - im * $sin(angle) + 0.5));
+        turned_im = $rtoi($floor(re * $sin(angle) + im * $cos(angle) + 0.5));
+        turned_re = turned_re > 2047 ? 2047 : (turned_re < -2048 ? -2048 : turned_re);
+        turned_im = turned_im > 2047 ? 2047 : (turned_im < -2048 ? -2048 : turned_im);
+        source.words[2 * subband + chain][p] = {12'(turned_re), 4'd0, 12'(turned_im), 4'd0};
+      end
+    end
+  endtask
 
   // w = saturate16((f + 16) >>> 5)
   function automatic logic [15:0] model_word(input logic signed [19:0] frequency);
@@ -252,7 +278,7 @@ module cfo_loop_tb #(
   // One packet through estimate and correction
   task automatic run_packet(input int kind, input int periods, input real offset, input int offset_samples,
                             input int abort_at, input bit rounding_tie = 1'b0, input int offset_samples_bw1 = 1 << 20,
-                            input bit strong_pass = 1'b1);
+                            input bit strong_pass = 1'b1, input real turn_degrees = 0.0);
     logic [15:0] reference_bw2;
     logic [15:0] reference_bw1;
     logic expected_dual;
@@ -281,6 +307,9 @@ module cfo_loop_tb #(
                   kind == 0, offset, 1000);
       source.fill(1, source.position(capture_index_bw1) + 1, source.position(capture_index_bw1) + 210,
                   kind == 1, 2.0 * offset, 1000);
+      if (turn_degrees != 0.0) begin
+        turn_period(kind == 1 ? 1 : 0, kind == 1 ? reference_bw1 : reference_bw2, turn_degrees);
+      end
       frequency = model_frequency(kind == 1 ? 1 : 0, kind == 1 ? reference_bw1 : reference_bw2, periods);
       offset = offset + 0.00001;
       trial++;
@@ -360,7 +389,10 @@ module cfo_loop_tb #(
     check(takeover_edge != 0, "cfo_done arrives");
     check(taken_word == expected_word, $sformatf("word %h expected %h", taken_word, expected_word));
     check(dual == expected_dual, "band decision");
-    if (kind < 2 && (kind == 1) == expected_dual && offset_samples > -1000) begin
+    if (turn_degrees != 0.0) begin
+      $display("  loop period 1 turned by %0.1f degrees", turn_degrees);
+    end
+    if (kind < 2 && (kind == 1) == expected_dual && offset_samples > -1000 && turn_degrees == 0.0) begin
       check((signed'(taken_word) - offset * 65536.0) < 3.0 && (signed'(taken_word) - offset * 65536.0) > -3.0,
             $sformatf("word %0d against offset %f", signed'(taken_word), offset * 65536.0));
     end
@@ -494,6 +526,9 @@ module cfo_loop_tb #(
     $display("dual packets with one subband's correction skipped");
     run_packet(1, 2, 0.0033, 60, 0);
     run_packet(1, 2, -0.0029, 400, 0, 1'b0, -40);
+    $display("loop period 1 turned by 20 degrees, so that the loop's gains decide the word");
+    run_packet(0, 2, 0.0046, 16, 0, 1'b0, 1 << 20, 1'b1, 20.0);
+    run_packet(1, 3, -0.0038, 16, 0, 1'b0, 1 << 20, 1'b1, 20.0);
     $display("2 MHz packet that failed the strong test, corrected in both subbands");
     run_packet(0, 2, 0.0044, 16, 0, 1'b0, 1 << 20, 1'b0);
 
