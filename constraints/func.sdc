@@ -72,18 +72,21 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Register port crossings, reg_clk to core_clk
-# The registered request and the register side's reset state enter two-flop synchronizers, and the access
-# registers are held from before the request rises until the acknowledge falls. Each path is bounded to one
-# core clock period, so that the held data settle before the synchronized request can read them; hold is not
-# checked across the asynchronous boundary.
+# The registered request and the register side's reset state enter two-flop synchronizers. The access registers
+# load at the reg_clk edge at which the request rises and hold until the acknowledge falls. Each path is bounded
+# to one core clock period, and cfg_regs takes the access two core_clk edges (25 ns) after the request's first
+# synchronizer stage can capture it, so the data have settled by then. The bound must stay below that 25 ns. Hold
+# is not checked across the asynchronous boundary.
 set register_launch [get_pins {u_cfg_port.request$*/CLK u_cfg_port.access_*/CLK u_reg_reset.stage2*/CLK}]
 set core_capture [get_pins {u_cfg_regs.*/D}]
 set_max_delay 12.5 -ignore_clock_latency -from $register_launch -to $core_capture
 set_false_path -hold -from $register_launch -to $core_capture
 
 # Register port crossings, core_clk to reg_clk
-# The acknowledge and the core's reset state enter two-flop synchronizers, and the read data are held from
-# before the acknowledge rises until the next access. Bounded as above.
+# The acknowledge and the core's reset state enter two-flop synchronizers. The read data load at the core_clk
+# edge at which the acknowledge rises and hold until the next access. Each path is bounded to one core clock
+# period, and cfg_port takes the data two reg_clk edges (100 ns) after the acknowledge's first synchronizer stage
+# can capture it, so the bound must stay below that 100 ns.
 set core_launch [get_pins {u_cfg_regs.acknowledge$*/CLK u_cfg_regs.read_data*/CLK u_core_reset.stage2*/CLK}]
 set register_capture [get_pins {u_cfg_port.*/D}]
 set_max_delay 12.5 -ignore_clock_latency -from $core_launch -to $register_capture

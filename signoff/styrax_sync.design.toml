@@ -62,12 +62,12 @@ reason = "the acknowledge and the core's reset state, into two-flop synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.access_write", "u_cfg_port.access_address", "u_cfg_port.access_wdata"]
-reason = "the access registers are loaded before the request rises and held until the acknowledge falls; cfg_regs reads them under the synchronized request"
+reason = "the access registers load at the reg_clk edge at which the request rises and hold until the acknowledge falls; their paths are bounded to 12.5 ns, and cfg_regs takes them two core_clk edges (25 ns) after the request's first synchronizer stage can capture it, so the bound must stay below 25 ns"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_regs.read_data"]
-reason = "read data are loaded before the acknowledge rises and held until the next access; cfg_port captures them under the synchronized acknowledge"
+reason = "read data load at the core_clk edge at which the acknowledge rises and hold until the next access; their paths are bounded to 12.5 ns, and cfg_port takes them two reg_clk edges (100 ns) after the acknowledge's first synchronizer stage can capture it, so the bound must stay below 100 ns"
 
 [[crossing]]
 scheme = "other"
