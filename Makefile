@@ -197,6 +197,24 @@ bench:
 units:
 	status=0; for script in tests/units/*.sh; do echo "== $$script"; $$script || status=1; done; exit $$status
 
+# Top-level benches of the return from IDLE and of the loop's refinement, on rtl/
+.PHONY: enable-return-sim loop-refine-sim test-release-benches
+enable-return-sim:
+	THREADS=$(THREADS) tests/enable_return_sim.sh $(BUILD)/enable_return rtl
+loop-refine-sim:
+	THREADS=$(THREADS) tests/loop_refine_sim.sh $(BUILD)/loop_refine rtl
+
+# Both must fail on the RTL of release 2.2 (commit 6af7a61), which needs the repository's history
+RELEASE_2_2_RTL := $(BUILD)/release_2_2/rtl
+test-release-benches:
+	mkdir -p $(RELEASE_2_2_RTL)
+	for file in $$(git ls-tree --name-only 6af7a61 rtl/); do git show 6af7a61:$$file > $(BUILD)/release_2_2/$$file || exit 1; done
+	! THREADS=$(THREADS) tests/enable_return_sim.sh $(BUILD)/enable_return_2_2 $(RELEASE_2_2_RTL)
+	grep -q "^enable return: FAIL" $(BUILD)/enable_return_2_2/enable_return.log
+	! THREADS=$(THREADS) tests/loop_refine_sim.sh $(BUILD)/loop_refine_2_2 $(RELEASE_2_2_RTL)
+	grep -q "^loop refine: FAIL" $(BUILD)/loop_refine_2_2/loop_refine.log
+	@echo "test-release-benches: both benches failed on release 2.2's RTL, as they must"
+
 # Netlists of the placed design, with its scan chains stitched, and of the finished layout
 $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl
 	NETLIST_STAGE=place $(LAYOUT_RUN) $(BUILD)/place_netlist.log flow/netlist.tcl
@@ -332,12 +350,11 @@ unit-sizes: $(SYNTH_DIR)/synth.v
 	  $(foreach unit,$(UNIT_DETAIL),--detail $(unit))
 
 # Sign-off: the whole command on the signed layout, then the project's own scripts on the same layout, and the
-# floorplan check on the placed design for the starting utilization; then each released metal-only fix on that
-# layout, in the same way (eco/eco.mk). RELEASE=1 applies the release bars, and RECORD=1 writes the run's main
-# figures to runs/signoff.csv.
+# floorplan check on the placed design for the starting utilization. RELEASE=1 applies the release bars, and
+# RECORD=1 writes the run's main figures to runs/signoff.csv.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
-RELEASED_ECOS := eco/xcorr_floor
-signoff: eco views
+.PHONY: signoff-layout
+signoff-layout: eco views
 	@test -n "$(SIGNED_STAGE)" || { echo "signoff: no stage in signoff/styrax_sync.toml"; exit 1; }
 	status=0; \
 	signoff run signoff/styrax_sync.toml -D build=$(BUILD) -D stage=$(SIGNED_STAGE) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -346,8 +363,26 @@ signoff: eco views
 	$(MAKE) check-floorplan CHECK_STAGE=$(SIGNED_STAGE) || status=1; \
 	$(MAKE) $(BUILD)/$(SIGNED_STAGE).v && tests/scan_sim.sh $(BUILD)/$(SIGNED_STAGE).v || status=1; \
 	$(MAKE) xprop-sim || status=1; \
-	$(foreach patch,$(RELEASED_ECOS),$(MAKE) eco-release ECO_PATCH=$(patch) ECO_START=$(BUILD) || status=1;) \
 	exit $$status
+
+# The released function is rtl/ with the confirmation floor's source patch applied, while tests/cases keeps the
+# case that the floor changes as locked. RELEASE=1 therefore writes the patched copy of the project, with the
+# cases that the patch rewrites, and lays out and signs off that copy in RELEASE_BUILD. The lock check compares the
+# repository itself and runs from its root.
+RELEASE_PATCH := eco/xcorr_floor
+RELEASE_SOURCE := build/eco_$(notdir $(RELEASE_PATCH))/source
+RELEASE_BUILD := build/release
+ifdef RELEASE
+signoff:
+	$(MAKE) $(RELEASE_SOURCE)/done ECO_PATCH=$(RELEASE_PATCH)
+	status=0; \
+	$(MAKE) -C $(RELEASE_SOURCE) signoff-layout BUILD=$(RELEASE_BUILD) THREADS=$(THREADS) || status=1; \
+	$(if $(RECORD),cp $(RELEASE_SOURCE)/runs/signoff.csv runs/signoff.csv;) \
+	signoff run signoff/styrax_sync.toml -D build=$(RELEASE_BUILD) --only lock --out build/signoff_lock || status=1; \
+	exit $$status
+else
+signoff: signoff-layout
+endif
 
 # ---------------------------------------------------------------------------------------------------------------
 # Hand-off analyses of the signed layout, run after make views: power by testbench activity, IR drop by feed

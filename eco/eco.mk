@@ -83,7 +83,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SOURCE_PATCHES := $(wildcard $(ECO_PATCH)/*.patch)
 ECO_CASES := $(wildcard $(ECO_PATCH)/cases.txt)
-ECO_COPIED := design.json rtl model tb tests constraints signoff tools doc runs
+ECO_COPIED := Makefile design.json rtl model tb tests constraints signoff tools doc runs flow scripts eco
 $(ECO_BUILD)/source.sum: FORCE
 	mkdir -p $(ECO_BUILD)
 	@new=$@.new.$$$$; sha256sum $$(find $(ECO_COPIED) -type f | sort) $(ECO_SOURCE_PATCHES) $(ECO_CASES) > $$new; \

@@ -62,6 +62,8 @@ step model python3 -m pytest -q tests/test_model.py
 step schedule python3 model/schedule.py
 step signoff signoff_partial
 step units units
+step enable_return tests/enable_return_sim.sh "$BUILD/enable_return" rtl
+step loop_refine tests/loop_refine_sim.sh "$BUILD/loop_refine" rtl
 step flow make ci-flow
 step equivalence make equivalence
 step scan make scan-sim test-scan-sim
