@@ -197,23 +197,28 @@ bench:
 units:
 	status=0; for script in tests/units/*.sh; do echo "== $$script"; $$script || status=1; done; exit $$status
 
-# Top-level benches of the return from IDLE and of the loop's refinement, on rtl/
-.PHONY: enable-return-sim loop-refine-sim test-release-benches
+# Top-level benches of the return from IDLE, of samples close on the search clock around IDLE, and of the loop's
+# refinement, on rtl/
+.PHONY: enable-return-sim idle-spacing-sim loop-refine-sim test-release-benches
 enable-return-sim:
 	THREADS=$(THREADS) tests/enable_return_sim.sh $(BUILD)/enable_return rtl
+idle-spacing-sim:
+	THREADS=$(THREADS) tests/idle_spacing_sim.sh $(BUILD)/idle_spacing rtl
 loop-refine-sim:
 	THREADS=$(THREADS) tests/loop_refine_sim.sh $(BUILD)/loop_refine rtl
 
-# Both must fail on the RTL of release 2.2 (commit 6af7a61), which needs the repository's history
+# All three must fail on the RTL of release 2.2 (commit 6af7a61), which needs the repository's history
 RELEASE_2_2_RTL := $(BUILD)/release_2_2/rtl
 test-release-benches:
 	mkdir -p $(RELEASE_2_2_RTL)
 	for file in $$(git ls-tree --name-only 6af7a61 rtl/); do git show 6af7a61:$$file > $(BUILD)/release_2_2/$$file || exit 1; done
 	! THREADS=$(THREADS) tests/enable_return_sim.sh $(BUILD)/enable_return_2_2 $(RELEASE_2_2_RTL)
 	grep -q "^enable return: FAIL" $(BUILD)/enable_return_2_2/enable_return.log
+	! THREADS=$(THREADS) tests/idle_spacing_sim.sh $(BUILD)/idle_spacing_2_2 $(RELEASE_2_2_RTL)
+	grep -q "^idle spacing: FAIL" $(BUILD)/idle_spacing_2_2/idle_spacing.log
 	! THREADS=$(THREADS) tests/loop_refine_sim.sh $(BUILD)/loop_refine_2_2 $(RELEASE_2_2_RTL)
 	grep -q "^loop refine: FAIL" $(BUILD)/loop_refine_2_2/loop_refine.log
-	@echo "test-release-benches: both benches failed on release 2.2's RTL, as they must"
+	@echo "test-release-benches: the three benches failed on release 2.2's RTL, as they must"
 
 # Netlists of the placed design, with its scan chains stitched, and of the finished layout
 $(BUILD)/place.v: $(BUILD)/place.odb flow/netlist.tcl

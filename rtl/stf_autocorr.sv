@@ -38,8 +38,7 @@ module stf_autocorr
 
   // Gated clocks and the strobes that open them
   logic sample_clk;
-  logic fetch_clk;
-  logic fetch_active;
+  logic sums_clk;
   logic product_valid;
 
   // Gate the write pointer and products on the sample strobe
@@ -52,12 +51,12 @@ module stf_autocorr
     .gated_clk(sample_clk)
   );
 
-  // Gate the fetch and the sliding sums while either has work
-  local_clock_gate u_clock_gate_fetch (
+  // Gate the sliding sums on the product strobe
+  local_clock_gate u_clock_gate_sums (
     .clk(clk),
-    .enable(quant_valid | fetch_active | product_valid | ~rst_n),
+    .enable(product_valid | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk(fetch_clk)
+    .gated_clk(sums_clk)
   );
 
   // Shift register of quantized samples in four segments of half a period, data without reset
@@ -147,44 +146,22 @@ module stf_autocorr
     end
   end
 
-  // Lagged words for the next sample, tap j holding q[n - (4 - j) W/2]
+  // Lagged words for the current sample, tap j holding q[n - (4 - j) W/2]
+  // Each tap is the last entry of a segment, which holds still between samples, so a sample's products take the
+  // taps as they stand when it arrives. They then hold however closely samples follow each other on this clock,
+  // which is as close as consecutive edges when the search region's clock stops between two samples.
+  logic [WORD_WIDTH-1:0] tap [BANKS];
   logic [WORD_WIDTH-1:0] lagged [BANKS];
-  logic [1:0] fetch_bank;
-  logic [ADDRESS_WIDTH:0] lag;
-  logic lag_written;
 
-  logic [WORD_WIDTH-1:0] read_word;
-
-  // Pick the tap at the end of segment 3 - j
-  always_comb begin
-    case (fetch_bank)
-      2'd0: read_word = segment3[SEGMENT_DEPTH - 1];
-      2'd1: read_word = segment2[SEGMENT_DEPTH - 1];
-      2'd2: read_word = segment1[SEGMENT_DEPTH - 1];
-      default: read_word = segment0[SEGMENT_DEPTH - 1];
-    endcase
-  end
+  assign tap[0] = segment3[SEGMENT_DEPTH - 1];
+  assign tap[1] = segment2[SEGMENT_DEPTH - 1];
+  assign tap[2] = segment1[SEGMENT_DEPTH - 1];
+  assign tap[3] = segment0[SEGMENT_DEPTH - 1];
 
   // Read words older than the first sample as zero, since the buffer has no reset
-  assign lag = {1'b0, ~fetch_bank, OFFSET_WIDTH'(0)} + (ADDRESS_WIDTH + 1)'(PERIOD / 2);
-  assign lag_written = buffer_full | ({1'b0, write_pointer} >= lag);
-
-  // Fetch one lagged word per idle cycle, starting with the oldest
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        lagged[bank] <= '0;
-      end
-      fetch_active <= 1'b0;
-      fetch_bank <= '0;
-    end else if (quant_valid) begin
-      fetch_active <= 1'b1;
-      fetch_bank <= '0;
-    end else begin
-      lagged[fetch_bank] <= lag_written ? read_word : '0;
-      fetch_bank <= fetch_bank + 1'b1;
-      fetch_active <= (fetch_bank != 2'd3);
-    end
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_lag
+    localparam int LAG = (BANKS - bank) * (PERIOD / 2);
+    assign lagged[bank] = (buffer_full || {1'b0, write_pointer} >= (ADDRESS_WIDTH + 1)'(LAG)) ? tap[bank] : '0;
   end
 
   // Name the operands
@@ -263,14 +240,15 @@ module stf_autocorr
   end
 
   // Update the sliding sums (edge 3)
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
+  // Outside reset the gate opens only on the product strobe, so the sums load on every gated edge.
+  always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_p_i <= '0;
       corr_p_q <= '0;
       corr_h_i <= '0;
       corr_h_q <= '0;
       corr_r <= '0;
-    end else if (product_valid) begin
+    end else begin
       corr_p_i <= corr_p_i + {{5{product_p_i[DELTA_WIDTH-1]}}, product_p_i};
       corr_p_q <= corr_p_q + {{5{product_p_q[DELTA_WIDTH-1]}}, product_p_q};
       corr_h_i <= corr_h_i + {{5{product_h_i[DELTA_WIDTH-1]}}, product_h_i};

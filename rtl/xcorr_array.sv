@@ -706,13 +706,22 @@ module xcorr_array #(
 
   // catch-up throughput counters
   logic catchup_result;
+  logic catchup_restart;
+  logic catchup_counted;
+  logic catchup_closed;
   logic catchup_seen;
   logic [15:0] since_first;
   logic [15:0] last_span;
   logic [15:0] result_count;
-  logic catchup_closed;
 
   assign catchup_result = result_valid && (collect_kind == PASS_CATCHUP);
+  assign catchup_restart = !xcorr_start || (delay_first[CHAIN0_STAGE - 1] && !flushing);
+  assign catchup_counted = catchup_result && !catchup_restart && catchup_seen;
+
+  // Publish a pass at the edge that closes it, with a result at that edge counted in. One edge later would be
+  // lost when the region's clock stops with the state leaving the search, and the pass would then be published
+  // only at the next packet's search.
+  assign catchup_closed = pass_closed && (collect_kind == PASS_CATCHUP) && catchup_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -720,18 +729,15 @@ module xcorr_array #(
       since_first <= '0;
       last_span <= '0;
       result_count <= '0;
-      catchup_closed <= 1'b0;
       catchup_cycles <= '0;
       catchup_results <= '0;
     end else begin
-      catchup_closed <= pass_closed && (collect_kind == PASS_CATCHUP) && catchup_seen;
-
       // count cycles from the first result, saturating
       if (since_first != '1) begin
         since_first <= since_first + 1'b1;
       end
 
-      if (!xcorr_start || (delay_first[CHAIN0_STAGE - 1] && !flushing)) begin
+      if (catchup_restart) begin
         catchup_seen <= 1'b0;
       end else if (catchup_result) begin
         catchup_seen <= 1'b1;
@@ -747,8 +753,8 @@ module xcorr_array #(
 
       // publish a completed catch-up pass
       if (catchup_closed) begin
-        catchup_cycles <= last_span;
-        catchup_results <= result_count;
+        catchup_cycles <= catchup_counted ? since_first : last_span;
+        catchup_results <= catchup_counted ? result_count + 1'b1 : result_count;
       end
     end
   end

@@ -64,7 +64,7 @@ module gate_enable_check;
   assign gate_enable[9] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_sample.enable;
   assign load_condition[9] = valid_c1_bw1;
 
-  // Autocorrelators: shift register segments, and the lagged-word fetch
+  // Autocorrelators: shift register segments, and the sliding sums
   assign gate_clk[15] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank0.clk;
   assign gate_enable[15] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_bank0.enable;
   assign load_condition[15] = valid_c0_bw2;
@@ -113,18 +113,18 @@ module gate_enable_check;
   assign gate_clk[30] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank3.clk;
   assign gate_enable[30] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_bank3.enable;
   assign load_condition[30] = valid_c1_bw1;
-  assign gate_clk[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_fetch.clk;
-  assign gate_enable[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_fetch.enable;
-  assign load_condition[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.fetch_active;
-  assign gate_clk[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_fetch.clk;
-  assign gate_enable[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_fetch.enable;
-  assign load_condition[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.fetch_active;
-  assign gate_clk[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_fetch.clk;
-  assign gate_enable[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_fetch.enable;
-  assign load_condition[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.fetch_active;
-  assign gate_clk[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_fetch.clk;
-  assign gate_enable[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_fetch.enable;
-  assign load_condition[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.quant_valid || styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.fetch_active;
+  assign gate_clk[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_sums.clk;
+  assign gate_enable[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.u_clock_gate_sums.enable;
+  assign load_condition[31] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw2.product_valid;
+  assign gate_clk[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_sums.clk;
+  assign gate_enable[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.u_clock_gate_sums.enable;
+  assign load_condition[32] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw2.product_valid;
+  assign gate_clk[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_sums.clk;
+  assign gate_enable[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.u_clock_gate_sums.enable;
+  assign load_condition[33] = styrax_sync_tb.dut.u_stf_autocorr_c0_bw1.product_valid;
+  assign gate_clk[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_sums.clk;
+  assign gate_enable[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.u_clock_gate_sums.enable;
+  assign load_condition[34] = styrax_sync_tb.dut.u_stf_autocorr_c1_bw1.product_valid;
 
   // History port 0: read data captured beside each macro
   wire read_pending = styrax_sync_tb.dut.u_history_ctrl.read_pending;
@@ -183,10 +183,10 @@ module gate_enable_check;
     gate_name[28] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank1";
     gate_name[29] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank2";
     gate_name[30] = "u_stf_autocorr_c1_bw1.u_clock_gate_bank3";
-    gate_name[31] = "u_stf_autocorr_c0_bw2.u_clock_gate_fetch";
-    gate_name[32] = "u_stf_autocorr_c1_bw2.u_clock_gate_fetch";
-    gate_name[33] = "u_stf_autocorr_c0_bw1.u_clock_gate_fetch";
-    gate_name[34] = "u_stf_autocorr_c1_bw1.u_clock_gate_fetch";
+    gate_name[31] = "u_stf_autocorr_c0_bw2.u_clock_gate_sums";
+    gate_name[32] = "u_stf_autocorr_c1_bw2.u_clock_gate_sums";
+    gate_name[33] = "u_stf_autocorr_c0_bw1.u_clock_gate_sums";
+    gate_name[34] = "u_stf_autocorr_c1_bw1.u_clock_gate_sums";
   end
 
   // Judge each gate at every edge of its input clock, with the values its latch holds at that edge

@@ -63,6 +63,7 @@ step schedule python3 model/schedule.py
 step signoff signoff_partial
 step units units
 step enable_return tests/enable_return_sim.sh "$BUILD/enable_return" rtl
+step idle_spacing tests/idle_spacing_sim.sh "$BUILD/idle_spacing" rtl
 step loop_refine tests/loop_refine_sim.sh "$BUILD/loop_refine" rtl
 step flow make ci-flow
 step equivalence make equivalence

@@ -7,10 +7,16 @@ module xcorr_array_tb;
   localparam int ACC_WIDTH = styrax_pkg::XCORR_ACC_WIDTH;
   localparam int OFFSET_WIDTH = styrax_pkg::XCORR_OFFSET_WIDTH;
 
-  logic clk = 1'b0;
+  // The unit runs on a gated copy of free_clk, which a run can stop as the correlator's regional gate does when
+  // the state leaves the search. The gate changes only while free_clk is low.
+  logic free_clk = 1'b0;
+  logic clock_on = 1'b1;
+  logic clk;
   logic rst_n = 1'b0;
 
-  always #5 clk = ~clk;
+  always #5 free_clk = ~free_clk;
+
+  assign clk = free_clk & clock_on;
 
   logic xcorr_start = 1'b0;
   logic bandwidth = BANDWIDTH[0];
@@ -186,6 +192,106 @@ module xcorr_array_tb;
     end
   end
 
+  // Figures of each catch-up pass from its results: the cycles from its first result to its last, and the count.
+  // A pass is published when it closes at the collector with a result seen before that edge, at the closing edge
+  // or the one after it, and the registers change at no other edge. The figures are checked at the edge after
+  // each close and at every change.
+  localparam int PASS_CATCHUP = 0;
+  int edge_number = 0;
+  bit pass_open = 1'b0;
+  int pass_first = 0;
+  int pass_last = 0;
+  int pass_count = 0;
+  int closed_cycles = 0;
+  int closed_results = 0;
+  int previous_cycles = 0;
+  int previous_results = 0;
+  int close_edge = -10;
+  int closes = 0;
+  int closes_checked = 0;
+  logic [15:0] seen_cycles = '0;
+  logic [15:0] seen_results = '0;
+
+  always @(posedge clk) begin
+    edge_number++;
+
+    // compare the published figures, as the previous edge left them, after each close and at every change
+    if (rst_n && edge_number == close_edge + 1) begin
+      check((int'(catchup_cycles) == closed_cycles && int'(catchup_results) == closed_results)
+            || (int'(catchup_cycles) == previous_cycles && int'(catchup_results) == previous_results),
+            $sformatf("catch-up figures %0d, %0d at the closing edge, neither the pass's %0d, %0d nor the last %0d, %0d",
+                      catchup_cycles, catchup_results, closed_cycles, closed_results, previous_cycles,
+                      previous_results));
+    end else if (rst_n && (edge_number == close_edge + 2 || catchup_cycles != seen_cycles
+                           || catchup_results != seen_results)) begin
+      check(int'(catchup_cycles) == closed_cycles && int'(catchup_results) == closed_results,
+            $sformatf("catch-up figures %0d, %0d after edge %0d, expected %0d, %0d from the pass closed at edge %0d",
+                      catchup_cycles, catchup_results, edge_number - 1, closed_cycles, closed_results, close_edge));
+      if (edge_number == close_edge + 2) begin
+        closes_checked++;
+      end
+    end
+    seen_cycles = catchup_cycles;
+    seen_results = catchup_results;
+
+    // follow the pass at the collector
+    if (!rst_n || !xcorr_start) begin
+      pass_open = 1'b0;
+    end else begin
+      bit catchup_result;
+      bit was_open;
+      catchup_result = result_valid && (int'(dut.collect_kind) == PASS_CATCHUP);
+      was_open = pass_open;
+      if (catchup_result) begin
+        if (!pass_open) begin
+          pass_first = edge_number;
+          pass_count = 0;
+        end
+        pass_open = 1'b1;
+        pass_last = edge_number;
+        pass_count++;
+      end
+      if (dut.pass_closed && (int'(dut.collect_kind) == PASS_CATCHUP)) begin
+        if (was_open) begin
+          previous_cycles = closed_cycles;
+          previous_results = closed_results;
+          closed_cycles = pass_last - pass_first;
+          closed_results = pass_count;
+          close_edge = edge_number;
+          closes++;
+        end
+        pass_open = 1'b0;
+      end
+    end
+  end
+
+  // Stop the clock after the edge that closes a chosen catch-up pass: the stop_close-th published pass of the
+  // search, or with stop_close 0 the first after one that has been published and whose figures differ from it
+  int stop_close = -1;
+  int search_closes = 0;
+  bit stop_next = 1'b0;
+  bit stopped = 1'b0;
+
+  always @(negedge free_clk) begin
+    if (stop_next) begin
+      clock_on = 1'b0;
+      stop_next = 1'b0;
+      stopped = 1'b1;
+    end else if (stop_close >= 0 && clock_on && dut.pass_closed && int'(dut.collect_kind) == PASS_CATCHUP
+                 && pass_open) begin
+      int cycles;
+      int count;
+      cycles = (result_valid ? edge_number + 1 : pass_last) - pass_first;
+      count = pass_count + (result_valid ? 1 : 0);
+      search_closes++;
+      if ((stop_close > 0 && search_closes == stop_close)
+          || (stop_close == 0 && search_closes > 1 && (cycles != closed_cycles || count != closed_results))) begin
+        stop_next = 1'b1;
+        stop_close = -1;
+      end
+    end
+  end
+
   // Deliver samples in real time: the write pointer moves on one sample every spacing cycles.
   bit pointer_running;
   int pointer_limit;
@@ -321,6 +427,72 @@ module xcorr_array_tb;
              catchup_results);
   endtask
 
+  // Start a search as run_search does, stop the clock after a chosen catch-up pass closes, check the figures
+  // through the stop, and restart with the start low for one edge, as the next packet's entry into XCORR does
+  task automatic run_stopped_search(input int first, input int count, input int backlog, input int seed,
+                                    input int close, input bit expect_new);
+    int cycles;
+    bit differs;
+    $display("search stopped after catch-up pass %0s: lanes %0d, %0d MHz, first %0d, positions %0d, backlog %0d",
+             close > 0 ? $sformatf("%0d", close) : "with new figures", LANES, bandwidth ? 1 : 2, first & 16'hffff,
+             count, backlog);
+    search_bandwidth = bandwidth;
+    collecting = 1'b0;
+    load_history(first - 1, seed);
+    search_start = 16'(first);
+    search_length = 10'(count);
+    stored_index = 16'(first + backlog);
+    pointer_limit = (first + count + 127 + 40) & 16'hffff;
+    spacing_count = 0;
+    pointer_running = 1'b1;
+    search_ended = 1'b0;
+    search_closes = 0;
+    stopped = 1'b0;
+    stop_close = close;
+    @(posedge clk);
+    xcorr_start <= 1'b1;
+
+    cycles = 0;
+    while (!stopped && !search_ended && cycles < 200000) begin
+      @(negedge free_clk);
+      cycles++;
+    end
+    check(stopped, $sformatf("the clock stops after a catch-up pass closes (%0d passes closed)", search_closes));
+    if (!stopped) begin
+      stop_close = -1;
+      return;
+    end
+
+    // published at the closing edge, before the clock stops
+    @(negedge free_clk);
+    differs = (closed_cycles != previous_cycles) || (closed_results != previous_results);
+    $display("  pass %0d closed at edge %0d: %0d cycles, %0d results; the pass before: %0d cycles, %0d results",
+             search_closes, close_edge, closed_cycles, closed_results, previous_cycles, previous_results);
+    $display("  registers with the clock stopped: %0d cycles, %0d results", catchup_cycles, catchup_results);
+    check(edge_number == close_edge, $sformatf("the clock stops after the closing edge %0d, at edge %0d", close_edge,
+                                               edge_number));
+    check(!expect_new || differs, "the stopped pass's figures differ from the last publication");
+    check(int'(catchup_cycles) == closed_cycles && int'(catchup_results) == closed_results,
+          $sformatf("stopped after the closing edge: figures %0d, %0d, expected %0d, %0d", catchup_cycles,
+                    catchup_results, closed_cycles, closed_results));
+
+    // abort the search while stopped, as the deadline does
+    xcorr_start = 1'b0;
+    pointer_running = 1'b0;
+    repeat (500) @(negedge free_clk);
+    check(int'(catchup_cycles) == closed_cycles && int'(catchup_results) == closed_results,
+          $sformatf("500 cycles into the stop: figures %0d, %0d, expected %0d, %0d", catchup_cycles, catchup_results,
+                    closed_cycles, closed_results));
+
+    // restart with the start low, then leave the next search to raise it
+    clock_on = 1'b1;
+    @(posedge clk);
+    #1;
+    check(int'(catchup_cycles) == closed_cycles && int'(catchup_results) == closed_results,
+          $sformatf("after the restart edge: figures %0d, %0d, expected %0d, %0d", catchup_cycles, catchup_results,
+                    closed_cycles, closed_results));
+  endtask
+
   initial begin
     // read the reference taps
     for (int k = 0; k < 128; k++) begin
@@ -370,6 +542,20 @@ module xcorr_array_tb;
     check(bandwidth == BANDWIDTH[0], "back on the first subband");
     run_search(11000, 100, 60, 130, 6, 1'b1, 1'b1);
 
+    // clock stopped after the first catch-up pass of a search, then the next search from the restart
+    run_stopped_search(13000, 320, 300, 7, 1, 1'b1);
+    run_search(15000, 320, 280, 300, 8, 1'b1, 1'b1);
+
+    // clock stopped after a later pass whose figures differ from the pass before
+    run_stopped_search(17000, 320, 250, 9, 0, 1'b1);
+    run_search(19000, 320, 300, 300, 10, 1'b1, 1'b1);
+
+    // clock stopped after the third catch-up pass
+    run_stopped_search(21000, 200, 200, 11, 3, 1'b0);
+    run_search(23000, 200, 150, 180, 12, 1'b1, 1'b1);
+
+    $display("catch-up figures checked after %0d of %0d published passes", closes_checked, closes);
+    check(closes_checked >= 10, $sformatf("figures checked after %0d closed passes", closes_checked));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "xcorr_array_tb failed");
