@@ -233,9 +233,45 @@ foreach net $feed_nets {
   assign_ndr -ndr $clock_trunk_rule -net $net
 }
 
+# Take each scan lockup latch off its clock while the trees are built, and hang it afterwards on the leaf of the
+# flop beside it, the chain's last core flop, whose clock it shares. A latch among a local gate's flops made the
+# tree builder give that tree alone two or three more levels, about 0.4 ns, and the tree then ended late.
+set lockup_flops {}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set gate_pin [$inst findITerm GATE_N]
+  lassign [$inst getLocation] latch_x latch_y
+  set beside ""
+  set nearest 0
+  foreach iterm [[$gate_pin getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $latch_x) + abs($y - $latch_y)}]
+    if {$beside eq "" || $distance < $nearest} {
+      set beside [$iterm getInst]
+      set nearest $distance
+    }
+  }
+  if {$beside eq ""} {
+    puts "clock: no flop shares the clock of [$inst getName]"
+    exit 1
+  }
+  $gate_pin disconnect
+  lappend lockup_flops $inst $beside
+}
+
 # Build one tree below each start; the trunk stays as placed
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_tree_skew -sink_clustering_size $clock_cluster_size
+
+foreach {latch flop} $lockup_flops {
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  puts "clock: [$latch getName] hung on the leaf of [$flop getName]"
+}
 
 set ::clock_tree_built 1
 read_functional_constraints

@@ -111,9 +111,9 @@ proc upsize_late_paths {pins} {
 # Proc to hasten each tree, below a local gate or a region's start buffer, whose routed latest pin ends above the
 # ceiling. The pad right ahead of the tree takes the slowest faster cell that brings the tree under the ceiling,
 # else it is taken off and a local gate also takes the stronger clock-gating cell, which drives its tree's
-# root faster, as does a local gate with no pad; a region's tree with no pad gets its small inverters on the way
-# to the late pins at the largest size. All late trees are found first, on the routed parasitics, since a changed
-# net loses them until it is routed again.
+# root faster, as does a local gate with no pad. A tree with no pad that still ends late, a region's or a local
+# gate's, gets its small inverters on the way to the late pins at the largest size. All late trees are found
+# first, on the routed parasitics, since a changed net loses them until it is routed again.
 proc hasten_late_trees {} {
   global tree_ceiling local_gate_strong_cell pad_speed_order
   set block [ord::get_db_block]
@@ -167,7 +167,14 @@ proc hasten_late_trees {} {
       $inst swapMaster [[ord::get_db] findMaster $local_gate_strong_cell]
       set_dont_touch [get_cells $start]
       puts [format "clock: %s ended at %.3f ns late, gate now %s" $label $latest $local_gate_strong_cell]
-    } elseif {!$local && [set upsized [upsize_late_paths $pins]]} {
+
+      # A local tree as wide as a shift register segment along the core's edge stays late behind the stronger
+      # gate, since most of its delay lies in its own inverters
+      if {[latest_arrival $pins] > $tree_ceiling && [set upsized [upsize_late_paths $pins]]} {
+        puts [format "clock: %s still late, %d inverters on the way to its late pins upsized, %.3f ns" $label \
+          $upsized [latest_arrival $pins]]
+      }
+    } elseif {[set upsized [upsize_late_paths $pins]]} {
       puts [format "clock: %s ended at %.3f ns late, %d inverters on the way to its late pins upsized, %.3f ns" \
         $label $latest $upsized [latest_arrival $pins]]
     } else {
