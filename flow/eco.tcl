@@ -168,8 +168,7 @@ proc hasten_late_trees {} {
       set_dont_touch [get_cells $start]
       puts [format "clock: %s ended at %.3f ns late, gate now %s" $label $latest $local_gate_strong_cell]
 
-      # A local tree as wide as a shift register segment along the core's edge stays late behind the stronger
-      # gate, since most of its delay lies in its own inverters
+      # Upsize the inverters of a local tree that still ends late behind the stronger gate
       if {[latest_arrival $pins] > $tree_ceiling && [set upsized [upsize_late_paths $pins]]} {
         puts [format "clock: %s still late, %d inverters on the way to its late pins upsized, %.3f ns" $label \
           $upsized [latest_arrival $pins]]
