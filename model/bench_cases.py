@@ -254,20 +254,28 @@ def case_last_lane():
 # 2 MHz peak across the take-over
 TAKEOVER_LEAD = 16
 TAKEOVER_AMPLITUDE = 110.0
+TAKEOVER_OFFSET = 14
+TAKEOVER_LOAD_EDGE = 10813
 TAKEOVER_TEXT = (
     "A 2 MHz packet through a channel whose primary (upper) 1 MHz half is 4.5 dB stronger, so that it is searched "
     "in both bandwidths and the CFO word is timed by the 1 MHz subband. PLATEAU_BW2 = 1023 lets the 1 MHz subband "
     "detect, and SEARCH_LENGTH = 100 ends the 2 MHz search before the LTF. The 2 MHz samples from %d before the "
     "first take-over index n1 on are replaced on both chains by the 2 MHz reference, turned against the CFO word, "
-    "so that the 2 MHz peak, the timing index and the averaged LTF span n1. The 1 MHz strobes come 13 cycles after "
-    "the 2 MHz strobes. The word changes 1 edge after a 1 MHz capture in the RTL runs, so a 2 MHz sample is "
-    "captured 6 edges after the change, and a take-over earlier than edge E + 8 makes that sample n1 and leaves it "
-    "uncorrected. The larger 2 MHz metric decides 2 MHz. CFO +7.7 kHz."
-    % TAKEOVER_LEAD)
+    "so that the 2 MHz peak, the timing index and the averaged LTF span n1. The 1 MHz strobes come %d cycles after "
+    "the 2 MHz strobes. In the RTL runs fe_cfo_word loads the word at edge E = %d of the model's count, 39 edges "
+    "after the capture of 1 MHz sample 269, so 2 MHz sample 541 is captured at E + 7 and sample 542, captured at "
+    "E + 27, is n1. A take-over one or two edges early makes sample 541 n1 in the block, so that neither the block "
+    "nor the front end corrects it and every stored sample before it is turned by one step of the word too "
+    "little. The 1 MHz subband, captured at E + 1 and E + 41, takes n1 = 271 either way. A take-over one edge "
+    "late is not caught, because no sample of either subband is captured at E + 8. In RTL runs of this packet at "
+    "each offset from 0 to 39, the word loaded 38 or 39 edges after that 1 MHz capture, the later edge at the "
+    "offsets that would have put a 2 MHz capture at E + 5 to E + 8, so no offset put one at E + 8. The larger "
+    "2 MHz metric decides 2 MHz. CFO +7.7 kHz."
+    % (TAKEOVER_LEAD, TAKEOVER_OFFSET, TAKEOVER_LOAD_EDGE))
 
 
 def case_takeover_phase():
-    case = make_cases.Case("takeover_phase", TAKEOVER_TEXT, offset=13)
+    case = make_cases.Case("takeover_phase", TAKEOVER_TEXT, offset=TAKEOVER_OFFSET)
     case.write(0x04, 1023)
     case.write(0x08, 100)
     channel = model.Channel(gains=(1.0, 0.8), phases_deg=(0.0, 60.0), snr_db=30.0, cfo_hz=7700.0, band_mhz=2)
@@ -279,6 +287,17 @@ def case_takeover_phase():
     n1 = min(c.n1[2] for c in packet.candidates)
     peak = n1 - TAKEOVER_LEAD
     assert packet.search_first < peak <= packet.search_last
+
+    # check the captures around the word load of the RTL runs
+    edges = model.Model.__new__(model.Model)
+    edges.offset = case.offset
+    load = TAKEOVER_LOAD_EDGE
+    take_over = load + model.TAKE_OVER
+    assert packet.word_min <= load <= packet.word_max
+    n1_rtl = {s: edges.first_from(s, take_over) for s in (2, 1)}
+    assert edges.edge(2, n1_rtl[2] - 1) == take_over - 1, "no 2 MHz capture at E + 7"
+    assert all(edges.edge(s, n1_rtl[s]) != take_over for s in (2, 1)), "a capture at E + 8"
+    assert n1_rtl == {2: 542, 1: 271} and (542, 271) in {(c.n1[2], c.n1[1]) for c in packet.candidates}
 
     # replace the samples from the peak on with the reference, turned against the word
     rom_i, rom_q = model.rom_complex(2)
