@@ -186,6 +186,13 @@ views: $(BUILD)/eco.odb $(BUILD)/eco.gds
 ci-flow: check-floorplan test-check-floorplan
 	signoff run signoff/styrax_sync.toml -D build=$(BUILD) --early $(BUILD)/place.def
 
+# Latest end of a dual packet whose 2 MHz search is unconfirmed, simulated at 24, 32 and 48 lanes (about 17 minutes
+# at 4 threads, so not in CI) and compared with the schedule model
+.PHONY: dual-end-sim
+dual-end-sim:
+	THREADS=$(THREADS) tests/dual_end_sim.sh $(BUILD)/s1
+	python3 model/schedule.py --compare $(BUILD)/s1/results.txt
+
 # Reference model and correlator schedule
 model-test:
 	python3 -m pytest -q tests/test_model.py

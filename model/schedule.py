@@ -6,7 +6,8 @@
 Run with no option to check 24, 32 and 48 lanes at both bandwidths over the scenarios below, print the live
 share and the corr_cycles figure, derive the SEARCH_OFFSET bounds and the SEARCH_LENGTH clamp, check the average
 after every 2 MHz confirmation that runs, and exit non-zero if a check fails. --confirm-reach sets the
-confirmation skip limit for that check.
+confirmation skip limit for that check. --compare checks the unconfirmed dual path below against the packets that
+tests/dual_end_sim.sh simulated, and nothing else.
 
 Cycle 0 is the first cycle of XCORR, when sample `stored` is the newest in the history and the search runs
 from `backlog` samples before it. A pass streams one sample pair (chain 0, chain 1) every 2 cycles. Passes run
@@ -16,9 +17,17 @@ The search bounds follow a packet from its detection reference: the word load, t
 for a packet searched in both bandwidths), the 2 MHz search with its confirmation, and for a dual packet the 2 MHz
 average and the 1 MHz search, each search from the schedule above. The steps around the searches take their upper
 bounds.
+
+A dual packet whose 2 MHz search is unconfirmed skips the average, so its 1 MHz search starts straight after the
+2 MHz search, or after its confirmation pass where that runs. Near the largest SEARCH_OFFSET the 2 MHz search starts
+before its first window is stored, so its end follows the 2 MHz samples alone. The 1 MHz search's end then depends
+on how many of its positions are stored when it starts, which sets the size of its last live pass, and on where the
+1 MHz samples fall. It is not monotonic in the start, so the step bounds do not bound it. That path is followed with
+the sequencer's own latencies and every phase of the other subband's reference instead.
 """
 
 import argparse
+import functools
 import math
 import sys
 
@@ -67,9 +76,16 @@ def catchup_offsets(lanes):
     return [(TAPS * lane) // lanes for lane in range(lanes)]
 
 
-def schedule(bandwidth, lanes, backlog, length):
-    """Run one scenario and return (passes, errors)."""
+def schedule(bandwidth, lanes, backlog, length, arrival=None, ready_latency=0, seam=0):
+    """Run one scenario and return (passes, errors).
+
+    arrival is the cycle at which the sample after `stored` is stored (one sample period by default, and 0 or less
+    where it is stored before the first pass starts), ready_latency the cycles from a sample being stored to the
+    first read of a live pass that waits for it, and seam the idle cycles after every pass.
+    """
     cycles = CYCLES_PER_SAMPLE[bandwidth]
+    if arrival is None:
+        arrival = cycles
     stored = backlog
     first = 0
     last = length - 1
@@ -93,10 +109,10 @@ def schedule(bandwidth, lanes, backlog, length):
         position += lanes
 
     def stored_at(cycle):
-        return stored + cycle // cycles
+        return stored + (cycle + cycles - arrival) // cycles
 
     def ready(live_pass):
-        return max(0, (live_pass.last_sample - stored) * cycles)
+        return max(0, (live_pass.last_sample - stored - 1) * cycles + arrival + ready_latency)
 
     # Run the array
     time = 0
@@ -112,7 +128,7 @@ def schedule(bandwidth, lanes, backlog, length):
             time = ready(live[0])
             continue
         current.begin = time
-        time += current.cycles
+        time += current.cycles + seam
         order.append(current)
 
     # Check coverage, counting positions computed twice
@@ -137,7 +153,7 @@ def schedule(bandwidth, lanes, backlog, length):
     # A live pass may find the array busy with one catch-up pass and with the live pass before it
     longest_catchup = max([i.cycles for i in order if i.kind == "catch-up"], default=0)
     longest_live = max([i.cycles for i in order if i.kind == "live"], default=0)
-    if waits and max(waits) > longest_catchup + longest_live:
+    if waits and max(waits) > longest_catchup + longest_live + 2 * seam:
         errors.append("a live pass waited %d cycles" % max(waits))
     return order, errors, waits, repeats
 
@@ -167,6 +183,7 @@ def full_pass_figure(lanes):
 # Step bounds around the searches, in cycles
 WORD_LOAD_MAX = 66
 TAKE_OVER = 8
+FREEZE_EDGE = 7
 # Bound the correction at 3 cycles per sample of each chain. The bench's workload run gives about 2.6: its last
 # catch-up pass (181 cycles, 36 results at 24 lanes) fits a backlog of 222 to 227 at the search start, from a
 # p_lo about 180 samples behind when the correction started.
@@ -196,6 +213,17 @@ def word_cycle(loops):
     return CYCLES_PER_SAMPLE[2] * 32 * (loops + 1) + WORD_LOAD_MAX
 
 
+def search_start(path, loops, offset):
+    """Return the latest start of the 2 MHz search: the word load, then the correction of the 2 MHz subband, and
+    of the 1 MHz one for a dual packet."""
+    word = word_cycle(loops)
+    n1 = {b: (word + TAKE_OVER) // CYCLES_PER_SAMPLE[b] + 1 for b in (2, 1)}
+    start = word + 1 + correction_cycles(n1[2] - offset)
+    if path == "dual":
+        start += correction_cycles(n1[1] - offset)
+    return start
+
+
 def sequence_times(path, lanes, loops, offset, length, peak_bw2):
     """Follow a packet from the detection reference and return ({step: end cycle}, errors).
 
@@ -206,13 +234,7 @@ def sequence_times(path, lanes, loops, offset, length, peak_bw2):
     """
     errors = []
     times = {}
-    word = word_cycle(loops)
-    n1 = {b: (word + TAKE_OVER) // CYCLES_PER_SAMPLE[b] + 1 for b in (2, 1)}
-
-    # Correct the 2 MHz subband, then the 1 MHz one for a dual packet
-    start = word + 1 + correction_cycles(n1[2] - offset)
-    if path == "dual":
-        start += correction_cycles(n1[1] - offset)
+    start = search_start(path, loops, offset)
 
     # Search the 2 MHz subband and confirm
     order, found, _, _ = schedule(2, lanes, start // CYCLES_PER_SAMPLE[2] - offset, length)
@@ -247,6 +269,134 @@ def served(path, lanes, loops, offset):
         latest = max(latest, end)
         errors += found
     return latest, errors
+
+
+# Sequencer latencies of xcorr_array and xcorr_peak in cycles, which the step bounds above leave out: from a sample's
+# capture to the first read of a live pass that waits for it, idle cycles after a pass (7 after a live pass and 4
+# after a catch-up pass, taken as 7), from the last capture counted in a search's backlog to its first read, and
+# from the end of the last pass to the state change. The first search of a dual packet changes state 10 cycles later
+# still when its confirmation is skipped, or 277 when the confirmation pass runs. The 1 MHz search counts the
+# samples captured up to the cycle before its state is entered.
+STORE_TO_READ = 6
+PASS_SEAM = 7
+COUNT_TO_READ = 12
+PASS_TO_STATE = 19
+SKIP_TO_STATE = 10
+CONFIRM_TO_STATE = 277
+TOP_OFFSETS = 8
+
+
+@functools.lru_cache(maxsize=None)
+def live_search(bandwidth, lanes, backlog, length, arrival):
+    """Return (cycles from the first read to the end of the last pass, errors), with the sequencer's latencies."""
+    order, errors, _, _ = schedule(bandwidth, lanes, backlog, length, arrival=arrival, ready_latency=STORE_TO_READ,
+                                   seam=PASS_SEAM)
+    return max(item.begin + item.cycles for item in order), tuple(errors)
+
+
+def search_end(bandwidth, lanes, offset, length, count, lead):
+    """Return (end of the last pass, catch-up positions, errors) of a search that counts the samples captured up
+    to cycle count, when the searched subband's reference was captured lead cycles before cycle 0."""
+    cycles = CYCLES_PER_SAMPLE[bandwidth]
+    newest = (count + lead) // cycles
+    first_read = count + COUNT_TO_READ
+    arrival = cycles * (newest + 1) - lead - first_read
+    span, errors = live_search(bandwidth, lanes, newest - offset, length, arrival)
+    return first_read + span, max(0, newest - offset - TAPS + 2), errors
+
+
+def unconfirmed_end(lanes, loops, offset, length):
+    """Return (latest end, settings, errors) of a dual packet whose 2 MHz search is unconfirmed, from the
+    detection reference.
+
+    The 2 MHz search must start before its first window is stored, so that every pass waits for its last sample
+    and the end does not depend on the start. The 1 MHz search follows it, or its confirmation pass where the peak
+    lies late enough for that to run, and counts its backlog then. The detecting subband's reference is the
+    detection reference. With a 2 MHz detection the 1 MHz reference lies 0 to 39 cycles before it, and with a
+    1 MHz detection the 2 MHz reference, and with it the whole first search, lies 1 to 19 cycles before it.
+    """
+    errors = []
+    start = search_start("dual", loops, offset)
+    first_end, catchup, found = search_end(2, lanes, offset, length, start, 0)
+    errors += ["2 MHz search: " + e for e in found]
+    if catchup:
+        errors.append("2 MHz search at LOOP_PERIODS %d, SEARCH_OFFSET %d starts with %d positions stored"
+                      % (loops, offset, catchup))
+    latest = (0, None)
+    for confirm in (False, True):
+        state = first_end + PASS_TO_STATE + (CONFIRM_TO_STATE if confirm else SKIP_TO_STATE)
+        cases = [(2, lead, state, lead) for lead in range(CYCLES_PER_SAMPLE[1])]
+        cases += [(1, lead, state - lead, 0) for lead in range(1, CYCLES_PER_SAMPLE[2])]
+        for subband, lead, entry, bw1_lead in cases:
+            end, _, found = search_end(1, lanes, offset, length, entry - 1, bw1_lead)
+            errors += ["1 MHz search: " + e for e in found]
+            if end + PASS_TO_STATE > latest[0]:
+                latest = (end + PASS_TO_STATE, {"loops": loops, "offset": offset, "confirm": confirm,
+                                                "subband": subband, "lead": lead})
+    return latest[0], latest[1], sorted(set(errors))
+
+
+def unconfirmed_check(lanes, ceiling):
+    """Return (latest end, settings, errors, end with the step bounds alone) over LOOP_PERIODS 0..7 and the
+    TOP_OFFSETS highest SEARCH_OFFSET values up to ceiling that the dual bound serves, at the SEARCH_LENGTH clamp.
+
+    Each SEARCH_OFFSET step moves the last 1 MHz position one sample (40 cycles) later, while the size of the last
+    live pass moves the end by less than 8 samples, so the latest end lies within the highest offsets. A shorter
+    search ends a whole sample earlier for each position left out. The figure with the step bounds alone starts the
+    1 MHz search at the first search's end from sequence_times, with both references at cycle 0 and no sequencer
+    latencies.
+    """
+    latest = (0, None)
+    errors = set()
+    plain = 0
+    for loops in range(8):
+        lowest = (word_cycle(loops) + 1) // CYCLES_PER_SAMPLE[2] - BACKLOG_LIMIT["dual"]
+        for offset in range(max(lowest, ceiling - TOP_OFFSETS + 1), ceiling + 1):
+            end, settings, found = unconfirmed_end(lanes, loops, offset, SEARCH_LENGTH_MAX)
+            errors.update(found)
+            if end > latest[0]:
+                latest = (end, settings)
+            times, _ = sequence_times("dual", lanes, loops, offset, SEARCH_LENGTH_MAX, SEARCH_LENGTH_MAX - 1)
+            for first_end in (times["search_bw2"], times["confirm"]):
+                order, found, _, _ = schedule(1, lanes, first_end // CYCLES_PER_SAMPLE[1] - offset,
+                                              SEARCH_LENGTH_MAX)
+                errors.update("1 MHz search: " + e for e in found)
+                plain = max(plain, first_end + search_cycles(order))
+    return latest[0], latest[1], sorted(errors), plain
+
+
+def compare_packets(path):
+    """Compare the unconfirmed path with the RESULT lines of tests/dual_end_sim.sh, packet by packet, and return
+    (packets, mismatches). Each line gives the settings, the reference phases and the edges of one packet, counted
+    from the edge at which fe_agc_freeze rose."""
+    packets = 0
+    mismatches = []
+    with open(path) as results:
+        for line in results:
+            if not line.startswith("RESULT "):
+                continue
+            packet = dict(field.split("=", 1) for field in line.split()[1:])
+            lanes, loops, offset = int(packet["lanes"]), int(packet["loops"]), int(packet["offset"])
+            start = search_start("dual", loops, offset)
+            first_end, catchup, _ = search_end(2, lanes, offset, SEARCH_LENGTH_MAX, start, 0)
+            packets += 1
+            if catchup:
+                mismatches.append("%s: the 2 MHz search may start with positions stored, not followed"
+                                  % " ".join(line.split()[1:8]))
+                continue
+
+            # place the first search against the detecting subband's reference
+            bw1_lead = int(packet["bw1_lead"]) if packet["detect"] == "bw2" else 0
+            bw2_lead = int(packet["bw2_lead"]) if packet["detect"] == "bw1" else 0
+            latency = CONFIRM_TO_STATE if packet["confirm"] == "1" else SKIP_TO_STATE
+            entry = first_end - bw2_lead + PASS_TO_STATE + latency
+            end, _, _ = search_end(1, lanes, offset, SEARCH_LENGTH_MAX, entry - 1, bw1_lead)
+            derived = (entry - FREEZE_EDGE, end + PASS_TO_STATE - FREEZE_EDGE)
+            measured = (int(packet["second"]), int(packet["end"]))
+            if derived != measured:
+                mismatches.append("%s: derived 1 MHz search %d to %d, simulated %d to %d"
+                                  % (" ".join(line.split()[1:8]), derived[0], derived[1], measured[0], measured[1]))
+    return packets, mismatches
 
 
 def length_check(lanes, length, step=2, limit=None):
@@ -347,7 +497,19 @@ def main():
     parser = argparse.ArgumentParser(description="correlator schedule checks")
     parser.add_argument("--lanes", type=int, nargs="*", default=[24, 32, 48])
     parser.add_argument("--confirm-reach", type=int, default=CONFIRM_REACH)
+    parser.add_argument("--compare", metavar="RESULTS",
+                        help="only compare the unconfirmed dual path with the packets of tests/dual_end_sim.sh")
     args = parser.parse_args()
+    if args.compare:
+        packets, mismatches = compare_packets(args.compare)
+        for text in mismatches[:10]:
+            print(text)
+        print("unconfirmed dual path: %d packets, %d differ from the derivation" % (packets, len(mismatches)))
+        if mismatches or not packets:
+            print("SCHEDULE FAIL: comparison")
+            return 1
+        print("SCHEDULE PASS")
+        return 0
     failed = []
     overruns = []
     for lanes in args.lanes:
@@ -372,8 +534,10 @@ def main():
                     overruns.append("LANES %d %d MHz %s" % (lanes, bandwidth, name))
 
     # Find the SEARCH_OFFSET bounds of the 2 MHz and the dual path
+    ceilings = {}
     for lanes in args.lanes:
         figures = bound_check(lanes)
+        ceilings[lanes] = figures[2][1]
         for path in (2, "dual"):
             (backlog, loops), highest, latest = figures[path]
             text = "LANES %d, %s path: served while p_lo is within the last %d samples when the correction starts " \
@@ -386,6 +550,21 @@ def main():
                 failed.append("LANES %d %s path served only within %d samples" % (lanes, path, backlog))
             if latest >= DEADLINE[path]:
                 failed.append("LANES %d %s path ends at %d" % (lanes, path, latest))
+
+    # Follow a dual packet whose 2 MHz search is unconfirmed, up to the 2 MHz path's SEARCH_OFFSET
+    for lanes in args.lanes:
+        latest, settings, errors, plain = unconfirmed_check(lanes, ceilings[lanes])
+        print("LANES %d, dual path, unconfirmed 2 MHz search: latest end %d cycles from the detection reference "
+              "(%d after the freeze edge) at SEARCH_OFFSET %d, confirmation %s, %d MHz detection with the other "
+              "reference %d cycles ahead (step bounds alone: %d)  %s"
+              % (lanes, latest, latest - FREEZE_EDGE, settings["offset"], "run" if settings["confirm"] else "skipped",
+                 settings["subband"], settings["lead"], plain,
+                 "ok" if latest < DEADLINE["dual"] and not errors else "FAIL"),
+              flush=True)
+        if errors:
+            failed.append("LANES %d unconfirmed dual path: %s" % (lanes, errors[0]))
+        if latest >= DEADLINE["dual"]:
+            failed.append("LANES %d unconfirmed dual path ends at %d" % (lanes, latest))
 
     # Find the largest SEARCH_LENGTH at which every average reads stored samples
     clamps = []
