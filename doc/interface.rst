@@ -123,15 +123,16 @@ subband must strobe in the same cycle. The two subbands may strobe in any relati
 Sample data are only read in the cycle of the strobe.
 
 Each subband has a 16-bit sample index. It is zero for the first sample after the core reset and increases by one
-with every strobe captured while the block is enabled (any state but ``IDLE``), wrapping at 65,536. In ``IDLE`` the
-streams are not captured and the index holds. All indices reported by the block (detection, timing) are sample indices of
+with every strobe captured, wrapping at 65,536. Strobes are captured in every state but ``IDLE``, and also at the edge
+at which the state enters ``IDLE`` and at the edge at which it leaves ``IDLE``. Between these two edges the streams
+are not captured and the index holds. All indices reported by the block (detection, timing) are sample indices of
 one subband, and the demodulator must count the same strobes to use them.
 
 Normal operation
 ----------------
 
-After ``core_rst_n`` is released the block searches with every register at its reset value. A packet goes through
-these steps, as seen at the ports:
+After ``core_rst_n`` is released the block leaves ``IDLE`` and searches with every register at its reset value. A
+packet goes through these steps, as seen at the ports:
 
 1. The short training field (STF) completes a plateau on either subband. ``fe_agc_freeze`` rises. The detection
    latency, counted from the ``core_clk`` edge at which the front end launches the completing sample to the edge at
@@ -181,9 +182,11 @@ The front end adds it unregistered into its NCO. The block relies on these integ
    * - Item
      - Requirement on the front end
    * - Take-over index
-     - Let edge E be the ``core_clk`` edge at which ``fe_cfo_word`` changes from zero to the final word. For each
+     - Let edge E be the ``core_clk`` edge at which the ``fe_cfo_word`` register loads the final word. For each
        subband, the first sample captured at edge E + 8 or later is sample n1 of that subband. The front end
-       corrects sample n1 and every later sample, and none before.
+       corrects sample n1 and every later sample, and none before. A final word of 0 leaves the port at zero, so E
+       is then the edge at which the register loads 0. That edge keeps the specification's bound on the word
+       load, and n1 and the block's own correction follow from it as for any other word.
    * - Phase at n1
      - The NCO phase applied to sample n1 is zero. Sample n1 + k of the 2 MHz subband is multiplied by
        exp(-j 2 pi k w / 65536), and sample n1 + k of the 1 MHz subband by exp(-j 2 pi k 2w / 65536), where w is
@@ -204,8 +207,10 @@ Demodulator stream
 ``dm_*`` follows valid/ready rules. A beat transfers on a rising edge of ``core_clk`` where ``dm_valid`` and
 ``dm_ready`` are both high. While ``dm_valid`` is high and ``dm_ready`` low, ``dm_data``, ``dm_first`` and
 ``dm_last`` hold. ``dm_valid`` never falls before its beat transfers. ``dm_ready`` may be held low for any time,
-and the block waits; the deadline does not run during the hand-over. The block offers at most one beat every 5
-cycles, about 650 cycles for a 2 MHz hand-over.
+and the block waits. The deadline does not run during the hand-over. A beat is first offered at least 5 cycles after
+the previous beat was, or at the edge at which the previous beat transfers if ``dm_ready`` held it longer, so after a
+stall two beats can transfer in consecutive cycles. With ``dm_ready`` held high, a 2 MHz hand-over takes 641 cycles
+from the header beat to the last beat, and a 1 MHz hand-over 321.
 
 A hand-over is one header beat followed by the averaged LTF, 128 beats for 2 MHz or 64 beats for 1 MHz.
 
@@ -259,17 +264,19 @@ The register port runs on ``reg_clk`` and uses a four-phase handshake:
 4. The block drops ``cfg_ack``. The MAC may raise the next request once it sees ``cfg_ack`` low.
 
 Every ``cfg_*`` input is registered on ``reg_clk`` beside its pin. The request and acknowledge cross between the
-clocks through two-flop synchronizers, and the address and data are held stable by the handshake. An access takes
-about 5 ``reg_clk`` cycles plus 3 ``core_clk`` cycles from ``cfg_req`` to ``cfg_ack``. A request raised before the
-previous handshake has ended on the block's side waits until it has.
+clocks through two-flop synchronizers, and the address and data are held stable by the handshake. Let R be the
+``reg_clk`` edge that registers ``cfg_req`` high. The request crosses at edge R + 1 if the previous handshake has
+ended on the block's side, and otherwise waits until it has. The core performs the access at the third ``core_clk``
+edge after the crossing edge, or at the fourth where a synchronizer resolves late. ``cfg_ack`` rises at the third
+``reg_clk`` edge after the edge that performs the access, or at the fourth.
 
-A write and a hardware update that meet on one register in one cycle resolve as the table below says. A read returns
-the value that the register held before the edge at which the access is performed.
+A write takes effect at the edge that performs it. A write and a hardware update that meet on one register at that
+edge resolve as the table below says. A read returns the value that the register held before that edge.
 
 Registers
 ---------
 
-Addresses not listed read as zero and ignore writes.
+Addresses not listed, and the bits outside the fields of a listed register, read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +296,19 @@ Addresses not listed read as zero and ignore writes.
      - ``CONTROL``
      - RW
      - 0x0001
-     - [0] ``enable``: search runs while set. Cleared, the block finishes any packet in progress and then stays in
-       ``IDLE``. [1] ``auto_rearm``: return to search after each hand-over without a rearm. [2] ``rearm``: write 1
-       to return from ``DONE`` to search; reads 0; ignored in other states.
+     - [0] ``enable``: search runs while set. Cleared, the block finishes any packet in progress, and its return
+       from ``DONE`` or from an abort goes to ``IDLE``. [1] ``auto_rearm``: while set, the block returns from
+       ``DONE`` at once without a rearm. [2] ``rearm``: write 1 to return from ``DONE``. It reads 0 and is ignored in
+       other states.
    * - 0x02
      - ``STATUS``
      - RO
      - 0x0000
      - [3:0] state (0 ``IDLE``, 1 ``SEARCH``, 2 ``CFO``, 3 ``CORRECT``, 4 ``XCORR``, 5 ``AVERAGE``,
        6 ``HANDOVER``, 7 ``DONE``, 8 ``XCORR_BW1``). [4] decided bandwidth (1 = 1 MHz). [5] detecting subband
-       (1 = 1 MHz). [6] ``fe_agc_freeze``. [7] last packet confirmed. [8] packet searched in both bandwidths
+       (1 = 1 MHz). [6] ``fe_agc_freeze``. [7] last packet confirmed. [8] packet searched in both bandwidths.
+       The reset value holds while the core is in reset. Because ``CONTROL.enable`` resets to 1, ``STATUS`` reads
+       0x0001 from the first ``core_clk`` edge after the core reset's synchronized release.
    * - 0x03
      - ``THRESHOLD``
      - RW
@@ -319,7 +329,10 @@ Addresses not listed read as zero and ignore writes.
      - ``LOOP_PERIODS``
      - RW
      - 2
-     - [2:0] STF periods of loop refinement after the first estimate, 0 to 7
+     - [2:0] STF periods of loop refinement after the first estimate, 0 to 7. Choose a value at which the CFO
+       window and the loop periods end within the STF. With the reset plateau lengths a 2 MHz STF leaves about 6
+       periods after detection, so at 6 the last period reaches the LTF and corrupts the word, and at 7 a 2 MHz
+       packet ends in plateau loss.
    * - 0x07
      - ``SEARCH_OFFSET``
      - RW
@@ -335,8 +348,8 @@ Addresses not listed read as zero and ignore writes.
      - ``XCORR_THRESHOLD``
      - RW
      - 0x0040
-     - [15:0] a peak is confirmed only if its metric is at least this value times 128; from release 2.2 a value
-       of 0 acts as 1 and reads back as 0 (release 2.1 and earlier confirm every peak at 0)
+     - [15:0] a search is confirmed only if its peak metric is at least this value times 128, a value of 0
+       acting as 1. The register reads back the value written.
    * - 0x0A
      - ``CFO_WORD``
      - RO
@@ -383,11 +396,15 @@ Addresses not listed read as zero and ignore writes.
      - 0
      - Correlation results in that pass (each chain's correlation of a position counts once)
 
-The thresholds and plateau lengths act on every sample as written. The other configuration registers are taken at
-the detection edge and hold for that packet. Counters increment in the cycle of the event, and a read in that cycle
-returns the old count. ``DETECT_COUNT`` counts detections that start a packet.
+``THRESHOLD`` and the plateau lengths act on every sample as written, and ``CONTROL`` acts as it stands. The block
+acts on a write to ``CONTROL`` at the first ``core_clk`` edge after the edge that performs it. ``auto_rearm`` is read
+in ``DONE``, so setting it there returns the block at once, and clearing it during a packet makes ``DONE`` wait for a
+rearm. ``LOOP_PERIODS``, ``SEARCH_OFFSET``, ``SEARCH_LENGTH`` and ``XCORR_THRESHOLD`` are taken at the detection
+edge and hold for that packet. Counters increment in the cycle of the event, and a read in that cycle returns the
+old count. ``DETECT_COUNT`` counts detections that start a packet.
 
-A 2 MHz packet is decided at the band decision, and a dual packet at the end of its 1 MHz search.
+The band decision falls about 25 cycles after the edge that captures the later CFO window's last sample. A 2 MHz
+packet is decided there, and a dual packet at the end of its 1 MHz search.
 
 .. list-table::
    :header-rows: 1
@@ -402,10 +419,11 @@ A 2 MHz packet is decided at the band decision, and a dual packet at the end of 
        confirmation. At the end of a dual packet's 1 MHz search it is set if the packet is decided. Cleared by an
        abort.
    * - ``STATUS[8]``
-     - Set at the band decision of a dual packet, cleared at the next detection.
+     - Set at the band decision of a dual packet, cleared at the next detection. An abort before the band
+       decision leaves it clear.
    * - ``DETECT_INDEX``
      - The detecting subband's completing index from detection, then the decided subband's reference index from
-       the decision. After an abort before the decision, and after a dual packet that aborts, it reads the
+       the decision. After an abort before the band decision, and after a dual packet that aborts, it reads the
        completing index.
    * - ``TIMING_INDEX``
      - Loaded with t at the end of every confirmed 2 MHz search, the first search of a dual packet included, and
@@ -417,9 +435,16 @@ A 2 MHz packet is decided at the band decision, and a dual packet at the end of 
    * - ``CFO_WORD``
      - Keeps a word that was driven before an abort.
 
-Clearing ``CONTROL.enable`` in ``SEARCH`` moves the block to ``IDLE`` at once, even in the cycle of a detection. A
-packet in progress completes, and ``DONE`` still waits for a rearm. When an abort and the end of a step fall in one
-cycle, the abort wins.
+Clearing ``CONTROL.enable`` in ``SEARCH`` moves the block to ``IDLE`` at once, even in the cycle of a detection. When
+an abort and the end of a step fall in one cycle, the abort wins.
+
+The search region's clock stops in ``IDLE``, so a sample captured at or before the edge that enters ``IDLE`` may
+still be part way along the detection pipeline. It goes on through the pipeline when the clock runs again at the
+return to ``SEARCH``, and enters the sums and the plateau count then. A plateau that such a sample completes does
+not start a packet, because its completion was dropped with the enable. The block does not act on a completion at
+the return edge or at the 5 edges after it, and only such samples complete there (a sample captured at the return
+edge completes at its edge 6). A plateau can still complete after that on samples captured after the return, while
+the window holds samples from before ``IDLE``, and such a completion starts a packet.
 
 Resets
 ------

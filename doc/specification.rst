@@ -123,13 +123,16 @@ count stops at 1023. The plateau completes on the sample that brings the count t
 longer 1 MHz plateau serves low-SNR 1 MHz reception. The thresholds and plateau lengths act on every sample as they
 stand in the registers. The first plateau to complete, on either subband, is the
 detection; if both complete in the same cycle the 2 MHz subband is the detecting one. In the ``SEARCH`` state a
-completion starts a packet. The counters run in every state.
+completion starts a packet. The counters run in every state but ``IDLE``, in which the search region's clock stops,
+and a completion at the return from ``IDLE`` or at the 5 edges after it comes from a sample captured before ``IDLE``
+and starts no packet.
 
 Detection pipeline
 ~~~~~~~~~~~~~~~~~~
 
-Edge 0 is the ``core_clk`` edge that captures the completing sample in its west port register. The lagged buffer
-words are fetched during the 19 idle cycles before, so no stage waits on them.
+Edge 0 is the ``core_clk`` edge that captures the completing sample in its west port register. The products take
+the lagged words straight from the buffer's fixed taps, which hold still between samples, so they are right however
+closely two samples follow each other on the search region's clock.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +143,7 @@ words are fetched during the 19 idle cycles before, so no stage waits on them.
    * - 0
      - Port register (sample and strobe)
    * - 1
-     - Sample register, and beside it the quantized sample, rounded from the port register; lagged words in
-       operand registers
+     - Sample register, and beside it the quantized sample, rounded from the port register
    * - 2
      - Products, buffer shift
    * - 3
@@ -267,16 +269,26 @@ way. The rotator turns L\ :sub:`m` by the angle -f\ :sub:`m-1`\ [15:0], which re
 estimate predicts over one period, and vectors the result. Its angle is the error e\ :sub:`m`. The second-order loop
 then updates
 
-   I\ :sub:`m` = I\ :sub:`m-1` + (e\ :sub:`m` >>> 2), with I\ :sub:`0` = 0
+   I\ :sub:`m` = I\ :sub:`m-1` + (e\ :sub:`m` >>> 2) + (e\ :sub:`m` >>> 3), with I\ :sub:`0` = 0
 
-   f\ :sub:`m` = f\ :sub:`0` + I\ :sub:`m` + (e\ :sub:`m` >>> 1)
+   f\ :sub:`m` = f\ :sub:`0` + I\ :sub:`m` + (e\ :sub:`m` >>> 4)
 
-The final estimate is f = f\ :sub:`M`, M = ``LOOP_PERIODS``, and the word is
-w = saturate16((f + 16) >>> 5). The word is loaded into the ``fe_cfo_word`` register at edge E, within 64 cycles
-of the last sample of the last period being stored.
+which gives an integral gain of 3/8 and a proportional gain of 1/16. The final estimate is f = f\ :sub:`M`,
+M = ``LOOP_PERIODS``, and the word is w = saturate16((f + 16) >>> 5). The loop's poles lie at 0.66 and -0.09, and
+without noise the error after 1, 2, 3 and 4 periods is 0.56, 0.38, 0.25 and 0.16 of the coarse error, so it falls at
+every period. Apart from the rounding of the shifts, the final estimate is a weighted mean of f\ :sub:`0` and the
+periods' own measurements f\ :sub:`m-1` + e\ :sub:`m`, with no negative weight, so it never lies outside the values
+measured. On 3,000 preambles periodic in 32 samples at 12.4 dB a sample, with a CFO uniform in
++-400 units, the model's RMS word error is 10.1 units with ``LOOP_PERIODS`` of 0, 5.1 with 1, 4.8 with 2, 4.2 with 3
+and 3.7 with 7 (run ``t1``, ``tests/test_model.py``).
+
+The word is loaded into the ``fe_cfo_word`` register at edge E, within 64 cycles of the edge that captures the last
+sample of the last period. With ``LOOP_PERIODS`` of 0 the bound counts from the edge that captures the later of the
+two CFO windows' last samples.
 
 Plateau loss. While in ``CFO``, if 8 consecutive samples of the detecting subband fail the plateau test, the block
-aborts.
+aborts. ``fe_agc_freeze`` falls at edge 7 of the eighth failing sample, with its edges counted as in the detection
+pipeline.
 
 Correction (``CORRECT``). The search of subband b covers positions p\ :sub:`lo` = m\ :sub:`b` + ``SEARCH_OFFSET``
 to p\ :sub:`hi` = p\ :sub:`lo` + ``SEARCH_LENGTH`` - 1. The rotator corrects, in place in the history SRAMs of both
@@ -301,7 +313,10 @@ where y is the stored sample's top 10 bits per component (``I[15:6]``, ``Q[15:6]
 LTS of the searched bandwidth at the subband's rate (128 samples for 2 MHz; for 1 MHz the 64-sample LTS twice),
 scaled so that its largest component is 7, rounded to the nearest integer and held as 4-bit I and Q. C is 22-bit
 signed per component. The metric is M(p) = mag(C\ :sub:`0`\ (p)) + mag(C\ :sub:`1`\ (p)), 23 bits unsigned. The
-peak p\ :sub:`max` is the position of the largest metric, the lowest position on a tie.
+peak p\ :sub:`max` is the position of the largest metric. On a tie it is the one that comes first in the order
+p\ :sub:`lo`, p\ :sub:`lo` + 1, ..., p\ :sub:`hi`, also where that range wraps the 16-bit index. A search, a
+confirmation or an average that reaches samples not captured since the core reset reads whatever the history
+holds, and its outcome is not specified.
 
 Confirmation. In a 2 MHz search the two LTS give equal peaks 128 apart. The correlator then computes
 M(p\ :sub:`max` - 128); if it is at least M\ :sub:`max` - (M\ :sub:`max` >> 2), the timing index is
@@ -311,12 +326,8 @@ the index of the next 2 MHz sample to be written. The limit keeps sample p\ :sub
 through the 128-sample confirmation pass and until the average that follows has read it (see `Correlator
 schedule`_). The skip comes for a peak early in a long search, within the first 94 positions or more at the
 ``SEARCH_LENGTH`` clamp. The 1 MHz search has no confirmation, since its 128-tap reference spans both LTS, and
-t = p\ :sub:`max`. A search is confirmed if M\ :sub:`max` >= 128 ``XCORR_THRESHOLD``.
-From release 2.2 a threshold of 0 acts as 1, as a length of 0 does in ``PLATEAU_BW2`` and ``SEARCH_LENGTH``: a
-search is confirmed if M\ :sub:`max` >= 128 max(``XCORR_THRESHOLD``, 1), and the register reads back what was
-written. Release 2.1 and earlier confirm every search at a threshold of 0, a search over samples of exact zero
-included, whose confirmation pass then ties as well and puts the timing index 128 positions before the searched
-range. Every threshold from 1 up behaves the same in all releases.
+t = p\ :sub:`max`. A search is confirmed if M\ :sub:`max` >= 128 max(``XCORR_THRESHOLD``, 1), so a threshold of 0
+acts as 1, as a length of 0 does in ``PLATEAU_BW2`` and ``SEARCH_LENGTH``.
 
 Outcome. A 2 MHz packet is averaged and handed over after a confirmed search, and aborts at once after an
 unconfirmed one. A dual packet takes confirmed\ :sub:`2`, M\ :sub:`2` and t\ :sub:`2` from its first search, averages
@@ -439,30 +450,41 @@ every search of the packet free of overruns.
    * - Lanes
      - Reach, 2 MHz packet
      - Reach, dual packet
-     - Latest end of a dual packet (cycles after detection)
+     - Latest end of a dual packet (cycles after the edge at which ``fe_agc_freeze`` rises)
      - Largest ``SEARCH_OFFSET`` for a 2 MHz search within 12,800 cycles
    * - 24
      - 202
      - 166
-     - 24,426
+     - 24,618
      - 157
    * - 32
      - 275
      - 225
-     - 24,652
+     - 24,879
      - 162
    * - 48
      - 317
      - 260
-     - 24,652
+     - 24,911
      - 162
 
 ``SEARCH_OFFSET`` must leave p\ :sub:`lo` within the last 160 samples of the 2 MHz subband when the correction
 starts for a 2 MHz packet, and within the last 96 for a dual packet, at every lane count. The dual reach is the
 shorter because the 1 MHz search starts its catch-up only after the 2 MHz search and average. The correction starts
 32 (``LOOP_PERIODS`` + 1) + 3 samples after m\ :sub:`2`, so at the reset ``LOOP_PERIODS`` of 2 the dual bound is
-``SEARCH_OFFSET`` >= 3. Up to the largest ``SEARCH_OFFSET`` at which a 2 MHz search ends within its own deadline, a
-dual packet ends within 25,600 cycles. Beyond that a 2 MHz packet already ends on its deadline.
+``SEARCH_OFFSET`` >= 3. At the largest ``SEARCH_OFFSET`` in the table a 2 MHz search ends within 12,800 cycles for
+every ``SEARCH_LENGTH`` up to the clamp and every ``LOOP_PERIODS``. Outside these bounds a search may read
+overwritten samples or end on the deadline, and its outcome is not specified.
+
+The latest end of a dual packet is taken over both outcomes of its 2 MHz search, within the bounds above and over
+every ``LOOP_PERIODS`` and ``SEARCH_LENGTH``. It comes when the 2 MHz search is not confirmed. The 1 MHz search then
+starts earlier, and its last live passes can run back to back, so bounds on its steps alone do not give its end.
+``python3 model/schedule.py`` follows that path with the correlator's own latencies and every phase of the 1 MHz
+reference against the 2 MHz one, and run ``s1`` (``runs/dual_latest_end.rst``) measured it in RTL simulation of
+13,200 dual packets at the three lane counts, with both searches unconfirmed, ``LOOP_PERIODS`` 2 to 6,
+``SEARCH_LENGTH`` 320 and the largest eight ``SEARCH_OFFSET`` values up to the table's. The model and the
+simulation give the same latest end, which the table shows. After a confirmed 2 MHz search and its average the
+model's bound ends 199 to 266 cycles earlier. Every end lies within the 25,600-cycle deadline.
 
 Search length. The average reads samples t to t + 255 (2 MHz) or t to t + 287 (1 MHz) once the search, and for
 2 MHz its confirmation, has ended, and sample t must still be in the history then. With t as early as
@@ -607,16 +629,14 @@ insertion limit, however the gates were fed.
 
 Where the enable is exactly the registers' condition outside reset, the registers load on every edge that the gate
 passes and test no condition of their own, which saves an enable flop or a multiplexer per bit. All the registers
-behind 49 gates do so: the six of ``fe_capture``, the 16 buffer segment gates of the autocorrelators, the chain sum
-and square gates of ``stf_detect``, the four read data captures of ``history_ctrl``, the detection gate of
-``sync_fsm``, the eight gates of ``cfo_autocorr``, the eight write queue entries of ``cfo_loop`` and the two gates of
-``ltf_average``. The accumulators of ``cfo_autocorr`` load on every gated edge and take the clear as a data select.
-Behind nine more gates some registers keep a condition of their own:
+behind 53 gates do so: the six of ``fe_capture``, the 16 buffer segment gates and the four sliding sum gates of the
+autocorrelators, the chain sum and square gates of ``stf_detect``, the four read data captures of ``history_ctrl``,
+the detection gate of ``sync_fsm``, the eight gates of ``cfo_autocorr``, the eight write queue entries of
+``cfo_loop`` and the two gates of ``ltf_average``. The accumulators of ``cfo_autocorr`` load on every gated edge and take the clear as a data select.
+Behind five more gates some registers keep a condition of their own:
 
 * The products of each ``stf_autocorr`` keep ``quant_valid``, because their gate also opens during reset and they
   have no reset to hold them. The write pointer and wrap flag load on every edge.
-* The sliding sums of each ``stf_autocorr`` keep the product strobe, which is narrower than the enable of the
-  fetch gate. The lagged words and the fetch state load on every edge.
 * The pass flags, plateau counts and strong flag of ``stf_detect`` keep their own subband's square strobe, while
   the detection gate opens on either. The detection references load on every edge.
 
@@ -682,11 +702,11 @@ edges of ``core_clk``.
      - 57
      - ``quant_valid``
      - 1 in 20
-   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_fetch``
-     - lagged words, fetch state, sliding sums
-     - 109
-     - ``quant_valid``, fetch active, product valid
-     - 5 in 20
+   * - ``u_stf_autocorr_c0_bw2.u_clock_gate_sums``
+     - sliding sums
+     - 74
+     - product valid
+     - 1 in 20
    * - ``u_stf_autocorr_c0_bw2.u_clock_gate_bank0`` to ``bank3`` (4 gates)
      - buffer segments 0 to 3, one each
      - 128 each
@@ -697,11 +717,11 @@ edges of ``core_clk``.
      - 57
      - ``quant_valid``
      - 1 in 20
-   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_fetch``
-     - lagged words, fetch state, sliding sums
-     - 109
-     - ``quant_valid``, fetch active, product valid
-     - 5 in 20
+   * - ``u_stf_autocorr_c1_bw2.u_clock_gate_sums``
+     - sliding sums
+     - 74
+     - product valid
+     - 1 in 20
    * - ``u_stf_autocorr_c1_bw2.u_clock_gate_bank0`` to ``bank3`` (4 gates)
      - buffer segments 0 to 3, one each
      - 128 each
@@ -712,11 +732,11 @@ edges of ``core_clk``.
      - 56
      - ``quant_valid``
      - 1 in 40
-   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_fetch``
-     - lagged words, fetch state, sliding sums
-     - 109
-     - ``quant_valid``, fetch active, product valid
-     - 5 in 40
+   * - ``u_stf_autocorr_c0_bw1.u_clock_gate_sums``
+     - sliding sums
+     - 74
+     - product valid
+     - 1 in 40
    * - ``u_stf_autocorr_c0_bw1.u_clock_gate_bank0`` to ``bank3`` (4 gates)
      - buffer segments 0 to 3, one each
      - 64 each
@@ -727,11 +747,11 @@ edges of ``core_clk``.
      - 56
      - ``quant_valid``
      - 1 in 40
-   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_fetch``
-     - lagged words, fetch state, sliding sums
-     - 109
-     - ``quant_valid``, fetch active, product valid
-     - 5 in 40
+   * - ``u_stf_autocorr_c1_bw1.u_clock_gate_sums``
+     - sliding sums
+     - 74
+     - product valid
+     - 1 in 40
    * - ``u_stf_autocorr_c1_bw1.u_clock_gate_bank0`` to ``bank3`` (4 gates)
      - buffer segments 0 to 3, one each
      - 64 each
