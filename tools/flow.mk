@@ -19,4 +19,7 @@ LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit -log
 # Pictures, which the place-and-route tool does not draw
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -log
 
+# Antenna check, which the place-and-route tool's own passes on wires that only met4 joins to their gate
+ANTENNA_RUN = openroad -threads 1 -no_splash -exit -log
+
 export SYNTH_THREADS SYNTH_SETUP_MARGIN SYNTH_CLOCK_GATING CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
