@@ -10,7 +10,8 @@ findings of the review of release 1.0 and the faults found while release 1.1 add
 E1 to E7 are the findings of the review of release 1.1 and the faults found while release 1.2 added the spare cells,
 the decaps and the metal-only ECO stage. Rows F1 to F18 are the findings of the review of release 1.2 and what the
 area recovery and the derivative outline of release 2.0 found. Rows G1 to G8 are what release 2.1 found, and
-rows H1 to H6 the findings of the review of release 2.1 and what release 2.2's metal-only fix found. Corrections
+rows H1 to H6 the findings of the review of release 2.1 and what release 2.2's metal-only fix found. Rows I1 to I8
+are the faults of release 2.2 that release 2.3 mends, and what its layout found. Corrections
 to earlier rows are added below them, with the run that shows each. Bench runs are the
 ``+test=`` runs of the top-level testbench; the other entries are flow or sign-off runs recorded in ``runs/``.
 
@@ -567,3 +568,63 @@ to earlier rows are added below them, with the run that shows each. Bench runs a
      - The remade ``metal_eco.def`` was byte for byte the signed one. Run analyses of a fix with the signed
        layout's ``BUILD`` and name the fix's database with ``CHECK_DATABASE``.
      - run ``r7``'s folder, ``make eco-patch-timing``
+   * - I1
+     - Clearing ``CONTROL.enable`` at edges 0 to 5 of a sample that completes a plateau stops the search region's
+       clock with the sample in the detection pipeline. At the return to ``SEARCH`` it completes, and the packet
+       runs on a detection that the clear had dropped.
+     - high
+     - ``sync_fsm`` does not act on a completion in the 6 edges after a return from ``IDLE``, in which only samples
+       captured before ``IDLE`` can complete. The sample still enters the sums and the count.
+     - ``make enable-return-sim`` (30 errors on release 2.2's RTL), the ``sync_fsm`` unit bench, ``make
+       test-release-benches``
+   * - I2
+     - With the search region's clock stopped between them, two samples can follow 1 to 4 edges apart on the
+       autocorrelators' clock, and the lagged words, fetched one a cycle after each sample, were stale for the
+       second. The sliding sums stayed wrong until the core reset.
+     - high
+     - The products take the lagged words straight from the buffer's taps; the fetch and its registers go.
+     - ``make idle-spacing-sim`` (90 errors on release 2.2's RTL), the ``stf_autocorr`` unit bench at spacings 1 to
+       4 (only the unit bench sees spacing 4)
+   * - I3
+     - A catch-up pass closing one edge before a deadline abort in ``XCORR`` was published only at the next
+       packet's search, since the correlator's clock stopped first.
+     - low
+     - The pass is published at the edge that closes it.
+     - the ``xcorr_array`` unit bench with its clock stopped after the close
+   * - I4
+     - The CFO loop's proportional term was added to f\ :sub:`0` + I and not to the previous estimate, so the
+       second period undid most of the first's correction and ``LOOP_PERIODS`` 2 was worse than the coarse
+       estimate.
+     - high
+     - Gains of 3/8 (integral) and 1/16 (proportional): the error falls at every period, and no measured period
+       has a negative weight.
+     - ``tests/test_model.py`` (run ``t1``), ``make loop-refine-sim`` (word 179 on release 2.2, 271 now), the
+       ``cfo_loop`` unit bench
+   * - I5
+     - Sign-off's mutant check drew a ``cfo_loop`` mutant that takes the take-over index two edges early, and no
+       run caught it: ``takeover_phase`` had been crafted for a word load one edge after a 1 MHz capture.
+     - medium
+     - ``takeover_phase`` places a 2 MHz capture at E + 7, so an index taken one or two edges early fails
+       ``+test=straddle``. An index taken one edge late changes n1 only with a capture at E + 8, which the case
+       cannot give, so no top-level run catches that mutant.
+     - ``+test=straddle`` against both early mutants (19 errors each)
+   * - I6
+     - The latest end of a dual packet was derived only for a confirmed 2 MHz search; an unconfirmed one ends later.
+     - medium
+     - Run ``s1`` simulated 13,200 dual packets and the schedule model follows the unconfirmed path to the cycle;
+       the specification gives the latest end over both outcomes.
+     - ``make dual-end-sim`` (run ``s1``), ``python3 model/schedule.py``
+   * - I7
+     - A scan lockup latch among a local gate's flops made the tree builder give that tree two or three more
+       levels. On the first layout of release 2.3's RTL the latest ``core_clk`` pin was 3.515 ns.
+     - medium
+     - The clock step takes each lockup latch off its clock while the trees are built and hangs it on the leaf of
+       the nearest flop of that clock afterwards (3.418 ns).
+     - ``make clock-report`` on runs ``l2`` and ``n14`` (``runs/release_2_3.rst``)
+   * - I8
+     - The data crossings of the register port were given a reason (data loaded before the control rises) that
+       the RTL does not have.
+     - low
+     - The SDC comments and the crossing reasons state the real condition: each path is bounded to 12.5 ns, below
+       the receiver's latency of two of its own edges after the control's first synchronizer stage.
+     - sign-off ``crossings`` and ``exceptions``
