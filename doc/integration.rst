@@ -5,221 +5,67 @@ This page tells you what you need to place ``styrax_sync`` in the station chip: 
 views, the timing at the ports, the clocks, power and decoupling, the scan test, and the spare cells for metal-only
 fixes. The behaviour at the ports is in :doc:`interface` and the arithmetic in :doc:`specification`.
 
-Release 2.2 is release 2.1's layout with one fix on the metal masks; its change note comes first below, with the
-figures of runs ``x6`` and ``r7``. The power, decoupling, spare cell, metal-only fix and IR figures elsewhere on
-this page are from run ``n13``, the layout of release 2.1, which release 2.2 keeps below ``mcon``: the ECO stage (``eco.odb``) of the layout that ``make`` built from the RTL of commit 0988629 with the
-flow of release 2.1, on release 2.0's outline, pins and synthesized netlist. Release 2.1 differs from release 2.0 in
-its spare cells and in its repairs, which aim 0.55 ns past the setup limit. The whole sign-off of run ``n13``
-passed, and its output gives the figures of sign-off's own checks (the power total and the IR drop). The outline,
-pins, views, port timing, clock and scan sections still give release 2.0's figures (run ``n12``), each under that
-run's name. The outline, pins and netlist are the same in both, and run ``n13``'s clock figures are in the README.
-A figure that names run ``m8`` is from release 1.2, the layout of the larger outline, and is there for comparison.
-Each figure names the make target or the log that gives it, and those targets are rerun on every new layout.
+Release 2.3 is a new layout of new RTL on release 2.0's outline and pins, and its change note comes first below.
+The figures on this page are from layout ``n14``, the ECO stage (``eco.odb``) that ``make signoff RELEASE=1``
+builds in ``build/release`` of the patched copy. The hand-off analyses of run ``a1`` measured it, and the figures of
+sign-off's own checks (the power total, the block's slack) are from its sign-off, run ``r9``. A figure that names
+run ``n13`` is from the layout of release 2.1, which release 2.2 kept below ``mcon``, one that names run ``n12``
+from release 2.0, and one that names run ``m8`` from release 1.2, the layout of the larger outline. These are
+there for comparison only. Each figure names the make target or the log that gives it, and those targets are rerun
+on every new layout.
 
-Change note: release 2.2
+Change note: release 2.3
 ------------------------
 
-Release 2.2 is release 2.1's layout with one fix made on the metal masks alone (``runs/release_2_2.rst``, runs
-``x6`` and ``r7``). Take its hand-off views from ``build/eco_xcorr_floor/views`` (``make eco-views
-ECO_PATCH=eco/xcorr_floor``, run by ``make signoff``): the netlist, the GDS, and SPEF and Liberty for each corner
-are new; the LEF and the pin order are release 2.1's, and sign-off's ``rebuilt`` check shows them equal.
+Release 2.3 is a new layout, and every mask is new. Take every hand-off view anew from ``build/release/views`` of
+the patched copy (``build/eco_xcorr_floor/source``): the GDS, the LEF, both netlists, the SPEF and Liberty files
+of each corner, both SDC files and the pin order. No view of release 2.2 holds for it. ``make signoff RELEASE=1``
+writes the copy (``make build/eco_xcorr_floor/source/done ECO_PATCH=eco/xcorr_floor``), lays it out through the
+ECO stage and writes the views there (``make -C build/eco_xcorr_floor/source views BUILD=build/release``) before
+it signs the layout off. The outline, the pins and their order stay release 2.0's (``views/pin_order.csv`` equals
+``doc/pin_order.csv``), so the block keeps its place in the chip.
 
-Function. ``XCORR_THRESHOLD`` = 0 now acts as 1: a search is confirmed only if its peak metric is at least 128.
-Release 2.1 confirmed every search at 0, a search over samples of exact zero included, and then handed over the
-samples 128 positions before the searched range as the averaged LTF. Every threshold from 1 up behaves as before,
-and the register reads back what was written (:doc:`interface`, :doc:`specification`). No port, register,
-latency or timing budget changes. The function of release 2.2 is ``rtl/`` with ``eco/xcorr_floor/source.patch``
-applied (``make build/eco_xcorr_floor/source/done ECO_PATCH=eco/xcorr_floor`` writes that copy); the repository's
-``rtl/`` stays release 2.1's, from which the base layers were made.
+Function. The function of release 2.3 is ``rtl/`` with ``eco/xcorr_floor/source.patch`` applied, and ``rtl/``
+alone lacks the confirmation floor that the patch adds. Four behaviours change, and :doc:`interface` and
+:doc:`specification` give each in full:
 
-Masks. ``make eco-masks`` compares the two GDS files (run ``r7``). Every cell and macro is placed and drawn as
-before. The masks that change are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and
-``met4``:
+- A plateau completion of a sample captured before ``IDLE`` no longer starts a packet after ``CONTROL.enable`` is
+  set again.
+- The CFO loop's gains are 3/8 (integral) and 1/16 (proportional), so each further loop period refines the word.
+  In the reference model the RMS word error is 10.1, 5.1 and 4.8 units at ``LOOP_PERIODS`` 0, 1 and 2
+  (``tests/test_model.py``, run ``t1``).
+- ``stf_autocorr`` takes its lagged words straight from the buffer's taps, so samples that follow closely on the
+  search clock around ``IDLE`` no longer corrupt the sliding sums.
+- ``CATCHUP_CYCLES`` and ``CATCHUP_RESULTS`` are published at the edge that closes a catch-up pass.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
+The confirmation floor of release 2.2 is kept, so ``XCORR_THRESHOLD`` = 0 acts as 1 and a search is confirmed only
+if its peak metric is at least 128. It is now laid out in the netlist, where release 2.2 made it on the metal masks
+alone. No port, register map or timing budget changes.
 
-   * - Layers
-     - Release 2.2 against 2.1
-     - Shown by
-   * - wells, diffusion, implants, ``poly``, ``licon1``
-     - unchanged
-     - sign-off ``frozen`` (base layers, placement with fill); every placed cell drawn and placed alike
-   * - ``li1``
-     - unchanged as a mask: the new ``mcon`` landing pads lie inside the cells' own ``li1`` pins
-     - ``make eco-masks``
-   * - ``mcon`` to ``met4``
-     - changed: 143 ``mcon``, 738 ``via``, 492 ``via2`` and 370 ``via3`` polygons of difference, 321 um2 of
-       ``met1``, 309 um2 of ``met2``, 1,187 um2 of ``met3`` and 720 um2 of ``met4``
-     - ``make eco-masks``
-   * - ``via4``, ``met5``
-     - unchanged
-     - sign-off ``frozen`` (layers ``via4``, ``met5``) and ``make eco-masks``
+Timing and clocks. Every port figure is within its budget (Port timing, run ``a1``). The clock insertion has
+changed, so take the ``core_clk`` and ``reg_clk`` latency from the new Liberty views (Hand-off views), not from
+release 2.2's. The block's own slack on run ``r9`` is +0.385 ns setup and +0.148 ns hold. The clock report gives
+the latest ``core_clk`` pin at 3.418 ns, 82 ps inside the 3.5 ns limit, and a skew of 0.373 ns (Clocks). The flow
+now hangs the scan lock-up latch on the clock leaf of its flop after the trees are built (Clocks, Test).
 
-Spares used. 13 spare cells in three groups, farthest 69.1 um from what each connects to: in ``spare_g003``
-(about 998, 798 um) a ``nor2_1``; in ``spare_g004`` (about 1,168, 806 um) an ``a21oi_1``, a ``buf_4``, a ``nand4_1``,
-two ``nor2_1`` and a ``nor3_1``; in ``spare_g017`` (about 1,046, 808 um) an ``a21oi_1``, a ``nand4_1``, two
-``nor2_1``, an ``o21ai_1`` and a ``buf_8`` that the stage added for slew. The fix adds, removes, moves and resizes no
-cell.
-
-Timing through the patch. The worst path through the patch ends at ``u_xcorr_peak.xcorr_found`` in each mode at
-every corner. With sign-off's
-parasitics and constraints (``make eco-patch-timing``, run ``r7``), setup has +8.008 ns at ss, +10.116 ns at tt
-and +10.900 ns at ff in the functional mode and more than 35 ns in the shift mode; hold has +1.563 ns at ss,
-+0.772 ns at tt and +0.439 ns at ff in both modes. The block's own slack is release 2.1's: +0.690 ns setup (func,
-ss) and +0.102 ns hold (func, ff). The clock report moves by 7 ps: the latest ``core_clk`` pin is 3.466 ns, 34 ps
-inside the 3.5 ns limit, and the skew 0.445 ns, because a net that gave way to the patch runs beside a clock trunk
-(``runs/release_2_2.rst``). Take the ``core_clk`` latency of the new Liberty views, not release 2.1's.
-
-Spare pool for the next fix. Free spare cells within the mapper's 200 um reach of at least one register of each
-clock region, after the fix (``make spare-pool CHECK_DATABASE=build/eco_xcorr_floor/metal_eco.odb``, run ``x6``;
-1,268 of 1,281 spare cells are free):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 8 8 6 6 6 6 6 6 6 6 6 6 6 6 6 6
-
-   * - Region
-     - Groups
-     - ``nand2_1``
-     - ``nor2_1``
-     - ``and4_1``
-     - ``inv_2``
-     - ``nand3_1``
-     - ``nand4_1``
-     - ``nor3_1``
-     - ``a21o_1``
-     - ``a21oi_1``
-     - ``o21ai_1``
-     - ``xor2_1``
-     - ``buf_4``
-     - ``buf_8``
-     - ``dfrtp_1``
-     - ``sdlclkp_1``
-   * - ``root``
-     - 27
-     - 72
-     - 40
-     - 48
-     - 48
-     - 21
-     - 19
-     - 20
-     - 21
-     - 25
-     - 26
-     - 22
-     - 25
-     - 21
-     - 49
-     - 22
-   * - ``search``
-     - 57
-     - 141
-     - 79
-     - 84
-     - 84
-     - 27
-     - 25
-     - 26
-     - 27
-     - 55
-     - 56
-     - 27
-     - 56
-     - 26
-     - 83
-     - 27
-   * - ``cfo``
-     - 32
-     - 87
-     - 51
-     - 55
-     - 55
-     - 23
-     - 22
-     - 23
-     - 23
-     - 31
-     - 30
-     - 23
-     - 31
-     - 22
-     - 55
-     - 23
-   * - ``xcorr``
-     - 59
-     - 138
-     - 75
-     - 81
-     - 82
-     - 22
-     - 20
-     - 21
-     - 23
-     - 57
-     - 58
-     - 23
-     - 58
-     - 22
-     - 82
-     - 23
-   * - ``avg``
-     - 31
-     - 77
-     - 42
-     - 49
-     - 49
-     - 19
-     - 16
-     - 17
-     - 20
-     - 28
-     - 29
-     - 19
-     - 30
-     - 18
-     - 50
-     - 19
-   * - ``reg_clk`` (register port)
-     - 7
-     - 17
-     - 11
-     - 11
-     - 11
-     - 3
-     - 4
-     - 4
-     - 4
-     - 7
-     - 7
-     - 4
-     - 7
-     - 4
-     - 10
-     - 4
-
-All 13 of the fix's spares lie within reach of the ``root``, ``search``, ``xcorr`` and ``avg`` regions, and 7 of
-them within reach of ``cfo`` (the ``search`` region now reaches 79 ``nor2_1`` and 25 ``nand4_1`` where it reached 84
-and 27). Every ``core_clk``
-region still reaches at least 27 groups and at least 16 cells of every type. The 50 ``reg_clk`` registers of the
-register port reach 7 groups, with 3 to 17 cells of each type, none of them taken by this fix.
+Spares. The layout carries 102 spare groups of 1,440 cells, none of them in use, and the pool for a metal-only fix
+is that of this layout (Spare cells). Fixes made for release 2.2 do not carry over, because the netlist is new.
 
 Outline and pins
 ----------------
 
-Release 2.0 has the function and ports of release 1.2 on a smaller die. Its cells take 14% less area, and the
-outline is sized from them at the same 45% starting utilization and 1.6:1 (``flow/floorplan.tcl``). The die is
-2,127.96 x 1,343.68 um and the core 2,107.72 x 1,321.92 um, 10.12 um in from the west and east edges and 10.88 um
-from the south and north edges. Release 1.2's die was 2,202.94 x 1,387.20 um, so every pin has moved and you must
-place the block again. On run ``n12`` the floorplan check (``check_floorplan_place.log``) measures a starting
-utilization of 45.0%, 570,269 um2 of cells over the 1,266,658 um2 of core less the macros, and 45.9% with the spare
-cells.
+The outline was frozen with release 2.0, which has the function and ports of release 1.2 on a smaller die. Its
+cells took 14% less area, and the outline was sized from them at the same 45% starting utilization and 1.6:1
+(``flow/floorplan.tcl``). The die is 2,127.96 x 1,343.68 um and the core 2,107.72 x 1,321.92 um, 10.12 um in from
+the west and east edges and 10.88 um from the south and north edges. Release 1.2's die was 2,202.94 x 1,387.20 um,
+so against release 1.2 every pin has moved. Release 2.3 keeps release 2.0's outline. On layout
+``n14`` the floorplan check (``make check-floorplan``, ``check_floorplan_place.log``, run ``a1``) measures a
+starting utilization of 44.7%, 565,709 um2 of cells over the 1,266,658 um2 of core less the macros, and 45.5% with
+the spare cells. The check allows one point either side of 45%.
 
 The six SRAMs stand in two rows along the north and south edges, with the logic band of about 409 um between them.
 Each row holds, west to east, the 2 MHz history SRAM, the 1 MHz history SRAM and the averaging SRAM of one chain.
-Run ``n12`` (``floorplan.log``), corners in um:
+Layout ``n14`` (``floorplan.log``), corners in um:
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +100,8 @@ Run ``n12`` (``floorplan.log``), corners in um:
      - MX
      - 1,573.66, 55.18 to 2,053.44, 452.68
 
-The pins keep their edges, layers and order along each edge from release 1.2, and moved with the outline. Run
-``n12`` (``views/pin_order.csv``, equal to ``doc/pin_order.csv``):
+The pins keep their edges, layers and order along each edge from release 1.2, and moved with the outline.
+Layout ``n14`` (``views/pin_order.csv``, equal to ``doc/pin_order.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +141,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off set into ``views/`` of the build folder (``build/styrax_sync/`` unless
-``BUILD`` names another) from the signed layout, with ``flow/views.tcl``:
+``BUILD`` names another) from the signed layout, with ``flow/views.tcl``. Release 2.3's set is in
+``build/release/views`` of the patched copy:
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +188,9 @@ one rebuilt from the layout.
 
 Each parasitics file is extracted with the kit's RC rules of its corner (the maximum rules at ss, nominal at tt,
 minimum at ff) and the kit's contact resistances, which are the RC models that sign-off uses at the same corners.
-The extractors differ: on run ``n12`` the router's files hold 9.4% (ss), 7.3% (tt) and 6.5% (ff) more total
-capacitance than sign-off's extraction of the same layout with the same rules, and the median net 20 to 24% more
-(release 1.2, run ``m8``: 8.9%, 7.0% and 6.4%).
+The extractors differ: on release 2.0's layout (run ``n12``) the router's files held 9.4% (ss), 7.3% (tt) and 6.5%
+(ff) more total capacitance than sign-off's extraction of the same layout with the same rules, and the median net
+20 to 24% more (release 1.2, run ``m8``: 8.9%, 7.0% and 6.4%). This comparison was not repeated on layout ``n14``.
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, so that no corner
 takes another's clock-to-output, and it is timed on the parasitics file of the same corner. Its constraints are
@@ -352,7 +199,7 @@ arc. The SRAMs have a typical timing view only, so every view uses that one, and
 estimates.
 
 The timing views carry the clock insertion as the clock tree paths of the clock pins, so the chip's clock tree
-balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``n12``
+balances to the block's ports and not to the registers inside. At a clock transition of 0.1 ns, run ``a1``
 (``make port-timing``):
 
 .. list-table::
@@ -365,20 +212,20 @@ balances to the block's ports and not to the registers inside. At a clock transi
      - Midpoint
    * - ``core_clk``
      - ss_100C_1v60
-     - 2.827 to 3.264 ns
-     - 3.046 ns
+     - 2.861 to 3.250 ns
+     - 3.055 ns
    * - ``reg_clk``
      - ss_100C_1v60
-     - 2.781 to 2.790 ns
-     - 2.786 ns
+     - 2.966 to 2.983 ns
+     - 2.974 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.052 to 1.220 ns
-     - 1.136 ns
+     - 1.059 to 1.224 ns
+     - 1.142 ns
    * - ``reg_clk``
      - ff_n40C_1v95
-     - 1.091 to 1.099 ns
-     - 1.095 ns
+     - 1.163 to 1.166 ns
+     - 1.164 ns
 
 Port timing
 -----------
@@ -394,7 +241,7 @@ T - 0.375 - D - L and its hold at most L - 0.05, an output's latest clock-to-out
 its earliest at least L + 0.05. The scan ports are held to their functional budget of 6.25 ns, which is tighter
 than the 20 ns of the 40 ns shift period.
 
-Run ``n12``, every figure in ns:
+Run ``a1``, every figure in ns:
 
 .. list-table::
    :header-rows: 1
@@ -406,75 +253,75 @@ Run ``n12``, every figure in ns:
      - ff_n40C_1v95, value (budget)
    * - West (``fe_*``)
      - Input setup
-     - -0.827 (<= 0.979)
-     - -0.425 (<= 2.889)
+     - -0.803 (<= 0.970)
+     - -0.413 (<= 2.883)
    * -
      - Input hold
-     - 2.185 (<= 2.996)
-     - 0.850 (<= 1.086)
+     - 2.218 (<= 3.005)
+     - 0.843 (<= 1.092)
    * -
      - Clock-to-output, latest
-     - 5.337 (<= 7.071)
-     - 1.895 (<= 5.161)
+     - 5.124 (<= 7.080)
+     - 1.853 (<= 5.167)
    * -
      - Clock-to-output, earliest
-     - 4.798 (>= 3.096)
-     - 1.756 (>= 1.186)
+     - 4.365 (>= 3.105)
+     - 1.587 (>= 1.192)
    * - East (``dm_*``)
      - Input setup
-     - 0.638 (<= 3.479)
-     - 0.027 (<= 5.389)
+     - 1.439 (<= 3.470)
+     - 0.345 (<= 5.383)
    * -
      - Input hold
-     - 2.037 (<= 2.996)
-     - 0.824 (<= 1.086)
+     - 1.881 (<= 3.005)
+     - 0.722 (<= 1.092)
    * -
      - Clock-to-output, latest
-     - 5.373 (<= 9.571)
-     - 1.780 (<= 7.661)
+     - 6.001 (<= 9.580)
+     - 2.077 (<= 7.667)
    * -
      - Clock-to-output, earliest
-     - 4.409 (>= 3.096)
-     - 1.562 (>= 1.186)
+     - 4.212 (>= 3.105)
+     - 1.525 (>= 1.192)
    * - North (``cfg_*``, ``reg_clk``)
      - Input setup
-     - -0.866 (<= 26.839)
-     - -0.468 (<= 28.530)
+     - -0.420 (<= 26.651)
+     - -0.384 (<= 28.461)
    * -
      - Input hold
-     - 2.079 (<= 2.736)
-     - 0.880 (<= 1.045)
+     - 1.901 (<= 2.924)
+     - 0.844 (<= 1.114)
    * -
      - Clock-to-output, latest
-     - 4.633 (<= 32.411)
-     - 1.696 (<= 30.720)
+     - 4.633 (<= 32.599)
+     - 1.713 (<= 30.789)
    * -
      - Clock-to-output, earliest
-     - 4.326 (>= 2.836)
-     - 1.584 (>= 1.145)
+     - 4.321 (>= 3.024)
+     - 1.595 (>= 1.214)
    * - Scan (``scan_*``)
      - Input setup
-     - -0.732 (<= 2.829)
-     - -0.395 (<= 4.739)
+     - -0.897 (<= 2.820)
+     - -0.456 (<= 4.733)
    * -
      - Input hold
-     - 2.068 (<= 2.996)
-     - 0.800 (<= 1.086)
+     - 2.210 (<= 3.005)
+     - 0.839 (<= 1.092)
    * -
      - Clock-to-output, latest (``core_clk`` chains)
-     - 5.373 (<= 8.921)
-     - 1.863 (<= 7.011)
+     - 5.609 (<= 8.930)
+     - 1.989 (<= 7.017)
    * -
      - Clock-to-output, earliest (``core_clk`` chains)
-     - 4.274 (>= 3.096)
-     - 1.538 (>= 1.186)
+     - 4.281 (>= 3.105)
+     - 1.546 (>= 1.192)
 
-Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.17 ns on the
-north edge, 0.24 to 0.29 ns on the others) and the earliest clock-to-output there (0.35 to 0.57 ns).
-``scan_out[2]``, the chain that ends on ``reg_clk`` flops, is timed from ``reg_clk``: 4.843 to 5.010 ns at ss and
-1.782 to 1.833 ns at ff. ``make test-port-timing`` shows the table failing when the front end takes 12 ns of the
-period on its inputs: on the views of run ``n12`` the west input setup then misses by 2.094 ns at ss and 0.586 ns
-at ff.
+Every figure is within its budget. The smallest margins are the input holds at the fast corner (0.25 ns on the
+west edge and the scan inputs, 0.27 ns on the north edge and 0.37 ns on the east edge) and the earliest
+clock-to-output there (0.33 to 0.40 ns). ``scan_out[2]``, the chain that ends on ``reg_clk`` flops, is timed from
+``reg_clk``: 5.234 to 5.451 ns at ss and 1.920 to 1.990 ns at ff. ``make test-port-timing`` shows the table failing
+when the front end takes 12 ns of the period on its inputs: on the views of run ``a1`` the west input setup then
+misses by 2.128 ns at ss and 0.604 ns at ff.
 
 Clocks
 ------
@@ -512,20 +359,26 @@ ahead of the gate so that its registers share the region's latency. The flow pad
 a tree that clocks west port registers to 3.12 ns.
 
 A tree of more than 1,000 sinks is cut into parts from south to north, each with a start buffer of its own beside
-the gate. On run ``n12`` (``cts.log``) the correlator's far tree is built in five parts of 891 to 895 sinks, beside
-a near tree of 709. A regional gate with more than four loads drives them through a ``clkbuf_16`` beside it
+the gate. On layout ``n14`` (``cts.log``) the correlator's far tree is built in five parts of 905 sinks, beside a
+near tree of 654. A regional gate with more than four loads drives them through a ``clkbuf_16`` beside it
 (``clock_drive_*``): the search, CFO and correlator gates drive 15, 5 and 6 loads in this way, and the averaging
 gate drives its three itself. The local gates are fed in groups, each from a driver at its middle that a spoke from
 the gate cluster reaches: nine groups in the search region, four in the CFO region and one in the averaging
 region. Five gates of the search region have spokes of their own, because their trees still ended late after
-padding: ``u_stf_autocorr_c0_bw1.u_clock_gate_bank0``, ``bank1``, ``bank3`` and ``fetch``, and
-``u_stf_detect.u_clock_gate_detect``. A spoke longer than 1,500 um is repeated halfway, and only the one to
-``u_stf_autocorr_c0_bw1.u_clock_gate_bank3`` (1,577 um) is that long. The three local gates of the root hang from
-one more start buffer on the trunk. The 19 spokes, the repeater and the three gate drivers are kept from timing
-repair, which would otherwise buffer them as signal nets.
+padding: ``u_stf_autocorr_c1_bw2.u_clock_gate_bank0`` to ``bank3`` and ``u_stf_autocorr_c1_bw2.u_clock_gate_sample``.
+A spoke longer than 1,500 um is repeated halfway, and on layout ``n14`` none is that long. The three local gates of
+the root hang from one more start buffer on the trunk. The 19 spokes and the three gate drivers are kept from
+timing repair, which would otherwise buffer them as signal nets.
 
-The trunk latency and the latency and skew of each region were measured by ``make clock-report`` on the ECO layout
-of run ``n12`` at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's
+The scan lock-up latch is taken off its clock while the trees are built and then hung on the clock leaf of the flop
+beside it, the chain's last ``core_clk`` flop, whose clock it shares. A latch left among a local gate's flops made
+the tree builder give that tree two or three more levels, and on run ``l2``, the first layout of release 2.3's RTL,
+the latest ``core_clk`` pin then ended at 3.515 ns, past the limit. On layout ``n14`` the latch hangs on the leaf
+of ``u_stf_autocorr_c1_bw2.segment2[4][7]`` (``cts.log``).
+
+
+The trunk latency and the latency and skew of each region were measured by ``make clock-report`` on layout
+``n14`` (run ``a1``) at ss, underated, from the ``core_clk`` pin (``reg_clk`` from its own pin), with the kit's
 maximum-RC rules that sign-off uses at ss. The late-derated figures are 5% higher. A region's pins include those
 behind its local gates.
 
@@ -540,42 +393,43 @@ behind its local gates.
      - Skew
    * - root (no regional gate)
      - none
-     - 377
-     - 3.109 (3.044 to 3.191) ns
-     - 0.147 ns
+     - 380
+     - 3.056 (2.973 to 3.191) ns
+     - 0.218 ns
    * - ``search``
-     - 0.299 ns
-     - 3,056
-     - 3.030 (2.855 to 3.280) ns
-     - 0.425 ns
+     - 0.306 ns
+     - 2,916
+     - 3.093 (2.950 to 3.223) ns
+     - 0.273 ns
    * - ``cfo``
-     - 0.299 ns
-     - 1,300
-     - 3.017 (2.946 to 3.223) ns
-     - 0.276 ns
+     - 0.307 ns
+     - 1,299
+     - 3.019 (2.965 to 3.146) ns
+     - 0.182 ns
    * - ``xcorr``
-     - 0.298 ns
-     - 5,180
-     - 3.052 (2.944 to 3.169) ns
-     - 0.225 ns
+     - 0.306 ns
+     - 5,179
+     - 3.089 (2.882 to 3.216) ns
+     - 0.334 ns
    * - ``avg``
-     - 0.299 ns
+     - 0.307 ns
      - 399
-     - 3.043 (3.004 to 3.124) ns
-     - 0.120 ns
+     - 3.117 (3.054 to 3.255) ns
+     - 0.202 ns
    * - ``reg_clk``
      - none
      - 50
-     - 2.862 (2.857 to 2.865) ns
-     - 0.008 ns
+     - 3.005 (2.999 to 3.016) ns
+     - 0.017 ns
 
-The skew over every ``core_clk`` pin is 0.425 ns, that of the search region. The latest pin
-(``u_history_ctrl.g_capture[3].read_word[3]``) sees 3.444 ns late-derated (limit 3.5 ns) and the latest ``reg_clk``
-pin 3.008 ns. The 117 west port registers see 3.323 to 3.415 ns late-derated, within the window of 3.2 to 3.5 ns
-that the front end's 3.5 ns arrival needs. The local gates see the clock at 1.70 to 2.61 ns, 0.65 to 1.26 ns before
-the registers below them. Of the 10,301 ``core_clk`` flops, 10,159 (98.6%) have a clock gate between them and the
-trunk, counted once whether the gate is regional or local, and 3,797 of them sit behind a local gate. Release 1.2
-(run ``m8``) had 0.319 ns of skew, a latest pin of 3.457 ns and its west port registers at 3.298 to 3.383 ns.
+The skew over every ``core_clk`` pin is 0.373 ns, from the earliest pin of the correlator's region to the latest of
+the averaging region. The latest pin (``u_ltf_average.avg_wdata_c1[28]``) sees 3.418 ns late-derated (limit
+3.5 ns) and the latest ``reg_clk`` pin (``u_cfg_port.access_wdata[11]``) 3.166 ns. The 117 west port registers see
+3.262 to 3.357 ns late-derated, within the window of 3.2 to 3.5 ns that the front end's 3.5 ns arrival needs. The
+local gates see the clock at 1.72 to 2.54 ns, 0.66 to 1.34 ns before the registers below them. Of the 10,162
+``core_clk`` flops, 10,017 (98.6%) have a clock gate between them and the trunk, counted once whether the gate is
+regional or local, and 3,657 of them sit behind one of the 65 local gates. Release 2.2 (run ``r7``) had 0.445 ns of
+skew and its latest pin at 3.466 ns.
 
 Front end
 ---------
@@ -611,7 +465,7 @@ instead.
    * - Workload
      - Run ``workload``, whole: six back-to-back packets with searches between them, as sign-off's power check runs it.
 
-Run ``n13`` (``analysis/power.csv``), in mW, with the share of each group of the total:
+Run ``a1`` (``analysis/power.csv``), in mW, with the share of each group of the total:
 
 .. list-table::
    :header-rows: 1
@@ -626,37 +480,37 @@ Run ``n13`` (``analysis/power.csv``), in mW, with the share of each group of the
      - Local gates open
      - All gates open
    * - Search on noise
-     - 6.67
-     - 3.26 (48.8%)
-     - 2.14 (32.0%)
-     - 0.42 (6.3%)
-     - 0.85 (12.8%)
-     - 38.28
-     - 85.58
+     - 6.16
+     - 3.16 (51.3%)
+     - 1.85 (30.0%)
+     - 0.42 (6.8%)
+     - 0.73 (11.8%)
+     - 37.43
+     - 84.61
    * - One packet
-     - 46.66
-     - 11.56 (24.8%)
-     - 19.68 (42.2%)
+     - 46.50
+     - 11.40 (24.5%)
+     - 19.37 (41.6%)
      - 7.59 (16.3%)
-     - 7.82 (16.8%)
-     - 78.09
-     - 96.27
+     - 8.15 (17.5%)
+     - 77.59
+     - 95.73
    * - Workload
-     - 21.18
-     - 6.10 (28.8%)
-     - 8.30 (39.2%)
-     - 2.81 (13.3%)
-     - 3.96 (18.7%)
-     - 52.72
-     - 90.15
+     - 20.82
+     - 5.99 (28.8%)
+     - 7.99 (38.4%)
+     - 2.81 (13.5%)
+     - 4.03 (19.4%)
+     - 52.02
+     - 89.36
 
 The clock tree is the trunk, the gates and the tree buffers. The registers include the internal power of their
 clock pins. "Local gates open" is an estimate from the same activity with every pin below a local gate toggling at
 the full clock rate, the data and the regional gates unchanged, and "All gates open" the same below every gate. In
-search the local gates save 31.6 mW on top of the regional gates, 83% of what remains with only the regional gates
-at work, over one packet 31.4 mW and over the workload 31.5 mW.
+search the local gates save 31.3 mW on top of the regional gates, 84% of what remains with only the regional gates
+at work, over one packet 31.1 mW and over the workload 31.2 mW.
 
-Against release 1.2 (run ``m8``), the same windows of the same runs:
+Against release 2.2 (run ``n13``), the same windows of the same runs:
 
 .. list-table::
    :header-rows: 1
@@ -668,50 +522,45 @@ Against release 1.2 (run ``m8``), the same windows of the same runs:
      - Registers
      - SRAMs
      - Logic
-     - 2.0 against 1.2
+     - 2.3 against 2.2
    * - Search on noise
-     - 6.65 to 6.67
-     - 3.25 to 3.26
-     - 2.01 to 2.13
+     - 6.67 to 6.16
+     - 3.26 to 3.16
+     - 2.14 to 1.85
      - 0.42 to 0.42
-     - 0.97 to 0.86
-     - +0.3%
+     - 0.85 to 0.73
+     - -7.6%
    * - One packet
-     - 48.29 to 46.85
-     - 11.54 to 11.56
-     - 20.99 to 19.65
-     - 7.56 to 7.59
-     - 8.19 to 8.04
-     - -3.0%
+     - 46.66 to 46.50
+     - 11.56 to 11.40
+     - 19.68 to 19.37
+     - 7.59 to 7.59
+     - 7.82 to 8.15
+     - -0.3%
    * - Workload
-     - 21.95 to 21.27
-     - 6.16 to 6.11
-     - 8.82 to 8.29
+     - 21.18 to 20.82
+     - 6.10 to 5.99
+     - 8.30 to 7.99
      - 2.81 to 2.81
-     - 4.17 to 4.07
-     - -3.1%
+     - 3.96 to 4.03
+     - -1.7%
 
-Against release 2.0 (run ``n12``: 6.67, 46.85 and 21.27 mW), release 2.1 takes the same in search, 0.19 mW less
-over one packet and 0.09 mW less over the workload, all within the 1% that the release allows. The logic takes
-0.22 mW less over a packet: the repairs that aim 0.55 ns past the setup limit replaced slow chains of small cells
-with fewer, larger ones. The table below compares release 2.0 with release 1.2.
-
-Release 2.0 takes 0.02 mW more than release 1.2 in search, 1.44 mW less over one packet and 0.68 mW less over the
-workload. In search the logic takes 0.11 mW less and the registers 0.12 mW more. Release 1.2's split of the search
-window by unit and register bank (``make power-groups``) is not kept, so the cause of that rise is not measured,
-although run ``n12``'s own split is in ``analysis/power_groups_search.csv``. Over a packet the registers take
-1.34 mW less, and release 2.0 has 770 fewer flops.
+In search release 2.3 takes 0.51 mW less, most of it in the registers (0.29 mW) and the logic (0.12 mW). It has
+139 fewer scan flops than release 2.2 (10,212 against 10,351), among them the fetch registers of the
+autocorrelators, which now take their lagged words from the buffer's taps. The split of the search window by unit
+(``make power-groups``) was not run on either layout, so the share of each change is not measured. The runs play
+the same stimulus on both, but the RTL differs, so the activity in each window is not the same either.
 
 The SRAM figures rest on the macros' typical-only views and are estimates. Sign-off's power check adds 4 mW in each
-SRAM, the figure that the IR-drop target assumes. On the workload it gives 44.96 mW on run ``n13``, 45.05 mW on
-run ``n12`` and 45.7 mW on release 1.2 (run ``m8``).
+SRAM, the figure that the IR-drop target assumes. On the workload it gives 44.60 mW on run ``r9`` and 44.96 mW on
+release 2.2's layout (run ``n13``).
 
 The block's grid ends on met5 horizontal straps over the whole outline, including the macros, at a pitch of
 27.2 um. Connect the chip's met5 straps to them. The static IR drop is judged by sign-off's ir check at the
 workload's power, with 4 mW added in each SRAM. The signed figure assumes feeds at both ends of every strap, at the
-west and east edges (on run ``n13`` at x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``). ``make ir-feed``
-repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/styrax_sync.toml``,
-``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
+west and east edges (x = 1.00 and 2,126.96 um, ``signoff/power_sources.toml``, which the floorplan of layout ``n14``
+rebuilds unchanged). ``make ir-feed`` repeats the check fed at the west ends only (the ``feed`` variable of
+``signoff/styrax_sync.toml``, ``-D feed=west``, with the points in ``signoff/power_sources_west.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -721,27 +570,26 @@ repeats the check fed at the west ends only (the ``feed`` variable of ``signoff/
      - ``VDD``
      - ``VSS``
      - Worst place
-   * - West and east ends (signed), run ``n13``
+   * - West and east ends (signed), run ``a1``
+     - 0.12% (2.23 mV)
+     - 0.12% (2.18 mV)
+     - ``u_hist_c1_bw1`` (1166, 1081 um) for ``VDD``, ``u_hist_c0_bw1`` (1166, 260 um) for ``VSS``
+   * - West ends only, run ``a1``
+     - 0.39% (7.04 mV)
+     - 0.38% (6.90 mV)
+     - the east end of the band: a ``buf_12`` that repair added for slew (``load_slew10585``, 2114, 677 um) for
+       both rails
+   * - West and east ends, release 2.2 (run ``n13``)
      - 0.12% (2.24 mV)
      - 0.12% (2.19 mV)
-     - ``u_hist_c1_bw1`` (1166, 1081 um) for ``VDD``, ``u_hist_c0_bw1`` (1166, 260 um) for ``VSS``
-   * - West ends only, run ``n13``
+     - as run ``a1``
+   * - West ends only, release 2.2 (run ``n13``)
      - 0.39% (7.02 mV)
      - 0.38% (6.88 mV)
-     - the east end of the band: a spare ``buf_4`` (2116, 764 um) for ``VDD``, a clock inverter of the
-       correlator's far tree (2063, 778 um) for ``VSS``
-   * - West and east ends, release 2.0 (run ``n12``)
-     - 0.12% (2.24 mV)
-     - 0.12% (2.19 mV)
-     - as run ``n13``
-   * - West ends only, release 1.2 (run ``m8``)
-     - 0.40% (7.25 mV)
-     - 0.40% (7.15 mV)
-     - ``u_avg_c0`` and ``u_avg_c1`` (1869 um)
+     - the east end of the band
 
-The figure fed at both ends on run ``n13`` is that of its whole sign-off, which passed, and ``make ir-feed`` gave
-the same again in its own output folder; the west-fed figure is from the same target. The check fed at both ends is the one that
-sign-off runs. Each figure is within the 3% limit of each rail. The limit is the block's share of the chip's budget,
+The check fed at both ends is the one that sign-off runs, and run ``r9``'s whole sign-off gave the same 2.23 mV on
+``VDD``. Each figure is within the 3% limit of each rail. The limit is the block's share of the chip's budget,
 since the drops at each level add, so the chip's own drop to the feed points must fit in the rest.
 
 Decoupling
@@ -750,7 +598,7 @@ Decoupling
 Every gap of three sites or more in the rows holds a decap cell, the largest that fits first. Plain fill takes the
 gaps of one or two sites, and the place of any decap that would abut a tie cell. The capacitance of each decap cell
 is estimated at tt from the kit's device models (``runs/decap/``). It is the gate capacitance of the cell's two
-transistors alone, without wiring or well capacitance. Run ``n13`` (``make decap-report``, ``analysis/decap.csv``):
+transistors alone, without wiring or well capacitance. Run ``a1`` (``make decap-report``, ``analysis/decap.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -762,59 +610,52 @@ transistors alone, without wiring or well capacitance. Run ``n13`` (``make decap
      - Capacitance each (fF)
      - Capacitance (pF)
    * - ``decap_12``
-     - 20,012
-     - 300,468
+     - 20,350
+     - 305,543
      - 51.70
-     - 1,034.5
+     - 1,052.0
    * - ``decap_8``
-     - 8,243
-     - 82,509
+     - 8,113
+     - 81,208
      - 31.73
-     - 261.5
+     - 257.4
    * - ``decap_6``
-     - 4,893
-     - 36,733
+     - 4,749
+     - 35,652
      - 21.74
-     - 106.4
+     - 103.2
    * - ``decap_4``
-     - 7,364
-     - 36,855
+     - 6,932
+     - 34,693
      - 11.77
-     - 86.7
+     - 81.6
    * - ``decap_3``
-     - 7,555
-     - 28,358
+     - 7,490
+     - 28,114
      - 6.77
-     - 51.1
+     - 50.7
    * - Total
+     - 47,634
+     - 485,210
+     -
+     - 1,544.9
+   * - Release 2.2 (run ``n13``), total
      - 48,067
      - 484,924
      -
      - 1,540.2
-   * - Release 2.0 (run ``n12``), total
-     - 47,277
-     - 486,137
-     -
-     - 1,551.5
-   * - Release 1.2 (run ``m8``), total
-     - 57,831
-     - 592,068
-     -
-     - 1,887.5
 
-On run ``n13`` the plain fill left is 22,565 cells and 38,366 um2 (14,541 ``fill_1``, 8,003 ``fill_2``, 13
-``fill_4`` and 8 ``fill_8``), against 32,836 um2 on run ``n12``.
+On run ``a1`` the plain fill left is 20,291 cells and 34,551 um2 (13,064 ``fill_1``, 7,201 ``fill_2``, 15
+``fill_4`` and 11 ``fill_8``), against 38,366 um2 on run ``n13``.
 
-On run ``n13`` one packet's 46.66 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 180.0 pF a cycle, so the
-decap is 8.6 times the capacitance switched in one cycle over the packet window, above the 8.5 times that release
-2.1 keeps. The step from search (6.67 mW) to a packet adds 154.3 pF a cycle, or 278 pC a cycle at 1.80 V. Release
-2.0 (run ``n12``) had 8.6 times (1,551.5 pF against 180.7 pF) and release 1.2 (run ``m8``) 10.1 times (1,887.5 pF
-against 186.3 pF). Every gap that takes a decap already holds one. Against release 2.0 the spares take 73 um2 more,
-and the repairs, which aim 0.55 ns past the setup limit, put larger cells into the rows and leave more gaps of one
-or two sites, so 11.3 pF of decap went.
+On run ``a1`` one packet's 46.50 mW at 1.80 V and 80 MHz switches P / (V\ :sup:`2` f) = 179.4 pF a cycle, so the
+decap is 8.6 times the capacitance switched in one cycle over the packet window, above the 8.5 times kept since
+release 2.1. The step from search (6.16 mW) to a packet adds 155.6 pF a cycle, or 280 pC a cycle at 1.80 V.
+Release 2.2 (run ``n13``) had 8.6 times (1,540.2 pF against 180.0 pF) and release 1.2 (run ``m8``) 10.1 times
+(1,887.5 pF against 186.3 pF). Every gap that takes a decap already holds one.
 
 The trunk buffer and the four regional gates stand together within about 30 um of the core's west edge, so part
-of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``n13``:
+of each circle below lies outside the rows. Decap within each distance of the cell's centre, run ``a1``:
 
 .. list-table::
    :header-rows: 1
@@ -825,47 +666,49 @@ of each circle below lies outside the rows. Decap within each distance of the ce
      - Within 50 um (pF)
      - Within 100 um (pF)
      - Within 200 um (pF)
-   * - Trunk buffer (``clock_trunk2441``)
-     - 29.9, 675.9
-     - 7.24
-     - 16.97
-     - 62.88
+   * - Trunk buffer (``clock_trunk2685``)
+     - 19.3, 681.4
+     - 2.28
+     - 9.15
+     - 53.93
    * - ``u_gate_search``
      - 28.5, 659.6
-     - 6.90
-     - 16.86
-     - 62.28
+     - 3.11
+     - 11.72
+     - 58.17
    * - ``u_gate_cfo``
      - 38.2, 659.6
-     - 7.17
-     - 18.62
-     - 65.23
+     - 3.63
+     - 12.89
+     - 61.49
    * - ``u_gate_xcorr``
      - 26.2, 662.3
-     - 6.74
-     - 16.15
-     - 61.67
+     - 3.00
+     - 11.22
+     - 57.37
    * - ``u_gate_avg``
      - 42.3, 662.3
-     - 7.39
-     - 19.66
-     - 66.86
+     - 3.81
+     - 13.50
+     - 63.03
 
-The nine buffers that feed the search region's local gates (``clock_feed_search_*``) have 2.0 to 6.7 pF within
-50 um, 7.0 to 29.9 pF within 100 um and 25.5 to 108.0 pF within 200 um.
+Layout ``n14`` holds 2.3 to 3.8 pF within 50 um of these cells, where release 2.2's held 6.7 to 7.4 pF (run
+``n13``), and its trunk buffer stands 10.6 um further west, nearer the core's edge. The nine buffers
+that feed the search region's local gates (``clock_feed_search_*``) have 5.2 to 8.3 pF within 50 um, 12.8 to
+30.7 pF within 100 um and 25.3 to 120.4 pF within 200 um.
 
 The Liberty files give each decap a leakage of 0.00324 nW at tt, and 0.0030 to 0.0038 nW at ss depending on the
-cell. Times the counts above, the decaps of run ``n13`` leak 0.16 uW at tt and at ss. These are Liberty's
+cell. Times the counts above, the decaps of run ``a1`` leak 0.15 uW at tt and 0.16 uW at ss. These are Liberty's
 figures. The device models give no DC current through a decap, since their gate tunnelling is off and every
 junction is at zero bias. The power analysis reads the hand-off netlist, which holds the decaps, so the power
-figures above include this leakage, 0.00015 mW of the 6.67 mW in search.
+figures above include this leakage, 0.00015 mW of the 6.16 mW in search.
 
 No tool on this machine computes dynamic drop, so the droop when a regional gate opens is an estimate only. At
 detection only the ``cfo`` gate opens. The ``xcorr`` gate opens at the step to the cross-correlation, and the
 ``avg`` gate after it. For each of these regions ``make decap-report`` takes one cycle's charge of the region's
 clock tree, gates, registers and SRAMs over the packet window, P / (V f) with the region's power from
 ``power_groups_packet.csv``. It draws that charge from the decap inside the box of the region's clock pins, with
-no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``n13``:
+no help from the supply or from the idle logic, and gives the droop as that charge over that decap. Run ``a1``:
 
 .. list-table::
    :header-rows: 1
@@ -878,31 +721,32 @@ no help from the supply or from the idle logic, and gives the droop as that char
      - Decap in the box (pF)
      - Droop (mV)
    * - ``cfo``
-     - 166, 498 to 965, 966
-     - 1.13
-     - 7.8
-     - 276.7
-     - 28
+     - 10, 245 to 949, 1104
+     - 1.16
+     - 8.0
+     - 404.6
+     - 20
    * - ``xcorr``
-     - 76, 24 to 2118, 1308
-     - 24.26
-     - 168.5
-     - 1,212.0
-     - 139
+     - 76, 27 to 2118, 1311
+     - 24.16
+     - 167.8
+     - 1,197.5
+     - 140
    * - ``avg``
-     - 939, 55 to 2053, 1286
-     - 1.00
-     - 6.9
-     - 526.0
+     - 955, 55 to 2053, 1286
+     - 0.98
+     - 6.8
+     - 530.9
      - 13
 
-Release 2.0 (run ``n12``) gave 28, 134 and 13 mV, and release 1.2 (run ``m8``) 35, 116 and 12 mV, in the same way.
-The power is the mean over the whole packet window, and each gate is open for part of that window only. By the
-clock toggles of their registers in run ``n12``'s ``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of
-the window, ``xcorr`` for 73% and ``avg`` for 18%. A cycle with the gate open therefore draws about 4.8, 1.4 and
-5.7 times the charge in the table, and the estimate scales with it, to about 134, 195 and 74 mV on run ``n13``
-(about 165, 160 and 65 mV on release 1.2). The supply's own help and the idle logic's capacitance work the other
-way, so these figures give an order of size, not a limit.
+Release 2.2 (run ``n13``) gave 28, 139 and 13 mV in the same way. The ``cfo`` figure falls because that region's
+clock pins now spread over a larger box, which holds more decap. The power is the mean over the whole packet
+window, and each gate is open for part of that window only. By the clock toggles of their registers in run
+``a1``'s ``power_groups_packet.csv``, the ``cfo`` gate is open for 21% of the window, ``xcorr`` for 73% and ``avg``
+for 18%. A cycle with the gate open therefore draws about 4.8, 1.4 and 5.7 times the charge in the table, and the
+estimate scales with it, to about 94, 191 and 73 mV on run ``a1`` (about 134, 195 and 74 mV on run ``n13``). The
+supply's own help and the idle logic's capacitance work the other way, so these figures give an order of size, not
+a limit.
 
 Test
 ----
@@ -922,15 +766,16 @@ Test
    * - Shift clock
      - 25 MHz (40 ns), one chip-level ``scan_clk`` driving both ``core_clk`` and ``reg_clk``
    * - Clock pin skew in shift
-     - The hop from the last ``core_clk`` flop to the first ``reg_clk`` flop passes a lock-up latch, so either
-       pin may lead the other by nearly half the shift period. The scan shift simulation of release 1.2 (run
-       ``m8``) passed with ``reg_clk`` 1 ns early, and 1 ns and 10 ns late.
+     - The hop from the last ``core_clk`` flop to the first ``reg_clk`` flop passes a lock-up latch, clocked from
+       that flop's own clock leaf, so either pin may lead the other by nearly half the shift period. On layout
+       ``n14`` the scan shift simulation that ``make signoff`` runs (run ``r9``) passed with ``reg_clk`` in step,
+       1 ns early, and 1 ns and 10 ns late.
    * - Port timing in shift
      - 20 ns of the 40 ns period outside the block on every input and output (``shift.sdc``)
 
 ``make scan-chains`` traces the chains on the signed layout from each ``scan_in`` through the scan inputs of the
 flops, the buffers that repair added and the lock-up latch to its ``scan_out``, and checks that they hold every
-scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``n12``:
+scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk`` tree. Run ``a1``:
 
 .. list-table::
    :header-rows: 1
@@ -943,52 +788,52 @@ scan flop. The clock domains are the regions of ``core_clk`` and the ``reg_clk``
      - Clock domains, flops in each
    * - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,294
+     - 1,277
      - none
-     - search 1,284, root 10
+     - cfo 818, search 431, root 28
    * - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,294
+     - 1,277
      - none
-     - search 746, cfo 548
+     - search 970, cfo 307
    * - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,294
+     - 1,277
      - ``scan_lockup_2`` (dlxtn_2), before the ``reg_clk`` flops
-     - search 502, cfo 666, root 76, ``reg_clk`` 50
+     - search 1,039, cfo 123, root 65, ``reg_clk`` 50
    * - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,294
+     - 1,277
      - none
-     - search 479, cfo 86, root 291, xcorr 426, avg 12
+     - search 471, xcorr 435, cfo 51, root 281, avg 39
    * - ``scan_in[4]``
      - ``scan_out[4]``
-     - 1,294
+     - 1,277
      - none
-     - xcorr 1,132, search 40, avg 122
+     - xcorr 1,155, avg 116, root 6
    * - ``scan_in[5]``
      - ``scan_out[5]``
-     - 1,294
+     - 1,277
      - none
-     - xcorr 1,293, avg 1
+     - xcorr 1,166, avg 111
    * - ``scan_in[6]``
      - ``scan_out[6]``
-     - 1,294
+     - 1,277
      - none
-     - xcorr 1,032, avg 262
+     - xcorr 1,146, avg 131
    * - ``scan_in[7]``
      - ``scan_out[7]``
-     - 1,293
+     - 1,273
      - none
-     - xcorr 1,293
+     - xcorr 1,273
 
-Release 2.0's eight chains hold all its 10,351 scan flops (10,301 on ``core_clk`` and 50 on ``reg_clk``, by the
-clock report), and none of the spare flops. Chain 2 ends on ``u_cfg_port.cfg_rdata[2]``, a ``reg_clk`` flop of the
-register port, and no chain ends on a synchronizer stage, which sign-off's crossing check would reject. Release 1.2
-(run ``m8``) stitched its 11,121 scan flops into the same eight chains, of 1,384 to 1,391 flops. Within
-``core_clk`` the chains cross regions without lock-up latches, since in shift every gate is open and the regions
-share one tree with 0.425 ns of skew (run ``n12``). ``make test-scan-chains`` shows the trace failing
-on the floorplan, where the chains are not stitched yet.
+Release 2.3's eight chains hold all its 10,212 scan flops (10,162 on ``core_clk`` and 50 on ``reg_clk``, by the
+clock report), and none of the spare flops. Chain 2 ends on ``u_cfg_port.cfg_rdata[8]``, a ``reg_clk`` flop of the
+register port. Sign-off's crossing check, which rejects a chain that ends on a synchronizer stage, passed on run
+``r9``. Release 2.2, on release 2.0's netlist (run ``n12``), stitched its 10,351 scan flops into the same eight
+chains of 1,293 and 1,294 flops. Within ``core_clk`` the chains cross regions without lock-up latches, since in
+shift every gate is open and the regions share one tree with 0.373 ns of skew (run ``a1``).
+``make test-scan-chains`` shows the trace failing on the floorplan, where the chains are not stitched yet.
 
 Spare cells
 -----------
@@ -996,7 +841,7 @@ Spare cells
 A logic fix found after the masks are made must go into the metal layers alone, so the layout carries spare cells
 in groups of two mixes of sky130_fd_sc_hd cells, which the specification explains (section "Spare cells and
 decoupling"). Control groups stand where the control logic is placed, because fixes land there, and common groups
-fill in the 100 um cover. Run ``n13`` has 97 groups (``place.log``):
+fill in the 100 um cover. Layout ``n14`` has 102 groups (``place.log``):
 
 .. list-table::
    :header-rows: 1
@@ -1005,76 +850,77 @@ fill in the 100 um cover. Run ``n13`` has 97 groups (``place.log``):
    * - Cell
      - Common group
      - Control group
-     - In the block (63 common, 34 control groups)
+     - In the block (67 common, 35 control groups)
    * - ``nand2_1``
      - 2
      - 3
-     - 228
+     - 239
    * - ``nor2_1``
      - 1
      - 2
-     - 131
+     - 137
    * - ``and4_1``
      - 1
      - 2
-     - 131
+     - 137
    * - ``nand3_1``, ``nand4_1``, ``nor3_1``, ``a21o_1``, ``xor2_1``
      - 0
      - 1 each
-     - 34 each
+     - 35 each
    * - ``a21oi_1``, ``o21ai_1``
      - 1 each
      - 1 each
-     - 97 each
+     - 102 each
    * - ``inv_2``
      - 1
      - 2
-     - 131
+     - 137
    * - ``buf_4``
      - 1
      - 1
-     - 97
+     - 102
    * - ``buf_8``
      - 0
      - 1
-     - 34
+     - 35
    * - ``dfrtp_1`` (flop with an asynchronous reset)
      - 1
      - 2
-     - 131
+     - 137
    * - ``sdlclkp_1`` (clock gate with a test enable)
      - 0
      - 1
-     - 34
+     - 35
    * - ``conb_1`` (the group's tie cell)
      - 1
      - 1
-     - 97
+     - 102
    * - Total
      - 10 (70.1 um2)
      - 22 (181.2 um2)
-     - 1,378 (10,583 um2, 1.86% of the 570,269 um2 of cells that enter placement)
+     - 1,440 (11,044 um2, 1.95% of the 565,709 um2 of cells that enter placement)
 
-Release 2.0 (run ``n12``) had 112 groups of one 12-cell mix, 1,344 cells and 10,510 um2, and release 1.2 (run
-``m8``) 115 groups of 15 cells.
+Release 2.2's layout (run ``n13``) had 97 groups of the same two mixes, 1,378 cells and 10,583 um2.
 
 The flow places the groups after global placement. It first puts one beside the register port's ``reg_clk`` logic
 (``spare_g000``), one beside the west port registers (``spare_g001``) and one beside the east port registers
 (``spare_g002``). It then adds control groups until every register of ``u_sync_fsm``, ``u_history_ctrl``,
-``u_cfg_regs``, ``u_cfg_port``, ``u_xcorr_peak`` and ``u_dm_port`` lies within 75 um of one, and common groups until
-every point sampled on the rows (every 10 um along every fourth row) lies within 100 um of a group, and then drops,
-merges and spreads the common sites that others cover. On run ``n13`` this takes 97 sites from the greedy cover's
-118. The floorplan check measures each sampled point's distance to the nearest group's centre and each control
-register's to the nearest control group. On run ``n13`` the farthest point lies 103.8 um from a group on the placed
-layout and 103.9 um on the signed layout, and the farthest control register 77.5 um from a control group
-(``check_floorplan_place.log``, ``check_floorplan_eco.log``). Legalization moves a group's cells away from its
-site, so the check allows 110 um and 85 um. It fails a group that holds neither mix.
+``u_cfg_regs``, ``u_cfg_port``, ``u_xcorr_peak`` and ``u_dm_port`` lies within 75 um of one, and common groups
+until every point sampled on the rows (every 10 um along every fourth row) lies within 100 um of a group, and then
+drops, merges and spreads the common sites that others cover. On layout ``n14`` this takes 102 sites from the
+greedy cover's 120. The floorplan check measures each sampled point's distance to the nearest group's centre and
+each control register's to the nearest control group. On run ``a1`` (``make check-floorplan``) the farthest point
+lies 101.0 um from a group on the placed layout and 100.9 um on the signed layout, and the farthest control
+register 79.8 um and 80.6 um from a control group (``check_floorplan_place.log``, ``check_floorplan_eco.log``).
+Legalization moves a group's cells away from its site, so the check allows 110 um and 85 um. It fails a group that
+holds neither mix.
+
 
 .. figure:: images/spares.png
    :alt: Spare groups as squares with their numbers, between and around the six SRAMs
    :width: 600
 
-   The 97 spare groups of run ``n13``, control groups in blue and common groups in red, each drawn at least 25 um
+   The 102 spare groups of layout ``n14``, control groups in blue and common groups in red, each drawn at least 25 um
    wide so that it can be seen, among the six SRAMs. The flow draws the current layout's groups in ``spares.png``
    of the build folder.
 
@@ -1086,6 +932,136 @@ are stitched, so no chain passes them. The clock pins of the flop and the clock 
 spare cells are off every clock tree and outside the clock report's count of ``core_clk`` flops. The hand-off
 netlist holds them. The flow keeps the spare gates from repair and resizing, and you must keep them, and the spare
 flops, through any removal of unloaded cells in your own flow.
+
+Spare pool. Free spare cells within the mapper's 200 um reach of at least one register of each clock region
+(``make spare-pool``, run ``a1``). All 1,338 spare cells of layout ``n14`` are free, the tie cells not counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 6 6 6 6 6 6 6 6 6 6 6 6 6 6
+
+   * - Region
+     - Groups
+     - ``nand2_1``
+     - ``nor2_1``
+     - ``and4_1``
+     - ``inv_2``
+     - ``nand3_1``
+     - ``nand4_1``
+     - ``nor3_1``
+     - ``a21o_1``
+     - ``a21oi_1``
+     - ``o21ai_1``
+     - ``xor2_1``
+     - ``buf_4``
+     - ``buf_8``
+     - ``dfrtp_1``
+     - ``sdlclkp_1``
+   * - ``root``
+     - 32
+     - 82
+     - 51
+     - 49
+     - 49
+     - 19
+     - 19
+     - 19
+     - 18
+     - 31
+     - 31
+     - 20
+     - 30
+     - 20
+     - 50
+     - 19
+   * - ``search``
+     - 48
+     - 117
+     - 70
+     - 70
+     - 70
+     - 24
+     - 23
+     - 24
+     - 23
+     - 46
+     - 46
+     - 23
+     - 46
+     - 22
+     - 67
+     - 22
+   * - ``cfo``
+     - 35
+     - 89
+     - 54
+     - 54
+     - 54
+     - 19
+     - 19
+     - 19
+     - 19
+     - 35
+     - 35
+     - 19
+     - 34
+     - 18
+     - 54
+     - 16
+   * - ``xcorr``
+     - 65
+     - 153
+     - 89
+     - 89
+     - 87
+     - 23
+     - 24
+     - 24
+     - 23
+     - 65
+     - 64
+     - 24
+     - 64
+     - 23
+     - 87
+     - 23
+   * - ``avg``
+     - 32
+     - 79
+     - 49
+     - 49
+     - 49
+     - 18
+     - 18
+     - 18
+     - 18
+     - 31
+     - 31
+     - 19
+     - 31
+     - 19
+     - 51
+     - 19
+   * - ``reg_clk`` (register port)
+     - 6
+     - 13
+     - 8
+     - 8
+     - 8
+     - 3
+     - 3
+     - 3
+     - 3
+     - 5
+     - 5
+     - 3
+     - 5
+     - 3
+     - 9
+     - 3
+
+Every ``core_clk`` region reaches at least 32 groups and at least 16 cells of every type. The 50 ``reg_clk``
+registers of the register port reach 6 groups, with 3 to 13 cells of each type.
 
 Metal-only fixes
 ----------------
@@ -1137,8 +1113,9 @@ give a fix those two files as well, as ``eco/drill`` and ``eco/xcorr_floor`` hav
 Write the bindings against the signed netlist (``build/styrax_sync/eco.v``). Register names are the RTL's, and
 the names of cells that synthesis made stay the same for as long as the signed layout does. Reuse what the
 netlist already computes where you can: the drill takes the all-ones term of bits 5:0 of ``DETECT_COUNT`` from a
-``nand4`` that was there, which keeps the load on those registers' outputs as signed. Release 2.1 keeps release
-2.0's netlist byte for byte, so bindings written against either hold for both.
+``nand4`` that was there, which keeps the load on those registers' outputs as signed. Release 2.3 has a new
+netlist, so bindings written against release 2.2's or an earlier one do not hold for it. Its signed netlist is
+``build/release/eco.v`` of the patched copy.
 
 The stage then runs these steps:
 
@@ -1163,13 +1140,13 @@ The stage then runs these steps:
    fails if any miss remains. It writes ``metal_eco.def``, the netlist and the GDS, and ``metal_eco.rpt`` with the
    spares used, the nets rerouted and the slack before and after.
 
-A spare flop reaches its clock and its reset by binding them like any input: the drill joins its
-flag flop's ``CLK`` to the net on ``u_cfg_regs.detect_count[0]/CLK``, the leaf of the counters' local gate, and
-``RESET_B`` to the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. On run
-``d4`` that added pin and the rerouted nets around it moved the latest ``core_clk`` pin from 3.459 to 3.472 ns,
-which leaves 28 ps of the 3.5 ns limit, so check the clock report of every fix. A spare
-clock gate takes its ``CLK`` from a leaf net in the same way, and its ``SCE`` from ``scan_en``. The spare flops are
-not scan flops and stay outside the chains.
+A spare flop reaches its clock and its reset by binding them like any input: the drill joins its flag flop's
+``CLK`` to the net on ``u_cfg_regs.detect_count[0]/CLK``, the leaf of the counters' local gate, and ``RESET_B`` to
+the net on that flop's ``RESET_B``. The clock report then counts the new flop with the rest. On run ``d4``, on
+release 2.1's layout, that added pin and the rerouted nets around it moved the latest ``core_clk`` pin from 3.459
+to 3.472 ns, which left 28 ps of the 3.5 ns limit, so check the clock report of every fix. A spare clock gate takes
+its ``CLK`` from a leaf net in the same way, and its ``SCE`` from ``scan_en``. The spare flops are not scan flops
+and stay outside the chains.
 
 Layers. The sign-off configuration of a fix holds the cells and their places, the ports, pins, pin order and
 outline, and the wires and vias of ``via4`` and ``met5``, which carry only the supply grid, to the signed layout
@@ -1178,11 +1155,13 @@ an ``mcon`` on the pin's ``li1`` and runs on ``met1`` and up. The cells' own ``l
 their drawn layouts and stay with them, but ``li1`` is not held in the frozen check, because each new ``mcon``
 brings its landing pad on ``li1`` inside the pin; the router lays no ``li1`` wire.
 
-Two drills show the stage on release 2.1's layout (run ``n13``). The second, ``eco/xcorr_floor``, is released as
-release 2.2 (the change note at the top of this page, ``runs/release_2_2.rst``); the table gives its first
-trial, run ``x3``, before the stage held the other wires. Both records, with the spares
-used, the nets rerouted, the slack and the sign-off excerpts, are in ``runs/eco_drill.rst`` and
+Two drills showed the stage on release 2.1's layout (run ``n13``), and the table gives their figures as release 2.2
+(commit 6af7a61) recorded them. They hold for that layout only. The second, ``eco/xcorr_floor``, was released as
+release 2.2's metal-only fix (``runs/release_2_2.rst``), and release 2.3 lays its function out in the netlist
+instead. The table gives its first trial, run ``x3``, before the stage held the other wires. Both records, with the
+spares used, the nets rerouted, the slack and the sign-off excerpts, are in ``runs/eco_drill.rst`` and
 ``runs/eco_xcorr_floor.rst``.
+
 
 .. list-table::
    :header-rows: 1
@@ -1229,9 +1208,10 @@ of the power. Confirm those paths with the chip's own SRAM characterization wher
 Rerunning the figures
 ---------------------
 
-The targets below rewrite the figures on this page from the layout in ``BUILD``, after ``make views``. The
-capacitance comparison of the parasitics files and sign-off's power total come from the sign-off run's own output
-instead. The files named are in the build folder:
+The targets below rewrite the figures on this page from the layout in ``BUILD``, after ``make views``. For release
+2.3 run them in the patched copy with ``BUILD=build/release``. The capacitance comparison of the parasitics files
+and sign-off's power total come from the sign-off run's own output instead. The files named are in the build
+folder:
 
 .. list-table::
    :header-rows: 1
@@ -1268,6 +1248,8 @@ instead. The files named are in the build folder:
        ``decap-report`` in turn
    * - ``make clock-report``
      - The clock figures of the Clocks section
+   * - ``make spare-pool``
+     - ``analysis/spare_pool.csv``: the free spare cells within the mapper's reach of each clock region
    * - ``make check-floorplan``, ``make check-floorplan CHECK_STAGE=eco``
      - ``check_floorplan_place.log`` and ``check_floorplan_eco.log``: among the floorplan and scan checks, the
        spare check of the placed and of the signed layout (each group complete and unused, the farthest row point)

@@ -497,5 +497,50 @@ scan flops included. Figures through the SRAMs rest on their typical-only views 
      - 0
      - 570,269
      - :doc:`release_2_2` (release 2.2)
+   * - ``l1``
+     - sign-off of release 2.3's function with the loop and the return mended (commit 4d56e84, patched copy)
+     - +0.646
+     - 0
+     - +0.100
+     - 
+     - 0
+     - not kept
+     - :doc:`release_2_3`
+   * - ``l2``
+     - the same with the autocorrelator and catch-up mends; sign-off slack only, the clock report missed (3.515 ns)
+     - +0.673
+     - 0
+     - +0.143
+     - 
+     - 0
+     - 565,709
+     - :doc:`release_2_3`
+   * - ``n14``
+     - ``l2`` with lockup latches hung after the trees and the antenna ECO stage: the layout of release 2.3
+     - +0.385 (``r9``)
+     - 0
+     - +0.148 (``r9``)
+     - 
+     - 0
+     - 565,709
+     - :doc:`release_2_3`
+   * - ``r9``
+     - ``make record-release`` on commit d807218: sign-off of ``n14`` without the release bars, rows recorded
+     - +0.385
+     - 0
+     - +0.148
+     - 
+     - 0
+     - 565,709
+     - :doc:`release_2_3`
+   * - ``r10``
+     - release sign-off of commit 7317dd0 (release 2.3) from a clean clone, the same layout as ``r9``
+     - +0.385
+     - 0
+     - +0.148
+     - 
+     - 0
+     - 565,709
+     - :doc:`release_2_3` (release 2.3)
 
 ``flow2`` ran on RTL whose top level was not yet fully connected, so its figures only judged the flow.
